@@ -1,0 +1,252 @@
+HARMONICA-MER design review
+===========================
+
+The architecture was reviewed before any design work by reviewers who had no
+part in it and worked only from the requirements and the plan. Each of the
+three readings looked for one kind of fault (ordinary operation, limits and
+mode changes, budgets) and reported only faults shown by a concrete case.
+Findings DR-1 to DR-21 come from that review. Cases L-1 to L-5 come from a
+second reading of the revised plan. Every fix is now part of the
+specification and the interface document.
+
+Bench runs are those of ``tb/mer_tb.sv`` (``+test=NAME``). Model tests are in
+``model/test_model.py``, unit tests are the ``*-test`` targets, and the
+floorplan check runs in ``flow-ci``. Status is ``open`` until the covering run
+has passed on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - Three 683.1 µm state SRAMs abut in a 2,050 µm row. The write port
+       pins on the west edge and the read address pins on the east edge of
+       each macro face a neighbour, so four macros cannot be wired.
+     - serious
+     - Pin map by edge. A gap on both sides of every macro, neighbours
+       mirrored left to right so that read and write gaps alternate.
+     - floorplan check (gaps, orientations, pin access), first global route
+       without overflow at the macro edges
+     - open
+   * - DR-2
+     - The middle row holds 2,276.8 µm of macros in a 2,330 µm row, leaving
+       53 µm for three gaps that 134 vertical wires must cross. With 60 µm
+       gaps it no longer fits the core.
+     - serious
+     - Core width taken from the widest row with all its gaps.
+     - floorplan run at the derived width, congestion map at global route
+     - open
+   * - DR-3
+     - 1,550 µm of height leaves 270 µm for the north channel, both lane
+       channels, the corridor and six halos, while the corridor alone needs
+       88 µm and the lanes about 195 µm. The corridor was also counted as
+       free core area.
+     - serious
+     - Outline derived as a stack of rows and channels, then widened to
+       1.6:1. Utilization defined over the core less macros, halos and the
+       corridor blockage.
+     - floorplan run, utilization in the floorplan check, die area goal at
+       RTL freeze
+     - open
+   * - DR-4
+     - ``core_rst_n`` asserts while an AHB write waits for its acknowledge.
+       The bus stalls for the whole reset, and the write is made after the
+       reset, or twice if the acknowledge was lost.
+     - serious
+     - Fabric copy of the core reset. Every core-side access ends with ERROR
+       while it is asserted, a waiting one included. Four-phase handshake,
+       request raised only with the acknowledge low, core acts only on a
+       request seen low since its reset ended.
+     - ``reset_core``, ``reset_all`` (reset in each cycle of a transfer,
+       access in the first cycle after), ``fabric-test``
+     - open
+   * - DR-5
+     - A marked symbol produces 1.25 words per cycle, and the FIFO stops the
+       ingress only when full, with at least 14 words still in the pipeline.
+       Words are lost and the rate drops to 1.6 subcarriers per cycle.
+     - serious
+     - Four MER codes per word, group delay word with its minislot index,
+       header word per packet. The FIFO stops the ingress at a threshold
+       equal to the words still in flight.
+     - ``backpressure``, ``workload`` (``subcarrier_msps``)
+     - open
+   * - DR-6
+     - The host rewrites the profile entry that a lookup reads in the same
+       cycle. The macro returns an undefined byte (a loading of 13 to 15 or
+       a false exclusion).
+     - serious
+     - The host write is held for the cycle in which the lookup reads the
+       same address, and the lookup gets the old entry.
+     - ``profile_race``, ``grant-test``
+     - open
+   * - DR-7
+     - The loop compared each symbol's equalized pilot sum with the previous
+       one. The coefficients absorb a steady rotation, so the sums match and
+       a 35 Hz offset leaves every subcarrier at about 22 dB. It also
+       compared pilots across gaps between bursts and took the angle of a
+       zero sum.
+     - serious
+     - Second-order loop on the angle of the equalized pilot sum of symbol
+       *n* - 3, no correction from a symbol without pilots, angle 0 for a zero
+       sum.
+     - model loop test (MER within 1 dB of the offset-free run), ``phase``
+     - open
+   * - DR-8
+     - After the clear a 16-QAM subcarrier starts from a zero coefficient.
+       Its first decision is a fixed point of the update, the state locks to
+       a false gain of 2/5 and the report shows about 7 dB whatever the
+       channel.
+     - serious
+     - Coefficient of one while the received power is zero, probe symbols
+       train with known values, untrained subcarriers reported as code 252.
+     - model acquisition test, ``phase`` (acquisition with and without a
+       probe)
+     - open
+   * - DR-9
+     - A frame carries two grants (minislots 10 to 11 and 40 to 43). A FIFO
+       shows only its head, so one grant is lost for the frame, and grants
+       for the next frame cannot be kept apart.
+     - serious
+     - Grant FIFO into a map of 256 minislots in two copies, swapped at the
+       frame start.
+     - ``grants``, ``grant-test``
+     - open
+   * - DR-10
+     - At 25 kHz spacing indices reach about 3,800, beyond the 2,048 states.
+     - minor
+     - Window start register, subcarriers outside the window dropped.
+     - ``grants`` (indices outside the window at 25 kHz)
+     - open
+   * - DR-11
+     - A core reset while ``rpt_tvalid`` waits drops ``rpt_tlast``, and the
+       DMA merges two packets.
+     - minor
+     - Header word at the start of every packet. The behaviour is stated in
+       the interface document.
+     - ``reset_core`` (reset in the middle of a packet)
+     - open
+   * - DR-12
+     - AHB-Lite needs ``ahb_hreadyout`` high in reset, and ``cap_in`` has no
+       ready.
+     - minor
+     - ``fabric_rst_n`` is the bus reset with ``ahb_hreadyout`` high.
+       Capture words during the sample reset and the two cycles after it are
+       dropped.
+     - ``reset_fabric``, ``reset_sample``, ``fabric-test``
+     - open
+   * - DR-13
+     - ``scan_out`` is driven by functional flops but unconstrained in
+       ``func``.
+     - minor
+     - ``scan_out`` constrained in ``func`` as well.
+     - early sign-off run in CI
+     - open
+   * - DR-14
+     - A base design repaired only to 40 ps of hold uncertainty fails again at
+       60 ps on many paths.
+     - minor
+     - The base flow keeps a hold margin at the fast corner, so the ECO stays
+       within 3% of the cells.
+     - ECO run record (cells added)
+     - open
+   * - DR-15
+     - A full-scale input rotated by 45 degrees needs 14 bits before gain
+       compensation.
+     - minor
+     - CORDIC datapath 14 bits wide.
+     - ``phase`` (full-scale corner inputs), ``phase-test``
+     - open
+   * - DR-16
+     - The SRAM address and mask pins carry a 40 ps transition limit that no
+       cell can meet.
+     - minor
+     - Listed as macro pins with that reason. The flow uses a run-time copy
+       of the Liberty view without the limit.
+     - sign-off electrical check
+     - open
+   * - DR-17
+     - Error power in 16-bit fixed point cannot span 5 to 50 dB of MER in
+       0.25 dB steps.
+     - minor
+     - Floating format with a 5-bit exponent, aligned in the weighting stage.
+     - ``lane-test`` against model vectors at both ends of the MER range,
+       model float test
+     - open
+   * - DR-18
+     - The capture budgets were rounded up by 27 ps.
+     - minor
+     - 4.17 ns and 4.57 ns inside the block.
+     - SDC as written, sign-off timing
+     - open
+   * - DR-19
+     - The products of cycle 8 (12x7 operands, summed) are as deep as a
+       multiplier stage.
+     - minor
+     - Booth coding, or the spare cycle of the read-modify-write budget.
+     - placed timing at the slow corner
+     - open
+   * - DR-20
+     - A local density of 70% in the lane channels is above the 68% that
+       routed clean in sky130hd.
+     - minor
+     - Lane channels kept under 65% after placement.
+     - floorplan check (local density)
+     - open
+   * - DR-21
+     - Test pins on the south edge would sit behind the corridor blockage.
+     - minor
+     - Clocks, resets and test pins on the west edge.
+     - floorplan check (pin sides)
+     - open
+   * - L-1
+     - The fabric copy of the core reset came from a reset synchronizer,
+       which asserts asynchronously. The assertion reached the AHB state
+       machine between ``fabric_clk`` edges and could corrupt a response in
+       mid-transfer.
+     - serious
+     - Two-flop data synchronizer copy on ``fabric_clk``, used as data. The
+       minimum length of ``core_rst_n`` (4 fabric periods) includes its
+       delay.
+     - ``reset_core``, ``reset_all`` (minimum length, each cycle of a
+       transfer), ``fabric-test``, sign-off clock-domain crossing check
+     - open
+   * - L-2
+     - With ``fabric_rst_n`` released through a synchronizer, the first AHB
+       transfer after the reset met port registers still in reset and was
+       lost.
+     - serious
+     - ``fabric_rst_n`` released synchronously (AHB-Lite) and applied
+       directly to the port registers.
+     - ``reset_fabric`` (transfer in the first cycle after the release),
+       ``fabric-test``
+     - open
+   * - L-3
+     - During a long report stall the scheduler sends grants for two frames
+       ahead, and both land in the same spare map.
+     - serious
+     - Frame start flag in ``sc_tuser[15]``, frame parity in each grant.
+       Grants for the frame after next wait at the FIFO head.
+     - ``grants`` (grants for the frame after next), ``backpressure``
+     - open
+   * - L-4
+     - Clearing the phase at a burst start leaves the retained coefficients
+       trained at another phase, so every burst starts with wrong decisions.
+     - serious
+     - The phase is never cleared at a burst start. It advances by the
+       frequency register on every symbol, granted or not.
+     - ``phase`` (back-to-back bursts), model loop test
+     - open
+   * - L-5
+     - After another modem is selected, its subcarriers are equalized and
+       reported with the previous modem's coefficients.
+     - serious
+     - A write to ``SID`` or ``WINDOW`` starts a restart: drain, clearing
+       walk, untrained state.
+     - ``restart``
+     - open
