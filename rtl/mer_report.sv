@@ -1,0 +1,377 @@
+// Report unit
+
+module mer_report
+  import mer_pkg::*;
+#(
+  parameter int LANES = 2,
+  parameter int FIFO_DEPTH = 48,
+  parameter int STOP_FREE = 30
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   restart,
+
+  input  beat_info_t             out_info,
+  input  sub_info_t [LANES-1:0]  out_sub,
+  input  logic [LANES-1:0][63:0] out_state,
+  input  logic [1:0]             cfg_ntrain,
+
+  output logic                   rpt_tvalid,
+  input  logic                   rpt_tready,
+  output logic [31:0]            rpt_tdata,
+  output logic                   rpt_tlast,
+  output logic                   fifo_stop,
+  output logic                   word_sent
+);
+
+  localparam int SLOT_BITS = $clog2(FIFO_DEPTH);
+  localparam int GD_WIDTH = 36;
+  localparam int CODE_STAGES = 2;
+
+  typedef struct packed {
+    logic        rec;
+    logic        beat;
+    logic        report;
+    logic        sym_start;
+    logic        sym_end;
+    logic        ms_first;
+    logic        ms_last;
+    logic [11:0] sym_count;
+    logic [11:0] index;
+    logic [7:0]  minislot;
+  } record_t;
+
+  // input stage
+
+  record_t                     record_in;
+  logic [LANES-1:0]            upd_in;
+  logic [LANES-1:0][15:0]      error_in;
+  logic [LANES-1:0][3:0]       class_in;
+  logic signed [15:0]          c_i [LANES];
+  logic signed [15:0]          c_q [LANES];
+  logic                        rec_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_in <= 1'b0;
+    end else begin
+      rec_in <= out_info.rec;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_in <= '{
+      rec:       1'b1,
+      beat:      out_info.beat,
+      report:    out_info.report,
+      sym_start: out_info.sym_start,
+      sym_end:   out_info.sym_end,
+      ms_first:  out_info.ms_first,
+      ms_last:   out_info.ms_last,
+      sym_count: out_info.sym_count,
+      index:     out_info.index,
+      minislot:  out_info.minislot
+    };
+    for (int lane = 0; lane < LANES; lane++) begin
+      upd_in[lane] <= out_sub[lane].upd;
+      error_in[lane] <= out_state[lane][63:48];
+      class_in[lane] <= (out_sub[lane].pilot || out_sub[lane].probe) ? 4'd0 : out_sub[lane].loading;
+      c_i[lane] <= out_state[lane][15:0];
+      c_q[lane] <= out_state[lane][31:16];
+    end
+  end
+
+  // MER codes
+
+  logic [LANES-1:0][7:0] code;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_code
+    mer_report_code u_code (
+      .clk         (clk),
+      .error_word  (error_in[lane]),
+      .upd         (upd_in[lane]),
+      .class_index (class_in[lane]),
+      .ntrain      (cfg_ntrain),
+      .code        (code[lane])
+    );
+  end
+
+  record_t                record_pipe [CODE_STAGES];
+  logic [CODE_STAGES-1:0] rec_pipe;
+  record_t                record_code;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_pipe <= '0;
+    end else begin
+      rec_pipe <= {rec_pipe[CODE_STAGES-2:0], rec_in};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_pipe[0] <= record_in;
+    for (int stage = 1; stage < CODE_STAGES; stage++) begin
+      record_pipe[stage] <= record_pipe[stage - 1];
+    end
+  end
+
+  always_comb begin
+    record_code = record_pipe[CODE_STAGES-1];
+    record_code.rec = rec_pipe[CODE_STAGES-1];
+  end
+
+  // group delay
+
+  // Pair 0 joins the last lane of the previous beat to lane 0, and pair p
+  // joins lanes p-1 and p of one beat.
+  logic signed [15:0] previous_i;
+  logic signed [15:0] previous_q;
+  logic               previous_upd;
+
+  logic [LANES-1:0]           pair_used;
+  logic signed [23:0]         ac_high [LANES];
+  logic signed [23:0]         ac_low  [LANES];
+  logic signed [23:0]         bd_high [LANES];
+  logic signed [23:0]         bd_low  [LANES];
+  logic signed [23:0]         bc_high [LANES];
+  logic signed [23:0]         bc_low  [LANES];
+  logic signed [23:0]         ad_high [LANES];
+  logic signed [23:0]         ad_low  [LANES];
+
+  logic signed [32:0]         real_part [LANES];
+  logic signed [32:0]         imag_part [LANES];
+
+  always_ff @(posedge clk) begin
+    if (rec_in && record_in.beat) begin
+      previous_i <= c_i[LANES-1];
+      previous_q <= c_q[LANES-1];
+      previous_upd <= upd_in[LANES-1];
+    end
+  end
+
+  // split every product at the second operand's low byte
+  for (genvar pair = 0; pair < LANES; pair++) begin : gen_pair
+    logic signed [15:0] a;
+    logic signed [15:0] b;
+    logic signed [15:0] c;
+    logic signed [15:0] d;
+    logic               first_upd;
+
+    if (pair == 0) begin : gen_across
+      assign a = previous_i;
+      assign b = previous_q;
+      assign first_upd = previous_upd && !record_in.ms_first;
+    end else begin : gen_within
+      assign a = c_i[pair - 1];
+      assign b = c_q[pair - 1];
+      assign first_upd = upd_in[pair - 1];
+    end
+    assign c = c_i[pair];
+    assign d = c_q[pair];
+
+    always_ff @(posedge clk) begin
+      pair_used[pair] <= first_upd && upd_in[pair];
+      ac_high[pair] <= a * $signed(c[15:8]);
+      ac_low[pair]  <= a * $signed({1'b0, c[7:0]});
+      bd_high[pair] <= b * $signed(d[15:8]);
+      bd_low[pair]  <= b * $signed({1'b0, d[7:0]});
+      bc_high[pair] <= b * $signed(c[15:8]);
+      bc_low[pair]  <= b * $signed({1'b0, c[7:0]});
+      ad_high[pair] <= a * $signed(d[15:8]);
+      ad_low[pair]  <= a * $signed({1'b0, d[7:0]});
+    end
+
+    // add the halves of C(k) * conj(C(k+1))
+    always_ff @(posedge clk) begin
+      if (pair_used[pair]) begin
+        real_part[pair] <= ((33'(ac_high[pair]) + 33'(bd_high[pair])) <<< 8) + 33'(ac_low[pair]) + 33'(bd_low[pair]);
+        imag_part[pair] <= ((33'(bc_high[pair]) - 33'(ad_high[pair])) <<< 8) + 33'(bc_low[pair]) - 33'(ad_low[pair]);
+      end else begin
+        real_part[pair] <= '0;
+        imag_part[pair] <= '0;
+      end
+    end
+  end
+
+  // sum the minislot
+  logic signed [GD_WIDTH-1:0] gd_sum_i;
+  logic signed [GD_WIDTH-1:0] gd_sum_q;
+  logic signed [GD_WIDTH-1:0] gd_next_i;
+  logic signed [GD_WIDTH-1:0] gd_next_q;
+  logic signed [GD_WIDTH-1:0] gd_in_i;
+  logic signed [GD_WIDTH-1:0] gd_in_q;
+  logic                       gd_in_valid;
+  logic [SLOT_BITS-1:0]       gd_in_slot;
+  logic                       reported;
+  logic                       reserve_gd;
+  logic [SLOT_BITS-1:0]       reserve_slot;
+
+  always_comb begin
+    gd_next_i = record_code.ms_first ? '0 : gd_sum_i;
+    gd_next_q = record_code.ms_first ? '0 : gd_sum_q;
+    for (int pair = 0; pair < LANES; pair++) begin
+      gd_next_i = gd_next_i + GD_WIDTH'(real_part[pair]);
+      gd_next_q = gd_next_q + GD_WIDTH'(imag_part[pair]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reported) begin
+      gd_sum_i <= gd_next_i;
+      gd_sum_q <= gd_next_q;
+    end
+    gd_in_i <= gd_next_i;
+    gd_in_q <= gd_next_q;
+    gd_in_slot <= reserve_slot;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gd_in_valid <= 1'b0;
+    end else begin
+      gd_in_valid <= reserve_gd;
+    end
+  end
+
+  logic                 gd_valid;
+  logic [15:0]          gd_angle;
+  logic [SLOT_BITS-1:0] gd_slot;
+
+  mer_cordic_vector #(
+    .WIDTH     (GD_WIDTH),
+    .TAG_WIDTH (SLOT_BITS)
+  ) u_gd_vector (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (1'b0),
+    .in_valid    (gd_in_valid),
+    .in_i        (gd_in_i),
+    .in_q        (gd_in_q),
+    .in_tag      (gd_in_slot),
+    .early_valid (),
+    .out_valid   (gd_valid),
+    .out_angle   (gd_angle),
+    .out_tag     (gd_slot)
+  );
+
+  // packing
+
+  logic       packet_open;
+  logic [1:0] held_count;
+  logic [2:0][7:0] held_codes;
+
+  logic       close_previous;
+  logic       open_after;
+  logic       header;
+  logic       close_current;
+  logic       word_full;
+  logic       mer_word;
+  logic [3:0][7:0] mer_bytes;
+  logic [2:0] count_after;
+
+  logic [2:0]       push_valid;
+  logic [2:0]       push_ready;
+  logic [2:0]       push_last;
+  logic [2:0][31:0] push_data;
+  logic             mark_last;
+
+  assign reported = record_code.rec && record_code.beat && record_code.report;
+  assign close_previous = record_code.rec && record_code.sym_start && packet_open;
+  assign open_after = packet_open && !close_previous;
+  assign header = reported && !open_after;
+  assign close_current = record_code.rec && record_code.sym_end && (open_after || header);
+
+  // place the new codes after the held ones, pad with 252
+  always_comb begin
+    automatic logic [1:0] base = close_previous ? 2'd0 : held_count;
+    for (int position = 0; position < 4; position++) begin
+      if (position < base) begin
+        mer_bytes[position] = held_codes[position];
+      end else if (position < base + LANES) begin
+        mer_bytes[position] = code[position - base];
+      end else begin
+        mer_bytes[position] = 8'd252;
+      end
+    end
+    count_after = 3'(base) + 3'(LANES);
+  end
+
+  assign word_full = count_after == 3'd4;
+  assign mer_word = reported && (word_full || record_code.ms_last);
+  assign reserve_gd = reported && record_code.ms_last;
+
+  // header, MER word and group delay slot, in output order
+  assign push_valid = {reserve_gd, mer_word, header};
+  assign push_ready = 3'b011;
+  assign push_data[0] = {8'hFF, record_code.sym_count, record_code.index};
+  assign push_data[1] = mer_bytes;
+  assign push_data[2] = {8'hFE, record_code.minislot, 16'd0};
+
+  always_comb begin
+    push_last = '0;
+    mark_last = 1'b0;
+    if (close_current) begin
+      if (reserve_gd) begin
+        push_last[2] = 1'b1;
+      end else if (mer_word) begin
+        push_last[1] = 1'b1;
+      end else if (header) begin
+        push_last[0] = 1'b1;
+      end else begin
+        mark_last = 1'b1;
+      end
+    end
+    if (close_previous || (restart && packet_open)) begin
+      mark_last = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_open <= 1'b0;
+      held_count <= '0;
+    end else if (restart) begin
+      packet_open <= 1'b0;
+      held_count <= '0;
+    end else begin
+      packet_open <= (open_after || header) && !close_current;
+      if (mer_word || close_previous) begin
+        held_count <= '0;
+      end
+      if (reported && !mer_word) begin
+        held_count <= count_after[1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reported && !mer_word) begin
+      held_codes <= mer_bytes[2:0];
+    end
+  end
+
+  mer_report_fifo #(
+    .DEPTH     (FIFO_DEPTH),
+    .STOP_FREE (STOP_FREE)
+  ) u_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push_valid (push_valid),
+    .push_ready (push_ready),
+    .push_last  (push_last),
+    .push_data  (push_data),
+    .push_slot  (reserve_slot),
+    .mark_last  (mark_last),
+    .hold_last  (packet_open),
+    .fill_valid (gd_valid),
+    .fill_slot  (gd_slot),
+    .fill_data  (gd_angle),
+    .rpt_tvalid (rpt_tvalid),
+    .rpt_tready (rpt_tready),
+    .rpt_tdata  (rpt_tdata),
+    .rpt_tlast  (rpt_tlast),
+    .fifo_stop  (fifo_stop),
+    .word_sent  (word_sent)
+  );
+
+endmodule
