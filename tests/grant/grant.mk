@@ -1,0 +1,22 @@
+# Grant and profile unit test
+
+GRANT_BUILD   := build/grant
+GRANT_SRAM    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v
+GRANT_SOURCES := tests/grant/grant.vlt rtl/mer_pkg.sv rtl/mer_ingress.sv rtl/mer_sram_profile.sv \
+                 rtl/mer_grant_profile.sv $(GRANT_SRAM) tests/grant/grant_tb.sv
+
+.PHONY: grant-test
+
+# build and run the bench for two lanes and for one
+grant-test:
+	@for lanes in 2 1; do \
+	  echo "grant-test: building LANES=$$lanes"; \
+	  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module grant_tb \
+	    -GLANES=$$lanes -Mdir $(GRANT_BUILD)/lanes$$lanes -o grant_tb $(GRANT_SOURCES) \
+	    > $(GRANT_BUILD)/build$$lanes.log 2>&1 || { cat $(GRANT_BUILD)/build$$lanes.log; exit 1; }; \
+	  echo "grant-test: running LANES=$$lanes"; \
+	  $(GRANT_BUILD)/lanes$$lanes/grant_tb > $(GRANT_BUILD)/run$$lanes.log 2>&1; \
+	  grep -v -e ' Reading ' -e ' Writing ' $(GRANT_BUILD)/run$$lanes.log; \
+	  grep -q '^GRANT TEST PASS' $(GRANT_BUILD)/run$$lanes.log || exit 1; \
+	  ! grep -q -e '^ERROR' -e 'WARNING' -e 'FAIL' $(GRANT_BUILD)/run$$lanes.log || exit 1; \
+	done

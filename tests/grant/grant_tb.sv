@@ -1,0 +1,680 @@
+// Grant and profile unit testbench
+
+module grant_tb;
+  import mer_pkg::*;
+
+  parameter int LANES = 2;
+
+  localparam int THETA_DELAY = 16;
+
+  typedef struct packed {
+    beat_info_t                  info;
+    sub_info_t [LANES-1:0]       sub;
+    logic      [LANES-1:0][23:0] x;
+  } record_t;
+
+  typedef struct packed {
+    logic [13:0] sid;
+    logic [7:0]  first;
+    logic [5:0]  count_m1;
+    logic        probe;
+    logic        parity;
+  } grant_t;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = ~clk;
+
+  // stream and grant ports
+  logic        sc_tvalid = 1'b0;
+  logic        sc_tready;
+  logic [47:0] sc_tdata = '0;
+  logic [15:0] sc_tuser = '0;
+  logic        sc_tlast = 1'b0;
+  logic        gnt_valid = 1'b0;
+  logic        gnt_ready;
+  logic [31:0] gnt_data = '0;
+
+  // configuration
+  logic [13:0] cfg_sid = 14'd5;
+  logic [7:0]  cfg_window = 8'd0;
+  logic        cfg_msize = 1'b0;
+  logic [7:0]  cfg_report_every = 8'd0;
+  logic        cfg_report_burst_end = 1'b1;
+  logic        restart_req = 1'b0;
+  logic        fifo_stop = 1'b0;
+  logic [2:0]  theta_count = 3'd0;
+
+  // host port
+  logic        host_valid = 1'b0;
+  logic        host_write = 1'b0;
+  logic [10:0] host_addr = '0;
+  logic [7:0]  host_wdata = '0;
+  logic        host_done;
+  logic [7:0]  host_rdata;
+
+  // unit outputs
+  logic                   beat_valid;
+  logic [64:0]            beat_data;
+  logic                   stall;
+  logic                   hold;
+  logic                   stall_cycle;
+  beat_info_t             gp_info;
+  sub_info_t [LANES-1:0]  gp_sub;
+  logic [LANES-1:0][23:0] gp_x;
+  logic                   restart;
+  logic                   clear_en;
+  logic [8:0]             clear_addr;
+  logic                   status_busy;
+  logic                   status_parity;
+  logic                   status_fifo_full;
+  logic                   grant_written;
+
+  mer_ingress u_ingress (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .sc_tvalid   (sc_tvalid),
+    .sc_tready   (sc_tready),
+    .sc_tdata    (sc_tdata),
+    .sc_tuser    (sc_tuser),
+    .sc_tlast    (sc_tlast),
+    .hold        (hold),
+    .stall       (stall),
+    .beat_valid  (beat_valid),
+    .beat_data   (beat_data),
+    .stall_cycle (stall_cycle)
+  );
+
+  mer_grant_profile #(.LANES(LANES)) u_grant (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .beat_valid           (beat_valid),
+    .beat_data            (beat_data),
+    .stall                (stall),
+    .hold                 (hold),
+    .gnt_valid            (gnt_valid),
+    .gnt_ready            (gnt_ready),
+    .gnt_data             (gnt_data),
+    .cfg_sid              (cfg_sid),
+    .cfg_window           (cfg_window),
+    .cfg_msize            (cfg_msize),
+    .cfg_report_every     (cfg_report_every),
+    .cfg_report_burst_end (cfg_report_burst_end),
+    .restart_req          (restart_req),
+    .fifo_stop            (fifo_stop),
+    .theta_count          (theta_count),
+    .host_valid           (host_valid),
+    .host_write           (host_write),
+    .host_addr            (host_addr),
+    .host_wdata           (host_wdata),
+    .host_done            (host_done),
+    .host_rdata           (host_rdata),
+    .gp_info              (gp_info),
+    .gp_sub               (gp_sub),
+    .gp_x                 (gp_x),
+    .restart              (restart),
+    .clear_en             (clear_en),
+    .clear_addr           (clear_addr),
+    .status_busy          (status_busy),
+    .status_parity        (status_parity),
+    .status_fifo_full     (status_fifo_full),
+    .grant_written        (grant_written)
+  );
+
+  // bench state
+  logic [64:0] beat_queue[$];
+  logic [31:0] grant_queue[$];
+  record_t     expect_queue[$];
+  int          errors = 0;
+  int          records = 0;
+  int          stalls = 0;
+  int          collisions = 0;
+  int          cycle = 0;
+  logic        theta_freeze = 1'b0;
+  logic [2:0]  sym_ends = '0;
+  logic [2:0]  theta_pipe[THETA_DELAY];
+  logic [7:0]  profile[2048];
+  logic        race_offset_on = 1'b0;
+  logic [10:0] race_offset = '0;
+  logic [3:0]  race_old = '0;
+  logic [3:0]  race_new = '0;
+  int          race_new_seen = 0;
+
+  // reference of the record-level rules
+  logic [1:0][255:0] model_granted;
+  logic [1:0][255:0] model_probe;
+  logic              model_active;
+  logic              model_parity;
+  grant_t            model_pending[$];
+  logic [11:0]       model_sym_next;
+  logic [11:0]       model_sym_cur;
+  logic              model_report;
+  logic [7:0]        model_down;
+
+  // count the cycle
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // drive the subcarrier stream
+  always @(posedge clk) begin
+    if (sc_tvalid && sc_tready) begin
+      void'(beat_queue.pop_front());
+    end
+    if (sc_tvalid && !sc_tready) begin
+      stalls <= stalls + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    #1;
+    if (beat_queue.size() != 0) begin
+      sc_tvalid <= 1'b1;
+      {sc_tlast, sc_tuser, sc_tdata} <= beat_queue[0];
+    end else begin
+      sc_tvalid <= 1'b0;
+    end
+  end
+
+  // drive the grants
+  always @(posedge clk) begin
+    if (gnt_valid && gnt_ready) begin
+      void'(grant_queue.pop_front());
+    end
+    #1;
+    if (grant_queue.size() != 0) begin
+      gnt_valid <= 1'b1;
+      gnt_data  <= grant_queue[0];
+    end else begin
+      gnt_valid <= 1'b0;
+    end
+  end
+
+  // follow the pilot angle count of the phase tracker
+  always @(posedge clk) begin
+    if (restart) begin
+      sym_ends <= '0;
+      for (int k = 0; k < THETA_DELAY; k++) begin
+        theta_pipe[k] <= '0;
+      end
+    end else begin
+      if (gp_info.rec && gp_info.sym_end) begin
+        sym_ends <= sym_ends + 3'd1;
+      end
+      theta_pipe[0] <= sym_ends;
+      for (int k = 1; k < THETA_DELAY; k++) begin
+        theta_pipe[k] <= theta_pipe[k-1];
+      end
+    end
+    if (!theta_freeze) begin
+      theta_count <= theta_pipe[THETA_DELAY-1];
+    end
+  end
+
+  // check every issued record
+  always @(posedge clk) begin
+    record_t got;
+    record_t want;
+    if (rst_n && gp_info.rec) begin
+      got.info = gp_info;
+      got.sub  = gp_sub;
+      got.x    = gp_x;
+      records <= records + 1;
+      if (expect_queue.size() == 0) begin
+        errors <= errors + 1;
+        $display("ERROR cycle %0d: unexpected record index %0d", cycle, gp_info.index);
+      end else begin
+        want = expect_queue.pop_front();
+        if (race_offset_on) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (want.info.beat && race_lane_offset(want.info.offset, lane) == race_offset) begin
+              if (got.sub[lane].loading == race_new) begin
+                race_new_seen = race_new_seen + 1;
+              end else if (got.sub[lane].loading != race_old || race_new_seen != 0) begin
+                errors <= errors + 1;
+                $display("ERROR cycle %0d: raced entry read %0d", cycle, got.sub[lane].loading);
+              end
+              got.sub[lane] = want.sub[lane];
+            end
+          end
+        end
+        if (got != want) begin
+          errors <= errors + 1;
+          if (errors < 10) begin
+            $display("ERROR cycle %0d: record mismatch", cycle);
+            $display("  got  %p", got);
+            $display("  want %p", want);
+          end
+        end
+      end
+    end
+  end
+
+  // check that no port 1 read meets a port 0 write of its address
+  always @(posedge clk) begin
+    if (u_grant.host_collide && u_grant.host_busy) begin
+      collisions <= collisions + 1;
+    end
+    if (same_cycle_race(u_grant.u_profile_even.host_en, u_grant.u_profile_even.host_write,
+                        u_grant.u_profile_even.host_addr, u_grant.u_profile_even.lookup_en,
+                        u_grant.u_profile_even.lookup_addr)
+        || same_cycle_race(u_grant.u_profile_odd.host_en, u_grant.u_profile_odd.host_write,
+                           u_grant.u_profile_odd.host_addr, u_grant.u_profile_odd.lookup_en,
+                           u_grant.u_profile_odd.lookup_addr)) begin
+      errors <= errors + 1;
+      $display("ERROR cycle %0d: profile write and lookup of one entry in one cycle", cycle);
+    end
+  end
+
+  function automatic logic same_cycle_race(logic host_en, logic write, logic [9:0] host_address,
+                                           logic lookup_en, logic [9:0] lookup_address);
+    return host_en && write && lookup_en && host_address == lookup_address;
+  endfunction
+
+  function automatic logic [10:0] race_lane_offset(logic [10:0] offset, int lane);
+    return (LANES == 2) ? (offset | 11'(lane)) : offset;
+  endfunction
+
+  // profile byte of every offset
+  function automatic logic [7:0] profile_value(int n);
+    logic [7:0] value;
+    value[3:0] = 4'(n % 15);
+    value[4]   = (n % 11 == 0);
+    value[5]   = (n % 22 == 0);
+    value[6]   = (n % 13 == 5);
+    value[7]   = n[0];
+    return value;
+  endfunction
+
+  function automatic sub_info_t model_sub(logic granted, logic probe, logic [10:0] offset);
+    sub_info_t  sub;
+    logic [7:0] value;
+    value         = profile[offset];
+    sub.upd       = granted & ~value[6] & (probe | value[4] | (value[3:0] >= 1 && value[3:0] <= 12));
+    sub.probe     = probe;
+    sub.pilot     = granted & value[4];
+    sub.pilot_neg = granted & value[5];
+    sub.loading   = granted ? value[3:0] : 4'd0;
+    return sub;
+  endfunction
+
+  // apply waiting grants as far as the frame parity allows
+  task automatic model_grants();
+    grant_t head;
+    while (model_pending.size() != 0) begin
+      head = model_pending[0];
+      if (head.sid != cfg_sid) begin
+        void'(model_pending.pop_front());
+      end else if (head.parity != model_parity) begin
+        for (int m = int'(head.first); m <= int'(head.first) + int'(head.count_m1) && m < 256; m++) begin
+          model_granted[!model_active][m] = 1'b1;
+          if (head.probe) begin
+            model_probe[!model_active][m] = 1'b1;
+          end
+        end
+        void'(model_pending.pop_front());
+      end else begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic model_restart();
+    model_granted  = '0;
+    model_probe    = '0;
+    model_active   = 1'b0;
+    model_parity   = 1'b1;
+    model_sym_next = '0;
+    model_sym_cur  = '0;
+    model_report   = 1'b0;
+    model_down     = '0;
+    model_pending.delete();
+  endtask
+
+  // queue a beat and its expected records
+  task automatic send_beat(logic [11:0] index, logic sym_start, logic frame_start,
+                           logic burst_end, logic last);
+    logic [15:0] user;
+    logic [47:0] data;
+    logic [11:0] start;
+    logic        in_window;
+    logic [10:0] offset;
+    logic [7:0]  minislot;
+    logic        granted;
+    logic        probe;
+    logic        report_now;
+    logic [11:0] sym_count;
+    record_t     want;
+
+    user  = {frame_start, burst_end, 1'b0, sym_start, index};
+    data  = {$urandom(), $urandom()};
+    start = {cfg_window, 4'd0};
+    beat_queue.push_back({last, user, data});
+
+    if (sym_start && frame_start) begin
+      model_active = !model_active;
+      model_granted[!model_active] = '0;
+      model_probe[!model_active]   = '0;
+      model_parity = !model_parity;
+      model_grants();
+    end
+
+    report_now = model_report;
+    sym_count  = model_sym_cur;
+    if (sym_start) begin
+      report_now = ((cfg_report_every != 0) && (model_down == 0)) || (cfg_report_burst_end && burst_end);
+      sym_count  = model_sym_next;
+      model_report   = report_now;
+      model_sym_cur  = model_sym_next;
+      model_sym_next = model_sym_next + 12'd1;
+      model_down     = (model_down == 0) ? cfg_report_every - 8'd1 : model_down - 8'd1;
+    end
+
+    in_window = (index >= start) && (index - start < 12'd2048);
+    offset    = 11'(index - start);
+    minislot  = cfg_msize ? 8'(offset >> 4) : 8'(offset >> 3);
+    granted   = in_window && model_granted[model_active][minislot];
+    probe     = granted && model_probe[model_active][minislot];
+
+    for (int part = 0; part < 3 - LANES; part++) begin
+      want = '0;
+      want.info.rec       = 1'b1;
+      want.info.beat      = granted;
+      want.info.sym_start = sym_start && part == 0;
+      want.info.sym_end   = last && part == 2 - LANES;
+      want.info.report    = report_now;
+      want.info.sym_count = sym_count;
+      want.info.index     = index;
+      want.info.offset    = offset | 11'(part);
+      want.info.minislot  = minislot;
+      want.info.ms_first  = part == 0 && (cfg_msize ? offset[3:1] == 3'd0 : offset[2:1] == 2'd0);
+      want.info.ms_last   = part == 2 - LANES && (cfg_msize ? offset[3:1] == 3'd7 : offset[2:1] == 2'd3);
+      if (LANES == 2) begin
+        want.sub[0] = model_sub(granted, probe, offset);
+        want.sub[LANES-1] = model_sub(granted, probe, offset | 11'd1);
+        want.x[0] = data[23:0];
+        want.x[LANES-1] = data[47:24];
+      end else begin
+        want.sub[0] = model_sub(granted, probe, offset | 11'(part));
+        want.x[0] = part == 0 ? data[23:0] : data[47:24];
+      end
+      expect_queue.push_back(want);
+    end
+  endtask
+
+  // queue one symbol of evenly spaced subcarriers
+  task automatic send_symbol(int first_index, int beats, logic frame_start, logic burst_end);
+    for (int k = 0; k < beats; k++) begin
+      send_beat(12'(first_index + 2 * k), k == 0, frame_start, burst_end, k == beats - 1);
+    end
+  endtask
+
+  task automatic send_grant(int sid, int first, int count, logic probe, logic parity);
+    grant_t grant;
+    grant.sid      = 14'(sid);
+    grant.first    = 8'(first);
+    grant.count_m1 = 6'(count - 1);
+    grant.probe    = probe;
+    grant.parity   = parity;
+    grant_queue.push_back({2'b00, grant.parity, grant.probe, grant.count_m1, grant.first, grant.sid});
+    model_pending.push_back(grant);
+    model_grants();
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // wait until every queued beat has left the unit
+  task automatic drain();
+    int quiet;
+    quiet = 0;
+    while (quiet < 8) begin
+      @(posedge clk);
+      if (beat_queue.size() == 0 && !beat_valid && !u_grant.cand_valid && !gp_info.rec) begin
+        quiet = quiet + 1;
+      end else begin
+        quiet = 0;
+      end
+    end
+    if (expect_queue.size() != 0) begin
+      errors = errors + 1;
+      $display("ERROR: %0d records missing", expect_queue.size());
+      expect_queue.delete();
+    end
+  endtask
+
+  task automatic host_access(logic write, logic [10:0] address, logic [7:0] data);
+    @(posedge clk);
+    #1;
+    host_valid <= 1'b1;
+    host_write <= write;
+    host_addr  <= address;
+    host_wdata <= data;
+    do begin
+      @(posedge clk);
+    end while (!host_done);
+    #1;
+    host_valid <= 1'b0;
+  endtask
+
+  // restart the unit and time its walk
+  task automatic do_restart();
+    int walk;
+    @(posedge clk);
+    #1;
+    restart_req <= 1'b1;
+    @(posedge clk);
+    #1;
+    restart_req <= 1'b0;
+    model_restart();
+    walk = 0;
+    while (!sc_tready) begin
+      @(posedge clk);
+      if (clear_en) begin
+        if (clear_addr != 9'(walk)) begin
+          errors = errors + 1;
+          $display("ERROR: walk address %0d, expected %0d", clear_addr, walk);
+        end
+        walk = walk + 1;
+      end
+      if (gnt_ready && !sc_tready) begin
+        errors = errors + 1;
+        $display("ERROR: gnt_ready high during restart");
+      end
+    end
+    if (walk != 512) begin
+      errors = errors + 1;
+      $display("ERROR: walk took %0d cycles", walk);
+    end
+  endtask
+
+  function automatic void check(logic condition, string message);
+    if (!condition) begin
+      errors = errors + 1;
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  initial begin
+    int ready_cycle;
+    int grants_seen;
+    int count_before;
+    int release_cycle;
+
+    if ($test$plusargs("no_delay")) begin
+      force u_grant.host_collide = 1'b0;
+    end
+    model_restart();
+
+    // reset and walk
+    $display("grant_tb: LANES=%0d, reset", LANES);
+    wait_cycles(4);
+    rst_n = 1'b1;
+    ready_cycle = cycle;
+    while (!sc_tready) begin
+      @(posedge clk);
+      check(!gnt_ready || sc_tready, "gnt_ready high during the walk");
+    end
+    $display("grant_tb: sc_tready after %0d cycles of walk", cycle - ready_cycle);
+    check(cycle - ready_cycle >= 512, "walk shorter than 512 cycles");
+
+    // profile table through the host port
+    $display("grant_tb: loading 2048 profile entries");
+    for (int n = 0; n < 2048; n++) begin
+      profile[n] = profile_value(n);
+      host_access(1'b1, 11'(n), profile[n]);
+    end
+    for (int n = 0; n < 2048; n = n + 97) begin
+      host_access(1'b0, 11'(n), 8'd0);
+      check(host_rdata == profile[n], $sformatf("profile read back at %0d", n));
+    end
+
+    // grant FIFO, SID filter and frame parity
+    $display("grant_tb: grant FIFO and frame parity");
+    send_grant(5, 1, 2, 1'b0, 1'b1);
+    send_grant(7, 3, 1, 1'b0, 1'b0);
+    send_grant(5, 5, 1, 1'b1, 1'b1);
+    send_grant(5, 0, 1, 1'b0, 1'b1);
+    send_grant(5, 8, 2, 1'b0, 1'b0);
+    wait_cycles(20);
+    check(status_fifo_full, "grant FIFO not full with its head held");
+    check(!gnt_ready, "gnt_ready high with a full FIFO");
+    check(grant_queue.size() == 1, "fifth grant accepted");
+    count_before = records;
+    send_symbol(0, 40, 1'b1, 1'b0);
+    send_symbol(0, 40, 1'b0, 1'b0);
+    send_symbol(0, 40, 1'b1, 1'b0);
+    send_symbol(0, 40, 1'b1, 1'b1);
+    drain();
+    check(grant_queue.size() == 0, "grants left behind");
+    check(records - count_before == 160 * (3 - LANES), "record count of the parity test");
+    $display("grant_tb: %0d records, %0d errors", records, errors);
+
+    // window, minislot fields and report marking
+    $display("grant_tb: window at 32, report every 3rd symbol");
+    cfg_window = 8'd2;
+    cfg_report_every = 8'd3;
+    do_restart();
+    check(status_parity, "parity not 1 after restart");
+    send_grant(5, 0, 64, 1'b0, 1'b0);
+    send_grant(5, 64, 64, 1'b1, 1'b0);
+    send_grant(5, 128, 64, 1'b0, 1'b0);
+    send_grant(5, 200, 64, 1'b0, 1'b0);
+    send_grant(5, 250, 10, 1'b1, 1'b0);
+    wait_cycles(10);
+    send_symbol(0, 1056, 1'b1, 1'b0);
+    for (int s = 0; s < 5; s++) begin
+      send_symbol(4000 - 40 * s, 20, 1'b0, s == 3);
+    end
+    drain();
+    cfg_msize = 1'b1;
+    send_symbol(2000, 60, 1'b0, 1'b0);
+    drain();
+    cfg_msize = 1'b0;
+    $display("grant_tb: %0d records, %0d errors", records, errors);
+
+    // interlock with one minislot of 8 beats
+    $display("grant_tb: interlock, one minislot a symbol");
+    cfg_window = 8'd0;
+    cfg_msize = 1'b1;
+    cfg_report_every = 8'd0;
+    do_restart();
+    send_grant(5, 0, 1, 1'b0, 1'b0);
+    wait_cycles(10);
+    stalls = 0;
+    send_symbol(0, 8, 1'b1, 1'b0);
+    for (int s = 0; s < 20; s++) begin
+      send_symbol(0, 8, 1'b0, 1'b0);
+    end
+    drain();
+    $display("grant_tb: %0d stall cycles over 20 symbol boundaries", stalls);
+    if (LANES == 2) begin
+      check(stalls == 80, "one-minislot symbols must stall 4 cycles each");
+    end
+
+    // two minislots do not stall
+    $display("grant_tb: interlock, two minislots a symbol");
+    do_restart();
+    send_grant(5, 0, 2, 1'b0, 1'b0);
+    wait_cycles(10);
+    stalls = 0;
+    send_symbol(0, 16, 1'b1, 1'b0);
+    for (int s = 0; s < 20; s++) begin
+      send_symbol(0, 16, 1'b0, 1'b0);
+    end
+    drain();
+    $display("grant_tb: %0d stall cycles", stalls);
+    if (LANES == 2) begin
+      check(stalls == 0, "two-minislot symbols must not stall");
+    end
+
+    // symbol start waits for the pilot angle count
+    $display("grant_tb: symbol start rule");
+    do_restart();
+    theta_freeze = 1'b1;
+    theta_count = 3'd0;
+    count_before = records;
+    for (int s = 0; s < 5; s++) begin
+      send_symbol(100, 8, 1'b0, 1'b0);
+    end
+    wait_cycles(200);
+    check(records - count_before == 24 * (3 - LANES), "only symbols 0 to 2 may pass with no pilot angle");
+    @(posedge clk);
+    #1;
+    theta_count = 3'd1;
+    release_cycle = cycle;
+    while (!(gp_info.rec && gp_info.sym_start)) begin
+      @(posedge clk);
+    end
+    $display("grant_tb: symbol 3 issued %0d cycles after theta_count rose", cycle - release_cycle);
+    check(cycle - release_cycle == 2, "symbol 3 must issue in the cycle theta_count rises");
+    theta_freeze = 1'b0;
+    drain();
+    check(records - count_before == 40 * (3 - LANES), "symbols held after the pilot angles");
+
+    // host write racing the lookup of the same entry
+    $display("grant_tb: profile write racing its lookup");
+    cfg_msize = 1'b0;
+    do_restart();
+    send_grant(5, 0, 4, 1'b0, 1'b0);
+    wait_cycles(10);
+    send_symbol(0, 16, 1'b1, 1'b0);
+    drain();
+    race_offset = 11'd4;
+    for (int trial = 0; trial < 64; trial++) begin
+      race_old       = profile[race_offset][3:0];
+      race_new       = (race_old == 4'd9) ? 4'd10 : 4'd9;
+      race_new_seen  = 0;
+      race_offset_on = 1'b1;
+      for (int s = 0; s < 6; s++) begin
+        send_symbol(0, 16, 1'b0, 1'b0);
+      end
+      wait_cycles(6 + trial % 32);
+      profile[race_offset][3:0] = race_new;
+      host_access(1'b1, race_offset, profile[race_offset]);
+      drain();
+      race_offset_on = 1'b0;
+      check(race_new_seen != 0, "new profile entry never read");
+    end
+    $display("grant_tb: %0d delayed host writes", collisions);
+    check(collisions != 0, "no host write met its lookup");
+
+    if (errors == 0) begin
+      $display("grant_tb: %0d records checked", records);
+      $display("GRANT TEST PASS");
+    end else begin
+      $display("GRANT TEST FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #20ms;
+    $display("GRANT TEST FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
