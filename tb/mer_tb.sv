@@ -1,0 +1,1660 @@
+// HARMONICA-MER top-level testbench
+
+`timescale 1ns/1ps
+
+module mer_tb;
+
+  import mer_tb_segment::*;
+
+  // register map
+  localparam logic [15:0] ADDR_ID           = 16'h0000;
+  localparam logic [15:0] ADDR_CORE_STATUS  = 16'h0004;
+  localparam logic [15:0] ADDR_CONTROL      = 16'h0100;
+  localparam logic [15:0] ADDR_SID          = 16'h0104;
+  localparam logic [15:0] ADDR_WINDOW       = 16'h0108;
+  localparam logic [15:0] ADDR_CONFIG       = 16'h010C;
+  localparam logic [15:0] ADDR_STATUS       = 16'h0110;
+  localparam logic [15:0] ADDR_FREQ         = 16'h0114;
+  localparam logic [15:0] ADDR_PHASE        = 16'h0118;
+  localparam logic [15:0] ADDR_SYMBOLS      = 16'h011C;
+  localparam logic [15:0] ADDR_SUBCARRIERS  = 16'h0120;
+  localparam logic [15:0] ADDR_STALLS       = 16'h0124;
+  localparam logic [15:0] ADDR_GRANTS       = 16'h0128;
+  localparam logic [15:0] ADDR_REPORT_WORDS = 16'h012C;
+  localparam logic [15:0] ADDR_PROFILE      = 16'h1000;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4D45_5201;
+  localparam logic [31:0] CONFIG_RESET = 32'h0006_6340;
+  localparam logic [31:0] STATUS_IDLE  = 32'h0000_0002;
+
+  // timing
+  localparam realtime DRIVE          = 1.0;
+  localparam real     SAMPLE_PERIOD  = 9.766;
+  localparam real     FABRIC_PERIOD  = 20.0;
+  localparam realtime CORE_RESET_MIN = 80.0;
+  localparam int      AHB_TIMEOUT    = 400;
+
+  // rpt_tready patterns
+  localparam int READY_ALWAYS  = 0;
+  localparam int READY_RANDOM  = 1;
+  localparam int READY_STRETCH = 2;
+  localparam int READY_LOW     = 3;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic sample_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic sample_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  // subcarrier stream, grants, report
+  logic         sc_tvalid = 1'b0;
+  logic         sc_tready;
+  logic [47:0]  sc_tdata = '0;
+  logic [15:0]  sc_tuser = '0;
+  logic         sc_tlast = 1'b0;
+  logic         gnt_valid = 1'b0;
+  logic         gnt_ready;
+  logic [31:0]  gnt_data = '0;
+  logic         rpt_tvalid;
+  logic         rpt_tready = 1'b0;
+  logic [31:0]  rpt_tdata;
+  logic         rpt_tlast;
+
+  // capture bus
+  logic         cap_in_valid;
+  logic [127:0] cap_in_data;
+  logic         cap_out_valid;
+  logic [127:0] cap_out_data;
+
+  // AHB-Lite
+  logic         ahb_hsel = 1'b0;
+  logic         ahb_hwrite = 1'b0;
+  logic         ahb_hready;
+  logic [15:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [2:0]   ahb_hburst = 3'd0;
+  logic [3:0]   ahb_hprot = 4'b0011;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  // test pins
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [9:0]   scan_in = '0;
+  logic [9:0]   scan_out;
+
+  // A lone slave drives the bus ready itself.
+  assign ahb_hready = ahb_hreadyout;
+
+  mer_top dut (
+    .core_clk      (core_clk),
+    .sample_clk    (sample_clk),
+    .fabric_clk    (fabric_clk),
+    .core_rst_n    (core_rst_n),
+    .sample_rst_n  (sample_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .sc_tvalid     (sc_tvalid),
+    .sc_tready     (sc_tready),
+    .sc_tdata      (sc_tdata),
+    .sc_tuser      (sc_tuser),
+    .sc_tlast      (sc_tlast),
+    .gnt_valid     (gnt_valid),
+    .gnt_ready     (gnt_ready),
+    .gnt_data      (gnt_data),
+    .rpt_tvalid    (rpt_tvalid),
+    .rpt_tready    (rpt_tready),
+    .rpt_tdata     (rpt_tdata),
+    .rpt_tlast     (rpt_tlast),
+    .cap_in_valid  (cap_in_valid),
+    .cap_in_data   (cap_in_data),
+    .cap_out_valid (cap_out_valid),
+    .cap_out_data  (cap_out_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hready    (ahb_hready),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  int capture_errors;
+  int capture_passed;
+  int capture_dropped;
+
+  mer_tb_capture u_capture (
+    .sample_clk    (sample_clk),
+    .sample_rst_n  (sample_rst_n),
+    .cap_in_valid  (cap_in_valid),
+    .cap_in_data   (cap_in_data),
+    .cap_out_valid (cap_out_valid),
+    .cap_out_data  (cap_out_data),
+    .errors        (capture_errors),
+    .words_passed  (capture_passed),
+    .words_dropped (capture_dropped)
+  );
+
+  // run settings
+  string    test_name = "";
+  string    cases_folder = "tests/cases";
+  int       seed = 1;
+  real      core_period = 12.195;
+  real      timeout_us = 4000.0;
+
+  // verdict
+  int       errors = 0;
+  string    first_error = "";
+
+  task automatic fail(string text);
+    errors++;
+    if (first_error == "") begin
+      first_error = text;
+    end
+    if (errors <= 20) begin
+      $display("%t ERROR: %s", $realtime, text);
+    end
+    if (errors >= 50) begin
+      $display("BENCH FAIL %s (and %0d more errors)", first_error, errors - 1);
+      $finish;
+    end
+  endtask
+
+  // clocks
+  initial begin
+    real high;
+
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 12.195;
+    end
+    high = $floor(core_period * 500.0) / 1000.0;
+    #(2.3);
+    forever begin
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+      #(core_period - high);
+    end
+  end
+
+  initial begin
+    #(0.7);
+    forever begin
+      sample_clk = 1'b1;
+      #(SAMPLE_PERIOD / 2.0);
+      sample_clk = 1'b0;
+      #(SAMPLE_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #(5.1);
+    forever begin
+      fabric_clk = 1'b1;
+      #(FABRIC_PERIOD / 2.0);
+      fabric_clk = 1'b0;
+      #(FABRIC_PERIOD / 2.0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core side: stream, grant and report agents
+  // ---------------------------------------------------------------------------
+
+  logic [67:0] stream_beats[$];
+  logic [63:0] stream_grants[$];
+  int          beat_symbol[$];
+  int          stalls_per_symbol[$];
+  logic [32:0] expect_words[$];
+
+  bit          stream_run = 0;
+  bit          stream_stop = 0;
+  int          gap_percent = 0;
+  int          beat_next = 0;
+  int          beats_accepted = 0;
+  int          grant_next = 0;
+  bit          beat_on_bus = 0;
+  bit          grant_on_bus = 0;
+  bit          beat_handshake = 0;
+  bit          grant_handshake = 0;
+  int          start_wait = 0;
+  int          start_limit = 0;
+  int          stall_cycles = 0;
+  int          idle_cycles = 0;
+  realtime     first_accept = 0;
+  realtime     last_accept = 0;
+
+  bit          report_check = 0;
+  bit          report_prefix = 0;
+  int          word_index = 0;
+  int          word_mismatches = 0;
+  int          tlast_pending = -1;
+  int          words_total = 0;
+  int          ready_mode = READY_ALWAYS;
+  int          ready_percent = 100;
+  int          ready_stretch = 0;
+  bit          ready_stretch_low = 0;
+
+  bit          report_waiting = 0;
+  logic [32:0] report_held = '0;
+  bit          core_reset_event = 0;
+  bit          core_reset_seen = 0;
+  longint      core_cycles = 0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_event = 1;
+  end
+
+  task automatic take_word(logic [32:0] word);
+    logic [32:0] wanted;
+
+    words_total++;
+    if (!report_check) begin
+      fail($sformatf("report word %h (tlast %0b) arrived outside any segment", word[31:0], word[32]));
+      return;
+    end
+    if (word_index >= expect_words.size()) begin
+      fail($sformatf("report word %0d (%h) is beyond the %0d expected", word_index, word[31:0], expect_words.size()));
+      word_index++;
+      return;
+    end
+    wanted = expect_words[word_index];
+
+    // A cut may end a packet early, so only the last word before it may differ in tlast.
+    if (tlast_pending >= 0) begin
+      word_mismatches++;
+      fail($sformatf("report word %0d: tlast differs from the expected word", tlast_pending));
+      tlast_pending = -1;
+    end
+    if (word[31:0] !== wanted[31:0]) begin
+      word_mismatches++;
+      if (word_mismatches <= 5) begin
+        fail($sformatf("report word %0d: got %h tlast %0b, expected %h tlast %0b",
+                       word_index, word[31:0], word[32], wanted[31:0], wanted[32]));
+      end
+    end else if (word[32] !== wanted[32]) begin
+      if (report_prefix) begin
+        tlast_pending = word_index;
+      end else begin
+        word_mismatches++;
+        if (word_mismatches <= 5) begin
+          fail($sformatf("report word %0d (%h): tlast %0b, expected %0b", word_index, word[31:0], word[32], wanted[32]));
+        end
+      end
+    end
+    word_index++;
+  endtask
+
+  // Choose rpt_tready for the coming cycle.
+  function automatic logic next_ready();
+    case (ready_mode)
+      READY_RANDOM: begin
+        return $urandom_range(99) < ready_percent;
+      end
+      READY_STRETCH: begin
+        if (ready_stretch == 0) begin
+          ready_stretch_low = !ready_stretch_low;
+          ready_stretch = ready_stretch_low ? $urandom_range(600, 60) : $urandom_range(400, 40);
+        end
+        ready_stretch--;
+        return !ready_stretch_low && $urandom_range(99) < 70;
+      end
+      READY_LOW: begin
+        return 1'b0;
+      end
+      default: begin
+        return 1'b1;
+      end
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit reset_now;
+
+    #(DRIVE);
+    core_cycles++;
+    reset_now = !core_rst_n || core_reset_event;
+
+    // account for the handshakes of the edge just passed
+    if (beat_handshake && !reset_now) begin
+      if (beats_accepted == 0) begin
+        first_accept = $realtime - DRIVE;
+      end
+      last_accept = $realtime - DRIVE;
+      beats_accepted++;
+      beat_next++;
+      beat_on_bus = 0;
+    end
+    if (grant_handshake && !reset_now) begin
+      grant_next++;
+      grant_on_bus = 0;
+    end
+    beat_handshake = 0;
+    grant_handshake = 0;
+
+    if (reset_now) begin
+      // The upstream blocks share the core reset, so they withdraw their transfers.
+      beat_on_bus = 0;
+      grant_on_bus = 0;
+      stream_run = 0;
+      report_waiting = 0;
+      core_reset_seen = 1;
+      if (!core_rst_n) begin
+        if (sc_tready !== 1'b0 || gnt_ready !== 1'b0 || rpt_tvalid !== 1'b0) begin
+          fail($sformatf("core reset: sc_tready %b gnt_ready %b rpt_tvalid %b, all must be low",
+                         sc_tready, gnt_ready, rpt_tvalid));
+        end
+      end
+    end
+    core_reset_event = 0;
+
+    // offer the next grant
+    if (!grant_on_bus && stream_run && !stream_stop && grant_next < stream_grants.size()) begin
+      if (beats_accepted >= int'(stream_grants[grant_next][63:32])) begin
+        grant_on_bus = 1;
+      end
+    end
+    gnt_valid = grant_on_bus;
+    gnt_data = grant_on_bus ? stream_grants[grant_next][31:0] : $urandom();
+
+    // The first beat waits until the grants offered at beat 0 are in.
+    if (stream_run && beats_accepted == 0 && start_wait > 0) begin
+      start_wait--;
+      start_limit--;
+      if (grant_next < stream_grants.size() && stream_grants[grant_next][63:32] == 0) begin
+        start_wait = 8;
+      end
+      if (start_limit <= 0) begin
+        start_wait = 0;
+      end
+    end
+
+    // offer the next beat
+    if (!beat_on_bus && stream_run && !stream_stop && start_wait == 0 && beat_next < stream_beats.size()) begin
+      if (gap_percent == 0 || $urandom_range(99) >= gap_percent) begin
+        beat_on_bus = 1;
+      end
+    end
+    sc_tvalid = beat_on_bus;
+    if (beat_on_bus) begin
+      {sc_tlast, sc_tuser, sc_tdata} = stream_beats[beat_next][64:0];
+    end else begin
+      sc_tlast = $urandom_range(1);
+      sc_tuser = $urandom();
+      sc_tdata = {$urandom(), $urandom()};
+    end
+
+    rpt_tready = next_ready();
+
+    // handshakes at the coming edge
+    beat_handshake = sc_tvalid && sc_tready === 1'b1;
+    grant_handshake = gnt_valid && gnt_ready === 1'b1;
+    if (core_rst_n && sc_tvalid && sc_tready !== 1'b1) begin
+      stall_cycles++;
+      if (beat_next < beat_symbol.size()) begin
+        stalls_per_symbol[beat_symbol[beat_next]]++;
+      end
+    end
+    if (!sc_tvalid) begin
+      idle_cycles++;
+    end
+
+    // report stream rules
+    if (core_rst_n && core_reset_seen) begin
+      if ($isunknown({sc_tready, gnt_ready, rpt_tvalid})) begin
+        fail("a core output handshake signal is unknown after reset");
+      end
+      if (report_waiting && (rpt_tvalid !== 1'b1 || {rpt_tlast, rpt_tdata} !== report_held)) begin
+        fail($sformatf("rpt_* changed while waiting for rpt_tready: held %h, now valid %b word %h",
+                       report_held, rpt_tvalid, {rpt_tlast, rpt_tdata}));
+      end
+      if (rpt_tvalid === 1'b1 && $isunknown({rpt_tlast, rpt_tdata})) begin
+        fail("rpt_tdata or rpt_tlast is unknown while rpt_tvalid is high");
+      end
+      report_waiting = rpt_tvalid === 1'b1 && !rpt_tready;
+      report_held = {rpt_tlast, rpt_tdata};
+      if (rpt_tvalid === 1'b1 && rpt_tready) begin
+        take_word({rpt_tlast, rpt_tdata});
+      end
+    end
+  end
+
+  // Load a segment onto the agents.
+  task automatic start_stream(segment_data segment, bit prefix);
+    int symbol;
+
+    stream_beats = segment.beats;
+    stream_grants = segment.grants;
+    expect_words = segment.words;
+    beat_symbol.delete();
+    stalls_per_symbol.delete();
+    symbol = -1;
+    foreach (stream_beats[i]) begin
+      if (stream_beats[i][60] || symbol < 0) begin
+        symbol++;
+        stalls_per_symbol.push_back(0);
+      end
+      beat_symbol.push_back(symbol);
+    end
+    beat_next = 0;
+    beats_accepted = 0;
+    grant_next = 0;
+    stall_cycles = 0;
+    word_index = 0;
+    word_mismatches = 0;
+    tlast_pending = -1;
+    report_prefix = prefix;
+    report_check = 1;
+    start_wait = 8;
+    start_limit = 200;
+    stream_stop = 0;
+    stream_run = 1;
+  endtask
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Stop offering beats and grants once the transfers on the bus are done.
+  task automatic stop_stream();
+    int cycles = 0;
+    stream_stop = 1;
+    while ((beat_on_bus || grant_on_bus) && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (grant_on_bus) begin
+      $display("%t note: grant %0d was never accepted and is withdrawn", $realtime, grant_next);
+      grant_on_bus = 0;
+    end
+    if (beat_on_bus) begin
+      fail($sformatf("beat %0d was not accepted in 2000 cycles", beat_next));
+    end
+    stream_run = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fabric side: AHB-Lite master and response checks
+  // ---------------------------------------------------------------------------
+
+  bit      ahb_data_phase = 0;
+  int      ahb_address_count = 0;
+  int      ahb_transfers = 0;
+  int      ahb_errors_seen = 0;
+  bit      ahb_error_first = 0;
+  bit      fabric_reset_event = 0;
+  bit      fabric_reset_seen = 0;
+
+  realtime last_fabric_edge = 0;
+
+  always @(negedge fabric_rst_n) begin
+    fabric_reset_event = 1;
+  end
+
+  always @(posedge fabric_clk) begin
+    last_fabric_edge = $realtime;
+  end
+
+  // Observe half a nanosecond after the master, so its flags are current.
+  bit trace_ahb = 0;
+
+  always @(posedge fabric_clk) begin
+    #(DRIVE + 0.5);
+    if (trace_ahb) begin
+      $display("%t ahb rst %b sel %b trans %0d addr %h write %b | readyout %b resp %b rdata %h | data phase %b core_rst_n %b",
+               $realtime, fabric_rst_n, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hwrite, ahb_hreadyout, ahb_hresp, ahb_hrdata,
+               ahb_data_phase, core_rst_n);
+    end
+    if (!fabric_rst_n || fabric_reset_event) begin
+      fabric_reset_seen = 1;
+      ahb_error_first = 0;
+      if (!fabric_rst_n && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        fail($sformatf("fabric reset: hreadyout %b hresp %b, must be 1 and 0", ahb_hreadyout, ahb_hresp));
+      end
+    end else if (fabric_reset_seen) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        fail("ahb_hreadyout or ahb_hresp is unknown after reset");
+      end else if (ahb_error_first) begin
+        if (!(ahb_hresp && ahb_hreadyout)) begin
+          fail($sformatf("ERROR response broken off: second cycle hresp %b hreadyout %b", ahb_hresp, ahb_hreadyout));
+        end
+        ahb_error_first = 0;
+      end else if (ahb_hresp) begin
+        if (ahb_hreadyout) begin
+          fail("ERROR response without its first cycle (hreadyout low)");
+        end
+        ahb_error_first = 1;
+      end else if (!ahb_data_phase && !ahb_hreadyout) begin
+        fail("ahb_hreadyout low with no transfer in its data phase");
+      end
+    end
+    fabric_reset_event = 0;
+  end
+
+  // Run one AHB-Lite transfer. With start_now the address phase is driven in the current cycle.
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, input bit start_now,
+                              output bit error, output logic [31:0] rdata, output bit aborted);
+    int  cycles;
+    bit  done;
+
+    error = 0;
+    rdata = '0;
+    aborted = 0;
+    if (!start_now) begin
+      @(posedge fabric_clk);
+      #(DRIVE);
+    end
+
+    // wait for the bus
+    cycles = 0;
+    while (fabric_rst_n && ahb_hreadyout !== 1'b1 && cycles < AHB_TIMEOUT) begin
+      @(posedge fabric_clk);
+      #(DRIVE);
+      cycles++;
+    end
+    if (!fabric_rst_n) begin
+      aborted = 1;
+      return;
+    end
+    if (cycles >= AHB_TIMEOUT) begin
+      fail("ahb_hreadyout stays low with the bus idle");
+      aborted = 1;
+      return;
+    end
+
+    // address phase
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    @(posedge fabric_clk);
+    #(DRIVE);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = $urandom();
+    ahb_hwrite = $urandom_range(1);
+    if (!fabric_rst_n) begin
+      aborted = 1;
+      return;
+    end
+    ahb_address_count++;
+    ahb_transfers++;
+    ahb_data_phase = 1;
+
+    // data phase
+    ahb_hwdata = write ? wdata : $urandom();
+    cycles = 0;
+    done = 0;
+    while (!done) begin
+      if (!fabric_rst_n) begin
+        aborted = 1;
+        done = 1;
+      end else if (ahb_hreadyout === 1'b1) begin
+        error = ahb_hresp;
+        rdata = ahb_hrdata;
+        done = 1;
+      end else if (cycles >= AHB_TIMEOUT) begin
+        fail($sformatf("AHB %s of %h got no response in %0d cycles", write ? "write" : "read", address, cycles));
+        aborted = 1;
+        done = 1;
+      end else begin
+        @(posedge fabric_clk);
+        #(DRIVE);
+        cycles++;
+      end
+    end
+    if (error) begin
+      ahb_errors_seen++;
+    end
+    ahb_data_phase = 0;
+  endtask
+
+  // Drive an IDLE or BUSY transfer, which must get a zero-wait OKAY.
+  task automatic ahb_idle_transfer(logic [1:0] trans);
+    @(posedge fabric_clk);
+    #(DRIVE);
+    ahb_hsel = 1'b1;
+    ahb_htrans = trans;
+    ahb_haddr = ADDR_CONFIG;
+    ahb_hwrite = 1'b1;
+    @(posedge fabric_clk);
+    #(DRIVE);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      fail($sformatf("htrans %0d: hreadyout %b hresp %b, expected a zero-wait OKAY", trans, ahb_hreadyout, ahb_hresp));
+    end
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    bit          error;
+    bit          aborted;
+    logic [31:0] unused;
+    ahb_transfer(1, address, data, 3'd2, 0, error, unused, aborted);
+    if (error || aborted) begin
+      fail($sformatf("write %h to %h ended with %s", data, address, aborted ? "no response" : "ERROR"));
+    end
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    ahb_transfer(0, address, 32'h0, 3'd2, 0, error, data, aborted);
+    if (error || aborted) begin
+      fail($sformatf("read of %h ended with %s", address, aborted ? "no response" : "ERROR"));
+    end
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] wanted, string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== wanted) begin
+      fail($sformatf("%s reads %h, expected %h", name, data, wanted));
+    end
+  endtask
+
+  task automatic expect_error(bit write, logic [15:0] address, logic [2:0] size, string what);
+    bit          error;
+    bit          aborted;
+    logic [31:0] data;
+    ahb_transfer(write, address, 32'hA5A5_5A5A, size, 0, error, data, aborted);
+    if (!error || aborted) begin
+      fail($sformatf("%s: expected an ERROR response", what));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register shadows
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] sid_value = '0;
+  logic [31:0] window_value = '0;
+  logic [31:0] config_value = CONFIG_RESET;
+  logic [7:0]  profile_shadow [0:2047];
+  bit          profile_known [0:2047];
+
+  function automatic void shadow_write(logic [15:0] address, logic [31:0] data);
+    case (address)
+      ADDR_SID: sid_value = data & 32'h3FFF;
+      ADDR_WINDOW: window_value = data & 32'h0FF0;
+      ADDR_CONFIG: config_value = data;
+      default: begin
+        if (address >= ADDR_PROFILE && address < ADDR_PROFILE + 16'h2000) begin
+          profile_shadow[(address - ADDR_PROFILE) >> 2] = data[7:0];
+          profile_known[(address - ADDR_PROFILE) >> 2] = 1;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void shadow_reset();
+    sid_value = '0;
+    window_value = '0;
+    config_value = CONFIG_RESET;
+  endfunction
+
+  function automatic bit starts_restart(logic [15:0] address);
+    return address == ADDR_SID || address == ADDR_WINDOW || address == ADDR_CONTROL;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sequences
+  // ---------------------------------------------------------------------------
+
+  segment_data segments[$];
+  realtime     measured_span = 0;
+  longint      measured_beats = 0;
+  int          restarts = 0;
+
+  task automatic load_segments();
+    segment_data segment;
+    string       run_folder;
+
+    run_folder = {cases_folder, "/", test_name};
+    for (int k = 0; k < 64; k++) begin
+      segment = new($sformatf("%s/seg%0d", run_folder, k));
+      if (!segment.exists()) begin
+        break;
+      end
+      segment.load();
+      if (segment.problem != "") begin
+        fail(segment.problem);
+      end
+      $display("%t %s: %0d writes, %0d beats, %0d symbols, %0d grants, %0d words", $realtime, segment.folder,
+               segment.write_address.size(), segment.beats.size(), segment.symbols(), segment.grants.size(),
+               segment.words.size());
+      segments.push_back(segment);
+    end
+    if (segments.size() == 0) begin
+      fail({"no vectors in ", run_folder, "/seg0"});
+    end
+  endtask
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    sample_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    #(120.0);
+    @(negedge sample_clk);
+    #(1.0);
+    sample_rst_n = 1'b1;
+    @(posedge fabric_clk);
+    #(0.5);
+    fabric_rst_n = 1'b1;
+    #(7.0);
+    core_rst_n = 1'b1;
+    shadow_reset();
+    $display("%t power-on reset released", $realtime);
+  endtask
+
+  // Wait until no restart or clearing walk is running.
+  task automatic wait_restart_done();
+    logic [31:0] status;
+    int          polls = 0;
+    core_wait(16);
+    reg_read(ADDR_STATUS, status);
+    while (status[0] && polls < 400) begin
+      core_wait(8);
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end
+    if (status[0]) begin
+      fail("STATUS shows a restart that never ends");
+    end else if (status !== STATUS_IDLE) begin
+      fail($sformatf("STATUS reads %h after a restart, expected %h", status, STATUS_IDLE));
+    end
+  endtask
+
+  task automatic wait_core_visible();
+    logic [31:0] status;
+    int          polls = 0;
+    status = 32'h1;
+    while (status[0] && polls < 100) begin
+      reg_read(ADDR_CORE_STATUS, status);
+      polls++;
+    end
+    if (status[0]) begin
+      fail("CORE_STATUS still shows the core in reset");
+    end
+  endtask
+
+  // Check the register map after reset, outside any segment.
+  task automatic check_register_map();
+    logic [31:0] data;
+
+    $display("%t register map: reset values and responses", $realtime);
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    wait_core_visible();
+    reg_expect(ADDR_CORE_STATUS, 32'h0, "CORE_STATUS");
+    reg_expect(ADDR_CONFIG, CONFIG_RESET, "CONFIG");
+    reg_expect(ADDR_SID, 32'h0, "SID");
+    reg_expect(ADDR_WINDOW, 32'h0, "WINDOW");
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
+    reg_expect(ADDR_FREQ, 32'h0, "FREQ");
+    reg_expect(ADDR_PHASE, 32'h0, "PHASE");
+    reg_expect(ADDR_SYMBOLS, 32'h0, "SYMBOLS");
+    reg_expect(ADDR_SUBCARRIERS, 32'h0, "SUBCARRIERS");
+    reg_expect(ADDR_STALLS, 32'h0, "STALLS");
+    reg_expect(ADDR_GRANTS, 32'h0, "GRANTS");
+    reg_expect(ADDR_REPORT_WORDS, 32'h0, "REPORT_WORDS");
+
+    // sizes, alignment and holes
+    expect_error(0, ADDR_ID, 3'd0, "byte read of ID");
+    expect_error(0, ADDR_CONFIG, 3'd1, "halfword read of CONFIG");
+    expect_error(1, ADDR_CONFIG, 3'd0, "byte write of CONFIG");
+    expect_error(0, ADDR_CONFIG + 16'd2, 3'd2, "unaligned read");
+    expect_error(1, ADDR_SID + 16'd1, 3'd2, "unaligned write");
+    expect_error(0, 16'h0008, 3'd2, "read of 0x0008");
+    expect_error(0, 16'h0130, 3'd2, "read of 0x0130");
+    expect_error(1, 16'h0200, 3'd2, "write of 0x0200");
+    expect_error(0, 16'h3000, 3'd2, "read of 0x3000");
+    expect_error(0, 16'hFFFC, 3'd2, "read of 0xFFFC");
+    reg_expect(ADDR_CONFIG, CONFIG_RESET, "CONFIG after a refused write");
+    ahb_idle_transfer(2'b00);
+    ahb_idle_transfer(2'b01);
+
+    // profile entries
+    reg_write(ADDR_PROFILE, 32'h0000_005A);
+    reg_write(ADDR_PROFILE + 16'd4, 32'h0000_00A5);
+    reg_write(ADDR_PROFILE + 16'h1FFC, 32'h0000_00C3);
+    reg_expect(ADDR_PROFILE, 32'h0000_005A, "PROFILE[0]");
+    reg_expect(ADDR_PROFILE + 16'd4, 32'h0000_00A5, "PROFILE[1]");
+    reg_expect(ADDR_PROFILE + 16'h1FFC, 32'h0000_00C3, "PROFILE[2047]");
+
+    // writable fields
+    reg_write(ADDR_CONFIG, 32'h0305_2431);
+    reg_expect(ADDR_CONFIG, 32'h0305_2431, "CONFIG");
+    reg_write(ADDR_CONFIG, CONFIG_RESET);
+    wait_restart_done();
+  endtask
+
+  // Apply the register writes of a segment, and report whether one starts a restart.
+  task automatic apply_writes(segment_data segment, output bit restarted);
+    restarted = 0;
+    foreach (segment.write_address[i]) begin
+      reg_write(segment.write_address[i], segment.write_data[i]);
+      shadow_write(segment.write_address[i], segment.write_data[i]);
+      if (starts_restart(segment.write_address[i])) begin
+        restarted = 1;
+      end
+    end
+  endtask
+
+  // Wait for the stream to be taken and every expected word to arrive.
+  task automatic finish_stream(string name);
+    int last_count;
+    int quiet;
+
+    quiet = 0;
+    last_count = -1;
+    while (stream_run && beats_accepted < stream_beats.size() && quiet < 20000) begin
+      @(posedge core_clk);
+      quiet = (beats_accepted == last_count) ? quiet + 1 : 0;
+      last_count = beats_accepted;
+    end
+    if (stream_run && beats_accepted < stream_beats.size()) begin
+      fail($sformatf("%s: the stream stopped at beat %0d of %0d", name, beats_accepted, stream_beats.size()));
+    end
+    stop_stream();
+
+    // drain the report
+    if (ready_mode != READY_ALWAYS) begin
+      ready_mode = READY_RANDOM;
+      ready_percent = 50;
+    end
+    quiet = 0;
+    last_count = -1;
+    while (word_index < expect_words.size() && quiet < 5000) begin
+      @(posedge core_clk);
+      quiet = (word_index == last_count) ? quiet + 1 : 0;
+      last_count = word_index;
+    end
+    if (word_index < expect_words.size()) begin
+      fail($sformatf("%s: %0d of %0d report words arrived", name, word_index, expect_words.size()));
+    end
+    core_wait(200);
+    report_check = 0;
+    $display("%t %s: %0d beats, %0d grants taken, %0d of %0d words checked, %0d mismatches, %0d stall cycles",
+             $realtime, name, beats_accepted, grant_next, word_index, expect_words.size(), word_mismatches, stall_cycles);
+  endtask
+
+  // Counters before a segment: a restart clears SYMBOLS only.
+  logic [31:0] base_subcarriers;
+  logic [31:0] base_stalls;
+  logic [31:0] base_words;
+  logic [31:0] base_grants;
+
+  task automatic read_baselines();
+    reg_expect(ADDR_SYMBOLS, 32'h0, "SYMBOLS after a restart");
+    reg_read(ADDR_SUBCARRIERS, base_subcarriers);
+    reg_read(ADDR_STALLS, base_stalls);
+    reg_read(ADDR_REPORT_WORDS, base_words);
+    reg_read(ADDR_GRANTS, base_grants);
+  endtask
+
+  task automatic expect_count(logic [15:0] address, logic [31:0] base, longint wanted, string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data - base !== 32'(wanted)) begin
+      fail($sformatf("%s rose by %0d in the segment, expected %0d", name, data - base, wanted));
+    end
+  endtask
+
+  // Compare the counters and loop registers with the segment's expected figures.
+  task automatic check_meta(segment_data segment, string name);
+    longint      wanted;
+    logic [31:0] data;
+
+    if (segment.meta("beats", wanted) && wanted != segment.beats.size()) begin
+      fail($sformatf("%s: meta beats %0d, beats.hex holds %0d", name, wanted, segment.beats.size()));
+    end
+    if (segment.meta("grants", wanted) && wanted != segment.grants.size()) begin
+      fail($sformatf("%s: meta grants %0d, grants.hex holds %0d", name, wanted, segment.grants.size()));
+    end
+    if (segment.meta("words", wanted) && wanted != segment.words.size()) begin
+      fail($sformatf("%s: meta words %0d, expect.hex holds %0d", name, wanted, segment.words.size()));
+    end
+    if (segment.meta("freq", wanted)) begin
+      reg_expect(ADDR_FREQ, 32'(wanted), "FREQ");
+    end
+    if (segment.meta("phase", wanted)) begin
+      reg_expect(ADDR_PHASE, 32'(wanted), "PHASE");
+    end
+    if (segment.meta("symbols", wanted)) begin
+      reg_expect(ADDR_SYMBOLS, 32'(wanted), "SYMBOLS");
+    end
+    if (segment.meta("subcarriers", wanted)) begin
+      expect_count(ADDR_SUBCARRIERS, base_subcarriers, wanted, "SUBCARRIERS");
+    end
+    expect_count(ADDR_REPORT_WORDS, base_words, segment.words.size(), "REPORT_WORDS");
+    expect_count(ADDR_STALLS, base_stalls, stall_cycles, "STALLS");
+    if (segment.meta("grants_written", wanted)) begin
+      expect_count(ADDR_GRANTS, base_grants, wanted, "GRANTS");
+    end else begin
+      reg_read(ADDR_GRANTS, data);
+      if (data - base_grants > 32'(grant_next)) begin
+        fail($sformatf("%s: GRANTS rose by %0d, but only %0d grants were taken", name, data - base_grants, grant_next));
+      end
+    end
+  endtask
+
+  // Run one segment from a cleared state and check all of it.
+  task automatic run_segment(int k, bit after_reset);
+    segment_data segment;
+    bit          restarted;
+    string       name;
+
+    segment = segments[k];
+    name = $sformatf("seg%0d", k);
+    $display("%t %s: register writes", $realtime, name);
+    apply_writes(segment, restarted);
+    if (!restarted && k > 0 && !after_reset) begin
+      reg_write(ADDR_CONTROL, 32'h1);
+      restarted = 1;
+    end
+    if (restarted) begin
+      restarts++;
+    end
+    wait_restart_done();
+    read_baselines();
+    $display("%t %s: traffic", $realtime, name);
+    start_stream(segment, 0);
+    finish_stream(name);
+    measured_beats += beats_accepted;
+    measured_span += last_accept - first_accept + core_period;
+    check_meta(segment, name);
+  endtask
+
+  // Replay a segment from a cleared state up to a random beat, checking words as a prefix.
+  task automatic replay_until(segment_data segment, string name);
+    int cut;
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_restart_done();
+    cut = segment.beats.size() * (25 + $urandom_range(50)) / 100;
+    cut = (cut > 4000) ? 4000 : cut;
+    $display("%t %s: replay to beat %0d", $realtime, name, cut);
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    start_stream(segment, 1);
+    while (stream_run && beats_accepted < cut) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic end_replay(string name);
+    core_wait(100);
+    stream_run = 0;
+    stream_stop = 0;
+    beat_on_bus = 0;
+    grant_on_bus = 0;
+    report_check = 0;
+    if (tlast_pending >= 0) begin
+      $display("%t %s: the word before the cut lost its tlast", $realtime, name);
+    end
+    tlast_pending = -1;
+    ready_mode = READY_ALWAYS;
+    $display("%t %s: cut after %0d beats, %0d words matched the expected prefix, %0d mismatches",
+             $realtime, name, beats_accepted, word_index, word_mismatches);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic pulse_core_reset(realtime length);
+    core_rst_n = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+    shadow_reset();
+  endtask
+
+  task automatic pulse_sample_reset(int periods);
+    @(negedge sample_clk);
+    #(1.0);
+    sample_rst_n = 1'b0;
+    #(periods * SAMPLE_PERIOD);
+    sample_rst_n = 1'b1;
+  endtask
+
+  // Assert the fabric reset now, and release it just after a fabric edge at least two periods later.
+  task automatic pulse_fabric_reset(int periods);
+    realtime start;
+    start = $realtime;
+    fabric_rst_n = 1'b0;
+    #(periods * FABRIC_PERIOD - 1.0);
+    @(posedge fabric_clk);
+    #(0.5);
+    fabric_rst_n = 1'b1;
+    $display("%t fabric reset of %0.1f ns released", $realtime, $realtime - start);
+  endtask
+
+  task automatic wait_fabric_observe();
+    @(posedge fabric_clk);
+    #(DRIVE);
+  endtask
+
+  // Poll rather than wait on the resets: in Verilator a wait on a reset hides its next falling edge from the design.
+  task automatic await_release_core();
+    while (!core_rst_n) begin
+      #(0.1);
+    end
+  endtask
+
+  task automatic await_release_fabric();
+    while (!fabric_rst_n) begin
+      #(0.1);
+    end
+  endtask
+
+  // Return at a point where an address phase driven now is sampled by the next fabric edge.
+  task automatic first_cycle_start();
+    if (last_fabric_edge + FABRIC_PERIOD - $realtime >= 2.0) begin
+      #(0.5);
+    end else begin
+      wait_fabric_observe();
+    end
+  endtask
+
+  // Core reset in the middle of a report, with a register read waiting.
+  task automatic cut_with_core_reset(string name, bit all_domains);
+    bit          error;
+    bit          aborted;
+    logic [31:0] data;
+    logic [31:0] config_before;
+    int          count;
+    int          cycles;
+
+    ready_mode = READY_LOW;
+    cycles = 0;
+    while (rpt_tvalid !== 1'b1 && cycles < 400) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    core_wait($urandom_range(6));
+    config_before = config_value;
+    count = ahb_address_count;
+    fork
+      begin
+        ahb_transfer(0, ADDR_CONFIG, 32'h0, 3'd2, 0, error, data, aborted);
+      end
+      begin
+        while (ahb_address_count == count) begin
+          @(posedge fabric_clk);
+        end
+        repeat ($urandom_range(1)) begin
+          @(posedge fabric_clk);
+        end
+        @(negedge fabric_clk);
+        #(FABRIC_PERIOD / 2.0 - 0.3);
+        $display("%t %s: core reset%s with rpt_tvalid %b and a CONFIG read waiting", $realtime, name,
+                 all_domains ? " with sample and fabric resets" : "", rpt_tvalid);
+        if (all_domains) begin
+          fork
+            pulse_core_reset(CORE_RESET_MIN);
+            pulse_sample_reset(3);
+            pulse_fabric_reset(2);
+          join
+        end else begin
+          pulse_core_reset(CORE_RESET_MIN);
+        end
+      end
+    join
+    if (!aborted && !error && data !== config_before) begin
+      fail($sformatf("%s: read waiting across the core reset ended OKAY with %h, CONFIG was %h", name, data, config_before));
+    end
+    if (aborted) begin
+      $display("%t %s: the waiting read was cut by the fabric reset", $realtime, name);
+    end else begin
+      $display("%t %s: the waiting read ended with %0s", $realtime, name, error ? "ERROR" : "OKAY");
+    end
+    end_replay(name);
+
+    // access in the first fabric cycle after the reset
+    first_cycle_start();
+    ahb_transfer(0, ADDR_CONFIG, 32'h0, 3'd2, 1, error, data, aborted);
+    if (aborted || (!error && data !== CONFIG_RESET)) begin
+      fail($sformatf("%s: first CONFIG read after the reset: %s %h", name, aborted ? "no response" : "OKAY", data));
+    end
+    wait_core_visible();
+    reg_expect(ADDR_CONFIG, CONFIG_RESET, "CONFIG after core reset");
+
+    // The ingress stays closed during the clearing walk.
+    cycles = 0;
+    while (cycles < 300) begin
+      @(posedge core_clk);
+      #(DRIVE);
+      if (sc_tready === 1'b1) begin
+        fail("sc_tready is high during the clearing walk after core reset");
+        break;
+      end
+      cycles++;
+    end
+  endtask
+
+  // A restart-starting write while the pipeline still holds traffic.
+  task automatic cut_with_restart(segment_data next, string name);
+    logic [15:0] address;
+    logic [31:0] data;
+    address = ADDR_SID;
+    data = sid_value ^ 32'h1;
+    foreach (next.write_address[i]) begin
+      if ((next.write_address[i] == ADDR_SID && (next.write_data[i] & 32'h3FFF) != sid_value)
+          || (next.write_address[i] == ADDR_WINDOW && (next.write_data[i] & 32'h0FF0) != window_value)) begin
+        address = next.write_address[i];
+        data = next.write_data[i];
+        break;
+      end
+    end
+    stop_stream();
+    $display("%t %s: write %h to %h with traffic in flight", $realtime, name, data, address);
+    reg_write(address, data);
+    wait_restart_done();
+    end_replay(name);
+
+    // Restore what the next segment does not write itself.
+    if (address == ADDR_SID) begin
+      reg_write(ADDR_SID, sid_value);
+    end else begin
+      reg_write(ADDR_WINDOW, window_value);
+    end
+  endtask
+
+  // Core reset across every cycle of a register access.
+  task automatic sweep_core_reset(int steps);
+    bit          error;
+    bit          aborted;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    bit          write;
+    int          count;
+    int          okay = 0;
+    int          refused = 0;
+
+    $display("%t core reset swept across a register access, %0d steps", $realtime, steps);
+    for (int step = 0; step < steps; step++) begin
+      old_value = 32'h0100 + step;
+      reg_write(ADDR_SID, old_value);
+      write = step[0];
+      count = ahb_address_count;
+      fork
+        begin
+          ahb_transfer(write, ADDR_SID, 32'h2000 + step, 3'd2, 0, error, data, aborted);
+        end
+        begin
+          while (ahb_address_count == count) begin
+            @(posedge fabric_clk);
+          end
+          #(step * 7.3 + 0.37);
+          pulse_core_reset(CORE_RESET_MIN + (step % 3) * 3.1);
+        end
+      join
+      if (aborted) begin
+        fail($sformatf("sweep step %0d: the access got no response", step));
+      end else if (error) begin
+        refused++;
+      end else begin
+        okay++;
+        if (!write && data !== old_value) begin
+          fail($sformatf("sweep step %0d: read of SID ended OKAY with %h, SID was %h", step, data, old_value));
+        end
+      end
+
+      // access in the first fabric cycle after the reset
+      await_release_core();
+      first_cycle_start();
+      ahb_transfer(0, ADDR_SID, 32'h0, 3'd2, 1, error, data, aborted);
+      if (aborted || (!error && data !== 32'h0)) begin
+        fail($sformatf("sweep step %0d: first SID read after the reset: %s %h", step, aborted ? "no response" : "OKAY", data));
+      end
+
+      // An interrupted write must not land after the reset.
+      wait_core_visible();
+      reg_expect(ADDR_SID, 32'h0, "SID after an access cut by core reset");
+    end
+    $display("%t core reset sweep: %0d accesses ended OKAY, %0d with ERROR", $realtime, okay, refused);
+  endtask
+
+  // Fabric reset across every cycle of a register access, then the first access after it.
+  task automatic sweep_fabric_reset(int steps);
+    bit          error;
+    bit          aborted;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit          write;
+    int          count;
+    int          kind;
+
+    $display("%t fabric reset swept across a register access, %0d steps", $realtime, steps);
+    for (int step = 0; step < steps; step++) begin
+      old_value = 32'h0200 + step;
+      new_value = 32'h3000 + step;
+      reg_write(ADDR_SID, old_value);
+      write = (step % 3) == 1;
+      count = ahb_address_count;
+      fork
+        begin
+          ahb_transfer(write, write ? ADDR_SID : ADDR_CONFIG, new_value, 3'd2, 0, error, data, aborted);
+        end
+        begin
+          while (ahb_address_count == count) begin
+            @(posedge fabric_clk);
+          end
+          #(step * 6.7 + 0.37);
+          pulse_fabric_reset(2);
+        end
+      join
+      if (!aborted && (error || (!write && data !== config_value))) begin
+        fail($sformatf("fabric sweep step %0d: access ended %s %h", step, error ? "ERROR" : "OKAY", data));
+      end
+
+      // first transfer in the cycle after the release
+      await_release_fabric();
+      first_cycle_start();
+      kind = step % 3;
+      case (kind)
+        0: ahb_transfer(0, ADDR_ID, 32'h0, 3'd2, 1, error, data, aborted);
+        1: ahb_transfer(0, ADDR_SID, 32'h0, 3'd2, 1, error, data, aborted);
+        default: ahb_transfer(1, ADDR_WINDOW, window_value, 3'd2, 1, error, data, aborted);
+      endcase
+      if (aborted || error) begin
+        fail($sformatf("fabric sweep step %0d: first access after the fabric reset ended with %s", step,
+                       aborted ? "no response" : "ERROR"));
+      end else if (kind == 0 && data !== ID_VALUE) begin
+        fail($sformatf("fabric sweep step %0d: first read after the fabric reset gave ID %h", step, data));
+      end else if (kind == 1 && data !== old_value && !(write && data === new_value)) begin
+        fail($sformatf("fabric sweep step %0d: first read after the fabric reset gave SID %h, expected %h", step, data, old_value));
+      end
+      reg_read(ADDR_SID, data);
+      if (data !== old_value && !(write && data === new_value)) begin
+        fail($sformatf("fabric sweep step %0d: SID reads %h, expected %h", step, data, old_value));
+      end
+    end
+    sid_value = 32'h0;
+    reg_write(ADDR_SID, 32'h0);
+    wait_restart_done();
+  endtask
+
+  // A long core reset seen from the fabric side.
+  task automatic hold_core_reset();
+    logic [31:0] data;
+    int          polls;
+
+    $display("%t long core reset: fabric side answers, core side refuses", $realtime);
+    core_rst_n = 1'b0;
+    polls = 0;
+    data = 32'h0;
+    while (data !== 32'h1 && polls < 20) begin
+      reg_read(ADDR_CORE_STATUS, data);
+      polls++;
+    end
+    if (data !== 32'h1) begin
+      fail($sformatf("CORE_STATUS reads %h during a core reset", data));
+    end
+    reg_expect(ADDR_ID, ID_VALUE, "ID during core reset");
+    expect_error(0, ADDR_CONFIG, 3'd2, "CONFIG read during core reset");
+    expect_error(1, ADDR_SID, 3'd2, "SID write during core reset");
+    expect_error(0, ADDR_PROFILE, 3'd2, "PROFILE read during core reset");
+    core_wait(40);
+    core_rst_n = 1'b1;
+    shadow_reset();
+    wait_core_visible();
+    reg_expect(ADDR_SID, 32'h0, "SID after a write refused in core reset");
+    wait_restart_done();
+  endtask
+
+  // Register reads on the fabric side with fabric resets between them.
+  bit hammer_run = 0;
+  bit hammer_busy = 0;
+  int hammer_reads = 0;
+
+  task automatic fabric_hammer();
+    bit          error;
+    bit          aborted;
+    bit          first;
+    logic [31:0] data;
+    int          pick;
+
+    hammer_busy = 1;
+    first = 0;
+    while (hammer_run) begin
+      if (!fabric_rst_n) begin
+        await_release_fabric();
+        first_cycle_start();
+        first = 1;
+      end
+      pick = $urandom_range(4);
+      case (pick)
+        0: ahb_transfer(0, ADDR_ID, 32'h0, 3'd2, first, error, data, aborted);
+        1: ahb_transfer(0, ADDR_CONFIG, 32'h0, 3'd2, first, error, data, aborted);
+        2: ahb_transfer(0, ADDR_SID, 32'h0, 3'd2, first, error, data, aborted);
+        3: ahb_transfer(0, ADDR_CORE_STATUS, 32'h0, 3'd2, first, error, data, aborted);
+        default: ahb_transfer(0, ADDR_SYMBOLS, 32'h0, 3'd2, first, error, data, aborted);
+      endcase
+      if (!aborted) begin
+        hammer_reads++;
+        if (error) begin
+          fail($sformatf("read %0d during traffic ended with ERROR%s", pick, first ? " right after fabric reset" : ""));
+        end else if ((pick == 0 && data !== ID_VALUE) || (pick == 1 && data !== config_value)
+                     || (pick == 2 && data !== sid_value) || (pick == 3 && data !== 32'h0 && !first)) begin
+          fail($sformatf("read %0d during traffic gave %h%s", pick, data, first ? " right after fabric reset" : ""));
+        end
+      end
+      first = 0;
+    end
+    hammer_busy = 0;
+  endtask
+
+  // Host writes to the profile entries the lookup is reading, flipping only the reserved bit.
+  int race_writes = 0;
+
+  task automatic race_write(logic [15:0] address, logic [31:0] data);
+    reg_write(address, data);
+    shadow_write(address, data);
+    race_writes++;
+  endtask
+
+  task automatic profile_hammer(segment_data segment);
+    int offset;
+    int entry;
+    int line;
+
+    hammer_busy = 1;
+    line = 0;
+    while (hammer_run) begin
+
+      // next write of the listed pass
+      if (segment.race_address.size() > 0) begin
+        race_write(segment.race_address[line], segment.race_data[line]);
+        line = (line + 1) % segment.race_address.size();
+      end
+
+      // toggle an entry a few beats ahead of the lookup
+      offset = -1;
+      if (beat_next < stream_beats.size()) begin
+        offset = int'(stream_beats[beat_next][59:48]) - int'(window_value);
+      end
+      entry = offset + 2 * $urandom_range(14) + $urandom_range(1);
+      if (offset >= 0 && entry < 2048 && profile_known[entry]) begin
+        race_write(ADDR_PROFILE + 16'(entry * 4), {24'h0, profile_shadow[entry] ^ 8'h80});
+      end else begin
+        core_wait(1);
+      end
+    end
+
+    // Finish the listed pass, which ends on the original values.
+    while (line != 0) begin
+      race_write(segment.race_address[line], segment.race_data[line]);
+      line = (line + 1) % segment.race_address.size();
+    end
+    hammer_busy = 0;
+  endtask
+
+  task automatic check_profile_shadow();
+    logic [31:0] data;
+    int          checked = 0;
+    for (int entry = 0; entry < 2048; entry += 7) begin
+      if (profile_known[entry]) begin
+        reg_read(ADDR_PROFILE + 16'(entry * 4), data);
+        if (data[7:0] !== profile_shadow[entry]) begin
+          fail($sformatf("PROFILE[%0d] reads %h, last new_value %h", entry, data[7:0], profile_shadow[entry]));
+        end
+        checked++;
+      end
+    end
+    $display("%t %0d profile entries read back", $realtime, checked);
+  endtask
+
+  // Sample resets while traffic runs.
+  bit sample_injector_run = 0;
+  int sample_resets = 0;
+
+  task automatic sample_injector();
+    while (sample_injector_run) begin
+      repeat ($urandom_range(30, 4)) begin
+        if (sample_injector_run) begin
+          #(100.0);
+        end
+      end
+      if (sample_injector_run) begin
+        pulse_sample_reset((sample_resets % 2 == 0) ? 3 : $urandom_range(40, 4));
+        sample_resets++;
+      end
+    end
+  endtask
+
+  // Fabric resets while register reads run.
+  int fabric_resets = 0;
+
+  task automatic fabric_injector();
+    while (hammer_run) begin
+      repeat ($urandom_range(40, 6)) begin
+        if (hammer_run) begin
+          #(100.0);
+        end
+      end
+      if (hammer_run) begin
+        pulse_fabric_reset((fabric_resets % 2 == 0) ? 2 : $urandom_range(8, 3));
+        fabric_resets++;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  task automatic run_plain();
+    for (int k = 0; k < segments.size(); k++) begin
+      run_segment(k, 0);
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": begin
+        run_plain();
+        if (measured_span > 0) begin
+          $display("FIGURE subcarrier_msps %0.2f", 2.0 * measured_beats / (measured_span / 1000.0));
+        end
+      end
+      "grant2_25k", "grant1_25k": begin
+        for (int k = 0; k < segments.size(); k++) begin
+          run_segment(k, 0);
+          foreach (stalls_per_symbol[i]) begin
+            int wanted;
+            wanted = (test_name == "grant2_25k" || i == 0) ? 0 : 4;
+            if (stalls_per_symbol[i] != wanted) begin
+              fail($sformatf("seg%0d symbol %0d: %0d stall cycles, expected %0d", k, i, stalls_per_symbol[i], wanted));
+            end
+          end
+          $display("%t seg%0d: %0d symbols, %0d stall cycles in all, by symbol: %p", $realtime, k, stalls_per_symbol.size(),
+                   stall_cycles, stalls_per_symbol);
+        end
+      end
+      "phase": begin
+        gap_percent = 10;
+        run_plain();
+      end
+      "grants": begin
+        run_plain();
+      end
+      "backpressure": begin
+        for (int k = 0; k < segments.size(); k++) begin
+          ready_mode = (k % 2 == 0) ? READY_STRETCH : READY_RANDOM;
+          ready_percent = 30;
+          gap_percent = 5;
+          run_segment(k, 0);
+          ready_mode = READY_ALWAYS;
+        end
+      end
+      "profile_race": begin
+        for (int k = 0; k < segments.size(); k++) begin
+          segment_data segment;
+          bit          restarted;
+          segment = segments[k];
+          apply_writes(segment, restarted);
+          if (!restarted && k > 0) begin
+            reg_write(ADDR_CONTROL, 32'h1);
+          end
+          wait_restart_done();
+          read_baselines();
+          $display("%t seg%0d: traffic with host profile writes", $realtime, k);
+          hammer_run = 1;
+          start_stream(segment, 0);
+          fork
+            finish_stream($sformatf("seg%0d", k));
+            profile_hammer(segment);
+          join_any
+          hammer_run = 0;
+          while (hammer_busy) begin
+            @(posedge fabric_clk);
+          end
+          check_meta(segment, $sformatf("seg%0d", k));
+          check_profile_shadow();
+        end
+        $display("%t %0d host profile writes raced the lookup", $realtime, race_writes);
+      end
+      "restart": begin
+        run_segment(0, 0);
+        for (int k = 1; k <= segments.size(); k++) begin
+          replay_until(segments[k - 1], $sformatf("seg%0d", k - 1));
+          cut_with_restart(segments[k % segments.size()], $sformatf("seg%0d", k - 1));
+          if (k < segments.size()) begin
+            run_segment(k, 0);
+          end else begin
+            run_segment(0, 0);
+          end
+        end
+      end
+      "reset_core": begin
+        run_segment(0, 0);
+        for (int k = 1; k <= segments.size(); k++) begin
+          replay_until(segments[k - 1], $sformatf("seg%0d", k - 1));
+          cut_with_core_reset($sformatf("seg%0d", k - 1), 0);
+          run_segment(k % segments.size(), 1);
+        end
+        hold_core_reset();
+        sweep_core_reset(36);
+      end
+      "reset_sample": begin
+        sample_injector_run = 1;
+        fork
+          run_plain();
+          sample_injector();
+        join_any
+        sample_injector_run = 0;
+        $display("%t %0d sample resets during traffic", $realtime, sample_resets);
+      end
+      "reset_fabric": begin
+        for (int k = 0; k < segments.size(); k++) begin
+          segment_data segment;
+          bit          restarted;
+          segment = segments[k];
+          apply_writes(segment, restarted);
+          if (!restarted && k > 0) begin
+            reg_write(ADDR_CONTROL, 32'h1);
+          end
+          wait_restart_done();
+          read_baselines();
+          $display("%t seg%0d: traffic with register reads and fabric resets", $realtime, k);
+          hammer_run = 1;
+          start_stream(segment, 0);
+          fork
+            finish_stream($sformatf("seg%0d", k));
+            fabric_hammer();
+            fabric_injector();
+          join_any
+          hammer_run = 0;
+          while (hammer_busy || !fabric_rst_n) begin
+            @(posedge fabric_clk);
+          end
+          core_wait(20);
+          check_meta(segment, $sformatf("seg%0d", k));
+          $display("%t seg%0d: %0d register reads, %0d fabric resets", $realtime, k, hammer_reads, fabric_resets);
+        end
+        sweep_fabric_reset(36);
+      end
+      "reset_all": begin
+        run_segment(0, 0);
+        for (int k = 1; k <= segments.size(); k++) begin
+          replay_until(segments[k - 1], $sformatf("seg%0d", k - 1));
+          cut_with_core_reset($sformatf("seg%0d", k - 1), 1);
+          run_segment(k % segments.size(), 1);
+        end
+      end
+      default: begin
+        fail({"unknown run '", test_name, "'"});
+      end
+    endcase
+  endtask
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("timeout_us=%f", timeout_us));
+    #(timeout_us * 1000.0);
+    $display("%t ERROR: watchdog: the run did not end within %0.0f us", $realtime, timeout_us);
+    $display("BENCH FAIL watchdog after %0.0f us", timeout_us);
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("cases=%s", cases_folder));
+    trace_ahb = $test$plusargs("trace_ahb");
+    seed = 0;
+    foreach (test_name[i]) begin
+      seed = seed * 31 + test_name[i];
+    end
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $timeformat(-9, 1, " ns", 12);
+    foreach (profile_known[i]) begin
+      profile_known[i] = 0;
+    end
+    $display("%t run %s, seed %0d, core period %0.3f ns", $realtime, test_name, seed, core_period);
+
+    load_segments();
+    power_on_reset();
+    if (errors == 0) begin
+      check_register_map();
+      run_test();
+    end
+
+    $display("%t capture bus: %0d words passed, %0d dropped in sample reset, %0d errors", $realtime,
+             capture_passed, capture_dropped, capture_errors);
+    $display("%t %0d report words, %0d AHB transfers (%0d ERROR), %0d restarts, %0d core cycles", $realtime,
+             words_total, ahb_transfers, ahb_errors_seen, restarts, core_cycles);
+    if (capture_errors > 0) begin
+      fail($sformatf("%0d capture bus errors", capture_errors));
+    end
+    if (errors > 0) begin
+      $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
