@@ -105,6 +105,8 @@ has passed on the current design.
      - serious
      - Coefficient of one while the received power is zero, probe symbols
        train with known values, untrained subcarriers reported as code 252.
+       The error power is seeded by the second update, so the error of the
+       untrained first decision never enters it.
      - model acquisition test, ``phase`` (acquisition with and without a
        probe)
      - open

@@ -544,7 +544,10 @@ Only subcarriers with ``upd`` = 1 are updated and written::
 
     k = clamp(WSHIFT, 1, 8)
     if count = 0:
-        (CI', CQ', P', v') = (sCI, sCQ, sP, sE)
+        (CI', CQ', P', v') = (sCI, sCQ, sP, 0)
+    else if count = 1:
+        X' = X - (X >> k) + (s >> k)     for (X, s) = (CI, sCI), (CQ, sCQ), (P, sP)
+        v' = sE
     else:
         X' = X - (X >> k) + (s >> k)     for (X, s) = (CI, sCI), (CQ, sCQ),
                                                      (P, sP), (v(E), sE)
@@ -553,12 +556,20 @@ Only subcarriers with ``upd`` = 1 are updated and written::
 ``{CQ', CI'}`` and ``{E', P'}`` are written to the address that was read.
 The sums fit their fields, so no saturation is needed.
 
+The error power is seeded by the second update, not the first. The first
+decision is made with the coefficient of one, and its error can be far larger
+than the noise. Weighted in from the first update, that error kept the MER
+reading low for about 160 symbols after a restart. With ``NTRAIN`` at its reset
+value of 2, the first MER that you see rests on an error measured with a
+trained coefficient. With ``NTRAIN`` set to 1 the first report shows code 251,
+because the error power is still zero.
+
 Training
 ~~~~~~~~
 
 After the clearing walk every state is zero. A subcarrier whose received power
 ``P`` is still zero uses a coefficient of one, and its first update replaces
-the state with the sample. A zero coefficient would make the first decision a
+the averages with the sample. A zero coefficient would make the first decision a
 fixed point of the update and lock the state to a false gain. A probe symbol
 (flagged in the grant) uses the known value (1024, 0) on every subcarrier, so
 it trains every coefficient whatever the channel. When the channel gain may

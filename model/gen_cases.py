@@ -10,8 +10,9 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel, Traffic, profile_byte, setup_registers
-from mer_model import (REG_CONTROL, REG_FREQ, REG_PHASE, REG_PROFILE, REG_SUBCARRIERS, REG_SYMBOLS,
-                       REG_GRANTS, Analyzer, config_word, lane_row, lane_update, run_segment)
+from mer_model import (REG_CONTROL, REG_FREQ, REG_GRANTS, REG_PHASE, REG_PROFILE, REG_REPORT_WORDS,
+                       REG_SUBCARRIERS, REG_SYMBOLS, Analyzer, config_word, lane_row, lane_update,
+                       run_segment)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -73,6 +74,7 @@ def write_segment(run, number, regs, traffic, analyzer, words, extra=None):
         ("symbols", analyzer.read_register(REG_SYMBOLS)),
         ("subcarriers", analyzer.read_register(REG_SUBCARRIERS)),
         ("grants_written", analyzer.read_register(REG_GRANTS)),
+        ("report_words", analyzer.read_register(REG_REPORT_WORDS)),
     ]
     with open(os.path.join(folder, "meta.txt"), "w") as handle:
         for key, value in meta:
@@ -88,12 +90,18 @@ def write_segment(run, number, regs, traffic, analyzer, words, extra=None):
     return len(traffic.beats), len(words)
 
 
+LEAD_IN_BEATS = 32
+
+
 def play(analyzer, regs, traffic):
     traffic.check_grant_margin()
+    first_symbol = next(number for number, (_, _, tlast) in enumerate(traffic.beats) if tlast) + 1
+    if first_symbol < LEAD_IN_BEATS:
+        raise ValueError("lead-in symbol of %d beats" % first_symbol)
     return run_segment(analyzer, regs, traffic.beats, traffic.grants)
 
 
-def lead_in(traffic, indices, beats=32):
+def lead_in(traffic, indices, beats=LEAD_IN_BEATS):
     # Hold the first frame back until the first grants have settled.
     repeats = -(-beats // len(indices))
     traffic.symbol((indices * repeats)[:max(beats, len(indices))])
@@ -140,15 +148,21 @@ def run_grant_25k(name, minislots):
     traffic = Traffic(rng, channel, profile, window=window, msize=1, sid=0x0B0B)
     indices = [window + first * 16 + 2 * k for k in range(8 * minislots)]
 
-    # four frames of four symbols, the first one a probe
+    # Open the first processed symbol with beats below the window when its
+    # symbols are shorter than the interlock. The lead-in leaves no stall
+    # before that symbol, and without the pad the symbol-start rule would
+    # hold the third processed symbol for the missing cycles.
+    pad = [window - 2 * k for k in range(max(0, 12 - len(indices)), 0, -1)]
+
+    # six frames of four symbols, the first one a probe
     traffic.grant(first, minislots, frame=0, probe=1, at=0)
     lead_in(traffic, indices)
     for frame in range(6):
         if frame:
             traffic.grant(first, minislots, frame=frame, at=traffic.frame_starts[-1] + 1)
         for position in range(4):
-            traffic.symbol(indices, frame_start=position == 0, burst_start=frame == 0 and position == 0,
-                           burst_end=frame == 5 and position == 3)
+            traffic.symbol((pad if frame == 0 and position == 0 else []) + indices, frame_start=position == 0,
+                           burst_start=frame == 0 and position == 0, burst_end=frame == 5 and position == 3)
 
     analyzer = Analyzer()
     regs = setup_registers(config_word(msize=1, report_every=4), 0x0B0B, window, profile)
@@ -320,12 +334,15 @@ def run_restart():
     return results
 
 
-def run_reset(name, seed):
+def run_reset(name, seed, core_reset):
     rng = np.random.default_rng(seed)
     profile = mixed_profile(rng, 64)
+    analyzer = Analyzer()
     results = []
     for number in range(2):
-        analyzer = Analyzer()
+        # A core reset clears the counters, a restart only SYMBOLS
+        if number and core_reset:
+            analyzer.reset()
         traffic = simple_traffic(rng, profile, 0x0300 + number, 10)
         regs = setup_registers(config_word(report_every=2), 0x0300 + number, 0, profile)
         words = play(analyzer, regs, traffic)
@@ -407,10 +424,10 @@ def main():
     run_backpressure()
     run_profile_race()
     run_restart()
-    run_reset("reset_core", 170)
-    run_reset("reset_sample", 171)
-    run_reset("reset_fabric", 172)
-    run_reset("reset_all", 173)
+    run_reset("reset_core", 170, core_reset=True)
+    run_reset("reset_sample", 171, core_reset=False)
+    run_reset("reset_fabric", 172, core_reset=False)
+    run_reset("reset_all", 173, core_reset=True)
     lane_vectors(trace)
 
 

@@ -204,8 +204,13 @@ def update(state, sample, wshift):
     new_ci = np.where(first, sample_ci, ci - (ci >> shift) + (sample_ci >> shift))
     new_cq = np.where(first, sample_cq, cq - (cq >> shift) + (sample_cq >> shift))
     new_power = np.where(first, sample_power, power - (power >> shift) + (sample_power >> shift))
+
+    # Seed the error power from the second update. The first decision uses
+    # the unity coefficient, and its error would hold the MER down for many
+    # symbols.
     error = from_float(error_word & 0x3FFF)
-    new_error = np.where(first, sample_error, error - (error >> shift) + (sample_error >> shift))
+    weighted = error - (error >> shift) + (sample_error >> shift)
+    new_error = np.select([first, count == 1], [0, sample_error], weighted)
 
     # repack the error power with its count
     new_count = np.minimum(count + 1, 3)
@@ -311,6 +316,7 @@ class Analyzer:
         self.config = Config()
         self.sid = 0
         self.window = 0
+        self.counters = {"subcarriers": 0, "grants": 0, "report_words": 0}
         self.restart()
 
     def restart(self):
@@ -324,7 +330,6 @@ class Analyzer:
         self.freq = 0
         self.thetas = []
         self.state = np.zeros((4, WINDOW_SIZE), dtype=np.int64)
-        self.counters = {"subcarriers": 0, "grants": 0, "report_words": 0}
         self.words = []
         self.symbol = None
         self.pending = []

@@ -13,11 +13,15 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import tables
 from channel import Channel, Traffic, profile_byte, setup_registers
-from mer_model import (Analyzer, coefficient, config_word, from_float, mer_code, rotate,
-                       run_segment, slice_decision, to_float, vector_angle)
+from mer_model import (Analyzer, coefficient, config_word, from_float, lane_update, mer_code, rotate,
+                       run_segment, samples, slice_decision, to_float, vector_angle)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TURN = 65536
+
+# latest symbol by which the acquisition runs must read within 1 dB
+ACQUIRED_PROBE = 64
+ACQUIRED_NO_PROBE = 96
 
 # offset of the loop demonstrations, in turns a symbol (about 100 Hz at 25 us)
 OFFSET = 0.0025
@@ -188,6 +192,49 @@ def test_mer_code():
     check(int(mer_code((1 << 14) | 100, 1, 0, 4)) != 252, "NTRAIN 0 acts as 1")
     check(int(mer_code((3 << 14) | 100, 0, 2, 4)) == 252, "excluded")
     print("  MER code within one step of 40*log10(16*Es/v) for every class")
+
+
+def test_update_seeding():
+    rng = np.random.default_rng(16)
+    count = 2000
+    yi = rng.integers(-3000, 3000, count)
+    yq = rng.integers(-3000, 3000, count)
+    fields = (rng.integers(1, 13, count), np.zeros(count, dtype=np.int64), np.zeros(count, dtype=np.int64),
+              np.zeros(count, dtype=np.int64))
+    wshift = 4
+    state = tuple(np.zeros(count, dtype=np.int64) for _ in range(4))
+
+    # first update: averages take the sample, error power stays zero
+    first = lane_update((yi, yq), fields, state, wshift)
+    ci, cq, power, error_word = first["state"]
+    sample_ci, sample_cq, sample_power, _ = samples(yi, yq, *first["d"], *first["e"])
+    check(np.all(error_word == 1 << 14), "first update left an error power")
+    check(np.all(ci == sample_ci) and np.all(cq == sample_cq) and np.all(power == sample_power),
+          "first update did not take the sample")
+
+    # second update: averages weighted, error power takes the sample
+    second = lane_update((yi, yq), fields, first["state"], wshift)
+    ei, eq = second["e"]
+    sample_ci, _, _, sample_error = samples(yi, yq, *second["d"], ei, eq)
+    check(np.all(second["state"][3] == (2 << 14) | to_float(sample_error)), "second update did not seed the error power")
+    check(np.all(second["state"][0] == ci - (ci >> wshift) + (sample_ci >> wshift)), "second update did not weight CI")
+
+    # third update: error power weighted
+    third = lane_update((yi, yq), fields, second["state"], wshift)
+    ei, eq = third["e"]
+    error = from_float(second["state"][3] & 0x3FFF)
+    sample_error = 16 * (ei * ei + eq * eq)
+    weighted = to_float(error - (error >> wshift) + (sample_error >> wshift))
+    check(np.all(third["state"][3] == (3 << 14) | weighted), "third update did not weight the error power")
+
+    # a stale error power under count 1 is replaced, not weighted
+    stale = tuple(np.array([value]) for value in (100, -40, 300, (1 << 14) | 0x2FFF))
+    step = lane_update((np.array([900]), np.array([-200])), (np.array([4]), np.array([0]), np.array([0]),
+                       np.array([0])), stale, wshift)
+    ei, eq = step["e"]
+    check(int(step["state"][3][0]) == (2 << 14) | int(to_float(16 * (ei * ei + eq * eq))[0]),
+          "count 1 weighted a stale error power")
+    print("  error power zero after the first update, seeded by the second, weighted from the third")
 
 
 # ---------------------------------------------------------------- runs
@@ -378,6 +425,7 @@ def test_acquisition():
     print("  probe, gain 0.6 at 40 degrees: within 1 dB from symbol %s, shortfall %.2f dB at symbol %d"
           % (reached, shortfall, last))
     check(abs(shortfall) <= 1.0, "probe acquisition off by %.2f dB" % shortfall)
+    check(reached is not None and reached <= ACQUIRED_PROBE, "probe acquisition reached 1 dB at symbol %s" % reached)
 
     # without a probe, loadings up to 16-QAM on a pre-equalized channel
     profile = {k: (v if v & 0x10 else profile_byte(loading=(k // 8) % 4 + 1)) for k, v in profile.items()}
@@ -394,6 +442,8 @@ def test_acquisition():
     print("  no probe, loadings 1 to 4, gain 0.95 at 8 degrees: within 1 dB from symbol %s, "
           "shortfall %.2f dB at symbol %d" % (reached, shortfall, last))
     check(abs(shortfall) <= 1.0, "acquisition without probe off by %.2f dB" % shortfall)
+    check(reached is not None and reached <= ACQUIRED_NO_PROBE,
+          "acquisition without probe reached 1 dB at symbol %s" % reached)
 
 
 TESTS = [
@@ -405,6 +455,7 @@ TESTS = [
     test_coefficient,
     test_float,
     test_mer_code,
+    test_update_seeding,
     test_report_framing,
     test_batching,
     test_phase_loop,

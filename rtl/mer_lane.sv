@@ -301,7 +301,7 @@ module mer_lane
     s3_cq_keep <= s2_first ? '0 : s2_state.cq - 16'($signed(s2_state.cq) >>> stage_shift[2]);
     s3_p_keep <= s2_first ? '0 : s2_state.p - (s2_state.p >> stage_shift[2]);
     s3_p_sample <= s2_first ? 16'(s2_square >> 9) : 16'(s2_square >> (5'd9 + 5'(stage_shift[2])));
-    s3_error_value <= s2_first ? '0 : error_value(s2_state.e[13:0]);
+    s3_error_value <= s2_state.e[15] ? error_value(s2_state.e[13:0]) : '0;
   end
 
   // Cycle 3: coefficient products in carry-save form
@@ -636,8 +636,11 @@ module mer_lane
   logic [8:0]  leading_window;
   logic [47:0] shifted_total;
   logic [1:0]  new_count;
+  logic [13:0] new_error;
 
-  assign power_shift = s9_first ? 4'd0 : stage_shift[9];
+  // Leave the error power at zero after the first update and load the second sample unweighted,
+  // because the first decision is made with the unity coefficient.
+  assign power_shift = s9_count[1] ? stage_shift[9] : 4'd0;
   assign total_length = bit_length48(s9_power_total);
   assign new_length = (total_length > 6'(power_shift)) ? total_length - 6'(power_shift) : 6'd0;
   assign shifted_total = s9_power_total >> power_shift;
@@ -660,6 +663,7 @@ module mer_lane
   end
 
   assign new_count = (s9_count == 2'd3) ? 2'd3 : s9_count + 2'd1;
+  assign new_error = s9_first ? 14'd0 : {new_exponent, new_fraction};
 
   // Register the write and clear the state on request. The write lands at the edge that ends cycle 10,
   // so a read of the same address must come at least 12 cycles after the previous one. A clear write
@@ -678,7 +682,7 @@ module mer_lane
       write_state <= '0;
     end else begin
       write_addr <= stage_addr[9];
-      write_state <= {new_count, new_exponent, new_fraction, s9_p_new, s9_cq_new, s9_ci_new};
+      write_state <= {new_count, new_error, s9_p_new, s9_cq_new, s9_ci_new};
     end
   end
 

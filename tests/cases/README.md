@@ -8,7 +8,7 @@ Each run of the top testbench has its own folder, and each segment of a run has 
 |---|---|---|---|---|---|
 | workload | seg0 | 13,472 | 24 | 2,884 | 1,920 subcarriers a symbol, window start 0, all 240 minislots granted, a probe frame, loadings 1 to 12, pilots, excluded entries, report every 4th symbol and at burst end |
 | grant2_25k | seg0 | 416 | 6 | 66 | MSIZE 1, two-minislot grant, 16 beats a symbol, window start 0x400 |
-| grant1_25k | seg0 | 224 | 6 | 36 | MSIZE 1, one-minislot grant, 8 beats a symbol |
+| grant1_25k | seg0 | 228 | 6 | 36 | MSIZE 1, one-minislot grant, 8 processed beats a symbol |
 | phase | seg0 | 1,088 | 9 | 450 | acquisition without a probe, offset of 0.002 turn a symbol, two bursts back to back, a frame without pilots, full-scale inputs |
 | phase | seg1 | 1,088 | 9 | 450 | restart through CONTROL, acquisition with a probe, offset of -0.003 turn a symbol, channel phase of -70 degrees |
 | grants | seg0 | 1,320 | 12 | 156 | several grants a frame, next frame's grants early, grants for the frame after next held at the head, other SIDs, a frame without grants, indices below and above the window |
@@ -28,17 +28,34 @@ Each run of the top testbench has its own folder, and each segment of a run has 
 | `meta.txt` | `key value` in decimal |
 | `race.txt` | profile_race only, same format as `regs.txt` |
 
-The keys of `meta.txt` are `beats`, `grants` and `words` (line counts of the files), then the register values after the segment: `freq` (FREQ as a signed number), `phase` (PHASE), `symbols` (SYMBOLS), `subcarriers` (SUBCARRIERS) and `grants_written` (GRANTS). The model clears every counter at a restart, because only CONFIG, SID and WINDOW keep their values over one.
+The keys of `meta.txt` are `beats`, `grants` and `words` (line counts of the files), then the register values after the segment: `freq` (FREQ as a signed number), `phase` (PHASE), `symbols` (SYMBOLS), `subcarriers` (SUBCARRIERS), `grants_written` (GRANTS) and `report_words` (REPORT_WORDS).
 
 Every `regs.txt` writes SID, so each segment starts with a restart even when the core was not reset. A segment writes the profile entries and the CONFIG value that it uses, except restart/seg1, which writes only SID and keeps the profile and CONFIG of seg0.
+
+A restart clears SYMBOLS, FREQ and PHASE, but SUBCARRIERS, GRANTS and REPORT_WORDS are cleared only by a core reset. Their values in `meta.txt` therefore add up over the segments of a run, from the last segment that starts with a core reset, as if the segments were played back to back. The model assumes the following resets at the start of each segment:
+
+| Run | seg0 | seg1 |
+|---|---|---|
+| reset_core, reset_all | core reset | core reset |
+| every other run | core reset | restart only |
+
+A testbench that plays other traffic after the last core reset, such as the partial replay ahead of each restart in the restart run, must compare the rise of each counter instead. The rise during a segment is its own value minus that of the segment before, or the value itself when the segment starts with a core reset. STALLS is not in `meta.txt`, because the model has no cycle timing.
 
 ## Timing rules the vectors follow
 
 The words do not depend on the cycle in which a grant or a host write lands, provided that the vectors keep these rules:
 
-- Each segment opens with a lead-in symbol of at least 32 beats and no frame start. Its beats are never processed (both maps are empty after a restart), but it counts as symbol 0.
+- Each segment opens with a lead-in symbol of at least 32 beats and no frame start. Its beats are never processed (both maps are empty after a restart), but it counts as symbol 0. The generator stops with an error if a lead-in is shorter.
 - A grant whose parity equals that of a frame start is offered at least 24 beats before that frame start beat.
 - Every symbol ends with `tlast`, and every reported minislot is complete.
+
+## Stalls in grant1_25k
+
+The grant1_25k traffic revisits the same 8 beats in every symbol, so the interlock holds the start beat of every symbol that follows a processed symbol for exactly 4 cycles (12 - 8). Symbol 0 (the lead-in) is not processed, so symbol 1 starts without a stall. Symbols 2 to 24 each start after exactly 4 stall cycles, 92 in all, and no beat inside a symbol is held. Count a stall cycle against the symbol of the beat that is waiting.
+
+Symbol 1 opens with 4 beats below the window (indices 0x3F8 to 0x3FE), ahead of its 8 processed beats. They take the place of the stall that the lead-in boundary lacks. Without them, the start of symbol 3 would wait for the phase tracker to finish the lead-in, which costs about 4 more cycles. These 4 beats are unprocessed, so they do not count towards the interlock: the boundary after symbol 1 still costs 12 - 8 = 4 cycles. grant2_25k has no stall at any boundary.
+
+## Profile writes during traffic
 
 The host writes of `race.txt` toggle only bit 7 of each entry, which the lookup ignores. The expected words are therefore the same whether a write lands before or after the lookup of its entry. The list ends with the original values, so a read-back after a whole pass matches `regs.txt`. You can replay the list as often as the traffic lasts.
 
