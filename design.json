@@ -72,7 +72,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 19,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
