@@ -72,7 +72,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 19,
+    "seconds": 23,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

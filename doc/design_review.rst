@@ -12,7 +12,9 @@ specification and the interface document.
 Bench runs are those of ``tb/mer_tb.sv`` (``+test=NAME``). Model tests are in
 ``model/test_model.py``, unit tests are the ``*-test`` targets, and the
 floorplan check runs in ``flow-ci``. Status is ``open`` until the covering run
-has passed on the current design.
+has passed on the current design. A ``passed`` status rests on the unit tests
+and on ``signoff run signoff/mer.toml --only design,bench``, all twelve runs
+passing with every report word equal to the model's.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +67,7 @@ has passed on the current design.
        request seen low since its reset ended.
      - ``reset_core``, ``reset_all`` (reset in each cycle of a transfer,
        access in the first cycle after), ``fabric-test``
-     - open
+     - passed
    * - DR-5
      - A marked symbol produces 1.25 words per cycle, and the FIFO stops the
        ingress only when full, with at least 14 words still in the pipeline.
@@ -75,7 +77,7 @@ has passed on the current design.
        header word per packet. The FIFO stops the ingress at a threshold
        equal to the words still in flight.
      - ``backpressure``, ``workload`` (``subcarrier_msps``)
-     - open
+     - passed
    * - DR-6
      - The host rewrites the profile entry that a lookup reads in the same
        cycle. The macro returns an undefined byte (a loading of 13 to 15 or
@@ -84,7 +86,7 @@ has passed on the current design.
      - The host write is held for the cycle in which the lookup reads the
        same address, and the lookup gets the old entry.
      - ``profile_race``, ``grant-test``
-     - open
+     - passed
    * - DR-7
      - The loop compared each symbol's equalized pilot sum with the previous
        one. The coefficients absorb a steady rotation, so the sums match and
@@ -96,7 +98,7 @@ has passed on the current design.
        *n* - 3, no correction from a symbol without pilots, angle 0 for a zero
        sum.
      - model loop test (MER within 1 dB of the offset-free run), ``phase``
-     - open
+     - passed
    * - DR-8
      - After the clear a 16-QAM subcarrier starts from a zero coefficient.
        Its first decision is a fixed point of the update, the state locks to
@@ -109,7 +111,7 @@ has passed on the current design.
        untrained first decision never enters it.
      - model acquisition test, ``phase`` (acquisition with and without a
        probe)
-     - open
+     - passed
    * - DR-9
      - A frame carries two grants (minislots 10 to 11 and 40 to 43). A FIFO
        shows only its head, so one grant is lost for the frame, and grants
@@ -118,13 +120,13 @@ has passed on the current design.
      - Grant FIFO into a map of 256 minislots in two copies, swapped at the
        frame start.
      - ``grants``, ``grant-test``
-     - open
+     - passed
    * - DR-10
      - At 25 kHz spacing indices reach about 3,800, beyond the 2,048 states.
      - minor
      - Window start register, subcarriers outside the window dropped.
      - ``grants`` (indices outside the window at 25 kHz)
-     - open
+     - passed
    * - DR-11
      - A core reset while ``rpt_tvalid`` waits drops ``rpt_tlast``, and the
        DMA merges two packets.
@@ -132,7 +134,7 @@ has passed on the current design.
      - Header word at the start of every packet. The behaviour is stated in
        the interface document.
      - ``reset_core`` (reset in the middle of a packet)
-     - open
+     - passed
    * - DR-12
      - AHB-Lite needs ``ahb_hreadyout`` high in reset, and ``cap_in`` has no
        ready.
@@ -141,7 +143,7 @@ has passed on the current design.
        Capture words during the sample reset and the two cycles after it are
        dropped.
      - ``reset_fabric``, ``reset_sample``, ``fabric-test``
-     - open
+     - passed
    * - DR-13
      - ``scan_out`` is driven by functional flops but unconstrained in
        ``func``.
@@ -156,14 +158,14 @@ has passed on the current design.
      - The base flow keeps a hold margin at the fast corner, so the ECO stays
        within 3% of the cells.
      - ECO run record (cells added)
-     - open
+     - open (no ECO yet)
    * - DR-15
      - A full-scale input rotated by 45 degrees needs 14 bits before gain
        compensation.
      - minor
      - CORDIC datapath 14 bits wide.
      - ``phase`` (full-scale corner inputs), ``phase-test``
-     - open
+     - passed
    * - DR-16
      - The SRAM address and mask pins carry a 40 ps transition limit that no
        cell can meet.
@@ -171,7 +173,7 @@ has passed on the current design.
      - Listed as macro pins with that reason. The flow uses a run-time copy
        of the Liberty view without the limit.
      - sign-off electrical check
-     - open
+     - open (no routed run yet)
    * - DR-17
      - Error power in 16-bit fixed point cannot span 5 to 50 dB of MER in
        0.25 dB steps.
@@ -179,13 +181,13 @@ has passed on the current design.
      - Floating format with a 5-bit exponent, aligned in the weighting stage.
      - ``lane-test`` against model vectors at both ends of the MER range,
        model float test
-     - open
+     - passed
    * - DR-18
      - The capture budgets were rounded up by 27 ps.
      - minor
      - 4.17 ns and 4.57 ns inside the block.
      - SDC as written, sign-off timing
-     - open
+     - open (no routed run yet)
    * - DR-19
      - The products of cycle 8 (12x7 operands, summed) are as deep as a
        multiplier stage.
@@ -217,7 +219,7 @@ has passed on the current design.
        delay.
      - ``reset_core``, ``reset_all`` (minimum length, each cycle of a
        transfer), ``fabric-test``, sign-off clock-domain crossing check
-     - open
+     - bench passed, crossing check not run
    * - L-2
      - With ``fabric_rst_n`` released through a synchronizer, the first AHB
        transfer after the reset met port registers still in reset and was
@@ -227,7 +229,7 @@ has passed on the current design.
        directly to the port registers.
      - ``reset_fabric`` (transfer in the first cycle after the release),
        ``fabric-test``
-     - open
+     - passed
    * - L-3
      - During a long report stall the scheduler sends grants for two frames
        ahead, and both land in the same spare map.
@@ -235,7 +237,7 @@ has passed on the current design.
      - Frame start flag in ``sc_tuser[15]``, frame parity in each grant.
        Grants for the frame after next wait at the FIFO head.
      - ``grants`` (grants for the frame after next), ``backpressure``
-     - open
+     - passed
    * - L-4
      - Clearing the phase at a burst start leaves the retained coefficients
        trained at another phase, so every burst starts with wrong decisions.
@@ -243,7 +245,7 @@ has passed on the current design.
      - The phase is never cleared at a burst start. It advances by the
        frequency register on every symbol, granted or not.
      - ``phase`` (back-to-back bursts), model loop test
-     - open
+     - passed
    * - L-5
      - After another modem is selected, its subcarriers are equalized and
        reported with the previous modem's coefficients.
@@ -251,4 +253,4 @@ has passed on the current design.
      - A write to ``SID`` or ``WINDOW`` starts a restart: drain, clearing
        walk, untrained state.
      - ``restart``
-     - open
+     - passed

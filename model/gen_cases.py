@@ -167,7 +167,34 @@ def run_grant_25k(name, minislots):
     analyzer = Analyzer()
     regs = setup_registers(config_word(msize=1, report_every=4), 0x0B0B, window, profile)
     words = play(analyzer, regs, traffic)
-    return [write_segment(name, 0, regs, traffic, analyzer, words)]
+    results = [write_segment(name, 0, regs, traffic, analyzer, words)]
+    if minislots == 1:
+        results.append(alias_segment(name, rng, analyzer, profile, window, first))
+    return results
+
+
+def alias_segment(name, rng, analyzer, profile, window, first):
+    channel = Channel(rng, gain=0.6, phase_deg=-20.0, delay=0.0003, mer_db=40.0, offset=0.0002)
+    traffic = Traffic(rng, channel, profile, window=window, msize=1, sid=0x0B0C)
+
+    # Follow the granted minislot with beats 2048 above it. They are out of
+    # the window but share its state addresses, so they must not enter the
+    # interlock history or the next symbol would stall.
+    inside = [window + first * 16 + 2 * k for k in range(8)]
+    indices = inside + [index + 2048 for index in inside]
+
+    traffic.grant(first, 1, frame=0, probe=1, at=0)
+    lead_in(traffic, indices)
+    for frame in range(4):
+        if frame:
+            traffic.grant(first, 1, frame=frame, at=traffic.frame_starts[-1] + 1)
+        for position in range(4):
+            traffic.symbol(indices, frame_start=position == 0, burst_start=frame == 0 and position == 0,
+                           burst_end=frame == 3 and position == 3)
+
+    regs = setup_registers(config_word(msize=1, report_every=2), 0x0B0C, window)
+    words = play(analyzer, regs, traffic)
+    return write_segment(name, 1, regs, traffic, analyzer, words)
 
 
 def phase_segment(rng, profile, probe, offset, gain, phase_deg, corners):
@@ -220,7 +247,72 @@ def run_phase():
     regs = setup_registers(config, 0x0155, 0, profile) + [(REG_CONTROL, 1)]
     words = play(analyzer, regs, traffic)
     results.append(write_segment("phase", 1, regs, traffic, analyzer, words))
-    return results, analyzer.trace
+    trace = analyzer.trace
+    analyzer.trace = None
+
+    results.append(short_symbol_segment(rng, analyzer))
+    results.append(saturation_segment(rng, analyzer))
+    return results, trace
+
+
+def short_symbol_segment(rng, analyzer):
+    size = 64
+    profile = mixed_profile(rng, size)
+    channel = Channel(rng, gain=0.55, phase_deg=35.0, delay=0.0005, mer_db=36.0, offset=0.004)
+    traffic = Traffic(rng, channel, profile, sid=0x0156)
+
+    # Symbols of one minislot each, led by its pilot and moving to the next
+    # minislot, so that the interlock never stalls and the symbol start hold
+    # alone paces the ingress.
+    frame_length = 16
+    symbols = 192
+    traffic.grant(0, 8, frame=0, probe=1, at=0)
+    lead_in(traffic, list(range(0, size, 2)))
+    for number in range(symbols):
+        minislot = number % 8
+        frame_start = number % frame_length == 0
+        traffic.symbol([8 * minislot + 2 * k for k in range(4)], frame_start=frame_start, burst_start=number == 0,
+                       burst_end=number == symbols - 1)
+        if frame_start and number + frame_length < symbols:
+            traffic.grant(0, 8, frame=traffic.frames, at=traffic.frame_starts[-1] + 1)
+
+    regs = setup_registers(config_word(report_every=5), 0x0156, 0, profile)
+    words = play(analyzer, regs, traffic)
+    return write_segment("phase", 2, regs, traffic, analyzer, words)
+
+
+def saturation_segment(rng, analyzer):
+    size = 64
+    profile = mixed_profile(rng, size)
+
+    # Give some even data subcarriers the densest loadings, then drive them to
+    # full scale on a weak channel so that the equalized sample saturates low.
+    # Each hit drags the coefficient down for many symbols, so hit each
+    # subcarrier only twice, after the probe frame.
+    data_offsets = [k for k in range(0, size, 2) if profile[k] & 15 and not profile[k] & 0x50]
+    chosen = [int(k) for k in rng.choice(data_offsets, size=12, replace=False)]
+    for offset in chosen:
+        profile[offset] = profile_byte(loading=12 - offset % 4 // 2)
+    channel = Channel(rng, gain=0.2, phase_deg=0.0, mer_db=40.0)
+    traffic = Traffic(rng, channel, profile, sid=0x0157)
+    indices = list(range(0, size, 2))
+
+    symbols = 16
+    traffic.grant(0, 8, frame=0, probe=1, at=0)
+    lead_in(traffic, indices)
+    for number in range(symbols):
+        frame_start = number % 4 == 0
+        corners = {}
+        if number in (5, 10):
+            corners = {k: (-2048, int(rng.integers(-300, 301))) for k in chosen}
+        traffic.symbol(indices, frame_start=frame_start, burst_start=number == 0,
+                       burst_end=number == symbols - 1, corners=corners)
+        if frame_start and number + 4 < symbols:
+            traffic.grant(0, 8, frame=traffic.frames, at=traffic.frame_starts[-1] + 1)
+
+    regs = setup_registers(config_word(report_every=1), 0x0157, 0, profile)
+    words = play(analyzer, regs, traffic)
+    return write_segment("phase", 3, regs, traffic, analyzer, words)
 
 
 def run_grants():
@@ -235,6 +327,9 @@ def run_grants():
     # below the window, in the window, above it and at the top of the range
     inside = [window + 2 * k for k in range(size // 2)]
     indices = [window - 16 + 2 * k for k in range(8)] + inside
+
+    # minislot 17 is never granted, but lies above the ends of short grants
+    indices += [window + 17 * 16 + 2 * k for k in range(8)]
     indices += [window + 2048 + 2 * k for k in range(8)] + [4080 + 2 * k for k in range(8)]
 
     # frame 0 has two grants and one for another SID
@@ -266,7 +361,7 @@ def run_grants():
                         traffic.grant(first, count, frame=5, probe=probe, sid=other, at=start + 3)
 
     analyzer = Analyzer()
-    regs = setup_registers(config_word(msize=1, report_every=2), sid, window, profile)
+    regs = setup_registers(config_word(msize=1, wshift=3, report_every=2), sid, window, profile)
     words = play(analyzer, regs, traffic)
     return [write_segment("grants", 0, regs, traffic, analyzer, words)]
 

@@ -44,6 +44,13 @@ def rom_text(title, module, index_name, index_width, value_name, value_width, va
 
 def write(path, text):
     full = os.path.join(ROOT, path)
+
+    # Keep an equal file untouched, so that its date does not restart synthesis
+    if os.path.exists(full):
+        with open(full) as handle:
+            if handle.read() == text:
+                print(f"unchanged {path}")
+                return
     with open(full, "w") as handle:
         handle.write(text)
     print(f"wrote {path}")

@@ -1168,6 +1168,70 @@ module mer_tb;
     end
   endtask
 
+  // Second restart request at the end of the drain
+  // The drain of an empty pipeline lasts 128 core periods, and 78 fabric periods (1560 ns) match that to a
+  // tenth of a period, so most attempts land the second request in its last cycle. SYMBOLS must then keep its
+  // value through one more drain, because the counters clear only where the 512-cycle walk starts.
+  localparam int WALK_CYCLES = 512;
+  localparam int WALK_MARGIN = 24;
+  localparam int DRAIN_FABRIC_CYCLES = 78;
+
+  task automatic restart_in_drain(segment_data segment, int attempts);
+    logic [31:0] symbols_old;
+    logic [31:0] symbols_new;
+    longint      read_done;
+    int          remaining;
+    int          late = 0;
+
+    $display("%t second restart request at the end of the drain, %0d attempts", $realtime, attempts);
+    for (int attempt = 0; attempt < attempts; attempt++) begin
+      replay_until(segment, $sformatf("drain %0d", attempt));
+      stop_stream();
+      core_wait(20);
+      reg_read(ADDR_SYMBOLS, symbols_old);
+      if (symbols_old == 0) begin
+        fail($sformatf("drain %0d: SYMBOLS reads 0 after traffic", attempt));
+      end
+
+      // start both writes just after a fabric edge, a fixed number of edges apart
+      @(posedge fabric_clk);
+      fork
+        begin
+          reg_write(ADDR_CONTROL, 32'h1);
+        end
+        begin
+          repeat (DRAIN_FABRIC_CYCLES) begin
+            @(posedge fabric_clk);
+          end
+          reg_write(ADDR_CONTROL, 32'h1);
+        end
+      join
+      reg_read(ADDR_SYMBOLS, symbols_new);
+      read_done = core_cycles;
+
+      // count the cycles until the ingress opens again
+      while (sc_tready !== 1'b1 && core_cycles - read_done < 4 * WALK_CYCLES) begin
+        @(posedge core_clk);
+        #(DRIVE);
+      end
+      remaining = int'(core_cycles - read_done);
+      if (remaining > WALK_CYCLES + WALK_MARGIN) begin
+        late++;
+        if (symbols_new !== symbols_old) begin
+          fail($sformatf("drain %0d: SYMBOLS reads %0d, %0d cycles before the ingress opens, expected %0d until the walk starts",
+                         attempt, symbols_new, remaining, symbols_old));
+        end
+      end else if (remaining < WALK_CYCLES - WALK_MARGIN && symbols_new !== 32'h0) begin
+        fail($sformatf("drain %0d: SYMBOLS reads %0d inside the clearing walk", attempt, symbols_new));
+      end
+      $display("%t drain %0d: SYMBOLS %0d before, %0d after the second request, ingress open %0d cycles later",
+               $realtime, attempt, symbols_old, symbols_new, remaining);
+      wait_restart_done();
+      end_replay($sformatf("drain %0d", attempt));
+    end
+    $display("%t %0d of %0d second requests landed at the end of the drain", $realtime, late, attempts);
+  endtask
+
   // Core reset across every cycle of a register access.
   task automatic sweep_core_reset(int steps);
     bit          error;
@@ -1554,6 +1618,7 @@ module mer_tb;
             run_segment(0, 0);
           end
         end
+        restart_in_drain(segments[0], 3);
       end
       "reset_core": begin
         run_segment(0, 0);
