@@ -35,7 +35,7 @@ passing with every report word equal to the model's.
        mirrored left to right so that read and write gaps alternate.
      - floorplan check (gaps, orientations, pin access), first global route
        without overflow at the macro edges
-     - open
+     - floorplan check passed; global route still overflows (3,181)
    * - DR-2
      - The middle row holds 2,276.8 µm of macros in a 2,330 µm row, leaving
        53 µm for three gaps that 134 vertical wires must cross. With 60 µm
@@ -43,7 +43,7 @@ passing with every report word equal to the model's.
      - serious
      - Core width taken from the widest row with all its gaps.
      - floorplan run at the derived width, congestion map at global route
-     - open
+     - floorplan run passed; global route still overflows (3,181)
    * - DR-3
      - 1,550 µm of height leaves 270 µm for the north channel, both lane
        channels, the corridor and six halos, while the corridor alone needs
@@ -55,7 +55,7 @@ passing with every report word equal to the model's.
        corridor blockage.
      - floorplan run, utilization in the floorplan check, die area goal at
        RTL freeze
-     - open
+     - floorplan run passed (starting utilization 43.7%); die area goal open
    * - DR-4
      - ``core_rst_n`` asserts while an AHB write waits for its acknowledge.
        The bus stalls for the whole reset, and the write is made after the
@@ -150,7 +150,7 @@ passing with every report word equal to the model's.
      - minor
      - ``scan_out`` constrained in ``func`` as well.
      - early sign-off run in CI
-     - open
+     - passed (early run on the placed database)
    * - DR-14
      - A base design repaired only to 40 ps of hold uncertainty fails again at
        60 ps on many paths.
@@ -194,20 +194,20 @@ passing with every report word equal to the model's.
      - minor
      - Booth coding, or the spare cycle of the read-modify-write budget.
      - placed timing at the slow corner
-     - open
+     - open (placed WNS -3.39 ns)
    * - DR-20
      - A local density of 70% in the lane channels is above the 68% that
        routed clean in sky130hd.
      - minor
      - Lane channels kept under 65% after placement.
      - floorplan check (local density)
-     - open
+     - passed (61.5% and 55.5%)
    * - DR-21
      - Test pins on the south edge would sit behind the corridor blockage.
      - minor
      - Clocks, resets and test pins on the west edge.
      - floorplan check (pin sides)
-     - open
+     - passed
    * - L-1
      - The fabric copy of the core reset came from a reset synchronizer,
        which asserts asynchronously. The assertion reached the AHB state
