@@ -9,6 +9,7 @@ GRANT_SOURCES := tests/grant/grant.vlt rtl/mer_pkg.sv rtl/mer_ingress.sv rtl/mer
 
 # build and run the bench for two lanes and for one
 grant-test:
+	@mkdir -p $(GRANT_BUILD)
 	@for lanes in 2 1; do \
 	  echo "grant-test: building LANES=$$lanes"; \
 	  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module grant_tb \

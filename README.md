@@ -17,7 +17,33 @@ Runs that decided something are recorded in [runs/](runs/).
 
 ## Status
 
-FIGURES_TABLE
+The design is not signed off. This is the trial netlist carried through
+placement. The RTL figures come from commit 4bff229 (RTL unchanged since
+e98c15e), the layout figures from the flow on that RTL, recorded in
+[runs/](runs/README.rst). Every open sign-off item stands in
+[signoff/pending](signoff/pending) with its figure.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | `signoff --only design,bench`, workload run |
+| Bench runs | all pass | 12 of 12, every report word equal to the model's | `signoff --only design,bench` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff --only mutants` |
+| Coverage, lines and branches | 90% | 98.5% and 97.8%, no exclusions | `signoff --only coverage` |
+| Cells | about 37,000 | 87,923 with `LANES` = 2 (60,101 with `LANES` = 1, too slow for the rate) | [trial synthesis](runs/trial-synthesis.rst) |
+| Starting utilization | 45% | 43.7% (the macro stack sets the outline) | [trial placement](runs/trial-placement.rst) |
+| Lane channel density after placement | under 65% | 61.5% and 55.5% | [trial placement](runs/trial-placement.rst) |
+| Setup WNS at ss_100C_1v60 | not negative (trial: -0.61 ns after placement) | -3.39 ns after placement repair, ideal clocks | [trial repair](runs/trial-repair.rst) |
+| Global route overflow | none | 3,181 | [trial placement](runs/trial-placement.rst) |
+| Hold, transition, IR drop, DRC, LVS | hold uncertainty 40 ps, 1.5 ns, 3% | not run: no clock tree or route yet | |
+
+Closed: the specification and interface, the reference model, the full RTL
+at full size, the testbench with its twelve runs, mutants and coverage, the
+constraints of both modes, and the flow through placement with its floorplan
+and scan checks. Open: placed timing (the grant unit's map lookup is too deep,
+and the report unit lies in two parts of the die), the global route overflow,
+the cell count, the clock tree, routing, GDS and the whole sign-off run. The
+project's own scan shift simulation and four-state simulation are not written
+yet. This block is flat, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
 
