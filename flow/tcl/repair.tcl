@@ -23,9 +23,14 @@ report_tns
 # Repair setup on the worst fifth of the violating endpoints
 repair_timing -setup -setup_margin 0.0 -max_passes 6 -repair_tns 20
 
+# Keep capture buffers in the corridor
+join_capture_group
+
 # Legalize
+# Long-wire buffers can land over a macro, farther from a free row than the
+# default search reaches, so the search is widened.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 check_placement
 global_connect
 

@@ -50,3 +50,39 @@ proc save_stage {stage} {
   write_db $flow_build/$stage/$stage.odb
   puts "stage $stage saved to $flow_build/$stage/$stage.odb"
 }
+
+# Keep capture buffers in the corridor
+# Buffers that repair puts on the capture bus join no group, so each buffer
+# connected to a member of the capture group is added to it before
+# legalization, and the bus stays inside the corridor.
+proc join_capture_group {} {
+  set block [ord::get_db_block]
+  set capture_group [$block findGroup capture_bus]
+  set added 1
+  while {$added > 0} {
+    set added 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![string match "*__buf_*" [[$inst getMaster] getName]]} {
+        continue
+      }
+      set joined 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+          continue
+        }
+        foreach neighbour [$net getITerms] {
+          set group [[$neighbour getInst] getGroup]
+          if {$group ne "NULL" && [$group getName] eq "capture_bus"} {
+            set joined 1
+          }
+        }
+      }
+      if {$joined} {
+        $capture_group addInst $inst
+        incr added
+      }
+    }
+    puts "capture group: $added buffers added"
+  }
+}
