@@ -194,7 +194,7 @@ passing with every report word equal to the model's.
      - minor
      - Booth coding, or the spare cycle of the read-modify-write budget.
      - placed timing at the slow corner
-     - open (placed WNS -3.39 ns)
+     - open (placed WNS -3.42 ns)
    * - DR-20
      - A local density of 70% in the lane channels is above the 68% that
        routed clean in sky130hd.

@@ -1,0 +1,46 @@
+Runs
+====
+
+One line for each run that decided something. Timing is setup at
+ss_100C_1v60 in the ``func`` mode, with 5% OCV, 0.37 ns of uncertainty on
+``core_clk`` and ideal clocks, unless the record says otherwise. Hold is at
+ff_n40C_1v95. Areas are standard cells without taps or fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm²)
+   * - `trial-synthesis <trial-synthesis.rst>`_
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 0.877
+   * - `trial-placement <trial-placement.rst>`_
+     - detailed placement
+     - -15.70
+     - -27,066
+     - not run
+     - not run
+     - not run
+     - 0.972
+   * - `trial-repair <trial-repair.rst>`_
+     - timing repair after placement
+     - -3.42
+     - -962
+     - -0.30 (before hold repair)
+     - not run
+     - not run
+     - 1.07 (taps included)
+
+The files named ``signoff.csv`` and the sign-off records of later runs are
+written by ``signoff run --record``.

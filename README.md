@@ -32,9 +32,9 @@ e98c15e), the layout figures from the flow on that RTL, recorded in
 | Cells | about 37,000 | 87,923 with `LANES` = 2 (60,101 with `LANES` = 1, too slow for the rate) | [trial synthesis](runs/trial-synthesis.rst) |
 | Starting utilization | 45% | 43.7% (the macro stack sets the outline) | [trial placement](runs/trial-placement.rst) |
 | Lane channel density after placement | under 65% | 61.5% and 55.5% | [trial placement](runs/trial-placement.rst) |
-| Setup WNS at ss_100C_1v60 | not negative (trial: -0.61 ns after placement) | -3.39 ns after placement repair, ideal clocks | [trial repair](runs/trial-repair.rst) |
+| Setup WNS at ss_100C_1v60 | not negative (trial: -0.61 ns after placement) | -3.42 ns after placement repair, ideal clocks | [trial repair](runs/trial-repair.rst) |
 | Global route overflow | none | 3,181 | [trial placement](runs/trial-placement.rst) |
-| Hold, transition, IR drop, DRC, LVS | hold uncertainty 40 ps, 1.5 ns, 3% | not run: no clock tree or route yet | |
+| Hold, transition, IR drop, DRC, LVS | hold uncertainty 40 ps, 1.5 ns, 3% | hold -0.30 ns before any hold repair; the rest not run (no clock tree or route yet) | [trial repair](runs/trial-repair.rst) |
 
 Closed: the specification and interface, the reference model, the full RTL
 at full size, the testbench with its twelve runs, mutants and coverage, the
