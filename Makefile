@@ -21,7 +21,7 @@ unit: model-test lane-test phase-test report-test grant-test fabric-test
 # Sign-off checks that need only the sources
 .PHONY: function
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Everything CI runs on a landing
 .PHONY: ci

@@ -45,3 +45,58 @@ input_ns = [0.0, 4.9]
 output_ns = [0.0, 4.9]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
+
+# SRAM address and mask pins
+# Their Liberty gives a 40 ps transition limit that no cell of the library
+# meets. The flow uses a run-time copy of each view without it, and these pins
+# are held to the SDC's limit.
+[[timing.macro_pin]]
+name = ["*/u_ram/addr0", "*/u_ram/addr1", "*/u_ram/wmask0"]
+reason = "the SRAM Liberty's 40 ps limit on address and mask pins is below any cell's output transition"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the ten chains are inserted by the layout flow, after synthesis"
+
+# Register slave handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.hs_req", "u_regs.hs_ack"]
+reason = "request and acknowledge of the four-phase handshake between fabric_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.hs_addr", "u_ahb.hs_wdata", "u_ahb.hs_write"]
+reason = "held by the fabric side from the request until the acknowledge falls, and read by the core side only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hs_rdata"]
+reason = "held by the core side while the acknowledge is high, and taken by the fabric side only after its synchronized acknowledge"
+
+# Asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.sync_meta", "u_core_reset_sync.sync_out", "u_ahb.u_core_reset_sync.sync_meta"]
+reason = "asynchronous core reset into its own reset synchronizer and into the fabric side's two-flop copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["sample_rst_n"]
+to = ["u_sample_reset_sync.sync_meta", "u_sample_reset_sync.sync_out"]
+reason = "asynchronous sample reset into its reset synchronizer"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite signals that a slave without bursts or protection levels ignores: only htrans[1] tells a transfer from IDLE or BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["gnt_data[30]", "gnt_data[31]"]
+reason = "reserved bits of the grant descriptor, ignored as the interface specifies"
