@@ -13,6 +13,8 @@ include flow/flow.mk
 -include tests/phase/phase.mk
 -include tests/grant/grant.mk
 -include tests/fabric/fabric.mk
+-include tests/scan/scan.mk
+-include tests/four_state/four_state.mk
 
 # Unit tests of the units and the model
 .PHONY: unit
