@@ -28,3 +28,24 @@ function:
 # Everything CI runs on a landing
 .PHONY: ci
 ci: unit function flow-ci
+
+# Supply feed points for the drop analysis, from the final database
+.PHONY: signoff-sources
+signoff-sources: build/flow/final/mer.odb
+	MER_SOURCES_DB=$< MER_SOURCES_TOML=signoff/mer.sources.toml \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+# Whole sign-off
+# Builds the layout from the sources to GDS, then runs the sign-off command
+# and the project's own scripts. Every part runs even after a failure, and
+# the target fails if any part failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) flow-all flow-views-handoff
+	$(MAKE) signoff-sources
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mer || status=1; \
+	for target in scan-shift four-state utilization; do \
+	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	exit $$status

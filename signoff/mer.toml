@@ -1,4 +1,4 @@
-include = "signoff/mer.limits.toml"
+include = ["signoff/mer.limits.toml", "signoff/mer.sources.toml"]
 name = "mer-$variant"
 design = "design.json"
 patience = 4
