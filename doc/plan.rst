@@ -400,6 +400,16 @@ another for group delay::
         (u, v, z) = (u + d*(v >> i), v - d*(u >> i), (z + d*A[i]) mod 65536)
     angle = z read as a 16-bit signed value
 
+The angle leaves the CORDIC nine cycles after its input. The first cycle finds
+the shift s, the second shifts and folds, and each of the other seven runs two
+iterations. Both outcomes of an iteration are added before its direction is
+known, and the sign of *v* only selects one of them. The adds are written out
+as prefix adders, because the synthesis flow maps a plain ``+`` to a ripple of
+full adder cells that does not fit two iterations into a cycle. The phase
+tracker counts an angle two cycles before it leaves the CORDIC and takes it
+straight from the output in that cycle, so the phase loop keeps the timing
+given below.
+
 Coefficient
 ~~~~~~~~~~~
 
@@ -705,8 +715,8 @@ than its cycles, so reporting alone never slows the lanes. A packet cut by a
 core reset has no ``rpt_tlast``, but the next one starts with a header word
 (first byte 0xFF) that no other word carries, so the receiver can re-frame.
 
-The report FIFO holds 64 words. It stops the ingress when its free entries
-fall to 41, the number of words that can still arrive from the pipeline
+The report FIFO holds 48 words. It stops the ingress when its free entries
+fall to 30, the number of words that can still arrive from the pipeline
 (group delay words included) after ``sc_tready`` falls, so no word is lost
 while ``rpt_tready`` is low.
 

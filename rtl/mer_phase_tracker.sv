@@ -36,6 +36,10 @@ module mer_phase_tracker
   logic [1:0]         symbol_number;
   logic [1:0]         symbols_seen;
   logic signed [15:0] theta_slot [4];
+  logic [1:0]         theta_stored;
+  logic               theta_early;
+  logic               theta_valid;
+  logic [15:0]        theta_angle;
   logic               loop_start;
   logic               start_seen;
 
@@ -58,12 +62,14 @@ module mer_phase_tracker
   assign loop_start = gp_info.rec && gp_info.sym_start;
 
   // Scale theta of the next two starts a cycle ahead. Entry 1 serves a start
-  // that follows another start in the very next cycle.
+  // that follows another start in the very next cycle. A theta that is being
+  // stored in this cycle is taken from the CORDIC output.
   always_comb begin
     for (int ahead = 0; ahead < 2; ahead++) begin
       automatic logic [1:0] number = symbol_number + 2'(ahead);
       automatic logic known = (symbols_seen == 2'd3) || (ahead == 1 && symbols_seen == 2'd2);
-      automatic logic signed [15:0] theta = known ? theta_slot[number + 2'd1] : 16'sd0;
+      automatic logic arriving = theta_valid && (theta_stored == number + 2'd1);
+      automatic logic signed [15:0] theta = !known ? 16'sd0 : arriving ? theta_angle : theta_slot[number + 2'd1];
       freq_step[ahead] = $signed({theta, 8'd0}) >>> cfg_ki;
       phase_step[ahead] = $signed({theta, 8'd0}) >>> cfg_kp;
     end
@@ -185,9 +191,6 @@ module mer_phase_tracker
   logic                        vector_valid;
   logic signed [SUM_WIDTH-1:0] vector_i;
   logic signed [SUM_WIDTH-1:0] vector_q;
-  logic                        theta_early;
-  logic                        theta_valid;
-  logic [15:0]                 theta_angle;
 
   // Add the signed pilots of both lanes to the running sum in one stage.
   // A negated pilot enters inverted with a carry of one, so the sum stays a
@@ -268,22 +271,30 @@ module mer_phase_tracker
     .out_tag     ()
   );
 
-  // The count rises a cycle before theta is stored. A start beat that the
+  // The count rises two cycles before theta is stored. A start beat that the
   // new count lets through reaches gp_info two cycles after the issue at the
-  // earliest, and its scaled theta is taken one cycle before that.
+  // earliest, and its scaled theta is taken one cycle before that, when theta
+  // leaves the CORDIC.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       theta_count <= '0;
+      theta_stored <= '0;
     end else if (restart) begin
       theta_count <= '0;
-    end else if (theta_early) begin
-      theta_count <= theta_count + 3'd1;
+      theta_stored <= '0;
+    end else begin
+      if (theta_early) begin
+        theta_count <= theta_count + 3'd1;
+      end
+      if (theta_valid) begin
+        theta_stored <= theta_stored + 2'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (theta_valid) begin
-      theta_slot[theta_count[1:0] - 2'd1] <= theta_angle;
+      theta_slot[theta_stored] <= theta_angle;
     end
   end
 

@@ -5,7 +5,7 @@
 module cordic_tb;
 
   localparam int ROTATE_LATENCY = 8;
-  localparam int VECTOR_LATENCY = 8;
+  localparam int VECTOR_LATENCY = 9;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -82,6 +82,8 @@ module cordic_tb;
   for (genvar unit = 0; unit < 3; unit++) begin : gen_vector
     localparam int WIDTH = (unit == 0) ? 26 : (unit == 1) ? 36 : 40;
     logic             in_valid = 1'b0;
+    logic             early_valid;
+    logic [1:0]       early_seen = '0;
     logic [WIDTH-1:0] in_i;
     logic [WIDTH-1:0] in_q;
     logic [15:0]      in_tag;
@@ -98,16 +100,17 @@ module cordic_tb;
       .WIDTH     (WIDTH),
       .TAG_WIDTH (16)
     ) u_vector (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .clear     (1'b0),
-      .in_valid  (in_valid),
-      .in_i      (in_i),
-      .in_q      (in_q),
-      .in_tag    (in_tag),
-      .out_valid (out_valid),
-      .out_angle (out_angle),
-      .out_tag   (out_tag)
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .clear       (1'b0),
+      .in_valid    (in_valid),
+      .in_i        (in_i),
+      .in_q        (in_q),
+      .in_tag      (in_tag),
+      .early_valid (early_valid),
+      .out_valid   (out_valid),
+      .out_angle   (out_angle),
+      .out_tag     (out_tag)
     );
 
     initial begin
@@ -147,8 +150,23 @@ module cordic_tb;
         errors++;
         $display("vector%0d: sent %0d, got %0d", WIDTH, sent, compared);
       end
+      if (latency != VECTOR_LATENCY) begin
+        errors++;
+        $display("vector%0d: latency %0d cycles, expected %0d", WIDTH, latency, VECTOR_LATENCY);
+      end
       $display("vector%0d: %0d vectors compared, latency %0d cycles", WIDTH, compared, latency);
       vector_done[unit] = 1'b1;
+    end
+
+    // early_valid leads out_valid by exactly two cycles
+    always @(posedge clk) begin
+      early_seen <= {early_seen[0], early_valid};
+      if (out_valid !== early_seen[1]) begin
+        errors++;
+        if (errors < 10) begin
+          $display("vector%0d: out_valid %b two cycles after early_valid %b", WIDTH, out_valid, early_seen[1]);
+        end
+      end
     end
 
     always @(posedge clk) begin
