@@ -385,13 +385,13 @@ The specification gives the rules by SID and frame parity. In short, a grant
 whose parity differs from ``STATUS.cur_parity`` is for the next frame, and
 one whose parity equals it waits for the frame after next.
 
-A grant is applied to the next frame when it has left the FIFO before that
-frame's start beat is issued. This is certain when it is accepted at least 8
-``core_clk`` cycles before the frame start beat is accepted on ``sc_tdata``
-and no grant ahead of it is waiting at the head. A grant that arrives later is
-applied to the frame after next, which has the same parity. The first frame
-after a reset or a restart uses the grants of parity 0, and no beat is
-processed before its start beat.
+A grant is applied to the next frame when it has left the FIFO at least two
+cycles before that frame's start beat is issued. This is certain when it is
+accepted at least 8 ``core_clk`` cycles before the frame start beat is
+accepted on ``sc_tdata`` and no grant ahead of it is waiting at the head. A
+grant that arrives later is applied to the frame after next, which has the
+same parity. The first frame after a reset or a restart uses the grants of
+parity 0, and no beat is processed before its start beat.
 
 Profile byte
 ------------

@@ -79,6 +79,20 @@ module mer_grant_profile
     return level;
   endfunction
 
+  // map bit at a minislot given as two one-hot nibbles
+  function automatic logic pick(input logic [255:0] map, input logic [15:0] high, input logic [15:0] low);
+    logic [15:0] group;
+    for (int j = 0; j < 16; j++) begin
+      group[j] = |(map[16*j +: 16] & low);
+    end
+    return |(group & high);
+  endfunction
+
+  // one-hot form of a nibble
+  function automatic logic [15:0] one_hot(input logic [3:0] value);
+    return 16'(1) << value;
+  endfunction
+
   // restart and clearing walk
   phase_t     state;
   phase_t     state_next;
@@ -87,11 +101,31 @@ module mer_grant_profile
   logic       drain_done;
   logic       walking;
 
+  // decode stage
+  logic        decode_valid;
+  logic        decode_load;
+  logic        decode_go;
+  logic [47:0] decode_x;
+  logic        decode_last;
+  logic [11:0] decode_index;
+  logic [6:0]  decode_block;
+  logic [10:0] decode_offset;
+  logic        decode_window;
+  logic [7:0]  decode_minislot;
+  logic [15:0] decode_high;
+  logic [15:0] decode_low;
+  logic        decode_ms_first;
+  logic        decode_ms_last;
+  logic        decode_sym_start;
+  logic        decode_frame_start;
+  logic        decode_burst_end;
+
   // candidate beat
   logic        cand_valid;
   logic [47:0] cand_x;
   logic        cand_last;
   logic [11:0] cand_index;
+  logic [6:0]  cand_block;
   logic [10:0] cand_offset;
   logic        cand_window;
   logic [7:0]  cand_minislot;
@@ -103,17 +137,20 @@ module mer_grant_profile
   logic        cand_granted;
   logic        cand_probe;
   logic        cand_match;
+  logic [HISTORY:0] cand_hits;
   logic        cand_symblock;
   logic        cand_hold_same;
   logic        cand_hold_step;
   logic [2:0]  theta_seen;
   logic        cand_odd;
   logic [9:0]  cand_addr;
+  logic        cand_copy;
+  logic        cand_written;
 
   // issue control
   logic issue;
   logic advance;
-  logic load;
+  logic cand_load;
   logic record_first;
   logic record_last;
   logic first_ok;
@@ -126,10 +163,19 @@ module mer_grant_profile
   logic [1:0][255:0] map_probe;
   logic              active_copy;
   logic              active_copy_next;
+  logic              clear_pending;
+  logic              clear_copy;
   logic              cur_parity;
   logic [255:0]      range_from;
   logic [255:0]      range_to;
   logic [255:0]      range_set;
+
+  // map write stage
+  logic              write_valid;
+  logic              write_copy;
+  logic [7:0]        write_first;
+  logic [8:0]        write_end;
+  logic              write_probe;
 
   // grant FIFO
   logic [3:0][29:0] gnt_mem;
@@ -160,14 +206,14 @@ module mer_grant_profile
   logic        head_frame_start;
 
   // next candidate lookup
-  logic [7:0] next_minislot;
-  logic [9:0] next_addr;
-  logic       next_window;
-  logic       next_frame_start;
+  logic [9:0] decode_addr;
+  logic       decode_copy;
+  logic       decode_cleared;
+  logic       decode_written;
+  logic [1:0] decode_granted;
+  logic [1:0] decode_probe;
+  logic [HISTORY:0] decode_hits;
   logic       next_sym_start;
-  logic       next_copy;
-  logic       next_cleared;
-  logic       next_written;
   logic       next_granted;
   logic       next_probe;
   logic       next_match;
@@ -196,7 +242,6 @@ module mer_grant_profile
   logic        p1_ms_last;
   logic        p1_probe;
   logic        p1_odd;
-  logic [11:0] p1_sym_count;
   logic [11:0] p1_index;
   logic [10:0] p1_offset;
   logic [7:0]  p1_minislot;
@@ -235,7 +280,7 @@ module mer_grant_profile
   logic        host_accept;
 
   // restart and clearing walk
-  assign pipe_busy  = beat_valid | cand_valid | p1_rec | p2_rec;
+  assign pipe_busy  = beat_valid | decode_valid | cand_valid | p1_rec | p2_rec;
   assign drain_done = (walk_count == 9'(DRAIN_CYCLES - 1)) & ~pipe_busy;
   assign walking    = (state == WALK);
 
@@ -310,13 +355,19 @@ module mer_grant_profile
     assign keep_lookup  = issue & ~cand_odd;
   end
 
-  assign load  = beat_valid & (~cand_valid | advance);
-  assign stall = cand_valid & ~advance;
-  assign swap  = issue & record_first & cand_frame_start;
+  assign decode_go   = ~cand_valid | advance;
+  assign decode_load = beat_valid & ~stall;
+  assign cand_load   = decode_valid & decode_go;
+  assign stall       = decode_valid & ~decode_go;
+  assign swap        = issue & record_first & cand_frame_start;
 
   assign sym_issue = issue & record_first & cand_sym_start;
   assign hist_new  = issue & record_first & cand_granted;
   assign cand_addr = cand_offset[10:1];
+
+  // rebuild the offsets from the index
+  assign decode_offset = {decode_block, decode_index[3:0]};
+  assign cand_offset   = {cand_block, cand_index[3:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -327,31 +378,80 @@ module mer_grant_profile
   end
 
   // lookup for the next candidate
+  // The decode stage reads both copies straight from its own flops, and the
+  // copy is chosen last, because the swap of this cycle comes from issue.
+  // Grants reach the map a cycle after they leave the FIFO, so the grant in
+  // the write stage is added here and to a waiting candidate.
   assign active_copy_next = active_copy ^ swap;
+  assign decode_addr      = decode_offset[10:1];
+  assign decode_high      = one_hot(decode_minislot[7:4]);
+  assign decode_low       = one_hot(decode_minislot[3:0]);
 
-  assign next_minislot    = load ? head_minislot : cand_minislot;
-  assign next_addr        = load ? head_offset[10:1] : cand_addr;
-  assign next_window      = load ? head_window : cand_window;
-  assign next_frame_start = load ? head_frame_start : cand_frame_start;
-  assign next_sym_start   = load ? head_sym_start : cand_sym_start;
+  assign decode_copy    = active_copy_next ^ decode_frame_start;
+  assign decode_cleared = walking | (swap & (decode_copy == active_copy))
+                        | (clear_pending & (decode_copy == clear_copy));
+  assign decode_written = write_valid & (decode_minislot >= write_first)
+                        & ({1'b0, decode_minislot} < write_end);
 
-  // read the map as it will stand in the next cycle
-  assign next_copy    = active_copy_next ^ next_frame_start;
-  assign next_cleared = walking | (swap & (next_copy == active_copy));
-  assign next_written = gnt_write & (next_copy != active_copy)
-                      & (next_minislot >= gnt_first) & ({1'b0, next_minislot} < gnt_end);
-  assign next_granted = next_window & ~next_cleared
-                      & (map_granted[next_copy][next_minislot] | next_written);
-  assign next_probe   = ~next_cleared
-                      & (map_probe[next_copy][next_minislot] | (next_written & gnt_probe));
+  for (genvar c = 0; c < 2; c++) begin : gen_lookup
+    logic written;
+
+    assign written           = decode_written & (write_copy == 1'(c));
+    assign decode_granted[c] = pick(map_granted[c], decode_high, decode_low) | written;
+    assign decode_probe[c]   = pick(map_probe[c], decode_high, decode_low) | (written & write_probe);
+  end
+
+  // add a grant written into the copy that a waiting candidate reads
+  assign cand_copy    = active_copy ^ cand_frame_start;
+  assign cand_written = write_valid & (write_copy == cand_copy) & (cand_minislot >= write_first)
+                      & ({1'b0, cand_minislot} < write_end);
+
+  always_comb begin
+    if (cand_load) begin
+      next_granted = decode_window & ~decode_cleared & decode_granted[decode_copy];
+      next_probe   = ~decode_cleared & decode_probe[decode_copy];
+    end else begin
+      next_granted = cand_granted | (cand_window & cand_written);
+      next_probe   = cand_probe | (cand_written & write_probe);
+    end
+  end
+
+  assign next_sym_start = cand_load ? decode_sym_start : cand_sym_start;
 
   // compare with the history as it will stand in the next cycle
+  // Only the decode stage is compared. A waiting candidate keeps its hits
+  // and shifts them with the history, so the oldest one falls out.
   always_comb begin
-    next_match = hist_new & (cand_addr == next_addr);
+    decode_hits[0] = hist_new & (cand_addr == decode_addr);
     for (int k = 0; k < HISTORY; k++) begin
-      if (hist_valid[k] && hist_addr[k] == next_addr) begin
-        next_match = 1'b1;
-      end
+      decode_hits[k+1] = hist_valid[k] & (hist_addr[k] == decode_addr);
+    end
+  end
+
+  assign next_match = cand_load ? |decode_hits : (hist_new | |cand_hits[HISTORY-1:0]);
+
+  // decode stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_valid <= 1'b0;
+    end else begin
+      decode_valid <= decode_load | (decode_valid & ~decode_go);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_load) begin
+      decode_x           <= beat_data[47:0];
+      decode_last        <= beat_data[64];
+      decode_index       <= head_index;
+      decode_block       <= head_offset[10:4];
+      decode_window      <= head_window;
+      decode_minislot    <= head_minislot;
+      decode_ms_first    <= head_ms_first;
+      decode_ms_last     <= head_ms_last;
+      decode_sym_start   <= head_sym_start;
+      decode_frame_start <= head_frame_start;
+      decode_burst_end   <= head_user[14];
     end
   end
 
@@ -370,13 +470,15 @@ module mer_grant_profile
       cand_granted  <= 1'b0;
       cand_probe    <= 1'b0;
       cand_match    <= 1'b0;
+      cand_hits     <= '0;
       cand_hold_same <= 1'b0;
       cand_hold_step <= 1'b0;
       theta_seen     <= '0;
     end else begin
-      cand_valid    <= load | (cand_valid & ~advance);
-      cand_odd      <= ~load & keep_lookup;
+      cand_valid    <= cand_load | (cand_valid & ~advance);
+      cand_odd      <= ~cand_load & keep_lookup;
       cand_match    <= next_match;
+      cand_hits     <= cand_load ? decode_hits : {cand_hits[HISTORY-1:0], hist_new};
       cand_hold_same <= next_sym_start & ((next_symbols - theta_count) > 3'd2);
       cand_hold_step <= next_sym_start & ((next_symbols - theta_count - 3'd1) > 3'd2);
       theta_seen     <= theta_count;
@@ -388,18 +490,18 @@ module mer_grant_profile
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      cand_x           <= beat_data[47:0];
-      cand_last        <= beat_data[64];
-      cand_index       <= head_index;
-      cand_offset      <= head_offset;
-      cand_window      <= head_window;
-      cand_minislot    <= head_minislot;
-      cand_ms_first    <= head_ms_first;
-      cand_ms_last     <= head_ms_last;
-      cand_sym_start   <= head_sym_start;
-      cand_frame_start <= head_frame_start;
-      cand_burst_end   <= head_user[14];
+    if (cand_load) begin
+      cand_x           <= decode_x;
+      cand_last        <= decode_last;
+      cand_index       <= decode_index;
+      cand_block       <= decode_block;
+      cand_window      <= decode_window;
+      cand_minislot    <= decode_minislot;
+      cand_ms_first    <= decode_ms_first;
+      cand_ms_last     <= decode_ms_last;
+      cand_sym_start   <= decode_sym_start;
+      cand_frame_start <= decode_frame_start;
+      cand_burst_end   <= decode_burst_end;
     end
   end
 
@@ -464,8 +566,25 @@ module mer_grant_profile
 
   // minislot maps
   // mark minislots first .. end-1, those past 255 fall off the map
-  assign range_from = at_least(gnt_first);
-  assign range_to   = gnt_end[8] ? '1 : ~at_least(gnt_end[7:0]);
+  // Register the popped grant and write it in the next cycle, so the range
+  // decode starts from flops. Lookups add the registered grant until then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= gnt_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_copy  <= ~active_copy;
+    write_first <= gnt_first;
+    write_end   <= gnt_end;
+    write_probe <= gnt_probe;
+  end
+
+  assign range_from = at_least(write_first);
+  assign range_to   = write_end[8] ? '1 : ~at_least(write_end[7:0]);
   assign range_set  = range_from & range_to;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -481,14 +600,28 @@ module mer_grant_profile
     end
   end
 
-  // A swap clears the copy that stops being active, and the grant of that
-  // cycle waits, so a copy is never cleared and written at once.
+  // Clear the copy that stops being active in the cycle after the swap, so
+  // the clear of 512 flops starts from a flop. Lookups of that copy read as
+  // cleared until then. No grant leaves the FIFO in a swap cycle, so a copy
+  // is never cleared and written at once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= swap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_copy <= active_copy;
+  end
+
   for (genvar c = 0; c < 2; c++) begin : gen_map
     logic copy_clear;
     logic copy_write;
 
-    assign copy_clear = walking | (swap & (active_copy == 1'(c)));
-    assign copy_write = gnt_write & (active_copy != 1'(c));
+    assign copy_clear = walking | (clear_pending & (clear_copy == 1'(c)));
+    assign copy_write = write_valid & (write_copy == 1'(c));
 
     always_ff @(posedge clk) begin
       if (copy_clear) begin
@@ -496,7 +629,7 @@ module mer_grant_profile
         map_probe[c]   <= '0;
       end else if (copy_write) begin
         map_granted[c] <= map_granted[c] | range_set;
-        map_probe[c]   <= map_probe[c] | (range_set & {256{gnt_probe}});
+        map_probe[c]   <= map_probe[c] | (range_set & {256{write_probe}});
       end
     end
   end
@@ -555,7 +688,6 @@ module mer_grant_profile
   end
 
   always_ff @(posedge clk) begin
-    p1_sym_count <= sym_issue ? sym_next : sym_cur;
     p1_index     <= cand_index;
     p1_offset    <= {cand_offset[10:1], cand_offset[0] | cand_odd};
     p1_minislot  <= cand_minislot;
@@ -597,8 +729,9 @@ module mer_grant_profile
     end
   end
 
+  // sym_cur already holds the count of the record one stage back
   always_ff @(posedge clk) begin
-    p2_sym_count <= p1_sym_count;
+    p2_sym_count <= sym_cur;
     p2_index     <= p1_index;
     p2_offset    <= p1_offset;
     p2_minislot  <= p1_minislot;

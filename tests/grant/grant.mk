@@ -12,7 +12,7 @@ grant-test:
 	@mkdir -p $(GRANT_BUILD)
 	@for lanes in 2 1; do \
 	  echo "grant-test: building LANES=$$lanes"; \
-	  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module grant_tb \
+	  verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module grant_tb \
 	    -GLANES=$$lanes -Mdir $(GRANT_BUILD)/lanes$$lanes -o grant_tb $(GRANT_SOURCES) \
 	    > $(GRANT_BUILD)/build$$lanes.log 2>&1 || { cat $(GRANT_BUILD)/build$$lanes.log; exit 1; }; \
 	  echo "grant-test: running LANES=$$lanes"; \
@@ -21,3 +21,20 @@ grant-test:
 	  grep -q '^GRANT TEST PASS' $(GRANT_BUILD)/run$$lanes.log || exit 1; \
 	  ! grep -q -e '^ERROR' -e 'WARNING' -e 'FAIL' $(GRANT_BUILD)/run$$lanes.log || exit 1; \
 	done
+
+# Synthesize the unit and time it at the slow corner without wires
+.PHONY: grant-synth
+grant-synth:
+	@mkdir -p $(GRANT_BUILD)
+	@echo "grant-synth: synthesizing LANES=2"
+	GRANT_BUILD=$(GRANT_BUILD) LANES=2 yosys -q -l $(GRANT_BUILD)/synth.log -c tests/grant/grant_synth.tcl
+	@for repair in plain gain; do \
+	  echo "grant-synth: timing with $$repair fanout buffering"; \
+	  GRANT_BUILD=$(GRANT_BUILD) LANES=2 GRANT_REPAIR=$$repair openroad -no_init -exit tests/grant/grant_timing.tcl \
+	    > $(GRANT_BUILD)/timing_$$repair.log 2>&1 || { tail -20 $(GRANT_BUILD)/timing_$$repair.log; exit 1; }; \
+	 done
+	@grep -E " cells$$|Chip area" $(GRANT_BUILD)/synth_lanes2/stat.txt
+	@echo "grant-synth: plain buffering, for comparison with lane-synth"
+	python3 tests/grant/path_report.py $(GRANT_BUILD)/synth_lanes2/plain --no-limit
+	@echo "grant-synth: gain buffering, checked against the limit"
+	python3 tests/grant/path_report.py $(GRANT_BUILD)/synth_lanes2/gain

@@ -125,6 +125,8 @@ module grant_tb;
   // bench state
   logic [64:0] beat_queue[$];
   logic [31:0] grant_queue[$];
+  logic [31:0] grant_later[$];
+  logic        grants_held = 1'b0;
   record_t     expect_queue[$];
   int          errors = 0;
   int          records = 0;
@@ -192,8 +194,8 @@ module grant_tb;
   end
 
   // follow the pilot angle count of the phase tracker
-  always @(posedge clk) begin
-    if (restart) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (restart || !rst_n) begin
       sym_ends <= '0;
       for (int k = 0; k < THETA_DELAY; k++) begin
         theta_pipe[k] <= '0;
@@ -207,7 +209,9 @@ module grant_tb;
         theta_pipe[k] <= theta_pipe[k-1];
       end
     end
-    if (!theta_freeze) begin
+    if (!rst_n) begin
+      theta_count <= '0;
+    end else if (!theta_freeze) begin
       theta_count <= theta_pipe[THETA_DELAY-1];
     end
   end
@@ -248,6 +252,15 @@ module grant_tb;
           end
         end
       end
+    end
+  end
+
+  // check that no record flag shows without a record
+  always @(posedge clk) begin
+    if (rst_n && !gp_info.rec && (gp_info.beat || gp_info.sym_start || gp_info.sym_end || gp_info.report
+                                  || gp_info.ms_first || gp_info.ms_last)) begin
+      errors <= errors + 1;
+      $display("ERROR cycle %0d: record flags without a record", cycle);
     end
   end
 
@@ -417,9 +430,21 @@ module grant_tb;
     grant.count_m1 = 6'(count - 1);
     grant.probe    = probe;
     grant.parity   = parity;
-    grant_queue.push_back({2'b00, grant.parity, grant.probe, grant.count_m1, grant.first, grant.sid});
+    if (grants_held) begin
+      grant_later.push_back({2'b00, grant.parity, grant.probe, grant.count_m1, grant.first, grant.sid});
+    end else begin
+      grant_queue.push_back({2'b00, grant.parity, grant.probe, grant.count_m1, grant.first, grant.sid});
+    end
     model_pending.push_back(grant);
     model_grants();
+  endtask
+
+  // offer the grants that the reference has already applied
+  task automatic release_grants();
+    while (grant_later.size() != 0) begin
+      grant_queue.push_back(grant_later.pop_front());
+    end
+    grants_held = 1'b0;
   endtask
 
   task automatic wait_cycles(int count);
@@ -432,7 +457,8 @@ module grant_tb;
     quiet = 0;
     while (quiet < 8) begin
       @(posedge clk);
-      if (beat_queue.size() == 0 && !beat_valid && !u_grant.cand_valid && !gp_info.rec) begin
+      if (beat_queue.size() == 0 && !beat_valid && !u_grant.decode_valid && !u_grant.cand_valid
+          && !gp_info.rec) begin
         quiet = quiet + 1;
       end else begin
         quiet = 0;
@@ -634,6 +660,59 @@ module grant_tb;
     drain();
     check(records - count_before == 40 * (3 - LANES), "symbols held after the pilot angles");
 
+    // grants that reach the map while a frame start waits
+    $display("grant_tb: grants written while a frame start waits");
+    cfg_msize = 1'b0;
+    for (int gap = 1; gap < 12; gap++) begin
+      do_restart();
+      send_grant(5, 0, 4, 1'b0, 1'b0);
+      wait_cycles(10);
+      send_symbol(0, 8, 1'b1, 1'b0);
+      send_symbol(0, 8, 1'b0, 1'b0);
+      send_symbol(0, 8, 1'b0, 1'b0);
+      drain();
+
+      // waiting in the candidate register, held by the pilot angle count
+      theta_freeze = 1'b1;
+      theta_count = 3'd0;
+      grants_held = 1'b1;
+      send_grant(5, 2, 1, 1'b1, 1'b1);
+      send_grant(5, 5, 1, 1'b0, 1'b1);
+      send_symbol(16, 8, 1'b1, 1'b0);
+      wait_cycles(30);
+      check(u_grant.cand_valid && u_grant.cand_frame_start, "frame start not waiting");
+      release_grants();
+      wait_cycles(gap + 2);
+      theta_freeze = 1'b0;
+      drain();
+
+      // waiting in the decode stage behind a beat held by the FIFO stop
+      @(posedge clk);
+      #1;
+      fifo_stop = 1'b1;
+      send_symbol(64, 1, 1'b0, 1'b0);
+      grants_held = 1'b1;
+      send_grant(5, 2, 2, 1'b1, 1'b0);
+      send_symbol(16, 8, 1'b1, 1'b0);
+      send_symbol(32, 8, 1'b0, 1'b0);
+      wait_cycles(20);
+      check(u_grant.decode_valid && u_grant.decode_frame_start, "frame start not in the decode stage");
+      release_grants();
+      wait_cycles(gap);
+      #1;
+      fifo_stop = 1'b0;
+      drain();
+
+      // frame starts back to back, the second reads the copy being cleared
+      send_grant(5, 8, 1, 1'b0, 1'b1);
+      wait_cycles(10);
+      send_symbol(64, 1, 1'b1, 1'b0);
+      send_symbol(64, 1, 1'b1, 1'b0);
+      send_symbol(64, 4, 1'b1, 1'b0);
+      drain();
+    end
+    $display("grant_tb: %0d records, %0d errors", records, errors);
+
     // host write racing the lookup of the same entry
     $display("grant_tb: profile write racing its lookup");
     cfg_msize = 1'b0;
@@ -660,6 +739,32 @@ module grant_tb;
     end
     $display("grant_tb: %0d delayed host writes", collisions);
     check(collisions != 0, "no host write met its lookup");
+
+    // reset pulse between two edges with a symbol start in flight
+    $display("grant_tb: short reset with records in flight");
+    cfg_report_every = 8'd1;
+    send_grant(5, 0, 4, 1'b0, 1'b0);
+    wait_cycles(10);
+    send_symbol(0, 16, 1'b1, 1'b1);
+    while (!u_grant.sym_issue) begin
+      @(posedge clk);
+    end
+    #2;
+    rst_n = 1'b0;
+    beat_queue.delete();
+    grant_queue.delete();
+    expect_queue.delete();
+    model_restart();
+    #2;
+    rst_n = 1'b1;
+    while (!sc_tready) begin
+      @(posedge clk);
+    end
+    send_grant(5, 0, 4, 1'b0, 1'b0);
+    wait_cycles(10);
+    send_symbol(0, 16, 1'b1, 1'b0);
+    drain();
+    $display("grant_tb: %0d records, %0d errors", records, errors);
 
     if (errors == 0) begin
       $display("grant_tb: %0d records checked", records);
