@@ -847,10 +847,32 @@ would allow 0.51 mm² of cells, above the first estimate of 0.42 mm², so the
 macro stack and not the utilization sets the outline, and the utilization is
 reported as measured. The lane channels must keep a local density under 65%
 after placement, because the clock tree, repair and the ECO add cells there.
-At RTL freeze the outline becomes a goal on ``die_area_um2``.
+At RTL freeze the outline becomes a goal on ``die_area_um2``, as derived below.
 
-*Pending (first synthesis): the standard-cell area per lane that sets the
-heights of channels A and B.*
+Measured outline
+~~~~~~~~~~~~~~~~
+
+The frozen RTL (see the README) synthesizes to 967,993 µm² of standard cells
+at the floorplan, scan flops included and taps excluded, of which lane 0
+holds 216,719 µm² and lane 1 218,172 µm². That is 2.3 times the first
+estimate, so the cell area and not the macro stack sets the outline. The
+floorplan stage (``flow/tcl/floorplan.tcl``) derives it in three steps:
+
+#. Each lane channel must hold its lane at 45% over the core width. With
+   218,172 µm² over 2,930 µm that is 165 µm, plus two halos 185 µm.
+#. The stack is built with that channel height, the 89.76 µm corridor and the
+   43.52 µm north channel, and widened to 1.6:1.
+#. While the cells exceed 45% of the core that the macros, their halos and
+   the corridor leave free, both lane channels grow by one row (2.72 µm), and
+   the stack is widened again.
+
+It stops at lane channels of 204 µm. The core is then 2,930.20 x 1,822.40 µm
+(89.76 + 416.54 + 204 + 446.46 + 204 + 416.54 + 43.52 = 1,820.82 µm, rounded
+up to whole rows), the die 2,950.44 x 1,844.16 µm (5.441 mm², 1.6:1), and the
+free area 2,207,417 µm², so the starting utilization is 43.9%. The middle row
+then has 130.68 µm gaps, more than the 30 to 40 µm that DR-2 asks for. The
+die area is proposed as the outline's goal: ``die_area_um2`` at most
+5,441,100 µm².
 
 Pins
 ~~~~

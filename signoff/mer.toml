@@ -21,11 +21,16 @@ name = "shift"
 sdc = ["flow/sdc/mer.sdc"]
 vars = { MER_MODE = "shift" }
 
+# SRAM abstracts
+# The flow's run-time copies of the LEF give every input pin an antenna gate
+# area, which the kit's LEF lacks, so that the router protects those nets.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # fabric_rst_n is the AHB bus reset, released on a fabric_clk edge, so it is
 # timed as a bus input with the AHB-Lite budget
