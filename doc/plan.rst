@@ -805,7 +805,8 @@ edge to edge and contains the 10 µm halos of the macros beside it.
    * - north channel
      - 45
      - write wiring of the north row, about 38 horizontal wires per macro
-       at the met3 pitch of 0.68 µm (26 µm) plus a halo
+       at the met3 pitch of 0.68 µm (26 µm) plus a halo (87 µm after the
+       first global route, see the measured outline below)
    * - north row
      - 416.54
      - state SRAM
@@ -856,23 +857,31 @@ The frozen RTL (see the README) synthesizes to 967,993 µm² of standard cells
 at the floorplan, scan flops included and taps excluded, of which lane 0
 holds 216,719 µm² and lane 1 218,172 µm². That is 2.3 times the first
 estimate, so the cell area and not the macro stack sets the outline. The
-floorplan stage (``flow/tcl/floorplan.tcl``) derives it in three steps:
+floorplan stage (``flow/tcl/floorplan.tcl``) derives it as follows:
 
-#. Each lane channel must hold its lane at 45% over the core width. With
-   218,172 µm² over 2,930 µm that is 165 µm, plus two halos 185 µm.
-#. The stack is built with that channel height, the 89.76 µm corridor and the
-   43.52 µm north channel, and widened to 1.6:1.
-#. While the cells exceed 45% of the core that the macros, their halos and
-   the corridor leave free, both lane channels grow by one row (2.72 µm), and
-   the stack is widened again.
+#. The stack is built from the corridor (89.76 µm), the three rows, both lane
+   channels and the north channel, and widened to 1.6:1.
+#. Each lane channel must hold its lane at 45% over the core width, plus two
+   halos, and all cells must fit 45% of the core that the macros, their
+   halos and the corridor leave free.
+#. Both lane channels grow a row (2.72 µm) at a time until both hold.
 
-It stops at lane channels of 204 µm. The core is then 2,930.20 x 1,822.40 µm
-(89.76 + 416.54 + 204 + 446.46 + 204 + 416.54 + 43.52 = 1,820.82 µm, rounded
-up to whole rows), the die 2,950.44 x 1,844.16 µm (5.441 mm², 1.6:1), and the
-free area 2,207,417 µm², so the starting utilization is 43.9%. The middle row
-then has 130.68 µm gaps, more than the 30 to 40 µm that DR-2 asks for. The
-die area is proposed as the outline's goal: ``die_area_um2`` at most
-5,441,100 µm².
+The first global route of the trial overflowed over the north row's west
+macros, where the row's write buses (38 pins a macro) enter the north channel
+through 40 µm gaps and run along a 43.5 µm channel. The north channel is
+therefore 87.04 µm and the gaps in the north and south rows 60.26 µm. With
+the same routing settings, the trial netlist overflowed by 9,038 on this
+floorplan (placed database) against 54,671 on the earlier one (after the
+clock tree). The two runs also differ in repair, so the ratio is only an
+indication.
+
+The derivation stops at lane channels of 187.68 µm, where lane 1 needs
+184.5 µm. The core is 2,947.68 x 1,833.28 µm (89.76 + 416.54 + 187.68 +
+446.46 + 187.68 + 416.54 + 87.04 = 1,831.70 µm, rounded up to whole rows),
+the die 2,967.92 x 1,855.04 µm (5.506 mm², 1.6:1), and the free area
+2,269,949 µm², so the starting utilization is 42.6%. The middle row then has
+134.18 µm gaps, more than DR-2 asks for. The die area is proposed as the
+outline's goal: ``die_area_um2`` at most 5,505,700 µm².
 
 Pins
 ~~~~

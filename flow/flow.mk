@@ -1,4 +1,4 @@
-# Physical flow of mer_top, from synthesis to global route
+# Physical flow of mer_top, from synthesis to GDS
 
 FLOW_BUILD := build/flow
 FLOW_VIEWS := $(FLOW_BUILD)/views
@@ -12,8 +12,10 @@ FLOW_ORFS_MAKE := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/
 	WORK_HOME=$(FLOW_ORFS) NUM_CORES=$(FLOW_THREADS)
 FLOW_RTL := $(or $(MER_RTL_FILES),$(wildcard rtl/*.sv))
 export TMPDIR := /tmp
+export FLOW_BUILD_DIR := $(FLOW_BUILD)
 
-.PHONY: flow-views flow-synth flow-floorplan flow-place flow-repair flow-route flow-constraints flow-check flow-check-fails flow-early flow-ci flow-picture flow-clean
+.PHONY: flow-views flow-synth flow-floorplan flow-place flow-repair flow-route flow-constraints flow-check flow-check-fails flow-early flow-ci flow-picture flow-clean \
+	flow-cts flow-groute flow-droute flow-final flow-gds flow-views-handoff flow-all
 
 # SRAM run-time views
 # Drop the 40 ps transition limit, which no cell meets, and give every input
@@ -66,13 +68,66 @@ $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/stitch/stitch.odb flow/tcl/place_de
 $(FLOW_BUILD)/repair/repair.odb: $(FLOW_BUILD)/place/place.odb flow/tcl/repair.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/repair.log flow/tcl/repair.tcl
 
-$(FLOW_BUILD)/groute/groute.odb: $(FLOW_BUILD)/repair/repair.odb flow/tcl/groute.tcl
+$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/repair/repair.odb flow/tcl/cts.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/cts.log flow/tcl/cts.tcl
+
+$(FLOW_BUILD)/groute/groute.odb: $(FLOW_BUILD)/cts/cts.odb flow/tcl/groute.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/groute.log flow/tcl/groute.tcl
 
+# FLOW_ROUTE_ITERATIONS bounds the detailed router, so that a congested
+# layout still ends with its markers.
+FLOW_ROUTE_ITERATIONS ?= 20
+$(FLOW_BUILD)/droute/droute.odb: $(FLOW_BUILD)/groute/groute.odb flow/tcl/droute.tcl
+	FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/droute.log flow/tcl/droute.tcl
+
+FLOW_FINAL := $(FLOW_BUILD)/final
+$(FLOW_FINAL)/mer.odb: $(FLOW_BUILD)/droute/droute.odb flow/tcl/final.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/final.log flow/tcl/final.tcl
+
+$(FLOW_FINAL)/mer.def $(FLOW_FINAL)/mer.spef $(FLOW_FINAL)/mer.v: $(FLOW_FINAL)/mer.odb ;
+
+flow-cts: $(FLOW_BUILD)/cts/cts.odb
+flow-groute: $(FLOW_BUILD)/groute/groute.odb
+flow-droute: $(FLOW_BUILD)/droute/droute.odb
+flow-final: $(FLOW_FINAL)/mer.odb
 flow-floorplan: $(FLOW_BUILD)/taps/taps.odb
 flow-place: $(FLOW_BUILD)/place/place.odb
 flow-repair: $(FLOW_BUILD)/repair/repair.odb
 flow-route: $(FLOW_BUILD)/groute/groute.odb
+
+# GDS
+# KLayout finds the LEF files relative to the DEF's folder, so the technology
+# file is written for that folder. A GDS streamed with another folder's
+# technology file loses its vias with only a warning.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+FLOW_LEFS := $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach ram,$(FLOW_SRAMS),$(FLOW_VIEWS)/$(ram).lef)
+FLOW_GDS_CELLS := $(FLOW_PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach ram,$(FLOW_SRAMS),$(SRAM_VIEWS)/gds/$(ram).gds)
+
+$(FLOW_FINAL)/mer.lyt: $(FLOW_FINAL)/mer.def | flow-views
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sky130hd.lyt \
+	  --output $@ --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_FINAL)
+
+# Stop on any cell without a layout and on any LEF file that was not found.
+$(FLOW_FINAL)/mer.gds: $(FLOW_FINAL)/mer.def $(FLOW_FINAL)/mer.lyt
+	klayout -zz -rd design_name=mer_top -rd in_def=$(FLOW_FINAL)/mer.def \
+	  -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(@:.gds=.part.gds) -rd tech_file=$(FLOW_FINAL)/mer.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/gds.log 2>&1 || { cat $(FLOW_BUILD)/gds.log; exit 1; }
+	cat $(FLOW_BUILD)/gds.log
+	! grep -i -E "error|not found|cannot open|no such file" $(FLOW_BUILD)/gds.log
+	mv $(@:.gds=.part.gds) $@
+
+flow-gds: $(FLOW_FINAL)/mer.gds
+
+# Timing views for a level above
+# Each corner is written in a session of its own.
+$(FLOW_FINAL)/mer_%.lib: $(FLOW_FINAL)/mer.odb flow/tcl/views.tcl
+	FLOW_VIEW_CORNER=$* $(FLOW_OPENROAD) -log $(FLOW_BUILD)/views_$*.log flow/tcl/views.tcl
+
+flow-views-handoff: $(FLOW_FINAL)/mer_slow.lib $(FLOW_FINAL)/mer_fast.lib $(FLOW_FINAL)/mer.odb
+
+flow-all: flow-synth flow-gds
 
 # Checks
 FLOW_CHECK := openroad -no_init -no_splash -exit -threads 4

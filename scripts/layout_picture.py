@@ -67,6 +67,19 @@ def read_def(path):
     return die, components
 
 
+def read_congestion(path):
+    """Overflow of each global-route cell, summed over its directions."""
+    pattern = re.compile(r"overflow:(\d+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    cells = {}
+    with open(path) as handle:
+        text = handle.read()
+    for match in pattern.finditer(text):
+        overflow = int(match.group(1))
+        box = tuple(float(v) for v in match.groups()[1:])
+        cells[box] = cells.get(box, 0) + overflow
+    return cells
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
 
@@ -82,9 +95,14 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: layout_picture.py DEF OUT.png LEF...")
-    def_path, out_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+    arguments = sys.argv[1:]
+    congestion_path = None
+    if arguments[:1] == ["--congestion"]:
+        congestion_path = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) < 3:
+        sys.exit("usage: layout_picture.py [--congestion REPORT] DEF OUT.png LEF...")
+    def_path, out_path, lef_paths = arguments[0], arguments[1], arguments[2:]
     sizes = read_sizes(lef_paths)
     die, components = read_def(def_path)
     if die is None or not components:
@@ -129,6 +147,16 @@ def main():
         fill(x, y, x + w, y + h, colour)
     if missing:
         sys.exit("layout_picture: no LEF size for " + ", ".join(sorted(missing)))
+
+    # Draw overflowing global-route cells on top, black from 4 tracks up
+    if congestion_path:
+        cells = read_congestion(congestion_path)
+        if not cells:
+            sys.exit("layout_picture: no overflow entry in " + congestion_path)
+        for (x0, y0, x1, y1), overflow in cells.items():
+            shade = max(0, 255 - 64 * overflow)
+            fill(x0, y0, x1, y1, (255, shade // 2, 0) if overflow < 4 else (0, 0, 0))
+        print(f"layout_picture: {len(cells)} overflowing cells, total overflow {sum(cells.values())}")
     write_png(out_path, width, height, pixels)
     print(f"layout_picture: wrote {out_path} ({width} x {height})")
 

@@ -22,8 +22,13 @@ set margin_x 10.12
 set margin_y 10.88
 set halo 10.0
 set corridor 89.76
-set north_channel 43.52
-set row_gap 40.02
+
+# North channel and row gaps
+# The north row's write buses (38 pins a macro) run along the north channel
+# and enter it through the gaps. At 43.5 um and 40 um gaps the global route
+# overflowed over the row's west macros, so both are wider.
+set north_channel 87.04
+set row_gap 60.26
 set lane_channel_least 108.8
 set target_utilization 0.45
 
@@ -60,9 +65,10 @@ puts [format "cell area %.0f um2, lane 0 %.0f um2, lane 1 %.0f um2, macros with 
   $cell_area {*}$lane_area $keepout_area]
 
 # Size the stack
-# Each lane channel holds its lane at the target density over the channel
-# length. If the free core is still too small for all cells at the target,
-# both lane channels grow together until it is not.
+# Each lane channel must hold its lane at the target density over the core
+# width, and all cells must fit the free core at the target. Both lane
+# channels grow a row at a time until both hold. A single jump to the lane's
+# need overshoots, because that need falls as the outline widens.
 set lane_channel $lane_channel_least
 set extra 0.0
 for {set pass 0} {$pass < 200} {incr pass} {
@@ -77,7 +83,7 @@ for {set pass 0} {$pass < 200} {incr pass} {
   if {$lane_channel >= $lane_need && $utilization <= $target_utilization} {
     break
   }
-  set lane_channel [snap [expr {max($lane_need, $lane_channel + $row_height)}] $row_height]
+  set lane_channel [expr {$lane_channel + $row_height}]
 }
 puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, lane channels %.2f um" \
   $die_width $die_height $core_width $core_height $lane_channel]

@@ -1,26 +1,71 @@
 # Global route
 
 source flow/tcl/setup.tcl
-open_stage repair
+set ::clock_tree_built 1
+open_stage cts
+set_propagated_clock [all_clocks]
 file mkdir $flow_build/groute
 
 # Route on met1 to met4
-# Met5 carries only the power grid.
+# Met5 carries only the power grid. Met1 and met2 are derated more than met3
+# and met4, because pin access and the rails use them. Derating them by 0.45
+# and 0.35 left too little room in the lane channels, whose cells sit at
+# about 60% density, and overflowed sixteen times as much as 0.2.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1-met4 0.2
-global_route -congestion_report_file $flow_build/groute/congestion.rpt -allow_congestion -verbose
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# Route
+# Ten congestion iterations took 6 minutes, where fifty took 40 to 64
+# minutes on the shared machine, and the overflow left after ten is in small
+# spots of at most five tracks.
+global_route -congestion_report_file $flow_build/groute/congestion.rpt -allow_congestion \
+  -congestion_iterations 10 -verbose
+
+# Report timing with routed wires
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
 save_stage groute
 
-# Report timing
-# The functional case analysis is restored, so the figures are those of the
-# functional mode with wire parasitics from the global route. Setup is
-# worst at the slow corner and hold at the fast one.
+# Repair with routed wires
+# Only what the route made fail is repaired. Incremental routing is opened
+# only around legalization, as the ORFS flow does, because repair inside it
+# reroutes after every change.
+repair_design
+global_route -start_incremental
+join_capture_group
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $flow_build/groute/congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -max_passes 4 -repair_tns 10
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+join_capture_group
+detailed_placement -max_displacement {2000 400}
+check_placement
+global_route -end_incremental -congestion_report_file $flow_build/groute/congestion_timing.rpt
+
+# Repair antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $flow_build/groute/antennas.rpt
+check_placement
+global_connect
+save_stage groute
+
+# Report
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
-  > $flow_build/groute/worst_paths.rpt
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $flow_build/groute/worst_paths.rpt
 report_check_types -max_slew -max_capacitance -violators > $flow_build/groute/electrical.rpt
 report_design_area

@@ -4,6 +4,62 @@ source flow/tcl/setup.tcl
 open_stage taps
 set block [ord::get_db_block]
 
+# Keep logic out of the channels between SRAMs
+# Logic placed between two SRAMs of a row overflowed the global route at the
+# channel mouths and pushed wires across the macros. The placer counts a
+# placement blockage against the capture region too (GPL-0302, then
+# GPL-0307), so each gap between neighbours in a row is filled with fixed
+# decap cells instead, which are removed again after global placement and
+# leave the gap to repair buffers.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set channels {}
+foreach left $macro_boxes {
+  set nearest ""
+  foreach right $macro_boxes {
+    set bottom [expr {max([$left yMin], [$right yMin])}]
+    set top [expr {min([$left yMax], [$right yMax])}]
+    if {[$right xMin] <= [$left xMax] || $top <= $bottom} {
+      continue
+    }
+    if {$nearest eq "" || [$right xMin] < [lindex $nearest 2]} {
+      set nearest [list [$left xMax] $bottom [$right xMin] $top]
+    }
+  }
+  if {$nearest ne ""} {
+    lappend channels $nearest
+  }
+}
+
+set keepout_master [[ord::get_db] findMaster sky130_fd_sc_hd__decap_12]
+set keepout_width [$keepout_master getWidth]
+set keepouts {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set start [expr {max($x0, [$row_box xMin])}]
+    set start [expr {[$row_box xMin] + (($start - [$row_box xMin] + $site - 1) / $site) * $site}]
+    set stop [expr {min($x1, [$row_box xMax])}]
+    for {set x $start} {$x + $keepout_width <= $stop} {incr x $keepout_width} {
+      set inst [odb::dbInst_create $block $keepout_master "channel_keepout_[llength $keepouts]"]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      lappend keepouts $inst
+    }
+  }
+}
+puts "channels between SRAMs: [llength $channels], held by [llength $keepouts] fixed decap cells"
+
 # Place without pins
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -skip_io -density 0.55
@@ -22,6 +78,12 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 1 -min_distance_in_tr
 # repaired after stitching. It starts from the first pass, because a fresh
 # routability pass diverged in the capture corridor (GPL-0307).
 global_placement -incremental -routability_driven -density 0.55
+
+# Free the channels
+foreach inst $keepouts {
+  odb::dbInst_destroy $inst
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -1,6 +1,7 @@
 # Shared stage setup
 
-set flow_build build/flow
+# FLOW_BUILD_DIR lets a trial of a stage run beside the main build.
+set flow_build [expr {[info exists ::env(FLOW_BUILD_DIR)] ? $::env(FLOW_BUILD_DIR) : "build/flow"}]
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
@@ -52,9 +53,12 @@ proc save_stage {stage} {
 }
 
 # Keep capture buffers in the corridor
-# Buffers that repair puts on the capture bus join no group, so each buffer
-# connected to a member of the capture group is added to it before
-# legalization, and the bus stays inside the corridor.
+# Buffers that repair, hold repair and the clock tree put on the capture bus
+# join no group, and the legalizer would push them out of the exclusive
+# corridor. Each buffer or delay cell on a net with a capture group member is
+# added to the group before legalization. A clock cell joins only when all
+# of its loads are members, so that the trunk above the corridor stays out;
+# the tree's dummy loads, whose outputs are open, follow their driver.
 proc join_capture_group {} {
   set block [ord::get_db_block]
   set capture_group [$block findGroup capture_bus]
@@ -62,21 +66,16 @@ proc join_capture_group {} {
   while {$added > 0} {
     set added 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || ![string match "*__buf_*" [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[$inst getGroup] ne "NULL"} {
         continue
       }
-      set joined 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
-          continue
-        }
-        foreach neighbour [$net getITerms] {
-          set group [[$neighbour getInst] getGroup]
-          if {$group ne "NULL" && [$group getName] eq "capture_bus"} {
-            set joined 1
-          }
-        }
+      if {[regexp {__(clkbuf|clkinv|clkinvlp|bufinv)_} $master]} {
+        set joined [expr {[capture_loads $inst] eq "all"}]
+      } elseif {[regexp {__(buf|dlygate|dlymetal|clkdlybuf)} $master]} {
+        set joined [expr {[capture_loads $inst] ne "none"}]
+      } else {
+        continue
       }
       if {$joined} {
         $capture_group addInst $inst
@@ -85,4 +84,43 @@ proc join_capture_group {} {
     }
     puts "capture group: $added buffers added"
   }
+}
+
+# Tell whether all, some or none of a cell's neighbours are capture members
+# Loads are counted on the output net only, and a load whose own outputs are
+# open (a dummy load of the clock tree) does not count.
+proc capture_loads {inst} {
+  set members 0
+  set others 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach neighbour [$net getITerms] {
+      set cell [$neighbour getInst]
+      if {$cell eq $inst} {
+        continue
+      }
+      set group [$cell getGroup]
+      if {$group ne "NULL" && [$group getName] eq "capture_bus"} {
+        incr members
+      } elseif {[$iterm isOutputSignal] && [drives_anything $cell]} {
+        incr others
+      }
+    }
+  }
+  if {$members == 0} {
+    return none
+  }
+  return [expr {$others == 0 ? "all" : "some"}]
+}
+
+proc drives_anything {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
 }

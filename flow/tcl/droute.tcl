@@ -1,0 +1,35 @@
+# Detailed route
+
+source flow/tcl/setup.tcl
+set ::clock_tree_built 1
+open_stage groute
+set_propagated_clock [all_clocks]
+file mkdir $flow_build/droute
+
+# Insert decap
+# Decap goes in before routing, because cells added after it can break
+# spacing to the wires. It is held to a target below the free area so that
+# antenna diodes still find room after routing.
+analyze_power_grid -net VDD -source_type STRAPS
+insert_decap -target_cap 400000 -cells {sky130_fd_sc_hd__decap_12 50 sky130_fd_sc_hd__decap_8 32 sky130_fd_sc_hd__decap_6 22 sky130_fd_sc_hd__decap_4 13 sky130_fd_sc_hd__decap_3 9}
+global_connect
+
+# Route on met1 to met4
+# The iteration limit lets a congested run end with its markers, so that a
+# dirty layout still reaches sign-off.
+set route_iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 20}]
+set_routing_layers -signal met1-met4 -clock met3-met4
+set route_options [list -droute_end_iter $route_iterations -drc_report_iter_step 5 -verbose 1 \
+  -output_drc $flow_build/droute/drc.rpt -output_maze $flow_build/droute/maze.log]
+detailed_route {*}$route_options
+save_stage droute
+
+# Repair antennas left by routing
+check_antennas -report_file $flow_build/droute/antennas.rpt
+if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30]} {
+  detailed_route {*}$route_options
+  check_antennas -report_file $flow_build/droute/antennas_repaired.rpt
+}
+global_connect
+
+save_stage droute
