@@ -41,6 +41,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not run
      - not run
      - 1.07 (taps included)
+   * - `trial-route <trial-route.rst>`_
+     - detailed route, first iteration
+     - -5.97 (global route)
+     - -6,830
+     - -0.22 (before repair at global route)
+     - 3,688
+     - 144,492 (first iteration)
+     - 1.13 (taps included, after the clock tree)
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

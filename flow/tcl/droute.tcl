@@ -9,7 +9,9 @@ file mkdir $flow_build/droute
 # Insert decap
 # Decap goes in before routing, because cells added after it can break
 # spacing to the wires. It is held to a target below the free area so that
-# antenna diodes still find room after routing.
+# antenna diodes still find room after routing. The cell values are weights
+# in proportion to width, not measured capacitances; the target placed about
+# 13,000 cells.
 analyze_power_grid -net VDD -source_type STRAPS
 insert_decap -target_cap 400000 -cells {sky130_fd_sc_hd__decap_12 50 sky130_fd_sc_hd__decap_8 32 sky130_fd_sc_hd__decap_6 22 sky130_fd_sc_hd__decap_4 13 sky130_fd_sc_hd__decap_3 9}
 global_connect

@@ -10,7 +10,7 @@ file mkdir $flow_build/groute
 # Met5 carries only the power grid. Met1 and met2 are derated more than met3
 # and met4, because pin access and the rails use them. Derating them by 0.45
 # and 0.35 left too little room in the lane channels, whose cells sit at
-# about 60% density, and overflowed sixteen times as much as 0.2.
+# about 60% density, and overflowed seventeen times as much as 0.2.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.2
