@@ -35,7 +35,8 @@ passing with every report word equal to the model's.
        mirrored left to right so that read and write gaps alternate.
      - floorplan check (gaps, orientations, pin access), first global route
        without overflow at the macro edges
-     - floorplan check passed; global route still overflows (3,181)
+     - floorplan check passed; global route of the trial still overflows
+       (3,688 with gap keep-outs, runs/trial-route.rst)
    * - DR-2
      - The middle row holds 2,276.8 µm of macros in a 2,330 µm row, leaving
        53 µm for three gaps that 134 vertical wires must cross. With 60 µm
@@ -43,7 +44,8 @@ passing with every report word equal to the model's.
      - serious
      - Core width taken from the widest row with all its gaps.
      - floorplan run at the derived width, congestion map at global route
-     - floorplan run passed; global route still overflows (3,181)
+     - floorplan run passed with 60.26 µm gaps in the north and south rows and
+       134.18 µm in the middle row; global route still overflows
    * - DR-3
      - 1,550 µm of height leaves 270 µm for the north channel, both lane
        channels, the corridor and six halos, while the corridor alone needs
@@ -55,7 +57,9 @@ passing with every report word equal to the model's.
        corridor blockage.
      - floorplan run, utilization in the floorplan check, die area goal at
        RTL freeze
-     - floorplan run passed (starting utilization 43.7%); die area goal open
+     - outline derived from the measured cell area in the specification
+       (die 2,967.92 x 1,855.04 µm, starting utilization 42.6%); die area
+       goal proposed, not yet among the limits
    * - DR-4
      - ``core_rst_n`` asserts while an AHB write waits for its acknowledge.
        The bus stalls for the whole reset, and the write is made after the
@@ -158,7 +162,8 @@ passing with every report word equal to the model's.
      - The base flow keeps a hold margin at the fast corner, so the ECO stays
        within 3% of the cells.
      - ECO run record (cells added)
-     - open (no ECO yet)
+     - open: the clock tree stage repairs hold with 50 ps of margin at the
+       fast corner; no ECO yet
    * - DR-15
      - A full-scale input rotated by 45 degrees needs 14 bits before gain
        compensation.
@@ -173,7 +178,8 @@ passing with every report word equal to the model's.
      - Listed as macro pins with that reason. The flow uses a run-time copy
        of the Liberty view without the limit.
      - sign-off electrical check
-     - open (no routed run yet)
+     - open: the pins are listed under ``[[timing.macro_pin]]``; no routed
+       run yet
    * - DR-17
      - Error power in 16-bit fixed point cannot span 5 to 50 dB of MER in
        0.25 dB steps.
@@ -194,14 +200,15 @@ passing with every report word equal to the model's.
      - minor
      - Booth coding, or the spare cycle of the read-modify-write budget.
      - placed timing at the slow corner
-     - open (placed WNS -3.42 ns)
+     - open (placed WNS -3.42 ns on the trial; the frozen RTL's placed figure
+       is in runs/)
    * - DR-20
      - A local density of 70% in the lane channels is above the 68% that
        routed clean in sky130hd.
      - minor
      - Lane channels kept under 65% after placement.
      - floorplan check (local density)
-     - passed (61.5% and 55.5%)
+     - passed (60.9% and 55.7% on the frozen RTL's placement)
    * - DR-21
      - Test pins on the south edge would sit behind the corridor blockage.
      - minor

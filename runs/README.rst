@@ -49,6 +49,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 3,688
      - 144,492 (first iteration)
      - 1.13 (taps included, after the clock tree)
+   * - `freeze-placement <freeze-placement.rst>`_
+     - timing repair after placement
+     - -1.39
+     - -411
+     - -0.30 (before hold repair)
+     - not run
+     - not run
+     - 1.08 (taps included)
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.
