@@ -49,3 +49,8 @@ signoff:
 	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Routed layout picture, from the final GDS
+.PHONY: routed-picture
+routed-picture: build/flow/final/mer.gds
+	klayout -zz -r scripts/routed_picture.py -rd gds=$< -rd png=doc/routed.png

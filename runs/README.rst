@@ -57,6 +57,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not run
      - not run
      - 1.08 (taps included)
+   * - `first-signoff <first-signoff.rst>`_
+     - whole sign-off on the clock tree database (unrouted); global route
+     - -3.55 (global route, after repair)
+     - -1,742
+     - +0.05 (margin held)
+     - 8,881
+     - not routed
+     - 1.14 (taps included, after the clock tree)
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

@@ -33,27 +33,28 @@ report_tns -min
 save_stage groute
 
 # Repair with routed wires
-# Only what the route made fail is repaired. Incremental routing is opened
-# only around legalization, as the ORFS flow does, because repair inside it
-# reroutes after every change.
+# Only what the route made fail is repaired. Incremental routing after
+# legalization had not ended after 75 minutes on the trial, so the repaired
+# design is routed again from the start, which takes about 6 minutes.
 repair_design
-global_route -start_incremental
-join_capture_group
-detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $flow_build/groute/congestion_design.rpt
-
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -max_passes 4 -repair_tns 10
 repair_timing -hold -hold_margin 0.05
-global_route -start_incremental
 join_capture_group
 detailed_placement -max_displacement {2000 400}
 check_placement
-global_route -end_incremental -congestion_report_file $flow_build/groute/congestion_timing.rpt
+global_route -congestion_report_file $flow_build/groute/congestion_repaired.rpt -allow_congestion \
+  -congestion_iterations 10 -verbose
 
 # Repair antennas
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas -report_file $flow_build/groute/antennas.rpt
+
+# Legalize the diodes
+# On the frozen RTL, check_placement found 77 diodes of the repair not
+# legal where the channels were full, so they are legalized with the wide
+# search.
+detailed_placement -max_displacement {2000 400}
 check_placement
 global_connect
 save_stage groute

@@ -13,37 +13,50 @@ registers, and a 128-bit capture bus crosses the outline on a third clock.
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with the
 run that covers each are in [doc/design_review.rst](doc/design_review.rst).
-Runs that decided something are recorded in [runs/](runs/).
+Runs that decided something are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. This is the trial netlist carried through
-placement. The RTL figures come from commit 4bff229 (RTL unchanged since
-e98c15e), the layout figures from the flow on that RTL, recorded in
-[runs/](runs/README.rst). Every open sign-off item stands in
-[signoff/pending](signoff/pending) with its figure.
+The design is not signed off. RTL freeze is declared at commit 32de729: from
+there on an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit. The RTL figures below come from that
+commit; the layout figures come from the runs named in the table, on the
+flow of commit b370747; the global-route stage's later fixes and their reasons are in [runs/first-signoff.rst](runs/first-signoff.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | `signoff --only design,bench`, workload run |
 | Bench runs | all pass | 12 of 12, every report word equal to the model's | `signoff --only design,bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants` |
 | Coverage, lines and branches | 90% | 98.5% and 97.8%, no exclusions | `signoff --only coverage` |
-| Cells | about 37,000 | 87,923 with `LANES` = 2 (60,101 with `LANES` = 1, too slow for the rate) | [trial synthesis](runs/trial-synthesis.rst) |
-| Starting utilization | 45% | 43.7% (the macro stack sets the outline) | [trial placement](runs/trial-placement.rst) |
-| Lane channel density after placement | under 65% | 61.5% and 55.5% | [trial placement](runs/trial-placement.rst) |
-| Setup WNS at ss_100C_1v60 | not negative (trial: -0.61 ns after placement) | -3.42 ns after placement repair, ideal clocks | [trial repair](runs/trial-repair.rst) |
-| Global route overflow | none | 3,181 | [trial placement](runs/trial-placement.rst) |
-| Hold, transition, IR drop, DRC, LVS | hold uncertainty 40 ps, 1.5 ns, 3% | hold -0.30 ns before any hold repair; the rest not run (no clock tree or route yet) | [trial repair](runs/trial-repair.rst) |
+| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 87,863 (planned about 37,000) | [freeze placement](runs/freeze-placement.rst) |
+| Starting utilization | 45% | 42.6% (die 2,967.92 x 1,855.04 um, derived in the specification) | [freeze placement](runs/freeze-placement.rst) |
+| Lane channel density after placement | under 65% | 60.9% and 55.7% | [freeze placement](runs/freeze-placement.rst) |
+| Setup WNS at ss_100C_1v60 | not negative | -1.39 ns after placement repair (ideal clocks), -1.32 ns after the clock tree, -3.55 ns at the global route after repair; not yet on extracted parasitics | [freeze placement](runs/freeze-placement.rst), [first sign-off](runs/first-signoff.rst) |
+| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | met with the 50 ps margin after the clock tree and at the global route; not yet on extracted parasitics | [first sign-off](runs/first-signoff.rst) |
+| Global route overflow | none | 8,881 after repair (trial placement: 3,688) | [first sign-off](runs/first-signoff.rst), [trial route](runs/trial-route.rst) |
+| Detailed route markers | none | frozen RTL not yet detail-routed; trial placement 144,492 after the first iteration, STATUS_TRIAL_DRT | [trial route](runs/trial-route.rst) |
+| Transition, IR drop, DRC, LVS | 1.5 ns, 3%, clean | not measured: the whole run read an unrouted database | [first sign-off](runs/first-signoff.rst) |
+| Own scripts: scan shift, four-state, utilization | pass | pass on the trial's stitched and repaired databases; not yet on a routed one | `make scan-shift four-state utilization` |
 
-Closed: the specification and interface, the reference model, the full RTL
-at full size, the testbench with its twelve runs, mutants and coverage, the
-constraints of both modes, and the flow through placement with its floorplan
-and scan checks. Open: placed timing (the grant unit's map lookup is too deep,
-and the report unit lies in two parts of the die), the global route overflow,
-the cell count, the clock tree, routing, GDS and the whole sign-off run. The
-project's own scan shift simulation and four-state simulation are not written
-yet. This block is flat, so flat timing across a hierarchy does not apply.
+Closed: the specification and interface, the reference model, the RTL at
+full size, the testbench with its twelve runs, coverage (now in CI) and
+mutants, the constraints of both modes, and the flow's stages from synthesis
+to GDS with the floorplan, power grid, scan, clock tree, routing and
+finishing scripts. A whole sign-off run has been made on the frozen RTL's
+layout after the clock tree: function and logic pass except `rtl`, whose
+failure is registers that synthesis restructured (see the run record), and
+placement, macros and grid pass. Open: a routed database of the frozen RTL.
+The lane channels are too dense for four routing layers: the global route
+overflows and the trial's detailed route leaves about 100,000 markers, mostly
+met1 shorts. Timing at the global route misses by 3.55 ns, the clock tree has
+1.1 to 1.5 ns of skew with the SRAMs clocked 0.8 ns early, and the
+extraction, timing, electrical, power, drop, DRC and LVS figures of a routed
+layout do not exist yet. Every open item stands in
+[signoff/pending](signoff/pending) with its figure. The ECO is not started.
+
+This block is flat, so flat timing across a hierarchy does not apply to it:
+there is no partition whose timing views a level above would have to match.
 
 ## Using the repository
 
@@ -64,10 +77,34 @@ It runs, in this order:
 | Target | What it runs |
 |---|---|
 | `make unit` | the model's self-tests and the unit benches of the lane, phase tracker, report, grant and register units |
-| `make function` | `signoff run signoff/mer.toml --only lock,design,bench,mutants` |
+| `make function` | `signoff run signoff/mer.toml --only lock,design,bench,coverage,mutants` |
 | `make flow-ci` | ORFS synthesis, the own stages through placement, the constraint check (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), `signoff run --early` on the placed database, and the floorplan and scan check |
 
 Other targets: `make cases` regenerates the bench vectors and the table ROMs
 from the model, `make flow-place` builds the placed database, `make
-flow-picture` draws the layout picture. Results go to `build/`, which you can
-make a link to a cache folder.
+flow-picture` draws the placed picture and `make routed-picture` the routed
+one from the final GDS. Results go to `build/`, which you can make a link to
+a cache folder.
+
+`make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
+scan, floorplan, power grid, placement, clock tree, global and detailed
+routing, fill, extraction, the hand-off views), writes the supply feed points
+of the drop analysis from the final database, runs the whole sign-off
+(`signoff run signoff/mer.toml`) and then the project's own scripts. It
+takes hours and runs outside CI. `FLOW_ROUTE_ITERATIONS` bounds the detailed
+router (20 by default), so that a congested layout still ends with its
+markers.
+
+The project's own scripts cover what the sign-off command does not check:
+
+| Target | What it checks | Fails on |
+|---|---|---|
+| `make scan-shift` | traces the ten scan chains in the database, then shifts a walking one and random bits through each in Verilator (`test_mode` and `scan_en` at 1) and checks every `scan_out` exactly one chain length later | `make scan-shift-fails`: a flop with its scan enable cut |
+| `make four-state` | simulates the netlist in Icarus with the PDK's cell and SRAM models, idle inputs and all three resets, and checks that no control output is unknown in the 1,000 core cycles after reset (`rpt_tlast` only while `rpt_tvalid` is 1, as the interface defines it) | `make four-state-fails`: `ahb_hresp` from a flop without reset |
+| `make utilization` | prints the starting utilization that the floorplan check computes on the floorplan database and fails it above 45% | `make utilization-fails`: a placed database, which has no starting figure |
+| `make grant-synth` | the grant unit's register paths stay under 6.0 ns at ss with no wires | the old RTL (7.42 ns) |
+
+Weaknesses of these scripts: the scan shift simulation is two-state and does
+not exercise capture or the scan enable's timing; the four-state run has idle
+inputs only and releases all resets together; the utilization target's bad
+input shows a missing figure, not one above the limit.
