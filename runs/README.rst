@@ -42,12 +42,12 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not run
      - 1.07 (taps included)
    * - `trial-route <trial-route.rst>`_
-     - detailed route, first iteration
-     - -5.97 (global route)
-     - -6,830
-     - -0.22 (before repair at global route)
+     - detailed route, three iterations, extracted
+     - -7.10 (OpenRCX; -5.97 at the global route)
+     - -9,067
+     - -0.35
      - 3,688
-     - 144,492 (first iteration)
+     - 101,085
      - 1.13 (taps included, after the clock tree)
    * - `freeze-placement <freeze-placement.rst>`_
      - timing repair after placement

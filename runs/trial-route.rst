@@ -164,6 +164,30 @@ stops when KLayout reports a cell without a LEF, which it does for a
 technology file written for another folder (502 warnings, make fails, no
 GDS is written).
 
+Three iterations to a routed database
+-------------------------------------
+
+The same global route was then detail-routed with at most three iterations
+(``-droute_end_iter 2``), 8 threads, in 1 h 58 min: pin access, then
+144,492, 104,541 and 101,085 markers. Met1 shorts stay the largest class,
+which confirms that the lane channels are too dense for four layers::
+
+    [INFO DRT-0199]   Number of violations = 101085.
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Cut Spacing        264      0      5      0      6      0      0      0
+    Metal Spacing        0  13391      0   3383      0   2741      0    270
+    Short                0  66781     21  10350      5   3488      5    365
+    Total wire length = 6848936 um.
+
+The antenna round that follows in ``droute.tcl`` was stopped, and
+``final.tcl`` ran on the database saved before it: fill, the database, DEF,
+netlists, SDC, LEF abstract and an OpenRCX extraction (one nominal model for
+both corners), then the GDS, which streamed with every cell found
+(``doc/routed.png``). With those parasitics the ``func`` mode reads setup
+WNS -7.10 ns (TNS -9,067 ns) at ss_100C_1v60 and hold WNS -0.35 ns at
+ff_n40C_1v95, and the clock skew 1.42 ns on core_clk. The detours around
+the shorts and the clock tree's skew both count in these figures.
+
 Next
 ----
 

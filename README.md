@@ -8,7 +8,11 @@ subcarrier and group delay per minislot on an AXI4-Stream port. Two 1024x8
 SRAMs hold the profile, an AHB-Lite slave on its own clock gives the host the
 registers, and a 128-bit capture bus crosses the outline on a third clock.
 
-![Placed layout](doc/placed.png)
+![Routed layout of the trial placement](doc/routed.png)
+
+The picture shows met2 to met4 of the trial placement after three detailed
+routing iterations (about 101,000 markers left), drawn by `make
+routed-picture` from its GDS.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with the
@@ -35,7 +39,7 @@ flow of commit b370747; the global-route stage's later fixes and their reasons a
 | Setup WNS at ss_100C_1v60 | not negative | -1.39 ns after placement repair (ideal clocks), -1.32 ns after the clock tree, -3.55 ns at the global route after repair; not yet on extracted parasitics | [freeze placement](runs/freeze-placement.rst), [first sign-off](runs/first-signoff.rst) |
 | Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | met with the 50 ps margin after the clock tree and at the global route; not yet on extracted parasitics | [first sign-off](runs/first-signoff.rst) |
 | Global route overflow | none | 8,881 after repair (trial placement: 3,688) | [first sign-off](runs/first-signoff.rst), [trial route](runs/trial-route.rst) |
-| Detailed route markers | none | frozen RTL not yet detail-routed; trial placement 144,492 after the first iteration, STATUS_TRIAL_DRT | [trial route](runs/trial-route.rst) |
+| Detailed route markers | none | frozen RTL not yet detail-routed; trial placement 144,492 after the first iteration, 101,085 after three iterations (setup -7.10 ns with OpenRCX parasitics) | [trial route](runs/trial-route.rst) |
 | Transition, IR drop, DRC, LVS | 1.5 ns, 3%, clean | not measured: the whole run read an unrouted database | [first sign-off](runs/first-signoff.rst) |
 | Own scripts: scan shift, four-state, utilization | pass | pass on the trial's stitched and repaired databases; not yet on a routed one | `make scan-shift four-state utilization` |
 
