@@ -59,6 +59,14 @@ extraction, timing, electrical, power, drop, DRC and LVS figures of a routed
 layout do not exist yet. Every open item stands in
 [signoff/pending](signoff/pending) with its figure. The ECO is not started.
 
+Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
+at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
+unit's reset of `p1_sym_start` is caught only by its unit bench, not by the
+top bench; a probe of a netlist found that lane 1 keeps the record pipeline
+behind its `z_info` and `out_info` outputs (about 480 flops), which `mer_top`
+does not read (not yet confirmed on the frozen netlist); the clock tree puts
+every sink on `clkbuf_16`.
+
 This block is flat, so flat timing across a hierarchy does not apply to it:
 there is no partition whose timing views a level above would have to match.
 
