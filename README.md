@@ -40,7 +40,7 @@ flow of commit b370747; the global-route stage's later fixes and their reasons a
 | Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | met with the 50 ps margin after the clock tree and at the global route; not yet on extracted parasitics | [first sign-off](runs/first-signoff.rst) |
 | Global route overflow | none | 8,881 after repair (trial placement: 3,688) | [first sign-off](runs/first-signoff.rst), [trial route](runs/trial-route.rst) |
 | Detailed route markers | none | frozen RTL not yet detail-routed; trial placement 144,492 after the first iteration, 101,085 after three iterations (setup -7.10 ns with OpenRCX parasitics) | [trial route](runs/trial-route.rst) |
-| Transition, IR drop, DRC, LVS | 1.5 ns, 3%, clean | not measured: the whole run read an unrouted database | [first sign-off](runs/first-signoff.rst) |
+| Transition, IR drop, DRC, LVS | 1.5 ns, 3%, clean | DRC clean on the frozen RTL's GDS without signal wiring; LVS shows only its opens; IR drop not measured (no extraction); the routed trial has 18,606 pins over the slew limit at ss | [first sign-off](runs/first-signoff.rst) |
 | Own scripts: scan shift, four-state, utilization | pass | pass on the trial's stitched and repaired databases; not yet on a routed one | `make scan-shift four-state utilization` |
 
 Closed: the specification and interface, the reference model, the RTL at
@@ -50,7 +50,7 @@ to GDS with the floorplan, power grid, scan, clock tree, routing and
 finishing scripts. A whole sign-off run has been made on the frozen RTL's
 layout after the clock tree: function and logic pass except `rtl`, whose
 failure is registers that synthesis restructured (see the run record), and
-placement, macros and grid pass. Open: a routed database of the frozen RTL.
+placement, macros, grid and DRC pass. Open: a routed database of the frozen RTL.
 The lane channels are too dense for four routing layers: the global route
 overflows and the trial's detailed route leaves about 100,000 markers, mostly
 met1 shorts. Timing at the global route misses by 3.55 ns, the clock tree has
