@@ -35,6 +35,26 @@ foreach left $macro_boxes {
   }
 }
 
+# Keep logic out of the north channel
+# The north row's write pins face the north channel, which the write buses
+# reach through the row gaps. On the frozen RTL the placer filled the channel
+# with lane 0 logic whose other ends sit in the upper lane channel, and the
+# global route took 5,542 of its 9,106 overflows straight across the north
+# row's macros, which block met1 to met4. The channel over the row is kept
+# free like the gaps, and is left to repair buffers afterwards.
+set core_box [$block getCoreArea]
+set row_top 0
+foreach box $macro_boxes {
+  set row_top [expr {max($row_top, [$box yMax])}]
+}
+set row_west [$core_box xMax]
+foreach box $macro_boxes {
+  if {[$box yMax] == $row_top} {
+    set row_west [expr {min($row_west, [$box xMin])}]
+  }
+}
+lappend channels [list $row_west $row_top [$core_box xMax] [$core_box yMax]]
+
 set keepout_master [[ord::get_db] findMaster sky130_fd_sc_hd__decap_12]
 set keepout_width [$keepout_master getWidth]
 set keepouts {}
@@ -58,7 +78,7 @@ foreach row [$block getRows] {
     }
   }
 }
-puts "channels between SRAMs: [llength $channels], held by [llength $keepouts] fixed decap cells"
+puts "channels between SRAMs and the north channel: [llength $channels], held by [llength $keepouts] fixed decap cells"
 
 # Place without pins
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
