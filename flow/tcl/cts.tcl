@@ -5,6 +5,31 @@ open_stage repair
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 
+# Take the SRAM clock pins off the clock nets
+# The tree builder gives macro sinks a tree of their own. On the frozen RTL
+# that tree clocked the SRAMs up to 1.5 ns away from the registers that they
+# talk to, so the pins are taken off here and hung on the register tree's
+# leaves once it is built.
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk0 clk1}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] has no clock net"
+    }
+    lappend sram_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off their nets: [llength $sram_clock_pins]"
+
 # Build the trees
 # The root nets get no non-default rule, because repair after a tree with
 # rules stopped on ODB-0445 and the global router on GRT-0183. The SRAM
@@ -12,6 +37,43 @@ set_wire_rc -clock -layer met3
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none
 report_cts
+
+# Hang the SRAM clock pins on the nearest leaf of their clock's tree
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match "clknet_leaf_*" [$net getName]]} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend leaves [list [$net getName] $net {*}[[$driver getInst] getLocation]]
+    }
+  }
+}
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "no position for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf name net x y
+    if {![string match "clknet_leaf_*_$root" $name] && ![string match "clknet_leaf_*_${root}_regs" $name]} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the $root tree found for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
 
 # Read the constraints again
 # Port delays now count from the mean arrival at the registers.
@@ -52,4 +114,6 @@ report_tns
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators
+report_clock_latency -clocks core_clk -scenes slow
+report_clock_latency -clocks core_clk -scenes fast
 report_design_area
