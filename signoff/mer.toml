@@ -66,6 +66,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the ten chains are inserted by the layout flow, after synthesis"
 
+# Registers that synthesis recoded or renamed
+# The fsm pass takes the leading-one length for a state machine. It keeps the
+# binary register under an internal name and gives s2_length to a one-hot copy,
+# of which only the zero and full-length bits stay.
+[[retimed]]
+registers = ["gen_lane[*].u_lane.s2_length"]
+reason = "Yosys extracts the length as a state machine, which leaves the binary flops unnamed and gives s2_length to two bits of a one-hot copy"
+
+# opt_mem_widen packs the eight 16-bit angle stages of this instance into two
+# 64-bit words, so the flop named z[1][19] holds stage 5, bit 3.
+[[retimed]]
+registers = ["u_report.u_gd_vector.z"]
+reason = "Yosys widens the angle pipeline memory fourfold before mapping it, so its flops take the wide words' indices and reuse names of other stages"
+
 # Register slave handshake
 [[crossing]]
 scheme = "synchroniser"
