@@ -75,10 +75,13 @@ $(FLOW_BUILD)/groute/groute.odb: $(FLOW_BUILD)/cts/cts.odb flow/tcl/groute.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/groute.log flow/tcl/groute.tcl
 
 # FLOW_ROUTE_ITERATIONS bounds the detailed router, so that a congested
-# layout still ends with its markers.
-FLOW_ROUTE_ITERATIONS ?= 20
+# layout still ends with its markers, within a bounded time (iterations 0
+# to 7).
+FLOW_ROUTE_ITERATIONS ?= 7
+FLOW_ROUTE_THREADS ?= 14
 $(FLOW_BUILD)/droute/droute.odb: $(FLOW_BUILD)/groute/groute.odb flow/tcl/droute.tcl
-	FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/droute.log flow/tcl/droute.tcl
+	FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
+	  -log $(FLOW_BUILD)/droute.log flow/tcl/droute.tcl
 
 FLOW_FINAL := $(FLOW_BUILD)/final
 $(FLOW_FINAL)/mer.odb: $(FLOW_BUILD)/droute/droute.odb flow/tcl/final.tcl

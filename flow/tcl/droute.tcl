@@ -19,7 +19,7 @@ global_connect
 # Route on met1 to met4
 # The iteration limit lets a congested run end with its markers, so that a
 # dirty layout still reaches sign-off.
-set route_iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 20}]
+set route_iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 7}]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set route_options [list -droute_end_iter $route_iterations -drc_report_iter_step 5 -verbose 1 \
   -output_drc $flow_build/droute/drc.rpt -output_maze $flow_build/droute/maze.log]
@@ -27,8 +27,37 @@ detailed_route {*}$route_options
 save_stage droute
 
 # Repair antennas left by routing
+# Cells do not move once routed, so a diode that the repair leaves on an
+# occupied site is removed again before the route is repaired. The repair
+# stops (DPL-0036) when its own legalization fails, with its diodes inserted.
 check_antennas -report_file $flow_build/droute/antennas.rpt
-if {[repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30]} {
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30} inserted]} {
+  puts "antenna repair stopped: $inserted"
+  set inserted 1
+}
+if {$inserted} {
+  set placement_report $flow_build/droute/placement.json
+  file delete $placement_report
+  if {[catch {check_placement -verbose -report_file_name $placement_report}]} {
+    set report [open $placement_report]
+    set failed [regexp -all -inline {"name": "([^"]+)"} [read $report]]
+    close $report
+    set block [ord::get_db_block]
+    foreach {match name} $failed {
+      if {![string match ANTENNA_* $name]} {
+        error "placement check failed on $name, which is not a repair diode"
+      }
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        puts "removed diode $name"
+        foreach iterm [$inst getITerms] {
+          $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+      }
+    }
+    check_placement
+  }
   detailed_route {*}$route_options
   check_antennas -report_file $flow_build/droute/antennas_repaired.rpt
 }

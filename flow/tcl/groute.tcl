@@ -3,6 +3,7 @@
 source flow/tcl/setup.tcl
 set ::clock_tree_built 1
 open_stage cts
+set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 file mkdir $flow_build/groute
 
@@ -46,21 +47,58 @@ check_placement
 global_route -congestion_report_file $flow_build/groute/congestion_repaired.rpt -allow_congestion \
   -congestion_iterations 10 -verbose
 
+save_stage groute
+
 # Repair antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_antennas -report_file $flow_build/groute/antennas.rpt
+# Where a channel is full, the repair's own legalization finds no site for
+# some diodes and stops (DPL-0036, 92 diodes on the frozen RTL) with its
+# diodes inserted. The wide search below then places them. A diode that it
+# cannot place either is removed, and its net is left to the antenna round
+# after detailed routing.
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
+  puts "antenna repair stopped: $message"
+}
 
 # Legalize the diodes
-# On the frozen RTL, check_placement found 77 diodes of the repair not
-# legal where the channels were full, so they are legalized with the wide
-# search.
-detailed_placement -max_displacement {2000 400}
+set placement_report $flow_build/groute/placement.json
+if {[catch {detailed_placement -max_displacement {2000 400}}]} {
+  file delete $placement_report
+  catch {check_placement -verbose -report_file_name $placement_report}
+  set report [open $placement_report]
+  set failed [regexp -all -inline {"name": "([^"]+)"} [read $report]]
+  close $report
+  set removed 0
+  foreach {match name} $failed {
+    if {![string match ANTENNA_* $name]} {
+      error "detailed placement failed on $name, which is not a repair diode"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    puts [format "removed diode %s at %.2f %.2f" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  puts "diodes removed: $removed"
+  detailed_placement -max_displacement {2000 400}
+}
 check_placement
+check_antennas -report_file $flow_build/groute/antennas.rpt
 global_connect
 save_stage groute
 
 # Report
-estimate_parasitics -global_routing
+# A stopped antenna repair leaves no global route in the session, and the
+# report then estimates wires from the placement.
+if {[catch {estimate_parasitics -global_routing}]} {
+  puts "no global route in the session, wires estimated from the placement"
+  estimate_parasitics -placement
+}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 report_worst_slack -max
 report_tns
