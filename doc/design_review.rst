@@ -35,8 +35,9 @@ passing with every report word equal to the model's.
        mirrored left to right so that read and write gaps alternate.
      - floorplan check (gaps, orientations, pin access), first global route
        without overflow at the macro edges
-     - floorplan check passed; global route of the trial still overflows
-       (3,688 with gap keep-outs, runs/trial-route.rst)
+     - floorplan check passed; the frozen RTL's global route after repair
+       still overflows (1,746, about 400 of them in cells at the macro edges,
+       runs/route-frozen.rst)
    * - DR-2
      - The middle row holds 2,276.8 µm of macros in a 2,330 µm row, leaving
        53 µm for three gaps that 134 vertical wires must cross. With 60 µm
@@ -45,7 +46,8 @@ passing with every report word equal to the model's.
      - Core width taken from the widest row with all its gaps.
      - floorplan run at the derived width, congestion map at global route
      - floorplan run passed with 60.26 µm gaps in the north and south rows and
-       134.18 µm in the middle row; global route still overflows
+       134.18 µm in the middle row; global route still overflows (1,746,
+       runs/route-frozen.rst)
    * - DR-3
      - 1,550 µm of height leaves 270 µm for the north channel, both lane
        channels, the corridor and six halos, while the corridor alone needs

@@ -875,6 +875,18 @@ floorplan (placed database) against 54,671 on the earlier one (after the
 clock tree). The two runs also differ in repair, so the ratio is only an
 indication.
 
+On this outline the frozen RTL still overflowed 9,106 times in the first
+global route, 5,542 of them over the north row's macros. The placer had
+filled the north channel with lane 0 logic whose other ends sit in channel A,
+and the router wired those nets straight across the SRAMs. The north channel
+over the row is therefore kept free during global placement, as the row gaps
+are, and left to repair buffers. The overflow after the clock tree then fell
+to 1,696. A lower placement density (0.47 in place of 0.55) gave 2,120.
+The remaining overflow sits around the lanes' multiplier trees in channels A
+and B, whose local wiring a lower overall density does not spread, and in
+cells of zero capacity at the macro edges (about 400). The layout cannot be
+detail-routed until it is gone, because the router refuses congested guides.
+
 The derivation stops at lane channels of 187.68 µm, where lane 1 needs
 184.5 µm. The core is 2,947.68 x 1,833.28 µm (89.76 + 416.54 + 187.68 +
 446.46 + 187.68 + 416.54 + 87.04 = 1,831.70 µm, rounded up to whole rows),
@@ -916,6 +928,24 @@ edges).
 
 No pin is placed on the south edge, where the corridor blockage would keep its
 buffers away.
+
+Clock tree
+----------
+
+Each clock gets one tree from its port, built after placement repair. The
+core tree is a buffered H-tree of ``clkbuf_16`` cells with sinks clustered
+about 11 to a leaf buffer. The SRAMs' ``clk0`` and ``clk1`` pins are taken
+off the clock net while the tree is built and are then connected to the
+nearest leaf of the register tree. Left to itself, the tree builder gives the
+20 SRAM pins a macro tree of their own, whose latency differed from the
+registers' by up to 1.5 ns. Two ``clk0`` pins of the north row lie next to
+the north channel, where no register sits, so they are about 410 µm from
+their leaf driver. The others are 20 to 85 µm from it.
+
+After the tree, the constraints are read again, so that the port delays count
+from the mean arrival at the registers. Setup is then repaired at the slow
+corner and hold at both corners with 50 ps to spare, because the ECO raises
+the hold uncertainty from 40 to 60 ps.
 
 Power
 -----

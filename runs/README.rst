@@ -65,6 +65,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 8,881
      - not routed
      - 1.14 (taps included, after the clock tree)
+   * - `route-frozen <route-frozen.rst>`_
+     - global route after repair; detailed route refused (DRT-0352)
+     - -2.20 (global route, after repair)
+     - -1,675
+     - +0.05 (margin held)
+     - 1,746
+     - not routed
+     - 1.17 (taps and diodes included, after the global-route repair)
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

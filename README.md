@@ -24,8 +24,9 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 The design is not signed off. RTL freeze is declared at commit 32de729: from
 there on an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit. The RTL figures below come from that
-commit; the layout figures come from the runs named in the table, on the
-flow of commit b370747; the global-route stage's later fixes and their reasons are in [runs/first-signoff.rst](runs/first-signoff.rst).
+commit; the layout figures come from the runs named in the table. The
+frozen RTL's latest layout figures come from the flow of commit b2b395e
+([runs/route-frozen.rst](runs/route-frozen.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,10 +37,10 @@ flow of commit b370747; the global-route stage's later fixes and their reasons a
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 87,863 (planned about 37,000) | [freeze placement](runs/freeze-placement.rst) |
 | Starting utilization | 45% | 42.6% (die 2,967.92 x 1,855.04 um, derived in the specification) | [freeze placement](runs/freeze-placement.rst) |
 | Lane channel density after placement | under 65% | 60.9% and 55.7% | [freeze placement](runs/freeze-placement.rst) |
-| Setup WNS at ss_100C_1v60 | not negative | -1.39 ns after placement repair (ideal clocks), -1.32 ns after the clock tree, -3.55 ns at the global route after repair; not yet on extracted parasitics | [freeze placement](runs/freeze-placement.rst), [first sign-off](runs/first-signoff.rst) |
-| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | met with the 50 ps margin after the clock tree and at the global route; not yet on extracted parasitics | [first sign-off](runs/first-signoff.rst) |
-| Global route overflow | none | 8,881 after repair (trial placement: 3,688) | [first sign-off](runs/first-signoff.rst), [trial route](runs/trial-route.rst) |
-| Detailed route markers | none | frozen RTL not yet detail-routed; trial placement 144,492 after the first iteration, 101,085 after three iterations (setup -7.10 ns with OpenRCX parasitics) | [trial route](runs/trial-route.rst) |
+| Setup WNS at ss_100C_1v60 | not negative | -1.47 ns after placement repair (ideal clocks), -1.37 ns after the clock tree, -2.20 ns at the global route after repair; not yet on extracted parasitics | [route frozen](runs/route-frozen.rst) |
+| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | met with the 50 ps margin after the clock tree and at the global route; not yet on extracted parasitics | [route frozen](runs/route-frozen.rst) |
+| Global route overflow | none | 1,746 after repair (9,106 before the north channel was kept free) | [route frozen](runs/route-frozen.rst) |
+| Detailed route markers | none | frozen RTL not detail-routed: the router refuses congested guides (DRT-0352); trial placement 101,085 after three iterations (setup -7.10 ns with OpenRCX parasitics) | [route frozen](runs/route-frozen.rst), [trial route](runs/trial-route.rst) |
 | Transition, IR drop, DRC, LVS | 1.5 ns, 3%, clean | DRC clean on the frozen RTL's GDS without signal wiring; LVS shows only its opens; IR drop not measured (no extraction); the routed trial has 18,606 pins over the slew limit at ss | [first sign-off](runs/first-signoff.rst) |
 | Own scripts: scan shift, four-state, utilization | pass | pass on the trial's stitched and repaired databases; not yet on a routed one | `make scan-shift four-state utilization` |
 
@@ -48,15 +49,17 @@ full size, the testbench with its twelve runs, coverage (now in CI) and
 mutants, the constraints of both modes, and the flow's stages from synthesis
 to GDS with the floorplan, power grid, scan, clock tree, routing and
 finishing scripts. A whole sign-off run has been made on the frozen RTL's
-layout after the clock tree: function and logic pass except `rtl`, whose
-failure is registers that synthesis restructured (see the run record), and
-placement, macros, grid and DRC pass. Open: a routed database of the frozen RTL.
-The lane channels are too dense for four routing layers: the global route
-overflows and the trial's detailed route leaves about 100,000 markers, mostly
-met1 shorts. Timing at the global route misses by 3.55 ns, the clock tree has
-1.1 to 1.5 ns of skew with the SRAMs clocked 0.8 ns early, and the
-extraction, timing, electrical, power, drop, DRC and LVS figures of a routed
-layout do not exist yet. Every open item stands in
+layout after the clock tree: function and logic pass except `rtl`, and
+placement, macros, grid and DRC pass. `rtl` has since passed alone
+(`--only rtl`, 7 of 7 items) with the two `[[retimed]]` entries for
+registers that synthesis recodes. Open: a routed database of the frozen RTL.
+Keeping logic out of the north channel cut the global route's overflow from
+9,106 to 1,746, but the rest, around the lanes' multiplier trees, still stops
+the detailed router, which refuses congested guides. Timing at the global
+route misses by 2.20 ns, the core clock tree has 1.18 ns of latency spread
+at ss (the SRAMs now hang on its leaves), and the extraction, timing,
+electrical, power, drop, DRC and LVS figures of a routed layout do not exist
+yet. Every open item stands in
 [signoff/pending](signoff/pending) with its figure. The ECO is not started.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
@@ -65,7 +68,8 @@ unit's reset of `p1_sym_start` is caught only by its unit bench, not by the
 top bench; a probe of a netlist found that lane 1 keeps the record pipeline
 behind its `z_info` and `out_info` outputs (about 480 flops), which `mer_top`
 does not read (not yet confirmed on the frozen netlist); the clock tree puts
-every sink on `clkbuf_16`.
+every sink on `clkbuf_16`, and some of its level-7 buffers drive 19 to 23
+leaves where most drive 2 to 8.
 
 This block is flat, so flat timing across a hierarchy does not apply to it:
 there is no partition whose timing views a level above would have to match.
@@ -104,8 +108,10 @@ routing, fill, extraction, the hand-off views), writes the supply feed points
 of the drop analysis from the final database, runs the whole sign-off
 (`signoff run signoff/mer.toml`) and then the project's own scripts. It
 takes hours and runs outside CI. `FLOW_ROUTE_ITERATIONS` bounds the detailed
-router (20 by default), so that a congested layout still ends with its
-markers.
+router (iterations 0 to 7 by default), so that a congested layout still ends
+with its markers, and `FLOW_ROUTE_THREADS` (14) pins its thread count. On the
+frozen RTL it does not yet reach the GDS: the detailed router stops on the
+global route's overflow.
 
 The project's own scripts cover what the sign-off command does not check:
 
