@@ -158,11 +158,6 @@ if {$mode eq "func"} {
   set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
   set_input_delay {*}$sample_outside -max 10.0 [get_ports sample_rst_n]
   set_input_delay {*}$sample_outside -min 0.0 [get_ports sample_rst_n]
-
-  # The tester times core_rst_n against core_clk, but the fabric copy of the
-  # core reset is a two-flop synchronizer on fabric_clk. Cut that crossing,
-  # which the functional mode bounds with the other reset paths.
-  set_false_path -from [get_ports core_rst_n] -to [get_clocks fabric_clk]
 }
 
 # Core and fabric crossing
