@@ -156,8 +156,11 @@ Not run
 
 - detailed routing, fill, extraction, the GDS and the whole sign-off run on
   the frozen RTL's layout, and the project's scripts on a routed database
-- the shift-mode SDC change for ``core_rst_n`` (committed) has not been
-  measured by a sign-off run
+- the shift-mode miss from ``core_rst_n`` into the fabric side's reset
+  synchronizer stays: a false path there failed the early run's
+  ``constrained`` check (no bound on a core-to-fabric crossing), and a 20 ns
+  bound failed ``sdc`` (``set_max_delay`` at most 10 ns), so the change was
+  reverted
 - the ``rtl`` check passed with the ``[[retimed]]`` entries on the netlist of
   the frozen RTL's earlier final database (``--only rtl``, 924 s), not on this
   layout's netlist
