@@ -149,7 +149,7 @@ This OpenROAD marks guides that cross overflowing cells and does not route
 them, so the layout goes no further until the global route has no overflow.
 No routed database, GDS or whole sign-off run of the frozen RTL exists from
 this run. A global route with 50 congestion iterations on the saved database
-was started as a probe (see the last section).
+was started as a probe and stopped before it ended, so it has no figure.
 
 Not run
 -------
