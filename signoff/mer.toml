@@ -100,8 +100,9 @@ reason = "held by the core side while the acknowledge is high, and taken by the 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+modes = ["func"]
 to = ["u_core_reset_sync.sync_meta", "u_core_reset_sync.sync_out", "u_ahb.u_core_reset_sync.sync_meta"]
-reason = "asynchronous core reset into its own reset synchronizer and into the fabric side's two-flop copy"
+reason = "asynchronous core reset into its own reset synchronizer and into the fabric side's two-flop copy; the shift mode holds it inactive by case analysis"
 
 [[crossing]]
 scheme = "reset"
