@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 export FLOW_BUILD_DIR := $(FLOW_BUILD)
 
 .PHONY: flow-views flow-synth flow-floorplan flow-place flow-repair flow-route flow-constraints flow-check flow-check-fails flow-early flow-ci flow-picture flow-clean \
-	flow-cts flow-groute flow-droute flow-final flow-gds flow-views-handoff flow-all
+	flow-cts flow-groute flow-guides flow-droute flow-final flow-gds flow-views-handoff flow-all
 
 # SRAM run-time views
 # Drop the 40 ps transition limit, which no cell meets, and give every input
@@ -79,7 +79,10 @@ $(FLOW_BUILD)/groute/groute.odb: $(FLOW_BUILD)/cts/cts.odb flow/tcl/groute.tcl
 # to 7).
 FLOW_ROUTE_ITERATIONS ?= 7
 FLOW_ROUTE_THREADS ?= 14
-$(FLOW_BUILD)/droute/droute.odb: $(FLOW_BUILD)/groute/groute.odb flow/tcl/droute.tcl
+$(FLOW_BUILD)/guides/guides.odb: $(FLOW_BUILD)/groute/groute.odb flow/tcl/guides.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/guides.log flow/tcl/guides.tcl
+
+$(FLOW_BUILD)/droute/droute.odb: $(FLOW_BUILD)/guides/guides.odb flow/tcl/droute.tcl
 	FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
 	  -log $(FLOW_BUILD)/droute.log flow/tcl/droute.tcl
 
@@ -91,6 +94,7 @@ $(FLOW_FINAL)/mer.def $(FLOW_FINAL)/mer.spef $(FLOW_FINAL)/mer.v: $(FLOW_FINAL)/
 
 flow-cts: $(FLOW_BUILD)/cts/cts.odb
 flow-groute: $(FLOW_BUILD)/groute/groute.odb
+flow-guides: $(FLOW_BUILD)/guides/guides.odb
 flow-droute: $(FLOW_BUILD)/droute/droute.odb
 flow-final: $(FLOW_FINAL)/mer.odb
 flow-floorplan: $(FLOW_BUILD)/taps/taps.odb

@@ -2,7 +2,7 @@
 
 source flow/tcl/setup.tcl
 set ::clock_tree_built 1
-open_stage groute
+open_stage guides
 set_propagated_clock [all_clocks]
 file mkdir $flow_build/droute
 

@@ -30,7 +30,12 @@ set corridor 89.76
 set north_channel 87.04
 set row_gap 60.26
 set lane_channel_least 108.8
-set target_utilization 0.45
+
+# Sizing utilization
+# The stack is sized at 36%, below the specification's limit of 45%. Sized
+# at 45% (42.6% measured) the frozen RTL's global route overflowed 1,746
+# times after repair, along the lanes' multiplier trees in channels A and B.
+set target_utilization 0.36
 
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]

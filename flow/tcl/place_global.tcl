@@ -82,7 +82,11 @@ puts "channels between SRAMs and the north channel: [llength $channels], held by
 
 # Place without pins
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -skip_io -density 0.55
+
+# Spread the cells
+# The target density follows the lane channels' fill, so that the cells
+# spread over the whole channel height.
+global_placement -skip_io -density 0.50
 
 # Place pins again
 # The regions were stored at the floorplan, and the cells now pull each pin
@@ -97,7 +101,7 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 1 -min_distance_in_tr
 # each at 88,000 cells, so this pass is routability-driven only and timing is
 # repaired after stitching. It starts from the first pass, because a fresh
 # routability pass diverged in the capture corridor (GPL-0307).
-global_placement -incremental -routability_driven -density 0.55
+global_placement -incremental -routability_driven -density 0.50
 
 # Free the channels
 foreach inst $keepouts {
