@@ -887,13 +887,24 @@ and B, whose local wiring a lower overall density does not spread, and in
 cells of zero capacity at the macro edges (about 400). The layout cannot be
 detail-routed until it is gone, because the router refuses congested guides.
 
-The derivation stops at lane channels of 187.68 µm, where lane 1 needs
-184.5 µm. The core is 2,947.68 x 1,833.28 µm (89.76 + 416.54 + 187.68 +
-446.46 + 187.68 + 416.54 + 87.04 = 1,831.70 µm, rounded up to whole rows),
-the die 2,967.92 x 1,855.04 µm (5.506 mm², 1.6:1), and the free area
-2,269,949 µm², so the starting utilization is 42.6%. The middle row then has
-134.18 µm gaps, more than DR-2 asks for. The die area is proposed as the
-outline's goal: ``die_area_um2`` at most 5,505,700 µm².
+At 45% the derivation stops at lane channels of 187.68 µm, where lane 1
+needs 184.5 µm. The core is then 2,947.68 x 1,833.28 µm and the die
+2,967.92 x 1,855.04 µm (5.506 mm², 1.6:1), with 2,269,949 µm² free and a
+starting utilization of 42.6%. That outline is the smallest that the
+specification's limit allows, and it could not be routed. Its global route
+after repair overflowed 1,746 times around the lanes' multiplier trees, and
+no setting of the global router alone removed the overflow (768 at best).
+
+The stack is therefore sized at 36%, with the same derivation. Builds sized
+at 36% and at 33% both reached a global route without overflow once the
+repaired route was routed again with 30 congestion iterations
+(runs/route-outline.rst), and the smaller one was kept. At 36% the lane
+channels are 225.76 µm, the core is 3,069.58 x 1,909.44 µm (89.76 + 416.54
++ 225.76 + 446.46 + 225.76 + 416.54 + 87.04 = 1,907.86 µm, rounded up to
+whole rows), the die 3,089.82 x 1,931.20 µm (5.967 mm², 1.6:1), and the
+free area 2,717,482 µm², so the starting utilization is 35.6%. The middle
+row then has 158.56 µm gaps. The die area is proposed as the outline's
+goal: ``die_area_um2`` at most 5,967,100 µm².
 
 Pins
 ~~~~
