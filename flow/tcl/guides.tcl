@@ -27,19 +27,33 @@ global_route -congestion_report_file $congestion_report -allow_congestion \
 # after detailed routing repairs what is left.
 check_antennas -report_file $flow_build/guides/antennas.rpt
 
-# Count the overflow
-# An overflow stops the flow here, because the router would refuse it.
-set overflow 0
+# Count congested guides
+# The router marks a guide congested where its route still overflows, and
+# the detailed router refuses the whole set if any guide is marked, so the
+# flow stops here. The congestion report can still list gcells over their
+# capacity when the layer totals show none, so it only locates them.
+set guides 0
+set congested 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    incr guides
+    if {[$guide isCongested]} {
+      incr congested
+    }
+  }
+}
+set listed 0
 if {[file exists $congestion_report]} {
   set report [open $congestion_report]
-  foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $report]] {
-    incr overflow $count
-  }
+  set listed [regexp -all {violation type} [read $report]]
   close $report
 }
-puts "global route overflow: $overflow"
-if {$overflow > 0} {
-  error "global route overflows $overflow times, see $congestion_report"
+puts "route guides: $guides, congested: $congested, gcells listed in the congestion report: $listed"
+if {$guides == 0} {
+  error "the global route left no guides"
+}
+if {$congested > 0} {
+  error "$congested route guides are congested, see $congestion_report"
 }
 
 save_stage guides
