@@ -59,9 +59,11 @@ passing with every report word equal to the model's.
        corridor blockage.
      - floorplan run, utilization in the floorplan check, die area goal at
        RTL freeze
-     - outline derived from the measured cell area in the specification
-       (die 2,967.92 x 1,855.04 µm, starting utilization 42.6%); die area
-       goal proposed, not yet among the limits
+     - outline derived from the measured cell area in the specification,
+       sized at 36% because the 45% outline (die 2,967.92 x 1,855.04 µm)
+       did not route: die 3,089.82 x 1,931.20 µm, starting utilization
+       35.6% in the floorplan check of ``flow-ci``; die area goal proposed,
+       not yet among the limits
    * - DR-4
      - ``core_rst_n`` asserts while an AHB write waits for its acknowledge.
        The bus stalls for the whole reset, and the write is made after the

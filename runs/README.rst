@@ -73,6 +73,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 1,746
      - not routed
      - 1.17 (taps and diodes included, after the global-route repair)
+   * - `route-outline <route-outline.rst>`_
+     - detailed route (iteration 0), GDS, whole sign-off run
+     - -8.90 (extracted; -1.81 at the global route after repair)
+     - -2,991 (extracted, sign-off)
+     - -1.54 at ss (extracted)
+     - 0 (guides stage)
+     - 21 rules, 269,528 router markers
+     - 1.14 (sign-off cell area)
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

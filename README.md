@@ -8,11 +8,12 @@ subcarrier and group delay per minislot on an AXI4-Stream port. Two 1024x8
 SRAMs hold the profile, an AHB-Lite slave on its own clock gives the host the
 registers, and a 128-bit capture bus crosses the outline on a third clock.
 
-![Routed layout of the trial placement](doc/routed.png)
+![Routed layout of the frozen RTL on the 36% outline](doc/routed.png)
 
-The picture shows met2 to met4 of the trial placement after three detailed
-routing iterations (about 101,000 markers left), drawn by `make
-routed-picture` from its GDS.
+The picture shows met2 to met4 of the frozen RTL on the 36% outline after
+one detailed routing iteration and the antenna round (269,528 router markers
+left), drawn by `make routed-picture` from the GDS of
+[runs/route-outline.rst](runs/route-outline.rst).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with the
@@ -24,52 +25,56 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 The design is not signed off. RTL freeze is declared at commit 32de729: from
 there on an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit. The RTL figures below come from that
-commit; the layout figures come from the runs named in the table. The
-frozen RTL's latest layout figures come from the flow of commit b2b395e
-([runs/route-frozen.rst](runs/route-frozen.rst)).
+commit. The layout figures come from the flow of commit 5531f40, run with
+`FLOW_ROUTE_ITERATIONS=0` (detailed routing iteration 0 only), and from the
+whole sign-off run on its final database
+([runs/route-outline.rst](runs/route-outline.rst)). The two flow commits
+after it (the capture group rule and the guides stage's report) passed CI
+through placement but have not been through a whole run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | `signoff --only design,bench`, workload run |
-| Bench runs | all pass | 12 of 12, every report word equal to the model's | `signoff --only design,bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff --only mutants` |
-| Coverage, lines and branches | 90% | 98.5% and 97.8%, no exclusions | `signoff --only coverage` |
-| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 87,863 (planned about 37,000) | [freeze placement](runs/freeze-placement.rst) |
-| Starting utilization | 45% | 42.6% (die 2,967.92 x 1,855.04 um, derived in the specification) | [freeze placement](runs/freeze-placement.rst) |
-| Lane channel density after placement | under 65% | 60.9% and 55.7% | [freeze placement](runs/freeze-placement.rst) |
-| Setup WNS at ss_100C_1v60 | not negative | -1.47 ns after placement repair (ideal clocks), -1.37 ns after the clock tree, -2.20 ns at the global route after repair; not yet on extracted parasitics | [route frozen](runs/route-frozen.rst) |
-| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | met with the 50 ps margin after the clock tree and at the global route; not yet on extracted parasitics | [route frozen](runs/route-frozen.rst) |
-| Global route overflow | none | 1,746 after repair (9,106 before the north channel was kept free) | [route frozen](runs/route-frozen.rst) |
-| Detailed route markers | none | frozen RTL not detail-routed: the router refuses congested guides (DRT-0352); trial placement 101,085 after three iterations (setup -7.10 ns with OpenRCX parasitics) | [route frozen](runs/route-frozen.rst), [trial route](runs/trial-route.rst) |
-| Transition, IR drop, DRC, LVS | 1.5 ns, 3%, clean | DRC clean on the frozen RTL's GDS without signal wiring; LVS shows only its opens; IR drop not measured (no extraction); the routed trial has 18,606 pins over the slew limit at ss | [first sign-off](runs/first-signoff.rst) |
-| Own scripts: scan shift, four-state, utilization | pass | pass on the trial's stitched and repaired databases; not yet on a routed one | `make scan-shift four-state utilization` |
+| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | whole sign-off run |
+| Bench runs | all pass | 12 of 12, every report word equal to the model's | whole sign-off run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | whole sign-off run |
+| Coverage, lines and branches | 90% | 98.5% and 97.8%, no exclusions | whole sign-off run |
+| Equivalence, gate-level simulation, crossings | pass | pass | whole sign-off run |
+| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 87,863 (planned about 37,000) | whole sign-off run |
+| Starting utilization | 45% | 35.6% (die 3,089.82 x 1,931.20 um, sized at 36%, see the specification) | `make utilization` |
+| Lane channel density after placement | under 65% | 54.3% and 50.8% | `make flow-check` |
+| Global route overflow | none | none after the guides stage (216 before it) | [route outline](runs/route-outline.rst) |
+| Setup WNS at ss_100C_1v60 | not negative | -1.81 ns at the global route after repair; -8.90 ns extracted on the iteration-0 route | [route outline](runs/route-outline.rst) |
+| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | met with 50 ps margin at the global route; -1.54 ns at ss extracted on the iteration-0 route | [route outline](runs/route-outline.rst) |
+| Core clock port skew | at most 0.5 ns | 1.30 ns at ss | whole sign-off run |
+| Transition and capacitance | 1.5 ns | 13,035 pins over the slew limit at ss, 519 over capacitance | whole sign-off run |
+| Power, IR drop | 3% drop | pass (214.5 mW, an estimate on the SRAMs' Liberty and 5 mW each) | whole sign-off run |
+| Routing, DRC, LVS, antennas | clean | 269,528 router markers, 21 DRC rules, 1,550 opens and 2,694 shorts, 859 antenna nets | whole sign-off run |
+| Own scripts: scan shift, four-state, utilization | pass | pass on the routed final database | `make scan-shift four-state utilization` |
 
 Closed: the specification and interface, the reference model, the RTL at
-full size, the testbench with its twelve runs, coverage (now in CI) and
-mutants, the constraints of both modes, and the flow's stages from synthesis
-to GDS with the floorplan, power grid, scan, clock tree, routing and
-finishing scripts. A whole sign-off run has been made on the frozen RTL's
-layout after the clock tree: function and logic pass except `rtl`, and
-placement, macros, grid and DRC pass. `rtl` has since passed alone
-(`--only rtl`, 7 of 7 items) with the two `[[retimed]]` entries for
-registers that synthesis recodes. Open: a routed database of the frozen RTL.
-Keeping logic out of the north channel cut the global route's overflow from
-9,106 to 1,746, but the rest, around the lanes' multiplier trees, still stops
-the detailed router, which refuses congested guides. Timing at the global
-route misses by 2.20 ns, the core clock tree has 1.18 ns of latency spread
-at ss (the SRAMs now hang on its leaves), and the extraction, timing,
-electrical, power, drop, DRC and LVS figures of a routed layout do not exist
-yet. Every open item stands in
-[signoff/pending](signoff/pending) with its figure. The ECO is not started.
+full size, the testbench with its twelve runs, coverage (in CI) and mutants,
+the constraints of both modes, and the flow from synthesis to GDS. The
+frozen RTL now routes globally without overflow on an outline sized at 36%,
+and a routed database, GDS and whole sign-off run exist. Open: the detailed
+route was cut to one iteration so that the GDS and the whole run fitted in
+one session, and its shorts, opens and detours set the DRC, LVS, antenna,
+parasitics, timing and electrical misses. The next pass routes through
+iteration 7 on the flow with the new capture group rule, which removed the
+scan enable's slew misses in a variant build. A timing patch of the lanes'
+and report unit's adder paths is prepared outside main and is not applied.
+Every open item stands in [signoff/pending](signoff/pending) with its
+figure. The ECO is not started.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
 unit's reset of `p1_sym_start` is caught only by its unit bench, not by the
 top bench; a probe of a netlist found that lane 1 keeps the record pipeline
 behind its `z_info` and `out_info` outputs (about 480 flops), which `mer_top`
-does not read (not yet confirmed on the frozen netlist); the clock tree puts
-every sink on `clkbuf_16`, and some of its level-7 buffers drive 19 to 23
-leaves where most drive 2 to 8.
+does not read (not yet confirmed on the frozen netlist); global placement
+diverges near its end and its routability pass does not run (GPL-0156); the
+global router does not repeat exactly (130 and 112 gcells listed on two
+routes of one database); the lane bench has invalid reads inside Verilator
+at elaboration, which now and then end in an internal error.
 
 This block is flat, so flat timing across a hierarchy does not apply to it:
 there is no partition whose timing views a level above would have to match.
@@ -109,9 +114,10 @@ of the drop analysis from the final database, runs the whole sign-off
 (`signoff run signoff/mer.toml`) and then the project's own scripts. It
 takes hours and runs outside CI. `FLOW_ROUTE_ITERATIONS` bounds the detailed
 router (iterations 0 to 7 by default), so that a congested layout still ends
-with its markers, and `FLOW_ROUTE_THREADS` (14) pins its thread count. On the
-frozen RTL it does not yet reach the GDS: the detailed router stops on the
-global route's overflow.
+with its markers, and `FLOW_ROUTE_THREADS` (14) pins its thread count. The
+guides stage (`make flow-guides`) routes the repaired global route again and
+stops if any route guide is congested, because the detailed router refuses
+such guides.
 
 The project's own scripts cover what the sign-off command does not check:
 
