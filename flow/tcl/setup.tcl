@@ -55,10 +55,12 @@ proc save_stage {stage} {
 # Keep capture buffers in the corridor
 # Buffers that repair, hold repair and the clock tree put on the capture bus
 # join no group, and the legalizer would push them out of the exclusive
-# corridor. Each buffer or delay cell on a net with a capture group member is
-# added to the group before legalization. A clock cell joins only when all
-# of its loads are members, so that the trunk above the corridor stays out;
-# the tree's dummy loads, whose outputs are open, follow their driver.
+# corridor. A buffer, delay or clock cell joins the group before
+# legalization when every load it drives is a member, or a port, and it
+# touches at least one member. A buffer that also drives logic outside stays
+# out, because the group would otherwise crawl up shared trees (the scan
+# enable's, 1,000 buffers) and hold them in the corridor. The clock tree's
+# dummy loads, whose outputs are open, follow their driver.
 proc join_capture_group {} {
   set block [ord::get_db_block]
   set capture_group [$block findGroup capture_bus]
@@ -70,14 +72,10 @@ proc join_capture_group {} {
       if {[$inst getGroup] ne "NULL"} {
         continue
       }
-      if {[regexp {__(clkbuf|clkinv|clkinvlp|bufinv)_} $master]} {
-        set joined [expr {[capture_loads $inst] eq "all"}]
-      } elseif {[regexp {__(buf|dlygate|dlymetal|clkdlybuf)} $master]} {
-        set joined [expr {[capture_loads $inst] ne "none"}]
-      } else {
+      if {![regexp {__(clkbuf|clkinv|clkinvlp|bufinv|buf|dlygate|dlymetal|clkdlybuf)} $master]} {
         continue
       }
-      if {$joined} {
+      if {[capture_loads $inst] eq "all"} {
         $capture_group addInst $inst
         incr added
       }
