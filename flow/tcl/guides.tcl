@@ -58,8 +58,9 @@ if {$congested > 0} {
 
 save_stage guides
 
-# Report timing with routed wires
+# Report the functional mode with routed wires
 estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 report_worst_slack -max
 report_tns
 report_worst_slack -min
