@@ -10,15 +10,10 @@ LANE_BUILD := build/lane
 $(LANE_BUILD)/lanes%/lane_tb: $(LANE_SOURCES) tests/lane/lane_tb.sv
 	@echo "lane: building testbench with LANES=$*"
 	@mkdir -p $(LANE_BUILD)
-	# Build a second time only after a Verilator internal error, which this
-	# Verilator sometimes gives on the LANES=1 parameter and not on a rerun.
-	for attempt in 1 2; do \
-	  verilator --binary --timing --timescale 1ns/1ps -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
-	    -Wno-UNOPTFLAT -GLANES=$* --top-module lane_tb --Mdir $(LANE_BUILD)/lanes$* -o lane_tb \
-	    $(LANE_SOURCES) $(LANE_SRAM_MODEL) tests/lane/lane_tb.sv > $(LANE_BUILD)/lanes$*.build.log 2>&1 && break; \
-	  grep -q "Internal Error" $(LANE_BUILD)/lanes$*.build.log && [ $$attempt = 1 ] && continue; \
-	  tail -30 $(LANE_BUILD)/lanes$*.build.log; exit 1; \
-	done
+	verilator --binary --timing --timescale 1ns/1ps -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -GLANES=$* --top-module lane_tb --Mdir $(LANE_BUILD)/lanes$* -o lane_tb \
+	  $(LANE_SOURCES) $(LANE_SRAM_MODEL) tests/lane/lane_tb.sv > $(LANE_BUILD)/lanes$*.build.log 2>&1 \
+	  || { tail -30 $(LANE_BUILD)/lanes$*.build.log; exit 1; }
 
 # Run both widths and require the pass line of each
 .PHONY: lane-test

@@ -117,37 +117,21 @@ module lane_tb;
     endcase
   endfunction
 
+  // Keep the upper-bank accessors in modules. As functions of the generate
+  // branches, Verilator freed the unused branch's copies while the calls still
+  // pointed at them, which read freed memory at elaboration with LANES=1.
   if (BANKS == 4) begin : gen_upper
-    task automatic write_word(input int bank, input int word, input logic [63:0] state);
-      if (bank == 2) begin
-        dut.gen_upper_banks.u_bank2_lo.u_ram.mem[word] = state[31:0];
-        dut.gen_upper_banks.u_bank2_hi.u_ram.mem[word] = state[63:32];
-      end else begin
-        dut.gen_upper_banks.u_bank3_lo.u_ram.mem[word] = state[31:0];
-        dut.gen_upper_banks.u_bank3_hi.u_ram.mem[word] = state[63:32];
-      end
-    endtask
-
-    function automatic logic [63:0] read_word(input int bank, input int word);
-      if (bank == 2)
-        return {dut.gen_upper_banks.u_bank2_hi.u_ram.mem[word], dut.gen_upper_banks.u_bank2_lo.u_ram.mem[word]};
-      return {dut.gen_upper_banks.u_bank3_hi.u_ram.mem[word], dut.gen_upper_banks.u_bank3_lo.u_ram.mem[word]};
-    endfunction
+    lane_tb_upper_banks u_banks ();
   end else begin : gen_upper
-    task automatic write_word(input int bank, input int word, input logic [63:0] state);
-    endtask
-
-    function automatic logic [63:0] read_word(input int bank, input int word);
-      return 'x;
-    endfunction
+    lane_tb_no_upper_banks u_banks ();
   end
 
   task automatic memory_write_upper(input int bank, input int word, input logic [63:0] state);
-    gen_upper.write_word(bank, word, state);
+    gen_upper.u_banks.write_word(bank, word, state);
   endtask
 
   function automatic logic [63:0] memory_read_upper(input int bank, input int word);
-    return gen_upper.read_word(bank, word);
+    return gen_upper.u_banks.read_word(bank, word);
   endfunction
 
   // Check the coefficient stage
@@ -379,5 +363,38 @@ module lane_tb;
     $display("LANE FAIL");
     $finish;
   end
+
+endmodule
+
+// Upper banks of a one-lane build
+module lane_tb_upper_banks;
+
+  task automatic write_word(input int bank, input int word, input logic [63:0] state);
+    if (bank == 2) begin
+      lane_tb.dut.gen_upper_banks.u_bank2_lo.u_ram.mem[word] = state[31:0];
+      lane_tb.dut.gen_upper_banks.u_bank2_hi.u_ram.mem[word] = state[63:32];
+    end else begin
+      lane_tb.dut.gen_upper_banks.u_bank3_lo.u_ram.mem[word] = state[31:0];
+      lane_tb.dut.gen_upper_banks.u_bank3_hi.u_ram.mem[word] = state[63:32];
+    end
+  endtask
+
+  function automatic logic [63:0] read_word(input int bank, input int word);
+    if (bank == 2)
+      return {lane_tb.dut.gen_upper_banks.u_bank2_hi.u_ram.mem[word], lane_tb.dut.gen_upper_banks.u_bank2_lo.u_ram.mem[word]};
+    return {lane_tb.dut.gen_upper_banks.u_bank3_hi.u_ram.mem[word], lane_tb.dut.gen_upper_banks.u_bank3_lo.u_ram.mem[word]};
+  endfunction
+
+endmodule
+
+// No upper banks in a two-lane build
+module lane_tb_no_upper_banks;
+
+  task automatic write_word(input int bank, input int word, input logic [63:0] state);
+  endtask
+
+  function automatic logic [63:0] read_word(input int bank, input int word);
+    return 'x;
+  endfunction
 
 endmodule

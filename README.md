@@ -73,8 +73,7 @@ behind its `z_info` and `out_info` outputs (about 480 flops), which `mer_top`
 does not read (not yet confirmed on the frozen netlist); global placement
 diverges near its end and its routability pass does not run (GPL-0156); the
 global router does not repeat exactly (130 and 112 gcells listed on two
-routes of one database); the lane bench has invalid reads inside Verilator
-at elaboration, which now and then end in an internal error.
+routes of one database).
 
 This block is flat, so flat timing across a hierarchy does not apply to it:
 there is no partition whose timing views a level above would have to match.
