@@ -1,6 +1,7 @@
 # Grant and profile unit test
 
 GRANT_BUILD   := build/grant
+GRANT_THREADS ?= 3
 GRANT_SRAM    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v
 GRANT_SOURCES := tests/grant/grant.vlt rtl/mer_pkg.sv rtl/mer_ingress.sv rtl/mer_sram_profile.sv \
                  rtl/mer_grant_profile.sv $(GRANT_SRAM) tests/grant/grant_tb.sv
@@ -12,7 +13,8 @@ grant-test:
 	@mkdir -p $(GRANT_BUILD)
 	@for lanes in 2 1; do \
 	  echo "grant-test: building LANES=$$lanes"; \
-	  verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module grant_tb \
+	  verilator --binary --timing -j $(GRANT_THREADS) --build-jobs $(GRANT_THREADS) \
+	    -Wno-fatal -Wno-lint -Wno-style --top-module grant_tb \
 	    -GLANES=$$lanes -Mdir $(GRANT_BUILD)/lanes$$lanes -o grant_tb $(GRANT_SOURCES) \
 	    > $(GRANT_BUILD)/build$$lanes.log 2>&1 || { cat $(GRANT_BUILD)/build$$lanes.log; exit 1; }; \
 	  echo "grant-test: running LANES=$$lanes"; \

@@ -5,12 +5,13 @@ LANE_SOURCES := rtl/mer_pkg.sv rtl/mer_lane_mult.sv rtl/mer_slicer.sv rtl/mer_sr
 LANE_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 LANE_VECTORS := tests/cases/lane/vectors.txt
 LANE_BUILD := build/lane
+LANE_THREADS ?= 4
 
 # Build the testbench for one lane width
 $(LANE_BUILD)/lanes%/lane_tb: $(LANE_SOURCES) tests/lane/lane_tb.sv
 	@echo "lane: building testbench with LANES=$*"
 	@mkdir -p $(LANE_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --timescale 1ns/1ps -j $(LANE_THREADS) --build-jobs $(LANE_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -GLANES=$* --top-module lane_tb --Mdir $(LANE_BUILD)/lanes$* -o lane_tb \
 	  $(LANE_SOURCES) $(LANE_SRAM_MODEL) tests/lane/lane_tb.sv > $(LANE_BUILD)/lanes$*.build.log 2>&1 \
 	  || { tail -30 $(LANE_BUILD)/lanes$*.build.log; exit 1; }

@@ -104,7 +104,9 @@ Other targets: `make cases` regenerates the bench vectors and the table ROMs
 from the model, `make flow-place` builds the placed database, `make
 flow-picture` draws the placed picture and `make routed-picture` the routed
 one from the final GDS. Results go to `build/`, which you can make a link to
-a cache folder.
+a cache folder. `LANE_THREADS` (4), `GRANT_THREADS` (3) and `PHASE_THREADS`
+(4) set the threads with which Verilator builds the unit benches, so that
+`make unit` can share a machine with a layout run.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
 scan, floorplan, power grid, placement, clock tree, global and detailed
