@@ -15,6 +15,7 @@ include flow/flow.mk
 -include tests/fabric/fabric.mk
 -include tests/scan/scan.mk
 -include tests/four_state/four_state.mk
+-include tests/top/top.mk
 
 # Unit tests of the units and the model
 .PHONY: unit
