@@ -11,6 +11,7 @@
     "rtl/mer_grant_profile.sv",
     "rtl/mer_ingress.sv",
     "rtl/mer_lane.sv",
+    "rtl/mer_lane_compress.sv",
     "rtl/mer_lane_mult.sv",
     "rtl/mer_log_rom.sv",
     "rtl/mer_phase_tracker.sv",

@@ -37,15 +37,6 @@ module mer_lane
     return length;
   endfunction
 
-  function automatic logic [5:0] bit_length48(logic [47:0] value);
-    logic [5:0] length;
-    length = '0;
-    for (int position = 0; position < 48; position++)
-      if (value[position])
-        length = 6'(position + 1);
-    return length;
-  endfunction
-
   // Expand the floating error power
   function automatic logic [39:0] error_value(logic [13:0] word);
     logic [4:0] exponent;
@@ -235,21 +226,29 @@ module mer_lane
   end
 
   // Cycle 0: square the sample while the state is read
-  logic [26:0] square_sum;
-  logic [26:0] square_carry;
+  logic [2:0][26:0] square_rows;
+  logic [1:0][26:0] square_pair;
 
   mer_lane_mult #(
     .TERMS              (2),
     .MULTIPLICAND_WIDTH (13),
     .MULTIPLIER_WIDTH   (13),
-    .WIDTH              (27)
+    .WIDTH              (27),
+    .OUTPUTS            (3)
   ) u_square (
     .clk          (clk),
     .multiplicand ({stage_y[0][25:13], stage_y[0][12:0]}),
     .multiplier   ({stage_y[0][25:13], stage_y[0][12:0]}),
     .addend       ('0),
-    .sum          (square_sum),
-    .carry        (square_carry)
+    .rows         (square_rows)
+  );
+
+  mer_lane_compress #(
+    .ROWS  (3),
+    .WIDTH (27)
+  ) u_square_finish (
+    .in_rows  (square_rows),
+    .out_rows (square_pair)
   );
 
   // Cycle 1: select the bank and find the leading one of the power
@@ -260,7 +259,7 @@ module mer_lane
   always_ff @(posedge clk) begin
     s2_state <= {read_high[stage_bank[1]], read_low[stage_bank[1]]};
     s2_length <= bit_length16(read_high[stage_bank[1]][15:0]);
-    s2_square <= 26'(square_sum + square_carry);
+    s2_square <= 26'(square_pair[0] + square_pair[1]);
   end
 
   // Cycle 2: reciprocal lookup, alignment and the kept part of each average
@@ -305,10 +304,8 @@ module mer_lane
   end
 
   // Cycle 3: coefficient products in carry-save form
-  logic [46:0] coef_i_sum;
-  logic [46:0] coef_i_carry;
-  logic [46:0] coef_q_sum;
-  logic [46:0] coef_q_carry;
+  logic [1:0][46:0] coef_i_rows;
+  logic [1:0][46:0] coef_q_rows;
 
   mer_lane_mult #(
     .MULTIPLICAND_WIDTH (31),
@@ -319,8 +316,7 @@ module mer_lane
     .multiplicand (s3_ci_aligned),
     .multiplier   ({1'b0, s3_recip}),
     .addend       ('0),
-    .sum          (coef_i_sum),
-    .carry        (coef_i_carry)
+    .rows         (coef_i_rows)
   );
 
   mer_lane_mult #(
@@ -333,8 +329,7 @@ module mer_lane
     .multiplicand (s3_cq_aligned),
     .multiplier   ({1'b0, s3_recip}),
     .addend       ('0),
-    .sum          (coef_q_sum),
-    .carry        (coef_q_carry)
+    .rows         (coef_q_rows)
   );
 
   logic        s4_power_zero;
@@ -374,8 +369,8 @@ module mer_lane
   logic [15:0] s5_p_new;
 
   always_ff @(posedge clk) begin
-    s5_w_i <= s4_power_zero ? 16'd4096 : saturate_coefficient(47'(coef_i_sum + coef_i_carry));
-    s5_w_q <= s4_power_zero ? 16'd0 : saturate_coefficient(47'(coef_q_sum + coef_q_carry));
+    s5_w_i <= s4_power_zero ? 16'd4096 : saturate_coefficient(47'(coef_i_rows[0] + coef_i_rows[1]));
+    s5_w_q <= s4_power_zero ? 16'd0 : saturate_coefficient(47'(coef_q_rows[0] + coef_q_rows[1]));
     s5_first <= s4_first;
     s5_count <= s4_count;
     s5_ci_keep <= s4_ci_keep;
@@ -384,39 +379,37 @@ module mer_lane
     s5_p_new <= s4_p_new;
   end
 
-  // Cycle 5: equalizer products in carry-save form
-  logic [29:0] equalize_i_sum;
-  logic [29:0] equalize_i_carry;
-  logic [29:0] equalize_q_sum;
-  logic [29:0] equalize_q_carry;
+  // Cycle 5: equalizer products in carry-save form, three rows left for the slicer
+  logic [2:0][29:0] equalize_i_rows;
+  logic [2:0][29:0] equalize_q_rows;
 
   mer_lane_mult #(
     .TERMS              (2),
     .MULTIPLICAND_WIDTH (16),
     .MULTIPLIER_WIDTH   (13),
     .WIDTH              (30),
+    .OUTPUTS            (3),
     .NEGATE             (2'b10)
   ) u_equalize_i (
     .clk          (clk),
     .multiplicand ({s5_w_q, s5_w_i}),
     .multiplier   ({stage_y[5][25:13], stage_y[5][12:0]}),
     .addend       ('0),
-    .sum          (equalize_i_sum),
-    .carry        (equalize_i_carry)
+    .rows         (equalize_i_rows)
   );
 
   mer_lane_mult #(
     .TERMS              (2),
     .MULTIPLICAND_WIDTH (16),
     .MULTIPLIER_WIDTH   (13),
-    .WIDTH              (30)
+    .WIDTH              (30),
+    .OUTPUTS            (3)
   ) u_equalize_q (
     .clk          (clk),
     .multiplicand ({s5_w_q, s5_w_i}),
     .multiplier   ({stage_y[5][12:0], stage_y[5][25:13]}),
     .addend       ('0),
-    .sum          (equalize_q_sum),
-    .carry        (equalize_q_carry)
+    .rows         (equalize_q_rows)
   );
 
   // Decode the decision of each axis
@@ -479,8 +472,7 @@ module mer_lane
   logic [6:0]  level_q;
 
   mer_slicer u_slicer_i (
-    .sum         (equalize_i_sum),
-    .carry       (equalize_i_carry),
+    .rows        (equalize_i_rows),
     .fixed       (s6_axis_i.fixed),
     .fixed_level (s6_axis_i.fixed_level),
     .bits        (s6_axis_i.bits),
@@ -492,8 +484,7 @@ module mer_lane
   );
 
   mer_slicer u_slicer_q (
-    .sum         (equalize_q_sum),
-    .carry       (equalize_q_carry),
+    .rows        (equalize_q_rows),
     .fixed       (s6_axis_q.fixed),
     .fixed_level (s6_axis_q.fixed_level),
     .bits        (s6_axis_q.bits),
@@ -544,13 +535,10 @@ module mer_lane
 
   assign z_sub = stage_sub[7];
 
-  // Cycle 7: update products in carry-save form
-  logic [29:0] sample_ci_sum;
-  logic [29:0] sample_ci_carry;
-  logic [29:0] sample_cq_sum;
-  logic [29:0] sample_cq_carry;
-  logic [47:0] power_sum;
-  logic [47:0] power_carry;
+  // Cycle 7: update products in carry-save form, four rows of the error power left for cycle 8
+  logic [1:0][29:0] sample_ci_rows;
+  logic [1:0][29:0] sample_cq_rows;
+  logic [3:0][47:0] power_rows;
 
   mer_lane_mult #(
     .TERMS              (2),
@@ -562,8 +550,7 @@ module mer_lane
     .multiplicand ({s7_y_q, s7_y_i}),
     .multiplier   ({s7_level_q, s7_level_i}),
     .addend       ({30'($signed(s7_ci_keep)) << 12}),
-    .sum          (sample_ci_sum),
-    .carry        (sample_ci_carry)
+    .rows         (sample_ci_rows)
   );
 
   mer_lane_mult #(
@@ -577,22 +564,21 @@ module mer_lane
     .multiplicand ({s7_y_i, s7_y_q}),
     .multiplier   ({s7_level_q, s7_level_i}),
     .addend       ({30'($signed(s7_cq_keep)) << 12}),
-    .sum          (sample_cq_sum),
-    .carry        (sample_cq_carry)
+    .rows         (sample_cq_rows)
   );
 
   mer_lane_mult #(
     .TERMS              (2),
     .MULTIPLICAND_WIDTH (19),
     .MULTIPLIER_WIDTH   (15),
-    .WIDTH              (48)
+    .WIDTH              (48),
+    .OUTPUTS            (4)
   ) u_power (
     .clk          (clk),
     .multiplicand ({s7_error_q, 4'd0, s7_error_i, 4'd0}),
     .multiplier   ({s7_error_q, s7_error_i}),
     .addend       (s7_power_addend),
-    .sum          (power_sum),
-    .carry        (power_carry)
+    .rows         (power_rows)
   );
 
   logic        s8_first;
@@ -606,22 +592,31 @@ module mer_lane
   end
 
   // Cycle 8: finish the averages
-  logic [29:0] ci_total;
-  logic [29:0] cq_total;
-  logic [15:0] s9_ci_new;
-  logic [15:0] s9_cq_new;
-  logic [47:0] s9_power_total;
-  logic        s9_first;
-  logic [1:0]  s9_count;
-  logic [15:0] s9_p_new;
+  logic [29:0]      ci_total;
+  logic [29:0]      cq_total;
+  logic [1:0][47:0] power_pair;
+  logic [15:0]      s9_ci_new;
+  logic [15:0]      s9_cq_new;
+  logic [47:0]      s9_power_total;
+  logic             s9_first;
+  logic [1:0]       s9_count;
+  logic [15:0]      s9_p_new;
 
-  assign ci_total = sample_ci_sum + sample_ci_carry;
-  assign cq_total = sample_cq_sum + sample_cq_carry;
+  assign ci_total = sample_ci_rows[0] + sample_ci_rows[1];
+  assign cq_total = sample_cq_rows[0] + sample_cq_rows[1];
+
+  mer_lane_compress #(
+    .ROWS  (4),
+    .WIDTH (48)
+  ) u_power_finish (
+    .in_rows  (power_rows),
+    .out_rows (power_pair)
+  );
 
   always_ff @(posedge clk) begin
     s9_ci_new <= ci_total[27:12];
     s9_cq_new <= cq_total[27:12];
-    s9_power_total <= power_sum + power_carry;
+    s9_power_total <= power_pair[0] + power_pair[1];
     s9_first <= s8_first;
     s9_count <= s8_count;
     s9_p_new <= s8_p_new;
@@ -629,35 +624,53 @@ module mer_lane
 
   // Cycle 9: renormalize the error power
   logic [3:0]  power_shift;
+  logic [47:0] small_mask;
+  logic        power_small;
+  logic [47:0] power_above;
+  logic [47:0] power_leading;
   logic [5:0]  total_length;
-  logic [5:0]  new_length;
+  logic [8:0]  leading_window;
+  logic [8:0]  small_fraction;
   logic [4:0]  new_exponent;
   logic [8:0]  new_fraction;
-  logic [8:0]  leading_window;
-  logic [47:0] shifted_total;
   logic [1:0]  new_count;
   logic [13:0] new_error;
 
   // Leave the error power at zero after the first update and load the second sample unweighted,
   // because the first decision is made with the unity coefficient.
   assign power_shift = s9_count[1] ? stage_shift[9] : 4'd0;
-  assign total_length = bit_length48(s9_power_total);
-  assign new_length = (total_length > 6'(power_shift)) ? total_length - 6'(power_shift) : 6'd0;
-  assign shifted_total = s9_power_total >> power_shift;
 
+  // Test the length against the shift with a mask, off the leading-one path
+  assign small_mask = (48'd1 << (5'd9 + 5'(power_shift))) - 48'd1;
+  assign power_small = (s9_power_total & ~small_mask) == '0;
+
+  // Mark the leading one with a prefix OR of the bits above each position
   always_comb begin
-    leading_window = '0;
-    for (int position = 9; position < 48; position++)
-      if (6'(position + 1) == total_length)
-        leading_window = s9_power_total[position-9 +: 9];
+    power_above = s9_power_total >> 1;
+    for (int span = 1; span < 48; span = span * 2)
+      power_above = power_above | (power_above >> span);
   end
 
+  assign power_leading = s9_power_total & ~power_above;
+
+  // Encode the length and take the nine bits below the leading one
   always_comb begin
-    if (new_length <= 6'd9) begin
+    total_length = '0;
+    leading_window = '0;
+    for (int position = 0; position < 48; position++)
+      total_length = total_length | ({6{power_leading[position]}} & 6'(position + 1));
+    for (int position = 9; position < 48; position++)
+      leading_window = leading_window | ({9{power_leading[position]}} & s9_power_total[position-9 +: 9]);
+  end
+
+  assign small_fraction = 9'(s9_power_total >> power_shift);
+
+  always_comb begin
+    if (power_small) begin
       new_exponent = 5'd0;
-      new_fraction = shifted_total[8:0];
+      new_fraction = small_fraction;
     end else begin
-      new_exponent = 5'(new_length - 6'd9);
+      new_exponent = 5'(total_length - 6'(power_shift) - 6'd9);
       new_fraction = leading_window;
     end
   end

@@ -5,14 +5,14 @@ module mer_lane_mult #(
   parameter int MULTIPLICAND_WIDTH = 16,
   parameter int MULTIPLIER_WIDTH = 16,
   parameter int WIDTH = 32,
+  parameter int OUTPUTS = 2,
   parameter logic [TERMS-1:0] NEGATE = '0
 ) (
   input  logic                                      clk,
   input  logic [TERMS-1:0][MULTIPLICAND_WIDTH-1:0]  multiplicand,
   input  logic [TERMS-1:0][MULTIPLIER_WIDTH-1:0]    multiplier,
   input  logic [WIDTH-1:0]                          addend,
-  output logic [WIDTH-1:0]                          sum,
-  output logic [WIDTH-1:0]                          carry
+  output logic [OUTPUTS-1:0][WIDTH-1:0]             rows
 );
 
   localparam int DIGITS = (MULTIPLIER_WIDTH + 1) / 2;
@@ -34,7 +34,7 @@ module mer_lane_mult #(
     int count;
     count = ROWS;
     for (int level = 0; level < levels; level++)
-      if (count > 2)
+      if (count > OUTPUTS)
         count = (count / 3) * 2 + count % 3;
     return count;
   endfunction
@@ -42,7 +42,7 @@ module mer_lane_mult #(
   function automatic int tree_levels();
     int levels;
     levels = 0;
-    while (rows_after(levels) > 2)
+    while (rows_after(levels) > OUTPUTS)
       levels++;
     return levels;
   endfunction
@@ -98,7 +98,7 @@ module mer_lane_mult #(
   assign tree[0][ROWS-2] = sign_constant();
   assign tree[0][ROWS-1] = addend;
 
-  // Reduce with full-adder rows
+  // Reduce with full-adder rows down to OUTPUTS rows, which the next cycle finishes
   for (genvar level = 0; level < LEVELS; level++) begin : gen_level
     localparam int COUNT = rows_after(level);
     localparam int GROUPS = COUNT / 3;
@@ -117,9 +117,20 @@ module mer_lane_mult #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    sum <= tree[LEVELS][0];
-    carry <= tree[LEVELS][1];
+  localparam int LEFT = rows_after(LEVELS);
+
+  wire [WIDTH-1:0] left [0:OUTPUTS-1];
+
+  for (genvar row = 0; row < OUTPUTS; row++) begin : gen_output
+    if (row < LEFT) begin : gen_row
+      assign left[row] = tree[LEVELS][row];
+    end else begin : gen_zero
+      assign left[row] = '0;
+    end
   end
+
+  always_ff @(posedge clk)
+    for (int row = 0; row < OUTPUTS; row++)
+      rows[row] <= left[row];
 
 endmodule

@@ -1,16 +1,15 @@
 // Equalizer sum, slicer and error for one axis
 
 module mer_slicer (
-  input  logic [29:0] sum,
-  input  logic [29:0] carry,
-  input  logic        fixed,
-  input  logic [6:0]  fixed_level,
-  input  logic [2:0]  bits,
-  input  logic [14:0] bias_high,
-  input  logic [14:0] bias_low,
-  output logic [13:0] z,
-  output logic [14:0] error,
-  output logic [6:0]  level
+  input  logic [2:0][29:0] rows,
+  input  logic             fixed,
+  input  logic [6:0]       fixed_level,
+  input  logic [2:0]       bits,
+  input  logic [14:0]      bias_high,
+  input  logic [14:0]      bias_low,
+  output logic [13:0]      z,
+  output logic [14:0]      error,
+  output logic [6:0]       level
 );
 
   // Add a decision bias in carry-save form
@@ -24,17 +23,27 @@ module mer_slicer (
     return partial + majority;
   endfunction
 
-  logic [29:0] total;
-  logic [29:0] total_high;
-  logic [29:0] total_low;
-  logic [17:0] raw;
-  logic [14:0] error_high;
-  logic [14:0] error_low;
+  logic [1:0][29:0] pair;
+  logic [29:0]      total;
+  logic [29:0]      total_high;
+  logic [29:0]      total_low;
+  logic [17:0]      raw;
+  logic [14:0]      error_high;
+  logic [14:0]      error_low;
+
+  // Bring the equalizer rows to two
+  mer_lane_compress #(
+    .ROWS  (3),
+    .WIDTH (30)
+  ) u_pair (
+    .in_rows  (rows),
+    .out_rows (pair)
+  );
 
   // Finish the equalizer sum and the two biased sums in parallel
-  assign total = sum + carry;
-  assign total_high = biased(sum, carry, bias_high);
-  assign total_low = biased(sum, carry, bias_low);
+  assign total = pair[0] + pair[1];
+  assign total_high = biased(pair[0], pair[1], bias_high);
+  assign total_low = biased(pair[0], pair[1], bias_low);
   assign raw = total[29:12];
   assign error_high = total_high[26:12];
   assign error_low = total_low[26:12];

@@ -20,7 +20,7 @@ close $stub
 # Read the lane sources
 puts "lane synth: reading sources, LANES=$lanes"
 read_slang --top mer_lane -G LANES=$lanes $out/sram_blackbox.sv \
-  rtl/mer_pkg.sv rtl/mer_lane_mult.sv rtl/mer_slicer.sv rtl/mer_sram_state.sv \
+  rtl/mer_pkg.sv rtl/mer_lane_compress.sv rtl/mer_lane_mult.sv rtl/mer_slicer.sv rtl/mer_sram_state.sv \
   rtl/mer_recip_rom.sv rtl/mer_lane.sv
 hierarchy -top mer_lane
 

@@ -17,7 +17,7 @@ CYCLES = [
     (r"equalize_", 5),
     (r"s6_", 5),
     (r"(s7_|z_value)", 6),
-    (r"(sample_c|power_sum|power_carry)", 7),
+    (r"(sample_c|power_rows)", 7),
     (r"s8_", 7),
     (r"s9_", 8),
     (r"write_", 9),
