@@ -129,15 +129,6 @@ module mer_report
   logic               previous_upd;
 
   logic [LANES-1:0]           pair_used;
-  logic signed [23:0]         ac_high [LANES];
-  logic signed [23:0]         ac_low  [LANES];
-  logic signed [23:0]         bd_high [LANES];
-  logic signed [23:0]         bd_low  [LANES];
-  logic signed [23:0]         bc_high [LANES];
-  logic signed [23:0]         bc_low  [LANES];
-  logic signed [23:0]         ad_high [LANES];
-  logic signed [23:0]         ad_low  [LANES];
-
   logic signed [32:0]         real_part [LANES];
   logic signed [32:0]         imag_part [LANES];
 
@@ -149,13 +140,17 @@ module mer_report
     end
   end
 
-  // split every product at the second operand's low byte
+  // Form C(k) * conj(C(k+1)) in carry-save rows, and add the rows a cycle later
   for (genvar pair = 0; pair < LANES; pair++) begin : gen_pair
     logic signed [15:0] a;
     logic signed [15:0] b;
     logic signed [15:0] c;
     logic signed [15:0] d;
     logic               first_upd;
+    logic [3:0][32:0]   real_rows;
+    logic [3:0][32:0]   imag_rows;
+    logic [1:0][32:0]   real_sum;
+    logic [1:0][32:0]   imag_sum;
 
     if (pair == 0) begin : gen_across
       assign a = previous_i;
@@ -171,21 +166,59 @@ module mer_report
 
     always_ff @(posedge clk) begin
       pair_used[pair] <= first_upd && upd_in[pair];
-      ac_high[pair] <= a * $signed(c[15:8]);
-      ac_low[pair]  <= a * $signed({1'b0, c[7:0]});
-      bd_high[pair] <= b * $signed(d[15:8]);
-      bd_low[pair]  <= b * $signed({1'b0, d[7:0]});
-      bc_high[pair] <= b * $signed(c[15:8]);
-      bc_low[pair]  <= b * $signed({1'b0, c[7:0]});
-      ad_high[pair] <= a * $signed(d[15:8]);
-      ad_low[pair]  <= a * $signed({1'b0, d[7:0]});
     end
 
-    // add the halves of C(k) * conj(C(k+1))
+    // real part a*c + b*d
+    mer_lane_mult #(
+      .TERMS              (2),
+      .MULTIPLICAND_WIDTH (16),
+      .MULTIPLIER_WIDTH   (16),
+      .WIDTH              (33),
+      .OUTPUTS            (4)
+    ) u_real (
+      .clk          (clk),
+      .multiplicand ({b, a}),
+      .multiplier   ({d, c}),
+      .addend       ('0),
+      .rows         (real_rows)
+    );
+
+    // imaginary part b*c - a*d
+    mer_lane_mult #(
+      .TERMS              (2),
+      .MULTIPLICAND_WIDTH (16),
+      .MULTIPLIER_WIDTH   (16),
+      .WIDTH              (33),
+      .OUTPUTS            (4),
+      .NEGATE             (2'b10)
+    ) u_imag (
+      .clk          (clk),
+      .multiplicand ({a, b}),
+      .multiplier   ({d, c}),
+      .addend       ('0),
+      .rows         (imag_rows)
+    );
+
+    mer_lane_compress #(
+      .ROWS  (4),
+      .WIDTH (33)
+    ) u_real_finish (
+      .in_rows  (real_rows),
+      .out_rows (real_sum)
+    );
+
+    mer_lane_compress #(
+      .ROWS  (4),
+      .WIDTH (33)
+    ) u_imag_finish (
+      .in_rows  (imag_rows),
+      .out_rows (imag_sum)
+    );
+
     always_ff @(posedge clk) begin
       if (pair_used[pair]) begin
-        real_part[pair] <= ((33'(ac_high[pair]) + 33'(bd_high[pair])) <<< 8) + 33'(ac_low[pair]) + 33'(bd_low[pair]);
-        imag_part[pair] <= ((33'(bc_high[pair]) - 33'(ad_high[pair])) <<< 8) + 33'(bc_low[pair]) - 33'(ad_low[pair]);
+        real_part[pair] <= real_sum[0] + real_sum[1];
+        imag_part[pair] <= imag_sum[0] + imag_sum[1];
       end else begin
         real_part[pair] <= '0;
         imag_part[pair] <= '0;

@@ -53,6 +53,8 @@ module mer_report_fifo #(
   logic head_ready;
   logic take;
 
+  logic [ADDRESS_BITS:0] used_pushed;
+
   // step an address around the ring
   function automatic logic [ADDRESS_BITS-1:0] advance(input logic [ADDRESS_BITS-1:0] address,
                                                       input logic [2:0] count);
@@ -142,6 +144,9 @@ module mer_report_fifo #(
   assign head_ready = ready[read_address] && !(hold_last && read_address == newest_address);
   assign take = head_ready && (!rpt_tvalid || rpt_tready);
 
+  // Add the pushes early, so that the late take only selects the count
+  assign used_pushed = used + (ADDRESS_BITS + 1)'(push_count);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= '0;
@@ -154,7 +159,7 @@ module mer_report_fifo #(
       if (take) begin
         read_address <= advance(read_address, 3'd1);
       end
-      used <= used + (ADDRESS_BITS + 1)'(push_count) - (ADDRESS_BITS + 1)'(take);
+      used <= take ? used_pushed - 1'b1 : used_pushed;
       if (!rpt_tvalid || rpt_tready) begin
         rpt_tvalid <= head_ready;
       end

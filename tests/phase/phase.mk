@@ -8,6 +8,7 @@ PHASE_VERILATE := verilator --binary --timing -j $(PHASE_THREADS) -Wno-fatal -Wn
 PHASE_CORDIC_RTL := rtl/mer_cordic_rotate.sv rtl/mer_cordic_vector.sv
 PHASE_TRACKER_RTL := rtl/mer_pkg.sv $(PHASE_CORDIC_RTL) rtl/mer_phase_tracker.sv
 PHASE_REPORT_RTL := rtl/mer_pkg.sv rtl/mer_log_rom.sv rtl/mer_es_rom.sv rtl/mer_cordic_vector.sv \
+	rtl/mer_lane_compress.sv rtl/mer_lane_mult.sv \
 	rtl/mer_report_code.sv rtl/mer_report_fifo.sv rtl/mer_report.sv
 
 .PHONY: phase-test report-test phase-vectors phase-synth
