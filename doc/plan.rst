@@ -240,6 +240,13 @@ cycle. The likely one is cycle 8, whose products (12x7 operands, summed) are as
 deep as a multiplier stage and use Booth coding until then. D and the stall
 below then grow by one.
 
+The lane keeps the budget of 11 cycles without the spare one. The multipliers
+of the square, the equalizer and the error power stop their carry-save trees
+at three or four rows, and the cycle after each reduces the rest ahead of its
+final add. The leading one of the new error power is found by a
+prefix OR of the bits above each position, so that no priority chain precedes
+the write register.
+
 The grant unit keeps the state addresses of the last D - 1 = 11 processed
 beats it has issued and holds the ingress while the next processed beat
 matches one of them. Subcarrier indices rise within a symbol, so a revisit only
@@ -383,6 +390,11 @@ multiplier by 311/512 (sum of shifted copies, overall gain 1.00028), as
 described in *Multiplier-Less 3D Rotation and Orthographic Projection
 Architecture Using Cascaded CORDIC on Artix-7 FPGA*, section III.B
 (DSP-Free Three-Axis CORDIC Rotation).
+
+The rotation runs two iterations a cycle after the quadrant step. As in the
+vectoring CORDIC below, both outcomes of an iteration are added with prefix
+adders before its direction is known, and the sign of *z* only selects one of
+them.
 
 Vectoring
 ~~~~~~~~~

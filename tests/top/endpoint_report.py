@@ -4,6 +4,9 @@
 import re
 import sys
 
+# Slack in ns that the netlist must keep at the slow corner without wires, so
+# that placement and routing have room
+MARGIN = 0.3
 SHOWN = 5
 REGISTERS = 25
 
@@ -51,6 +54,12 @@ def main(path):
     print("%9s %9s %5s  %s" % ("slack", "arrival", "bits", "register"))
     for name, (slack, arrival, bits) in sorted(worst.items(), key=lambda item: item[1][0])[:REGISTERS]:
         print("%9.3f %9.3f %5d  %s" % (slack, arrival, bits, name))
+
+    # Judge the worst slack against the margin
+    if found[0][0] < MARGIN:
+        print("\nendpoint_report: FAIL worst slack %.3f ns, below the %.1f ns margin" % (found[0][0], MARGIN))
+        return 1
+    print("\nendpoint_report: PASS worst slack %.3f ns, margin %.1f ns" % (found[0][0], MARGIN))
     return 0
 
 

@@ -60,8 +60,13 @@ route was cut to one iteration so that the GDS and the whole run fitted in
 one session, and its shorts, opens and detours set the DRC, LVS, antenna,
 parasitics, timing and electrical misses. The next pass routes through
 iteration 7 on the flow with the new capture group rule, which removed the
-scan enable's slew misses in a variant build. A timing patch of the lanes'
-and report unit's adder paths is prepared outside main and is not applied.
+scan enable's slew misses in a variant build. After the freeze, the
+no-wire timing of the flow's netlist (`make top-timing`) gave the reason for
+a timing change of the RTL: the lanes' multiplier and renormalization stages,
+the report unit's group delay products and FIFO count, and the derotation
+CORDIC, with every latency kept. The worst slack at ss without wires rose
+from -0.73 to +1.15 ns, and the netlist has 92,634 cells. The layout and
+sign-off figures above are from the RTL before that change.
 Every open item stands in [signoff/pending](signoff/pending) with its
 figure. The ECO is not started.
 
@@ -128,6 +133,7 @@ The project's own scripts cover what the sign-off command does not check:
 | `make four-state` | simulates the netlist in Icarus with the PDK's cell and SRAM models, idle inputs and all three resets, and checks that no control output is unknown in the 1,000 core cycles after reset (`rpt_tlast` only while `rpt_tvalid` is 1, as the interface defines it) | `make four-state-fails`: `ahb_hresp` from a flop without reset |
 | `make utilization` | prints the starting utilization that the floorplan check computes on the floorplan database and fails it above 45% | `make utilization-fails`: a placed database, which has no starting figure |
 | `make grant-synth` | the grant unit's register paths stay under 6.0 ns at ss with no wires | the old RTL (7.42 ns) |
+| `make top-timing` | the flow's netlist of `mer_top` keeps 0.3 ns of slack at ss with no wires and fanout buffered to 16, with the flow's constraints | the frozen RTL (-0.727 ns) |
 
 Weaknesses of these scripts: the scan shift simulation is two-state and does
 not exercise capture or the scan enable's timing; the four-state run has idle
