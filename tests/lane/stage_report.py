@@ -19,8 +19,8 @@ CYCLES = [
     (r"(s7_|z_value)", 6),
     (r"(sample_c|power_rows)", 7),
     (r"s8_", 7),
-    (r"s9_", 8),
-    (r"write_", 9),
+    (r"(s9_|power_above)", 8),
+    (r"(write_|out_state)", 9),
     (r"stage_", None),
 ]
 
