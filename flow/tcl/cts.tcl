@@ -38,6 +38,18 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none
 report_cts
 
+# Buffer the clock ports
+# The tree's root buffer sits at the centre of its sinks, and the port's
+# driver then sees the whole wire to it (0.41 pF and a 1.75 ns slew on
+# core_clk). A buffer beside each port takes that wire.
+foreach clock {core_clk sample_clk fabric_clk} {
+  set port_box [[$block findBTerm $clock] getBBox]
+  set x [expr {max([$port_box xMax] / 1000.0, 20.0)}]
+  set y [expr {[$port_box yMin] / 1000.0}]
+  insert_buffer -net $clock -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+    -buffer_name ${clock}_port_buffer
+}
+
 # Hang the SRAM clock pins on the nearest leaf of their clock's tree
 set leaves {}
 foreach net [$block getNets] {

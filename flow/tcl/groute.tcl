@@ -19,11 +19,13 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 # Route
-# Ten congestion iterations took 6 minutes, where fifty took 40 to 64
+# Layer assignment weighs each net's wire resistance, which lifts long nets
+# to met3 and met4 and left 94 overflows where the plain route left 170. Ten
+# congestion iterations took 6 minutes, where fifty took 40 to 64
 # minutes on the shared machine, and the overflow left after ten is in small
 # spots of at most five tracks.
 global_route -congestion_report_file $flow_build/groute/congestion.rpt -allow_congestion \
-  -congestion_iterations 10 -verbose
+  -congestion_iterations 10 -resistance_aware -verbose
 
 # Report timing with routed wires
 estimate_parasitics -global_routing
@@ -45,7 +47,7 @@ join_capture_group
 detailed_placement -max_displacement {2000 400}
 check_placement
 global_route -congestion_report_file $flow_build/groute/congestion_repaired.rpt -allow_congestion \
-  -congestion_iterations 10 -verbose
+  -congestion_iterations 10 -resistance_aware -verbose
 
 save_stage groute
 
