@@ -85,8 +85,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Spread the cells
 # The target density follows the lane channels' fill, so that the cells
-# spread over the whole channel height.
-global_placement -skip_io -density 0.50
+# spread over the whole channel height. The placer sizes its bin grid from
+# the average cell area, and at 11.1 um2 it chose 512 x 512 bins of 6.0 x
+# 3.7 um, on which it diverged (wirelength from 4.8 to 32 m at an overflow of
+# 0.3). The grid is held at 256 x 256, on which it converges.
+global_placement -skip_io -density 0.50 -bin_grid_count 256
 
 # Place pins again
 # The regions were stored at the floorplan, and the cells now pull each pin
@@ -101,7 +104,7 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 1 -min_distance_in_tr
 # each at 88,000 cells, so this pass is routability-driven only and timing is
 # repaired after stitching. It starts from the first pass, because a fresh
 # routability pass diverged in the capture corridor (GPL-0307).
-global_placement -incremental -routability_driven -density 0.50
+global_placement -incremental -routability_driven -density 0.50 -bin_grid_count 256
 
 # Free the channels
 foreach inst $keepouts {
