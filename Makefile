@@ -45,7 +45,7 @@ signoff:
 	$(MAKE) flow-all flow-views-handoff
 	$(MAKE) signoff-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mer || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/mer || status=1; \
 	for target in scan-shift four-state utilization; do \
 	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
 	done; \

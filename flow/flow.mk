@@ -76,9 +76,9 @@ $(FLOW_BUILD)/groute/groute.odb: $(FLOW_BUILD)/cts/cts.odb flow/tcl/groute.tcl
 
 # FLOW_ROUTE_ITERATIONS bounds the detailed router, so that a congested
 # layout still ends with its markers, within a bounded time (iterations 0
-# to 7).
-FLOW_ROUTE_ITERATIONS ?= 7
-FLOW_ROUTE_THREADS ?= 14
+# to 10). The router's result depends on its thread count, which is pinned.
+FLOW_ROUTE_ITERATIONS ?= 10
+FLOW_ROUTE_THREADS ?= 10
 $(FLOW_BUILD)/guides/guides.odb: $(FLOW_BUILD)/groute/groute.odb flow/tcl/guides.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/guides.log flow/tcl/guides.tcl
 

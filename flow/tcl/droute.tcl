@@ -19,7 +19,7 @@ global_connect
 # Route on met1 to met4
 # The iteration limit lets a congested run end with its markers, so that a
 # dirty layout still reaches sign-off.
-set route_iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 7}]
+set route_iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 10}]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set route_options [list -droute_end_iter $route_iterations -drc_report_iter_step 5 -verbose 1 \
   -output_drc $flow_build/droute/drc.rpt -output_maze $flow_build/droute/maze.log]
