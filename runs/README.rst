@@ -81,6 +81,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 0 (guides stage)
      - 21 rules, 269,528 router markers
      - 1.14 (sign-off cell area)
+   * - `timing-change <timing-change.rst>`_
+     - guides stage of the changed RTL (not routed in detail)
+     - -0.68 (global route, after repair; -1.36 on the guides stage's route)
+     - -97
+     - +0.06 (margin held)
+     - 0 (guides stage)
+     - not routed
+     - 1.13 (diodes included, after the global-route repair)
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.
