@@ -76,14 +76,17 @@ $(FLOW_BUILD)/groute/groute.odb: $(FLOW_BUILD)/cts/cts.odb flow/tcl/groute.tcl
 
 # FLOW_ROUTE_ITERATIONS bounds the detailed router, so that a congested
 # layout still ends with its markers, within a bounded time (iterations 0
-# to 10). The router's result depends on its thread count, which is pinned.
+# to 10), and FLOW_ANTENNA_ITERATIONS bounds its pass after antenna repair
+# (iterations 0 to 3). The router's result depends on its thread count, which
+# is pinned.
 FLOW_ROUTE_ITERATIONS ?= 10
 FLOW_ROUTE_THREADS ?= 10
+FLOW_ANTENNA_ITERATIONS ?= 3
 $(FLOW_BUILD)/guides/guides.odb: $(FLOW_BUILD)/groute/groute.odb flow/tcl/guides.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/guides.log flow/tcl/guides.tcl
 
 $(FLOW_BUILD)/droute/droute.odb: $(FLOW_BUILD)/guides/guides.odb flow/tcl/droute.tcl
-	FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
+	FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) FLOW_ANTENNA_ITERATIONS=$(FLOW_ANTENNA_ITERATIONS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
 	  -log $(FLOW_BUILD)/droute.log flow/tcl/droute.tcl
 
 FLOW_FINAL := $(FLOW_BUILD)/final

@@ -58,7 +58,12 @@ if {$inserted} {
     }
     check_placement
   }
-  detailed_route {*}$route_options
+  # Route the repaired nets
+  # The second pass starts from the routed database and runs its own
+  # iterations over every marker left, about 20 minutes each near the end of
+  # the first pass, so it is bounded separately.
+  set antenna_iterations [expr {[info exists ::env(FLOW_ANTENNA_ITERATIONS)] ? $::env(FLOW_ANTENNA_ITERATIONS) : 3}]
+  detailed_route {*}[lreplace $route_options 1 1 $antenna_iterations]
   check_antennas -report_file $flow_build/droute/antennas_repaired.rpt
 }
 global_connect
