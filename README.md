@@ -24,26 +24,30 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 
 The design is not signed off. RTL freeze is declared at commit 32de729: from
 there on an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. The RTL figures below come from that
-commit. The layout figures come from the flow of commit 5531f40, run with
-`FLOW_ROUTE_ITERATIONS=0` (detailed routing iteration 0 only), and from the
-whole sign-off run on its final database
-([runs/route-outline.rst](runs/route-outline.rst)). The two flow commits
-after it (the capture group rule and the guides stage's report) passed CI
-through placement but have not been through a whole run.
+failing test, named in its commit. One such change has landed since. The
+no-wire timing of the flow's netlist (`make top-timing`, -0.727 ns at ss)
+gave the reason for the timing change of the lanes' multipliers, the report
+unit's group delay products and FIFO count, and the derotation CORDIC, with
+every latency kept ([runs/timing-change.rst](runs/timing-change.rst)). The
+RTL figures below (bench, coverage, mutants, cells) come from that changed
+RTL, as CI runs it. The changed RTL has been built through the guides stage
+but not routed in detail, so every layout and sign-off figure below still
+comes from the flow of commit 5531f40 on the frozen RTL, run with
+`FLOW_ROUTE_ITERATIONS=0`, and from the whole sign-off run on its final
+database ([runs/route-outline.rst](runs/route-outline.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | whole sign-off run |
-| Bench runs | all pass | 12 of 12, every report word equal to the model's | whole sign-off run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | whole sign-off run |
-| Coverage, lines and branches | 90% | 98.5% and 97.8%, no exclusions | whole sign-off run |
-| Equivalence, gate-level simulation, crossings | pass | pass | whole sign-off run |
-| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 87,863 (planned about 37,000) | whole sign-off run |
-| Starting utilization | 45% | 35.6% (die 3,089.82 x 1,931.20 um, sized at 36%, see the specification) | `make utilization` |
-| Lane channel density after placement | under 65% | 54.3% and 50.8% | `make flow-check` |
+| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | `make function` on the changed RTL |
+| Bench runs | all pass | 12 of 12, every report word equal to the model's | `make function` on the changed RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make function` on the changed RTL |
+| Coverage, lines and branches | 90% | 98.6% and 97.7%, no exclusions | `make function` on the changed RTL |
+| Equivalence, gate-level simulation, crossings | pass | pass on the frozen RTL; not run on the changed RTL, which has no final database | whole sign-off run |
+| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 92,634 on the changed RTL (87,863 frozen, planned about 37,000) | ORFS synthesis |
+| Starting utilization | 45% | 35.7% on the changed RTL (die 3,098.56 x 1,936.64 um, sized at 36%, see the specification); 35.6% frozen | floorplan check in CI |
+| Lane channel density after placement | under 65% | 55.5% and 54.3% on the changed RTL; 54.3% and 50.8% frozen | `make flow-check` in CI |
 | Global route overflow | none | none after the guides stage (216 before it) | [route outline](runs/route-outline.rst) |
-| Setup WNS at ss_100C_1v60 | not negative | -1.81 ns at the global route after repair; -8.90 ns extracted on the iteration-0 route | [route outline](runs/route-outline.rst) |
+| Setup WNS at ss_100C_1v60 | not negative | changed RTL: -0.68 ns at the global route after repair ([timing change](runs/timing-change.rst)); frozen RTL: -1.81 ns there and -8.90 ns extracted on the iteration-0 route | [route outline](runs/route-outline.rst) |
 | Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | met with 50 ps margin at the global route; -1.54 ns at ss extracted on the iteration-0 route | [route outline](runs/route-outline.rst) |
 | Core clock port skew | at most 0.5 ns | 1.30 ns at ss | whole sign-off run |
 | Transition and capacitance | 1.5 ns | 13,035 pins over the slew limit at ss, 519 over capacitance | whole sign-off run |
@@ -54,21 +58,13 @@ through placement but have not been through a whole run.
 Closed: the specification and interface, the reference model, the RTL at
 full size, the testbench with its twelve runs, coverage (in CI) and mutants,
 the constraints of both modes, and the flow from synthesis to GDS. The
-frozen RTL now routes globally without overflow on an outline sized at 36%,
-and a routed database, GDS and whole sign-off run exist. Open: the detailed
-route was cut to one iteration so that the GDS and the whole run fitted in
-one session, and its shorts, opens and detours set the DRC, LVS, antenna,
-parasitics, timing and electrical misses. The next pass routes through
-iteration 7 on the flow with the new capture group rule, which removed the
-scan enable's slew misses in a variant build. After the freeze, the
-no-wire timing of the flow's netlist (`make top-timing`) gave the reason for
-a timing change of the RTL: the lanes' multiplier and renormalization stages,
-the report unit's group delay products and FIFO count, and the derotation
-CORDIC, with every latency kept. The worst slack at ss without wires rose
-from -0.73 to +1.15 ns, and the netlist has 92,634 cells. The layout and
-sign-off figures above are from the RTL before that change.
-Every open item stands in [signoff/pending](signoff/pending) with its
-figure. The ECO is not started.
+changed RTL reaches the guides stage with no congested guide and -1.36 ns on
+that stage's route. Open: the detailed route of the frozen RTL was cut to
+one iteration so that the GDS and the whole run fitted in one session, and
+its shorts, opens and detours set the DRC, LVS, antenna, parasitics, timing
+and electrical misses. Every open item
+stands in [signoff/pending](signoff/pending) with its figure. The ECO is not
+started.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
@@ -76,7 +72,8 @@ unit's reset of `p1_sym_start` is caught only by its unit bench, not by the
 top bench; a probe of a netlist found that lane 1 keeps the record pipeline
 behind its `z_info` and `out_info` outputs (about 480 flops), which `mer_top`
 does not read (not yet confirmed on the frozen netlist); global placement
-diverges near its end and its routability pass does not run (GPL-0156); the
+of the frozen netlist goes back to a snapshot near its end, and no
+routability-driven pass changes a placement at this density (GPL-0156); the
 global router does not repeat exactly (130 and 112 gcells listed on two
 routes of one database).
 
