@@ -204,8 +204,8 @@ passing with every report word equal to the model's.
      - minor
      - Booth coding, or the spare cycle of the read-modify-write budget.
      - placed timing at the slow corner
-     - open (placed WNS -3.42 ns on the trial; the frozen RTL's placed figure
-       is in runs/)
+     - open (after placement repair -1.55 ns on the frozen RTL and -0.39 ns on
+       the timing change of the lanes and report unit, runs/timing-change.rst)
    * - DR-20
      - A local density of 70% in the lane channels is above the 68% that
        routed clean in sky130hd.
