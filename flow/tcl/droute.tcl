@@ -24,7 +24,12 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set route_options [list -droute_end_iter $route_iterations -drc_report_iter_step 5 -verbose 1 \
   -output_drc $flow_build/droute/drc.rpt -output_maze $flow_build/droute/maze.log]
 detailed_route {*}$route_options
-save_stage droute
+
+# Keep the first pass
+# make deletes the stage's database when the stage is stopped, and a stop in
+# the antenna round took the whole first pass with it, so that pass is also
+# written under a name of its own.
+write_db $flow_build/droute/routed.odb
 
 # Repair antennas left by routing
 # Cells do not move once routed, so a diode that the repair leaves on an
