@@ -81,6 +81,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 0 (guides stage)
      - 21 rules, 269,528 router markers
      - 1.14 (sign-off cell area)
+   * - `route-iterations <route-iterations.rst>`_
+     - detailed route, iterations 0 to 10 (database lost, no GDS)
+     - -1.81 (global route, after repair; -2.38 on the guides stage's route)
+     - -550
+     - +0.06 (margin held)
+     - 0 (guides stage)
+     - 5,395 router markers, 753 antenna nets
+     - 1.12 (diodes included, after the global-route repair)
    * - `timing-change <timing-change.rst>`_
      - guides stage of the changed RTL (not routed in detail)
      - -0.68 (global route, after repair; -1.36 on the guides stage's route)
