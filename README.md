@@ -34,7 +34,11 @@ RTL, as CI runs it. The changed RTL has been built through the guides stage
 but not routed in detail, so every layout and sign-off figure below still
 comes from the flow of commit 5531f40 on the frozen RTL, run with
 `FLOW_ROUTE_ITERATIONS=0`, and from the whole sign-off run on its final
-database ([runs/route-outline.rst](runs/route-outline.rst)).
+database ([runs/route-outline.rst](runs/route-outline.rst)). A later route
+of the frozen RTL through iteration 10, on the flow of commit 00058ad, left
+5,395 router markers, most of them in one crowded tile of the grant unit,
+and its database was lost before the GDS, so no sign-off figure comes from
+it ([runs/route-iterations.rst](runs/route-iterations.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,7 +56,7 @@ database ([runs/route-outline.rst](runs/route-outline.rst)).
 | Core clock port skew | at most 0.5 ns | 1.30 ns at ss | whole sign-off run |
 | Transition and capacitance | 1.5 ns | 13,035 pins over the slew limit at ss, 519 over capacitance | whole sign-off run |
 | Power, IR drop | 3% drop | pass (214.5 mW, an estimate on the SRAMs' Liberty and 5 mW each) | whole sign-off run |
-| Routing, DRC, LVS, antennas | clean | 269,528 router markers, 21 DRC rules, 1,550 opens and 2,694 shorts, 859 antenna nets | whole sign-off run |
+| Routing, DRC, LVS, antennas | clean | 269,528 router markers, 21 DRC rules, 1,550 opens and 2,694 shorts, 859 antenna nets; 5,395 router markers and 753 antenna nets on the route through iteration 10 | whole sign-off run, [route iterations](runs/route-iterations.rst) |
 | Own scripts: scan shift, four-state, utilization | pass | pass on the routed final database | `make scan-shift four-state utilization` |
 
 Closed: the specification and interface, the reference model, the RTL at
