@@ -118,10 +118,12 @@ a cache folder. `LANE_THREADS` (4), `GRANT_THREADS` (3) and `PHASE_THREADS`
 scan, floorplan, power grid, placement, clock tree, global and detailed
 routing, fill, extraction, the hand-off views), writes the supply feed points
 of the drop analysis from the final database, runs the whole sign-off
-(`signoff run signoff/mer.toml`) and then the project's own scripts. It
-takes hours and runs outside CI. `FLOW_ROUTE_ITERATIONS` bounds the detailed
-router (iterations 0 to 7 by default), so that a congested layout still ends
-with its markers, and `FLOW_ROUTE_THREADS` (14) pins its thread count. The
+(`signoff run signoff/mer.toml --record`, which writes its figures to
+`runs/signoff.csv`) and then the project's own scripts. It takes hours and
+runs outside CI. `FLOW_ROUTE_ITERATIONS` bounds the detailed router
+(iterations 0 to 10 by default), so that a congested layout still ends with
+its markers, `FLOW_ANTENNA_ITERATIONS` (3) bounds its pass after antenna
+repair, and `FLOW_ROUTE_THREADS` (10) pins its thread count. The
 guides stage (`make flow-guides`) routes the repaired global route again and
 stops if any route guide is congested, because the detailed router refuses
 such guides.
