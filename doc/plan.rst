@@ -918,6 +918,12 @@ free area 2,717,482 µm², so the starting utilization is 35.6%. The middle
 row then has 158.56 µm gaps. The die area is proposed as the outline's
 goal: ``die_area_um2`` at most 5,967,100 µm².
 
+The timing change after the freeze (runs/timing-change.rst) adds 12,985 µm²
+of cells (980,978 µm² at the floorplan). The same derivation then gives lane
+channels of 228.48 µm, a die of 3,098.56 x 1,936.64 µm (6.001 mm²) and a
+starting utilization of 35.7% of 2,750,220 µm² free. The proposed goal
+follows the die: ``die_area_um2`` at most 6,000,800 µm².
+
 Pins
 ~~~~
 
