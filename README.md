@@ -50,9 +50,9 @@ it ([runs/route-iterations.rst](runs/route-iterations.rst)).
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 92,634 on the changed RTL (87,863 frozen, planned about 37,000) | ORFS synthesis |
 | Starting utilization | 45% | 35.7% on the changed RTL (die 3,098.56 x 1,936.64 um, sized at 36%, see the specification); 35.6% frozen | floorplan check in CI |
 | Lane channel density after placement | under 65% | 55.5% and 54.3% on the changed RTL; 54.3% and 50.8% frozen | `make flow-check` in CI |
-| Global route overflow | none | none after the guides stage (216 before it) | [route outline](runs/route-outline.rst) |
+| Global route overflow | none | none after the guides stage on both RTLs (before it 33 on the changed RTL, 182 on the frozen) | [timing change](runs/timing-change.rst) |
 | Setup WNS at ss_100C_1v60 | not negative | changed RTL: -0.68 ns at the global route after repair ([timing change](runs/timing-change.rst)); frozen RTL: -1.81 ns there and -8.90 ns extracted on the iteration-0 route | [route outline](runs/route-outline.rst) |
-| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | met with 50 ps margin at the global route; -1.54 ns at ss extracted on the iteration-0 route | [route outline](runs/route-outline.rst) |
+| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | met with 60 ps margin at the global route on both RTLs; -1.54 ns at ss extracted on the frozen RTL's iteration-0 route | [route outline](runs/route-outline.rst) |
 | Core clock port skew | at most 0.5 ns | 1.30 ns at ss | whole sign-off run |
 | Transition and capacitance | 1.5 ns | 13,035 pins over the slew limit at ss, 519 over capacitance | whole sign-off run |
 | Power, IR drop | 3% drop | pass (214.5 mW, an estimate on the SRAMs' Liberty and 5 mW each) | whole sign-off run |
@@ -63,12 +63,14 @@ Closed: the specification and interface, the reference model, the RTL at
 full size, the testbench with its twelve runs, coverage (in CI) and mutants,
 the constraints of both modes, and the flow from synthesis to GDS. The
 changed RTL reaches the guides stage with no congested guide and -1.36 ns on
-that stage's route. Open: the detailed route of the frozen RTL was cut to
-one iteration so that the GDS and the whole run fitted in one session, and
-its shorts, opens and detours set the DRC, LVS, antenna, parasitics, timing
-and electrical misses. Every open item
-stands in [signoff/pending](signoff/pending) with its figure. The ECO is not
-started.
+that stage's route. Open: the sign-off misses in
+[signoff/pending](signoff/pending) come from the frozen RTL's route of one
+iteration, whose shorts, opens and detours set the DRC, LVS, antenna,
+parasitics, timing and electrical misses. The route through iteration 10
+shows what a full route leaves: markers that crowd in the grant unit, where
+the placer uses 90% of the free area at its target density. The changed RTL
+has not been routed in detail, and its equivalence, gate-level and size
+checks wait for that route. The ECO is not started.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
@@ -79,7 +81,9 @@ does not read (not yet confirmed on the frozen netlist); global placement
 of the frozen netlist goes back to a snapshot near its end, and no
 routability-driven pass changes a placement at this density (GPL-0156); the
 global router does not repeat exactly (130 and 112 gcells listed on two
-routes of one database).
+routes of one database); the guides stage's new route costs setup that the
+global-route stage's route did not (-1.36 against -0.68 ns on the changed
+RTL).
 
 This block is flat, so flat timing across a hierarchy does not apply to it:
 there is no partition whose timing views a level above would have to match.
