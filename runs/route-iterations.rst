@@ -166,7 +166,10 @@ to ``droute/routed.odb`` as well, and bounds the antenna round's pass by
 Next
 ----
 
-The route of the changed RTL has not been made. Before it, the grant unit's
-crowded tile calls for more room for that unit's cells (padding on its
-instances, or a larger outline), to be judged by the marker counts of the
-first router iterations against the 135,476 and 98,693 above.
+The route of the changed RTL has not been made beyond a probe of its first
+two iterations (runs/timing-change.rst). The grant unit's crowded tile calls
+for more room for that unit's cells, to be judged by the marker counts of the
+first router iterations against the 135,476 and 98,693 above. Padding the
+unit's instances does not give it, because the global placer ignores
+instance padding, so a larger outline or a lower density over the unit is
+the next candidate.

@@ -111,6 +111,33 @@ at 256 x 256, the grid that the frozen netlist got, the first pass converged
 at iteration 446 with an overflow of 0.0997 and 4.17 m of wire. The flow now
 holds the grid at that size.
 
+First router iterations
+-----------------------
+
+The changed RTL's guides database was routed for iterations 0 and 1 only, as
+a probe on 7 threads, to compare its start with the frozen RTL's route
+(runs/route-iterations.rst). The changed RTL starts a little worse, in line
+with its 5% more cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Frozen RTL (10 threads)
+     - Changed RTL (7 threads)
+   * - 0
+     - 135,476
+     - 146,292 (21 minutes)
+   * - 1
+     - 98,693
+     - 108,380 (21 minutes)
+
+A second probe padded the grant unit's 6,764 cells by one site on each side.
+The global placer did not take the padding (its iterations, overflow and
+wirelength equalled the unpadded run's), and legalization moved cells only a
+little more (213,308 um in all against 209,651 um), so the probe was stopped
+at the global route and not routed.
+
 Not run
 -------
 
