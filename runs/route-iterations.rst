@@ -151,8 +151,8 @@ Database lost
 -------------
 
 The antenna round's second routing pass would have run eleven iterations
-more, at 30 to 45 minutes each near the end, which the session could not
-hold. The router was stopped after the stage had saved the first pass and
+more, at 30 to 45 minutes each near the end, and would have left no time
+for the GDS and the whole sign-off run. The router was stopped after the stage had saved the first pass and
 written its antenna report. make then deleted the stage's target::
 
     make[1]: *** [flow/flow.mk:86: build/flow/droute/droute.odb] Terminated
