@@ -82,11 +82,14 @@ $(FLOW_BUILD)/groute/groute.odb: $(FLOW_BUILD)/cts/cts.odb flow/tcl/groute.tcl
 FLOW_ROUTE_ITERATIONS ?= 10
 FLOW_ROUTE_THREADS ?= 10
 FLOW_ANTENNA_ITERATIONS ?= 3
+# FLOW_ROUTE_RESUME=1 restarts the stage from the first pass that a stopped
+# run of it saved (droute/routed.odb), for a run whose antenna round stopped.
+FLOW_ROUTE_RESUME ?= 0
 $(FLOW_BUILD)/guides/guides.odb: $(FLOW_BUILD)/groute/groute.odb flow/tcl/guides.tcl
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/guides.log flow/tcl/guides.tcl
 
 $(FLOW_BUILD)/droute/droute.odb: $(FLOW_BUILD)/guides/guides.odb flow/tcl/droute.tcl
-	FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) FLOW_ANTENNA_ITERATIONS=$(FLOW_ANTENNA_ITERATIONS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
+	FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) FLOW_ANTENNA_ITERATIONS=$(FLOW_ANTENNA_ITERATIONS) FLOW_ROUTE_RESUME=$(FLOW_ROUTE_RESUME) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
 	  -log $(FLOW_BUILD)/droute.log flow/tcl/droute.tcl
 
 FLOW_FINAL := $(FLOW_BUILD)/final

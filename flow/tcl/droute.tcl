@@ -2,9 +2,29 @@
 
 source flow/tcl/setup.tcl
 set ::clock_tree_built 1
-open_stage guides
-set_propagated_clock [all_clocks]
 file mkdir $flow_build/droute
+
+# Resume after the first pass
+# FLOW_ROUTE_RESUME=1 starts from the first pass that an earlier run of this
+# stage wrote to droute/routed.odb, and goes on with the antenna round. It is
+# set by hand only, for a run whose antenna round stopped; a build from a
+# clean checkout always routes from the guides.
+set resume [expr {[info exists ::env(FLOW_ROUTE_RESUME)] && $::env(FLOW_ROUTE_RESUME) eq "1"}]
+if {$resume} {
+  if {![file exists $flow_build/droute/routed.odb]} {
+    error "FLOW_ROUTE_RESUME is set but $flow_build/droute/routed.odb does not exist"
+  }
+  read_timing_libraries
+  read_db $flow_build/droute/routed.odb
+  read_sdc flow/sdc/mer.sdc
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  source $platform_dir/setRC.tcl
+  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
+  puts "resumed from $flow_build/droute/routed.odb"
+} else {
+  open_stage guides
+}
+set_propagated_clock [all_clocks]
 
 # Insert decap
 # Decap goes in before routing, because cells added after it can break
@@ -12,9 +32,11 @@ file mkdir $flow_build/droute
 # antenna diodes still find room after routing. The cell values are weights
 # in proportion to width, not measured capacitances; the target placed about
 # 13,000 cells.
-analyze_power_grid -net VDD -source_type STRAPS
-insert_decap -target_cap 400000 -cells {sky130_fd_sc_hd__decap_12 50 sky130_fd_sc_hd__decap_8 32 sky130_fd_sc_hd__decap_6 22 sky130_fd_sc_hd__decap_4 13 sky130_fd_sc_hd__decap_3 9}
-global_connect
+if {!$resume} {
+  analyze_power_grid -net VDD -source_type STRAPS
+  insert_decap -target_cap 400000 -cells {sky130_fd_sc_hd__decap_12 50 sky130_fd_sc_hd__decap_8 32 sky130_fd_sc_hd__decap_6 22 sky130_fd_sc_hd__decap_4 13 sky130_fd_sc_hd__decap_3 9}
+  global_connect
+}
 
 # Route on met1 to met4
 # The iteration limit lets a congested run end with its markers, so that a
@@ -23,20 +45,24 @@ set route_iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(
 set_routing_layers -signal met1-met4 -clock met3-met4
 set route_options [list -droute_end_iter $route_iterations -drc_report_iter_step 5 -verbose 1 \
   -output_drc $flow_build/droute/drc.rpt -output_maze $flow_build/droute/maze.log]
-detailed_route {*}$route_options
+if {!$resume} {
+  detailed_route {*}$route_options
+}
 
 # Keep the first pass
 # make deletes the stage's database when the stage is stopped, and a stop in
 # the antenna round took the whole first pass with it, so that pass is also
 # written under a name of its own.
-write_db $flow_build/droute/routed.odb
+if {!$resume} {
+  write_db $flow_build/droute/routed.odb
+}
 
 # Repair antennas left by routing
 # Cells do not move once routed, so a diode that the repair leaves on an
 # occupied site is removed again before the route is repaired. The repair
 # stops (DPL-0036) when its own legalization fails, with its diodes inserted.
 check_antennas -report_file $flow_build/droute/antennas.rpt
-if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 30} inserted]} {
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} inserted]} {
   puts "antenna repair stopped: $inserted"
   set inserted 1
 }
@@ -45,13 +71,27 @@ if {$inserted} {
   file delete $placement_report
   if {[catch {check_placement -verbose -report_file_name $placement_report}]} {
     set report [open $placement_report]
-    set failed [regexp -all -inline {"name": "([^"]+)"} [read $report]]
+    set text [read $report]
     close $report
     set block [ord::get_db_block]
-    foreach {match name} $failed {
-      if {![string match ANTENNA_* $name]} {
-        error "placement check failed on $name, which is not a repair diode"
+    # Each marker lists the cells that it involves. A diode may overlap a
+    # placed cell, and the cells beside it then fail their padding, so the
+    # diodes that any marker names are removed, and the check below must then
+    # pass with no marker left.
+    set markers [regexp -all -inline {"sources": \[(.*?)\}\s*\]} $text]
+    set failed {}
+    foreach {match sources} $markers {
+      foreach {match name} [regexp -all -inline {"name": "([^"]+)"} $sources] {
+        if {[string match ANTENNA_* $name]} {
+          lappend failed $name
+        }
       }
+    }
+    puts "placement markers: [expr {[llength $markers] / 2}], repair diodes named: [llength [lsort -unique $failed]]"
+    if {[llength $failed] == 0} {
+      error "placement check failed, and $placement_report names no repair diode"
+    }
+    foreach name [lsort -unique $failed] {
       set inst [$block findInst $name]
       if {$inst ne "NULL"} {
         puts "removed diode $name"
