@@ -67,13 +67,24 @@ if {[catch {detailed_placement -max_displacement {2000 400}}]} {
   file delete $placement_report
   catch {check_placement -verbose -report_file_name $placement_report}
   set report [open $placement_report]
-  set failed [regexp -all -inline {"name": "([^"]+)"} [read $report]]
+  set text [read $report]
   close $report
-  set removed 0
-  foreach {match name} $failed {
-    if {![string match ANTENNA_* $name]} {
-      error "detailed placement failed on $name, which is not a repair diode"
+  # A marker can name a placed cell beside a diode (an overlap, or padding
+  # that the diode breaks), so the diodes that any marker names are removed,
+  # and the legalization and check below must then pass.
+  set failed {}
+  foreach {match sources} [regexp -all -inline {"sources": \[(.*?)\}\s*\]} $text] {
+    foreach {match name} [regexp -all -inline {"name": "([^"]+)"} $sources] {
+      if {[string match ANTENNA_* $name]} {
+        lappend failed $name
+      }
     }
+  }
+  if {[llength $failed] == 0} {
+    error "detailed placement failed, and $placement_report names no repair diode"
+  }
+  set removed 0
+  foreach name [lsort -unique $failed] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       continue

@@ -11,7 +11,10 @@ file mkdir $flow_build/guides
 # (DRT-0352). The global-route stage leaves about 200 overflows at the mouths
 # of the lane channels, and a route from scratch with these adjustments and
 # 30 congestion iterations leaves none. Layer assignment weighs each net's
-# wire resistance, which lifts long nets to met3 and met4.
+# wire resistance, which lifts long nets to met3 and met4. The route is not
+# allowed congestion, so the stage stops if the router's layer totals keep
+# any overflow: a probe with heavier adjustments left 50,823 overflows and
+# not one guide marked congested, which the count below alone had passed.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.15
@@ -19,7 +22,7 @@ set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 set congestion_report $flow_build/guides/congestion.rpt
 file delete $congestion_report
-global_route -congestion_report_file $congestion_report -allow_congestion \
+global_route -congestion_report_file $congestion_report \
   -congestion_iterations 30 -resistance_aware -verbose
 
 # Count antenna violations
