@@ -182,8 +182,9 @@ passing with every report word equal to the model's.
      - Listed as macro pins with that reason. The flow uses a run-time copy
        of the Liberty view without the limit.
      - sign-off electrical check
-     - open: the pins are listed under ``[[timing.macro_pin]]``; no routed
-       run yet
+     - open: the pins are listed under ``[[timing.macro_pin]]`` and the
+       routed run's electrical check holds 218 macro pins to the SDC's
+       limits; that check is open on other pins (runs/route-changed.rst)
    * - DR-17
      - Error power in 16-bit fixed point cannot span 5 to 50 dB of MER in
        0.25 dB steps.
@@ -197,7 +198,7 @@ passing with every report word equal to the model's.
      - minor
      - 4.17 ns and 4.57 ns inside the block.
      - SDC as written, sign-off timing
-     - open (no routed run yet)
+     - open: the routed run misses setup at ss (runs/route-changed.rst)
    * - DR-19
      - The products of cycle 8 (12x7 operands, summed) are as deep as a
        multiplier stage.

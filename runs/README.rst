@@ -97,6 +97,22 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 0 (guides stage)
      - not routed
      - 1.13 (diodes included, after the global-route repair)
+   * - `route-changed <route-changed.rst>`_
+     - changed RTL, detailed route (iterations 0 to 7 and an antenna round that routes its nets again), GDS, whole sign-off run
+     - -9.30 (extracted, sign-off; -2.89 on run 1, before the antenna round routed 1,305 nets again)
+     - not recorded
+     - -0.03 at ff (extracted)
+     - 0 in the layer totals (guides stage)
+     - 15 of 18 DRC items, 11,571 router markers, 205 antenna nets
+     - 1.14 (sign-off cell area)
+   * - `route-probes <route-probes.rst>`_
+     - probes beside route-changed: guides adjustments, repair on the guides route, a screen over the grant unit, clock tree options
+     - -1.72 (repair on the guides route), -1.73 (screen), at the guides stage
+     - -651, -699
+     - +0.05 to +0.06
+     - 50,823 (heavier adjustments), 0 otherwise
+     - 155,712 and 121,740 markers after router iterations 0 and 1 with the screen
+     - not recorded
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

@@ -8,12 +8,12 @@ subcarrier and group delay per minislot on an AXI4-Stream port. Two 1024x8
 SRAMs hold the profile, an AHB-Lite slave on its own clock gives the host the
 registers, and a 128-bit capture bus crosses the outline on a third clock.
 
-![Routed layout of the frozen RTL on the 36% outline](doc/routed.png)
+![Routed layout of the changed RTL on the 36% outline](doc/routed.png)
 
-The picture shows met2 to met4 of the frozen RTL on the 36% outline after
-one detailed routing iteration and the antenna round (269,528 router markers
-left), drawn by `make routed-picture` from the GDS of
-[runs/route-outline.rst](runs/route-outline.rst).
+The picture shows met2 to met4 of the changed RTL on the 36% outline after
+router iterations 0 to 7 and the antenna round (11,571 router markers
+left), drawn by `make routed-picture` from the GDS of run 2 in
+[runs/route-changed.rst](runs/route-changed.rst).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with the
@@ -24,21 +24,19 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 
 The design is not signed off. RTL freeze is declared at commit 32de729: from
 there on an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. One such change has landed since. The
+failing test, named in its commit. One such change has landed since: the
 no-wire timing of the flow's netlist (`make top-timing`, -0.727 ns at ss)
 gave the reason for the timing change of the lanes' multipliers, the report
 unit's group delay products and FIFO count, and the derotation CORDIC, with
-every latency kept ([runs/timing-change.rst](runs/timing-change.rst)). The
-RTL figures below (bench, coverage, mutants, cells) come from that changed
-RTL, as CI runs it. The changed RTL has been built through the guides stage
-but not routed in detail, so every layout and sign-off figure below still
-comes from the flow of commit 5531f40 on the frozen RTL, run with
-`FLOW_ROUTE_ITERATIONS=0`, and from the whole sign-off run on its final
-database ([runs/route-outline.rst](runs/route-outline.rst)). A later route
-of the frozen RTL through iteration 10, on the flow of commit 00058ad, left
-5,395 router markers, most of them in one crowded tile of the grant unit,
-and its database was lost before the GDS, so no sign-off figure comes from
-it ([runs/route-iterations.rst](runs/route-iterations.rst)).
+every latency kept ([runs/timing-change.rst](runs/timing-change.rst)).
+
+The figures below come from the changed RTL. The layout and sign-off
+figures come from `make signoff` in a clean clone of commit 69d2195
+(`FLOW_ROUTE_ITERATIONS=7`, `FLOW_ANTENNA_ITERATIONS=2`), whose detailed-route
+stage stopped in its antenna round and was resumed from its saved first
+pass with the flow of commit b886f96 (run 2 of
+[runs/route-changed.rst](runs/route-changed.rst)); the flow of commit ad57ebf
+gave run 1 of that record. The commits after b886f96 change documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,31 +44,30 @@ it ([runs/route-iterations.rst](runs/route-iterations.rst)).
 | Bench runs | all pass | 12 of 12, every report word equal to the model's | `make function` on the changed RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make function` on the changed RTL |
 | Coverage, lines and branches | 90% | 98.6% and 97.7%, no exclusions | `make function` on the changed RTL |
-| Equivalence, gate-level simulation, crossings | pass | pass on the frozen RTL; not run on the changed RTL, which has no final database | whole sign-off run |
-| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 92,634 on the changed RTL (87,863 frozen, planned about 37,000) | ORFS synthesis |
+| Equivalence, gate-level simulation, crossings | pass | pass | whole sign-off run |
+| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 92,624 (planned about 37,000); the size check passes | whole sign-off run |
 | Starting utilization | 45% | 35.7% on the changed RTL (die 3,098.56 x 1,936.64 um, sized at 36%, see the specification); 35.6% frozen | floorplan check in CI |
 | Lane channel density after placement | under 65% | 55.5% and 54.3% on the changed RTL; 54.3% and 50.8% frozen | `make flow-check` in CI |
-| Global route overflow | none | none after the guides stage on both RTLs (before it 33 on the changed RTL, 182 on the frozen) | [timing change](runs/timing-change.rst) |
-| Setup WNS at ss_100C_1v60 | not negative | changed RTL: -0.68 ns at the global route after repair ([timing change](runs/timing-change.rst)); frozen RTL: -1.81 ns there and -8.90 ns extracted on the iteration-0 route | [route outline](runs/route-outline.rst) |
-| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | met with 60 ps margin at the global route on both RTLs; -1.54 ns at ss extracted on the frozen RTL's iteration-0 route | [route outline](runs/route-outline.rst) |
-| Core clock port skew | at most 0.5 ns | 1.30 ns at ss | whole sign-off run |
-| Transition and capacitance | 1.5 ns | 13,035 pins over the slew limit at ss, 519 over capacitance | whole sign-off run |
-| Power, IR drop | 3% drop | pass (214.5 mW, an estimate on the SRAMs' Liberty and 5 mW each) | whole sign-off run |
-| Routing, DRC, LVS, antennas | clean | 269,528 router markers, 21 DRC rules, 1,550 opens and 2,694 shorts, 859 antenna nets; 5,395 router markers and 753 antenna nets on the route through iteration 10 | whole sign-off run, [route iterations](runs/route-iterations.rst) |
-| Own scripts: scan shift, four-state, utilization | pass | pass on the routed final database | `make scan-shift four-state utilization` |
+| Global route overflow | none | none in the layer totals of the guides stage's route (33 at the global-route stage) | [route changed](runs/route-changed.rst) |
+| Setup WNS at ss_100C_1v60 | not negative | -9.30 ns extracted on run 2 (-2.89 ns on run 1, before the antenna round routed 1,305 nets again); -0.68 ns at the global route after repair, -1.36 ns on the guides route | [route changed](runs/route-changed.rst) |
+| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | -0.03 ns on 5 endpoints extracted (met on run 1); removal -0.25 ns at ss in `shift` from `sample_rst_n` | whole sign-off run |
+| Core clock port skew | at most 0.5 ns | passes; clock pin slew 229 ps at tt on 2 pins (at most 150) | whole sign-off run |
+| Transition and capacitance | 1.5 ns | 7,494 pins over the slew limit at ss, 747 over capacitance (4,995 and 579 on run 1) | whole sign-off run |
+| Power, IR drop | 3% drop | pass (217.5 mW, an estimate on the SRAMs' Liberty and 5 mW each) | whole sign-off run |
+| Routing, DRC, LVS, antennas | clean | 11,571 router markers, no open net, 15 of 18 DRC items fail, 560 LVS shorts, 205 antenna nets (run 1: 1,342 open nets at unrouted diodes, 784 antenna nets) | whole sign-off run, [route changed](runs/route-changed.rst) |
+| Own scripts: scan shift, four-state, utilization | pass | pass on the final database of both runs | `make scan-shift four-state utilization` |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size, the testbench with its twelve runs, coverage (in CI) and mutants,
-the constraints of both modes, and the flow from synthesis to GDS. The
-changed RTL reaches the guides stage with no congested guide and -1.36 ns on
-that stage's route. Open: the sign-off misses in
-[signoff/pending](signoff/pending) come from the frozen RTL's route of one
-iteration, whose shorts, opens and detours set the DRC, LVS, antenna,
-parasitics, timing and electrical misses. The route through iteration 10
-shows what a full route leaves: markers that crowd in the grant unit, where
-the placer uses 90% of the free area at its target density. The changed RTL
-has not been routed in detail, and its equivalence, gate-level and size
-checks wait for that route. The ECO is not started.
+the constraints of both modes, and the flow from synthesis to GDS, which now
+ends with every net connected. Open: the misses in
+[signoff/pending](signoff/pending). The router leaves markers that crowd in
+the grant unit, where the placer uses 90% of the free area at its target
+density; heavier layer adjustments and a placement screen over the unit
+made it worse ([runs/route-probes.rst](runs/route-probes.rst)). The antenna
+round's new route of 1,305 nets, bounded at two iterations, gave some of
+them long detours, which set run 2's slew, capacitance and setup misses.
+The ECO is not started.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
@@ -82,8 +79,11 @@ of the frozen netlist goes back to a snapshot near its end, and no
 routability-driven pass changes a placement at this density (GPL-0156); the
 global router does not repeat exactly (130 and 112 gcells listed on two
 routes of one database); the guides stage's new route costs setup that the
-global-route stage's route did not (-1.36 against -0.68 ns on the changed
-RTL).
+global-route stage's route did not (-1.36 against -0.68 ns), and repairing
+on a route with the guides stage's settings did not recover it; the core
+clock tree's arrivals spread by about 1.1 ns at ss, east against west; the
+recorded layout was made with a resumed detailed-route stage, not in one
+pass from the clean checkout.
 
 This block is flat, so flat timing across a hierarchy does not apply to it:
 there is no partition whose timing views a level above would have to match.
@@ -129,8 +129,12 @@ runs outside CI. `FLOW_ROUTE_ITERATIONS` bounds the detailed router
 its markers, `FLOW_ANTENNA_ITERATIONS` (3) bounds its pass after antenna
 repair, and `FLOW_ROUTE_THREADS` (10) pins its thread count. The
 guides stage (`make flow-guides`) routes the repaired global route again and
-stops if any route guide is congested, because the detailed router refuses
-such guides.
+stops on any overflow in the router's layer totals (GRT-0116) and on any
+congested route guide, which the detailed router refuses. A probe with
+heavier layer adjustments (50,823 overflows) stops there with GRT-0116
+([runs/route-probes.rst](runs/route-probes.rst)). `FLOW_ROUTE_RESUME=1`
+restarts the detailed-route stage from the first pass that a stopped run of
+it saved, for a run whose antenna round stopped.
 
 The project's own scripts cover what the sign-off command does not check:
 
