@@ -8,8 +8,9 @@ reached figures equal to the whole build's at every stage through the
 guides stage (setup -1.36 ns and 929,106 guides there in both), and the
 detailed router gave equal violation counts for its first two iterations on
 7 and on 12 threads (146,292 and 108,380), so the probes compare with the
-whole build directly. Each probe changed one thing. None of them changed
-the committed flow.
+whole build directly. Each probe changed one thing. None was taken into the
+flow; the first showed a weakness of the guides stage's check, which commit
+09bbd35 mends.
 
 Heavier layer adjustments on the guides route
 ---------------------------------------------
@@ -35,7 +36,10 @@ none of the 1,459,899 guides marked congested, so the stage passed a route
 with 50,823 overflows. The stage counts only the guides that the detailed
 router refuses (DRT-0352), not the overflow. The whole build's guides route
 had none in its layer totals, while its congestion report listed 30 gcells
-one track over capacity (runs/route-changed.rst).
+one track over capacity (runs/route-changed.rst). Since commit 09bbd35 the
+stage's route is not allowed congestion; the same heavier adjustments with
+two congestion iterations then stop the stage with GRT-0116 (exit 1), while
+the whole build's route raised no congestion warning.
 
 Repair on the route of the guides stage's settings
 --------------------------------------------------
