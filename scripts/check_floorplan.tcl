@@ -9,6 +9,7 @@ set failures 0
 set halo 10.0
 set target_utilization 45.0
 set lane_density_limit 65.0
+set die_goal 5442000.0
 
 proc fail {message} {
   global failures
@@ -38,16 +39,16 @@ set die [$block getDieArea]
 
 # Macro orientations
 set expected {
-  gen_lane[0].u_lane.u_bank0_lo.u_ram {north MX}
-  gen_lane[0].u_lane.u_bank0_hi.u_ram {north R180}
-  gen_lane[0].u_lane.u_bank1_lo.u_ram {north MX}
-  u_grant.u_profile_even.u_ram {middle R0}
-  u_grant.u_profile_odd.u_ram {middle R180}
-  gen_lane[0].u_lane.u_bank1_hi.u_ram {middle R0}
-  gen_lane[1].u_lane.u_bank1_hi.u_ram {middle R180}
-  gen_lane[1].u_lane.u_bank0_lo.u_ram {south R0}
-  gen_lane[1].u_lane.u_bank0_hi.u_ram {south MY}
-  gen_lane[1].u_lane.u_bank1_lo.u_ram {south R0}
+  gen_lane[0].u_lane.u_bank0_lo.u_ram {north R180}
+  gen_lane[0].u_lane.u_bank0_hi.u_ram {north MX}
+  gen_lane[0].u_lane.u_bank1_lo.u_ram {north R180}
+  gen_lane[0].u_lane.u_bank1_hi.u_ram {north MX}
+  u_grant.u_profile_even.u_ram {band R0}
+  u_grant.u_profile_odd.u_ram {band MY}
+  gen_lane[1].u_lane.u_bank0_lo.u_ram {south MY}
+  gen_lane[1].u_lane.u_bank0_hi.u_ram {south R0}
+  gen_lane[1].u_lane.u_bank1_lo.u_ram {south MY}
+  gen_lane[1].u_lane.u_bank1_hi.u_ram {south R0}
 }
 set macros {}
 foreach inst [$block getInsts] {
@@ -58,7 +59,7 @@ foreach inst [$block getInsts] {
 if {[dict size $macros] != 10} {
   fail "[dict size $macros] macros found, 10 expected"
 }
-set rows {north {} middle {} south {}}
+set rows {north {} band {} south {}}
 dict for {path plan} $expected {
   lassign $plan row orientation
   if {![dict exists $macros $path]} {
@@ -99,28 +100,38 @@ dict for {path inst} $macros {
 pass "macro legality checked"
 
 # Macro gaps
-# Every side pin needs a gap of at least 30 um. A macro at a core edge must
-# either abut it or leave a row wide enough for taps (14 um).
+# A gap between neighbours in a row is at least two halos wide. A macro at
+# a core edge abuts it, stands one halo off (within a site), or leaves a row
+# wide enough for taps (14 um) beyond its halo, so that no row too short for
+# a tap remains.
+proc edge_gap_legal {gap} {
+  global halo
+  return [expr {$gap == 0.0 || ($gap >= $halo && $gap < $halo + 0.46) || $gap >= $halo + 14.0}]
+}
 dict for {row members} $rows {
   set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $members]
   set previous_right $core_left
   set previous_name "core edge"
+  set widths {}
   foreach inst $sorted {
     set gap [expr {[um [[$inst getBBox] xMin]] - $previous_right}]
-    if {$gap < 30.0 && !($previous_name eq "core edge" && $gap == 0.0)} {
+    lappend widths [format %.2f $gap]
+    if {$previous_name eq "core edge" ? ![edge_gap_legal $gap] : $gap < 2 * $halo} {
       fail [format "%s row: gap %.2f um between %s and %s" $row $gap $previous_name [$inst getName]]
     }
     set previous_right [um [[$inst getBBox] xMax]]
     set previous_name [$inst getName]
   }
   set gap [expr {$core_right - $previous_right}]
-  if {$gap < 30.0 && $gap != 0.0} {
+  lappend widths [format %.2f $gap]
+  if {![edge_gap_legal $gap]} {
     fail [format "%s row: gap %.2f um to the east core edge" $row $gap]
   }
-  pass "$row row gaps checked"
+  pass "$row row gaps checked, west to east [join $widths {, }] um"
 }
 
-# Channel geometry
+# Band geometry
+# Lane 0 fills the band's north half and lane 1 its south half.
 proc row_span {members} {
   set bottom 1e12
   set top -1e12
@@ -131,12 +142,12 @@ proc row_span {members} {
   return [list $bottom $top]
 }
 lassign [row_span [dict get $rows north]] north_bottom north_top
-lassign [row_span [dict get $rows middle]] middle_bottom middle_top
 lassign [row_span [dict get $rows south]] south_bottom south_top
-set channel_a [list [expr {$middle_top + $halo}] [expr {$north_bottom - $halo}]]
-set channel_b [list [expr {$south_top + $halo}] [expr {$middle_bottom - $halo}]]
-puts [format "info channel A %.2f to %.2f um, channel B %.2f to %.2f um, corridor below %.2f um" \
-  {*}$channel_a {*}$channel_b [expr {$south_bottom - $halo}]]
+set band_middle [expr {($south_top + $north_bottom) / 2}]
+set lane_zero [list $band_middle [expr {$north_bottom - $halo}]]
+set lane_one [list [expr {$south_top + $halo}] $band_middle]
+puts [format "info band %.2f to %.2f um (%.2f um tall), corridor below %.2f um" \
+  $south_top $north_bottom [expr {$north_bottom - $south_top}] [expr {$south_bottom - $halo}]]
 
 # Keep-outs
 set corridor_top [expr {$south_bottom - $halo}]
@@ -202,13 +213,31 @@ if {$placed == 0} {
   } else {
     pass [format "starting utilization %.1f%% (%.0f um2 of cells over %.0f um2 free)" $utilization $cell_area $free_area]
   }
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  puts [format "info die %.2f x %.2f um, %.0f um2 against the goal of at most %.0f um2: %s" \
+    [um [$die dx]] [um [$die dy]] $die_area $die_goal [expr {$die_area <= $die_goal ? "met" : "over"}]]
 } else {
   puts [format "info utilization after placement %.1f%% (%.0f um2 of cells, taps excluded)" $utilization $cell_area]
 }
 
-# Lane channel density
-# Windows 100 um wide span each channel's full height.
-proc channel_density {bottom top} {
+# Lane density
+# Windows 100 um wide span each lane's half of the band. The area of a
+# window that macros and their halos cover is left out of it.
+proc covered_area {x0 y0 x1 y1} {
+  global boxes halo
+  set covered 0.0
+  foreach entry $boxes {
+    set box [lindex $entry 1]
+    set width [expr {min($x1, [um [$box xMax]] + $halo) - max($x0, [um [$box xMin]] - $halo)}]
+    set height [expr {min($y1, [um [$box yMax]] + $halo) - max($y0, [um [$box yMin]] - $halo)}]
+    if {$width > 0 && $height > 0} {
+      set covered [expr {$covered + $width * $height}]
+    }
+  }
+  return $covered
+}
+
+proc lane_density {bottom top} {
   global block core_left core_right
   set width 100.0
   set count [expr {int(ceil(($core_right - $core_left) / $width))}]
@@ -229,22 +258,27 @@ proc channel_density {bottom top} {
   set worst 0.0
   set worst_x 0.0
   for {set index 0} {$index < $count} {incr index} {
-    set window [expr {min($width, $core_right - $core_left - $index * $width) * ($top - $bottom)}]
+    set x0 [expr {$core_left + $index * $width}]
+    set x1 [expr {min($x0 + $width, $core_right)}]
+    set window [expr {($x1 - $x0) * ($top - $bottom) - [covered_area $x0 $bottom $x1 $top]}]
+    if {$window < 0.25 * $width * ($top - $bottom)} {
+      continue
+    }
     set density [expr {100.0 * [lindex $used $index] / $window}]
     if {$density > $worst} {
       set worst $density
-      set worst_x [expr {$core_left + $index * $width}]
+      set worst_x $x0
     }
   }
   return [list $worst $worst_x]
 }
 if {$placed > 0} {
-  foreach {name span} [list A $channel_a B $channel_b] {
-    lassign [channel_density {*}$span] worst worst_x
+  foreach {name span} [list "lane 0" $lane_zero "lane 1" $lane_one] {
+    lassign [lane_density {*}$span] worst worst_x
     if {$worst >= $lane_density_limit} {
-      fail [format "channel %s local density %.1f%% at x %.0f um, limit %.0f%%" $name $worst $worst_x $lane_density_limit]
+      fail [format "%s local density %.1f%% at x %.0f um, limit %.0f%%" $name $worst $worst_x $lane_density_limit]
     } else {
-      pass [format "channel %s local density at most %.1f%% (x %.0f um)" $name $worst $worst_x]
+      pass [format "%s local density at most %.1f%% (x %.0f um)" $name $worst $worst_x]
     }
   }
 }

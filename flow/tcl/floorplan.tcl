@@ -4,9 +4,7 @@ source flow/tcl/setup.tcl
 
 open_stage scan
 
-# Stack dimensions
-# The outline is the three macro rows with their channels, stacked from the
-# south corridor up, and then widened to the 1.6:1 aspect ratio.
+# Macro sizes
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width 0.46
@@ -22,23 +20,33 @@ set margin_x 10.12
 set margin_y 10.88
 set halo 10.0
 set corridor 89.76
-
-# North channel and row gaps
-# The north row's write buses (38 pins a macro) run along the north channel
-# and enter it through the gaps. At 43.5 um and 40 um gaps the global route
-# overflowed over the row's west macros, so both are wider.
 set north_channel 87.04
-set row_gap 60.26
-set lane_channel_least 108.8
+set target_utilization 0.45
 
-# Sizing utilization
-# The stack is sized at 36%, below the specification's limit of 45%. Sized
-# at 45% (42.6% measured) the frozen RTL's global route overflowed 1,746
-# times after repair, along the lanes' multiplier trees in channels A and B.
-set target_utilization 0.36
+# Row gaps
+# Both rows hold four state SRAMs, mirrored in pairs so that a write gap
+# (the port 0 side pins of two macros and their write buses, 96 wires)
+# alternates with a read gap (the port 1 side pins, 12 wires). A read gap is
+# two halos and holds no rows. The east end faces one macro's read side pins
+# across a halo. The west end takes the rest of the width, because the north
+# pins (131 wires) reach the band there, and it must keep at least 60 um.
+set write_gap 50.0
+set read_gap [expr {2 * $halo}]
+set east_gap $halo
+set west_gap_least 60.0
+set row_width_least [expr {4 * $state_width + 2 * $write_gap + $read_gap + $east_gap + $west_gap_least}]
 
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
+}
+
+# Snap a macro edge to the site grid, away from its neighbour
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
 proc plain_name {name} {
@@ -69,29 +77,25 @@ foreach inst [$block getInsts] {
 puts [format "cell area %.0f um2, lane 0 %.0f um2, lane 1 %.0f um2, macros with halos %.0f um2" \
   $cell_area {*}$lane_area $keepout_area]
 
-# Size the stack
-# Each lane channel must hold its lane at the target density over the core
-# width, and all cells must fit the free core at the target. Both lane
-# channels grow a row at a time until both hold. A single jump to the lane's
-# need overshoots, because that need falls as the outline widens.
-set lane_channel $lane_channel_least
-set extra 0.0
-for {set pass 0} {$pass < 200} {incr pass} {
-  set core_height [expr {$corridor + 2 * $state_height + $profile_height + 2 * $lane_channel + $north_channel}]
-  set core_height [snap [expr {$core_height + $row_height / 2}] $row_height]
+# Size the outline
+# The core grows a row at a time from the smallest stack that holds both
+# rows and the profile SRAMs, until the cells fill no more than 45% of the
+# free core (the core less macros, halos and the capture corridor) at 1.6:1,
+# and the rows fit their width.
+set core_height [snap [expr {$corridor + 2 * $state_height + $profile_height + 4 * $halo + $north_channel}] $row_height]
+for {set pass 0} {$pass < 400} {incr pass} {
   set die_height [expr {$core_height + 2 * $margin_y}]
   set die_width [snap [expr {1.6 * $die_height}] $site_width]
   set core_width [expr {$die_width - 2 * $margin_x}]
-  set lane_need [expr {[tcl::mathfunc::max {*}$lane_area] / $target_utilization / $core_width + 2 * $halo}]
   set free_area [expr {$core_width * $core_height - $keepout_area - $core_width * ($corridor - $halo)}]
   set utilization [expr {$cell_area / $free_area}]
-  if {$lane_channel >= $lane_need && $utilization <= $target_utilization} {
+  if {$utilization <= $target_utilization && $core_width >= $row_width_least} {
     break
   }
-  set lane_channel [expr {$lane_channel + $row_height}]
+  set core_height [expr {$core_height + $row_height}]
 }
-puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, lane channels %.2f um" \
-  $die_width $die_height $core_width $core_height $lane_channel]
+puts [format "outline: die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height]
 puts [format "starting utilization: %.1f%% of %.0f um2 free core" [expr {100 * $utilization}] $free_area]
 
 initialize_floorplan -site unithd \
@@ -99,40 +103,47 @@ initialize_floorplan -site unithd \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform_dir/make_tracks.tcl
 
-# Macro rows
+# Rows and band
+# The south row stands on the corridor and the north row under the north
+# channel. The band between them holds both lanes and the other units, with
+# the two profile SRAMs at its west end, centred in height.
 set core_left $margin_x
 set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
 set south_y [expr {$margin_y + [snap $corridor $row_height]}]
-set middle_y [expr {$south_y + [snap [expr {$state_height + $lane_channel}] $row_height]}]
-set north_y [expr {$middle_y + [snap [expr {$profile_height + $lane_channel}] $row_height]}]
-set middle_gap [expr {($core_width - 2 * $profile_width - 2 * $state_width) / 5.0}]
-puts [format "rows: south %.2f, middle %.2f, north %.2f um, middle row gaps %.2f um" $south_y $middle_y $north_y $middle_gap]
+set band_bottom [expr {$south_y + $state_height}]
+set north_y [expr {$margin_y + floor(($core_height - $north_channel - $state_height) / $row_height) * $row_height}]
+set band_height [expr {$north_y - $band_bottom}]
+set profile_y [expr {$margin_y + [snap [expr {$band_bottom + ($band_height - $profile_height) / 2 - $margin_y}] $row_height]}]
+puts [format "rows: south %.2f, north %.2f um, band %.2f um tall, profile SRAMs at %.2f um" \
+  $south_y $north_y $band_height $profile_y]
 
-set east_x [snap [expr {$core_right - $row_gap - $state_width}] $site_width]
-set centre_x [snap [expr {$east_x - $row_gap - $state_width}] $site_width]
-set west_x [snap [expr {$centre_x - $row_gap - $state_width}] $site_width]
+set east_x [snap_down [expr {$core_right - $east_gap - $state_width}] $site_width]
+set third_x [snap_down [expr {$east_x - $write_gap - $state_width}] $site_width]
+set second_x [snap_down [expr {$third_x - $read_gap - $state_width}] $site_width]
+set west_x [snap_down [expr {$second_x - $write_gap - $state_width}] $site_width]
+puts [format "row gaps: west end %.2f, write %.2f, read %.2f, east end %.2f um" \
+  [expr {$west_x - $core_left}] $write_gap $read_gap $east_gap]
 
-set middle_x {}
-set x [expr {$core_left + $middle_gap}]
-foreach width [list $profile_width $profile_width $state_width $state_width] {
-  lappend middle_x [snap $x $site_width]
-  set x [expr {$x + $width + $middle_gap}]
-}
+set profile_west_x [snap_up [expr {$core_left + $halo}] $site_width]
+set profile_east_x [snap_up [expr {$profile_west_x + $profile_width + $read_gap}] $site_width]
 
 # Macro placement
-# Each entry is the instance path, lower left corner and orientation.
-# Neighbours in a row are mirrored so that read gaps and write gaps alternate.
+# Each entry is the instance path, lower left corner and orientation. Both
+# rows turn their read data to the band: the north row is mirrored about x
+# (MX, R180) and the south row is not (R0, MY). The profile SRAMs face their
+# read side pins across one read gap.
 set macro_plan [list \
-  [list gen_lane\[0\].u_lane.u_bank0_lo.u_ram $west_x $north_y MX] \
-  [list gen_lane\[0\].u_lane.u_bank0_hi.u_ram $centre_x $north_y R180] \
-  [list gen_lane\[0\].u_lane.u_bank1_lo.u_ram $east_x $north_y MX] \
-  [list u_grant.u_profile_even.u_ram [lindex $middle_x 0] $middle_y R0] \
-  [list u_grant.u_profile_odd.u_ram [lindex $middle_x 1] $middle_y R180] \
-  [list gen_lane\[0\].u_lane.u_bank1_hi.u_ram [lindex $middle_x 2] $middle_y R0] \
-  [list gen_lane\[1\].u_lane.u_bank1_hi.u_ram [lindex $middle_x 3] $middle_y R180] \
-  [list gen_lane\[1\].u_lane.u_bank0_lo.u_ram $west_x $south_y R0] \
-  [list gen_lane\[1\].u_lane.u_bank0_hi.u_ram $centre_x $south_y MY] \
-  [list gen_lane\[1\].u_lane.u_bank1_lo.u_ram $east_x $south_y R0]]
+  [list gen_lane\[0\].u_lane.u_bank0_lo.u_ram $west_x $north_y R180] \
+  [list gen_lane\[0\].u_lane.u_bank0_hi.u_ram $second_x $north_y MX] \
+  [list gen_lane\[0\].u_lane.u_bank1_lo.u_ram $third_x $north_y R180] \
+  [list gen_lane\[0\].u_lane.u_bank1_hi.u_ram $east_x $north_y MX] \
+  [list u_grant.u_profile_even.u_ram $profile_west_x $profile_y R0] \
+  [list u_grant.u_profile_odd.u_ram $profile_east_x $profile_y MY] \
+  [list gen_lane\[1\].u_lane.u_bank0_lo.u_ram $west_x $south_y MY] \
+  [list gen_lane\[1\].u_lane.u_bank0_hi.u_ram $second_x $south_y R0] \
+  [list gen_lane\[1\].u_lane.u_bank1_lo.u_ram $third_x $south_y MY] \
+  [list gen_lane\[1\].u_lane.u_bank1_hi.u_ram $east_x $south_y R0]]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -182,17 +193,18 @@ puts "capture corridor: $capture_count cells up to y $corridor_top um"
 
 # Pins
 # Horizontal pins are on met3 and vertical pins on met2. The corridor band of
-# each side edge takes the 129 capture pins at one met3 pitch.
-set north_row_top [expr {$north_y + $state_height}]
-set channel_b_bottom [expr {$south_y + $state_height}]
-set free_west_right [expr {$west_x - $row_gap}]
+# each side edge takes the 129 capture pins at one met3 pitch. The west band
+# edge takes the stream below and the clocks, resets and test pins above the
+# profile SRAMs. The north pins spread over the west end of the north channel,
+# which leads them to the west end gap.
+set profile_top [expr {$profile_y + $profile_height}]
 set pin_groups [list \
   [format "left:%.2f-%.2f" 0 $south_y] {cap_in_valid cap_in_data[*]} \
-  [format "left:%.2f-%.2f" [expr {$south_y + $halo}] [expr {$channel_b_bottom - $halo}]] \
+  [format "left:%.2f-%.2f" [expr {$band_bottom + $halo}] [expr {$profile_y - $halo}]] {sc_tvalid sc_tready sc_tdata[*] sc_tuser[*] sc_tlast} \
+  [format "left:%.2f-%.2f" [expr {$profile_top + $halo}] [expr {$north_y - $halo}]] \
     {core_clk sample_clk fabric_clk core_rst_n sample_rst_n fabric_rst_n test_mode scan_en scan_in[*] scan_out[*]} \
-  [format "left:%.2f-%.2f" $channel_b_bottom $north_row_top] {sc_tvalid sc_tready sc_tdata[*] sc_tuser[*] sc_tlast} \
-  [format "top:%.2f-%.2f" [expr {$margin_x + $halo}] $free_west_right] {gnt_valid gnt_ready gnt_data[*] ahb_*} \
-  [format "right:%.2f-%.2f" $channel_b_bottom $north_y] {rpt_tvalid rpt_tready rpt_tdata[*] rpt_tlast} \
+  [format "top:%.2f-%.2f" [expr {$core_left + $halo}] [expr {$west_x + 300.0}]] {gnt_valid gnt_ready gnt_data[*] ahb_*} \
+  [format "right:%.2f-%.2f" [expr {$band_bottom + $halo}] [expr {$north_y - $halo}]] {rpt_tvalid rpt_tready rpt_tdata[*] rpt_tlast} \
   [format "right:%.2f-%.2f" 0 $south_y] {cap_out_valid cap_out_data[*]}]
 
 # Keep the pin regions in the database, so that later stages can place the
