@@ -107,8 +107,9 @@ reason = "asynchronous core reset into its own reset synchronizer and into the f
 [[crossing]]
 scheme = "reset"
 from = ["sample_rst_n"]
+modes = ["func"]
 to = ["u_sample_reset_sync.sync_meta", "u_sample_reset_sync.sync_out"]
-reason = "asynchronous sample reset into its reset synchronizer"
+reason = "asynchronous sample reset into its reset synchronizer; the shift mode holds it inactive by case analysis"
 
 # Unread inputs
 [[allow]]

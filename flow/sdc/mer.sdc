@@ -154,12 +154,9 @@ if {$mode eq "func"} {
   set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n}]
   set_false_path -hold -from [get_ports {core_rst_n sample_rst_n}]
 } else {
-  # Hold core_rst_n inactive in shift, as the tester does. Its fabric copy is
-  # a data input of a fabric_clk synchronizer, and the tester's 10 ns budget
-  # alone would fill the 10 ns bound of the core to fabric crossing.
-  set_case_analysis 1 [get_ports core_rst_n]
-  set_input_delay {*}$sample_outside -max 10.0 [get_ports sample_rst_n]
-  set_input_delay {*}$sample_outside -min 0.0 [get_ports sample_rst_n]
+  # Hold every reset inactive in shift, as the tester does: a reset during
+  # shift would clear the chains.
+  set_case_analysis 1 [get_ports {core_rst_n sample_rst_n fabric_rst_n}]
 }
 
 # Core and fabric crossing
