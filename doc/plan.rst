@@ -111,7 +111,9 @@ Two timing modes are analyzed. In ``func`` the inputs ``test_mode`` and
 ``scan_en`` are 0. In ``shift`` every clock runs at 40 ns (25 MHz) and both
 inputs are held at 1 by case analysis. ``test_mode`` opens every clock gate and
 bypasses the reset synchronizers (each synchronized reset then follows its
-input). Full scan uses ten chains: chains 0 to 7 on ``core_clk``, chain 8 on
+input). The tester holds ``core_rst_n``, ``sample_rst_n`` and ``fabric_rst_n``
+high for the whole of shift, because a reset would clear the chains, so all
+three are held at 1 by case analysis in ``shift``. Full scan uses ten chains: chains 0 to 7 on ``core_clk``, chain 8 on
 ``sample_clk`` and chain 9 on ``fabric_clk``. No chain mixes clocks, and no
 chain ends on the first stage of a synchronizer. ``scan_out`` is tied to 0 in
 the RTL, and the flow stitches the chains after global placement.
@@ -763,7 +765,7 @@ A state SRAM (683.1 x 416.54 µm) has pins on all four edges. In R0:
      -
 
 The profile SRAMs (455.3 x 446.46 µm) have the same arrangement. Every macro
-therefore needs a channel above and below and a gap on each side.
+therefore needs wiring room above and below and a gap on each side.
 Neighbours in a row are mirrored left to right, so each gap faces the side pins
 of the same port on both macros, and read gaps alternate with write gaps.
 
@@ -776,153 +778,92 @@ of the same port on both macros, and read gaps alternate with write gaps.
      - Read data faces
      - Write data faces
    * - north
-     - lane 0 state x3, at the east end
-     - MX, R180, MX
-     - channel A
+     - lane 0 ``u_bank0_lo``, ``u_bank0_hi``, ``u_bank1_lo``, ``u_bank1_hi``
+     - R180, MX, R180, MX
+     - the band
      - north channel
-   * - middle
-     - profile even, profile odd, lane 0 state, lane 1 state
-     - R0, R180, R0, R180 (or MY, MX, MY, MX)
-     - A, B, A, B
-     - B, A, B, A
+   * - band, west end
+     - profile even, profile odd
+     - R0, MY
+     - the band
+     - the band
    * - south
-     - lane 1 state x3, at the east end
-     - R0, MY, R0
-     - channel B
+     - lane 1 ``u_bank0_lo``, ``u_bank0_hi``, ``u_bank1_lo``, ``u_bank1_hi``
+     - MY, R0, MY, R0
+     - the band
      - south corridor
 
-Channel A, between the north and middle rows, holds lane 0, and channel B
-holds lane 1. A bank's two words are read in the same cycle but need not be
-neighbours. The free area west of the north and south rows holds the grant and
-profile unit, the phase tracker and the register slave, beside the west and
-north pins. The report unit sits at the east ends of both channels, beside the
-east pins. The capture bus runs in the south corridor, with its first stage
-within 300 µm of the west pins and its second within 300 µm of the east pins.
-A placement blockage keeps all other logic out of the corridor. Only the bus,
-its buffers and the south row's write wiring use it.
+The band between the two rows holds both lanes, lane 0 in its north half and
+lane 1 in its south half, so that each lane's read data arrives at the edge
+of the band beside it. The phase tracker, the report unit, the register slave
+and the control units share the band. The two profile SRAMs sit at the band's
+west end, centred in its height, beside the grant unit and the west pins. The
+capture bus runs in the south corridor, with its first stage within 300 µm of
+the west pins and its second within 300 µm of the east pins. An exclusive
+region keeps all other logic out of the corridor. Only the bus, its buffers
+and the south row's write wiring use it.
+
+Row gaps
+~~~~~~~~
+
+Each row holds 2,732.4 µm of macros across a core about 2,926 µm wide, so the
+five gaps of a row share about 194 µm. Each is sized for the wires that cross
+it from the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Width (µm)
+     - Wires that cross it
+   * - west end
+     - the rest, at least 60
+     - the port 1 side pins of one macro (6) and, in the north row, the
+       131 ``gnt_*`` and ``ahb_*`` wires from the north pins
+   * - write gap (two per row)
+     - 50
+     - the port 0 side pins (10 a macro) and write buses (38 a macro) of two
+       macros, 96 wires, over about 108 met2 and 72 met4 tracks
+   * - read gap
+     - 20 (two halos, no rows)
+     - the port 1 side pins of two macros (12)
+   * - east end
+     - 10 (one halo, no rows)
+     - the port 1 side pins of one macro (6)
+
+A macro at a core edge either stands one halo off it, so that no row remains,
+or leaves a row at least 14 µm wide beyond its halo, which holds taps. The
+two profile SRAMs face their port 1 side pins across a 20 µm read gap, and the
+west one stands one halo off the west core edge.
 
 Outline
 ~~~~~~~
 
-The outline is derived as a stack of rows and channels, and then widened to
-the required aspect ratio of 1.6:1. Each channel height below is measured from
-edge to edge and contains the 10 µm halos of the macros beside it.
+The outline is sized at the specified starting utilization of 45%. Starting
+utilization is the standard-cell area at the floorplan (the synthesized netlist
+with scan flops, before taps) over the free core, which is the core less the
+macros with their 10 µm halos and less the capture corridor. The floorplan
+stage (``flow/tcl/floorplan.tcl``) derives the outline from the netlist that
+it reads:
 
-.. list-table:: Height, north to south
-   :header-rows: 1
+#. The core height starts from the smallest stack: the corridor (89.76 µm),
+   both state rows (416.54 µm each), the profile SRAMs with their halos and
+   the north channel (87.04 µm).
+#. The die is widened to 1.6:1 and the core grows a row (2.72 µm) at a time
+   until the cells fill no more than 45% of the free core and the rows, with
+   their least gaps (2,862.4 µm), fit the core width.
 
-   * - Layer of the stack
-     - Height (µm)
-     - Reason
-   * - north channel
-     - 45
-     - write wiring of the north row, about 38 horizontal wires per macro
-       at the met3 pitch of 0.68 µm (26 µm) plus a halo (87 µm after the
-       first global route, see the measured outline below)
-   * - north row
-     - 416.54
-     - state SRAM
-   * - channel A
-     - 110
-     - lane 0, about 0.1 mm² of cells at 45% over about 2.5 mm of channel
-       (89 µm) plus two halos
-   * - middle row
-     - 446.46
-     - profile SRAM, the tallest macro of the row
-   * - channel B
-     - 110
-     - lane 1, as channel A
-   * - south row
-     - 416.54
-     - state SRAM
-   * - south corridor
-     - 90
-     - the 129 ``cap_out`` pins on the east edge at the met3 pitch need
-       87.7 µm
-   * - total
-     - 1634.54
-     -
+The changed RTL (980,978 µm² of cells at the floorplan) gives a die of
+2,946.30 x 1,841.44 µm (5.425 mm², 1.6:1) and a core of 2,926.06 x
+1,819.68 µm, with 2,192,243 µm² free and a starting utilization of 44.7%. The
+band is 807.46 µm tall and the west end gaps are 63.02 µm. A netlist that
+shrinks gets a smaller die, until the rows' width binds. The outline's goal
+holds this outline for up to about 993,000 µm² of cells: ``die_area_um2`` at
+most 5,442,000 µm².
 
-The width is the larger of two figures. The middle row holds 2,276.8 µm of
-macros and five gaps (two at the edges and three between macros) of 30 to
-40 µm, each two halos plus vertical tracks for the side pins and the write
-buses that cross to the far channel (134 wires in the row). That gives about
-2,450 µm. The aspect ratio gives 1.6 x 1,634.54 = 2,615.3 µm, so the ratio
-sets the width. The first outline is therefore about 2,615 x 1,635 µm
-(4.27 mm²). The north and south rows (2,049.3 µm of macros) leave about
-420 µm at their west ends for the control units.
-
-Starting utilization is the standard-cell area at the floorplan (the
-synthesized netlist with scan flops, before taps) over the core area that the
-macros, their halos and the corridor blockage leave free. That free area is
-about 4.27 - 2.68 - 0.22 (halos) - 0.24 (corridor) = 1.14 mm². The limit of 45%
-would allow 0.51 mm² of cells, above the first estimate of 0.42 mm², so the
-macro stack and not the utilization sets the outline, and the utilization is
-reported as measured. The lane channels must keep a local density under 65%
-after placement, because the clock tree, repair and the ECO add cells there.
-At RTL freeze the outline becomes a goal on ``die_area_um2``, as derived below.
-
-Measured outline
-~~~~~~~~~~~~~~~~
-
-The frozen RTL (see the README) synthesizes to 967,993 µm² of standard cells
-at the floorplan, scan flops included and taps excluded, of which lane 0
-holds 216,719 µm² and lane 1 218,172 µm². That is 2.3 times the first
-estimate, so the cell area and not the macro stack sets the outline. The
-floorplan stage (``flow/tcl/floorplan.tcl``) derives it as follows:
-
-#. The stack is built from the corridor (89.76 µm), the three rows, both lane
-   channels and the north channel, and widened to 1.6:1.
-#. Each lane channel must hold its lane at 45% over the core width, plus two
-   halos, and all cells must fit 45% of the core that the macros, their
-   halos and the corridor leave free.
-#. Both lane channels grow a row (2.72 µm) at a time until both hold.
-
-The first global route of the trial overflowed over the north row's west
-macros, where the row's write buses (38 pins a macro) enter the north channel
-through 40 µm gaps and run along a 43.5 µm channel. The north channel is
-therefore 87.04 µm and the gaps in the north and south rows 60.26 µm. With
-the same routing settings, the trial netlist overflowed by 9,038 on this
-floorplan (placed database) against 54,671 on the earlier one (after the
-clock tree). The two runs also differ in repair, so the ratio is only an
-indication.
-
-On this outline the frozen RTL still overflowed 9,106 times in the first
-global route, 5,542 of them over the north row's macros. The placer had
-filled the north channel with lane 0 logic whose other ends sit in channel A,
-and the router wired those nets straight across the SRAMs. The north channel
-over the row is therefore kept free during global placement, as the row gaps
-are, and left to repair buffers. The overflow after the clock tree then fell
-to 1,696. A lower placement density (0.47 in place of 0.55) gave 2,120.
-The remaining overflow sits around the lanes' multiplier trees in channels A
-and B, whose local wiring a lower overall density does not spread, and in
-cells of zero capacity at the macro edges (about 400). The layout cannot be
-detail-routed until it is gone, because the router refuses congested guides.
-
-At 45% the derivation stops at lane channels of 187.68 µm, where lane 1
-needs 184.5 µm. The core is then 2,947.68 x 1,833.28 µm and the die
-2,967.92 x 1,855.04 µm (5.506 mm², 1.6:1), with 2,269,949 µm² free and a
-starting utilization of 42.6%. That outline is the smallest that the
-specification's limit allows, and it could not be routed. Its global route
-after repair overflowed 1,746 times around the lanes' multiplier trees, and
-no setting of the global router alone removed the overflow (768 at best).
-
-The stack is therefore sized at 36%, with the same derivation. Builds sized
-at 36% and at 33% both reached a global route without overflow once the
-repaired route was routed again with 30 congestion iterations
-(runs/route-outline.rst), and the smaller one was kept. At 36% the lane
-channels are 225.76 µm, the core is 3,069.58 x 1,909.44 µm (89.76 + 416.54
-+ 225.76 + 446.46 + 225.76 + 416.54 + 87.04 = 1,907.86 µm, rounded up to
-whole rows), the die 3,089.82 x 1,931.20 µm (5.967 mm², 1.6:1), and the
-free area 2,717,482 µm², so the starting utilization is 35.6%. The middle
-row then has 158.56 µm gaps. The die area is proposed as the outline's
-goal: ``die_area_um2`` at most 5,967,100 µm².
-
-The timing change after the freeze (runs/timing-change.rst) adds 12,985 µm²
-of cells (980,978 µm² at the floorplan). The same derivation then gives lane
-channels of 228.48 µm, a die of 3,098.56 x 1,936.64 µm (6.001 mm²) and a
-starting utilization of 35.7% of 2,750,220 µm² free. The proposed goal
-follows the die: ``die_area_um2`` at most 6,000,800 µm².
+The earlier three-row stack, with lane channels between the rows, overflowed
+at 45% (its lane channels were about 190 µm tall) and was routed only at 36%
+and 33%. Those builds are probes, recorded in runs/.
 
 Pins
 ~~~~
@@ -937,20 +878,21 @@ edges).
      - Pins
      - Position
    * - west
-     - ``sc_*``
-     - at the heights of channels A and B and above
-   * - west
      - ``cap_in_*``
      - at the south end, beside the corridor
    * - west
+     - ``sc_*``
+     - in the band, below the profile SRAMs
+   * - west
      - clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - between the other west groups
+     - in the band, above the profile SRAMs
    * - north
      - ``gnt_*``, ``ahb_*``
-     - above the free west region
+     - over the west end of the north channel, which leads them to the north
+       row's west end gap
    * - east
      - ``rpt_*``
-     - between the two lane channels
+     - along the band
    * - east
      - ``cap_out_*``
      - within the corridor
