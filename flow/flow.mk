@@ -17,6 +17,31 @@ export FLOW_BUILD_DIR := $(FLOW_BUILD)
 .PHONY: flow-views flow-synth flow-floorplan flow-place flow-repair flow-route flow-constraints flow-check flow-check-fails flow-early flow-ci flow-picture flow-clean \
 	flow-cts flow-groute flow-guides flow-droute flow-final flow-gds flow-views-handoff flow-all
 
+# Stage stamps
+# Each stage's output depends on its stamp alone. The stamp lists the digest
+# of every file that the stage reads, the settings that change its result and
+# the tool's version. It is checked on every make and rewritten only when
+# that list changes, so the file dates of a new checkout rerun nothing.
+# FLOW_INPUTS_X lists the inputs of stage X, a setting as NAME=VALUE and a
+# tool as @tool, and $(eval $(call flow-stamp,X)) below the list makes the
+# stamp. A file added to the list after that line is hashed but is not built
+# before the stamp.
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+flow-stamp-files = $(foreach input,$(1),$(if $(findstring =,$(input))$(filter @%,$(input)),,$(input)))
+
+define flow-stamp
+$(FLOW_STAMPS)/$(1).stamp: $(call flow-stamp-files,$(FLOW_INPUTS_$(1))) flow-stamp-check
+	@bash scripts/stamp.sh $$@ $$(FLOW_INPUTS_$(1))
+endef
+
+.PHONY: flow-stamp-check
+flow-stamp-check:
+
+# Remove the output before a stage runs and again when it fails. Some stages
+# save their database more than once, and a failed run would otherwise leave
+# a database newer than its stamp.
+flow-run = rm -f $@ && $(1) || { rm -f $@; exit 1; }
+
 # SRAM run-time views
 # Drop the 40 ps transition limit, which no cell meets, and give every input
 # pin an antenna gate area so that the flow protects the nets into the macro.
@@ -29,10 +54,16 @@ $(FLOW_VIEWS)/%.lef: $(SRAM_VIEWS)/lef/%.lef
 	awk '{print} /DIRECTION INPUT/{print "      ANTENNAGATEAREA 0.06 ;"}' $< > $@
 
 flow-views: $(foreach ram,$(FLOW_SRAMS),$(FLOW_VIEWS)/$(ram).lib $(FLOW_VIEWS)/$(ram).lef)
+FLOW_VIEW_FILES = $(foreach ram,$(FLOW_SRAMS),$(FLOW_VIEWS)/$(ram).lib $(FLOW_VIEWS)/$(ram).lef)
 
 # Synthesis in ORFS
-$(FLOW_NETLIST): $(FLOW_RTL) flow/config.mk | flow-views
-	$(FLOW_ORFS_MAKE) synth
+# ORFS judges its own results by file dates, so a changed stamp clears them.
+FLOW_INPUTS_synth = $(FLOW_RTL) flow/config.mk $(FLOW_VIEW_FILES) @yosys
+$(eval $(call flow-stamp,synth))
+
+$(FLOW_NETLIST): $(FLOW_STAMPS)/synth.stamp
+	$(FLOW_ORFS_MAKE) clean_synth
+	$(call flow-run,$(FLOW_ORFS_MAKE) synth)
 
 $(FLOW_BUILD)/synth/mer_synth.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
@@ -43,36 +74,63 @@ flow-synth: $(FLOW_BUILD)/synth/mer_synth.v
 # Own stages
 # Each stage reads the previous stage's database and writes its own.
 FLOW_COMMON := flow/tcl/setup.tcl flow/sdc/mer.sdc
+FLOW_STAGE_INPUTS = $(FLOW_COMMON) $(FLOW_VIEW_FILES) @openroad \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
-$(FLOW_BUILD)/scan/scan.odb: $(FLOW_NETLIST) flow/tcl/scan_replace.tcl $(FLOW_COMMON)
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/scan.log flow/tcl/scan_replace.tcl
+FLOW_INPUTS_scan = flow/tcl/scan_replace.tcl $(FLOW_STAGE_INPUTS) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_NETLIST)
+$(eval $(call flow-stamp,scan))
+$(FLOW_BUILD)/scan/scan.odb: $(FLOW_STAMPS)/scan.stamp
+	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/scan.log flow/tcl/scan_replace.tcl)
 
-$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/scan/scan.odb flow/tcl/floorplan.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/floorplan.log flow/tcl/floorplan.tcl
+FLOW_INPUTS_floorplan = flow/tcl/floorplan.tcl $(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl $(FLOW_STAGE_INPUTS) \
+	FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/scan/scan.odb
+$(eval $(call flow-stamp,floorplan))
+$(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_STAMPS)/floorplan.stamp
+	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/floorplan.log flow/tcl/floorplan.tcl)
 
-$(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/floorplan/floorplan.odb flow/tcl/pdn.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/pdn.log flow/tcl/pdn.tcl
+FLOW_INPUTS_pdn = flow/tcl/pdn.tcl $(FLOW_STAGE_INPUTS) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/floorplan/floorplan.odb
+$(eval $(call flow-stamp,pdn))
+$(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_STAMPS)/pdn.stamp
+	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/pdn.log flow/tcl/pdn.tcl)
 
-$(FLOW_BUILD)/taps/taps.odb: $(FLOW_BUILD)/pdn/pdn.odb flow/tcl/taps.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/taps.log flow/tcl/taps.tcl
+FLOW_INPUTS_taps = flow/tcl/taps.tcl $(FLOW_STAGE_INPUTS) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/pdn/pdn.odb
+$(eval $(call flow-stamp,taps))
+$(FLOW_BUILD)/taps/taps.odb: $(FLOW_STAMPS)/taps.stamp
+	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/taps.log flow/tcl/taps.tcl)
 
-$(FLOW_BUILD)/global/global.odb: $(FLOW_BUILD)/taps/taps.odb flow/tcl/place_global.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/global.log flow/tcl/place_global.tcl
+FLOW_INPUTS_global = flow/tcl/place_global.tcl $(FLOW_STAGE_INPUTS) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/taps/taps.odb
+$(eval $(call flow-stamp,global))
+$(FLOW_BUILD)/global/global.odb: $(FLOW_STAMPS)/global.stamp
+	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/global.log flow/tcl/place_global.tcl)
 
-$(FLOW_BUILD)/stitch/stitch.odb: $(FLOW_BUILD)/global/global.odb flow/tcl/stitch.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/stitch.log flow/tcl/stitch.tcl
+FLOW_INPUTS_stitch = flow/tcl/stitch.tcl $(FLOW_STAGE_INPUTS) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/global/global.odb
+$(eval $(call flow-stamp,stitch))
+$(FLOW_BUILD)/stitch/stitch.odb: $(FLOW_STAMPS)/stitch.stamp
+	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/stitch.log flow/tcl/stitch.tcl)
 
-$(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/stitch/stitch.odb flow/tcl/place_detail.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/place.log flow/tcl/place_detail.tcl
+FLOW_INPUTS_place = flow/tcl/place_detail.tcl $(FLOW_STAGE_INPUTS) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/stitch/stitch.odb
+$(eval $(call flow-stamp,place))
+$(FLOW_BUILD)/place/place.odb: $(FLOW_STAMPS)/place.stamp
+	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/place.log flow/tcl/place_detail.tcl)
 
-$(FLOW_BUILD)/repair/repair.odb: $(FLOW_BUILD)/place/place.odb flow/tcl/repair.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/repair.log flow/tcl/repair.tcl
+FLOW_INPUTS_repair = flow/tcl/repair.tcl $(FLOW_STAGE_INPUTS) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/place/place.odb
+$(eval $(call flow-stamp,repair))
+$(FLOW_BUILD)/repair/repair.odb: $(FLOW_STAMPS)/repair.stamp
+	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/repair.log flow/tcl/repair.tcl)
 
-$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/repair/repair.odb flow/tcl/cts.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/cts.log flow/tcl/cts.tcl
+FLOW_INPUTS_cts = flow/tcl/cts.tcl $(FLOW_STAGE_INPUTS) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/repair/repair.odb
+$(eval $(call flow-stamp,cts))
+$(FLOW_BUILD)/cts/cts.odb: $(FLOW_STAMPS)/cts.stamp
+	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/cts.log flow/tcl/cts.tcl)
 
-$(FLOW_BUILD)/groute/groute.odb: $(FLOW_BUILD)/cts/cts.odb flow/tcl/groute.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/groute.log flow/tcl/groute.tcl
+FLOW_INPUTS_groute = flow/tcl/groute.tcl $(FLOW_STAGE_INPUTS) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/cts/cts.odb
+$(eval $(call flow-stamp,groute))
+$(FLOW_BUILD)/groute/groute.odb: $(FLOW_STAMPS)/groute.stamp
+	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/groute.log flow/tcl/groute.tcl)
 
 # FLOW_ROUTE_ITERATIONS bounds the detailed router, so that a congested
 # layout still ends with its markers, within a bounded time (iterations 0
@@ -85,16 +143,26 @@ FLOW_ANTENNA_ITERATIONS ?= 3
 # FLOW_ROUTE_RESUME=1 restarts the stage from the first pass that a stopped
 # run of it saved (droute/routed.odb), for a run whose antenna round stopped.
 FLOW_ROUTE_RESUME ?= 0
-$(FLOW_BUILD)/guides/guides.odb: $(FLOW_BUILD)/groute/groute.odb flow/tcl/guides.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/guides.log flow/tcl/guides.tcl
+FLOW_INPUTS_guides = flow/tcl/guides.tcl $(FLOW_STAGE_INPUTS) FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/groute/groute.odb
+$(eval $(call flow-stamp,guides))
+$(FLOW_BUILD)/guides/guides.odb: $(FLOW_STAMPS)/guides.stamp
+	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/guides.log flow/tcl/guides.tcl)
 
-$(FLOW_BUILD)/droute/droute.odb: $(FLOW_BUILD)/guides/guides.odb flow/tcl/droute.tcl
-	FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) FLOW_ANTENNA_ITERATIONS=$(FLOW_ANTENNA_ITERATIONS) FLOW_ROUTE_RESUME=$(FLOW_ROUTE_RESUME) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
-	  -log $(FLOW_BUILD)/droute.log flow/tcl/droute.tcl
+# FLOW_ROUTE_RESUME is left out of the stamp, so that a later make without it
+# keeps the database of a resumed run, as it did before stamps.
+FLOW_INPUTS_droute = flow/tcl/droute.tcl $(FLOW_STAGE_INPUTS) FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) \
+	FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) FLOW_ANTENNA_ITERATIONS=$(FLOW_ANTENNA_ITERATIONS) $(FLOW_BUILD)/guides/guides.odb
+$(eval $(call flow-stamp,droute))
+$(FLOW_BUILD)/droute/droute.odb: $(FLOW_STAMPS)/droute.stamp
+	$(call flow-run,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) FLOW_ANTENNA_ITERATIONS=$(FLOW_ANTENNA_ITERATIONS) FLOW_ROUTE_RESUME=$(FLOW_ROUTE_RESUME) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
+	  -log $(FLOW_BUILD)/droute.log flow/tcl/droute.tcl)
 
 FLOW_FINAL := $(FLOW_BUILD)/final
-$(FLOW_FINAL)/mer.odb: $(FLOW_BUILD)/droute/droute.odb flow/tcl/final.tcl
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/final.log flow/tcl/final.tcl
+FLOW_INPUTS_final = flow/tcl/final.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
+	FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/droute/droute.odb
+$(eval $(call flow-stamp,final))
+$(FLOW_FINAL)/mer.odb: $(FLOW_STAMPS)/final.stamp
+	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/final.log flow/tcl/final.tcl)
 
 $(FLOW_FINAL)/mer.def $(FLOW_FINAL)/mer.spef $(FLOW_FINAL)/mer.v: $(FLOW_FINAL)/mer.odb ;
 
@@ -122,7 +190,10 @@ $(FLOW_FINAL)/mer.lyt: $(FLOW_FINAL)/mer.def | flow-views
 	  --output $@ --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_FINAL)
 
 # Stop on any cell without a layout and on any LEF file that was not found.
-$(FLOW_FINAL)/mer.gds: $(FLOW_FINAL)/mer.def $(FLOW_FINAL)/mer.lyt
+FLOW_INPUTS_gds = $(FLOW_FINAL)/mer.def $(FLOW_FINAL)/mer.lyt $(FLOW_LEFS) $(FLOW_GDS_CELLS) \
+	$(FLOW_HOME)/util/def2stream.py @klayout
+$(eval $(call flow-stamp,gds))
+$(FLOW_FINAL)/mer.gds: $(FLOW_STAMPS)/gds.stamp
 	klayout -zz -rd design_name=mer_top -rd in_def=$(FLOW_FINAL)/mer.def \
 	  -rd in_files="$(FLOW_GDS_CELLS)" -rd seal_file= -rd layer_map= \
 	  -rd out_file=$(@:.gds=.part.gds) -rd tech_file=$(FLOW_FINAL)/mer.lyt \
@@ -135,8 +206,14 @@ flow-gds: $(FLOW_FINAL)/mer.gds
 
 # Timing views for a level above
 # Each corner is written in a session of its own.
-$(FLOW_FINAL)/mer_%.lib: $(FLOW_FINAL)/mer.odb flow/tcl/views.tcl
-	FLOW_VIEW_CORNER=$* $(FLOW_OPENROAD) -log $(FLOW_BUILD)/views_$*.log flow/tcl/views.tcl
+FLOW_INPUTS_views = flow/tcl/views.tcl $(FLOW_STAGE_INPUTS) FLOW_THREADS=$(FLOW_THREADS) \
+	$(FLOW_FINAL)/mer.odb $(FLOW_FINAL)/mer.spef
+FLOW_INPUTS_views_slow = $(FLOW_INPUTS_views) FLOW_VIEW_CORNER=slow
+FLOW_INPUTS_views_fast = $(FLOW_INPUTS_views) FLOW_VIEW_CORNER=fast
+$(eval $(call flow-stamp,views_slow))
+$(eval $(call flow-stamp,views_fast))
+$(FLOW_FINAL)/mer_%.lib: $(FLOW_STAMPS)/views_%.stamp
+	$(call flow-run,FLOW_VIEW_CORNER=$* $(FLOW_OPENROAD) -log $(FLOW_BUILD)/views_$*.log flow/tcl/views.tcl)
 
 flow-views-handoff: $(FLOW_FINAL)/mer_slow.lib $(FLOW_FINAL)/mer_fast.lib $(FLOW_FINAL)/mer.odb
 
