@@ -16,6 +16,7 @@ include flow/flow.mk
 -include tests/scan/scan.mk
 -include tests/four_state/four_state.mk
 -include tests/top/top.mk
+-include tests/stamps/stamps.mk
 
 # Unit tests of the units and the model
 .PHONY: unit
