@@ -58,12 +58,15 @@ FLOW_VIEW_FILES = $(foreach ram,$(FLOW_SRAMS),$(FLOW_VIEWS)/$(ram).lib $(FLOW_VI
 
 # Synthesis in ORFS
 # ORFS judges its own results by file dates, so a changed stamp clears them.
+# make -n, -q and -t still run a line that calls make, so the netlist is
+# removed after a failure only in a real run.
 FLOW_INPUTS_synth = $(FLOW_RTL) flow/config.mk $(FLOW_VIEW_FILES) @yosys
 $(eval $(call flow-stamp,synth))
+flow-dry-run = $(foreach flag,n q t,$(findstring $(flag),$(firstword -$(MAKEFLAGS))))
 
 $(FLOW_NETLIST): $(FLOW_STAMPS)/synth.stamp
 	$(FLOW_ORFS_MAKE) clean_synth
-	$(call flow-run,$(FLOW_ORFS_MAKE) synth)
+	$(FLOW_ORFS_MAKE) synth || { $(if $(strip $(flow-dry-run)),,rm -f $@;) exit 1; }
 
 $(FLOW_BUILD)/synth/mer_synth.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)

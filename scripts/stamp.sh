@@ -1,13 +1,9 @@
 #!/bin/bash
 # Stage stamp
-#
-# Usage: scripts/stamp.sh STAMP INPUT...
-#
-# An INPUT is a file, a make setting (NAME=VALUE) or a tool (@openroad). The
-# stamp lists the digest of every file, every setting and the version of every
-# tool, and is rewritten only when that list changes.
 set -euo pipefail
 
+# Read the stamp's path and the inputs
+# An input is a file, a make setting (NAME=VALUE) or a tool (@openroad).
 stamp=$1
 shift
 stage=$(basename "$stamp" .stamp)

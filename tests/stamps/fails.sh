@@ -1,11 +1,10 @@
 #!/bin/bash
 # Stage stamp test on a broken flow
-#
-# Runs the stamp test once for each mutation. Each run must fail, and must
-# fail the case that the mutation breaks, so that a test that fails for
-# another reason does not pass for the expected failure.
 set -uo pipefail
 
+# Run the test once for each mutation
+# Each run must fail the case that its mutation breaks, so that a test that
+# fails for another reason does not pass for the expected failure.
 status=0
 while IFS='|' read -r mutation expected; do
   echo "stamp test fails: mutation $mutation must fail '$expected'"

@@ -1,15 +1,10 @@
 #!/bin/bash
 # Stage stamp test
-#
-# Usage: tests/stamps/run.sh [MUTATION]
-#
-# Builds a scratch copy of the checkout through every stage with stand-ins
-# for the tools, then changes one input at a time and compares the stages
-# that ran with the stages that must run. A MUTATION breaks the copy first,
-# to show that the test catches it. STAMPS_FLOW replaces the copy's
-# flow/flow.mk with another file.
 set -euo pipefail
 
+# Read the mutation
+# A mutation breaks the scratch copy before the test, and STAMPS_FLOW replaces
+# the copy's flow/flow.mk with another file.
 mutation=${1:-none}
 root=$(pwd -P)
 work=$root/build/stamps-test/$mutation
@@ -50,7 +45,7 @@ mutate() {
 case $mutation in
   none) ;;
   unstamped-script) mutate flow/flow.mk 's|^FLOW_INPUTS_pdn = flow/tcl/pdn.tcl |FLOW_INPUTS_pdn = |' ;;
-  kept-output) mutate flow/flow.mk 's|^flow-run = .*|flow-run = $(1)|' ;;
+  kept-output) mutate flow/flow.mk 's|^flow-run = .*|flow-run = $(1)|; s|,rm -f $@;)|,)|' ;;
   rewritten-stamp) mutate scripts/stamp.sh 's|cmp -s "$stamp" "$stamp.new"|false|' ;;
   *)
     echo "stamp test: unknown mutation $mutation" >&2
@@ -60,12 +55,13 @@ esac
 
 # Run the flow and list the stages that ran
 # A make that fails adds "failed" to the list. Set fail to a stage's name to
-# make that stage fail after writing its database.
+# make that stage fail after writing its database. The flags of a calling
+# make are dropped, because a job server would change the order of stages.
 run_flow() {
   local log=$work/ran.log
   : > "$log"
-  if ! STUB_LOG=$log STUB_FAIL=${fail:-} PATH=$stubs:$PATH PYTHON_EXE=${PYTHON_EXE:-python3} \
-      make -C "$copy" --no-print-directory FLOW_ORFS_MAKE="$stubs/orfs" FLOW_THREADS=2 \
+  if ! env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL STUB_LOG="$log" STUB_FAIL="${fail:-}" PATH="$stubs:$PATH" \
+      PYTHON_EXE="${PYTHON_EXE:-python3}" make -C "$copy" --no-print-directory FLOW_ORFS_MAKE="$stubs/orfs" FLOW_THREADS=2 \
       "$@" flow-gds flow-views-handoff >> "$work/make.log" 2>&1; then
     echo failed >> "$log"
   fi
@@ -171,6 +167,12 @@ fail=taps run_flow
 check "taps fails after saving" "taps failed"
 run_flow
 check "make after the failed taps" "$(from taps)"
+
+change flow/config.mk
+fail=synth run_flow
+check "synthesis fails after writing its netlist" "synth failed"
+run_flow
+check "make after the failed synthesis" "$(from synth)"
 
 # Resume the detailed route
 change flow/tcl/droute.tcl
