@@ -7,7 +7,7 @@ set -euo pipefail
 # the copy's flow/flow.mk with another file.
 mutation=${1:-none}
 root=$(pwd -P)
-work=$root/build/stamps-test/$mutation
+work=$root/build/stamps-test/${STAMPS_FLOW:+replaced-}$mutation
 copy=$work/repo
 stubs=$root/tests/stamps/bin
 stages="synth scan floorplan pdn taps global stitch place repair cts groute guides droute final gds views_slow views_fast"
