@@ -28,7 +28,24 @@ function:
 
 # Everything CI runs on a landing
 .PHONY: ci
-ci: unit function flow-ci
+ci: unit function flow-ci unread-outputs
+
+# Logic behind unread submodule outputs, in the flow's netlist
+# The probe is first shown to fail on a copy with one unread output added.
+UNREAD_BUILD := build/unread
+UNREAD_NETLIST ?= $(FLOW_NETLIST)
+.PHONY: unread-outputs
+unread-outputs: $(UNREAD_NETLIST)
+	@mkdir -p $(UNREAD_BUILD)
+	python3 scripts/make_bad_unread.py $< $(UNREAD_BUILD)/bad.v
+	if MER_UNREAD_NETLIST=$(UNREAD_BUILD)/bad.v yosys -q -l $(UNREAD_BUILD)/bad.log -c scripts/unread_outputs.tcl \
+	    > $(UNREAD_BUILD)/bad.txt 2>&1; then \
+	  cat $(UNREAD_BUILD)/bad.txt; echo "unread-outputs passed a netlist with an unread output"; exit 1; \
+	fi
+	cat $(UNREAD_BUILD)/bad.txt
+	@grep -q "spare_register" $(UNREAD_BUILD)/bad.txt || { echo "unread-outputs failed without naming the added register"; exit 1; }
+	@echo "unread-outputs failed on the netlist with an unread output added, as it must"
+	MER_UNREAD_NETLIST=$< yosys -q -l $(UNREAD_BUILD)/flow.log -c scripts/unread_outputs.tcl
 
 # Supply feed points for the drop analysis, from the final database
 .PHONY: signoff-sources
