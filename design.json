@@ -13,6 +13,7 @@
     "rtl/mer_lane.sv",
     "rtl/mer_lane_compress.sv",
     "rtl/mer_lane_mult.sv",
+    "rtl/mer_lane_record.sv",
     "rtl/mer_log_rom.sv",
     "rtl/mer_phase_tracker.sv",
     "rtl/mer_recip_rom.sv",

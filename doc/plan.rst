@@ -141,6 +141,10 @@ Data flow and pipeline
      - ``gen_lane[i].u_lane``
      - four 512x32 state SRAMs, reciprocal table, coefficient, equalizer,
        slicer, update and write-back
+   * - Lane record
+     - ``u_record``
+     - the beat record, delayed beside the lanes to their equalizer output
+       (for the phase loop) and to their state write (for the report unit)
    * - Report unit
      - ``u_report``
      - MER and group delay, word packing, report FIFO, AXI4-Stream output
@@ -239,6 +243,13 @@ budget. If placement shows a stage to be too long, you can give it the spare
 cycle. The likely one is cycle 8, whose products (12x7 operands, summed) are as
 deep as a multiplier stage and use Booth coding until then. D and the stall
 below then grow by one.
+
+The lanes carry only what is read from them. The beat record, which every
+lane would carry alike, goes through one delay line beside them, and each
+lane hands the report unit only the update flag and the class of its
+subcarrier (the bit loading, or 0 for a pilot or probe). The grant unit
+passes the state address to the lanes apart from the record, so the record
+holds no offset.
 
 The lane keeps the budget of 11 cycles without the spare one. The multipliers
 of the square, the equalizer and the error power stop their carry-save trees
@@ -1016,6 +1027,8 @@ Targets
      - at least 96 M subcarriers/s
    * - cell count
      - at most 74,000
+   * - cells behind unread submodule outputs in the flow's netlist
+     - none (``make unread-outputs``)
 
 The port budgets and the budgets left inside the block are part of the port
 table in the interface document.

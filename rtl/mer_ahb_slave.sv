@@ -21,7 +21,7 @@ module mer_ahb_slave (
   output logic        hs_req,
   output logic        hs_write,
   output logic [11:0] hs_addr,
-  output logic [31:0] hs_wdata,
+  output logic [26:0] hs_wdata,
   input  logic        hs_ack,
   input  logic [31:0] hs_rdata
 );
@@ -130,9 +130,10 @@ module mer_ahb_slave (
   end
 
   // Capture write data until the request rises
+  // Bits 23:19 are reserved in every core register, so they are not carried.
   always_ff @(posedge clk) begin
     if (!ahb_hreadyout && !ahb_hresp && !hs_req) begin
-      hs_wdata <= ahb_hwdata;
+      hs_wdata <= {ahb_hwdata[31:24], ahb_hwdata[18:0]};
     end
   end
 

@@ -1,20 +1,17 @@
 // Vectoring CORDIC
 
 module mer_cordic_vector #(
-  parameter int WIDTH = 26,
-  parameter int TAG_WIDTH = 1
+  parameter int WIDTH = 26
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 clear,
-  input  logic                 in_valid,
-  input  logic [WIDTH-1:0]     in_i,
-  input  logic [WIDTH-1:0]     in_q,
-  input  logic [TAG_WIDTH-1:0] in_tag,
-  output logic                 early_valid,
-  output logic                 out_valid,
-  output logic [15:0]          out_angle,
-  output logic [TAG_WIDTH-1:0] out_tag
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clear,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_i,
+  input  logic [WIDTH-1:0] in_q,
+  output logic             early_valid,
+  output logic             out_valid,
+  output logic [15:0]      out_angle
 );
 
   localparam int ITERATIONS = 14;
@@ -59,7 +56,6 @@ module mer_cordic_vector #(
 
   logic [LATENCY-1:0] valid;
   logic [LATENCY-1:0] zero;
-  logic [TAG_WIDTH-1:0] tag [LATENCY];
 
   logic [WIDTH-1:0]      magnitude;
   logic [SHIFT_BITS-1:0] shift_found;
@@ -74,7 +70,7 @@ module mer_cordic_vector #(
   logic signed [15:0] v [STAGES + 1];
   logic        [15:0] z [STAGES + 1];
 
-  // valid, zero flag and tag
+  // valid and zero flag
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
@@ -87,10 +83,6 @@ module mer_cordic_vector #(
 
   always_ff @(posedge clk) begin
     zero <= {zero[LATENCY-2:0], (in_i == '0) && (in_q == '0)};
-    tag[0] <= in_tag;
-    for (int stage = 1; stage < LATENCY; stage++) begin
-      tag[stage] <= tag[stage - 1];
-    end
   end
 
   // find the shift that brings both parts into 13 bits
@@ -170,6 +162,5 @@ module mer_cordic_vector #(
   assign early_valid = valid[LATENCY-3];
   assign out_valid = valid[LATENCY-1];
   assign out_angle = zero[LATENCY-1] ? 16'd0 : z[STAGES];
-  assign out_tag = tag[LATENCY-1];
 
 endmodule

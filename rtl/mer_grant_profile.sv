@@ -9,7 +9,7 @@ module mer_grant_profile
   input  logic                   rst_n,
 
   input  logic                   beat_valid,
-  input  logic [64:0]            beat_data,
+  input  logic [63:0]            beat_data,
   output logic                   stall,
   output logic                   hold,
 
@@ -35,6 +35,7 @@ module mer_grant_profile
   output logic [7:0]             host_rdata,
 
   output beat_info_t             gp_info,
+  output logic [11-LANES:0]      gp_address,
   output sub_info_t [LANES-1:0]  gp_sub,
   output logic [LANES-1:0][23:0] gp_x,
 
@@ -264,8 +265,8 @@ module mer_grant_profile
   // profile SRAMs
   logic       lookup_even;
   logic       lookup_odd;
-  logic [7:0] profile_even;
-  logic [7:0] profile_odd;
+  logic [6:0] profile_even;
+  logic [6:0] profile_odd;
   logic [7:0] host_rdata_even;
   logic [7:0] host_rdata_odd;
 
@@ -325,7 +326,9 @@ module mer_grant_profile
 
   // head beat decode
   // The window start is a multiple of 16, so only bits 11:4 are subtracted.
-  assign head_user        = beat_data[63:48];
+  // The ingress does not keep the burst start bit (sc_tuser[13]), which has
+  // no effect.
+  assign head_user        = {beat_data[62:61], 1'b0, beat_data[60:48]};
   assign head_index       = head_user[11:0];
   assign head_block       = {1'b0, head_index[11:4]} - {1'b0, cfg_window};
   assign head_window      = ~head_block[8] & ~head_block[7];
@@ -442,7 +445,7 @@ module mer_grant_profile
   always_ff @(posedge clk) begin
     if (decode_load) begin
       decode_x           <= beat_data[47:0];
-      decode_last        <= beat_data[64];
+      decode_last        <= beat_data[63];
       decode_index       <= head_index;
       decode_block       <= head_offset[10:4];
       decode_window      <= head_window;
@@ -745,14 +748,16 @@ module mer_grant_profile
   assign gp_info.report    = p2_report;
   assign gp_info.sym_count = p2_sym_count;
   assign gp_info.index     = p2_index;
-  assign gp_info.offset    = p2_offset;
   assign gp_info.minislot  = p2_minislot;
   assign gp_info.ms_first  = p2_ms_first;
   assign gp_info.ms_last   = p2_ms_last;
 
+  // state address of the lanes
+  assign gp_address = p2_offset[10:LANES-1];
+
   // subcarrier fields from the profile byte
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_sub
-    logic [7:0] profile;
+    logic [6:0] profile;
     logic       loaded;
 
     if (LANES == 2) begin : gen_fixed

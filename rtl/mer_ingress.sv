@@ -13,19 +13,20 @@ module mer_ingress (
   input  logic        hold,
   input  logic        stall,
   output logic        beat_valid,
-  output logic [64:0] beat_data,
+  output logic [63:0] beat_data,
   output logic        stall_cycle
 );
 
   logic        skid_valid;
-  logic [64:0] skid_data;
-  logic [64:0] port_data;
+  logic [63:0] skid_data;
+  logic [63:0] port_data;
   logic        accept;
   logic        head_free;
   logic        main_load;
   logic        skid_valid_next;
 
-  assign port_data = {sc_tlast, sc_tuser, sc_tdata};
+  // Drop the burst start bit, which has no effect
+  assign port_data = {sc_tlast, sc_tuser[15:14], sc_tuser[12:0], sc_tdata};
   assign accept    = sc_tvalid & sc_tready;
   assign head_free = ~beat_valid | ~stall;
 

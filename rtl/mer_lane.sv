@@ -8,20 +8,21 @@ module mer_lane
   input  logic        clk,
   input  logic        rst_n,
 
-  input  beat_info_t  pt_info,
-  input  sub_info_t   pt_sub,
-  input  logic [25:0] pt_y,
-  input  logic [3:0]  cfg_wshift,
-  input  logic        clear_en,
-  input  logic [8:0]  clear_addr,
+  input  beat_info_t        pt_info,
+  input  logic [11-LANES:0] pt_address,
+  input  sub_info_t         pt_sub,
+  input  logic [25:0]       pt_y,
+  input  logic [3:0]        cfg_wshift,
+  input  logic              clear_en,
+  input  logic [8:0]        clear_addr,
 
-  output beat_info_t  z_info,
-  output sub_info_t   z_sub,
-  output logic [27:0] z_value,
+  output logic              z_pilot,
+  output logic              z_pilot_neg,
+  output logic [27:0]       z_value,
 
-  output beat_info_t  out_info,
-  output sub_info_t   out_sub,
-  output logic [63:0] out_state
+  output logic              out_upd,
+  output logic [3:0]        out_class,
+  output logic [63:0]       out_state
 );
 
   localparam int BANKS = (LANES == 1) ? 4 : 2;
@@ -54,18 +55,14 @@ module mer_lane
   assign pt_shift = (cfg_wshift == 4'd0) ? 4'd1 : (cfg_wshift > 4'd8) ? 4'd8 : cfg_wshift;
 
   // Split the lane address into bank and word
-  logic [10:0]          lane_address;
   logic [BANK_BITS-1:0] pt_bank;
   logic                 pt_process;
 
-  assign lane_address = pt_info.offset >> (LANES - 1);
-  assign pt_bank = lane_address[9 +: BANK_BITS];
+  assign pt_bank = pt_address[9 +: BANK_BITS];
   assign pt_process = pt_info.rec && pt_info.beat && pt_sub.upd;
 
   // Register the inputs beside the read ports
-  logic                 in_valid;
   logic [BANKS-1:0]     in_read;
-  beat_info_t           in_info;
   sub_info_t            in_sub;
   logic [25:0]          in_y;
   logic [8:0]           in_addr;
@@ -74,29 +71,28 @@ module mer_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
       in_read <= '0;
     end else begin
-      in_valid <= pt_info.rec;
       for (int bank = 0; bank < BANKS; bank++)
         in_read[bank] <= pt_process && (pt_bank == BANK_BITS'(bank));
     end
   end
 
   always_ff @(posedge clk) begin
-    in_info <= pt_info;
     in_sub <= pt_sub;
     in_y <= pt_y;
-    in_addr <= lane_address[8:0];
+    in_addr <= pt_address[8:0];
     in_bank <= pt_bank;
     in_shift <= pt_shift;
   end
 
-  // Carry the record through the pipeline
-  logic                 stage_valid [0:LAST];
+  // Carry the subcarrier through the pipeline
+  // After the equalizer stage the report unit needs only the update flag and
+  // the class, so stages 8 to 10 carry those in place of the profile fields.
   logic                 stage_write [0:LAST];
-  beat_info_t           stage_info  [0:LAST];
-  sub_info_t            stage_sub   [0:LAST];
+  sub_info_t            stage_sub   [0:7];
+  logic                 stage_upd   [8:LAST];
+  logic [3:0]           stage_class [8:LAST];
   logic [BANK_BITS-1:0] stage_bank  [0:LAST];
   logic [8:0]           stage_addr  [0:LAST];
   logic [3:0]           stage_shift [0:LAST];
@@ -104,30 +100,30 @@ module mer_lane
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage <= LAST; stage++) begin
-        stage_valid[stage] <= 1'b0;
+      for (int stage = 0; stage <= LAST; stage++)
         stage_write[stage] <= 1'b0;
-      end
     end else begin
-      stage_valid[0] <= in_valid;
       stage_write[0] <= |in_read;
-      for (int stage = 1; stage <= LAST; stage++) begin
-        stage_valid[stage] <= stage_valid[stage-1];
+      for (int stage = 1; stage <= LAST; stage++)
         stage_write[stage] <= stage_write[stage-1];
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_info[0] <= in_info;
     stage_sub[0] <= in_sub;
     stage_bank[0] <= in_bank;
     stage_addr[0] <= in_addr;
     stage_shift[0] <= in_shift;
     stage_y[0] <= in_y;
-    for (int stage = 1; stage <= LAST; stage++) begin
-      stage_info[stage] <= stage_info[stage-1];
+    for (int stage = 1; stage <= 7; stage++)
       stage_sub[stage] <= stage_sub[stage-1];
+    stage_upd[8] <= stage_sub[7].upd;
+    stage_class[8] <= (stage_sub[7].pilot || stage_sub[7].probe) ? 4'd0 : stage_sub[7].loading;
+    for (int stage = 9; stage <= LAST; stage++) begin
+      stage_upd[stage] <= stage_upd[stage-1];
+      stage_class[stage] <= stage_class[stage-1];
+    end
+    for (int stage = 1; stage <= LAST; stage++) begin
       stage_bank[stage] <= stage_bank[stage-1];
       stage_addr[stage] <= stage_addr[stage-1];
       stage_shift[stage] <= stage_shift[stage-1];
@@ -226,14 +222,14 @@ module mer_lane
   end
 
   // Cycle 0: square the sample while the state is read
-  logic [2:0][26:0] square_rows;
-  logic [1:0][26:0] square_pair;
+  logic [2:0][25:0] square_rows;
+  logic [1:0][25:0] square_pair;
 
   mer_lane_mult #(
     .TERMS              (2),
     .MULTIPLICAND_WIDTH (13),
     .MULTIPLIER_WIDTH   (13),
-    .WIDTH              (27),
+    .WIDTH              (26),
     .OUTPUTS            (3)
   ) u_square (
     .clk          (clk),
@@ -245,7 +241,7 @@ module mer_lane
 
   mer_lane_compress #(
     .ROWS  (3),
-    .WIDTH (27)
+    .WIDTH (26)
   ) u_square_finish (
     .in_rows  (square_rows),
     .out_rows (square_pair)
@@ -259,7 +255,7 @@ module mer_lane
   always_ff @(posedge clk) begin
     s2_state <= {read_high[stage_bank[1]], read_low[stage_bank[1]]};
     s2_length <= bit_length16(read_high[stage_bank[1]][15:0]);
-    s2_square <= 26'(square_pair[0] + square_pair[1]);
+    s2_square <= square_pair[0] + square_pair[1];
   end
 
   // Cycle 2: reciprocal lookup, alignment and the kept part of each average
@@ -528,28 +524,25 @@ module mer_lane
     s7_p_new <= s6_p_new;
   end
 
-  always_comb begin
-    z_info = stage_info[7];
-    z_info.rec = stage_valid[7];
-  end
-
-  assign z_sub = stage_sub[7];
+  // Tell the phase loop whether the equalized value is a pilot to sum
+  assign z_pilot = stage_sub[7].upd && stage_sub[7].pilot && !stage_sub[7].probe;
+  assign z_pilot_neg = stage_sub[7].pilot_neg;
 
   // Cycle 7: update products in carry-save form, four rows of the error power left for cycle 8
-  logic [1:0][29:0] sample_ci_rows;
-  logic [1:0][29:0] sample_cq_rows;
+  logic [1:0][27:0] sample_ci_rows;
+  logic [1:0][27:0] sample_cq_rows;
   logic [3:0][47:0] power_rows;
 
   mer_lane_mult #(
     .TERMS              (2),
     .MULTIPLICAND_WIDTH (21),
     .MULTIPLIER_WIDTH   (7),
-    .WIDTH              (30)
+    .WIDTH              (28)
   ) u_sample_ci (
     .clk          (clk),
     .multiplicand ({s7_y_q, s7_y_i}),
     .multiplier   ({s7_level_q, s7_level_i}),
-    .addend       ({30'($signed(s7_ci_keep)) << 12}),
+    .addend       ({28'($signed(s7_ci_keep)) << 12}),
     .rows         (sample_ci_rows)
   );
 
@@ -557,13 +550,13 @@ module mer_lane
     .TERMS              (2),
     .MULTIPLICAND_WIDTH (21),
     .MULTIPLIER_WIDTH   (7),
-    .WIDTH              (30),
+    .WIDTH              (28),
     .NEGATE             (2'b10)
   ) u_sample_cq (
     .clk          (clk),
     .multiplicand ({s7_y_i, s7_y_q}),
     .multiplier   ({s7_level_q, s7_level_i}),
-    .addend       ({30'($signed(s7_cq_keep)) << 12}),
+    .addend       ({28'($signed(s7_cq_keep)) << 12}),
     .rows         (sample_cq_rows)
   );
 
@@ -592,8 +585,8 @@ module mer_lane
   end
 
   // Cycle 8: finish the averages
-  logic [29:0]      ci_total;
-  logic [29:0]      cq_total;
+  logic [27:0]      ci_total;
+  logic [27:0]      cq_total;
   logic [1:0][47:0] power_pair;
   logic [15:0]      s9_ci_new;
   logic [15:0]      s9_cq_new;
@@ -700,11 +693,7 @@ module mer_lane
   end
 
   assign out_state = write_state;
-  always_comb begin
-    out_info = stage_info[LAST];
-    out_info.rec = stage_valid[LAST];
-  end
-
-  assign out_sub = stage_sub[LAST];
+  assign out_upd = stage_upd[LAST];
+  assign out_class = stage_class[LAST];
 
 endmodule

@@ -10,16 +10,19 @@ module mer_phase_tracker
   input  logic                    restart,
 
   input  beat_info_t              gp_info,
+  input  logic [11-LANES:0]       gp_address,
   input  sub_info_t [LANES-1:0]   gp_sub,
   input  logic [LANES-1:0][23:0]  gp_x,
   input  logic [3:0]              cfg_kp,
   input  logic [3:0]              cfg_ki,
 
   input  beat_info_t              ln_info,
-  input  sub_info_t [LANES-1:0]   ln_sub,
+  input  logic [LANES-1:0]        ln_pilot,
+  input  logic [LANES-1:0]        ln_pilot_neg,
   input  logic [LANES-1:0][27:0]  ln_z,
 
   output beat_info_t              pt_info,
+  output logic [11-LANES:0]       pt_address,
   output sub_info_t [LANES-1:0]   pt_sub,
   output logic [LANES-1:0][25:0]  pt_y,
   output logic [2:0]              theta_count,
@@ -134,6 +137,7 @@ module mer_phase_tracker
   // derotation
 
   beat_info_t              info_pipe [DELAY];
+  logic [11-LANES:0]       address_pipe [DELAY];
   logic [DELAY-1:0]        rec_pipe;
   sub_info_t [LANES-1:0]   sub_pipe [DELAY];
   logic [LANES-1:0][23:0]  x_held;
@@ -149,10 +153,12 @@ module mer_phase_tracker
 
   always_ff @(posedge clk) begin
     info_pipe[0] <= gp_info;
+    address_pipe[0] <= gp_address;
     sub_pipe[0] <= gp_sub;
     x_held <= gp_x;
     for (int stage = 1; stage < DELAY; stage++) begin
       info_pipe[stage] <= info_pipe[stage - 1];
+      address_pipe[stage] <= address_pipe[stage - 1];
       sub_pipe[stage] <= sub_pipe[stage - 1];
     end
   end
@@ -162,6 +168,7 @@ module mer_phase_tracker
     pt_info.rec = rec_pipe[DELAY-1];
   end
 
+  assign pt_address = address_pipe[DELAY-1];
   assign pt_sub = sub_pipe[DELAY-1];
 
   // rotate every lane by the symbol phase
@@ -199,9 +206,8 @@ module mer_phase_tracker
     next_i = (ln_info.sym_start ? '0 : sum_i);
     next_q = (ln_info.sym_start ? '0 : sum_q);
     for (int lane = 0; lane < LANES; lane++) begin
-      automatic sub_info_t sub = ln_sub[lane];
-      automatic logic use_pilot = ln_info.beat && sub.upd && sub.pilot && !sub.probe;
-      automatic logic negate = use_pilot && sub.pilot_neg;
+      automatic logic use_pilot = ln_info.beat && ln_pilot[lane];
+      automatic logic negate = use_pilot && ln_pilot_neg[lane];
       automatic logic signed [13:0] z_i = use_pilot ? ln_z[lane][13:0] : 14'sd0;
       automatic logic signed [13:0] z_q = use_pilot ? ln_z[lane][27:14] : 14'sd0;
       next_i = next_i + (SUM_WIDTH'(z_i) ^ {SUM_WIDTH{negate}}) + SUM_WIDTH'(negate);
@@ -255,8 +261,7 @@ module mer_phase_tracker
   end
 
   mer_cordic_vector #(
-    .WIDTH     (SUM_WIDTH),
-    .TAG_WIDTH (1)
+    .WIDTH (SUM_WIDTH)
   ) u_vector (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -264,11 +269,9 @@ module mer_phase_tracker
     .in_valid    (vector_valid),
     .in_i        (vector_i),
     .in_q        (vector_q),
-    .in_tag      (1'b0),
     .early_valid (theta_early),
     .out_valid   (theta_valid),
-    .out_angle   (theta_angle),
-    .out_tag     ()
+    .out_angle   (theta_angle)
   );
 
   // The count rises two cycles before theta is stored. A start beat that the

@@ -4,6 +4,9 @@ package mer_pkg;
 
   parameter int LANES_MAX = 2;
 
+  // vectoring CORDIC, input to angle
+  parameter int VECTOR_LATENCY = 9;
+
   // beat record
   typedef struct packed {
     logic        rec;
@@ -13,7 +16,6 @@ package mer_pkg;
     logic        report;
     logic [11:0] sym_count;
     logic [11:0] index;
-    logic [10:0] offset;
     logic [7:0]  minislot;
     logic        ms_first;
     logic        ms_last;

@@ -8,13 +8,13 @@ module mer_regs (
   input  logic        hs_req,
   input  logic        hs_write,
   input  logic [11:0] hs_addr,
-  input  logic [31:0] hs_wdata,
+  input  logic [26:0] hs_wdata,
   output logic        hs_ack,
   output logic [31:0] hs_rdata,
 
   // configuration
   output logic [13:0] cfg_sid,
-  output logic [11:0] cfg_window_start,
+  output logic [7:0]  cfg_window,
   output logic        cfg_msize,
   output logic [3:0]  cfg_wshift,
   output logic [3:0]  cfg_kp,
@@ -70,6 +70,7 @@ module mer_regs (
   logic        host_finish;
   logic [3:0]  register_index;
   logic [7:0]  window;
+  logic [31:0] write_value;
   logic [31:0] config_value;
   logic [31:0] read_value;
 
@@ -78,6 +79,10 @@ module mer_regs (
   logic [31:0] stalls;
   logic [31:0] grants;
   logic [31:0] report_words;
+
+  // Restore the written word. The fabric side leaves out bits 23:19, which
+  // every register reserves.
+  assign write_value = {hs_wdata[26:19], 5'd0, hs_wdata[18:0]};
 
   // Synchronize the request
   mer_sync #(
@@ -141,7 +146,7 @@ module mer_regs (
     if (execute && profile_access) begin
       host_write <= hs_write;
       host_addr  <= hs_addr[10:0];
-      host_wdata <= hs_wdata[7:0];
+      host_wdata <= write_value[7:0];
     end
   end
 
@@ -159,31 +164,31 @@ module mer_regs (
       cfg_report_every     <= 8'd0;
     end else if (register_write) begin
       if (register_index == REG_SID) begin
-        cfg_sid <= hs_wdata[13:0];
+        cfg_sid <= write_value[13:0];
       end
       if (register_index == REG_WINDOW) begin
-        window <= hs_wdata[11:4];
+        window <= write_value[11:4];
       end
       if (register_index == REG_CONFIG) begin
-        cfg_msize            <= hs_wdata[0];
-        cfg_wshift           <= hs_wdata[7:4];
-        cfg_kp               <= hs_wdata[11:8];
-        cfg_ki               <= hs_wdata[15:12];
-        cfg_ntrain           <= hs_wdata[17:16];
-        cfg_report_burst_end <= hs_wdata[18];
-        cfg_report_every     <= hs_wdata[31:24];
+        cfg_msize            <= write_value[0];
+        cfg_wshift           <= write_value[7:4];
+        cfg_kp               <= write_value[11:8];
+        cfg_ki               <= write_value[15:12];
+        cfg_ntrain           <= write_value[17:16];
+        cfg_report_burst_end <= write_value[18];
+        cfg_report_every     <= write_value[31:24];
       end
     end
   end
 
-  assign cfg_window_start = {window, 4'd0};
+  assign cfg_window = window;
 
   // Request a restart
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_req <= 1'b0;
     end else begin
-      restart_req <= register_write && ((register_index == REG_CONTROL && hs_wdata[0]) || register_index == REG_SID || register_index == REG_WINDOW);
+      restart_req <= register_write && ((register_index == REG_CONTROL && write_value[0]) || register_index == REG_SID || register_index == REG_WINDOW);
     end
   end
 
@@ -224,7 +229,7 @@ module mer_regs (
   always_comb begin
     case (register_index)
       REG_SID:          read_value = {18'd0, cfg_sid};
-      REG_WINDOW:       read_value = {20'd0, cfg_window_start};
+      REG_WINDOW:       read_value = {20'd0, window, 4'd0};
       REG_CONFIG:       read_value = config_value;
       REG_STATUS:       read_value = {29'd0, status_fifo_full, status_parity, status_restarting};
       REG_FREQ:         read_value = {{8{freq[23]}}, freq};

@@ -12,7 +12,8 @@ module mer_report
   input  logic                   restart,
 
   input  beat_info_t             out_info,
-  input  sub_info_t [LANES-1:0]  out_sub,
+  input  logic [LANES-1:0]       out_upd,
+  input  logic [LANES-1:0][3:0]  out_class,
   input  logic [LANES-1:0][63:0] out_state,
   input  logic [1:0]             cfg_ntrain,
 
@@ -73,9 +74,9 @@ module mer_report
       minislot:  out_info.minislot
     };
     for (int lane = 0; lane < LANES; lane++) begin
-      upd_in[lane] <= out_sub[lane].upd;
+      upd_in[lane] <= out_upd[lane];
       error_in[lane] <= out_state[lane][63:48];
-      class_in[lane] <= (out_sub[lane].pilot || out_sub[lane].probe) ? 4'd0 : out_sub[lane].loading;
+      class_in[lane] <= out_class[lane];
       c_i[lane] <= out_state[lane][15:0];
       c_q[lane] <= out_state[lane][31:16];
     end
@@ -268,11 +269,11 @@ module mer_report
 
   logic                 gd_valid;
   logic [15:0]          gd_angle;
+  logic [SLOT_BITS-1:0] gd_slot_pipe [VECTOR_LATENCY];
   logic [SLOT_BITS-1:0] gd_slot;
 
   mer_cordic_vector #(
-    .WIDTH     (GD_WIDTH),
-    .TAG_WIDTH (SLOT_BITS)
+    .WIDTH (GD_WIDTH)
   ) u_gd_vector (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -280,12 +281,20 @@ module mer_report
     .in_valid    (gd_in_valid),
     .in_i        (gd_in_i),
     .in_q        (gd_in_q),
-    .in_tag      (gd_in_slot),
     .early_valid (),
     .out_valid   (gd_valid),
-    .out_angle   (gd_angle),
-    .out_tag     (gd_slot)
+    .out_angle   (gd_angle)
   );
+
+  // carry the slot beside the CORDIC
+  always_ff @(posedge clk) begin
+    gd_slot_pipe[0] <= gd_in_slot;
+    for (int stage = 1; stage < VECTOR_LATENCY; stage++) begin
+      gd_slot_pipe[stage] <= gd_slot_pipe[stage - 1];
+    end
+  end
+
+  assign gd_slot = gd_slot_pipe[VECTOR_LATENCY-1];
 
   // packing
 

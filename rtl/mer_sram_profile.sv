@@ -11,7 +11,7 @@ module mer_sram_profile (
 
   input  logic       lookup_en,
   input  logic [9:0] lookup_addr,
-  output logic [7:0] lookup_data
+  output logic [6:0] lookup_data
 );
 
   logic [7:0] port0_dout;
@@ -39,9 +39,10 @@ module mer_sram_profile (
 
   // capture read data beside the macro
   // The macro drives dout after the falling edge, so nothing but these flops
-  // may sit on dout0 and dout1.
+  // may sit on dout0 and dout1. The lookup leaves out bit 7, which is
+  // reserved in every profile entry.
   always_ff @(posedge clk) begin
-    lookup_data <= port1_dout;
+    lookup_data <= port1_dout[6:0];
   end
 
   always_ff @(posedge clk) begin

@@ -57,13 +57,14 @@ module mer_top
 
   // ingress to grant unit
   logic        beat_valid;
-  logic [64:0] beat_data;
+  logic [63:0] beat_data;
   logic        ingress_stall;
   logic        ingress_hold;
   logic        stall_cycle;
 
   // grant unit records and control
   beat_info_t             gp_info;
+  logic [11-LANES:0]      gp_address;
   sub_info_t [LANES-1:0]  gp_sub;
   logic [LANES-1:0][23:0] gp_x;
   logic                   restart;
@@ -76,18 +77,21 @@ module mer_top
 
   // phase tracker
   beat_info_t             pt_info;
+  logic [11-LANES:0]      pt_address;
   sub_info_t [LANES-1:0]  pt_sub;
   logic [LANES-1:0][25:0] pt_y;
   logic [2:0]             theta_count;
   logic [23:0]            freq;
   logic [23:0]            phase;
 
-  // lanes
-  beat_info_t [LANES-1:0]  z_info;
-  sub_info_t  [LANES-1:0]  z_sub;
+  // lanes and their record
+  beat_info_t              z_info;
+  logic [LANES-1:0]        z_pilot;
+  logic [LANES-1:0]        z_pilot_neg;
   logic [LANES-1:0][27:0]  z_value;
-  beat_info_t [LANES-1:0]  out_info;
-  sub_info_t  [LANES-1:0]  out_sub;
+  beat_info_t              out_info;
+  logic [LANES-1:0]        out_upd;
+  logic [LANES-1:0][3:0]   out_class;
   logic [LANES-1:0][63:0]  out_state;
 
   // report
@@ -96,7 +100,7 @@ module mer_top
 
   // registers
   logic [13:0] cfg_sid;
-  logic [11:0] cfg_window_start;
+  logic [7:0]  cfg_window;
   logic        cfg_msize;
   logic [3:0]  cfg_wshift;
   logic [3:0]  cfg_kp;
@@ -117,7 +121,7 @@ module mer_top
   logic        hs_req;
   logic        hs_write;
   logic [11:0] hs_addr;
-  logic [31:0] hs_wdata;
+  logic [26:0] hs_wdata;
   logic        hs_ack;
   logic [31:0] hs_rdata;
 
@@ -167,7 +171,7 @@ module mer_top
     .gnt_ready            (gnt_ready),
     .gnt_data             (gnt_data),
     .cfg_sid              (cfg_sid),
-    .cfg_window           (cfg_window_start[11:4]),
+    .cfg_window           (cfg_window),
     .cfg_msize            (cfg_msize),
     .cfg_report_every     (cfg_report_every),
     .cfg_report_burst_end (cfg_report_burst_end),
@@ -181,6 +185,7 @@ module mer_top
     .host_done            (host_done),
     .host_rdata           (host_rdata),
     .gp_info              (gp_info),
+    .gp_address           (gp_address),
     .gp_sub               (gp_sub),
     .gp_x                 (gp_x),
     .restart              (restart),
@@ -194,52 +199,66 @@ module mer_top
 
   // derotation and phase loop
   mer_phase_tracker #(.LANES(LANES)) u_phase (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .restart     (restart),
-    .gp_info     (gp_info),
-    .gp_sub      (gp_sub),
-    .gp_x        (gp_x),
-    .cfg_kp      (cfg_kp),
-    .cfg_ki      (cfg_ki),
-    .ln_info     (z_info[0]),
-    .ln_sub      (z_sub),
-    .ln_z        (z_value),
-    .pt_info     (pt_info),
-    .pt_sub      (pt_sub),
-    .pt_y        (pt_y),
-    .theta_count (theta_count),
-    .freq        (freq),
-    .phase       (phase)
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .restart      (restart),
+    .gp_info      (gp_info),
+    .gp_address   (gp_address),
+    .gp_sub       (gp_sub),
+    .gp_x         (gp_x),
+    .cfg_kp       (cfg_kp),
+    .cfg_ki       (cfg_ki),
+    .ln_info      (z_info),
+    .ln_pilot     (z_pilot),
+    .ln_pilot_neg (z_pilot_neg),
+    .ln_z         (z_value),
+    .pt_info      (pt_info),
+    .pt_address   (pt_address),
+    .pt_sub       (pt_sub),
+    .pt_y         (pt_y),
+    .theta_count  (theta_count),
+    .freq         (freq),
+    .phase        (phase)
   );
 
   // equalizer and update lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     mer_lane #(.LANES(LANES)) u_lane (
-      .clk        (core_clk),
-      .rst_n      (core_reset_n),
-      .pt_info    (pt_info),
-      .pt_sub     (pt_sub[lane]),
-      .pt_y       (pt_y[lane]),
-      .cfg_wshift (cfg_wshift),
-      .clear_en   (clear_en),
-      .clear_addr (clear_addr),
-      .z_info     (z_info[lane]),
-      .z_sub      (z_sub[lane]),
-      .z_value    (z_value[lane]),
-      .out_info   (out_info[lane]),
-      .out_sub    (out_sub[lane]),
-      .out_state  (out_state[lane])
+      .clk         (core_clk),
+      .rst_n       (core_reset_n),
+      .pt_info     (pt_info),
+      .pt_address  (pt_address),
+      .pt_sub      (pt_sub[lane]),
+      .pt_y        (pt_y[lane]),
+      .cfg_wshift  (cfg_wshift),
+      .clear_en    (clear_en),
+      .clear_addr  (clear_addr),
+      .z_pilot     (z_pilot[lane]),
+      .z_pilot_neg (z_pilot_neg[lane]),
+      .z_value     (z_value[lane]),
+      .out_upd     (out_upd[lane]),
+      .out_class   (out_class[lane]),
+      .out_state   (out_state[lane])
     );
   end
+
+  // beat record beside the lanes
+  mer_lane_record u_record (
+    .clk      (core_clk),
+    .rst_n    (core_reset_n),
+    .pt_info  (pt_info),
+    .z_info   (z_info),
+    .out_info (out_info)
+  );
 
   // report stream
   mer_report #(.LANES(LANES)) u_report (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
     .restart    (restart),
-    .out_info   (out_info[0]),
-    .out_sub    (out_sub),
+    .out_info   (out_info),
+    .out_upd    (out_upd),
+    .out_class  (out_class),
     .out_state  (out_state),
     .cfg_ntrain (cfg_ntrain),
     .rpt_tvalid (rpt_tvalid),
@@ -268,7 +287,7 @@ module mer_top
     .hs_ack               (hs_ack),
     .hs_rdata             (hs_rdata),
     .cfg_sid              (cfg_sid),
-    .cfg_window_start     (cfg_window_start),
+    .cfg_window           (cfg_window),
     .cfg_msize            (cfg_msize),
     .cfg_wshift           (cfg_wshift),
     .cfg_kp               (cfg_kp),

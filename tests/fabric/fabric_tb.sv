@@ -49,13 +49,13 @@ module fabric_tb;
   logic        hs_req;
   logic        hs_write;
   logic [11:0] hs_addr;
-  logic [31:0] hs_wdata;
+  logic [26:0] hs_wdata;
   logic        hs_ack;
   logic [31:0] hs_rdata;
 
   // core side
   logic [13:0] cfg_sid;
-  logic [11:0] cfg_window_start;
+  logic [7:0]  cfg_window;
   logic        cfg_msize;
   logic [3:0]  cfg_wshift;
   logic [3:0]  cfg_kp;
@@ -133,7 +133,7 @@ module fabric_tb;
     .hs_ack               (hs_ack),
     .hs_rdata             (hs_rdata),
     .cfg_sid              (cfg_sid),
-    .cfg_window_start     (cfg_window_start),
+    .cfg_window           (cfg_window),
     .cfg_msize            (cfg_msize),
     .cfg_wshift           (cfg_wshift),
     .cfg_kp               (cfg_kp),
@@ -408,7 +408,7 @@ module fabric_tb;
     end
     write_ok(A_SID, 32'h0000_1234);
     write_ok(A_WINDOW, 32'h0000_0A5F);
-    if (cfg_sid !== 14'h1234 || cfg_window_start !== 12'hA50) begin
+    if (cfg_sid !== 14'h1234 || cfg_window !== 8'hA5) begin
       fail("SID or WINDOW does not reach the outputs");
     end
     core_cycles(2);

@@ -9,6 +9,7 @@ module grant_tb;
 
   typedef struct packed {
     beat_info_t                  info;
+    logic      [11-LANES:0]      address;
     sub_info_t [LANES-1:0]       sub;
     logic      [LANES-1:0][23:0] x;
   } record_t;
@@ -56,11 +57,12 @@ module grant_tb;
 
   // unit outputs
   logic                   beat_valid;
-  logic [64:0]            beat_data;
+  logic [63:0]            beat_data;
   logic                   stall;
   logic                   hold;
   logic                   stall_cycle;
   beat_info_t             gp_info;
+  logic [11-LANES:0]      gp_address;
   sub_info_t [LANES-1:0]  gp_sub;
   logic [LANES-1:0][23:0] gp_x;
   logic                   restart;
@@ -111,6 +113,7 @@ module grant_tb;
     .host_done            (host_done),
     .host_rdata           (host_rdata),
     .gp_info              (gp_info),
+    .gp_address           (gp_address),
     .gp_sub               (gp_sub),
     .gp_x                 (gp_x),
     .restart              (restart),
@@ -221,8 +224,9 @@ module grant_tb;
     record_t got;
     record_t want;
     if (rst_n && gp_info.rec) begin
-      got.info = gp_info;
-      got.sub  = gp_sub;
+      got.info    = gp_info;
+      got.address = gp_address;
+      got.sub     = gp_sub;
       got.x    = gp_x;
       records <= records + 1;
       if (expect_queue.size() == 0) begin
@@ -232,7 +236,7 @@ module grant_tb;
         want = expect_queue.pop_front();
         if (race_offset_on) begin
           for (int lane = 0; lane < LANES; lane++) begin
-            if (want.info.beat && race_lane_offset(want.info.offset, lane) == race_offset) begin
+            if (want.info.beat && race_lane_offset(want.address, lane) == race_offset) begin
               if (got.sub[lane].loading == race_new) begin
                 race_new_seen = race_new_seen + 1;
               end else if (got.sub[lane].loading != race_old || race_new_seen != 0) begin
@@ -285,8 +289,8 @@ module grant_tb;
     return host_en && write && lookup_en && host_address == lookup_address;
   endfunction
 
-  function automatic logic [10:0] race_lane_offset(logic [10:0] offset, int lane);
-    return (LANES == 2) ? (offset | 11'(lane)) : offset;
+  function automatic logic [10:0] race_lane_offset(logic [11-LANES:0] address, int lane);
+    return (LANES == 2) ? {address, 1'(lane)} : 11'(address);
   endfunction
 
   // profile byte of every offset
@@ -360,7 +364,8 @@ module grant_tb;
     logic [11:0] sym_count;
     record_t     want;
 
-    user  = {frame_start, burst_end, 1'b0, sym_start, index};
+    // the burst start bit has no effect, so it takes random values
+    user  = {frame_start, burst_end, 1'($urandom), sym_start, index};
     data  = {$urandom(), $urandom()};
     start = {cfg_window, 4'd0};
     beat_queue.push_back({last, user, data});
@@ -399,7 +404,7 @@ module grant_tb;
       want.info.report    = report_now;
       want.info.sym_count = sym_count;
       want.info.index     = index;
-      want.info.offset    = offset | 11'(part);
+      want.address        = (12 - LANES)'((offset | 11'(part)) >> (LANES - 1));
       want.info.minislot  = minislot;
       want.info.ms_first  = part == 0 && (cfg_msize ? offset[3:1] == 3'd0 : offset[2:1] == 2'd0);
       want.info.ms_last   = part == 2 - LANES && (cfg_msize ? offset[3:1] == 3'd7 : offset[2:1] == 2'd3);

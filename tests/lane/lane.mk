@@ -1,7 +1,7 @@
 # Lane unit test and lane synthesis
 
 LANE_SOURCES := rtl/mer_pkg.sv rtl/mer_lane_compress.sv rtl/mer_lane_mult.sv rtl/mer_slicer.sv \
-                rtl/mer_sram_state.sv rtl/mer_recip_rom.sv rtl/mer_lane.sv
+                rtl/mer_sram_state.sv rtl/mer_recip_rom.sv rtl/mer_lane.sv rtl/mer_lane_record.sv
 LANE_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 LANE_VECTORS := tests/cases/lane/vectors.txt
 LANE_BUILD := build/lane

@@ -16,34 +16,47 @@ module lane_tb;
 
   always #6.0975 clk = !clk;
 
-  beat_info_t  pt_info;
-  sub_info_t   pt_sub;
-  logic [25:0] pt_y;
-  logic [3:0]  cfg_wshift;
-  logic        clear_en;
-  logic [8:0]  clear_addr;
-  beat_info_t  z_info;
-  sub_info_t   z_sub;
-  logic [27:0] z_value;
-  beat_info_t  out_info;
-  sub_info_t   out_sub;
-  logic [63:0] out_state;
+  beat_info_t        pt_info;
+  logic [11-LANES:0] pt_address;
+  sub_info_t         pt_sub;
+  logic [25:0]       pt_y;
+  logic [3:0]        cfg_wshift;
+  logic              clear_en;
+  logic [8:0]        clear_addr;
+  beat_info_t        z_info;
+  logic              z_pilot;
+  logic              z_pilot_neg;
+  logic [27:0]       z_value;
+  beat_info_t        out_info;
+  logic              out_upd;
+  logic [3:0]        out_class;
+  logic [63:0]       out_state;
 
   mer_lane #(.LANES(LANES)) dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .pt_info    (pt_info),
-    .pt_sub     (pt_sub),
-    .pt_y       (pt_y),
-    .cfg_wshift (cfg_wshift),
-    .clear_en   (clear_en),
-    .clear_addr (clear_addr),
-    .z_info     (z_info),
-    .z_sub      (z_sub),
-    .z_value    (z_value),
-    .out_info   (out_info),
-    .out_sub    (out_sub),
-    .out_state  (out_state)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pt_info     (pt_info),
+    .pt_address  (pt_address),
+    .pt_sub      (pt_sub),
+    .pt_y        (pt_y),
+    .cfg_wshift  (cfg_wshift),
+    .clear_en    (clear_en),
+    .clear_addr  (clear_addr),
+    .z_pilot     (z_pilot),
+    .z_pilot_neg (z_pilot_neg),
+    .z_value     (z_value),
+    .out_upd     (out_upd),
+    .out_class   (out_class),
+    .out_state   (out_state)
+  );
+
+  // The record travels beside the lane, as in mer_top
+  mer_lane_record u_record (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .pt_info  (pt_info),
+    .z_info   (z_info),
+    .out_info (out_info)
   );
 
   // Expected results of one issued record
@@ -157,7 +170,8 @@ module lane_tb;
         fail("record at the z stage with none issued");
       end else begin
         item = z_queue.pop_front();
-        if (z_info != item.info || z_sub != item.sub)
+        if (z_info != item.info || z_pilot != (item.sub.upd && item.sub.pilot && !item.sub.probe)
+            || z_pilot_neg != item.sub.pilot_neg)
           fail($sformatf("line %0d: record fields differ at the z stage", item.line));
         if (item.processed) begin
           level = {{4{dut.s7_level_q[6]}}, dut.s7_level_q, 5'd0, {4{dut.s7_level_i[6]}}, dut.s7_level_i, 5'd0};
@@ -192,7 +206,7 @@ module lane_tb;
           fail("record at the write stage with none issued");
         end else begin
           item = out_queue.pop_front();
-          if (out_info != item.info || out_sub != item.sub)
+          if (out_info != item.info || out_upd != item.sub.upd || out_class != class_of(item.sub))
             fail($sformatf("line %0d: record fields differ at the write stage", item.line));
           if (item.processed) begin
             if (out_state !== item.state)
@@ -212,9 +226,15 @@ module lane_tb;
     end
   end
 
+  // Class that the report unit takes: the loading, or 0 for a pilot or probe
+  function automatic logic [3:0] class_of(input sub_info_t sub);
+    return (sub.pilot || sub.probe) ? 4'd0 : sub.loading;
+  endfunction
+
   // Drive one record for a cycle
   task automatic issue(input expect_t item, input logic [25:0] y, input logic [3:0] wshift);
     pt_info <= item.info;
+    pt_address <= (12 - LANES)'(item.address);
     pt_sub <= item.sub;
     pt_y <= y;
     cfg_wshift <= wshift;
@@ -224,15 +244,15 @@ module lane_tb;
     out_queue.push_back(item);
     @(posedge clk);
     pt_info <= '0;
+    pt_address <= (12 - LANES)'($urandom);
     issued++;
   endtask
 
-  function automatic beat_info_t random_info(input int address, input logic beat);
+  function automatic beat_info_t random_info(input logic beat);
     beat_info_t info;
-    info = beat_info_t'(50'({$urandom, $urandom}));
+    info = beat_info_t'($bits(beat_info_t)'({$urandom, $urandom}));
     info.rec = 1'b1;
     info.beat = beat;
-    info.offset = (LANES == 1) ? 11'(address) : 11'(address * 2);
     return info;
   endfunction
 
@@ -262,6 +282,7 @@ module lane_tb;
       limit = 1 << 30;
 
     pt_info = '0;
+    pt_address = '0;
     pt_sub = '0;
     pt_y = '0;
     cfg_wshift = 4'd4;
@@ -309,7 +330,8 @@ module lane_tb;
       // Insert a record that the lanes skip now and then
       if ($urandom_range(0, 7) == 0) begin
         item = '{default: '0};
-        item.info = random_info(next_address, $urandom_range(0, 1) == 1);
+        item.info = random_info($urandom_range(0, 1) == 1);
+        item.address = next_address;
         item.sub = sub_info_t'(8'($urandom));
         if (item.info.beat)
           item.sub.upd = 1'b0;
@@ -320,7 +342,7 @@ module lane_tb;
         repeat ($urandom_range(1, 3)) @(posedge clk);
 
       item = '{default: '0};
-      item.info = random_info(next_address, 1'b1);
+      item.info = random_info(1'b1);
       item.sub = sub_info_t'(sub);
       item.processed = 1'b1;
       item.address = next_address;

@@ -5,7 +5,8 @@
 module cordic_tb;
 
   localparam int ROTATE_LATENCY = 8;
-  localparam int VECTOR_LATENCY = 9;
+  // The report unit carries its slot beside the CORDIC for this many cycles
+  localparam int VECTOR_LATENCY = mer_pkg::VECTOR_LATENCY;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -86,19 +87,17 @@ module cordic_tb;
     logic [1:0]       early_seen = '0;
     logic [WIDTH-1:0] in_i;
     logic [WIDTH-1:0] in_q;
-    logic [15:0]      in_tag;
     logic             out_valid;
     logic [15:0]      out_angle;
-    logic [15:0]      out_tag;
     logic [15:0]      expect_angle [$];
+    longint           sent_time [$];
     int               sent = 0;
     int               compared = 0;
     int               latency = -1;
     int               first_sent;
 
     mer_cordic_vector #(
-      .WIDTH     (WIDTH),
-      .TAG_WIDTH (16)
+      .WIDTH (WIDTH)
     ) u_vector (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -106,11 +105,9 @@ module cordic_tb;
       .in_valid    (in_valid),
       .in_i        (in_i),
       .in_q        (in_q),
-      .in_tag      (in_tag),
       .early_valid (early_valid),
       .out_valid   (out_valid),
-      .out_angle   (out_angle),
-      .out_tag     (out_tag)
+      .out_angle   (out_angle)
     );
 
     initial begin
@@ -136,8 +133,8 @@ module cordic_tb;
         end
         in_i = gi;
         in_q = gq;
-        in_tag = 16'(sent);
         expect_angle.push_back(angle);
+        sent_time.push_back($time);
         if (sent == 0) begin
           first_sent = $time;
         end
@@ -169,20 +166,24 @@ module cordic_tb;
       end
     end
 
+    // every angle leaves exactly VECTOR_LATENCY cycles after its input
     always @(posedge clk) begin
       if (out_valid) begin
         if (compared == 0) begin
           latency = ($time - first_sent) / 10;
         end
-        if (expect_angle.size() == 0 || out_tag != 16'(compared) || out_angle !== expect_angle[0]) begin
+        if (expect_angle.size() == 0 || out_angle !== expect_angle[0]
+            || ($time - sent_time[0]) / 10 != VECTOR_LATENCY) begin
           errors++;
           if (errors < 10) begin
-            $display("vector%0d mismatch at %0d: got %h tag %0d expected %h", WIDTH, compared, out_angle,
-                     out_tag, (expect_angle.size() > 0) ? expect_angle[0] : 16'hxxxx);
+            $display("vector%0d mismatch at %0d: got %h after %0d cycles, expected %h", WIDTH, compared,
+                     out_angle, (sent_time.size() > 0) ? ($time - sent_time[0]) / 10 : -1,
+                     (expect_angle.size() > 0) ? expect_angle[0] : 16'hxxxx);
           end
         end
         if (expect_angle.size() > 0) begin
           void'(expect_angle.pop_front());
+          void'(sent_time.pop_front());
         end
         compared++;
       end

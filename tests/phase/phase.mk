@@ -20,7 +20,7 @@ phase-vectors:
 phase-test: phase-vectors
 	@echo "phase-test: building the CORDIC bench"
 	$(PHASE_VERILATE) --top-module cordic_tb -Mdir $(PHASE_BUILD)/obj_cordic \
-		tests/phase/cordic_tb.sv $(PHASE_CORDIC_RTL) >$(PHASE_BUILD)/cordic_build.log
+		rtl/mer_pkg.sv tests/phase/cordic_tb.sv $(PHASE_CORDIC_RTL) >$(PHASE_BUILD)/cordic_build.log
 	$(PHASE_BUILD)/obj_cordic/Vcordic_tb +vectors=$(PHASE_VECTORS) | tee $(PHASE_BUILD)/cordic.log
 	@grep -q '^CORDIC PASS' $(PHASE_BUILD)/cordic.log
 	@echo "phase-test: building the phase tracker bench"

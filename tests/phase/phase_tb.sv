@@ -16,28 +16,35 @@ module phase_tb;
   always #5 clk = ~clk;
 
   beat_info_t             gp_info;
+  logic [11-LANES:0]      gp_address;
   sub_info_t [LANES-1:0]  gp_sub;
   logic [LANES-1:0][23:0] gp_x;
   beat_info_t             issue_info;
+  logic [11-LANES:0]      issue_address;
   sub_info_t [LANES-1:0]  issue_sub;
   logic [LANES-1:0][23:0] issue_x;
   beat_info_t             grant_info;
+  logic [11-LANES:0]      grant_address;
   sub_info_t [LANES-1:0]  grant_sub;
   logic [LANES-1:0][23:0] grant_x;
 
   // grant stand-in: the issued record reaches gp_info two cycles later
   always @(posedge clk) begin
     grant_info <= rst_n ? issue_info : '0;
+    grant_address <= issue_address;
     grant_sub <= issue_sub;
     grant_x <= issue_x;
     gp_info <= rst_n ? grant_info : '0;
+    gp_address <= grant_address;
     gp_sub <= grant_sub;
     gp_x <= grant_x;
   end
   beat_info_t             ln_info;
-  sub_info_t [LANES-1:0]  ln_sub;
+  logic [LANES-1:0]       ln_pilot;
+  logic [LANES-1:0]       ln_pilot_neg;
   logic [LANES-1:0][27:0] ln_z;
   beat_info_t             pt_info;
+  logic [11-LANES:0]      pt_address;
   sub_info_t [LANES-1:0]  pt_sub;
   logic [LANES-1:0][25:0] pt_y;
   logic [2:0]             theta_count;
@@ -45,23 +52,26 @@ module phase_tb;
   logic [23:0]            phase;
 
   mer_phase_tracker #(.LANES(LANES)) u_phase (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .restart     (restart),
-    .gp_info     (gp_info),
-    .gp_sub      (gp_sub),
-    .gp_x        (gp_x),
-    .cfg_kp      (cfg_kp),
-    .cfg_ki      (cfg_ki),
-    .ln_info     (ln_info),
-    .ln_sub      (ln_sub),
-    .ln_z        (ln_z),
-    .pt_info     (pt_info),
-    .pt_sub      (pt_sub),
-    .pt_y        (pt_y),
-    .theta_count (theta_count),
-    .freq        (freq),
-    .phase       (phase)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .restart      (restart),
+    .gp_info      (gp_info),
+    .gp_address   (gp_address),
+    .gp_sub       (gp_sub),
+    .gp_x         (gp_x),
+    .cfg_kp       (cfg_kp),
+    .cfg_ki       (cfg_ki),
+    .ln_info      (ln_info),
+    .ln_pilot     (ln_pilot),
+    .ln_pilot_neg (ln_pilot_neg),
+    .ln_z         (ln_z),
+    .pt_info      (pt_info),
+    .pt_address   (pt_address),
+    .pt_sub       (pt_sub),
+    .pt_y         (pt_y),
+    .theta_count  (theta_count),
+    .freq         (freq),
+    .phase        (phase)
   );
 
   // records of the vector file
@@ -157,7 +167,12 @@ module phase_tb;
   end
 
   assign ln_info = rst_n ? lane_info[LANE_DELAY-1] : '0;
-  assign ln_sub = lane_sub[LANE_DELAY-1];
+  // the lanes flag a pilot to sum and its sign
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_pilot
+    assign ln_pilot[lane] = lane_sub[LANE_DELAY-1][lane].upd && lane_sub[LANE_DELAY-1][lane].pilot
+                            && !lane_sub[LANE_DELAY-1][lane].probe;
+    assign ln_pilot_neg[lane] = lane_sub[LANE_DELAY-1][lane].pilot_neg;
+  end
   assign ln_z = lane_z[LANE_DELAY-1];
 
   // compare the derotated samples
@@ -171,6 +186,13 @@ module phase_tb;
         if (errors < 10) begin
           $display("phase mismatch at record %0d (index %0d): got %h expected %h", received,
                    pt_info.index, pt_y, y[received]);
+        end
+      end
+      if (pt_address !== test_address(received)) begin
+        errors++;
+        if (errors < 10) begin
+          $display("phase address mismatch at record %0d: got %h expected %h", received, pt_address,
+                   test_address(received));
         end
       end
       received++;
@@ -188,8 +210,14 @@ module phase_tb;
     last_theta_count <= theta_count;
   end
 
+  // state address that goes with a record
+  function automatic logic [11-LANES:0] test_address(input int record);
+    return (12 - LANES)'(record * 37 + 5);
+  endfunction
+
   task automatic idle();
     issue_info = '0;
+    issue_address = '0;
     issue_sub = '0;
     issue_x = '0;
   endtask
@@ -237,6 +265,7 @@ module phase_tb;
         issue_info.sym_end = flags[next][1];
         issue_info.beat = flags[next][2];
         issue_info.index = 12'(next);
+        issue_address = test_address(next);
         for (int lane = 0; lane < LANES; lane++) begin
           issue_sub[lane] = '0;
           issue_sub[lane].upd = sub_bits[next][4 * lane];

@@ -86,7 +86,8 @@ module report_tb;
   // ------------------------------------------------------------ report unit
 
   beat_info_t             out_info;
-  sub_info_t [LANES-1:0]  out_sub;
+  logic [LANES-1:0]       out_upd;
+  logic [LANES-1:0][3:0]  out_class;
   logic [LANES-1:0][63:0] out_state;
   logic                   rpt_tvalid;
   logic                   rpt_tready;
@@ -100,7 +101,8 @@ module report_tb;
     .rst_n      (rst_n),
     .restart    (1'b0),
     .out_info   (out_info),
-    .out_sub    (out_sub),
+    .out_upd    (out_upd),
+    .out_class  (out_class),
     .out_state  (out_state),
     .cfg_ntrain (2'd2),
     .rpt_tvalid (rpt_tvalid),
@@ -238,8 +240,12 @@ module report_tb;
       if (first_record < 0 && info[next].beat && info[next].report) begin
         first_record = cycle;
       end
+      // the lanes give the loading as the class, or 0 for a pilot or probe
       out_info = info[next];
-      out_sub = sub[next];
+      for (int lane = 0; lane < LANES; lane++) begin
+        out_upd[lane] = sub[next][lane].upd;
+        out_class[lane] = (sub[next][lane].pilot || sub[next][lane].probe) ? 4'd0 : sub[next][lane].loading;
+      end
       out_state = state[next];
       next++;
     end
