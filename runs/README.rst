@@ -113,6 +113,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 50,823 (heavier adjustments), 0 otherwise
      - 155,712 and 121,740 markers after router iterations 0 and 1 with the screen
      - not recorded
+   * - `unread-logic <unread-logic.rst>`_
+     - synthesis of the RTL without logic behind unread submodule outputs
+     - +1.152 (no wires, ``make top-timing``)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 0.878
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.
