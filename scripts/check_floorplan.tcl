@@ -155,6 +155,7 @@ set placed 0
 set in_halo 0
 set in_corridor 0
 set corridor_members 0
+set stage_far 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -178,7 +179,14 @@ foreach inst [$block getInsts] {
     }
   }
   set group [$inst getGroup]
-  set member [expr {$group ne "NULL" && [$group getName] eq "capture_bus"}]
+  set member [expr {$group ne "NULL" && [string match capture_* [$group getName]]}]
+  set name [plain_name [$inst getName]]
+  if {[regexp {^u_capture\.stage1_data} $name] && [um [$box xMax]] > $core_left + 300.0} {
+    incr stage_far
+  }
+  if {[regexp {^u_capture\.cap_out_data} $name] && [um [$box xMin]] < $core_right - 300.0} {
+    incr stage_far
+  }
   if {$member} {
     incr corridor_members
   }
@@ -195,6 +203,11 @@ if {$in_corridor > 0} {
   fail "$in_corridor cells outside the capture bus inside the corridor"
 } else {
   pass "corridor holds only the capture bus ($corridor_members cells)"
+}
+if {$placed > 0 && $stage_far > 0} {
+  fail "$stage_far capture flops more than 300 um from the edge of their stage's pins"
+} elseif {$placed > 0} {
+  pass "capture stages within 300 um of their pin edges"
 }
 
 # Starting utilization

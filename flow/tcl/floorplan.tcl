@@ -125,7 +125,14 @@ set west_x [snap_down [expr {$second_x - $write_gap - $state_width}] $site_width
 puts [format "row gaps: west end %.2f, write %.2f, read %.2f, east end %.2f um" \
   [expr {$west_x - $core_left}] $write_gap $read_gap $east_gap]
 
-set profile_west_x [snap_up [expr {$core_left + $halo}] $site_width]
+# Leave a column west of the profile SRAMs
+# On the first two-row build the west profile SRAM stood one halo off the
+# west edge, and the global route overflowed 11,872 times, most of it in the
+# north-west: the north pins' wires came down the north row's west end gap
+# and found only the halo beside the SRAM on their way to the register slave
+# and the SRAMs' write ports. The column gives them tracks and rows.
+set profile_column 90.0
+set profile_west_x [snap_up [expr {$core_left + $profile_column}] $site_width]
 set profile_east_x [snap_up [expr {$profile_west_x + $profile_width + $read_gap}] $site_width]
 
 # Macro placement
@@ -175,7 +182,8 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Capture corridor
 # The capture bus gets the corridor as an exclusive region, which keeps all
-# other logic out of it and leaves its tracks to the bus.
+# other logic out of it and leaves its tracks to the bus. Global placement
+# moves its two register stages to the corridor's ends.
 set corridor_top [expr {$south_y - $halo}]
 set region [odb::dbRegion_create $block capture_corridor]
 $region setRegionType EXCLUSIVE
@@ -203,7 +211,7 @@ set pin_groups [list \
   [format "left:%.2f-%.2f" [expr {$band_bottom + $halo}] [expr {$profile_y - $halo}]] {sc_tvalid sc_tready sc_tdata[*] sc_tuser[*] sc_tlast} \
   [format "left:%.2f-%.2f" [expr {$profile_top + $halo}] [expr {$north_y - $halo}]] \
     {core_clk sample_clk fabric_clk core_rst_n sample_rst_n fabric_rst_n test_mode scan_en scan_in[*] scan_out[*]} \
-  [format "top:%.2f-%.2f" [expr {$core_left + $halo}] [expr {$west_x + 300.0}]] {gnt_valid gnt_ready gnt_data[*] ahb_*} \
+  [format "top:%.2f-%.2f" [expr {$core_left + $halo}] [expr {$west_x + 150.0}]] {gnt_valid gnt_ready gnt_data[*] ahb_*} \
   [format "right:%.2f-%.2f" [expr {$band_bottom + $halo}] [expr {$north_y - $halo}]] {rpt_tvalid rpt_tready rpt_tdata[*] rpt_tlast} \
   [format "right:%.2f-%.2f" 0 $south_y] {cap_out_valid cap_out_data[*]}]
 

@@ -35,6 +35,27 @@ foreach left $macro_boxes {
   }
 }
 
+# Keep logic out of the state rows' west end gaps
+# The north row's west end gap carries the north pins' 131 wires into the
+# band. With cells in it, the first two-row build overflowed there.
+set state_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+set core_box [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $state_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west_neighbour 0
+  foreach other $macro_boxes {
+    if {[$other xMax] <= [$box xMin] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+      set west_neighbour 1
+    }
+  }
+  if {!$west_neighbour} {
+    lappend channels [list [$core_box xMin] [$box yMin] [$box xMin] [$box yMax]]
+  }
+}
+
 # Keep logic out of the north channel
 # The north row's write pins face the north channel, which the write buses
 # reach through the row gaps. On the frozen RTL the placer filled the channel
@@ -42,7 +63,6 @@ foreach left $macro_boxes {
 # global route took 5,542 of its 9,106 overflows straight across the north
 # row's macros, which block met1 to met4. The channel over the row is kept
 # free like the gaps, and is left to repair buffers afterwards.
-set core_box [$block getCoreArea]
 set row_top 0
 foreach box $macro_boxes {
   set row_top [expr {max($row_top, [$box yMax])}]
@@ -105,6 +125,34 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 1 -min_distance_in_tr
 # repaired after stitching. It starts from the first pass, because a fresh
 # routability pass diverged in the capture corridor (GPL-0307).
 global_placement -incremental -routability_driven -density 0.50 -bin_grid_count 256
+
+# Move the capture stages to the corridor's ends
+# The first register stage must sit within 300 um of the west pins and the
+# second within 300 um of the east pins. The placer pulled both to the
+# middle of the corridor, which left the stages' port wires up to 2 mm long.
+# Each flop keeps its height and takes one of eight columns by its bit, and
+# the legalizer then packs them.
+set core_left [$core_box xMin]
+set core_right [$core_box xMax]
+set reach 300000
+set moved 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_capture/stage1_data\[(\d+)\]} $name -> bit]} {
+    set x [expr {$core_left + 20000 + ($bit % 8) * 30000}]
+  } elseif {[regexp {^u_capture/cap_out_data\[(\d+)\]} $name -> bit]} {
+    set x [expr {$core_right - 40000 - ($bit % 8) * 30000}]
+  } elseif {[regexp {^u_capture/(stage1_valid|u_stage1_gate)} $name]} {
+    set x [expr {$core_left + $reach / 2}]
+  } elseif {[regexp {^u_capture/(cap_out_valid|u_stage2_gate)} $name]} {
+    set x [expr {$core_right - $reach / 2}]
+  } else {
+    continue
+  }
+  $inst setLocation $x [lindex [$inst getLocation] 1]
+  incr moved
+}
+puts "capture stage cells moved to the corridor ends: $moved"
 
 # Free the channels
 foreach inst $keepouts {

@@ -61,9 +61,12 @@ proc save_stage {stage} {
 # out, because the group would otherwise crawl up shared trees (the scan
 # enable's, 1,000 buffers) and hold them in the corridor. The clock tree's
 # dummy loads, whose outputs are open, follow their driver.
+#
+# The corridor holds three groups (capture_west, capture_bus, capture_east).
+# A buffer joins the group of its member neighbours when they share one, and
+# the middle group otherwise.
 proc join_capture_group {} {
   set block [ord::get_db_block]
-  set capture_group [$block findGroup capture_bus]
   set added 1
   while {$added > 0} {
     set added 0
@@ -75,8 +78,10 @@ proc join_capture_group {} {
       if {![regexp {__(clkbuf|clkinv|clkinvlp|bufinv|buf|dlygate|dlymetal|clkdlybuf)} $master]} {
         continue
       }
-      if {[capture_loads $inst] eq "all"} {
-        $capture_group addInst $inst
+      lassign [capture_loads $inst] kind groups
+      if {$kind eq "all"} {
+        set name [expr {[llength $groups] == 1 ? [lindex $groups 0] : "capture_bus"}]
+        [$block findGroup $name] addInst $inst
         incr added
       }
     }
@@ -90,6 +95,7 @@ proc join_capture_group {} {
 proc capture_loads {inst} {
   set members 0
   set others 0
+  set groups {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
@@ -101,8 +107,9 @@ proc capture_loads {inst} {
         continue
       }
       set group [$cell getGroup]
-      if {$group ne "NULL" && [$group getName] eq "capture_bus"} {
+      if {$group ne "NULL" && [string match capture_* [$group getName]]} {
         incr members
+        lappend groups [$group getName]
       } elseif {[$iterm isOutputSignal] && [drives_anything $cell]} {
         incr others
       }
@@ -111,7 +118,7 @@ proc capture_loads {inst} {
   if {$members == 0} {
     return none
   }
-  return [expr {$others == 0 ? "all" : "some"}]
+  return [list [expr {$others == 0 ? "all" : "some"}] [lsort -unique $groups]]
 }
 
 proc drives_anything {inst} {
