@@ -9,6 +9,7 @@ THREADS ?= 8
 
 include model/model.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include tests/lane/lane.mk
 -include tests/phase/phase.mk
 -include tests/grant/grant.mk
@@ -43,7 +44,7 @@ signoff-sources: build/flow/final/mer.odb
 # the target fails if any part failed.
 .PHONY: signoff
 signoff:
-	$(MAKE) flow-all flow-views-handoff
+	$(MAKE) flow-all handoff-views-mer
 	$(MAKE) signoff-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/mer || status=1; \
@@ -51,6 +52,10 @@ signoff:
 	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Hand-off views of the base and the ECO layout, each checked
+.PHONY: handoff
+handoff: handoff-mer handoff-mer_eco
 
 # Routed layout picture, from the final GDS
 .PHONY: routed-picture

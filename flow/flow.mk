@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 export FLOW_BUILD_DIR := $(FLOW_BUILD)
 
 .PHONY: flow-views flow-synth flow-floorplan flow-place flow-repair flow-route flow-constraints flow-check flow-check-fails flow-early flow-ci flow-picture flow-clean \
-	flow-cts flow-groute flow-guides flow-droute flow-final flow-gds flow-views-handoff flow-all
+	flow-cts flow-groute flow-guides flow-droute flow-final flow-gds flow-all
 
 # Stage stamps
 # Each stage's output depends on its stamp alone. The stamp lists the digest
@@ -206,19 +206,6 @@ $(FLOW_FINAL)/mer.gds: $(FLOW_STAMPS)/gds.stamp
 	mv $(@:.gds=.part.gds) $@
 
 flow-gds: $(FLOW_FINAL)/mer.gds
-
-# Timing views for a level above
-# Each corner is written in a session of its own.
-FLOW_INPUTS_views = flow/tcl/views.tcl $(FLOW_STAGE_INPUTS) FLOW_THREADS=$(FLOW_THREADS) \
-	$(FLOW_FINAL)/mer.odb $(FLOW_FINAL)/mer.spef
-FLOW_INPUTS_views_slow = $(FLOW_INPUTS_views) FLOW_VIEW_CORNER=slow
-FLOW_INPUTS_views_fast = $(FLOW_INPUTS_views) FLOW_VIEW_CORNER=fast
-$(eval $(call flow-stamp,views_slow))
-$(eval $(call flow-stamp,views_fast))
-$(FLOW_FINAL)/mer_%.lib: $(FLOW_STAMPS)/views_%.stamp
-	$(call flow-run,FLOW_VIEW_CORNER=$* $(FLOW_OPENROAD) -log $(FLOW_BUILD)/views_$*.log flow/tcl/views.tcl)
-
-flow-views-handoff: $(FLOW_FINAL)/mer_slow.lib $(FLOW_FINAL)/mer_fast.lib $(FLOW_FINAL)/mer.odb
 
 flow-all: flow-synth flow-gds
 

@@ -1,24 +1,56 @@
-# Timing view of one corner
+# Timing model of one corner
 
 source flow/tcl/setup.tcl
-set corner $::env(FLOW_VIEW_CORNER)
-set final $flow_build/final
+source flow/tcl/handoff_corners.tcl
+set database $::env(HANDOFF_DB)
+set folder $::env(HANDOFF_OUT)
+set name $::env(HANDOFF_NAME)
+set corner $::env(HANDOFF_CORNER)
 
 # Read one corner only
-# With both corners in one session the fast view takes the slow
-# clock-to-output, which hides hold misses at a level above.
-set libraries {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95}
-read_liberty $cell_libs/[dict get $libraries $corner].lib
+# With several corners in one session the fast model takes the slow
+# clock-to-output delays, which hides hold misses at a level above.
+read_liberty $cell_libs/[corner_liberty $corner].lib
 foreach master $sram_masters {
   read_liberty $flow_build/views/$master.lib
 }
-read_db $final/mer.odb
+read_db $database
+read_spef $folder/${name}_$corner.spef
 
-# Read the functional constraints with the built tree
-set ::clock_tree_built 1
-read_sdc flow/sdc/mer.sdc
-read_spef $final/mer.spef
+# Read the functional constraints without driving cells
+# A driving cell's own delay would be counted into every input arc, and the
+# chip adds its real driver again.
+read_sdc $folder/${name}_model.sdc
 
-# Write the view
-write_timing_model -library_name mer_top_$corner -cell_name mer_top $final/mer_$corner.lib
-puts "view $corner written to $final/mer_$corner.lib"
+# Write the model
+set block [ord::get_db_block]
+write_timing_model -library_name ${name}_$corner -cell_name [$block getName] $folder/${name}_$corner.model.lib
+
+# Turn the supply pins into power pins
+# The model writes VDD and VSS as signal inputs without timing, and gives the
+# cell area of the netlist. The level above expects power pins with their
+# voltage and the outline's area.
+set die [$block getDieArea]
+set area [expr {double([$die dx]) * [$die dy] / [$block getDbUnitsPerMicron] ** 2}]
+set source [open $folder/${name}_$corner.model.lib]
+set text [read $source]
+close $source
+foreach {net type} {VDD primary_power VSS primary_ground} {
+  set pin "pin(\"$net\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}"
+  set power "pg_pin(\"$net\") \{\n      pg_type : $type;\n      voltage_name : \"$net\";\n    \}"
+  if {[string first $pin $text] < 0} {
+    error "no supply pin $net in the written model"
+  }
+  set text [string map [list $pin $power] $text]
+}
+if {![regsub {\n(\s*)(nom_voltage\s*:\s*([0-9.]+);)} $text "\n\\1\\2\n\\1voltage_map (VDD, \\3);\n\\1voltage_map (VSS, 0.0);" text]} {
+  error "no nominal voltage in the written model"
+}
+if {![regsub {area : [0-9.]+ } $text [format "area : %.3f ;" $area] text]} {
+  error "no cell area in the written model"
+}
+set target [open $folder/${name}_$corner.lib w]
+puts -nonewline $target $text
+close $target
+file delete $folder/${name}_$corner.model.lib
+puts "timing model of $corner written to $folder/${name}_$corner.lib"
