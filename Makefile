@@ -48,7 +48,7 @@ signoff:
 	$(MAKE) signoff-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/mer || status=1; \
-	for target in scan-shift four-state utilization; do \
+	for target in scan-shift four-state utilization handoff-check-mer; do \
 	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status

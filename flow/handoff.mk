@@ -6,6 +6,9 @@ HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 1
 HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 HANDOFF_CORNER_SETUP := flow/tcl/setup.tcl flow/tcl/handoff_corners.tcl
+HANDOFF_CHECKS := scripts/check_handoff.sh scripts/check_handoff_layout.tcl scripts/check_handoff_netlist.tcl \
+	scripts/check_handoff_power.tcl scripts/check_handoff_liberty.tcl scripts/check_handoff_gds.py \
+	scripts/liberty_corners.py
 
 # Views of one layout
 # Arguments: name, database, constraints, GDS and output folder. Each
@@ -51,10 +54,44 @@ $(foreach corner,$(HANDOFF_CORNERS),$(5)/$(1)_$(corner).lib): $(5)/$(1)_%.lib: $
 		$(5)/$(1)_%.spef flow/tcl/views.tcl $(HANDOFF_CORNER_SETUP) | flow-views
 	$$(HANDOFF_RUN_$(1)) HANDOFF_CORNER=$$* $$(HANDOFF_OPENROAD) -log $(5)/views_$$*.log flow/tcl/views.tcl
 
-.PHONY: handoff-views-$(1) handoff-$(1)
+# Check the views against the database
+$(5)/check.log: $$(HANDOFF_VIEWS_$(1)) $(HANDOFF_CHECKS)
+	set -o pipefail; scripts/check_handoff.sh $(2) $(5) $(1) 2>&1 | tee $$@.part
+	mv $$@.part $$@
+
+.PHONY: handoff-views-$(1) handoff-check-$(1) handoff-$(1)
 handoff-views-$(1): $$(HANDOFF_VIEWS_$(1))
-handoff-$(1): handoff-views-$(1)
+handoff-check-$(1): $(5)/check.log
+handoff-$(1): handoff-views-$(1) handoff-check-$(1)
 endef
 
 $(eval $(call handoff_views,mer,build/flow/final/mer.odb,flow/sdc/mer.sdc,build/flow/final/mer.gds,$(HANDOFF_BUILD)/mer))
 $(eval $(call handoff_views,mer_eco,build/eco/final/mer_eco.odb,eco/mer_eco.sdc,build/eco/final/mer_eco.gds,$(HANDOFF_BUILD)/mer_eco))
+
+# Check that the ECO kept the outline and pins
+$(HANDOFF_BUILD)/mer_eco/frozen.log: $(HANDOFF_VIEWS_mer) $(HANDOFF_VIEWS_mer_eco) scripts/check_frozen_pins.sh
+	set -o pipefail; scripts/check_frozen_pins.sh $(HANDOFF_BUILD)/mer mer $(HANDOFF_BUILD)/mer_eco mer_eco | tee $@.part
+	mv $@.part $@
+
+handoff-mer_eco: $(HANDOFF_BUILD)/mer_eco/frozen.log
+
+# Show that the view checks fail on views with a fault in each
+HANDOFF_BAD := $(HANDOFF_BUILD)/bad
+.PHONY: handoff-check-fails
+handoff-check-fails: handoff-views-mer
+	python3 scripts/make_bad_handoff.py $(HANDOFF_BUILD)/mer $(HANDOFF_BAD) mer \
+	  $(SRAM_VIEWS)/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds
+	if scripts/check_handoff.sh build/flow/final/mer.odb $(HANDOFF_BAD) mer > $(HANDOFF_BAD)/check.log 2>&1; then \
+	  echo "the view checks passed views with faults"; exit 1; \
+	fi
+	grep -E '^(FAIL|pass)' $(HANDOFF_BAD)/check.log
+	status=0; \
+	while read -r expected; do \
+	  grep -q -e "^$$expected" $(HANDOFF_BAD)/check.log || { echo "not failed: $$expected"; status=1; }; \
+	done < $(HANDOFF_BAD)/expected.txt; \
+	test $$status -eq 0
+	echo "the view checks failed on every fault, as they must"
+	if scripts/check_frozen_pins.sh $(HANDOFF_BUILD)/mer mer $(HANDOFF_BAD) mer; then \
+	  echo "the frozen pin check passed a moved pin"; exit 1; \
+	fi
+	echo "the frozen pin check failed on a moved pin and a changed abstract, as it must"
