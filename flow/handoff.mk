@@ -95,3 +95,13 @@ handoff-check-fails: handoff-views-mer
 	  echo "the frozen pin check passed a moved pin"; exit 1; \
 	fi
 	echo "the frozen pin check failed on a moved pin and a changed abstract, as it must"
+
+# Layout tables of the integration guide
+# INTEGRATION_SOURCE names the layout of the views, which the tables cite.
+.PHONY: integration-layout
+integration-layout: $(HANDOFF_BUILD)/mer/mer.lef $(HANDOFF_BUILD)/mer/mer_pins.txt \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/mer/mer_$(corner).lib)
+	$(if $(INTEGRATION_SOURCE),,$(error INTEGRATION_SOURCE must name the layout that the views come from))
+	python3 scripts/integration_layout.py $(HANDOFF_BUILD)/mer/mer.lef $(HANDOFF_BUILD)/mer/mer_pins.txt \
+	  doc/integration_layout.inc --source "$(INTEGRATION_SOURCE)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),--model $(corner)=$(HANDOFF_BUILD)/mer/mer_$(corner).lib)
