@@ -5,10 +5,23 @@ HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 1
 HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
-HANDOFF_CORNER_SETUP := flow/tcl/setup.tcl flow/tcl/handoff_corners.tcl
 HANDOFF_CHECKS := scripts/check_handoff.sh scripts/check_handoff_layout.tcl scripts/check_handoff_netlist.tcl \
 	scripts/check_handoff_power.tcl scripts/check_handoff_liberty.tcl scripts/check_handoff_gds.py \
 	scripts/liberty_corners.py
+
+# Stamp inputs
+# Each view depends on a stamp of its inputs' content, as the flow's stages
+# do. The kit's files of every corner go into every stamp.
+HANDOFF_KIT_FILES := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95, \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
+	$(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
+HANDOFF_INPUTS := flow/tcl/setup.tcl flow/tcl/handoff_corners.tcl $(HANDOFF_KIT_FILES) @openroad \
+	HANDOFF_THREADS=$(HANDOFF_THREADS)
+
+define handoff_stamp
+FLOW_INPUTS_$(1) = $(2)
+$$(eval $$(call flow-stamp,$(1)))
+endef
 
 # Views of one layout
 # Arguments: name, database, constraints, GDS and output folder. Each
@@ -16,33 +29,37 @@ HANDOFF_CHECKS := scripts/check_handoff.sh scripts/check_handoff_layout.tcl scri
 # several corners gives the fast model the slow delays.
 define handoff_views
 HANDOFF_VIEWS_$(1) := $(5)/$(1).gds $(5)/$(1).lef $(5)/$(1).v $(5)/$(1)_power.v $(5)/$(1)_pins.txt \
-	$(foreach corner,$(HANDOFF_CORNERS),$(5)/$(1)_$(corner).spef $(5)/$(1)_$(corner).lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(5)/$(1)_$(mode).sdc) $(5)/$(1)_model.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),$(5)/$(1)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(5)/$(1)_$(mode).sdc) \
+	$(5)/$(1)_model.sdc $(foreach corner,$(HANDOFF_CORNERS),$(5)/$(1)_$(corner).lib)
 HANDOFF_RUN_$(1) := HANDOFF_DB=$(2) HANDOFF_OUT=$(5) HANDOFF_NAME=$(1)
 
 $(5)/$(1).gds: $(4)
 	mkdir -p $(5)
 	cp $$< $$@
 
-$(5)/$(1).lef $(5)/$(1).v $(5)/$(1)_power.v &: $(2) flow/tcl/handoff_layout.tcl
+$(eval $(call handoff_stamp,handoff_$(1)_layout,flow/tcl/handoff_layout.tcl $(HANDOFF_INPUTS) $(2)))
+$(5)/$(1).lef $(5)/$(1).v $(5)/$(1)_power.v &: $(FLOW_STAMPS)/handoff_$(1)_layout.stamp
 	mkdir -p $(5)
-	$$(HANDOFF_RUN_$(1)) $$(HANDOFF_OPENROAD) -log $(5)/layout.log flow/tcl/handoff_layout.tcl
+	$$(call flow-run,$$(HANDOFF_RUN_$(1)) $$(HANDOFF_OPENROAD) -log $(5)/layout.log flow/tcl/handoff_layout.tcl)
 
-$(5)/$(1)_pins.txt: $(2) scripts/pin_order.tcl
+$(eval $(call handoff_stamp,handoff_$(1)_pins,scripts/pin_order.tcl $(HANDOFF_INPUTS) $(2)))
+$(5)/$(1)_pins.txt: $(FLOW_STAMPS)/handoff_$(1)_pins.stamp
 	mkdir -p $(5)
-	PIN_ORDER_DB=$(2) PIN_ORDER_FILE=$$@ $$(HANDOFF_OPENROAD) -log $(5)/pins.log scripts/pin_order.tcl
+	$$(call flow-run,PIN_ORDER_DB=$(2) PIN_ORDER_FILE=$$@ $$(HANDOFF_OPENROAD) -log $(5)/pins.log scripts/pin_order.tcl)
 
-$(foreach corner,$(HANDOFF_CORNERS),$(5)/$(1)_$(corner).spef): $(5)/$(1)_%.spef: $(2) \
-		flow/tcl/handoff_parasitics.tcl flow/tcl/handoff_corners.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_stamp,handoff_$(1)_spef_$(corner), \
+	flow/tcl/handoff_parasitics.tcl $(HANDOFF_INPUTS) HANDOFF_CORNER=$(corner) $(2))))
+$(foreach corner,$(HANDOFF_CORNERS),$(5)/$(1)_$(corner).spef): $(5)/$(1)_%.spef: $(FLOW_STAMPS)/handoff_$(1)_spef_%.stamp
 	mkdir -p $(5)
-	$$(HANDOFF_RUN_$(1)) HANDOFF_CORNER=$$* $$(HANDOFF_OPENROAD) -log $(5)/parasitics_$$*.log \
-	  flow/tcl/handoff_parasitics.tcl
+	$$(call flow-run,$$(HANDOFF_RUN_$(1)) HANDOFF_CORNER=$$* $$(HANDOFF_OPENROAD) -log $(5)/parasitics_$$*.log \
+	  flow/tcl/handoff_parasitics.tcl)
 
-$(foreach mode,$(HANDOFF_MODES),$(5)/$(1)_$(mode).sdc): $(5)/$(1)_%.sdc: $(2) $(3) \
-		$(foreach corner,$(HANDOFF_CORNERS),$(5)/$(1)_$(corner).spef) flow/tcl/handoff_sdc.tcl \
-		$(HANDOFF_CORNER_SETUP) | flow-views
-	$$(HANDOFF_RUN_$(1)) HANDOFF_SDC=$(3) MER_MODE=$$* $$(HANDOFF_OPENROAD) -log $(5)/sdc_$$*.log \
-	  flow/tcl/handoff_sdc.tcl
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_stamp,handoff_$(1)_sdc_$(mode), \
+	flow/tcl/handoff_sdc.tcl $(HANDOFF_INPUTS) $(FLOW_VIEW_FILES) flow/sdc/mer.sdc $(3) MER_MODE=$(mode) $(2) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(5)/$(1)_$(corner).spef))))
+$(foreach mode,$(HANDOFF_MODES),$(5)/$(1)_$(mode).sdc): $(5)/$(1)_%.sdc: $(FLOW_STAMPS)/handoff_$(1)_sdc_%.stamp
+	$$(call flow-run,$$(HANDOFF_RUN_$(1)) HANDOFF_SDC=$(3) MER_MODE=$$* $$(HANDOFF_OPENROAD) -log $(5)/sdc_$$*.log \
+	  flow/tcl/handoff_sdc.tcl)
 
 # Drop the driving cells from the functional mode for the timing models
 $(5)/$(1)_model.sdc: $(5)/$(1)_func.sdc
@@ -50,9 +67,11 @@ $(5)/$(1)_model.sdc: $(5)/$(1)_func.sdc
 	! grep -q set_driving_cell $$@.part
 	mv $$@.part $$@
 
-$(foreach corner,$(HANDOFF_CORNERS),$(5)/$(1)_$(corner).lib): $(5)/$(1)_%.lib: $(2) $(5)/$(1)_model.sdc \
-		$(5)/$(1)_%.spef flow/tcl/views.tcl $(HANDOFF_CORNER_SETUP) | flow-views
-	$$(HANDOFF_RUN_$(1)) HANDOFF_CORNER=$$* $$(HANDOFF_OPENROAD) -log $(5)/views_$$*.log flow/tcl/views.tcl
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_stamp,handoff_$(1)_lib_$(corner), \
+	flow/tcl/views.tcl $(HANDOFF_INPUTS) $(FLOW_VIEW_FILES) HANDOFF_CORNER=$(corner) $(2) \
+	$(5)/$(1)_model.sdc $(5)/$(1)_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(5)/$(1)_$(corner).lib): $(5)/$(1)_%.lib: $(FLOW_STAMPS)/handoff_$(1)_lib_%.stamp
+	$$(call flow-run,$$(HANDOFF_RUN_$(1)) HANDOFF_CORNER=$$* $$(HANDOFF_OPENROAD) -log $(5)/views_$$*.log flow/tcl/views.tcl)
 
 # Check the views against the database
 $(5)/check.log: $$(HANDOFF_VIEWS_$(1)) $(HANDOFF_CHECKS)

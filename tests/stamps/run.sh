@@ -10,7 +10,9 @@ root=$(pwd -P)
 work=$root/build/stamps-test/${STAMPS_FLOW:+replaced-}$mutation
 copy=$work/repo
 stubs=$root/tests/stamps/bin
-stages="synth scan floorplan pdn taps global stitch place repair cts groute guides droute final gds views_slow views_fast"
+stages="synth scan floorplan pdn taps global stitch place repair cts groute guides droute final gds \
+handoff_mer_layout handoff_mer_pins handoff_mer_spef_ss handoff_mer_spef_tt handoff_mer_spef_ff \
+handoff_mer_sdc_func handoff_mer_sdc_shift handoff_mer_lib_ss handoff_mer_lib_tt handoff_mer_lib_ff"
 failures=0
 cases=0
 
@@ -62,7 +64,7 @@ run_flow() {
   : > "$log"
   if ! env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL STUB_LOG="$log" STUB_FAIL="${fail:-}" PATH="$stubs:$PATH" \
       PYTHON_EXE="${PYTHON_EXE:-python3}" make -C "$copy" --no-print-directory FLOW_ORFS_MAKE="$stubs/orfs" FLOW_THREADS=2 \
-      "$@" flow-gds flow-views-handoff >> "$work/make.log" 2>&1; then
+      "$@" flow-gds handoff-views-mer >> "$work/make.log" 2>&1; then
     echo failed >> "$log"
   fi
   ran=$(paste -sd ' ' "$log")
@@ -124,7 +126,7 @@ for pair in scan:scan_replace floorplan:floorplan pdn:pdn taps:taps global:place
 done
 change flow/tcl/views.tcl
 run_flow
-check "flow/tcl/views.tcl changed" "views_slow views_fast"
+check "flow/tcl/views.tcl changed" "handoff_mer_lib_ss handoff_mer_lib_tt handoff_mer_lib_ff"
 
 # Change a shared input
 change flow/tcl/setup.tcl
