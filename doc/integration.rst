@@ -10,10 +10,10 @@ from a flop. Ten SRAMs block met1 to met4 over their area, and met5 carries
 only the supply straps, which are the block's supply pins.
 
 The ports and registers are defined in ``doc/interface.rst`` and the
-behaviour in ``doc/plan.rst``.
-The block is not signed off yet. The views described here come from the
-final database of run 2 in ``runs/route-changed.rst``, which misses setup
-and still has router, DRC, LVS and antenna misses (``signoff/pending``).
+behaviour in ``doc/plan.rst``. The block is not signed off yet. The views
+described here come from the final database of run 2 in
+``runs/route-changed.rst``, which misses setup and still has router, DRC,
+LVS and antenna misses (``signoff/pending``).
 
 Hand-off views
 --------------
@@ -32,9 +32,9 @@ in the repository.
    * - ``mer.gds``
      - layout, top cell ``mer_top``
    * - ``mer.lef``
-     - abstract: the signal pins on their layers, the whole outline
-       obstructed on li1 and met1 to met4, the met5 supply straps as the
-       ``VDD`` and ``VSS`` pins
+     - abstract with the signal pins on their layers, the whole outline
+       obstructed on the wells, li1 and met1 to met4, and the met5 supply
+       straps as the ``VDD`` and ``VSS`` pins
    * - ``mer.v``, ``mer_power.v``
      - netlist without supply pins (fill and tap cells left out, for timing)
        and with them (every cell, for LVS)
@@ -48,7 +48,7 @@ in the repository.
      - timing models of ``mer_top`` at ss_100C_1v60, tt_025C_1v80 and
        ff_n40C_1v95, libraries ``mer_ss``, ``mer_tt`` and ``mer_ff``
    * - ``mer_pins.txt``
-     - pin order file: pin, edge, layer and position of every signal pin
+     - pin order file, with the edge, layer and position of every signal pin
 
 The parasitics are extracted by the hand-off rules themselves and are not
 copied from the sign-off output, so the views depend only on the database.
@@ -82,7 +82,8 @@ the GDS in KLayout. ``make handoff-check-fails`` shows every check failing on
 a copy of the views with a fault in each. On run 2 the check passed, and the
 hand-off netlist, SDC and SPEF gave a setup slack of -9.27 ns at ss and a
 hold slack of -0.025 ns at ff in ``func``, against the -9.30 and -0.03 ns of
-that run's sign-off.
+that run's sign-off. In ``shift``, whose constraints now hold every reset
+inactive, they gave a hold slack of 0.12 ns at ss.
 
 Outline and pins
 ----------------
@@ -176,10 +177,11 @@ reset, the host reads ``CORE_STATUS`` until it reads 0 before it uses the
 core registers.
 
 In ``shift``, ``test_mode`` bypasses the synchronizers, so each reset pin
-reaches its registers directly. The tester holds ``core_rst_n`` inactive, and
-``sample_rst_n`` is timed as a tester input. Run 2 misses removal by 0.25 ns
-at ss in ``shift`` on the path from ``sample_rst_n`` into its synchronizer
-(``signoff/pending``).
+reaches its registers directly. The tester must hold all three resets high
+for the whole of shift, because a reset would clear the chains, and the
+``shift`` constraints hold them at 1 by case analysis. The sign-off of run 2
+used earlier ``shift`` constraints, which timed ``sample_rst_n``, and missed
+removal by 0.25 ns at ss on that path (``signoff/pending``).
 
 Port budgets
 ------------
@@ -226,7 +228,7 @@ must not change before that clock edge.
      - clock of the chain
      - 4.9 ns (chains 0 to 8), 9 ns (chain 9)
      -
-   * - every port in ``shift``
+   * - every other port in ``shift``
      - 40 ns on every clock
      - 10 / 10 ns
      -
@@ -248,7 +250,7 @@ control, and its data stages load only when a valid word enters them, so
 The first stage sits within 300 µm of the ``cap_in_*`` pins at the south end
 of the west edge, and the second within 300 µm of the ``cap_out_*`` pins at
 the south end of the east edge. Between them the bus runs in the south
-corridor, from which a placement blockage keeps all other logic. The
+corridor, from which an exclusive region keeps all other logic. The
 neighbours must meet the following:
 
 - The front end sits by the south end of the west edge and drives
@@ -331,6 +333,9 @@ exists only in the netlist. ``make scan-shift`` on the final database of run
    * - ``scan_en``
      - tie to 0
      - 1, so that every scan flop loads from its chain neighbour
+   * - ``core_rst_n``, ``sample_rst_n``, ``fabric_rst_n``
+     - as in the reset section
+     - held at 1
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - ordinary flop inputs and outputs with the budgets above
      - driven and strobed by the tester 10 ns from its clock edge
@@ -393,5 +398,7 @@ with a 10% derate. The following figures rest on it and are estimates:
   and on 5 mW for each SRAM,
 - the IR drop of 0.52%, which rests on that power.
 
-No port path passes an SRAM, so the timing models' port arcs and the clock
-insertion delays do not depend on the SRAM view.
+No port path passes an SRAM (an OpenSTA search on the hand-off netlist of
+run 2 found no path from an input or to an output through an SRAM pin), so
+the timing models' port arcs and the clock insertion delays do not depend on
+the SRAM view.
