@@ -9,12 +9,14 @@ file mkdir $flow_build/groute
 
 # Route on met1 to met4
 # Met5 carries only the power grid. Met1 and met2 are derated more than met3
-# and met4, because pin access and the rails use them. Derating them by 0.45
-# and 0.35 left too little room in the lane channels, whose cells sit at
-# about 60% density, and overflowed seventeen times as much as 0.2.
+# and met4, because pin access and the rails use them. The derating is set so
+# that the global route's overflow lies where the detailed router leaves its
+# markers: on the 36% layout, 73% of the router's final markers lay within
+# 20 um of a gcell that overflowed at these values, and 2% at 0.25, 0.2, 0.1
+# and 0.1, which hid the grant unit's congestion.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 

@@ -8,18 +8,17 @@ file mkdir $flow_build/guides
 
 # Route again for the detailed router
 # The detailed router refuses guides that cross an overflowing cell
-# (DRT-0352). The global-route stage leaves about 200 overflows at the mouths
-# of the lane channels, and a route from scratch with these adjustments and
-# 30 congestion iterations leaves none. Layer assignment weighs each net's
-# wire resistance, which lifts long nets to met3 and met4. The route is not
+# (DRT-0352). The design is routed again from the start with 30 congestion
+# iterations at the global-route stage's own layer derating, so that the
+# guides see the capacity that the detailed router finds. The route is not
 # allowed congestion, so the stage stops if the router's layer totals keep
-# any overflow: a probe with heavier adjustments left 50,823 overflows and
-# not one guide marked congested, which the count below alone had passed.
+# any overflow. Layer assignment weighs each net's wire resistance, which
+# lifts long nets to met3 and met4.
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
 set congestion_report $flow_build/guides/congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report \
