@@ -19,8 +19,16 @@ set profile_height [expr {[$profile_master getHeight] / double($dbu)}]
 set margin_x 10.12
 set margin_y 10.88
 set halo 10.0
-set corridor 89.76
-set north_channel 87.04
+# Corridor and north channel
+# The corridor carries the capture bus end to end (129 wires) and the south
+# row's write wiring to its write gaps (76 wires at each gap). At 89.76 um it
+# held about 234 horizontal tracks at the global router's derating, and the
+# route overflowed at the gaps' mouths once the capture stages stood at the
+# corridor's ends. The north channel carries only the north row's write
+# wiring and, at its west end, the north pins' 131 wires, so it gives the
+# corridor ten rows.
+set corridor 116.96
+set north_channel 59.84
 set target_utilization 0.45
 
 # Row gaps

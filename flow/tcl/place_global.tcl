@@ -100,6 +100,74 @@ foreach row [$block getRows] {
 }
 puts "channels between SRAMs and the north channel: [llength $channels], held by [llength $keepouts] fixed decap cells"
 
+# Place the capture stages at the corridor's ends
+# The first register stage must sit within 300 um of the west pins and the
+# second within 300 um of the east pins. The placer pulled both to the
+# middle of the corridor, which left the stages' port wires up to 2 mm long,
+# and in a taller corridor its nearly empty region diverged (GPL-0305). The
+# stages are therefore placed here, eight flops to a row by bit, and held
+# while the placer runs.
+set core_left [$core_box xMin]
+set core_right [$core_box xMax]
+set core_bottom [$core_box yMin]
+set reach 300000
+set held {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  set bit 0
+  if {[regexp {^u_capture/stage1_data\[(\d+)\]} $name -> bit]} {
+    set x [expr {$core_left + 20000 + ($bit % 8) * 30000}]
+  } elseif {[regexp {^u_capture/cap_out_data\[(\d+)\]} $name -> bit]} {
+    set x [expr {$core_right - 40000 - ($bit % 8) * 30000}]
+  } elseif {[regexp {^u_capture/(stage1_valid|u_stage1_gate)} $name]} {
+    set x [expr {$core_left + $reach / 2}]
+    set bit 128
+  } elseif {[regexp {^u_capture/(cap_out_valid|u_stage2_gate)} $name]} {
+    set x [expr {$core_right - $reach / 2}]
+    set bit 128
+  } elseif {[string match u_capture/* $name]} {
+    error "capture cell $name has no place in the corridor"
+  } else {
+    continue
+  }
+  $inst setLocation $x [expr {$core_bottom + 2720 + ($bit / 8) * 5440}]
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+puts "capture stage cells placed at the corridor ends: [llength $held]"
+
+# Lift the corridor region while the placer runs
+# An exclusive region with no movable cell diverges at once (GPL-0304), so
+# the region is taken down and fixed decap cells hold the corridor instead.
+# Both come back after placement.
+set capture_group [$block findGroup capture_bus]
+set capture_region [$capture_group getRegion]
+set corridor [lindex [$capture_region getBoundaries] 0]
+set corridor_box [list [$corridor xMin] [$corridor yMin] [$corridor xMax] [$corridor yMax]]
+set capture_members [$capture_group getInsts]
+foreach inst $capture_members {
+  $capture_group removeInst $inst
+}
+odb::dbGroup_destroy $capture_group
+odb::dbRegion_destroy $capture_region
+
+set corridor_keepouts {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  lassign $corridor_box x0 y0 x1 y1
+  if {[$row_box yMin] < $y0 || [$row_box yMax] > $y1} {
+    continue
+  }
+  for {set x [$row_box xMin]} {$x + $keepout_width <= [$row_box xMax]} {incr x $keepout_width} {
+    set inst [odb::dbInst_create $block $keepout_master "corridor_keepout_[llength $corridor_keepouts]"]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    lappend corridor_keepouts $inst
+  }
+}
+puts "corridor held by [llength $corridor_keepouts] fixed decap cells"
+
 # Place without pins
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -126,33 +194,20 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 1 -min_distance_in_tr
 # routability pass diverged in the capture corridor (GPL-0307).
 global_placement -incremental -routability_driven -density 0.50 -bin_grid_count 256
 
-# Move the capture stages to the corridor's ends
-# The first register stage must sit within 300 um of the west pins and the
-# second within 300 um of the east pins. The placer pulled both to the
-# middle of the corridor, which left the stages' port wires up to 2 mm long.
-# Each flop keeps its height and takes one of eight columns by its bit, and
-# the legalizer then packs them.
-set core_left [$core_box xMin]
-set core_right [$core_box xMax]
-set reach 300000
-set moved 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {^u_capture/stage1_data\[(\d+)\]} $name -> bit]} {
-    set x [expr {$core_left + 20000 + ($bit % 8) * 30000}]
-  } elseif {[regexp {^u_capture/cap_out_data\[(\d+)\]} $name -> bit]} {
-    set x [expr {$core_right - 40000 - ($bit % 8) * 30000}]
-  } elseif {[regexp {^u_capture/(stage1_valid|u_stage1_gate)} $name]} {
-    set x [expr {$core_left + $reach / 2}]
-  } elseif {[regexp {^u_capture/(cap_out_valid|u_stage2_gate)} $name]} {
-    set x [expr {$core_right - $reach / 2}]
-  } else {
-    continue
-  }
-  $inst setLocation $x [lindex [$inst getLocation] 1]
-  incr moved
+# Release the capture stages to the legalizer
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
-puts "capture stage cells moved to the corridor ends: $moved"
+foreach inst $corridor_keepouts {
+  odb::dbInst_destroy $inst
+}
+set capture_region [odb::dbRegion_create $block capture_corridor]
+$capture_region setRegionType EXCLUSIVE
+odb::dbBox_create $capture_region {*}$corridor_box
+set capture_group [odb::dbGroup_create $capture_region capture_bus]
+foreach inst $capture_members {
+  $capture_group addInst $inst
+}
 
 # Free the channels
 foreach inst $keepouts {
