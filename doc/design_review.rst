@@ -266,3 +266,185 @@ passing with every report word equal to the model's.
        walk, untrained state.
      - ``restart``
      - passed
+
+Corrections after the first full pass
+-------------------------------------
+
+The first full pass from RTL to GDS (runs/route-changed.rst) showed that the
+cell area, not the macro stack, sets the outline, and that the three-row
+stack starves the lanes at 45%. Cases CR-1 to CR-5 come from a reading of the
+corrected floorplan and clock plan against the budgets and that pass's
+records. Cases P-1 to P-12 come from a reading of the first full pass itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - CR-1
+     - Lane channels sized at 45% over the whole core width, but bounded by
+       the rows over only 2,230 µm, so a lane fills about 59% of its channel
+       while the whole core starts at 42.6%.
+     - serious
+     - Outline sized at 45% over the whole free core. Two macro rows and a
+       central band replace the three-row stack, so no thin lane channel
+       remains.
+     - floorplan stage log (outline derivation), ``flow-check`` utilization
+       line on the floorplan database
+     - open
+   * - CR-2
+     - At 45% the three-row stack leaves each lane channel about 280 met3 and
+       560 met1 horizontal tracks, and the frozen RTL overflowed 1,746 times
+       there.
+     - serious
+     - Two rows of four state SRAMs and a band about 800 µm tall for both
+       lanes. Congestion is judged on a global route whose capacity agrees
+       with the detailed router.
+     - global route of the two-row floorplan, congestion map against the
+       router's marker map (runs/floorplan-rows.rst)
+     - open
+   * - CR-3
+     - The grant unit holds most router markers, on nets of wide decodes that
+       run 50 to 100 µm from a few drivers.
+     - serious
+     - Grant unit beside the profile SRAMs at the band's west end. Map range
+       decoding and one-hot reads restructured so that each group of about
+       ten loads has its own driver.
+     - marker map of the grant unit before and after (runs/grant-decode.rst)
+     - open
+   * - CR-4
+     - The core tree's insertion delay spread from 4.0 to 5.1 ns at ss,
+       from unequal subtree loads (about 7,800 sinks west, 5,200 east) and
+       leaf drivers of 19 to 23 leaves.
+     - serious
+     - Tree balanced by load, each leaf driver's load limited, SRAM clock
+       pins in the cluster of their capture flops. Skew targets stated in
+       the plan and measured by a project script.
+     - clock tree stage report and ``clock-skew`` (runs/clock-tree.rst)
+     - open
+   * - CR-5
+     - A die goal at the derivation's exact figure fails when a timing fix
+       adds a row of cells.
+     - minor
+     - The goal holds the 45% outline for up to about 993,000 µm² of
+       cells, and the floorplan stage sizes the die for the netlist that it
+       reads.
+     - sign-off goal on ``die_area_um2``
+     - open
+
+First full pass
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P-1
+     - The outline was sized at 36%, below the specified 45%, on a three-row
+       stack that leaves each lane channel about 190 µm at 45%.
+     - serious
+     - Outline sized at 45% of the free core for the netlist that the
+       floorplan stage reads, two macro rows and a central band, row gaps
+       sized for the wires that cross them.
+     - floorplan stage log, ``flow-check`` (runs/floorplan-rows.rst)
+     - open
+   * - P-2
+     - The guides stage routed again at lower layer derating than the
+       global-route stage, so the detailed router met congestion that the
+       global route had not shown: 2% of its final markers lay near an
+       overflowing gcell.
+     - serious
+     - Both stages route at one derating (0.45, 0.35, 0.1, 0.1), at which
+       73% of those markers lie near an overflowing gcell. Overflow is
+       removed at its cause.
+     - ``scripts/route_maps.py`` on one database (runs/floorplan-rows.rst)
+     - open
+   * - P-3
+     - A padding probe on the grant unit used ``set_placement_padding``,
+       which the global placer ignores.
+     - minor
+     - The grant unit's congestion is met by the structure of its decodes
+       (CR-3) and by the floorplan. Global padding (``-pad_left``,
+       ``-pad_right``) diverged at the band's density (GPL-0305).
+     - runs/floorplan-rows.rst, runs/grant-decode.rst
+     - open
+   * - P-4
+     - The antenna round rerouted 1,305 nets and left long detours, slew
+       and capacitance misses and 205 antenna nets on long met3 wires at the
+       capture flops.
+     - serious
+     - The capture stages are held within 300 µm of their pins, so their
+       port wires stay short. Diodes are placed at the global route.
+     - ``flow-check`` capture reach, sign-off antenna check
+     - open
+   * - P-5
+     - Detailed routing was stopped at 7 to 10 iterations while the marker
+       count still fell.
+     - serious
+     - Detailed routing starts only from an overflow-free global route at
+       the router's capacity, and runs until no marker is left.
+     - detailed-route stage log
+     - open
+   * - P-6
+     - The core tree's insertion delay spread over about 1.07 ns at ss.
+     - serious
+     - See CR-4.
+     - runs/clock-tree.rst
+     - open
+   * - P-7
+     - Setup was -0.68 ns at the global route after repair and -9.30 ns
+       extracted.
+     - serious
+     - Setup closed with margin before detailed routing, at or above zero
+       extracted, in both modes.
+     - sign-off slack check
+     - open
+   * - P-8
+     - Hold -0.03 ns at ff; removal -0.25 ns at ss in ``shift`` from
+       ``sample_rst_n``, which was timed while ``core_rst_n`` was held by
+       case analysis, with no stated reason.
+     - serious
+     - The tester holds every reset inactive during shift, as the plan now
+       states, and the constraints hold all three by case analysis.
+     - sign-off slack check in ``shift``
+     - open
+   * - P-9
+     - Slew and capacitance misses, and SRAM ``dout1`` pins driving long
+       channel wires at ff.
+     - serious
+     - Read data faces the band, beside the logic that captures it.
+     - sign-off electrical check
+     - open
+   * - P-10
+     - Lane 1 kept about 490 registers behind unread outputs, and smaller
+       cones sat behind unread bits in most units.
+     - serious
+     - Unread logic removed, and ``make unread-outputs`` in CI fails on any
+       cell that reaches no read output.
+     - ``unread-outputs`` (runs/unread-logic.rst), bench, coverage, mutants
+     - passed
+   * - P-11
+     - The recorded layout came from a resumed detailed-route stage.
+     - serious
+     - Figures that close the design come from one ``make signoff`` from a
+       clean checkout.
+     - the closing sign-off run
+     - open
+   * - P-12
+     - Flow stages depended on file dates, so a new checkout over a kept
+       build folder redid every stage or reused a stale one.
+     - minor
+     - Each stage depends on a stamp of its inputs' content.
+     - ``stamps-test`` (runs/stamps.rst)
+     - passed
