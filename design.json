@@ -9,6 +9,7 @@
     "rtl/mer_cordic_vector.sv",
     "rtl/mer_es_rom.sv",
     "rtl/mer_grant_profile.sv",
+    "rtl/mer_grant_slice.sv",
     "rtl/mer_ingress.sv",
     "rtl/mer_lane.sv",
     "rtl/mer_lane_compress.sv",

@@ -699,6 +699,14 @@ written in the cycle of a swap. A grant for the frame after next therefore
 waits at the head until the next frame starts, and a long stall of the ingress
 can never mix two frames' grants in one map.
 
+Both maps are built as 16 slices of 16 minislots (``u_grant.gen_slice[i]``).
+A grant leaves the FIFO in one cycle and is ORed into the map in the next.
+In between, each slice registers its own copy of the grant's span, reduced to
+its 16 minislots, and of the write and clear enables, and the decode stage's
+lookup registers its own copy of the minislot in each slice. Every decode of
+the map then starts from flops next to the slice that it drives, and the
+slices stay separate modules so that synthesis cannot merge the copies.
+
 The window selects 2048 subcarrier indices from ``WINDOW_START`` (a multiple of
 16). A beat's offset is its index minus ``WINDOW_START``, and it is in the
 window when the index is at least ``WINDOW_START`` and the offset is below

@@ -60,40 +60,6 @@ module mer_grant_profile
     WALK  = 2'd2
   } phase_t;
 
-  // i >= value for every i of 0..255, built one select bit at a time
-  function automatic logic [255:0] at_least(input logic [7:0] value);
-    logic [255:0] level;
-    logic [255:0] wider;
-    level    = '0;
-    level[0] = 1'b1;
-    for (int k = 1; k <= 8; k++) begin
-      wider = '0;
-      for (int i = 0; i < (1 << k); i++) begin
-        if ((i >> (k - 1)) != 0) begin
-          wider[i] = level[i & ((1 << (k - 1)) - 1)] | ~value[k-1];
-        end else begin
-          wider[i] = level[i & ((1 << (k - 1)) - 1)] & ~value[k-1];
-        end
-      end
-      level = wider;
-    end
-    return level;
-  endfunction
-
-  // map bit at a minislot given as two one-hot nibbles
-  function automatic logic pick(input logic [255:0] map, input logic [15:0] high, input logic [15:0] low);
-    logic [15:0] group;
-    for (int j = 0; j < 16; j++) begin
-      group[j] = |(map[16*j +: 16] & low);
-    end
-    return |(group & high);
-  endfunction
-
-  // one-hot form of a nibble
-  function automatic logic [15:0] one_hot(input logic [3:0] value);
-    return 16'(1) << value;
-  endfunction
-
   // restart and clearing walk
   phase_t     state;
   phase_t     state_next;
@@ -113,8 +79,6 @@ module mer_grant_profile
   logic [10:0] decode_offset;
   logic        decode_window;
   logic [7:0]  decode_minislot;
-  logic [15:0] decode_high;
-  logic [15:0] decode_low;
   logic        decode_ms_first;
   logic        decode_ms_last;
   logic        decode_sym_start;
@@ -159,17 +123,17 @@ module mer_grant_profile
   logic fifo_stop_q;
   logic keep_lookup;
 
-  // maps
-  logic [1:0][255:0] map_granted;
-  logic [1:0][255:0] map_probe;
-  logic              active_copy;
-  logic              active_copy_next;
-  logic              clear_pending;
-  logic              clear_copy;
-  logic              cur_parity;
-  logic [255:0]      range_from;
-  logic [255:0]      range_to;
-  logic [255:0]      range_set;
+  // maps, in 16 slices of 16 minislots
+  localparam int SLICES = 16;
+
+  logic [SLICES-1:0][1:0] slice_granted;
+  logic [SLICES-1:0][1:0] slice_probe;
+  logic [1:0]             map_clear_next;
+  logic                   active_copy;
+  logic                   active_copy_next;
+  logic                   clear_pending;
+  logic                   clear_copy;
+  logic                   cur_parity;
 
   // map write stage
   logic              write_valid;
@@ -381,14 +345,12 @@ module mer_grant_profile
   end
 
   // lookup for the next candidate
-  // The decode stage reads both copies straight from its own flops, and the
-  // copy is chosen last, because the swap of this cycle comes from issue.
-  // Grants reach the map a cycle after they leave the FIFO, so the grant in
-  // the write stage is added here and to a waiting candidate.
+  // The decode stage reads both copies, each slice from its own copy of the
+  // minislot, and the copy is chosen last, because the swap of this cycle
+  // comes from issue. Grants reach the map a cycle after they leave the FIFO,
+  // so the grant in the write stage is added here and to a waiting candidate.
   assign active_copy_next = active_copy ^ swap;
   assign decode_addr      = decode_offset[10:1];
-  assign decode_high      = one_hot(decode_minislot[7:4]);
-  assign decode_low       = one_hot(decode_minislot[3:0]);
 
   assign decode_copy    = active_copy_next ^ decode_frame_start;
   assign decode_cleared = walking | (swap & (decode_copy == active_copy))
@@ -398,10 +360,21 @@ module mer_grant_profile
 
   for (genvar c = 0; c < 2; c++) begin : gen_lookup
     logic written;
+    logic map_granted_read;
+    logic map_probe_read;
+
+    always_comb begin
+      map_granted_read = 1'b0;
+      map_probe_read   = 1'b0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        map_granted_read = map_granted_read | slice_granted[slice][c];
+        map_probe_read   = map_probe_read | slice_probe[slice][c];
+      end
+    end
 
     assign written           = decode_written & (write_copy == 1'(c));
-    assign decode_granted[c] = pick(map_granted[c], decode_high, decode_low) | written;
-    assign decode_probe[c]   = pick(map_probe[c], decode_high, decode_low) | (written & write_probe);
+    assign decode_granted[c] = map_granted_read | written;
+    assign decode_probe[c]   = map_probe_read | (written & write_probe);
   end
 
   // add a grant written into the copy that a waiting candidate reads
@@ -569,8 +542,8 @@ module mer_grant_profile
 
   // minislot maps
   // mark minislots first .. end-1, those past 255 fall off the map
-  // Register the popped grant and write it in the next cycle, so the range
-  // decode starts from flops. Lookups add the registered grant until then.
+  // The popped grant is written in the next cycle, from the slices' own
+  // registers. Lookups add the registered grant until then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
@@ -586,10 +559,6 @@ module mer_grant_profile
     write_probe <= gnt_probe;
   end
 
-  assign range_from = at_least(write_first);
-  assign range_to   = write_end[8] ? '1 : ~at_least(write_end[7:0]);
-  assign range_set  = range_from & range_to;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_copy <= 1'b0;
@@ -604,9 +573,9 @@ module mer_grant_profile
   end
 
   // Clear the copy that stops being active in the cycle after the swap, so
-  // the clear of 512 flops starts from a flop. Lookups of that copy read as
-  // cleared until then. No grant leaves the FIFO in a swap cycle, so a copy
-  // is never cleared and written at once.
+  // the clear of 512 flops starts from the slices' flops. Lookups of that
+  // copy read as cleared until then. No grant leaves the FIFO in a swap
+  // cycle, so a copy is never cleared and written at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_pending <= 1'b0;
@@ -619,22 +588,28 @@ module mer_grant_profile
     clear_copy <= active_copy;
   end
 
-  for (genvar c = 0; c < 2; c++) begin : gen_map
-    logic copy_clear;
-    logic copy_write;
+  // Each slice registers its own copy of the grant window and of the clear
+  // and write enables, a cycle ahead of the write. A copy is cleared in the
+  // walk and in the cycle after the swap that ends its frame.
+  for (genvar c = 0; c < 2; c++) begin : gen_clear
+    assign map_clear_next[c] = (state_next == WALK) | (swap & (active_copy == 1'(c)));
+  end
 
-    assign copy_clear = walking | (clear_pending & (clear_copy == 1'(c)));
-    assign copy_write = write_valid & (write_copy == 1'(c));
-
-    always_ff @(posedge clk) begin
-      if (copy_clear) begin
-        map_granted[c] <= '0;
-        map_probe[c]   <= '0;
-      end else if (copy_write) begin
-        map_granted[c] <= map_granted[c] | range_set;
-        map_probe[c]   <= map_probe[c] | (range_set & {256{write_probe}});
-      end
-    end
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+    mer_grant_slice #(.SLICE(slice)) u_slice (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .set_write       (gnt_write),
+      .set_copy        (~active_copy),
+      .set_probe       (gnt_probe),
+      .set_first       (gnt_first),
+      .set_end         (gnt_end),
+      .set_clear       (map_clear_next),
+      .lookup_load     (decode_load),
+      .lookup_minislot (head_minislot),
+      .lookup_granted  (slice_granted[slice]),
+      .lookup_probe    (slice_probe[slice])
+    );
   end
 
   // symbol count and report marking

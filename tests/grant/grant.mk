@@ -4,7 +4,7 @@ GRANT_BUILD   := build/grant
 GRANT_THREADS ?= 3
 GRANT_SRAM    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v
 GRANT_SOURCES := tests/grant/grant.vlt rtl/mer_pkg.sv rtl/mer_ingress.sv rtl/mer_sram_profile.sv \
-                 rtl/mer_grant_profile.sv $(GRANT_SRAM) tests/grant/grant_tb.sv
+                 rtl/mer_grant_profile.sv rtl/mer_grant_slice.sv $(GRANT_SRAM) tests/grant/grant_tb.sv
 
 .PHONY: grant-test
 

@@ -20,7 +20,7 @@ close $stub
 # Read the unit sources
 puts "grant synth: reading sources, LANES=$lanes"
 read_slang --top mer_grant_profile -G LANES=$lanes $out/sram_blackbox.sv \
-  rtl/mer_pkg.sv rtl/mer_sram_profile.sv rtl/mer_grant_profile.sv
+  rtl/mer_pkg.sv rtl/mer_sram_profile.sv rtl/mer_grant_profile.sv rtl/mer_grant_slice.sv
 hierarchy -top mer_grant_profile
 
 # Map to sky130hd
