@@ -363,7 +363,38 @@ def run_grants():
     analyzer = Analyzer()
     regs = setup_registers(config_word(msize=1, wshift=3, report_every=2), sid, window, profile)
     words = play(analyzer, regs, traffic)
-    return [write_segment("grants", 0, regs, traffic, analyzer, words)]
+    results = [write_segment("grants", 0, regs, traffic, analyzer, words)]
+
+    # Map sweep: all 256 minislots of a window in one-symbol frames. The first
+    # two frames grant alternate runs of four minislots, so that each minislot
+    # lies in the lowest or highest grant of a frame, or in a gap between
+    # grants, in one of them. The third crosses the 16-minislot slices of the
+    # map with grants of 16.
+    window = 0x100
+    profile = mixed_profile(rng, 2048)
+    channel = Channel(rng, gain=0.7, phase_deg=-25.0, delay=0.0003, mer_db=38.0)
+    traffic = Traffic(rng, channel, profile, window=window, msize=0, sid=sid)
+    indices = [window + 2 * k for k in range(1024)]
+    plans = [
+        [(first, 4, int(first < 128)) for first in range(0, 256, 8)],
+        [(first, 4, 0) for first in range(4, 256, 8)],
+        [(first, 16, 0) for first in range(8, 256, 32)],
+    ]
+
+    for first, count, probe in plans[0]:
+        traffic.grant(first, count, frame=0, probe=probe, at=0)
+    lead_in(traffic, indices[:LEAD_IN_BEATS])
+    for frame, plan in enumerate(plans):
+        traffic.symbol(indices, frame_start=True, burst_start=frame == 0, burst_end=frame == len(plans) - 1)
+        if frame + 1 < len(plans):
+            start = traffic.frame_starts[-1]
+            for first, count, probe in plans[frame + 1]:
+                traffic.grant(first, count, frame=frame + 1, probe=probe, at=start + 2)
+
+    regs = setup_registers(config_word(wshift=3, report_every=1), sid, window, profile)
+    words = play(analyzer, regs, traffic)
+    results.append(write_segment("grants", 1, regs, traffic, analyzer, words))
+    return results
 
 
 def simple_traffic(rng, profile, sid, symbols, frame_length=4, probe=1, size=None, offset=0.0005):
