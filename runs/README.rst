@@ -121,6 +121,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not run
      - not run
      - 0.878
+   * - `grant-decode <grant-decode.rst>`_
+     - router markers of run 2 mapped in the grant unit; map in 16 slices with their own decode registers, synthesis and placement
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - 0.886
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.
