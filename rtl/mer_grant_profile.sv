@@ -155,6 +155,7 @@ module mer_grant_profile
   logic             gnt_head_valid;
   logic             gnt_sid_ok;
   logic [7:0]       gnt_first;
+  logic [3:0][8:0]  gnt_ends;
   logic [8:0]       gnt_end;
   logic             gnt_probe;
 
@@ -498,11 +499,17 @@ module mer_grant_profile
 
   // grant FIFO
   assign gnt_push       = gnt_valid & gnt_ready;
+  // Form the end of every entry ahead of the read select, so that the sum is
+  // ready when the head's end reaches the registers of all 16 map slices.
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_end
+    assign gnt_ends[entry] = {1'b0, gnt_mem[entry][21:14]} + {3'b000, gnt_mem[entry][27:22]} + 9'd1;
+  end
+
   assign gnt_head       = gnt_mem[gnt_rd_ptr];
   assign gnt_head_valid = (gnt_count != 3'd0);
   assign gnt_sid_ok     = (gnt_head[13:0] == cfg_sid);
   assign gnt_first      = gnt_head[21:14];
-  assign gnt_end        = {1'b0, gnt_first} + {3'b000, gnt_head[27:22]} + 9'd1;
+  assign gnt_end        = gnt_ends[gnt_rd_ptr];
   assign gnt_probe      = gnt_head[28];
 
   // drop other SIDs, write the spare map, hold grants of the current frame

@@ -19,9 +19,13 @@ close $stub
 
 # Read the unit sources
 puts "grant synth: reading sources, LANES=$lanes"
-read_slang --top mer_grant_profile -G LANES=$lanes $out/sram_blackbox.sv \
+read_slang --keep-hierarchy --top mer_grant_profile -G LANES=$lanes $out/sram_blackbox.sv \
   rtl/mer_pkg.sv rtl/mer_sram_profile.sv rtl/mer_grant_profile.sv rtl/mer_grant_slice.sv
 hierarchy -top mer_grant_profile
+
+# Keep the map slices apart until mapping is done, as the flow keeps every
+# module, so that their copies of the decode registers are not merged.
+setattr -mod -set keep_hierarchy 1 mer_grant_slice*
 
 # Map to sky130hd
 puts "grant synth: generic synthesis"
@@ -37,6 +41,8 @@ dfflibmap -liberty $liberty
 set delay [expr {[info exists ::env(GRANT_ABC_DELAY)] ? $::env(GRANT_ABC_DELAY) : 4500}]
 abc -liberty $liberty -script "+strash;dch,-f;map,-D,$delay;topo;upsize,-D,$delay;dnsize,-D,$delay;stime,-p"
 opt_clean -purge
+setattr -mod -unset keep_hierarchy *
+flatten
 setundef -zero
 hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 
