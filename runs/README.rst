@@ -129,6 +129,22 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not run
      - not routed
      - 0.886
+   * - `floorplan-rows <floorplan-rows.rst>`_
+     - 45% two-row floorplan, six builds to the global route; derating checked against run 2's markers
+     - -0.14 after the clock tree, -0.63 at the global route after repair (build fp6)
+     - -74.96 (build fp6, global route after repair)
+     - +0.06 (build fp6, global route after repair)
+     - 7,698 at 0.45 derating after repair (build fp6); 197 placed
+     - not routed
+     - 0.978 (build fp6, after placement, taps excluded)
+   * - `stamps <stamps.rst>`_
+     - flow stages on content stamps, stand-in test and the real flow's first stages
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.
