@@ -1,4 +1,4 @@
-include = ["signoff/mer.limits.toml", "signoff/mer.sources.toml"]
+include = ["signoff/mer.limits.toml", "signoff/mer.sources.toml", "signoff/mer.$variant.toml"]
 name = "mer-$variant"
 design = "design.json"
 patience = 4
@@ -8,18 +8,6 @@ variant = "base"
 
 [files]
 synth = "build/flow/synth/mer_synth.v"
-odb = "build/flow/final/mer.odb"
-gds = "build/flow/final/mer.gds"
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/mer.sdc"]
-vars = { MER_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/mer.sdc"]
-vars = { MER_MODE = "shift" }
 
 # SRAM abstracts
 # The flow's run-time copies of the LEF give every input pin an antenna gate
