@@ -9,6 +9,7 @@ THREADS ?= 8
 
 include model/model.mk
 include flow/flow.mk
+include eco/eco.mk
 -include tests/lane/lane.mk
 -include tests/phase/phase.mk
 -include tests/grant/grant.mk

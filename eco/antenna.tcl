@@ -1,0 +1,111 @@
+# ECO antenna repair
+
+source eco/setup.tcl
+read_db $eco_build/route/route.odb
+set_routing_layers -signal met1-met4 -clock met3-met4
+set block [ord::get_db_block]
+file mkdir $eco_build/antenna
+set rounds $::env(ECO_ANTENNA_ROUNDS)
+set route_iterations $::env(ECO_ANTENNA_ITERATIONS)
+
+proc diode_names {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match ANTENNA_* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort $names]
+}
+
+# Repair and route again, round by round
+# Rerouted long nets can break the antenna rules again, so each round checks
+# the wires that the last route left.
+check_antennas -report_file $eco_build/antenna/antennas_0.rpt
+for {set round 1} {$round <= $rounds} {incr round} {
+  puts "antenna round $round"
+  set diodes_before [diode_names $block]
+
+  # Lock every placed cell
+  # Only the new diodes may move in the repair's own legalization.
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  global_route -start_incremental
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} inserted]} {
+    puts "antenna repair stopped: $inserted"
+    set inserted 1
+  }
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  if {!$inserted} {
+    global_route -end_incremental -allow_congestion
+    puts "antenna round $round: no diode inserted"
+    break
+  }
+
+  # Remove the diodes that the placement check names
+  # The repair leaves a diode on an occupied site when its legalization
+  # finds no room. Such a diode is removed, and its net is left to the next
+  # round.
+  set placement_report $eco_build/antenna/placement_$round.json
+  file delete $placement_report
+  if {[catch {check_placement -verbose -report_file_name $placement_report}]} {
+    set report [open $placement_report]
+    set text [read $report]
+    close $report
+    set failed {}
+    foreach {match sources} [regexp -all -inline {"sources": \[(.*?)\}\s*\]} $text] {
+      foreach {match name} [regexp -all -inline {"name": "([^"]+)"} $sources] {
+        if {[string match ANTENNA_* $name] && [lsearch -sorted $diodes_before $name] < 0} {
+          lappend failed $name
+        }
+      }
+    }
+    if {[llength $failed] == 0} {
+      error "placement check failed, and $placement_report names no new diode"
+    }
+    foreach name [lsort -unique $failed] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+          $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+      }
+    }
+    puts "antenna round $round: [llength [lsort -unique $failed]] diodes without room removed"
+    check_placement
+  }
+
+  # Route the nets with a new diode again
+  set added 0
+  set rerouted 0
+  foreach inst [$block getInsts] {
+    if {![string match ANTENNA_* [$inst getName]] || [lsearch -sorted $diodes_before [$inst getName]] >= 0} {
+      continue
+    }
+    incr added
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  puts "antenna round $round: $added diodes added, $rerouted nets to route again"
+  global_route -end_incremental -allow_congestion
+  detailed_route -droute_end_iter $route_iterations -drc_report_iter_step 1 -verbose 1 \
+    -output_drc $eco_build/antenna/drc_$round.rpt
+  check_antennas -report_file $eco_build/antenna/antennas_$round.rpt
+}
+global_connect
+
+save_eco_stage antenna
