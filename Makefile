@@ -39,8 +39,9 @@ signoff-sources: build/flow/final/mer.odb
 
 # Whole sign-off
 # Builds the layout from the sources to GDS, then runs the sign-off command
-# and the project's own scripts. Every part runs even after a failure, and
-# the target fails if any part failed.
+# and the project's own scripts, then builds the ECO database from the base
+# and signs off its variant. Every part runs even after a failure, and the
+# target fails if any part failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) flow-all flow-views-handoff
@@ -48,6 +49,9 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/mer || status=1; \
 	for target in scan-shift four-state utilization; do \
+	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	for target in eco eco-signoff hold-share eco-macros eco-sdc; do \
 	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status
