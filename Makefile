@@ -10,6 +10,7 @@ THREADS ?= 8
 include model/model.mk
 include flow/flow.mk
 include flow/handoff.mk
+include eco/eco.mk
 -include tests/lane/lane.mk
 -include tests/phase/phase.mk
 -include tests/grant/grant.mk
@@ -57,8 +58,9 @@ signoff-sources: build/flow/final/mer.odb
 
 # Whole sign-off
 # Builds the layout from the sources to GDS, then runs the sign-off command
-# and the project's own scripts. Every part runs even after a failure, and
-# the target fails if any part failed.
+# and the project's own scripts, then builds the ECO database from the base
+# and signs off its variant. Every part runs even after a failure, and the
+# target fails if any part failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) flow-all handoff-views-mer
@@ -66,6 +68,9 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/mer || status=1; \
 	for target in scan-shift four-state utilization handoff-check-mer; do \
+	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	for target in eco eco-signoff hold-share eco-macros eco-sdc; do \
 	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status
