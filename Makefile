@@ -46,10 +46,50 @@ signoff:
 	$(MAKE) signoff-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/mer || status=1; \
-	for target in scan-shift four-state utilization; do \
+	for target in scan-shift four-state utilization clock-skew; do \
 	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Clock skew and insertion delay
+# The targets come from the specification. The extracted SPEF of the
+# sign-off run is read where there is one for the corner, and wires are
+# estimated from placement where there is not.
+CLOCK_SKEW_BUILD := build/clock_skew
+CLOCK_SKEW_DB ?= $(FLOW_BUILD)/final/mer.odb
+CLOCK_SKEW_SPEF ?= build/signoff/mer/parasitics
+CLOCK_SKEW_CORNERS := ss_100C_1v60 tt_025C_1v80
+CLOCK_SKEW_BAD_DB := $(CLOCK_SKEW_BUILD)/bad/late_flop.odb
+
+# $(call clock_skew_check,DATABASE,SPEF_DIR,LOG_DIR)
+define clock_skew_check
+mkdir -p $(3); status=0; \
+for corner in $(CLOCK_SKEW_CORNERS); do \
+  spef=$(2)/$$corner.spef; [ -f "$$spef" ] || spef=; \
+  MER_SKEW_DB=$(1) MER_SKEW_CORNER=$$corner MER_SKEW_SPEF=$$spef \
+    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/clock_skew.tcl > $(3)/$$corner.log 2>&1 || status=1; \
+  grep -E '^(clock_skew|ok|FAIL|info|Error)' $(3)/$$corner.log; \
+  grep -q '^clock_skew: 0 failures' $(3)/$$corner.log || status=1; \
+done; exit $$status
+endef
+
+.PHONY: clock-skew clock-skew-fails
+clock-skew: $(CLOCK_SKEW_DB)
+	$(call clock_skew_check,$(CLOCK_SKEW_DB),$(CLOCK_SKEW_SPEF),$(CLOCK_SKEW_BUILD)/run)
+
+# Show that the check fails on a flop clocked four delay cells late
+# Only the core_clk skew may fail, at both corners, so a failure of the
+# tools does not pass for the expected one.
+clock-skew-fails: $(CLOCK_SKEW_DB)
+	MER_SKEW_DB=$(CLOCK_SKEW_DB) MER_BAD_DB=$(CLOCK_SKEW_BAD_DB) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/make_bad_clock_skew.tcl
+	if ($(call clock_skew_check,$(CLOCK_SKEW_BAD_DB),$(CLOCK_SKEW_BUILD)/bad,$(CLOCK_SKEW_BUILD)/bad_run)); then \
+	  echo "clock_skew passed a flop clocked four delay cells late"; exit 1; \
+	fi
+	test "$$(cat $(CLOCK_SKEW_BUILD)/bad_run/*.log | grep -c '^FAIL core_clk skew')" -eq 2
+	test "$$(cat $(CLOCK_SKEW_BUILD)/bad_run/*.log | grep -c '^FAIL')" -eq 2
+	test "$$(cat $(CLOCK_SKEW_BUILD)/bad_run/*.log | grep -c '^ok   .*_clk skew')" -eq 4
+	echo "clock_skew failed on a flop clocked four delay cells late, as it must"
 
 # Routed layout picture, from the final GDS
 .PHONY: routed-picture

@@ -962,19 +962,54 @@ Clock tree
 ----------
 
 Each clock gets one tree from its port, built after placement repair. The
-core tree is a buffered H-tree of ``clkbuf_16`` cells with sinks clustered
-about 11 to a leaf buffer. The SRAMs' ``clk0`` and ``clk1`` pins are taken
-off the clock net while the tree is built and are then connected to the
-nearest leaf of the register tree. Left to itself, the tree builder gives the
-20 SRAM pins a macro tree of their own, whose latency differed from the
-registers' by up to 1.5 ns. Two ``clk0`` pins of the north row lie next to
-the north channel, where no register sits, so they are about 410 µm from
-their leaf driver. The others are 20 to 85 µm from it.
+core tree is balanced by load, not by distance: each branch splits its sinks
+into parts of equal load, each leaf buffer drives a limited load, and the
+clock pins of every SRAM are sinks in the cluster of the flops that capture
+its read data, from the start of the tree.
 
 After the tree, the constraints are read again, so that the port delays count
 from the mean arrival at the registers. Setup is then repaired at the slow
 corner and hold at both corners with 50 ps to spare, because the ECO raises
 the hold uncertainty from 40 to 60 ps.
+
+Skew targets
+~~~~~~~~~~~~
+
+Skew is the spread of the late rising arrival over every register and SRAM
+clock pin of a clock, at one corner, with the constraints' derates. It is
+measured on the final database by ``scripts/clock_skew.tcl`` (``make
+clock-skew``, part of ``make signoff``), with the extracted SPEF of the
+sign-off run where there is one.
+
+Each target is the smaller of two bounds, and it holds at ss_100C_1v60 and
+tt_025C_1v80 alike:
+
+#. Sign-off holds every register on a port path within 0.5 ns of the mean
+   arrival of its clock. A spread of at most 0.5 ns meets that whichever
+   registers are on port paths.
+#. Setup loses the skew on a path whose capture register is clocked early.
+   The block gives skew as much as the setup uncertainty of the clock, 3%
+   of its period: 0.37 ns on ``core_clk``, 0.29 ns on ``sample_clk`` and
+   0.60 ns on ``fabric_clk``.
+
+Hold sets no global figure. A register that feeds another directly (scan
+shift, synchronizers) has about 0.22 ns of clock-to-output at ff, of which
+the hold uncertainty after the ECO and the repair margin take 0.11 ns, so
+registers that share a leaf or a branch close to it must stay within about
+0.1 ns of each other at ff. Hold repair covers the few paths between
+distant branches, within the limit on hold buffers.
+
+.. list-table:: Clock skew targets
+   :header-rows: 1
+
+   * - Clock
+     - Skew target (ns)
+   * - ``core_clk``
+     - 0.37
+   * - ``sample_clk``
+     - 0.29
+   * - ``fabric_clk``
+     - 0.50
 
 Power
 -----
