@@ -117,6 +117,36 @@ and lane 0 3,522. The die of fp6 is 2,959.18 x 1,849.60 µm (5,473,299 µm²),
 free core. The guides stage of this build would stop on its overflow, so the
 build was not routed in detail.
 
+Grant unit map slices
+---------------------
+
+The map slices of runs/grant-decode.rst give each group of map flops its own
+decode registers. The CI rehearsal of commit 19ba37d, a clean clone through
+``make ci``, placed that netlist on this floorplan (die 2,963.78 x 1,852.32
+µm, 5,489,869 µm², starting utilization 44.9%, lane densities 59.4% and
+61.4%). A global route of each placed database at 0.45, 0.35, 0.1 and 0.1,
+before repair and the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed database
+     - Overflow
+     - In the band's west end and over the north row's west macro
+     - Grant unit nets at overflowing gcells
+   * - build fp6, before the slices
+     - 3,236
+     - 3,193
+     - 16,391
+   * - commit 19ba37d, with the slices
+     - 699
+     - 683
+     - 1,607
+
+The slices remove most of the grant unit's congestion at placement. Whether
+the route after the clock tree and repair is free of overflow was not run
+on this netlist.
+
 Global padding
 --------------
 

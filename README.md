@@ -8,82 +8,96 @@ subcarrier and group delay per minislot on an AXI4-Stream port. Two 1024x8
 SRAMs hold the profile, an AHB-Lite slave on its own clock gives the host the
 registers, and a 128-bit capture bus crosses the outline on a third clock.
 
-![Routed layout of the changed RTL on the 36% outline](doc/routed.png)
+![Placed layout on the 45% two-row floorplan](doc/placed.png)
 
-The picture shows met2 to met4 of the changed RTL on the 36% outline after
-router iterations 0 to 7 and the antenna round (11,571 router markers
-left), drawn by `make routed-picture` from the GDS of run 2 in
-[runs/route-changed.rst](runs/route-changed.rst).
+The picture shows the placed cells of build fp6 in
+[runs/floorplan-rows.rst](runs/floorplan-rows.rst), coloured by unit (lane 0
+red, lane 1 blue, phase tracker green, report unit orange, grant unit
+purple, register slave brown, capture bus cyan), with lane 0's four state
+SRAMs in the north row, lane 1's in the south row and the profile SRAMs at
+the band's west end. It was drawn by `make flow-picture`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review findings with the
-run that covers each are in [doc/design_review.rst](doc/design_review.rst).
+in [doc/interface.rst](doc/interface.rst), the integration guide for the chip
+team is [doc/integration.rst](doc/integration.rst), and the review findings
+with the run that covers each are in [doc/design_review.rst](doc/design_review.rst).
 Runs that decided something are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit 32de729: from
+The design is not signed off, and no layout of the current RTL and
+floorplan has been routed. RTL freeze is declared at commit 32de729: from
 there on an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. One such change has landed since: the
-no-wire timing of the flow's netlist (`make top-timing`, -0.727 ns at ss)
-gave the reason for the timing change of the lanes' multipliers, the report
-unit's group delay products and FIFO count, and the derotation CORDIC, with
-every latency kept ([runs/timing-change.rst](runs/timing-change.rst)).
+failing test, named in its commit. Three such changes have landed: the
+timing change of the lanes, report unit and derotation CORDIC
+([runs/timing-change.rst](runs/timing-change.rst)), the removal of logic
+behind unread outputs ([runs/unread-logic.rst](runs/unread-logic.rst)) and
+the grant unit's map slices, which give each group of map flops its own
+decode registers ([runs/grant-decode.rst](runs/grant-decode.rst)).
 
-The figures below come from the changed RTL. The layout and sign-off
-figures come from `make signoff` in a clean clone of commit 69d2195
-(`FLOW_ROUTE_ITERATIONS=7`, `FLOW_ANTENNA_ITERATIONS=2`), whose detailed-route
-stage stopped in its antenna round and was resumed from its saved first
-pass with the flow of commit b886f96 (run 2 of
-[runs/route-changed.rst](runs/route-changed.rst)); the flow of commit ad57ebf
-gave run 1 of that record. The commits after b886f96 change documents only.
+The floorplan now follows the specification's 45% starting utilization, on
+two macro rows and a central band. Its builds reached the global route
+([runs/floorplan-rows.rst](runs/floorplan-rows.rst)), and the global route
+now runs at the layer derating at which its overflow lies where the detailed
+router leaves its markers. At that derating the last build still overflows
+7,698 times after the clock tree and repair, most of it at the grant unit's
+corner, so the guides stage stops and the layout is not routed in detail.
+That build ran before the grant unit's map slices landed. With the slices
+the placed database overflows 699 times at that derating against 3,236
+without them; the route after the clock tree has not been run on it.
+
+Figures below name their run and come from commits up to the one that
+landed with this README. "CI rehearsal of 19ba37d" is `make ci` in a clean
+clone of that commit, whose placement was then routed globally. "Build fp6" is the last build of
+[runs/floorplan-rows.rst](runs/floorplan-rows.rst) (flow of commit edf31df,
+netlist without unread logic, before the map slices). "Run 2" is the
+whole sign-off run of the 36% three-row layout of the changed RTL in
+[runs/route-changed.rst](runs/route-changed.rst), which is no longer the
+design's floorplan. Function figures come from `make function` on the RTL
+of the map slices.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | `make function` on the changed RTL |
-| Bench runs | all pass | 12 of 12, every report word equal to the model's | `make function` on the changed RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make function` on the changed RTL |
-| Coverage, lines and branches | 90% | 98.6% and 97.7%, no exclusions | `make function` on the changed RTL |
-| Equivalence, gate-level simulation, crossings | pass | pass | whole sign-off run |
-| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 92,624 (planned about 37,000); the size check passes | whole sign-off run |
-| Starting utilization | 45% | 35.7% on the changed RTL (die 3,098.56 x 1,936.64 um, sized at 36%, see the specification); 35.6% frozen | floorplan check in CI |
-| Lane channel density after placement | under 65% | 55.5% and 54.3% on the changed RTL; 54.3% and 50.8% frozen | `make flow-check` in CI |
-| Global route overflow | none | none in the layer totals of the guides stage's route (33 at the global-route stage) | [route changed](runs/route-changed.rst) |
-| Setup WNS at ss_100C_1v60 | not negative | -9.30 ns extracted on run 2 (-2.89 ns on run 1, before the antenna round routed 1,305 nets again); -0.68 ns at the global route after repair, -1.36 ns on the guides route | [route changed](runs/route-changed.rst) |
-| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | -0.03 ns on 5 endpoints extracted (met on run 1); removal -0.25 ns at ss in `shift` from `sample_rst_n` | whole sign-off run |
-| Core clock port skew | at most 0.5 ns | passes; clock pin slew 229 ps at tt on 2 pins (at most 150) | whole sign-off run |
-| Transition and capacitance | 1.5 ns | 7,494 pins over the slew limit at ss, 747 over capacitance (4,995 and 579 on run 1) | whole sign-off run |
-| Power, IR drop | 3% drop | pass (217.5 mW, an estimate on the SRAMs' Liberty and 5 mW each) | whole sign-off run |
-| Routing, DRC, LVS, antennas | clean | 11,571 router markers, no open net, 15 of 18 DRC items fail, 560 LVS shorts, 205 antenna nets (run 1: 1,342 open nets at unrouted diodes, 784 antenna nets) | whole sign-off run, [route changed](runs/route-changed.rst) |
-| Own scripts: scan shift, four-state, utilization | pass | pass on the final database of both runs | `make scan-shift four-state utilization` |
+| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | `make function` |
+| Bench runs | all pass | 12 of 12, every report word equal to the model's | `make function` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make function` |
+| Coverage, lines and branches | 90% | 98.6% and 97.7%, no exclusions | `make function` |
+| Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
+| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,135 (planned about 37,000) | `make flow-synth`, map slices |
+| Starting utilization | 45% | 44.9% | CI rehearsal of 19ba37d, floorplan check |
+| Outline | die at most 5,442,000 µm² (goal) | 5,489,869 µm², 0.9% over, from the taller capture corridor and the map slices | CI rehearsal of 19ba37d |
+| Lane density after placement | under 65% | 59.4% and 61.4% | CI rehearsal of 19ba37d, `flow-check` |
+| Global route overflow at the router's derating | none | 699 placed with the map slices (3,236 without); 7,698 after the clock tree and repair without them | CI rehearsal of 19ba37d, build fp6 |
+| Setup WNS at ss_100C_1v60 | not negative | -0.14 ns after the clock tree, -0.63 ns at the global route after repair; -9.30 ns extracted on run 2 | build fp6, run 2 |
+| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | +0.06 ns at the global route after repair; -0.03 ns extracted on run 2 | build fp6, run 2 |
+| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | not measured on the 45% floorplan; `make clock-skew` runs in `make signoff`. The core tree's arrivals spread 3.56 to 4.39 ns at ss after the clock tree of build fp, 4.03 to 5.10 ns on run 2 | build fp, run 2 |
+| Transition and capacitance | 1.5 ns | not run on the 45% floorplan; 7,494 and 747 pins over on run 2 | run 2 |
+| Power, IR drop | 3% drop | not run on the 45% floorplan; 217.5 mW and a pass on run 2, an estimate on the SRAMs' typical Liberty | run 2 |
+| Routing, DRC, LVS, antennas | clean | not routed on the 45% floorplan; 11,571 router markers, 15 of 18 DRC items, 560 LVS shorts and 205 antenna nets on run 2 | run 2 |
+| ECO (60 ps hold, 1.0 ns transition, at most 3% of cells, hold buffers under 8%) | signed off | not run: its stages, SDC, sign-off variant (`signoff/mer.eco.toml`) and the hold-buffer share script are in `eco/` and in `make signoff`, but no routed base of the current design exists to run them on | none |
 
 Closed: the specification and interface, the reference model, the RTL at
-full size, the testbench with its twelve runs, coverage (in CI) and mutants,
-the constraints of both modes, and the flow from synthesis to GDS, which now
-ends with every net connected. Open: the misses in
-[signoff/pending](signoff/pending). The router leaves markers that crowd in
-the grant unit, where the placer uses 90% of the free area at its target
-density; heavier layer adjustments and a placement screen over the unit
-made it worse ([runs/route-probes.rst](runs/route-probes.rst)). The antenna
-round's new route of 1,305 nets, bounded at two iterations, gave some of
-them long detours, which set run 2's slew, capacitance and setup misses.
-The ECO is not started.
+full size with no unread logic, the testbench with its twelve runs, coverage
+and mutants, the constraints of both modes (every reset held inactive in
+shift, as the tester does), the floorplan at 45%, the stamped flow stages,
+the hand-off views and their checks (built on run 2's database), the ECO's
+scripts and sign-off variant (not yet run on a routed base of this design),
+the clock skew script and its targets, and the integration guide, whose
+layout tables still come from run 2's database. The core clock tree balanced
+by load is not in the flow yet. Open: every
+row of [signoff/pending](signoff/pending), first the global route's
+overflow at the grant unit's corner, then detailed routing, sign-off of the
+routed base and the ECO on it.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
-unit's reset of `p1_sym_start` is caught only by its unit bench, not by the
-top bench; a probe of a netlist found that lane 1 keeps the record pipeline
-behind its `z_info` and `out_info` outputs (about 480 flops), which `mer_top`
-does not read (not yet confirmed on the frozen netlist); global placement
-of the frozen netlist goes back to a snapshot near its end, and no
-routability-driven pass changes a placement at this density (GPL-0156); the
-global router does not repeat exactly (130 and 112 gcells listed on two
-routes of one database); the guides stage's new route costs setup that the
-global-route stage's route did not (-1.36 against -0.68 ns), and repairing
-on a route with the guides stage's settings did not recover it; the core
-clock tree's arrivals spread by about 1.1 ns at ss, east against west; the
-recorded layout was made with a resumed detailed-route stage, not in one
-pass from the clean checkout.
+unit's reset of `p1_sym_start` is caught only by its unit bench; the global
+router does not repeat exactly (130 and 112 gcells listed on two routes of
+one database); the layer derating of 0.45, 0.35, 0.1 and 0.1 was calibrated
+on the 36% layout only and overflowed in the lane gaps where the router left
+few markers, so it is somewhat pessimistic there; global placement goes back
+to a snapshot near its end, and no routability-driven pass changes a
+placement at this density (GPL-0156).
 
 This block is flat, so flat timing across a hierarchy does not apply to it:
 there is no partition whose timing views a level above would have to match.
@@ -134,7 +148,14 @@ congested route guide, which the detailed router refuses. A probe with
 heavier layer adjustments (50,823 overflows) stops there with GRT-0116
 ([runs/route-probes.rst](runs/route-probes.rst)). `FLOW_ROUTE_RESUME=1`
 restarts the detailed-route stage from the first pass that a stopped run of
-it saved, for a run whose antenna round stopped.
+it saved, for a run whose antenna round stopped. Each stage depends on a
+stamp in `build/flow/stamps` that lists the digest of every file it reads,
+the settings that change its result and the tool's version, so a new
+checkout over a kept build folder reruns only the stages whose inputs
+changed ([runs/stamps.rst](runs/stamps.rst)). `make handoff` writes the
+hand-off views of the base and the ECO database (GDS, LEF, Liberty at ss,
+tt and ff, netlists, SPEF per corner, SDC per mode, pin order), and `make
+eco` builds the ECO database from the routed base.
 
 The project's own scripts cover what the sign-off command does not check:
 
@@ -144,6 +165,11 @@ The project's own scripts cover what the sign-off command does not check:
 | `make four-state` | simulates the netlist in Icarus with the PDK's cell and SRAM models, idle inputs and all three resets, and checks that no control output is unknown in the 1,000 core cycles after reset (`rpt_tlast` only while `rpt_tvalid` is 1, as the interface defines it) | `make four-state-fails`: `ahb_hresp` from a flop without reset |
 | `make utilization` | prints the starting utilization that the floorplan check computes on the floorplan database and fails it above 45% | `make utilization-fails`: a placed database, which has no starting figure |
 | `make grant-synth` | the grant unit's register paths stay under 6.0 ns at ss with no wires | the old RTL (7.42 ns) |
+| `make unread-outputs` (in CI) | no cell of the flow's netlist drives only outputs that nothing reads | a netlist with one unread register output added |
+| `make clock-skew` | skew of each clock at ss and tt against the plan's targets, with the sign-off SPEF where there is one | `make clock-skew-fails`: a flop clocked four delay cells late |
+| `make hold-share` | hold buffering under 8% of the ECO database's cell area, the ECO's own share and the total | a database with hold buffers above 8% (eco/eco.mk) |
+| `make handoff-check-mer` | every hand-off view against its database | `make handoff-check-fails`: ten planted faults |
+| `make stamps-test` (in CI) | a flow stage reruns exactly when the content of its inputs changes | `make stamps-test-fails`: three broken stamp rules |
 | `make top-timing` | the flow's netlist of `mer_top` keeps 0.3 ns of slack at ss with no wires and fanout buffered to 16, with the flow's constraints | the frozen RTL (-0.727 ns) |
 
 Weaknesses of these scripts: the scan shift simulation is two-state and does
