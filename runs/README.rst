@@ -127,7 +127,7 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not timed
      - not timed
      - not run
-     - not routed
+     - not routed (global placement diverges on the final netlist)
      - 0.886
 
 The files named ``signoff.csv`` and the sign-off records of later runs are

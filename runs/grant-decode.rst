@@ -80,6 +80,18 @@ bits. ``write_first`` and ``write_end`` stay in the unit for the lookup of a
 grant that is still in the write stage. Every cycle's behaviour is unchanged,
 and the clear enables are set in reset as the walk that they copy is.
 
+The clamp of a grant's end to each slice follows the adder that forms the
+end, in the cycle of the FIFO read. ``make grant-synth``, once it kept the
+slices apart as the flow does, put that path at 6.295 ns against its limit
+of 6.0 ns (5.138 ns before the slices)::
+
+    path_report: FAIL write_end arrives at 6.295 ns, over 6.0 ns
+
+The FIFO now sums the end of each of its four entries ahead of the read
+select, and the worst register path is 5.421 ns::
+
+    path_report: PASS worst register path 5.421 ns (gen_slice[5].u_slice.write_to )
+
 The flow keeps every module's hierarchy, so synthesis cannot merge the copies
 of different slices. The netlist of ``make flow-synth`` holds all 16 slices
 with their copies: 80 bits of the start (79, because slice 15 can never start
@@ -170,7 +182,7 @@ from its synthesis and placement databases, the new ones from this change's
      - ``select_low``, ``select_hit`` of a slice
      - 64, 16
      - reads 64
-     - 925 and 286, 10
+     - 927 and 288, 10
      - 668, 41 and 69
 
 The cone counts add up the nets of all registers of a row. Synthesis had
@@ -179,21 +191,18 @@ fanout hardly changes. What changes is the reach of each driver: a register
 of a slice writes 32 or 64 map flops and selects the read of 64, where one of
 the unit's registers wrote all 1,024 and selected the read of at least 700.
 The spans come from the placement of each netlist on the 36% outline (run 2's
-placement database, and ``make flow-place`` of this change on 4 threads).
-The longest range decode net falls from 293 to 220 um and the mean from 26
-to 17 um. The lookup's longest nets are now the OR of the 16 slices' read
-bits towards the candidate register, which must cross the map. The unit's
-own ``write_first`` and ``write_end`` now feed only the lookup of a grant in
-the write stage, and ``write_valid`` (merged with ``grant_written``) also
-feeds the register file's grant counter, which sets its 730 um span.
+placement database, and ``make flow-place`` on 4 threads of the slices'
+first netlist, whose slices equal the final ones; the final netlist does not
+place with the flow as it stands, see below).
 
 Cells
 -----
 
-Both syntheses ran ``make flow-synth`` on this machine. The netlist without
+Every synthesis ran ``make flow-synth`` on this machine. The netlist without
 the unread logic was synthesized a second time from its commit in a build
 folder of its own and gave the same 91,737 cells and area. Cell areas leave
-out the ten SRAMs.
+out the ten SRAMs, and the grant unit's figures include its slices and the
+profile SRAM wrappers' own cells.
 
 .. list-table::
    :header-rows: 1
@@ -208,28 +217,53 @@ out the ten SRAMs.
      - 92,634
      - 13,329
      - 889,503
-     - 6,718
+     - 6,764
      - not split out
    * - unread logic removed
      - 91,737
      - 12,750
      - 877,836
-     - 6,717
+     - 6,763
      - 65,667
-   * - map slices
-     - 91,135
+   * - map slices, FIFO ends summed ahead
+     - 91,309
      - 13,069
-     - 885,826
-     - 7,154
-     - 78,263
+     - 886,207
+     - 7,264
+     - 79,070
 
-The slices add 319 registers and grow the grant unit by 437 cells and
-12,596 um² (19%). The total falls by 602 cells only because synthesis maps
+The slices add 319 registers and grow the grant unit by 501 cells and
+13,403 um² (20%). The total grows by far less, because synthesis maps
 untouched units differently from one netlist to the next: lane 1's
-derotation CORDIC, with the same RTL, has 5,539 cells in one and 5,191 in the
-other. Totals therefore vary by several hundred cells between runs of this
-flow, and only the grant unit's figures measure this change. The unread
-output probe passes on the new netlist (91,227 cells after flattening).
+derotation CORDIC, with the same RTL, came out at 5,539 cells in one run and
+5,191 in another. Totals therefore vary by some hundreds of cells between
+runs of this flow, and only the grant unit's figures measure this change.
+The unread output probe passes on the new netlist (91,401 cells after
+flattening). Two syntheses of this final RTL gave the same cells, registers
+and grant unit, but cell areas of 878,520 and 886,207 um², so the flow's
+synthesis does not repeat its cell sizes outside the unit here. The table
+gives the later one, from which the build folder's netlist comes.
+
+Global placement
+----------------
+
+The first pass of global placement diverges on the final netlist (GPL-0307
+at iteration 420 on 3 and on 4 threads, with equal figures), and also on the
+netlist without the unread logic, while run 2's netlist converges with the
+same flow at iteration 446 (overflow 0.0997)::
+
+         420 |   0.1529 |  4.145245e+06 |   +3.34% |  1.28e-07 |
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+The slices' first netlist (before the FIFO change) converged. The pass sits
+at its edge for these netlists, so any RTL change may tip it either way. In
+a copy of the flow whose first pass adds ``-max_phi_coef 1.0`` to
+``global_placement`` (the default is 1.04), both the netlist without the
+unread logic and the final netlist converge (iterations 2,050 and 2,056,
+overflow 0.0999, 3.63 m and 3.44 m of wire against run 2's 4.17 m) and
+``make flow-place`` completes. On that placement the final netlist's range
+decode nets reach at most 151 um (mean 15 um) and the lookup's at most
+268 um. The flow was not changed here.
 
 Verification
 ------------
@@ -263,17 +297,18 @@ it.
      - 30 of 30 caught, 19 of 20 in control logic (the known
        ``u_regs.symbols[21]`` survivor)
 
-The new segment raises the RTL simulation time of the twelve runs from
-24.2 s to 35.5 s, close to the 40 s that the sign-off command asks for all
-runs together.
+The table gives the run on the final RTL. The new segment raises the RTL
+simulation time of the twelve runs from 24.2 s to between 29.6 and 35.5 s
+over three such runs (the figure follows the machine's load), close to the
+40 s that the sign-off command asks for all runs together.
 
 Not checked
 -----------
 
 The layout was not routed on this netlist, so whether the markers in the
-grant unit fall is not known. Only placement was run, for the spans above.
-Timing was not checked: the clamp of a grant's span to each slice now sits
-in the cycle in which the grant leaves the FIFO, after the adder that forms
-its end. ``make grant-synth`` was not run after its source list gained the
-slice. The slices cost 12,596 um² in the grant unit, which the outline's
-utilization must absorb.
+grant unit fall is not known. Only placement was run, for the spans above,
+and timing was checked only without wires, in ``make grant-synth``. The
+flow's global placement fails on the final netlist, as described above,
+and ``flow-ci`` will fail with it until the first pass is changed. The
+slices cost 13,403 um² in the grant unit, which the outline's utilization
+must absorb.

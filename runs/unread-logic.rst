@@ -157,8 +157,12 @@ a test that preloads the counter would need a bench of its own beside
 Not checked
 -----------
 
-The layout was not rebuilt on this RTL, so placement, routing and sign-off
-timing are not known for it. The ``structure`` check of the whole sign-off
+The layout was not rebuilt on this RTL, so routing and sign-off timing are
+not known for it. A later trial (runs/grant-decode.rst) found that the
+flow's first global placement pass diverges on this netlist (GPL-0307 at
+iteration 420 on 4 threads), where run 2's netlist converges, and that it
+converges with ``-max_phi_coef 1.0``. ``flow-ci`` fails with it until the
+flow takes that or another remedy. The ``structure`` check of the whole sign-off
 will find ``sc_tuser[13]`` and ``ahb_hwdata[23:19]`` unread, which the
 interface allows. Those bits need ``[[allow]]`` rows in
 ``signoff/mer.toml`` beside the reserved grant bits, and the final netlist's
