@@ -127,7 +127,7 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not timed
      - not timed
      - not run
-     - not routed
+     - not routed (global placement diverges on the final netlist)
      - 0.886
    * - `floorplan-rows <floorplan-rows.rst>`_
      - 45% two-row floorplan, six builds to the global route; derating checked against run 2's markers
