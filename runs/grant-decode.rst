@@ -265,6 +265,12 @@ overflow 0.0999, 3.63 m and 3.44 m of wire against run 2's 4.17 m) and
 decode nets reach at most 151 um (mean 15 um) and the lookup's at most
 268 um. The flow was not changed here.
 
+These placements ran on the 36% three-row floorplan. On the 45% two-row
+floorplan, whose global placement holds the capture corridor with fixed
+cells in place of its region, the final netlist converges without the
+option: the CI rehearsal of commit 19ba37d (``make ci`` in a clean clone,
+8 threads) placed it and passed ``flow-check`` (runs/floorplan-rows.rst).
+
 Verification
 ------------
 

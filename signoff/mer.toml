@@ -107,5 +107,15 @@ reason = "AHB-Lite signals that a slave without bursts or protection levels igno
 
 [[allow]]
 what = "unread_input"
+names = ["sc_tuser[13]"]
+reason = "burst start flag, which the interface gives no effect"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]"]
+reason = "write data bits reserved in every register, which the register slave no longer carries across the handshake"
+
+[[allow]]
+what = "unread_input"
 names = ["gnt_data[30]", "gnt_data[31]"]
 reason = "reserved bits of the grant descriptor, ignored as the interface specifies"
