@@ -78,8 +78,9 @@ clock-skew: $(CLOCK_SKEW_DB)
 	$(call clock_skew_check,$(CLOCK_SKEW_DB),$(CLOCK_SKEW_SPEF),$(CLOCK_SKEW_BUILD)/run)
 
 # Show that the check fails on a flop clocked four delay cells late
-# Only the core_clk skew may fail, at both corners, so a failure of the
-# tools does not pass for the expected one.
+# Only the core_clk skew may fail, at both corners, and the late flop must be
+# the latest core_clk pin, so that neither a failure of the tools nor a skew
+# that the database already had passes for the expected one.
 clock-skew-fails: $(CLOCK_SKEW_DB)
 	MER_SKEW_DB=$(CLOCK_SKEW_DB) MER_BAD_DB=$(CLOCK_SKEW_BAD_DB) \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/make_bad_clock_skew.tcl
@@ -89,6 +90,7 @@ clock-skew-fails: $(CLOCK_SKEW_DB)
 	test "$$(cat $(CLOCK_SKEW_BUILD)/bad_run/*.log | grep -c '^FAIL core_clk skew')" -eq 2
 	test "$$(cat $(CLOCK_SKEW_BUILD)/bad_run/*.log | grep -c '^FAIL')" -eq 2
 	test "$$(cat $(CLOCK_SKEW_BUILD)/bad_run/*.log | grep -c '^ok   .*_clk skew')" -eq 4
+	test "$$(cat $(CLOCK_SKEW_BUILD)/bad_run/*.log | grep -cxF "info core_clk latest $$(cat $(CLOCK_SKEW_BAD_DB).pin)")" -eq 2
 	echo "clock_skew failed on a flop clocked four delay cells late, as it must"
 
 # Routed layout picture, from the final GDS

@@ -17,5 +17,9 @@ for {set stage 0} {$stage < 4} {incr stage} {
 }
 puts "delayed the clock of [get_full_name $pin] by four sky130_fd_sc_hd__clkdlybuf4s50_1"
 
+# Write the database and the name of the late pin
 file mkdir [file dirname $::env(MER_BAD_DB)]
 write_db $::env(MER_BAD_DB)
+set file [open $::env(MER_BAD_DB).pin w]
+puts $file [get_full_name $pin]
+close $file
