@@ -961,11 +961,31 @@ buffers away.
 Clock tree
 ----------
 
-Each clock gets one tree from its port, built after placement repair. The
-core tree is balanced by load, not by distance: each branch splits its sinks
-into parts of equal load, each leaf buffer drives a limited load, and the
-clock pins of every SRAM are sinks in the cluster of the flops that capture
-its read data, from the start of the tree.
+Each clock gets one tree from its port, built after placement repair, with a
+``clkbuf_16`` beside each port. The tree builder makes the ``sample_clk`` and
+``fabric_clk`` trees. The ``core_clk`` tree is built by the stage itself and
+is balanced by load, not by distance:
+
+* The core clock pins are split top down into parts of equal load, counting
+  each pin's capacitance and an estimate of its wire. Each level splits
+  into three or four parts, so every pin sits behind the same number of
+  branches, and each part is cut across x or y, whichever gives the smaller
+  boxes.
+* A leaf ``clkbuf_16`` drives about 0.09 pF. A leaf whose routed net comes
+  to more than 0.10 pF is split in two on the same branch, so that the clock
+  pins stay under 150 ps at tt.
+* Each SRAM's clock pins and the flops within 100 µm of the macro that
+  capture its read data stay together down to the last branch, from the
+  start of the tree, so that they hang on one branch buffer. A clock pin
+  with none of those flops within 100 µm of it gets a leaf of its own on
+  that branch, because its wire on a shared leaf would slow the clock at
+  the flops. The write clock ``clk0`` of a state SRAM lies on the far side
+  of the macro, about 1 mm from ``clk1``.
+* The tree is routed globally, because the SRAMs block met1 to met4 and a
+  branch that reaches across a macro row runs around it. On those wires, a
+  branch buffer that is early is swapped for a ``clkbuf_8`` where it drives
+  at most 0.06 pF, and a branch still 0.22 ns or more early at ss gets a
+  ``clkbuf_4`` in front of it, until no branch is that early.
 
 After the tree, the constraints are read again, so that the port delays count
 from the mean arrival at the registers. Setup is then repaired at the slow
