@@ -113,6 +113,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 50,823 (heavier adjustments), 0 otherwise
      - 155,712 and 121,740 markers after router iterations 0 and 1 with the screen
      - not recorded
+   * - `clock-tree <clock-tree.rst>`_
+     - clock tree stage with the core tree balanced by load, on route-changed's repaired database; global routes as probes
+     - -0.50 (clock tree stage, after repair)
+     - -3.85
+     - +0.05 (margin held)
+     - not read
+     - not routed
+     - not recorded
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.
