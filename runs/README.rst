@@ -127,7 +127,7 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not timed
      - not timed
      - not run
-     - not routed (global placement diverges on the final netlist)
+     - not routed (global placement diverges on the final netlist on the 36% floorplan, and converges on the 45% one)
      - 0.886
    * - `floorplan-rows <floorplan-rows.rst>`_
      - 45% two-row floorplan, six builds to the global route; derating checked against run 2's markers
@@ -144,6 +144,7 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not timed
      - not run
      - not run
+     - not recorded
    * - `clock-tree <clock-tree.rst>`_
      - clock tree stage with the core tree balanced by load, on route-changed's repaired database; global routes as probes
      - -0.50 (clock tree stage, after repair)

@@ -70,7 +70,7 @@ of the map slices.
 | Global route overflow at the router's derating | none | 699 placed with the map slices (3,236 without); 7,698 after the clock tree and repair without them | CI rehearsal of 19ba37d, build fp6 |
 | Setup WNS at ss_100C_1v60 | not negative | -0.14 ns after the clock tree, -0.63 ns at the global route after repair; -9.30 ns extracted on run 2 | build fp6, run 2 |
 | Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | +0.06 ns at the global route after repair; -0.03 ns extracted on run 2 | build fp6, run 2 |
-| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | not measured on the 45% floorplan; `make clock-skew` runs in `make signoff`. The core tree's arrivals spread 3.56 to 4.39 ns at ss after the clock tree of build fp, 4.03 to 5.10 ns on run 2 | build fp, run 2 |
+| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | not measured on the 45% floorplan. The tree built by load gave 0.637 ns at ss and 0.212 ns at tt on routed wires of the 36% layout (the old tree 0.676 and 0.340); `make clock-skew` runs in `make signoff` | [clock-tree](runs/clock-tree.rst) |
 | Transition and capacitance | 1.5 ns | not run on the 45% floorplan; 7,494 and 747 pins over on run 2 | run 2 |
 | Power, IR drop | 3% drop | not run on the 45% floorplan; 217.5 mW and a pass on run 2, an estimate on the SRAMs' typical Liberty | run 2 |
 | Routing, DRC, LVS, antennas | clean | not routed on the 45% floorplan; 11,571 router markers, 15 of 18 DRC items, 560 LVS shorts and 205 antenna nets on run 2 | run 2 |
@@ -83,8 +83,11 @@ shift, as the tester does), the floorplan at 45%, the stamped flow stages,
 the hand-off views and their checks (built on run 2's database), the ECO's
 scripts and sign-off variant (not yet run on a routed base of this design),
 the clock skew script and its targets, and the integration guide, whose
-layout tables still come from run 2's database. The core clock tree balanced
-by load is not in the flow yet. Open: every
+layout tables still come from run 2's database. The core clock tree is now
+built by load ([runs/clock-tree.rst](runs/clock-tree.rst)), but it was
+developed on the 36% layout and has not run on the 45% floorplan. There it
+reached a core clock skew of 0.637 ns at ss on routed wires, against the
+plan's 0.37 ns, and made 13 register clock pins slower than 150 ps at tt. Open: every
 row of [signoff/pending](signoff/pending), first the global route's
 overflow at the grant unit's corner, then detailed routing, sign-off of the
 routed base and the ECO on it.
