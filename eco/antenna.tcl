@@ -18,6 +18,29 @@ proc diode_names {block} {
   return [lsort $names]
 }
 
+# Hold the free diode names
+# repair_antennas names its diodes by a count, and on this database it
+# crashed (a null cell in setDiodeLoc) where the name was taken: the base
+# flow removed some of its diodes, which left gaps below the highest name.
+# Each free name is held by an unplaced placeholder during the repair.
+proc hold_diode_names {block} {
+  set indices {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] match index]} {
+      lappend indices $index
+    }
+  }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set placeholders {}
+  for {set index 0} {$index <= [tcl::mathfunc::max -1 {*}$indices]} {incr index} {
+    if {[$block findInst ANTENNA_$index] eq "NULL"} {
+      lappend placeholders [odb::dbInst_create $block $master ANTENNA_$index]
+    }
+  }
+  puts "diode names: [llength $indices] taken, [llength $placeholders] gaps held"
+  return $placeholders
+}
+
 # Repair and route again, round by round
 # Rerouted long nets can break the antenna rules again, so each round checks
 # the wires that the last route left.
@@ -36,10 +59,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
 
+  set placeholders [hold_diode_names $block]
   global_route -start_incremental
   if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} inserted]} {
     puts "antenna repair stopped: $inserted"
     set inserted 1
+  }
+  foreach inst $placeholders {
+    odb::dbInst_destroy $inst
   }
   dict for {name status} $statuses {
     [$block findInst $name] setPlacementStatus $status

@@ -17,7 +17,7 @@ ECO_THREADS ?= 2
 ECO_ROUTE_THREADS ?= 3
 ECO_ROUTE_ITERATIONS ?= 3
 ECO_ANTENNA_ROUNDS ?= 1
-ECO_ANTENNA_ITERATIONS ?= 2
+ECO_ANTENNA_ITERATIONS ?= 1
 ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 ECO_ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_ROUTE_THREADS)
 export ECO_BUILD_DIR := $(ECO_BUILD)
