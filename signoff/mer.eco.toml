@@ -24,6 +24,8 @@ keep = ["clock_tree", "pins", "pin_order", "outline"]
 reason = "the production ECO adds, resizes and moves standard cells only, on the base database's clock tree, pins and outline"
 
 # At most 3% of the base's standard cells added, resized or moved
+# The frozen figures leave antenna diodes out and placed_cells counts them,
+# so the diodes that the ECO adds stay in the base count below.
 [[goal]]
 figure = "eco_cells_pct"
 value = "100 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
