@@ -1,0 +1,294 @@
+ECO of the production stepping on the run-2 database
+====================================================
+
+The production stepping holds every clock to 60 ps of hold uncertainty and
+every pin to a 1.0 ns transition, where the engineering shuttle keeps the
+base's 40 ps and 1.5 ns. The ECO (``make eco``, scripts in ``eco/``) reads
+the routed base database with the base sign-off's extracted parasitics,
+repairs transitions and hold against ``eco/mer_eco.sdc``, legalizes only the
+new and resized cells, routes the changed nets again and writes
+``build/eco/final/mer_eco.odb`` and its GDS. The clock tree, the SRAMs, the
+pins and the outline stay as in the base.
+
+The base was the final database of run 2 in runs/route-changed.rst: the
+changed RTL on the 36% outline, which is not signed off (setup -9.30 ns at
+ss_100C_1v60, 7,494 pins over the slew limit, 10,943 router markers). That
+database and its sign-off SPEF were copied into an empty build folder, so
+the figures below judge the scripts on a layout that was already failing,
+not an ECO of a closed design.
+
+Build
+-----
+
+The steps ran one at a time with the scripts of commit 2815cff, the antenna
+step with the fix of commit be30567 (its first run crashed, see below).
+``-o`` keeps make from rebuilding the base flow, whose database was copied
+rather than built::
+
+    make -o build/flow/final/mer.odb eco-repair
+    make -o build/flow/final/mer.odb -o build/eco/repair/repair.odb eco-route
+    make -o build/flow/final/mer.odb -o build/eco/repair/repair.odb \
+      -o build/eco/route/route.odb eco-antenna
+    make -o build/flow/final/mer.odb -o build/eco/repair/repair.odb \
+      -o build/eco/route/route.odb -o build/eco/antenna/antenna.odb eco
+
+The defaults of ``eco/eco.mk`` were used: ``ECO_THREADS=2`` for repair and
+finishing, ``ECO_ROUTE_THREADS=3``, ``ECO_ROUTE_ITERATIONS=3`` (iterations 0
+to 3), one antenna round with ``ECO_ANTENNA_ITERATIONS=1``. Repair took
+about 35 minutes, the route 2 hours 11 minutes, the antenna round 41
+minutes, and fill and GDS 7 minutes.
+
+Sign-off ran on the eco variant, without ``--record``, in 61 minutes::
+
+    signoff run signoff/mer.toml -D variant=eco -j 3 --out build/signoff/mer-eco
+
+followed by ``make hold-share eco-macros eco-sdc`` and the three ``-fails``
+targets. ``make eco-signoff`` and ``make signoff`` as a whole were not run.
+
+Cells touched
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Source
+   * - buffers added by transition repair
+     - 1,202
+     - ``repair_design`` (RSZ-0038, in 4,316 nets)
+   * - hold buffers added
+     - 5
+     - ``repair_timing -hold`` (RSZ-0032)
+   * - resized
+     - 3,403
+     - sign-off ``cells_resized``
+   * - moved
+     - 2,030
+     - sign-off ``cells_moved``, all of them resized cells
+   * - removed
+     - 0
+     - sign-off ``cells_removed``
+   * - antenna diodes added
+     - 2,666
+     - antenna round, on 616 nets; not in ``cells_added``
+
+Sign-off counts 1,207 cells added, 3,403 resized and 2,030 moved: 6,640
+cells, 5.92% of the base's 112,239 standard cells, and 5.78% as the eco
+goal computes it, whose base count keeps the new diodes. With the diodes
+the ECO touched 9,306 cells (8.29%, from ``eco/final.tcl``). The goal's 3%
+fails. Transition repair alone went past it: at 1.0 ns the base has 32,999
+slew violations at the slow and fast corners, and ``repair_design`` resized
+3,404 drivers and buffered 4,316 nets.
+
+Hold-buffer share
+-----------------
+
+``make hold-share`` counts as a hold buffer every buffer or delay cell whose
+name is ``hold`` with a number, the name that ``repair_timing -hold`` gives
+it. The 156 delay cells that synthesis mapped (``_NNNN_`` names) are logic,
+and the script lists them apart. Areas are the standard cells without fill,
+decap or taps, as in sign-off's ``cell_area_um2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Hold buffers
+     - Area (µm²)
+     - Share of standard-cell area
+   * - base
+     - 90
+     - 900.9
+     - 0.079% of 1,140,766.6 µm²
+   * - added by the ECO
+     - 5
+     - 50.0
+     - 0.004% of 1,168,290.5 µm²
+   * - ECO, total
+     - 95
+     - 950.9
+     - 0.081% (under 8%, passes)
+
+Timing
+------
+
+The base columns are the sign-off of run 2 (40 ps, 1.5 ns) and the ECO
+repair step's own report on the base before any change (60 ps, 1.0 ns,
+OpenROAD with sign-off's SPEF, slow and fast corners only, test controls
+free). The last column is the eco variant's sign-off. Slack in ns, in
+``func`` unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base, 40 ps
+     - Base, 60 ps (repair step)
+     - ECO, sign-off
+   * - setup, ss
+     - -9.296 (2,297 endpoints)
+     - -9.30
+     - -24.131 (2,486 endpoints)
+   * - setup, tt
+     - -0.566
+     - not timed
+     - -7.445
+   * - setup, ff
+     - +1.894
+     - +1.89
+     - -0.154
+   * - hold, ss
+     - +0.111
+     - +0.09
+     - +0.217
+   * - hold, tt
+     - -0.021
+     - not timed
+     - +0.030
+   * - hold, ff
+     - -0.030
+     - -0.05
+     - -0.009 (2 endpoints)
+   * - removal in ``shift``, ss
+     - -0.248
+     - not timed
+     - -0.375
+   * - removal in ``shift``, ff
+     - -0.066
+     - not timed
+     - -0.136
+
+Transitions and layout
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - pins over the slew limit, ss / tt / ff
+     - 7,494 / 1,665 / 986 at 1.5 ns
+     - 7,768 / 2,776 / 1,359 at 1.0 ns
+   * - pins over their capacitance limit, ss
+     - 747
+     - 354
+   * - clock pin slew at tt
+     - 229 ps on 2 pins
+     - 235 ps on 2 pins
+   * - router markers
+     - 10,943
+     - 24,069
+   * - antenna nets
+     - 205
+     - 62
+   * - DRC items failing, shapes
+     - 15 of 18, 2,425
+     - 18 of 21, 11,856
+   * - LVS shorts
+     - 560
+     - 743
+   * - LVS faults at the SRAM edges (2 KB / 1 KB macros)
+     - 1,181 / 0
+     - 34,977 / 6,479
+   * - signal wire length
+     - 7.36 m
+     - 7.75 m
+
+At the base, 32,999 pins broke the 1.0 ns limit at the slow and fast corners
+of the repair session. After ``repair_design`` that session counted 4,957,
+on its own estimates for the changed nets.
+
+The route step routed the 10,058 nets without wires (8,851 whose pins
+changed, 1,207 new), on the guides of the incremental global route for
+5,260 of them and the base's guides for the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router iteration
+     - 0
+     - 1
+     - 2
+     - 3
+   * - Violations, route step
+     - 115,448
+     - 53,221
+     - 46,658
+     - 25,474
+   * - Violations, antenna round
+     - 41,887
+     - 24,967
+     -
+     -
+
+``check_antennas`` in the antenna step found 364 nets before the round and
+62 after it, as sign-off's antenna check did.
+
+What failed and why
+-------------------
+
+The verdict was ``SIGNOFF FAIL mer-eco``: goals and record failed, and
+routing, antenna, drc, lvs, slack, clocks and electrical failed under the
+base's ``mer:`` pending rows, whose key covers every variant. Every other
+check passed, frozen among them (clock tree, pins, pin order and outline
+unchanged), as did equiv, rtl and gatesim on the ECO netlist.
+
+Setup at ss fell from -9.30 to -24.13 ns because the router, stopped after
+iteration 3 with 25,474 markers, left some rerouted nets with long detours.
+The worst path runs through ``gen_lane[1].u_lane/wire5993``, a
+``clkbuf_1`` that transition repair added: its net's pins lie within
+206 x 5 µm, and its route is 7,576 µm long (1,290 fF, 23.5 ns slew). The
+resized ``u_grant/_5576_`` drives a net that grew from 276 to 9,496 µm of
+wire. Such detours also give the worst slews left at 1.0 ns (27.1 ns at
+ss, behind ``wire5993``).
+
+Hold at ff misses by 9 ps on two scan data pins, the worst at
+``u_report/u_fifo/word[39][25]``, which hold repair had brought to
++0.001 ns on its own estimates, with no margin. Removal in
+``shift`` from ``sample_rst_n`` into its reset synchronizer misses by
+0.375 ns at ss: like the base flow, the ECO repairs with the functional
+constraints and the test controls free, where ``sample_rst_n`` has a false
+hold path, so it never sees that arc.
+
+The first antenna step crashed in ``repair_antennas`` (a null cell in
+``setDiodeLoc``). It names its diodes by a count, and the base flow had
+removed 135 diodes, so the count reached names that were taken. The step
+now holds each free name with an unplaced placeholder during the repair.
+
+The record check failed because ``runs/signoff.csv`` has no ``mer-eco``
+row. ``make eco-signoff`` records one. The goal ``die_area_um2`` fails as
+on the base, since the outline is the 36% one.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result on the ECO database
+     - Bad input, its ``-fails`` target
+   * - ``hold-share``
+     - passes, 0.081%
+     - fails at 9.598% with 12,000 added hold buffers
+   * - ``eco-macros``
+     - passes, 10 SRAMs as in the base
+     - fails on one SRAM moved a site east
+   * - ``eco-sdc``
+     - passes, 60 ps on 3 clocks and 1.0 ns, both modes
+     - fails on the base SDC (40 ps, 1.5 ns)
+
+Not checked and open
+--------------------
+
+- The repair session timed only the slow and fast corners and only the
+  functional constraints with free test controls, so tt and ``shift``
+  arcs were not repaired.
+- Hold was repaired with no margin, and the extracted route took two
+  endpoints 9 ps below zero.
+- Three router iterations were not enough on this base, and more were not
+  tried.
+- Transition repair alone needs more than the 3% budget on this base, and
+  the ECO has no bound on its cell count.
