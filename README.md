@@ -74,14 +74,17 @@ of the map slices.
 | Transition and capacitance | 1.5 ns | not run on the 45% floorplan; 7,494 and 747 pins over on run 2 | run 2 |
 | Power, IR drop | 3% drop | not run on the 45% floorplan; 217.5 mW and a pass on run 2, an estimate on the SRAMs' typical Liberty | run 2 |
 | Routing, DRC, LVS, antennas | clean | not routed on the 45% floorplan; 11,571 router markers, 15 of 18 DRC items, 560 LVS shorts and 205 antenna nets on run 2 | run 2 |
-| ECO (60 ps hold, 1.0 ns transition, at most 3% of cells, hold buffers under 8%) | signed off | not run: its stages, SDC, sign-off variant (`signoff/mer.eco.toml`) and the hold-buffer share script are in `eco/` and in `make signoff`, but no routed base of the current design exists to run them on | none |
+| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not run on the current design; on run 2's database: 5.78% touched (1,207 added, 3,403 resized, 2,030 moved; 2,666 diodes besides), setup -24.13 ns at ss, hold -0.009 ns at ff, shift removal -0.375 ns, hold buffers 0.081%, `SIGNOFF FAIL mer-eco` | [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its twelve runs, coverage
 and mutants, the constraints of both modes (every reset held inactive in
 shift, as the tester does), the floorplan at 45%, the stamped flow stages,
 the hand-off views and their checks (built on run 2's database), the ECO's
-scripts and sign-off variant (not yet run on a routed base of this design),
+scripts and sign-off variant, which run end to end on run 2's database but
+fail there (its route left 24,069 markers and detours that took setup at ss
+to -24.13 ns, and transition repair alone needs more than the 3% cell budget,
+[runs/eco.rst](runs/eco.rst)),
 the clock skew script and its targets, and the integration guide, whose
 layout tables still come from run 2's database. The core clock tree is now
 built by load ([runs/clock-tree.rst](runs/clock-tree.rst)), but it was
