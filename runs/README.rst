@@ -153,6 +153,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not read
      - not routed
      - not recorded
+   * - `eco <eco.rst>`_
+     - ECO at 60 ps hold and 1.0 ns transition on run 2's database (36% outline), eco-variant sign-off
+     - -24.13 (extracted, sign-off)
+     - not recorded
+     - -0.009 at ff (extracted, 60 ps)
+     - not read
+     - 18 of 21 DRC items, 24,069 router markers, 62 antenna nets
+     - not recorded
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.
