@@ -135,14 +135,13 @@ $(eval $(call flow-stamp,groute))
 $(FLOW_BUILD)/groute/groute.odb: $(FLOW_STAMPS)/groute.stamp
 	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/groute.log flow/tcl/groute.tcl)
 
-# FLOW_ROUTE_ITERATIONS bounds the detailed router, so that a congested
-# layout still ends with its markers, within a bounded time (iterations 0
-# to 10), and FLOW_ANTENNA_ITERATIONS bounds its pass after antenna repair
-# (iterations 0 to 3). The router's result depends on its thread count, which
-# is pinned.
-FLOW_ROUTE_ITERATIONS ?= 10
+# FLOW_ROUTE_ITERATIONS bounds the detailed router and FLOW_ANTENNA_ITERATIONS
+# its pass after antenna repair. The router stops by itself at zero markers,
+# so the bounds only end a route that stalls. The router's result depends on
+# its thread count, which is pinned.
+FLOW_ROUTE_ITERATIONS ?= 40
 FLOW_ROUTE_THREADS ?= 10
-FLOW_ANTENNA_ITERATIONS ?= 3
+FLOW_ANTENNA_ITERATIONS ?= 20
 # FLOW_ROUTE_RESUME=1 restarts the stage from the first pass that a stopped
 # run of it saved (droute/routed.odb), for a run whose antenna round stopped.
 FLOW_ROUTE_RESUME ?= 0

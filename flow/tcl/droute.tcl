@@ -41,7 +41,7 @@ if {!$resume} {
 # Route on met1 to met4
 # The iteration limit lets a congested run end with its markers, so that a
 # dirty layout still reaches sign-off.
-set route_iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 10}]
+set route_iterations [expr {[info exists ::env(FLOW_ROUTE_ITERATIONS)] ? $::env(FLOW_ROUTE_ITERATIONS) : 40}]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set route_options [list -droute_end_iter $route_iterations -drc_report_iter_step 5 -verbose 1 \
   -output_drc $flow_build/droute/drc.rpt -output_maze $flow_build/droute/maze.log]
@@ -143,7 +143,7 @@ if {$inserted} {
   # The second pass starts from the routed database and runs its own
   # iterations over every marker left, about 20 minutes each near the end of
   # the first pass, so it is bounded separately.
-  set antenna_iterations [expr {[info exists ::env(FLOW_ANTENNA_ITERATIONS)] ? $::env(FLOW_ANTENNA_ITERATIONS) : 3}]
+  set antenna_iterations [expr {[info exists ::env(FLOW_ANTENNA_ITERATIONS)] ? $::env(FLOW_ANTENNA_ITERATIONS) : 20}]
   detailed_route {*}[lreplace $route_options 1 1 $antenna_iterations]
   check_antennas -report_file $flow_build/droute/antennas_repaired.rpt
 } else {

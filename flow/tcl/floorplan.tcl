@@ -210,16 +210,20 @@ puts "capture corridor: $capture_count cells up to y $corridor_top um"
 # Pins
 # Horizontal pins are on met3 and vertical pins on met2. The corridor band of
 # each side edge takes the 129 capture pins at one met3 pitch. The west band
-# edge takes the stream below and the clocks, resets and test pins above the
-# profile SRAMs. The north pins spread over the west end of the north channel,
-# which leads them to the west end gap.
+# edge takes the stream and the AHB-Lite pins below the profile SRAMs and the
+# clocks, resets and test pins above them. The AHB-Lite pins sit beside the
+# register slave, which writes the profile SRAMs from their south side: on the
+# north edge their wires crossed the profile SRAMs and overflowed there. The
+# grant pins spread over the west end of the north channel, which leads them
+# to the west end gap.
 set profile_top [expr {$profile_y + $profile_height}]
 set pin_groups [list \
   [format "left:%.2f-%.2f" 0 $south_y] {cap_in_valid cap_in_data[*]} \
-  [format "left:%.2f-%.2f" [expr {$band_bottom + $halo}] [expr {$profile_y - $halo}]] {sc_tvalid sc_tready sc_tdata[*] sc_tuser[*] sc_tlast} \
+  [format "left:%.2f-%.2f" [expr {$band_bottom + $halo}] [expr {$profile_y - $halo}]] \
+    {sc_tvalid sc_tready sc_tdata[*] sc_tuser[*] sc_tlast ahb_*} \
   [format "left:%.2f-%.2f" [expr {$profile_top + $halo}] [expr {$north_y - $halo}]] \
     {core_clk sample_clk fabric_clk core_rst_n sample_rst_n fabric_rst_n test_mode scan_en scan_in[*] scan_out[*]} \
-  [format "top:%.2f-%.2f" [expr {$core_left + $halo}] [expr {$west_x + 150.0}]] {gnt_valid gnt_ready gnt_data[*] ahb_*} \
+  [format "top:%.2f-%.2f" [expr {$core_left + $halo}] [expr {$west_x + 150.0}]] {gnt_valid gnt_ready gnt_data[*]} \
   [format "right:%.2f-%.2f" [expr {$band_bottom + $halo}] [expr {$north_y - $halo}]] {rpt_tvalid rpt_tready rpt_tdata[*] rpt_tlast} \
   [format "right:%.2f-%.2f" 0 $south_y] {cap_out_valid cap_out_data[*]}]
 

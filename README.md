@@ -144,10 +144,10 @@ routing, fill, extraction, the hand-off views), writes the supply feed points
 of the drop analysis from the final database, runs the whole sign-off
 (`signoff run signoff/mer.toml --record`, which writes its figures to
 `runs/signoff.csv`) and then the project's own scripts. It takes hours and
-runs outside CI. `FLOW_ROUTE_ITERATIONS` bounds the detailed router
-(iterations 0 to 10 by default), so that a congested layout still ends with
-its markers, `FLOW_ANTENNA_ITERATIONS` (3) bounds its pass after antenna
-repair, and `FLOW_ROUTE_THREADS` (10) pins its thread count. The
+runs outside CI. The detailed router stops by itself at zero markers.
+`FLOW_ROUTE_ITERATIONS` (40) and `FLOW_ANTENNA_ITERATIONS` (20, its pass
+after antenna repair) only end a route that stalls, and
+`FLOW_ROUTE_THREADS` (10) pins its thread count. The
 guides stage (`make flow-guides`) routes the repaired global route again and
 stops on any overflow in the router's layer totals (GRT-0116) and on any
 congested route guide, which the detailed router refuses. A probe with
