@@ -838,7 +838,7 @@ it from the band.
    * - west end
      - the rest, at least 60
      - the port 1 side pins of one macro (6) and, in the north row, the
-       131 ``gnt_*`` and ``ahb_*`` wires from the north pins
+       34 ``gnt_*`` wires from the north pins
    * - write gap (two per row)
      - 50
      - the port 0 side pins (10 a macro) and write buses (38 a macro) of two
@@ -908,13 +908,13 @@ edges).
      - ``cap_in_*``
      - at the south end, beside the corridor
    * - west
-     - ``sc_*``
-     - in the band, below the profile SRAMs
+     - ``sc_*``, ``ahb_*``
+     - in the band, below the profile SRAMs, beside the register slave
    * - west
      - clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in the band, above the profile SRAMs
    * - north
-     - ``gnt_*``, ``ahb_*``
+     - ``gnt_*``
      - over the west end of the north channel, which leads them to the north
        row's west end gap
    * - east
@@ -925,7 +925,10 @@ edges).
      - within the corridor
 
 No pin is placed on the south edge, where the corridor blockage would keep its
-buffers away.
+buffers away. The register slave writes the profile SRAMs from their south
+side, so the placer puts it in the band below them. With the AHB-Lite pins on
+the north edge, their 97 wires crossed the profile SRAMs to reach it, and the
+placed global route overflowed on them (runs/floorplan-rows.rst).
 
 Clock tree
 ----------

@@ -38,12 +38,16 @@ report_tns -min
 save_stage groute
 
 # Repair with routed wires
-# Only what the route made fail is repaired. Incremental routing after
-# legalization had not ended after 75 minutes on the trial, so the repaired
-# design is routed again from the start, which takes about 6 minutes.
-repair_design
+# Every violating endpoint is repaired, with 50 ps of margin for the detailed
+# route. On the two-row floorplan the route took setup from -0.2 ns after the
+# tree to -3.3 ns, and a repair of the worst tenth left -0.72 ns. Incremental
+# routing after legalization had not ended after 75 minutes on the trial, so
+# the repaired design is routed again from the start, which takes about 3
+# minutes. Slew is repaired to 35% below the 1.5 ns limit, so that the
+# production stepping's 1.0 ns limit leaves its ECO little to repair.
+repair_design -slew_margin 35
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -max_passes 4 -repair_tns 10
+repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 join_capture_group
 detailed_placement -max_displacement {2000 400}

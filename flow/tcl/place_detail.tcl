@@ -2,6 +2,50 @@
 
 source flow/tcl/setup.tcl
 open_stage stitch
+set block [ord::get_db_block]
+
+# Repeat the capture bus
+# Each bit runs about 2,700 um from its first register stage to its second.
+# Repair buffered these nets in columns that legalization spread over some
+# 60 um, and the chains stepped back across them, so that 256 bus wires
+# crossed the corridor at x 2,150 um where 128 should, and the route
+# overflowed there. Four repeaters on each bit, in the bit's own row at fixed
+# fifths of the corridor, keep its wires straight, and repair leaves the
+# chain alone.
+set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set core_box [$block getCoreArea]
+set corridor_step [expr {([$core_box xMax] - [$core_box xMin]) / 5}]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_capture/stage1_data\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> bit]} {
+    continue
+  }
+  set net [[$inst findITerm Q] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set y [lindex [$inst getLocation] 1]
+  set driven $net
+  set chain {}
+  for {set step 1} {$step <= 4} {incr step} {
+    set repeater [odb::dbInst_create $block $repeater_master "u_capture/bus_repeater_${bit}_$step"]
+    $repeater setLocation [expr {[$core_box xMin] + $step * $corridor_step + ($bit % 8) * 8000}] $y
+    $repeater setPlacementStatus PLACED
+    [$inst getGroup] addInst $repeater
+    [$repeater findITerm A] connect $driven
+    lappend chain $driven
+    set driven [odb::dbNet_create $block "u_capture/bus_${bit}_$step"]
+    [$repeater findITerm X] connect $driven
+    $repeater setDoNotTouch 1
+    incr repeaters
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $driven
+  }
+  foreach segment [linsert $chain end $driven] {
+    $segment setDoNotTouch 1
+  }
+}
+puts "capture bus repeaters: $repeaters"
 
 # Buffer ports
 # Name the buffer, because the resizer otherwise picks a delay cell.
