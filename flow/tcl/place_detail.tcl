@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set core_box [$block getCoreArea]
 set corridor_step [expr {([$core_box xMax] - [$core_box xMin]) / 5}]
+set held {}
 set repeaters 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_capture/stage1_data\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> bit]} {
@@ -34,16 +35,18 @@ foreach inst [$block getInsts] {
     lappend chain $driven
     set driven [odb::dbNet_create $block "u_capture/bus_${bit}_$step"]
     [$repeater findITerm X] connect $driven
-    $repeater setDoNotTouch 1
+    lappend held $repeater
     incr repeaters
   }
   foreach load $loads {
     $load disconnect
     $load connect $driven
   }
-  foreach segment [linsert $chain end $driven] {
-    $segment setDoNotTouch 1
-  }
+  lappend held {*}$chain $driven
+}
+global_connect
+foreach object $held {
+  $object setDoNotTouch 1
 }
 puts "capture bus repeaters: $repeaters"
 
