@@ -9,15 +9,15 @@ ECO_CHECK := openroad -no_init -no_splash -exit -threads 1
 ECO_PYTHON := openroad -python -no_splash -exit
 
 # ECO_THREADS serves the repair and finishing steps, ECO_ROUTE_THREADS the
-# detailed router, whose result depends on its thread count. The router's
-# iterations also work on the markers that the base route left, so they are
-# bounded (ECO_ROUTE_ITERATIONS for the route, ECO_ANTENNA_ITERATIONS for
-# each of the ECO_ANTENNA_ROUNDS antenna rounds).
-ECO_THREADS ?= 2
-ECO_ROUTE_THREADS ?= 3
-ECO_ROUTE_ITERATIONS ?= 3
-ECO_ANTENNA_ROUNDS ?= 1
-ECO_ANTENNA_ITERATIONS ?= 1
+# detailed router, whose result depends on its thread count. The router stops
+# by itself at zero markers, and its iterations are bounded only to end a
+# route that stalls (ECO_ROUTE_ITERATIONS for the route,
+# ECO_ANTENNA_ITERATIONS for each of the ECO_ANTENNA_ROUNDS antenna rounds).
+ECO_THREADS ?= 8
+ECO_ROUTE_THREADS ?= 8
+ECO_ROUTE_ITERATIONS ?= 20
+ECO_ANTENNA_ROUNDS ?= 3
+ECO_ANTENNA_ITERATIONS ?= 10
 ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 ECO_ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_ROUTE_THREADS)
 export ECO_BUILD_DIR := $(ECO_BUILD)

@@ -32,7 +32,7 @@ rather than built::
     make -o build/flow/final/mer.odb -o build/eco/repair/repair.odb \
       -o build/eco/route/route.odb -o build/eco/antenna/antenna.odb eco
 
-The defaults of ``eco/eco.mk`` were used: ``ECO_THREADS=2`` for repair and
+The defaults that ``eco/eco.mk`` had then were used: ``ECO_THREADS=2`` for repair and
 finishing, ``ECO_ROUTE_THREADS=3``, ``ECO_ROUTE_ITERATIONS=3`` (iterations 0
 to 3), one antenna round with ``ECO_ANTENNA_ITERATIONS=1``. Repair took
 about 35 minutes, the route 2 hours 11 minutes, the antenna round 41
