@@ -61,6 +61,9 @@ dict for {clock members} $flops {
 # A flop whose output drives nothing but the D pin of one flop on the same
 # clock (a synchronizer's first stage, for one) is followed by that flop in
 # the chain, so no chain ends on it and it never drives a third register.
+# Only neighbours within 100 um are paired. The capture bus's two stages
+# stand 2.7 mm apart, and pairing them sent the chain back across the
+# corridor after each pair, 128 wires that overflowed the route there.
 set next_flop [dict create]
 set has_previous [dict create]
 foreach inst [dict keys $flop_clock] {
@@ -81,6 +84,11 @@ foreach inst [dict keys $flop_clock] {
     continue
   }
   if {[dict get $flop_clock $follower] ne [dict get $flop_clock $inst]} {
+    continue
+  }
+  lassign [$flop getLocation] x y
+  lassign [[$load getInst] getLocation] follower_x follower_y
+  if {abs($x - $follower_x) + abs($y - $follower_y) > 100 * $dbu} {
     continue
   }
   dict set next_flop $inst $follower
