@@ -1,0 +1,140 @@
+Global route on the 45% outline
+===============================
+
+These runs took the two-row floorplan with the grant unit's map slices
+(runs/grant-decode.rst) from placement through the clock tree to the global
+route, at the global-route stage's derating of 0.45, 0.35, 0.1 and 0.1 on
+met1 to met4 (runs/floorplan-rows.rst). All ran on 8 threads. The overflow
+is the router's own total (GRT-0018 summary), and its place is read from the
+stage's congestion report, binned by ``scripts/route_maps.py``'s method onto
+100 µm squares. "Capacity 0" counts gcells over a macro, which blocks met1 to
+met4, where the router had no legal way round.
+
+AHB-Lite pins
+-------------
+
+The placed database of the CI rehearsal of commit 19ba37d overflowed 699
+times, all in the band's west end. 379 of them lay on gcells over the west
+profile SRAM (capacity 0), on a few nets only::
+
+    net24: input24/X@232,1836 u_ahb/hs_wdata\[10\]$_DFFE_PP_/D@241,671
+    net25: input25/X@221,1838 u_ahb/hs_wdata\[11\]$_DFFE_PP_/D@220,663
+    net317: output317/A@206,1836 u_ahb/ahb_hrdata\[4\]$_SDFFCE_PP0P_/SCD@192,690 ...
+
+The AHB-Lite pins sat on the north edge, and the register slave south of the
+profile SRAMs, which it writes from their south side. Its 97 wires came down
+the north row's west end gap and had to cross the profile SRAMs or squeeze
+through the 90 µm column west of them, where the other 211 overflows lay.
+Commit bd74d5d puts the AHB-Lite pins on the west edge below the profile
+SRAMs, beside the stream pins. Global placement runs without pins, and the
+routability pass moved no cell, so the placement is the same cell for cell,
+and only the pins differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed database, global route
+     - Overflow
+     - Over a macro
+     - Band's west end
+   * - AHB-Lite pins on the north edge (CI rehearsal of 19ba37d)
+     - 699
+     - 379
+     - 683
+   * - AHB-Lite pins on the west edge (make signoff of bd74d5d)
+     - 18
+     - 1
+     - 0
+
+``route-45-placed.png`` shows the second placement, coloured by unit, with
+its 18 overflowing gcells.
+
+After the clock tree
+--------------------
+
+Both databases went on through placement repair, the clock tree and the
+global-route stage. The first ran from the CI rehearsal's placement with
+the flow scripts of commit dde6fa1, the second in ``make signoff`` of commit
+bd74d5d in a clean clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - core_clk arrivals at ss, routed tree wires (ns)
+     - Setup after the tree (ns)
+     - Overflow at the global route
+     - Setup at the global route, before and after repair (ns)
+     - Overflow after repair
+   * - AHB-Lite pins north
+     - 5.056 to 5.384 (skew 0.328)
+     - -0.21 (hold +0.04)
+     - 1,690
+     - -3.84, -0.72
+     - 1,571
+   * - AHB-Lite pins west
+     - 4.605 to 4.883 (skew 0.278)
+     - -0.20 (hold +0.06)
+     - 557
+     - -3.28, not read
+     - 629
+
+Moving the pins removed the west end's overflow after the tree as well. What
+remained lay in the capture corridor at x 1,500 to 2,300 µm (about 350) and
+over lane 1's bank 1 low SRAM next to it (about 250, capacity 0), with 71
+single-track overflows spread over the band's lane logic.
+
+The corridor carries the 128-bit capture bus from its first register stage
+at the west end to its second at the east end, and the south row's write
+wiring where it leaves the write gaps. Every gcell row of the corridor was
+full at x 2,050 to 2,250 µm (usage 17 of 16 horizontal tracks), and a count
+of the global-route guides that cross the line x = 2,150 µm within the
+corridor gave::
+
+    total nets crossing x=2150 in corridor: 304
+    256 u_capture/net#
+    28 gen_lane\[#\].u_lane/net#
+    14 gen_lane\[#\].u_lane/u_bank#_hi/net#
+    ...
+
+Each bus bit crossed that line twice. Repair had buffered the 2.7 mm bus
+nets in columns at the same x for every bit (``wire2333`` at x 2,157 µm, for
+one), legalization spread each column over about 60 µm, and the next buffer
+of a chain often landed west of the one before, so the wire stepped back::
+
+    u_capture/net2323: u_capture/wire2333(buf_12)/A@2157,81 u_capture/wire2334(buf_12)/X@1396,81
+    u_capture/net2310: ... u_capture/cap_out_data\[9\]$_DFF_P_/D@2883,19 u_capture/wire2321(buf_12)/X@2127,19
+
+Capture bus repeaters
+---------------------
+
+Commit 7f9e4f3 repeats the bus before repair: four ``buf_8`` on each bit,
+in the bit's own row at fixed fifths of the corridor (x 599, 1,188, 1,777 and
+2,365 µm, eight bits a row 8 µm apart), with the repeaters and their nets
+held from repair (dont_touch), so that every bus wire runs straight and
+crosses each line once. Segments are at most about 590 µm. The same commit
+makes the global-route stage repair every violating endpoint with 50 ps of
+margin (the repair of the worst tenth had left -0.72 ns) and repair slew to
+35% below the 1.5 ns limit.
+
+Scan chain across the corridor
+------------------------------
+
+The global route of commit 93368b0 (``make signoff`` in the same clone,
+stages up to stitching kept by their stamps) still overflowed 692 times, 390
+of them in the corridor. The same count at x = 2,150 µm gave 306 nets: 127
+repeated bus segments as planned, and 130 other ``u_capture`` nets. Traced
+through their buffers, these ran from each second-stage flop back west to a
+first-stage flop's scan input::
+
+    <- u_capture/wire2323(buf_16)/X@2194,32 net u_capture/net2312
+    <- u_capture/cap_out_data\[9\]$_DFF_P_(sdfxtp_4)/Q@2883,19 net net453
+    -> net u_capture/net2310: u_capture/stage1_data\[106\]$_DFF_P_(sdfxtp_1)/SCD@90,81
+
+The stitching step pairs a flop that feeds only one flop's D pin with that
+flop, so that a synchronizer's first stage never ends a chain and never
+drives a third register. It paired each first capture stage with its second,
+2.7 mm away, and the serpentine then went back west for the next pair, once
+for every bit. Commit 25337f6 pairs only flops within 100 µm of each other.
+2,555 pairs remain of 3,011, every synchronizer among them, and the
+``sample_clk`` chain now crosses the corridor once.
