@@ -825,9 +825,12 @@ and the south row's write wiring use it.
 Row gaps
 ~~~~~~~~
 
-Each row holds 2,732.4 µm of macros across a core about 2,926 µm wide, so the
-five gaps of a row share about 194 µm. Each is sized for the wires that cross
-it from the band.
+Each row holds 2,732.4 µm of macros across a core about 2,944 µm wide, so the
+five gaps of a row share about 211 µm. Each is sized for the wires that cross
+it from the band. The grid's met4 straps take part of met4 in every gap, so a
+50 µm write gap offered the global router only 60 to 70 vertical tracks, and
+the south row's east write gap overflowed with 80 nets through it
+(runs/route-45.rst).
 
 .. list-table::
    :header-rows: 1
@@ -836,13 +839,13 @@ it from the band.
      - Width (µm)
      - Wires that cross it
    * - west end
-     - the rest, at least 60
+     - the rest, at least 40
      - the port 1 side pins of one macro (6) and, in the north row, the
        34 ``gnt_*`` wires from the north pins
    * - write gap (two per row)
-     - 50
+     - 70
      - the port 0 side pins (10 a macro) and write buses (38 a macro) of two
-       macros, 96 wires, over about 108 met2 and 72 met4 tracks
+       macros, 96 wires, over about 150 met2 and 76 met4 tracks
    * - read gap
      - 20 (two halos, no rows)
      - the port 1 side pins of two macros (12)

@@ -11,7 +11,9 @@ set block [ord::get_db_block]
 # crossed the corridor at x 2,150 um where 128 should, and the route
 # overflowed there. Four repeaters on each bit, in the bit's own row at fixed
 # fifths of the corridor, keep its wires straight, and repair leaves the
-# chain alone.
+# chain alone. Only loads in the corridor's east half move to the last
+# repeater, so that a scan input beside the first stage stays on the first
+# stage's net, which repair may still buffer for hold.
 set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set core_box [$block getCoreArea]
 set corridor_step [expr {([$core_box xMax] - [$core_box xMin]) / 5}]
@@ -39,10 +41,12 @@ foreach inst [$block getInsts] {
     incr repeaters
   }
   foreach load $loads {
-    $load disconnect
-    $load connect $driven
+    if {[lindex [[$load getInst] getLocation] 0] > [$core_box xMin] + 2.5 * $corridor_step} {
+      $load disconnect
+      $load connect $driven
+    }
   }
-  lappend held {*}$chain $driven
+  lappend held {*}[lrange $chain 1 end] $driven
 }
 global_connect
 foreach object $held {
