@@ -839,13 +839,13 @@ the south row's east write gap overflowed with 80 nets through it
      - Width (µm)
      - Wires that cross it
    * - west end
-     - the rest, at least 40
+     - the rest, at least 30
      - the port 1 side pins of one macro (6) and, in the north row, the
        34 ``gnt_*`` wires from the north pins
    * - write gap (two per row)
-     - 70
+     - 66
      - the port 0 side pins (10 a macro) and write buses (38 a macro) of two
-       macros, 96 wires, over about 150 met2 and 76 met4 tracks
+       macros, 96 wires, over about 143 met2 and 71 met4 tracks
    * - read gap
      - 20 (two halos, no rows)
      - the port 1 side pins of two macros (12)
@@ -870,26 +870,25 @@ it reads:
 
 #. The core height starts from the smallest stack: the corridor (89.76 µm),
    both state rows (416.54 µm each), the profile SRAMs with their halos and
-   the north channel (87.04 µm).
+   the north channel (59.84 µm).
 #. The die is widened to 1.6:1 and the core grows a row (2.72 µm) at a time
    until the cells fill no more than 45% of the free core and the rows, with
-   their least gaps (2,862.4 µm), fit the core width.
+   their least gaps (2,924.4 µm), fit the core width.
 
-The corridor is 116.96 µm tall and the north channel 59.84 µm. The corridor
-carries the capture bus from end to end (129 wires) and, at each write gap of
-the south row, that row's write wiring (76 wires), which meet at the gaps'
-mouths. At 89.76 µm, the height that the 129 east pins alone need at one met3
-pitch, it overflowed there. The north channel carries only the north row's
-write wiring and, at its west end, the 131 wires of the north pins.
+The corridor carries the capture bus from end to end (129 wires) and, at
+each write gap of the south row, that row's write wiring (76 wires), which
+meet at the gaps' mouths. Its 89.76 µm hold the 129 east pins at one met3
+pitch. Each bus bit runs straight in its own row through four repeaters, and
+the scan chain crosses the corridor once, so the bus takes 128 horizontal
+tracks of about 234 (runs/route-45.rst). The north channel carries only the
+north row's write wiring and, at its west end, the 34 grant wires.
 
-The RTL without unread logic (965,626 µm² of cells at the floorplan) gives a
-die of 2,959.18 x 1,849.60 µm (5.473 mm², 1.6:1) and a core of 2,938.94 x
-1,827.84 µm, with 2,158,696 µm² free and a starting utilization of 44.7%. The
-band is 815.62 µm tall and the west end gaps are 75.90 µm. A netlist that
-shrinks gets a smaller die, until the rows' width binds. The outline's goal,
-``die_area_um2`` at most 5,442,000 µm², holds the 45% outline for up to about
-993,000 µm² of cells with the corridor at 89.76 µm. The taller corridor is
-not part of the free core, so this outline exceeds the goal by 0.6%.
+The netlist with the grant unit's map slices (976,354 µm² of cells at the
+floorplan) gives a die of 2,946.30 x 1,841.44 µm (5.425 mm², 1.6:1) and a
+core of 2,926.06 x 1,819.68 µm, with 2,192,243 µm² free and a starting
+utilization of 44.5%. A netlist that shrinks gets a smaller die, until the
+rows' width binds. The outline's goal, ``die_area_um2`` at most 5,442,000
+µm², holds the 45% outline for up to about 993,000 µm² of cells.
 
 The earlier three-row stack, with lane channels between the rows, overflowed
 at 45% (its lane channels were about 190 µm tall) and was routed only at 36%

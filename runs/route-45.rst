@@ -138,3 +138,24 @@ drives a third register. It paired each first capture stage with its second,
 for every bit. Commit 25337f6 pairs only flops within 100 µm of each other.
 2,555 pairs remain of 3,011, every synchronizer among them, and the
 ``sample_clk`` chain now crosses the corridor once.
+
+Write gaps
+----------
+
+The global route of commit 25337f6 overflowed 175 times before repair. Most
+of it lay at the south row's east write gap (x 2,190 to 2,260 µm) and at its
+mouth in the corridor, where every gcell row was one track over. Counting
+guides again:
+
+- 244 repeated bus nets still crossed x = 2,150 µm. The repeater step had
+  moved every load of a first stage's net to the last repeater, and the
+  first stages' nets now also fed the next flop's scan input beside them,
+  so that input was wired from the last repeater, back across the corridor.
+  Commit 11546df moves only the loads in the corridor's east half and
+  leaves the first stage's own net free for hold repair.
+- 80 nets crossed the 50 µm write gap at y = 300 µm, and 10 more went over
+  the macro beside it. The router found 9 to 14 vertical tracks in each
+  gcell column of the gap, 60 to 70 in all, because the grid's met4 straps
+  take part of met4. The same commit widens both write gaps of each row to
+  70 µm and takes the 40 µm from the west end gaps, which need only carry
+  the 34 grant wires now.

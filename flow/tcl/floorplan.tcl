@@ -22,12 +22,10 @@ set halo 10.0
 # Corridor and north channel
 # The corridor carries the capture bus end to end (129 wires) and the south
 # row's write wiring to its write gaps (76 wires at each gap). At 89.76 um it
-# held about 234 horizontal tracks at the global router's derating, and the
-# route overflowed at the gaps' mouths once the capture stages stood at the
-# corridor's ends. The north channel carries only the north row's write
-# wiring and, at its west end, the north pins' 131 wires, so it gives the
-# corridor ten rows.
-set corridor 116.96
+# holds about 234 horizontal tracks at the global router's derating. The
+# north channel carries only the north row's write wiring and, at its west
+# end, the grant pins' 34 wires.
+set corridor 89.76
 set north_channel 59.84
 set target_utilization 0.45
 
@@ -37,14 +35,15 @@ set target_utilization 0.45
 # alternates with a read gap (the port 1 side pins, 12 wires). A read gap is
 # two halos and holds no rows. The east end faces one macro's read side pins
 # across a halo. The west end takes the rest of the width, because the grant
-# pins (34 wires) reach the band there, and it must keep at least 40 um. At
+# pins (34 wires) reach the band there, and it must keep at least 30 um. At
 # 50 um a write gap offered the global router 60 to 70 vertical tracks, since
 # the grid's met4 straps take part of met4, and the south row's east write
-# gap overflowed with 80 nets through it.
-set write_gap 70.0
+# gap overflowed with 80 nets through it. At 66 um the rows still fit the
+# width of the 45% outline.
+set write_gap 66.0
 set read_gap [expr {2 * $halo}]
 set east_gap $halo
-set west_gap_least 40.0
+set west_gap_least 30.0
 set row_width_least [expr {4 * $state_width + 2 * $write_gap + $read_gap + $east_gap + $west_gap_least}]
 
 proc snap {value step} {
