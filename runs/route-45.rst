@@ -159,3 +159,35 @@ guides again:
   take part of met4. The same commit widens both write gaps of each row to
   70 µm and takes the 40 µm from the west end gaps, which need only carry
   the 34 grant wires now.
+
+Corridor height
+---------------
+
+The corridor had been raised from 89.76 to 116.96 µm after the fp5 build
+overflowed at the write gaps' mouths (runs/floorplan-rows.rst), which put
+the die 0.9% over the outline goal. With the bus crossing the corridor once,
+the narrow corridor was routed again as a probe, each from the same netlist
+through the flow's stages on 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corridor, write gaps, flow
+     - Die (µm²)
+     - Overflow at the global route, before repair
+   * - 89.76 µm, 50 µm, commit 25337f6 (bus loads not yet split)
+     - 5,425,435
+     - 2,098
+   * - 116.96 µm, 70 µm, commit 11546df (``make signoff``, 8 threads)
+     - 5,489,869
+     - 41
+   * - 89.76 µm, 70 µm, commit 11546df
+     - 5,489,869 (the rows bind the width)
+     - 6
+
+At 70 µm write gaps the rows no longer fit the width of the 45% outline, so
+the die stays at 5,489,869 µm². Commit fa6ca12 returns the corridor to 89.76
+µm and sizes the write gaps at 66 µm, the most that the width of the 45%
+outline leaves with west end gaps of at least 30 µm, which now carry the 34
+grant wires and six side pins. The die is 2,946.30 x 1,841.44 µm (5,425,435
+µm²) at a starting utilization of 44.5%.

@@ -10,10 +10,12 @@ set block [ord::get_db_block]
 # 60 um, and the chains stepped back across them, so that 256 bus wires
 # crossed the corridor at x 2,150 um where 128 should, and the route
 # overflowed there. Four repeaters on each bit, in the bit's own row at fixed
-# fifths of the corridor, keep its wires straight, and repair leaves the
-# chain alone. Only loads in the corridor's east half move to the last
-# repeater, so that a scan input beside the first stage stays on the first
-# stage's net, which repair may still buffer for hold.
+# fifths of the corridor, keep its wires straight, and repair leaves their
+# nets alone. The repeaters themselves stay free, because the resizer stops
+# on a net that feeds a dont_touch cell (RSZ-3006). Only loads in the
+# corridor's east half move to the last repeater, so that a scan input beside
+# the first stage stays on the first stage's net, which repair may still
+# buffer for hold.
 set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set core_box [$block getCoreArea]
 set corridor_step [expr {([$core_box xMax] - [$core_box xMin]) / 5}]
@@ -37,7 +39,6 @@ foreach inst [$block getInsts] {
     lappend chain $driven
     set driven [odb::dbNet_create $block "u_capture/bus_${bit}_$step"]
     [$repeater findITerm X] connect $driven
-    lappend held $repeater
     incr repeaters
   }
   foreach load $loads {
@@ -49,8 +50,8 @@ foreach inst [$block getInsts] {
   lappend held {*}[lrange $chain 1 end] $driven
 }
 global_connect
-foreach object $held {
-  $object setDoNotTouch 1
+foreach net $held {
+  $net setDoNotTouch 1
 }
 puts "capture bus repeaters: $repeaters"
 
