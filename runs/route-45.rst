@@ -191,3 +191,55 @@ the die stays at 5,489,869 µm². Commit fa6ca12 returns the corridor to 89.76
 outline leaves with west end gaps of at least 30 µm, which now carry the 34
 grant wires and six side pins. The die is 2,946.30 x 1,841.44 µm (5,425,435
 µm²) at a starting utilization of 44.5%.
+
+Global route of the closing floorplan
+-------------------------------------
+
+``make signoff`` of commit 6fab9f0 ran in a clean clone over the build
+folder of the runs above, whose stamps kept synthesis and scan replacement,
+and redid every stage from the floorplan on 8 threads. Commit ce9dbe5 (70 µm
+write gaps, die 5,489,869 µm², otherwise equal) ran beside it in a clone of
+its own, up to the guides stage, as a fallback.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 6fab9f0 (66 µm gaps, 89.76 µm corridor)
+     - ce9dbe5 (70 µm gaps)
+   * - placement repair, setup / hold (ns)
+     - -0.30 / -0.18 (before hold repair)
+     - not read
+   * - clock tree: ``core_clk`` arrivals at ss on routed tree wires
+     - 4.684 to 4.924 ns (skew 0.240)
+     - 4.890 to 5.145 ns (skew 0.255)
+   * - clock tree: setup / hold (ns)
+     - -0.10 / +0.05
+     - -0.18 / +0.04
+   * - global route: overflow, setup before repair
+     - 14, -4.03 ns
+     - 6, -3.64 ns
+   * - global route after repair: overflow, setup / hold
+     - 15, +0.01 / +0.06 ns
+     - 6, +0.23 / +0.03 ns
+   * - guides stage (30 iterations, no congestion allowed)
+     - 0 overflow, no congested guide of 941,583; setup -0.34 ns, hold
+       +0.08 ns on its own route
+     - 0 overflow, no congested guide of 933,813; setup -0.34 ns
+
+Both reached detailed routing, and the second was stopped there, so that the
+first had the machine. The global-route stage's repair fixed 4,518 slew
+violations at the 35% margin (4,437 cells resized, 707 buffers) and 1,566
+setup endpoints; the worst path after it runs from the register slave's
+``report_words`` to the report unit. Its own report after repair names the
+worst ``core_clk`` endpoint ``u_regs/report_words[25]`` at +0.01 ns. The
+guides stage routes again from the start and reads -0.34 ns on its route.
+
+The antenna repair of the global-route stage stopped early::
+
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net u_capture/bus_104_4
+    antenna repair stopped: ODB-0373
+
+so 695 nets were left over their antenna ratio for the detailed-route
+stage's own round. Commit 0000000 releases the held bus nets before antenna
+repair. The detailed route of 6fab9f0 was not restarted for it.

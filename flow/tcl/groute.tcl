@@ -57,6 +57,16 @@ global_route -congestion_report_file $flow_build/groute/congestion_repaired.rpt 
 
 save_stage groute
 
+# Release the repeated bus
+# Its nets were held only from timing repair. Antenna repair stops at the
+# first diode that a held net would take (ODB-0373), which left 695 nets
+# over their ratio for the router's own round.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # Repair antennas
 # Where a channel is full, the repair's own legalization finds no site for
 # some diodes and stops (DPL-0036, 92 diodes on the frozen RTL) with its
