@@ -241,5 +241,5 @@ The antenna repair of the global-route stage stopped early::
     antenna repair stopped: ODB-0373
 
 so 695 nets were left over their antenna ratio for the detailed-route
-stage's own round. Commit 0000000 releases the held bus nets before antenna
+stage's own round. Commit 72d9c21 releases the held bus nets before antenna
 repair. The detailed route of 6fab9f0 was not restarted for it.
