@@ -295,8 +295,9 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
        central band replace the three-row stack, so no thin lane channel
        remains.
      - floorplan stage log (outline derivation), ``flow-check`` utilization
-       line on the floorplan database
-     - open
+       line on the floorplan database: 44.5%, die 5,425,435 µm² on ``make
+       signoff`` of 6fab9f0 (runs/route-45.rst)
+     - passed
    * - CR-2
      - At 45% the three-row stack leaves each lane channel about 280 met3 and
        560 met1 horizontal tracks, and the frozen RTL overflowed 1,746 times
@@ -306,7 +307,8 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
        lanes. Congestion is judged on a global route whose capacity agrees
        with the detailed router.
      - global route of the two-row floorplan, congestion map against the
-       router's marker map (runs/floorplan-rows.rst)
+       router's marker map (runs/floorplan-rows.rst); no overflow on the
+       guides route of 6fab9f0 (runs/route-45.rst), marker map not yet read
      - open
    * - CR-3
      - The grant unit holds most router markers, on nets of wide decodes that
@@ -357,8 +359,9 @@ First full pass
      - Outline sized at 45% of the free core for the netlist that the
        floorplan stage reads, two macro rows and a central band, row gaps
        sized for the wires that cross them.
-     - floorplan stage log, ``flow-check`` (runs/floorplan-rows.rst)
-     - open
+     - floorplan stage log, ``flow-check`` (runs/floorplan-rows.rst,
+       runs/route-45.rst)
+     - passed
    * - P-2
      - The guides stage routed again at lower layer derating than the
        global-route stage, so the detailed router met congestion that the

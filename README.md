@@ -8,14 +8,15 @@ subcarrier and group delay per minislot on an AXI4-Stream port. Two 1024x8
 SRAMs hold the profile, an AHB-Lite slave on its own clock gives the host the
 registers, and a 128-bit capture bus crosses the outline on a third clock.
 
-![Placed layout on the 45% two-row floorplan](doc/placed.png)
+![Layout on the 45% two-row floorplan before detailed routing](doc/placed.png)
 
-The picture shows the placed cells of build fp6 in
-[runs/floorplan-rows.rst](runs/floorplan-rows.rst), coloured by unit (lane 0
-red, lane 1 blue, phase tracker green, report unit orange, grant unit
-purple, register slave brown, capture bus cyan), with lane 0's four state
-SRAMs in the north row, lane 1's in the south row and the profile SRAMs at
-the band's west end. It was drawn by `make flow-picture`.
+The picture shows the cells of the guides-stage database of `make signoff`
+at commit 6fab9f0 ([runs/route-45.rst](runs/route-45.rst)), coloured by unit
+(lane 0 red, lane 1 blue, phase tracker green, report unit orange, grant
+unit purple, register slave brown, capture bus cyan), with lane 0's four
+state SRAMs in the north row, lane 1's in the south row, the profile SRAMs at
+the band's west end and the capture bus's stages and repeater columns in the
+corridor along the south edge. It was drawn by `scripts/layout_picture.py`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration guide for the chip
@@ -25,36 +26,34 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off, and no layout of the current RTL and
-floorplan has been routed. RTL freeze is declared at commit 32de729: from
-there on an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. Three such changes have landed: the
-timing change of the lanes, report unit and derotation CORDIC
+The design is not signed off. The figures below come from `make signoff` of
+commit 6fab9f0 in a clean clone, whose build folder kept synthesis and scan
+replacement by their stamps and redid every stage from the floorplan on 8
+threads (runs/route-45.rst). That run passed the global route and the
+guides stage with no overflow on the specification's 45% outline, within
+the outline goal, and was still in detailed routing when this README
+landed, so nothing after the guides stage has a figure from the current
+floorplan yet. Commit 72d9c21, which releases the repeated bus nets before
+the global route's antenna repair, came after that run started.
+
+RTL freeze is declared at commit 32de729: from there on an RTL change needs
+a reason from a report, a review finding or a failing test, named in its
+commit. Three such changes have landed: the timing change of the lanes,
+report unit and derotation CORDIC
 ([runs/timing-change.rst](runs/timing-change.rst)), the removal of logic
 behind unread outputs ([runs/unread-logic.rst](runs/unread-logic.rst)) and
-the grant unit's map slices, which give each group of map flops its own
-decode registers ([runs/grant-decode.rst](runs/grant-decode.rst)).
+the grant unit's map slices ([runs/grant-decode.rst](runs/grant-decode.rst)).
 
-The floorplan now follows the specification's 45% starting utilization, on
-two macro rows and a central band. Its builds reached the global route
-([runs/floorplan-rows.rst](runs/floorplan-rows.rst)), and the global route
-now runs at the layer derating at which its overflow lies where the detailed
-router leaves its markers. At that derating the last build still overflows
-7,698 times after the clock tree and repair, most of it at the grant unit's
-corner, so the guides stage stops and the layout is not routed in detail.
-That build ran before the grant unit's map slices landed. With the slices
-the placed database overflows 699 times at that derating against 3,236
-without them; the route after the clock tree has not been run on it.
-
-Figures below name their run and come from commits up to the one that
-landed with this README. "CI rehearsal of 19ba37d" is `make ci` in a clean
-clone of that commit, whose placement was then routed globally. "Build fp6" is the last build of
-[runs/floorplan-rows.rst](runs/floorplan-rows.rst) (flow of commit edf31df,
-netlist without unread logic, before the map slices). "Run 2" is the
-whole sign-off run of the 36% three-row layout of the changed RTL in
-[runs/route-changed.rst](runs/route-changed.rst), which is no longer the
-design's floorplan. Function figures come from `make function` on the RTL
-of the map slices.
+The floorplan has two macro rows and a central band
+([runs/floorplan-rows.rst](runs/floorplan-rows.rst)). Four changes took its
+global route from thousands of overflows to none
+([runs/route-45.rst](runs/route-45.rst)): the AHB-Lite pins moved to the
+west edge beside the register slave, the capture bus got four repeaters a
+bit in its own rows, the scan stitching stopped pairing flops that stand far
+apart (which had sent the chain back across the corridor for every bus
+bit), and the write gaps grew from 50 to 66 µm. With the bus crossing the
+corridor once, the corridor went back to 89.76 µm, which brings the die
+within the outline goal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,47 +62,41 @@ of the map slices.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make function` |
 | Coverage, lines and branches | 90% | 98.6% and 97.7%, no exclusions | `make function` |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
-| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,135 (planned about 37,000) | `make flow-synth`, map slices |
-| Starting utilization | 45% | 44.9% | CI rehearsal of 19ba37d, floorplan check |
-| Outline | die at most 5,442,000 µm² (goal) | 5,489,869 µm², 0.9% over, from the taller capture corridor and the map slices | CI rehearsal of 19ba37d |
-| Lane density after placement | under 65% | 59.4% and 61.4% | CI rehearsal of 19ba37d, `flow-check` |
-| Global route overflow at the router's derating | none | 699 placed with the map slices (3,236 without); 7,698 after the clock tree and repair without them | CI rehearsal of 19ba37d, build fp6 |
-| Setup WNS at ss_100C_1v60 | not negative | -0.14 ns after the clock tree, -0.63 ns at the global route after repair; -9.30 ns extracted on run 2 | build fp6, run 2 |
-| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | +0.06 ns at the global route after repair; -0.03 ns extracted on run 2 | build fp6, run 2 |
-| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | not measured on the 45% floorplan. The tree built by load gave 0.637 ns at ss and 0.212 ns at tt on routed wires of the 36% layout (the old tree 0.676 and 0.340); `make clock-skew` runs in `make signoff` | [clock-tree](runs/clock-tree.rst) |
-| Transition and capacitance | 1.5 ns | not run on the 45% floorplan; 7,494 and 747 pins over on run 2 | run 2 |
-| Power, IR drop | 3% drop | not run on the 45% floorplan; 217.5 mW and a pass on run 2, an estimate on the SRAMs' typical Liberty | run 2 |
-| Routing, DRC, LVS, antennas | clean | not routed on the 45% floorplan; 11,571 router markers, 15 of 18 DRC items, 560 LVS shorts and 205 antenna nets on run 2 | run 2 |
-| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not run on the current design; on run 2's database: 5.78% touched (1,207 added, 3,403 resized, 2,030 moved; 2,666 diodes besides), setup -24.13 ns at ss, hold -0.009 ns at ff, shift removal -0.375 ns, hold buffers 0.081%, `SIGNOFF FAIL mer-eco` | [eco](runs/eco.rst) |
+| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,135 (planned about 37,000) | `make flow-synth` |
+| Starting utilization | 45% | 44.5% | 6fab9f0, floorplan stage |
+| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm² | 6fab9f0, `flow-check` |
+| Global route overflow at the router's derating | none | 15 after the stage's repair, 0 on the guides stage's route | 6fab9f0 |
+| Setup WNS at ss_100C_1v60 | not negative | -0.10 ns after the clock tree, +0.01 ns at the global route after repair, -0.34 ns on the guides stage's route; not extracted | 6fab9f0 |
+| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | +0.05 ns after the clock tree, +0.06 ns at the global route; not extracted | 6fab9f0 |
+| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | `core_clk` 0.240 ns at ss on a global route of the tree's wires (4.684 to 4.924 ns); `make clock-skew` has not run on a routed database of this floorplan | 6fab9f0, clock tree stage |
+| Transition and capacitance | 1.5 ns | not run on a routed database of this floorplan | |
+| Power, IR drop | 3% drop | not run on this floorplan | |
+| Routing, DRC, LVS, antennas | clean | not finished on this floorplan; 695 nets over their antenna ratio at the global route, left to the router's round | 6fab9f0 |
+| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not run on this floorplan; on the old 36% layout 5.78% touched and `SIGNOFF FAIL mer-eco` | [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its twelve runs, coverage
 and mutants, the constraints of both modes (every reset held inactive in
-shift, as the tester does), the floorplan at 45%, the stamped flow stages,
-the hand-off views and their checks (built on run 2's database), the ECO's
-scripts and sign-off variant, which run end to end on run 2's database but
-fail there (its route left 24,069 markers and detours that took setup at ss
-to -24.13 ns, and transition repair alone needs more than the 3% cell budget,
-[runs/eco.rst](runs/eco.rst)),
-the clock skew script and its targets, and the integration guide, whose
-layout tables still come from run 2's database. The core clock tree is now
-built by load ([runs/clock-tree.rst](runs/clock-tree.rst)), but it was
-developed on the 36% layout and has not run on the 45% floorplan. There it
-reached a core clock skew of 0.637 ns at ss on routed wires, against the
-plan's 0.37 ns, and made 13 register clock pins slower than 150 ps at tt. Open: every
-row of [signoff/pending](signoff/pending), first the global route's
-overflow at the grant unit's corner, then detailed routing, sign-off of the
-routed base and the ECO on it.
+shift, as the tester does), the floorplan at 45% within the outline goal and
+its global route, the stamped flow stages, the hand-off views and their
+checks (built on the old 36% layout's database), the ECO's scripts and
+sign-off variant (run only on the old 36% layout, where they failed,
+[runs/eco.rst](runs/eco.rst)), the clock skew script and its targets, and
+the integration guide, whose layout tables still come from the old 36%
+layout. Open: every row of [signoff/pending](signoff/pending), first the
+detailed route of the 45% floorplan and the sign-off of the routed base,
+then the ECO on it.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
 unit's reset of `p1_sym_start` is caught only by its unit bench; the global
 router does not repeat exactly (130 and 112 gcells listed on two routes of
 one database); the layer derating of 0.45, 0.35, 0.1 and 0.1 was calibrated
-on the 36% layout only and overflowed in the lane gaps where the router left
-few markers, so it is somewhat pessimistic there; global placement goes back
-to a snapshot near its end, and no routability-driven pass changes a
-placement at this density (GPL-0156).
+on the 36% layout only; global placement goes back to a snapshot near its
+end, and no routability-driven pass changes a placement at this density
+(GPL-0156); the global placer's target density (0.50) lies below the
+smallest it can reach (0.55, GPL-0302); setup at the global route has 10 ps
+of margin and the guides stage's route reads -0.34 ns.
 
 This block is flat, so flat timing across a hierarchy does not apply to it:
 there is no partition whose timing views a level above would have to match.
