@@ -196,8 +196,11 @@ Global route of the closing floorplan
 -------------------------------------
 
 ``make signoff`` of commit 6fab9f0 ran in a clean clone over the build
-folder of the runs above, whose stamps kept synthesis and scan replacement,
-and redid every stage from the floorplan on 8 threads. Commit ce9dbe5 (70 µm
+folder of the runs above on 8 threads. Its stamps kept synthesis and scan
+replacement from earlier runs in that clone and the floorplan to scan
+stitching from a run of fa6ca12 that was stopped in the clock tree stage,
+with the same inputs to those stages, and it redid every stage from
+placement on. Commit ce9dbe5 (70 µm
 write gaps, die 5,489,869 µm², otherwise equal) ran beside it in a clone of
 its own, up to the guides stage, as a fallback.
 

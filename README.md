@@ -27,9 +27,11 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 ## Status
 
 The design is not signed off. The figures below come from `make signoff` of
-commit 6fab9f0 in a clean clone, whose build folder kept synthesis and scan
-replacement by their stamps and redid every stage from the floorplan on 8
-threads (runs/route-45.rst). That run passed the global route and the
+commit 6fab9f0 in a clean clone on 8 threads. Its build folder kept, by
+their stamps, synthesis and scan replacement from earlier runs in that clone
+and the floorplan to scan stitching from the run of fa6ca12, whose inputs to
+those stages are the same, and it redid every stage from placement on
+(runs/route-45.rst). That run passed the global route and the
 guides stage with no overflow on the specification's 45% outline, within
 the outline goal, and was still in detailed routing when this README
 landed, so nothing after the guides stage has a figure from the current
