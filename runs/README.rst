@@ -138,12 +138,12 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not routed
      - 0.978 (build fp6, after placement, taps excluded)
    * - `route-45 <route-45.rst>`_
-     - global route and guides stage of the 45% two-row floorplan within the outline goal (``make signoff`` of 6fab9f0); probes of the pins, corridor and gaps
+     - global route, guides stage and detailed route of the 45% two-row floorplan within the outline goal (``make signoff`` of 6fab9f0); probes of the pins, corridor and gaps
      - +0.01 (global route after repair); -0.34 (guides stage's route)
      - 0.00 (global route after repair)
      - +0.06 (global route after repair)
      - 15 after repair, 0 on the guides route (699 placed and 1,571 after repair before the changes)
-     - detailed route running when recorded
+     - 0 router markers after iteration 13; 718 antenna nets
      - 3.809 mm² design area with macros, after the global-route repair
    * - `stamps <stamps.rst>`_
      - flow stages on content stamps, stand-in test and the real flow's first stages

@@ -246,3 +246,56 @@ The antenna repair of the global-route stage stopped early::
 so 695 nets were left over their antenna ratio for the detailed-route
 stage's own round. Commit 72d9c21 releases the held bus nets before antenna
 repair. The detailed route of 6fab9f0 was not restarted for it.
+
+Detailed route
+--------------
+
+The detailed route of 6fab9f0 started from the guides stage's database on 10
+threads, after decap insertion, and reached zero markers at its fourteenth
+iteration, in 53:53 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - Markers
+     - 79,565
+     - 43,923
+     - 42,110
+     - 11,359
+     - 3,332
+     - 1,467
+     - 734
+     - 333
+     - 139
+     - 118
+     - 54
+     - 1
+     - 1
+     - 0
+
+The first pass of the run on the 36% layout had started at 146,292 markers
+and still held 8,520 after its eighth iteration. The antenna check on the
+routed database found 718 nets and 910 pins over their ratios. The stage's
+antenna round stopped for the same reason as the global route's::
+
+    [INFO GRT-0012] Found 1174 antenna violations.
+    antenna repair stopped: ODB-0373
+    nets with a new diode, their wires destroyed for a new route: 1
+
+so the run goes on to sign-off with those nets open. The release of the
+held nets in commit 72d9c21 comes before both rounds.

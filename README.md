@@ -33,9 +33,11 @@ and the floorplan to scan stitching from the run of fa6ca12, whose inputs to
 those stages are the same, and it redid every stage from placement on
 (runs/route-45.rst). That run passed the global route and the
 guides stage with no overflow on the specification's 45% outline, within
-the outline goal, and was still in detailed routing when this README
-landed, so nothing after the guides stage has a figure from the current
-floorplan yet. Commit 72d9c21, which releases the repeated bus nets before
+the outline goal, and its detailed route reached zero markers in 14
+iterations (54 minutes). Its antenna repair stopped at the repeated bus's
+held nets, so 718 nets stay over their antenna ratio, and its extraction and
+sign-off had not ended when this README landed, so nothing after the
+detailed route has a figure from the current floorplan yet. Commit 72d9c21, which releases the repeated bus nets before
 the global route's antenna repair, came after that run started.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
@@ -73,7 +75,7 @@ within the outline goal.
 | Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | `core_clk` 0.240 ns at ss on a global route of the tree's wires (4.684 to 4.924 ns); `make clock-skew` has not run on a routed database of this floorplan | 6fab9f0, clock tree stage |
 | Transition and capacitance | 1.5 ns | not run on a routed database of this floorplan | |
 | Power, IR drop | 3% drop | not run on this floorplan | |
-| Routing, DRC, LVS, antennas | clean | not finished on this floorplan; 695 nets over their antenna ratio at the global route, left to the router's round | 6fab9f0 |
+| Routing, DRC, LVS, antennas | clean | detailed route at zero markers; 718 nets over their antenna ratio after the router's round; DRC and LVS not run | 6fab9f0 |
 | ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not run on this floorplan; on the old 36% layout 5.78% touched and `SIGNOFF FAIL mer-eco` | [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
