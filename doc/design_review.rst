@@ -308,8 +308,9 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
        with the detailed router.
      - global route of the two-row floorplan, congestion map against the
        router's marker map (runs/floorplan-rows.rst); no overflow on the
-       guides route of 6fab9f0 (runs/route-45.rst), marker map not yet read
-     - open
+       guides route of 6fab9f0 and no marker left by its detailed route
+       (runs/route-45.rst)
+     - passed
    * - CR-3
      - The grant unit holds most router markers, on nets of wide decodes that
        run 50 to 100 µm from a few drivers.
@@ -317,8 +318,9 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
      - Grant unit beside the profile SRAMs at the band's west end. Map range
        decoding and one-hot reads restructured so that each group of about
        ten loads has its own driver.
-     - marker map of the grant unit before and after (runs/grant-decode.rst)
-     - open
+     - marker map of the grant unit before and after (runs/grant-decode.rst);
+       the detailed route of 6fab9f0 ends with no marker (runs/route-45.rst)
+     - passed
    * - CR-4
      - The core tree's insertion delay spread from 4.0 to 5.1 ns at ss,
        from unequal subtree loads (about 7,800 sinks west, 5,200 east) and
@@ -397,8 +399,9 @@ First full pass
      - serious
      - Detailed routing starts only from an overflow-free global route at
        the router's capacity, and runs until no marker is left.
-     - detailed-route stage log
-     - open
+     - detailed-route stage log: zero markers at iteration 13 on 6fab9f0
+       (runs/route-45.rst)
+     - passed
    * - P-6
      - The core tree's insertion delay spread over about 1.07 ns at ss.
      - serious
