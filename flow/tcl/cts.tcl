@@ -160,6 +160,8 @@ proc free_spot {x y} {
 }
 
 # Place a clock buffer and give it an output net
+# The net takes the buffer's name with _net appended, because a Verilog
+# netlist cannot hold a net and a cell of one name.
 proc make_clock_buffer {name x y {master ""}} {
   global block core_buffer
   if {$master eq ""} {
@@ -169,7 +171,7 @@ proc make_clock_buffer {name x y {master ""}} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $inst
@@ -244,7 +246,7 @@ proc latest_arrivals {} {
   set latest {}
   dict for {leaf pins} $leaf_pins {
     set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets $leaf]] {
+    foreach pin [get_pins -of_objects [get_nets ${leaf}_net]] {
       if {[get_property $pin direction] eq "input"} {
         set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
       }
@@ -296,7 +298,7 @@ proc trim_early_branches {goal} {
       if {$node_level != $level || $goal - [dict get $latest $name] < $trim_step} {
         continue
       }
-      if {[net_load $name] <= $trim_load_limit} {
+      if {[net_load ${name}_net] <= $trim_load_limit} {
         set inst [$block findInst $name]
         if {[[$inst getMaster] getName] ne $trim_buffer} {
           lappend swapped $inst [$inst getMaster]
@@ -623,7 +625,7 @@ report_clock_latency -clocks core_clk -scenes slow
 set split_count 0
 global_route -start_incremental
 dict for {leaf pins} $leaf_pins {
-  if {[llength $pins] < 2 || [net_load $leaf] <= $leaf_net_limit} {
+  if {[llength $pins] < 2 || [net_load ${leaf}_net] <= $leaf_net_limit} {
     continue
   }
   set parts {}
@@ -701,7 +703,7 @@ report_design_area
 set leaf_loads {}
 set leaf_sinks {}
 dict for {leaf pins} $leaf_pins {
-  lappend leaf_loads [net_load $leaf]
+  lappend leaf_loads [net_load ${leaf}_net]
   lappend leaf_sinks [llength $pins]
 }
 set leaf_loads [lsort -real $leaf_loads]
