@@ -138,13 +138,13 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not routed
      - 0.978 (build fp6, after placement, taps excluded)
    * - `route-45 <route-45.rst>`_
-     - global route, guides stage and detailed route of the 45% two-row floorplan within the outline goal (``make signoff`` of 6fab9f0); probes of the pins, corridor and gaps
-     - +0.01 (global route after repair); -0.34 (guides stage's route)
-     - 0.00 (global route after repair)
-     - +0.06 (global route after repair)
+     - ``make signoff`` of 6fab9f0 on the 45% two-row floorplan within the outline goal, to the whole sign-off run; probes of the pins, corridor and gaps
+     - -0.470 (extracted, sign-off); +0.01 at the global route after repair
+     - -21.16 (extracted, sign-off)
+     - -0.077 at ff (extracted, sign-off)
      - 15 after repair, 0 on the guides route (699 placed and 1,571 after repair before the changes)
-     - 0 router markers after iteration 13; 718 antenna nets
-     - 3.809 mm² design area with macros, after the global-route repair
+     - 0 router markers after iteration 13, DRC and LVS pass; 717 antenna nets
+     - 1.086 (sign-off)
    * - `stamps <stamps.rst>`_
      - flow stages on content stamps, stand-in test and the real flow's first stages
      - not timed

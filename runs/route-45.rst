@@ -299,3 +299,57 @@ antenna round stopped for the same reason as the global route's::
 
 so the run goes on to sign-off with those nets open. The release of the
 held nets in commit 72d9c21 comes before both rounds.
+
+Sign-off of the routed database
+-------------------------------
+
+The same ``make signoff`` went on through the finishing stage, the GDS, the
+hand-off views and the whole sign-off run (30 minutes)::
+
+    SIGNOFF FAIL mer-base (not signed off): 13 passed; failed: gatesim, equiv, rtl, structure, crossings, routing, power, ir, drc, lvs, parasitics, goals; open: antenna, slack, clocks, electrical
+
+Routing, DRC, LVS and the outline goal passed, and failed only because
+their pending rows named misses that no longer exist. The finishing stage's
+own report, on its OpenRCX extraction, gave setup -0.27 ns at ss and hold
+-0.08 ns at ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - routing, DRC, LVS
+     - pass (the SRAMs are black boxes to DRC and LVS)
+   * - goals
+     - die 5,425,435 µm², within 5,442,000
+   * - antenna
+     - 717 nets over a rule (both repairs stopped at a held bus net)
+   * - setup at ss
+     - -0.470 ns, 139 of 28,880 endpoints, ``u_report/packet_open`` to
+       ``u_report/u_fifo/word[47][6]``
+   * - hold
+     - -0.077 ns at ff on 16 endpoints and -0.058 ns at tt, in lane 0's
+       ``s5_p_new`` to ``s6_p_new``
+   * - clocks
+     - ``sample_clk`` port skew 0.765 ns at ss (at most 0.5), clock pin slew
+       744 ps at tt on 4 pins of the sample reset synchronizer
+   * - electrical
+     - 62 pins over the slew limit at ss, 20 over capacitance at ss,
+       SRAM ``dout`` pins over capacitance at tt (9) and ff (3)
+   * - rtl, structure, crossings, equiv, gatesim, power, ir, parasitics
+     - could not run: Yosys refused the final netlist, in which the clock
+       tree stage had given 928 buffers and their output nets one name
+       each (``core_clk_tree``), and those nets had no parasitics
+
+Of the project's scripts, the scan shift and four-state runs could not read
+the netlist either, the clock skew script read the core tree without its
+nets' parasitics (0.853 ns) and the ``sample_clk`` tree at 1.221 ns at ss,
+latest at the sample reset synchronizer, and the hand-off check found the
+LEF abstract's obstructions short of the outline on met1 to met4 besides the
+SPEF names. Commit 9ef1d6a names the tree's nets apart; a clock tree stage
+run with it on this run's repaired database gives no clash, and no sign-off
+has run on it yet. The ECO of that ``make signoff`` started after these
+scripts and had not ended when this was written.
+
+``runs/signoff.csv`` and ``signoff/mer.sources.toml`` are this run's, written
+by ``signoff run --record`` and ``scripts/power_sources.tcl``.

@@ -31,14 +31,19 @@ commit 6fab9f0 in a clean clone on 8 threads. Its build folder kept, by
 their stamps, synthesis and scan replacement from earlier runs in that clone
 and the floorplan to scan stitching from the run of fa6ca12, whose inputs to
 those stages are the same, and it redid every stage from placement on
-(runs/route-45.rst). That run passed the global route and the
-guides stage with no overflow on the specification's 45% outline, within
-the outline goal, and its detailed route reached zero markers in 14
-iterations (54 minutes). Its antenna repair stopped at the repeated bus's
-held nets, so 718 nets stay over their antenna ratio, and its extraction and
-sign-off had not ended when this README landed, so nothing after the
-detailed route has a figure from the current floorplan yet. Commit 72d9c21, which releases the repeated bus nets before
-the global route's antenna repair, came after that run started.
+(runs/route-45.rst). That run passed the global route and the guides stage
+with no overflow on the specification's 45% outline, within the outline
+goal, routed to zero markers in 14 iterations (54 minutes), and its whole
+sign-off gave:
+
+    SIGNOFF FAIL mer-base (not signed off): 13 passed; failed: gatesim, equiv, rtl, structure, crossings, routing, power, ir, drc, lvs, parasitics, goals; open: antenna, slack, clocks, electrical
+
+Routing, DRC, LVS and the outline goal passed and failed only on their stale
+pending rows, since removed. Seven checks could not read the final netlist,
+in which the clock tree stage had named 928 buffers and their nets alike,
+and those nets had no parasitics; commit 9ef1d6a names them apart. Commit 72d9c21 lets antenna repair reach
+the repeated bus nets, whose hold had stopped it. Neither fix has been
+through a sign-off run, and no repair runs on the routed database yet.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
@@ -68,28 +73,30 @@ within the outline goal.
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,135 (planned about 37,000) | `make flow-synth` |
 | Starting utilization | 45% | 44.5% | 6fab9f0, floorplan stage |
-| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm² | 6fab9f0, `flow-check` |
+| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met | 6fab9f0, sign-off |
 | Global route overflow at the router's derating | none | 15 after the stage's repair, 0 on the guides stage's route | 6fab9f0 |
-| Setup WNS at ss_100C_1v60 | not negative | -0.10 ns after the clock tree, +0.01 ns at the global route after repair, -0.34 ns on the guides stage's route; not extracted | 6fab9f0 |
-| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | +0.05 ns after the clock tree, +0.06 ns at the global route; not extracted | 6fab9f0 |
-| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | `core_clk` 0.240 ns at ss on a global route of the tree's wires (4.684 to 4.924 ns); `make clock-skew` has not run on a routed database of this floorplan | 6fab9f0, clock tree stage |
-| Transition and capacitance | 1.5 ns | not run on a routed database of this floorplan | |
-| Power, IR drop | 3% drop | not run on this floorplan | |
-| Routing, DRC, LVS, antennas | clean | detailed route at zero markers; 718 nets over their antenna ratio after the router's round; DRC and LVS not run | 6fab9f0 |
+| Setup WNS at ss_100C_1v60 | not negative | -0.470 ns extracted (139 of 28,880 endpoints); +0.01 ns at the global route after repair | 6fab9f0, sign-off |
+| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | -0.077 ns extracted (16 endpoints), -0.058 ns at tt | 6fab9f0, sign-off |
+| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | `core_clk` 0.240 ns at ss on a global route of the tree's wires; routed, `make clock-skew` read `sample_clk` 1.221 ns and `fabric_clk` 0.019 ns at ss, and the core tree without its nets' parasitics; sign-off: `sample_clk` port skew 0.765 ns, 4 clock pins over 150 ps at tt | 6fab9f0 |
+| Transition and capacitance | 1.5 ns and Liberty limits | 62 pins over slew and 20 over capacitance at ss; SRAM `dout` pins over capacitance at tt and ff | 6fab9f0, sign-off |
+| Power, IR drop | 3% drop | not run: the final netlist could not be read | 6fab9f0, sign-off |
+| Routing, DRC, LVS, antennas | clean | routing, DRC and LVS pass; 717 nets over an antenna rule | 6fab9f0, sign-off |
 | ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not run on this floorplan; on the old 36% layout 5.78% touched and `SIGNOFF FAIL mer-eco` | [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its twelve runs, coverage
 and mutants, the constraints of both modes (every reset held inactive in
-shift, as the tester does), the floorplan at 45% within the outline goal and
-its global route, the stamped flow stages, the hand-off views and their
-checks (built on the old 36% layout's database), the ECO's scripts and
+shift, as the tester does), the floorplan at 45% within the outline goal, its
+global and detailed route, DRC and LVS, the stamped flow stages, the
+hand-off targets and their checks (whose check failed on 6fab9f0's views, on
+the LEF obstructions and the SPEF names), the ECO's scripts and
 sign-off variant (run only on the old 36% layout, where they failed,
 [runs/eco.rst](runs/eco.rst)), the clock skew script and its targets, and
 the integration guide, whose layout tables still come from the old 36%
-layout. Open: every row of [signoff/pending](signoff/pending), first the
-detailed route of the 45% floorplan and the sign-off of the routed base,
-then the ECO on it.
+layout. Open: every row of [signoff/pending](signoff/pending), first a
+sign-off run with the two fixes, a scripted repair of the last setup, hold,
+slew and capacitance misses on the routed database, the `sample_clk` tree,
+then the ECO on the routed base.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
