@@ -349,7 +349,13 @@ LEF abstract's obstructions short of the outline on met1 to met4 besides the
 SPEF names. Commit 9ef1d6a names the tree's nets apart; a clock tree stage
 run with it on this run's repaired database gives no clash, and no sign-off
 has run on it yet. The ECO of that ``make signoff`` started after these
-scripts and had not ended when this was written.
+scripts, on the routed base and sign-off's parasitics. Its repair step
+found 2,426 slew and 20 capacitance misses at the 1.0 ns limit, resized 253
+cells and added 155 buffers, which left 397 and 15, and added 9 hold buffers
+for 16 endpoints at 60 ps, which met hold on its own timing (setup TNS
+-10.99 ns after it). That is 417 cells touched of 99,635, 0.42%. Its route
+had not ended when this was written, and the ECO's own sign-off has not run
+on this base.
 
 ``runs/signoff.csv`` and ``signoff/mer.sources.toml`` are this run's, written
 by ``signoff run --record`` and ``scripts/power_sources.tcl``.
