@@ -200,16 +200,17 @@ folder of the runs above on 8 threads. Its stamps kept synthesis and scan
 replacement from earlier runs in that clone and the floorplan to scan
 stitching from a run of fa6ca12 that was stopped in the clock tree stage,
 with the same inputs to those stages, and it redid every stage from
-placement on. Commit ce9dbe5 (70 µm
-write gaps, die 5,489,869 µm², otherwise equal) ran beside it in a clone of
-its own, up to the guides stage, as a fallback.
+placement on. A variant with 70 µm
+write gaps (die 5,489,869 µm², otherwise equal, on a branch that did not
+land) ran beside it in a clone of its own, up to the guides stage, as a
+fallback.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - 6fab9f0 (66 µm gaps, 89.76 µm corridor)
-     - ce9dbe5 (70 µm gaps)
+     - variant with 70 µm gaps
    * - placement repair, setup / hold (ns)
      - -0.30 / -0.18 (before hold repair)
      - not read
