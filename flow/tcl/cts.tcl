@@ -393,6 +393,23 @@ foreach iterm [$core_net getITerms] {
 }
 puts "core_clk sinks taken off their net: $sink_count"
 
+# Record the sample clock's sinks
+# Its registers that no clock gate drives are balanced by hand below.
+set sample_registers {}
+set sample_gates {}
+foreach iterm [[[$block findBTerm sample_clk] getNet] getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    lappend sample_gates [$inst getName]
+  } else {
+    lappend sample_registers [list [$inst getName] [[$iterm getMTerm] getName]]
+  }
+}
+puts "sample_clk: [llength $sample_gates] clock gates, [llength $sample_registers] registers without a gate"
+
 # Build the other trees
 # The root nets get no non-default rule, because repair after a tree with
 # rules stopped on ODB-0445 and the global router on GRT-0183.
@@ -668,6 +685,143 @@ estimate_parasitics -global_routing
 
 # Balance the tree
 balance_tree
+
+# Balance the sample clock's ungated registers
+# The builder hung the registers of sample_clk that no gate drives (the
+# capture's two valid flags and the reset synchroniser) on a tree of their
+# own, rooted beside the synchroniser, and clustered the west flag with the
+# synchroniser 2 mm away. On the 6fab9f0 layout those clock pins reached 4.23
+# to 4.82 ns at ss against 3.60 for the gated capture flops, with 1.07 ns of
+# slew at the synchroniser. Each such register now gets a leaf buffer beside
+# it, fed from the input net of the nearest capture gate, and pad buffers
+# ahead of the leaf until it lies within pad_step of the latest gated
+# register. The builder's buffers that are left without a load are removed.
+proc sample_gated_latest {} {
+  global sample_registers
+  set own {}
+  foreach register $sample_registers {
+    lappend own [join $register /]
+  }
+  set latest 0.0
+  foreach pin [all_registers -clock sample_clk -clock_pins -edge_triggered] {
+    if {[get_full_name $pin] ni $own} {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+
+# Only the sample clock's buffers are looked at: the builder's dummy loads
+# on the fabric tree have no load by design.
+proc remove_unloaded_clock_buffers {} {
+  global block
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {__(clkbuf|clkdlybuf|buf|clkinv|inv)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set input [$inst findITerm A]
+      set output [$inst findITerm X]
+      if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} {
+        continue
+      }
+      set input_net [$input getNet]
+      if {![string match *sample_clk* [$inst getName]] &&
+          !([string match *sample_clk* [$input_net getName]] && [$input_net getSigType] eq "CLOCK")} {
+        continue
+      }
+      set net [$output getNet]
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        incr loads [llength [$net getBTerms]]
+      }
+      if {$loads > 0} {
+        continue
+      }
+      $input disconnect
+      if {$net ne "NULL"} {
+        $output disconnect
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set changed 1
+    }
+  }
+  return $removed
+}
+
+global_route -start_incremental
+set sample_leaves {}
+foreach register $sample_registers {
+  lassign $register name pin
+  set iterm [[$block findInst $name] findITerm $pin]
+  lassign [pin_location $iterm] x y
+  set nearest ""
+  set distance 0
+  foreach gate $sample_gates {
+    lassign [pin_location [[$block findInst $gate] findITerm CLK]] gate_x gate_y
+    set gate_distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$nearest eq "" || $gate_distance < $distance} {
+      set nearest $gate
+      set distance $gate_distance
+    }
+  }
+  set feed [[[$block findInst $nearest] findITerm CLK] getNet]
+  set leaf [make_clock_buffer sample_leaf_[llength $sample_leaves] $x $y $pad_buffer]
+  $iterm disconnect
+  $iterm connect [[$leaf findITerm X] getNet]
+  [$leaf findITerm A] connect $feed
+  lappend sample_leaves [list [$leaf getName] $name/$pin]
+  puts [format "sample_clk: %s/%s on leaf %s, fed from %s (%.0f um from %s)" $name $pin [$leaf getName] \
+    [$feed getName] [expr {$distance / double($dbu)}] $nearest]
+}
+puts "sample_clk: [remove_unloaded_clock_buffers] buffers without a load removed"
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+set sample_goal [sample_gated_latest]
+set sample_pads 0
+while {1} {
+  set early {}
+  foreach leaf $sample_leaves {
+    lassign $leaf name pin
+    if {$sample_goal - [get_property [get_pins $pin] arrival_max_rise] >= $pad_step} {
+      lappend early $name
+    }
+  }
+  if {[llength $early] == 0 || $sample_pads > 40} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $early {
+    set input [[$block findInst $name] findITerm A]
+    set feed [$input getNet]
+    lassign [[$block findInst $name] getLocation] x y
+    set pad [make_clock_buffer ${name}_pad[incr pad_index] $x $y $pad_buffer]
+    [$pad findITerm A] connect $feed
+    $input connect [[$pad findITerm X] getNet]
+    incr sample_pads
+  }
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+foreach leaf $sample_leaves {
+  lassign $leaf name pin
+  puts [format "sample_clk: %s at %.3f ns at ss, gated registers' latest %.3f" $pin \
+    [get_property [get_pins $pin] arrival_max_rise] $sample_goal]
+}
+puts "sample_clk: $sample_pads pad buffers"
+if {$sample_pads > 40} {
+  error "sample_clk: the ungated registers need more than 40 pad buffers"
+}
 
 # Repair setup
 # Repair works on the placement estimate, as in the stages before, and so
