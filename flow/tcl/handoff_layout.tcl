@@ -8,8 +8,15 @@ read_db $database
 # Write the abstract
 # Every occupied layer becomes one obstruction over the outline. Met5 holds
 # nothing but the supply straps, which are the block's supply pins, so its
-# obstruction is taken out and the chip grid can land on the straps.
+# obstruction is taken out and the chip grid can land on the straps. The
+# writer bounds each layer's obstruction by the shapes on it, which left a
+# strip of 0.155 um free along the south edge of the 6fab9f0 layout, so each
+# obstruction is written as the whole die box.
 write_abstract_lef -bloat_occupied_layers $folder/$name.bloated.lef
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die_rect [format "     RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 set source [open $folder/$name.bloated.lef]
 set target [open $folder/$name.lef w]
 set section ""
@@ -22,6 +29,9 @@ while {[gets $source line] >= 0} {
   }
   if {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
     set skip [expr {$layer eq "met5"}]
+  }
+  if {$section eq "obs" && !$skip && [regexp {^\s*RECT\s} $line]} {
+    set line $die_rect
   }
   if {!$skip || $section ne "obs"} {
     puts $target $line
