@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 export FLOW_BUILD_DIR := $(FLOW_BUILD)
 
 .PHONY: flow-views flow-synth flow-floorplan flow-place flow-repair flow-route flow-constraints flow-check flow-check-fails flow-early flow-ci flow-picture flow-clean \
-	flow-cts flow-groute flow-guides flow-droute flow-final flow-gds flow-all
+	flow-cts flow-groute flow-guides flow-droute flow-postroute flow-final flow-gds flow-all
 
 # Stage stamps
 # Each stage's output depends on its stamp alone. The stamp lists the digest
@@ -152,16 +152,27 @@ $(FLOW_BUILD)/guides/guides.odb: $(FLOW_STAMPS)/guides.stamp
 
 # FLOW_ROUTE_RESUME is left out of the stamp, so that a later make without it
 # keeps the database of a resumed run, as it did before stamps.
-FLOW_INPUTS_droute = flow/tcl/droute.tcl $(FLOW_STAGE_INPUTS) FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) \
+FLOW_INPUTS_droute = flow/tcl/droute.tcl flow/tcl/routed_repair.tcl $(FLOW_STAGE_INPUTS) FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) \
 	FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) FLOW_ANTENNA_ITERATIONS=$(FLOW_ANTENNA_ITERATIONS) $(FLOW_BUILD)/guides/guides.odb
 $(eval $(call flow-stamp,droute))
 $(FLOW_BUILD)/droute/droute.odb: $(FLOW_STAMPS)/droute.stamp
 	$(call flow-run,FLOW_ROUTE_ITERATIONS=$(FLOW_ROUTE_ITERATIONS) FLOW_ANTENNA_ITERATIONS=$(FLOW_ANTENNA_ITERATIONS) FLOW_ROUTE_RESUME=$(FLOW_ROUTE_RESUME) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
 	  -log $(FLOW_BUILD)/droute.log flow/tcl/droute.tcl)
 
+# Repair on the extracted routed wires, and route the changed nets
+FLOW_POSTROUTE_ITERATIONS ?= 20
+FLOW_INPUTS_postroute = flow/tcl/postroute.tcl flow/tcl/routed_repair.tcl \
+	$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
+	FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) \
+	$(FLOW_BUILD)/droute/droute.odb
+$(eval $(call flow-stamp,postroute))
+$(FLOW_BUILD)/postroute/postroute.odb: $(FLOW_STAMPS)/postroute.stamp
+	$(call flow-run,FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
+	  -log $(FLOW_BUILD)/postroute.log flow/tcl/postroute.tcl)
+
 FLOW_FINAL := $(FLOW_BUILD)/final
 FLOW_INPUTS_final = flow/tcl/final.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
-	FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/droute/droute.odb
+	FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/postroute/postroute.odb
 $(eval $(call flow-stamp,final))
 $(FLOW_FINAL)/mer.odb: $(FLOW_STAMPS)/final.stamp
 	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/final.log flow/tcl/final.tcl)
@@ -172,6 +183,7 @@ flow-cts: $(FLOW_BUILD)/cts/cts.odb
 flow-groute: $(FLOW_BUILD)/groute/groute.odb
 flow-guides: $(FLOW_BUILD)/guides/guides.odb
 flow-droute: $(FLOW_BUILD)/droute/droute.odb
+flow-postroute: $(FLOW_BUILD)/postroute/postroute.odb
 flow-final: $(FLOW_FINAL)/mer.odb
 flow-floorplan: $(FLOW_BUILD)/taps/taps.odb
 flow-place: $(FLOW_BUILD)/place/place.odb

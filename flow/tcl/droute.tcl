@@ -1,6 +1,7 @@
 # Detailed route
 
 source flow/tcl/setup.tcl
+source flow/tcl/routed_repair.tcl
 set ::clock_tree_built 1
 file mkdir $flow_build/droute
 
@@ -58,97 +59,11 @@ if {!$resume} {
 }
 
 # Repair antennas left by routing
-# Cells do not move once routed, so a diode that the repair leaves on an
-# occupied site is removed again before the route is repaired. The repair
-# stops (DPL-0036) when its own legalization fails, with its diodes inserted.
-check_antennas -report_file $flow_build/droute/antennas.rpt
-set block [ord::get_db_block]
-set diodes_before {}
-foreach inst [$block getInsts] {
-  if {[string match ANTENNA_* [$inst getName]]} {
-    lappend diodes_before [$inst getName]
-  }
-}
-set diodes_before [lsort $diodes_before]
-global_route -start_incremental
-if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} inserted]} {
-  puts "antenna repair stopped: $inserted"
-  set inserted 1
-}
-if {$inserted} {
-  set placement_report $flow_build/droute/placement.json
-  file delete $placement_report
-  if {[catch {check_placement -verbose -report_file_name $placement_report}]} {
-    set report [open $placement_report]
-    set text [read $report]
-    close $report
-    # Each marker lists the cells that it involves. A diode may overlap a
-    # placed cell, and the cells beside it then fail their padding, so the
-    # diodes that any marker names are removed, and the check below must then
-    # pass with no marker left.
-    set markers [regexp -all -inline {"sources": \[(.*?)\}\s*\]} $text]
-    set failed {}
-    foreach {match sources} $markers {
-      foreach {match name} [regexp -all -inline {"name": "([^"]+)"} $sources] {
-        if {[string match ANTENNA_* $name]} {
-          lappend failed $name
-        }
-      }
-    }
-    puts "placement markers: [expr {[llength $markers] / 2}], repair diodes named: [llength [lsort -unique $failed]]"
-    if {[llength $failed] == 0} {
-      error "placement check failed, and $placement_report names no repair diode"
-    }
-    foreach name [lsort -unique $failed] {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL"} {
-        puts "removed diode $name"
-        foreach iterm [$inst getITerms] {
-          $iterm disconnect
-        }
-        odb::dbInst_destroy $inst
-      }
-    }
-    check_placement
-  }
-  # Route the repaired nets again
-  # The router keeps a net's wires and only repairs markers, so a diode added
-  # to a routed net stayed unconnected: the whole build of the changed RTL
-  # left 1,342 nets open at sign-off, each at a diode of this round. The
-  # wires of every net that got a new diode are destroyed, and the
-  # incremental global route gives those nets new guides that reach the
-  # diodes. It reroutes only those nets, whose overflow the guides stage had
-  # already checked, so it is allowed congestion.
-  set rerouted 0
-  foreach inst [$block getInsts] {
-    if {![string match ANTENNA_* [$inst getName]]} {
-      continue
-    }
-    if {[lsearch -sorted $diodes_before [$inst getName]] >= 0} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr rerouted
-        }
-      }
-    }
-  }
-  puts "nets with a new diode, their wires destroyed for a new route: $rerouted"
-  global_route -end_incremental -allow_congestion
-  # The second pass starts from the routed database and runs its own
-  # iterations over every marker left, about 20 minutes each near the end of
-  # the first pass, so it is bounded separately.
-  set antenna_iterations [expr {[info exists ::env(FLOW_ANTENNA_ITERATIONS)] ? $::env(FLOW_ANTENNA_ITERATIONS) : 20}]
-  detailed_route {*}[lreplace $route_options 1 1 $antenna_iterations]
-  check_antennas -report_file $flow_build/droute/antennas_repaired.rpt
-} else {
-  global_route -end_incremental -allow_congestion
-}
+# The second pass starts from the routed database and runs its own
+# iterations over every marker left, about 20 minutes each near the end of
+# the first pass, so it is bounded separately.
+set antenna_iterations [expr {[info exists ::env(FLOW_ANTENNA_ITERATIONS)] ? $::env(FLOW_ANTENNA_ITERATIONS) : 20}]
+repair_routed_antennas [ord::get_db_block] $flow_build/droute $route_options $antenna_iterations
 global_connect
 
 save_stage droute
