@@ -413,7 +413,9 @@ First full pass
        extracted.
      - serious
      - Setup closed with margin before detailed routing, at or above zero
-       extracted, in both modes.
+       extracted, in both modes. The ``postroute`` stage repairs setup on
+       the extracted detailed route with 250 ps of margin and hold with
+       50 ps.
      - sign-off slack check
      - open
    * - P-8
@@ -429,7 +431,11 @@ First full pass
      - Slew and capacitance misses, and SRAM ``dout1`` pins driving long
        channel wires at ff.
      - serious
-     - Read data faces the band, beside the logic that captures it.
+     - Read data faces the band, beside the logic that captures it. After
+       detailed routing, the ``postroute`` stage puts a ``buf_4`` beside each
+       SRAM output whose extracted net carries more than 80% of its 27.56 fF
+       limit (40 pins on the routed database of 6fab9f0), and repairs slew
+       and capacitance on the extracted wires.
      - sign-off electrical check
      - open
    * - P-10

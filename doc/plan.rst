@@ -961,10 +961,42 @@ is balanced by load, not by distance:
   at most 0.06 pF, and a branch still 0.22 ns or more early at ss gets a
   ``clkbuf_4`` in front of it, until no branch is that early.
 
+The ``sample_clk`` tree clocks the capture bus's two clock gates and four
+registers that no gate drives: the two valid flags at the bus's ends and the
+two stages of the sample reset synchronizer. The builder put those four on a
+tree of their own and clustered the west flag with the synchronizer 2 mm
+away, which made them 0.6 to 1.2 ns later than the gated capture flops at
+ss. The stage therefore gives each of them a ``clkbuf_4`` leaf beside it, fed
+from the input net of the nearest capture gate, and puts ``clkbuf_4`` pads
+ahead of that leaf until it lies within 0.22 ns of the latest gated register.
+
 After the tree, the constraints are read again, so that the port delays count
 from the mean arrival at the registers. Setup is then repaired at the slow
 corner and hold at both corners with 50 ps to spare, because the ECO raises
 the hold uncertainty from 40 to 60 ps.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The global route's wire estimate misses the detailed route: on the 6fab9f0
+layout, setup at ss went from +0.01 ns after the global-route repair to
+-0.470 ns at sign-off, and 62 slew and 20 capacitance misses appeared. The
+``postroute`` stage (``flow/tcl/postroute.tcl``) extracts the detailed route
+in a session of its own and repairs on those parasitics, with the clock tree
+and the clock sinks' sizes held:
+
+* each SRAM read-data pin whose net carries more than 80% of its 27.56 fF
+  limit gets a ``buf_4`` beside it, which then drives the channel's wire;
+* slew is repaired 20% below the 1.5 ns limit and capacitance 10% below the
+  pins' limits;
+* setup with 250 ps of margin, because sign-off's extraction at ss read
+  0.2 ns more delay than the flow's nominal one on 6fab9f0, and hold with
+  50 ps, as in the stages before.
+
+Only new and resized cells move in legalization. Every net whose pins
+changed loses its wires and is routed again, incrementally, followed by an
+antenna round on the new wires. The ECO uses the same procedures
+(``flow/tcl/routed_repair.tcl``).
 
 Skew targets
 ~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 # ECO antenna repair
 
 source eco/setup.tcl
+source flow/tcl/routed_route.tcl
 read_db $eco_build/route/route.odb
 set_routing_layers -signal met1-met4 -clock met3-met4
 set block [ord::get_db_block]
@@ -129,8 +130,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   puts "antenna round $round: $added diodes added, $rerouted nets to route again"
   global_route -end_incremental -allow_congestion
-  detailed_route -droute_end_iter $route_iterations -drc_report_iter_step 1 -verbose 1 \
-    -output_drc $eco_build/antenna/drc_$round.rpt
+  route_until_clean $block [list -droute_end_iter $route_iterations -drc_report_iter_step 1 -verbose 1 \
+    -output_drc $eco_build/antenna/drc_$round.rpt] $::env(ECO_ROUTE_ROUNDS)
   check_antennas -report_file $eco_build/antenna/antennas_$round.rpt
 }
 global_connect

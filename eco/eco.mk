@@ -4,18 +4,20 @@ ECO_BUILD := build/eco
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_BASE_DB ?= $(FLOW_FINAL)/mer.odb
 ECO_PARASITICS ?= build/signoff/mer/parasitics
-ECO_COMMON := eco/setup.tcl eco/mer_eco.sdc flow/tcl/setup.tcl flow/tcl/routed_repair.tcl flow/sdc/mer.sdc
+ECO_COMMON := eco/setup.tcl eco/mer_eco.sdc flow/tcl/setup.tcl flow/tcl/routed_repair.tcl flow/tcl/routed_route.tcl flow/sdc/mer.sdc
 ECO_CHECK := openroad -no_init -no_splash -exit -threads 1
 ECO_PYTHON := openroad -python -no_splash -exit
 
 # ECO_THREADS serves the repair and finishing steps, ECO_ROUTE_THREADS the
 # detailed router, whose result depends on its thread count. The router stops
-# by itself at zero markers, and its iterations are bounded only to end a
-# route that stalls (ECO_ROUTE_ITERATIONS for the route,
-# ECO_ANTENNA_ITERATIONS for each of the ECO_ANTENNA_ROUNDS antenna rounds).
+# by itself at zero markers. Each route runs in rounds of at most
+# ECO_ROUTE_ITERATIONS iterations (ECO_ANTENNA_ITERATIONS in each of the
+# ECO_ANTENNA_ROUNDS antenna rounds), and after a round that leaves markers
+# the nets that they name are routed again, up to ECO_ROUTE_ROUNDS rounds.
 ECO_THREADS ?= 8
 ECO_ROUTE_THREADS ?= 8
-ECO_ROUTE_ITERATIONS ?= 20
+ECO_ROUTE_ITERATIONS ?= 8
+ECO_ROUTE_ROUNDS ?= 5
 ECO_ANTENNA_ROUNDS ?= 3
 ECO_ANTENNA_ITERATIONS ?= 10
 ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
@@ -39,11 +41,11 @@ $(ECO_BUILD)/repair/repair.odb: $(ECO_BASE_DB) $(ECO_PARASITICS)/ss_100C_1v60.sp
 	mkdir -p $(ECO_BUILD)
 	ECO_BASE_DB=$(ECO_BASE_DB) ECO_PARASITICS=$(ECO_PARASITICS) $(ECO_OPENROAD) -log $(ECO_BUILD)/repair.log eco/repair.tcl
 
-$(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/repair/repair.odb eco/route.tcl
-	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/route.log eco/route.tcl
+$(ECO_BUILD)/route/route.odb: $(ECO_BUILD)/repair/repair.odb eco/route.tcl flow/tcl/routed_route.tcl
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/route.log eco/route.tcl
 
-$(ECO_BUILD)/antenna/antenna.odb: $(ECO_BUILD)/route/route.odb eco/antenna.tcl
-	ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) \
+$(ECO_BUILD)/antenna/antenna.odb: $(ECO_BUILD)/route/route.odb eco/antenna.tcl flow/tcl/routed_route.tcl
+	ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 	  $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/antenna.log eco/antenna.tcl
 
 $(ECO_FINAL)/mer_eco.odb: $(ECO_BUILD)/antenna/antenna.odb eco/final.tcl

@@ -2,6 +2,7 @@
 
 source eco/setup.tcl
 source flow/tcl/routed_repair.tcl
+source flow/tcl/routed_route.tcl
 set base_db $::env(ECO_BASE_DB)
 set parasitics $::env(ECO_PARASITICS)
 open_eco_stage $base_db
@@ -34,12 +35,7 @@ hold_clock_tree $block 1
 keep_clock_sinks $block
 
 # Start the incremental global route
-# The guides stage's layer adjustments are used again, so that the new
-# guides take the same room as the base route's.
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+route_globally_for_repair
 global_route -start_incremental
 
 # Repair transitions and capacitance

@@ -9,6 +9,7 @@
 
 source flow/tcl/setup.tcl
 source flow/tcl/routed_repair.tcl
+source flow/tcl/routed_route.tcl
 set ::clock_tree_built 1
 open_stage droute
 set block [ord::get_db_block]
@@ -17,13 +18,11 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set folder $flow_build/postroute
 file mkdir $folder
 
-# Extract the routed wires
-# The ORFS rules for sky130hd hold one nominal model, so both corners read
-# the same SPEF. Sign-off extracts each corner with its own rules, which the
-# margins below allow for.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $folder/droute.spef
+# Read the routed wires' parasitics
+# postroute_extract.tcl extracted them in a session of its own. The ORFS
+# rules for sky130hd hold one nominal model, so both corners read the same
+# SPEF. Sign-off extracts each corner with its own rules, which the margins
+# below allow for.
 read_spef -corner slow $folder/droute.spef
 read_spef -corner fast $folder/droute.spef
 
@@ -40,6 +39,15 @@ proc report_routed {label} {
 report_routed "routed database"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $folder/setup_before.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end > $folder/hold_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $folder/electrical_before.rpt
+
+# The parasitics stay those of the routed wires: a net that the repair
+# buffers keeps its old wire in the session's timing, and a new net has none
+# until it is routed, so the reports after each repair below overstate the
+# misses on buffered nets and understate them on new ones. On the routed
+# database of 6fab9f0 the report after repair still listed the 40 buffered
+# SRAM outputs. The finishing stage extracts the new route, and sign-off
+# judges it.
 
 # Record the routed database
 set masters [cell_masters $block]
@@ -51,13 +59,65 @@ hold_clock_tree $block 1
 keep_clock_sinks $block
 
 # Start the incremental global route
-# The guides stage's layer adjustments are used again, so that the new
-# guides take the same room as the detailed route's.
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+route_globally_for_repair
 global_route -start_incremental
+
+# Buffer the SRAM outputs that carry too much
+# The SRAMs' read-data pins may carry 27.56 fF (their Liberty's
+# max_capacitance), and the resizer does not buffer a macro's output for it.
+# Sign-off of 6fab9f0 found 9 of them over at tt, up to 35.48 fF
+# (u_grant/u_profile_odd dout0[3]), where the pin drove the channel's wire
+# to its flop. Each SRAM output whose net carries more than sram_share of the
+# pin's limit at this nominal extraction gets a buffer beside the pin, which
+# then drives that wire.
+# The limit is read from the run-time Liberty view, because this OpenSTA
+# gives a Liberty port no max_capacitance property; each SRAM view holds one
+# value, on its two read-data buses.
+set sram_share 0.8
+set sram_buffers 0
+proc sram_output_limit {master} {
+  global flow_build sram_limits
+  if {![info exists sram_limits($master)]} {
+    set file [open $flow_build/views/$master.lib]
+    set values [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} [read $file]]
+    close $file
+    set limits {}
+    foreach {match value} $values {
+      lappend limits $value
+    }
+    if {[llength $limits] == 0} {
+      error "no max_capacitance in $flow_build/views/$master.lib"
+    }
+    set sram_limits($master) [tcl::mathfunc::min {*}$limits]
+  }
+  return $sram_limits($master)
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set limit [sram_output_limit [[$inst getMaster] getName]]
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    # Net_capacitance gives farads and the Liberty limit is in pF.
+    set load [expr {[sta::Net_capacitance $net [sta::cmd_scene] max] * 1e12}]
+    if {$load <= $sram_share * $limit} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -net [get_full_name $net] -buffer_cell sky130_fd_sc_hd__buf_4 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name sram_out_buffer_$sram_buffers
+    puts [format "SRAM output %s carried %.1f fF (limit %.2f fF): buffer sram_out_buffer_%d beside it" \
+      $pin_name [expr {$load * 1000}] [expr {$limit * 1000}] $sram_buffers]
+    incr sram_buffers
+  }
+}
+puts "SRAM outputs buffered: $sram_buffers"
 
 # Repair transitions and capacitance, then setup, then hold
 # Sign-off extracts more at ss than this nominal extraction: on the 6fab9f0
@@ -72,6 +132,7 @@ repair_timing -setup -setup_margin 0.25 -max_passes 10 -repair_tns 100
 report_routed "after setup repair"
 repair_timing -hold -hold_margin 0.05
 report_routed "after hold repair"
+report_check_types -max_slew -max_capacitance -violators > $folder/electrical_repaired.rpt
 
 # Release the clock tree
 hold_clock_tree $block 0
@@ -84,14 +145,23 @@ puts "cells: $cells_before before the repair, [llength [$block getInsts]] after"
 
 # Detailed route
 # The router starts from the kept wires and the new guides. It stops by
-# itself at zero markers, and the bound only ends a route that stalls.
-set route_iterations [expr {[info exists ::env(FLOW_POSTROUTE_ITERATIONS)] ? $::env(FLOW_POSTROUTE_ITERATIONS) : 20}]
+# itself at zero markers; the bound ends a round that stalls, after which
+# the nets that the markers name are routed again (route_until_clean).
+set route_iterations [expr {[info exists ::env(FLOW_POSTROUTE_ITERATIONS)] ? $::env(FLOW_POSTROUTE_ITERATIONS) : 8}]
+set route_rounds [expr {[info exists ::env(FLOW_POSTROUTE_ROUNDS)] ? $::env(FLOW_POSTROUTE_ROUNDS) : 5}]
 set route_options [list -droute_end_iter $route_iterations -drc_report_iter_step 1 -verbose 1 \
   -output_drc $folder/drc.rpt -output_maze $folder/maze.log]
-route_with_access_retry $block $route_options 12
+route_until_clean $block $route_options $route_rounds
 
 # Repair antennas on the new wires
-repair_routed_antennas $block $folder $route_options $route_iterations
+# The antenna round's own route can stop on a pin without access point or
+# leave markers, so the routing is finished by route_until_clean again.
+set route_first 0
+if {[catch {repair_routed_antennas $block $folder $route_options $route_iterations} message]} {
+  puts "antenna round stopped: $message"
+  set route_first 1
+}
+route_until_clean $block $route_options $route_rounds $route_first
 global_connect
 
 save_stage postroute
