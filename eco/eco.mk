@@ -16,7 +16,7 @@ ECO_PYTHON := openroad -python -no_splash -exit
 # the nets that they name are routed again, up to ECO_ROUTE_ROUNDS rounds.
 ECO_THREADS ?= 8
 ECO_ROUTE_THREADS ?= 8
-ECO_ROUTE_ITERATIONS ?= 8
+ECO_ROUTE_ITERATIONS ?= 15
 ECO_ROUTE_ROUNDS ?= 5
 ECO_ANTENNA_ROUNDS ?= 3
 ECO_ANTENNA_ITERATIONS ?= 10

@@ -163,7 +163,7 @@ $(FLOW_BUILD)/droute/droute.odb: $(FLOW_STAMPS)/droute.stamp
 # Each route runs in rounds of at most FLOW_POSTROUTE_ITERATIONS iterations,
 # and after a round that leaves markers the nets that they name are routed
 # again, up to FLOW_POSTROUTE_ROUNDS rounds.
-FLOW_POSTROUTE_ITERATIONS ?= 8
+FLOW_POSTROUTE_ITERATIONS ?= 15
 FLOW_POSTROUTE_ROUNDS ?= 5
 FLOW_INPUTS_postroute = flow/tcl/postroute_extract.tcl flow/tcl/postroute.tcl flow/tcl/routed_repair.tcl \
 	flow/tcl/routed_route.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
