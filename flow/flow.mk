@@ -165,15 +165,17 @@ $(FLOW_BUILD)/droute/droute.odb: $(FLOW_STAMPS)/droute.stamp
 # again, up to FLOW_POSTROUTE_ROUNDS rounds.
 FLOW_POSTROUTE_ITERATIONS ?= 15
 FLOW_POSTROUTE_ROUNDS ?= 5
+FLOW_POSTROUTE_ANTENNA_ROUNDS ?= 2
 FLOW_INPUTS_postroute = flow/tcl/postroute_extract.tcl flow/tcl/postroute.tcl flow/tcl/routed_repair.tcl \
 	flow/tcl/routed_route.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
 	FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \
-	FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) \
+	FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) \
 	$(FLOW_BUILD)/droute/droute.odb
 $(eval $(call flow-stamp,postroute))
 $(FLOW_BUILD)/postroute/postroute.odb: $(FLOW_STAMPS)/postroute.stamp
 	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/postroute_extract.log flow/tcl/postroute_extract.tcl && \
-	  FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
+	  FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \
+	  FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
 	  -log $(FLOW_BUILD)/postroute.log flow/tcl/postroute.tcl)
 
 FLOW_FINAL := $(FLOW_BUILD)/final

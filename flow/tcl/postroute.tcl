@@ -154,14 +154,12 @@ set route_options [list -droute_end_iter $route_iterations -drc_report_iter_step
 route_until_clean $block $route_options $route_rounds
 
 # Repair antennas on the new wires
-# The antenna round's own route can stop on a pin without access point or
-# leave markers, so the routing is finished by route_until_clean again.
-set route_first 0
-if {[catch {repair_routed_antennas $block $folder $route_options $route_iterations} message]} {
-  puts "antenna round stopped: $message"
-  set route_first 1
-}
-route_until_clean $block $route_options $route_rounds $route_first
+# The detailed-route stage removes the diodes that found no room, which
+# leaves gaps below the highest diode name, and repair_antennas then
+# crashed in setDiodeLoc on the route of b9c0828 (146 violations found).
+# The rounds below hold the free names, as the ECO's do.
+set antenna_rounds [expr {[info exists ::env(FLOW_POSTROUTE_ANTENNA_ROUNDS)] ? $::env(FLOW_POSTROUTE_ANTENNA_ROUNDS) : 2}]
+repair_antennas_in_rounds $block $folder $antenna_rounds $route_iterations $route_rounds
 global_connect
 
 save_stage postroute
