@@ -35,7 +35,10 @@ hold_clock_tree $block 1
 keep_clock_sinks $block
 
 # Start the incremental global route
-route_globally_for_repair
+# The ECO routes only the changed nets globally. A whole global route
+# first (route_globally_for_repair, as the postroute stage does) left the
+# ECO route of 6fab9f0 with the same markers, iteration by iteration
+# (13,527, 7,072, 6,884 with and without it), so it is left out here.
 global_route -start_incremental
 
 # Repair transitions and capacitance

@@ -144,14 +144,23 @@ a cache folder. `LANE_THREADS` (4), `GRANT_THREADS` (3) and `PHASE_THREADS`
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
 scan, floorplan, power grid, placement, clock tree, global and detailed
-routing, fill, extraction, the hand-off views), writes the supply feed points
+routing, repair on the extracted detailed route, fill, extraction, the
+hand-off views), writes the supply feed points
 of the drop analysis from the final database, runs the whole sign-off
 (`signoff run signoff/mer.toml --record`, which writes its figures to
 `runs/signoff.csv`) and then the project's own scripts. It takes hours and
 runs outside CI. The detailed router stops by itself at zero markers.
 `FLOW_ROUTE_ITERATIONS` (40) and `FLOW_ANTENNA_ITERATIONS` (20, its pass
 after antenna repair) only end a route that stalls, and
-`FLOW_ROUTE_THREADS` (10) pins its thread count. The
+`FLOW_ROUTE_THREADS` (10) pins its thread count. The `postroute` stage
+(`make flow-postroute`) extracts the detailed route in a session of its
+own, buffers SRAM outputs near their capacitance limit, repairs slew,
+capacitance, setup (250 ps of margin) and hold (50 ps) with the clock tree
+held, and routes the changed nets in rounds of at most
+`FLOW_POSTROUTE_ITERATIONS` (15) iterations; after a round that leaves
+markers, the nets that they name are routed again, up to
+`FLOW_POSTROUTE_ROUNDS` (5) rounds, and `FLOW_POSTROUTE_ANTENNA_ROUNDS` (2)
+antenna rounds follow ([runs/route-repair.rst](runs/route-repair.rst)). The
 guides stage (`make flow-guides`) routes the repaired global route again and
 stops on any overflow in the router's layer totals (GRT-0116) and on any
 congested route guide, which the detailed router refuses. A probe with
