@@ -128,7 +128,12 @@ puts "SRAM outputs buffered: $sram_buffers"
 # and capacitance 10% below the pins' limits, for the same reason.
 repair_design -slew_margin 20 -cap_margin 10
 report_routed "after transition repair"
-repair_timing -setup -setup_margin 0.25 -max_passes 10 -repair_tns 100
+# Gate cloning is left out: on the run of eeed202 the repair's clones
+# (clone4568, clone4569, clone4571) were legalized 250 to 270 um from the
+# cells that they copy, and the extracted route then read -2.91 ns at ss
+# through clone4571's input net (a21oi_1 driving 0.119 pF, 3.8 ns of slew)
+# and -0.92 ns through the other two, where the repair had read +0.03 ns.
+repair_timing -setup -setup_margin 0.25 -max_passes 10 -repair_tns 100 -skip_gate_cloning
 report_routed "after setup repair"
 repair_timing -hold -hold_margin 0.05
 report_routed "after hold repair"
