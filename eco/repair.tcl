@@ -49,9 +49,10 @@ report_eco_timing "after transition repair"
 # Repair setup
 # Buffers for transitions can lengthen paths, so setup is repaired before
 # hold, which then keeps to the setup slack that is left.
-# Gate cloning is left out, because the base flow's repair after routing
-# placed clones 250 to 270 um from their originals (flow/tcl/postroute.tcl).
-repair_timing -setup -setup_margin 0.0 -max_passes 6 -repair_tns 100 -skip_gate_cloning
+# Setup is repaired by sizing and pin swaps only, because the base flow's
+# repair after routing placed clones and split-load buffers far from their
+# nets (flow/tcl/postroute.tcl).
+repair_timing -setup -setup_margin 0.0 -max_passes 6 -repair_tns 100 -skip_gate_cloning -skip_buffering
 report_eco_timing "after setup repair"
 
 # Repair hold

@@ -128,12 +128,14 @@ puts "SRAM outputs buffered: $sram_buffers"
 # and capacitance 10% below the pins' limits, for the same reason.
 repair_design -slew_margin 20 -cap_margin 10
 report_routed "after transition repair"
-# Gate cloning is left out: on the run of eeed202 the repair's clones
-# (clone4568, clone4569, clone4571) were legalized 250 to 270 um from the
-# cells that they copy, and the extracted route then read -2.91 ns at ss
-# through clone4571's input net (a21oi_1 driving 0.119 pF, 3.8 ns of slew)
-# and -0.92 ns through the other two, where the repair had read +0.03 ns.
-repair_timing -setup -setup_margin 0.25 -max_passes 10 -repair_tns 100 -skip_gate_cloning
+# Setup is repaired by sizing and pin swaps only. On the run of eeed202
+# the repair's clones (clone4568, clone4569, clone4571) were legalized 250
+# to 270 um from the cells that they copy, and a split-load buffer
+# (split4565) drove 194 fF against its 81 fF limit: sign-off read -3.234 ns
+# at ss through clone4571's input net (a21oi_1 driving 0.125 pF) and
+# -1.17 ns through the other two clones, where the repair had read
+# +0.03 ns.
+repair_timing -setup -setup_margin 0.25 -max_passes 10 -repair_tns 100 -skip_gate_cloning -skip_buffering
 report_routed "after setup repair"
 repair_timing -hold -hold_margin 0.05
 report_routed "after hold repair"
