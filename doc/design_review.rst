@@ -329,8 +329,11 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
      - Tree balanced by load, each leaf driver's load limited, SRAM clock
        pins in the cluster of their capture flops. Skew targets stated in
        the plan and measured by a project script.
-     - clock tree stage report and ``clock-skew`` (runs/clock-tree.rst)
-     - open
+     - clock tree stage report and ``clock-skew`` (runs/clock-tree.rst);
+       ``make clock-skew`` on the final database of eeed202: ``core_clk``
+       0.362 ns at ss and 0.210 ns at tt against 0.37
+       (runs/route-repair.rst)
+     - passed
    * - CR-5
      - A die goal at the derivation's exact figure fails when a timing fix
        adds a row of cells.
@@ -338,8 +341,9 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
      - The goal holds the 45% outline for up to about 993,000 µm² of
        cells, and the floorplan stage sizes the die for the netlist that it
        reads.
-     - sign-off goal on ``die_area_um2``
-     - open
+     - sign-off goal on ``die_area_um2``: 5,425,435 µm² in the sign-off
+       runs of 6fab9f0 and eeed202
+     - passed
 
 First full pass
 ~~~~~~~~~~~~~~~
@@ -406,8 +410,9 @@ First full pass
      - The core tree's insertion delay spread over about 1.07 ns at ss.
      - serious
      - See CR-4.
-     - runs/clock-tree.rst
-     - open
+     - runs/clock-tree.rst, ``make clock-skew`` of eeed202
+       (runs/route-repair.rst)
+     - passed
    * - P-7
      - Setup was -0.68 ns at the global route after repair and -9.30 ns
        extracted.
@@ -425,8 +430,9 @@ First full pass
      - serious
      - The tester holds every reset inactive during shift, as the plan now
        states, and the constraints hold all three by case analysis.
-     - sign-off slack check in ``shift``
-     - open
+     - sign-off slack check in ``shift``: every ``shift`` item passed on
+       eeed202, hold +0.056 ns at ff (runs/route-repair.rst)
+     - passed
    * - P-9
      - Slew and capacitance misses, and SRAM ``dout1`` pins driving long
        channel wires at ff.

@@ -145,6 +145,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 15 after repair, 0 on the guides route (699 placed and 1,571 after repair before the changes)
      - 0 router markers after iteration 13, DRC and LVS pass; 717 antenna nets
      - 1.086 (sign-off)
+   * - `route-repair <route-repair.rst>`_
+     - ``make signoff`` of eeed202: the sample clock's ungated registers on their own leaves, a repair stage on the extracted detailed route, to the whole sign-off run; probes of that stage and the ECO route on 6fab9f0
+     - -3.234 (extracted, sign-off, through a clone of the repair); +0.04 at the global route after repair, +0.03 after the repair on routed wires (nominal extraction)
+     - -40.64 (extracted, sign-off)
+     - +0.056 at ff (extracted, sign-off)
+     - 21 after repair, 0 on the guides route
+     - 0 router markers, DRC and LVS pass; 7 antenna nets
+     - 1.103 (sign-off)
    * - `stamps <stamps.rst>`_
      - flow stages on content stamps, stand-in test and the real flow's first stages
      - not timed

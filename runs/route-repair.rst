@@ -5,7 +5,7 @@ The sign-off of 6fab9f0's routed database (runs/route-45.rst) left setup,
 hold, slew, capacitance, the sample clock's skew and the antenna rule open,
 and seven checks could not read its netlist. This record gives the changes
 made against those misses, the probes that shaped them, and the ``make
-signoff`` run of commit COMMIT that judged them.
+signoff`` run of commit eeed202 that judged them.
 
 The sample clock's ungated registers
 ------------------------------------
@@ -84,7 +84,94 @@ the repair buffered, so the misses that it still lists on those nets (the
 40 SRAM outputs among them) are stale until the finishing stage extracts the
 new route.
 
-The run of COMMIT
------------------
+The run of eeed202
+------------------
 
-RUNRESULTS
+``make signoff`` of eeed202 ran in a clean clone on 8 threads (10 for the
+detailed router). Its build folder kept, by their stamps, synthesis to
+placement repair from the run of 6fab9f0 and the clock tree to the detailed
+route from a ``make flow-droute`` of 5c74c5b in that clone, whose inputs to
+those stages are the same; a first ``make signoff`` of b9c0828 stopped in
+the postroute stage (below), and this one redid that stage and everything
+after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - clock tree
+     - ``core_clk`` 4.707 to 4.941 ns at ss on a global route of the tree,
+       skew 0.234; the four ungated ``sample_clk`` registers at 3.375 to
+       3.412 ns against 3.434 (16 pads)
+   * - global route
+     - overflow 15 before repair, 21 after; WNS +0.04 ns, hold +0.06 ns
+   * - guides
+     - no overflow, 945,604 guides, none congested
+   * - detailed route
+     - 80,840 markers at iteration 0, none at iteration 21; its antenna
+       round gave 891 nets new diodes and ended its 20 iterations at 6
+       markers, with 46 nets over the rule by its own check
+   * - postroute, repair
+     - nominal extraction: setup -0.23 ns, hold +0.04 ns; 45 SRAM outputs
+       buffered; setup +0.035 ns after repair (199 resized, 8 split-load
+       buffers, 7 clones, 66 pin swaps); hold +0.05 ns; 256 cells
+       legalized, the farthest 179.5 µm from where the repair put it; 753
+       nets lost their wires
+   * - postroute, route
+     - 4,325 markers at iteration 0, none at iteration 11 of the first
+       round; antenna rounds: 405 diodes on 127 nets (112 removed for want
+       of room) and 71 on 22, each rerouted to zero markers; 55, 12 and 7
+       nets over the rule by its own check
+   * - finishing
+     - the flow's nominal extraction read -2.91 ns of setup
+
+The first ``make signoff`` of b9c0828 stopped there with a crash of
+repair_antennas in setDiodeLoc, where the detailed-route stage had removed
+diodes and left gaps below the highest name; eeed202 holds the free names,
+as the ECO's rounds did.
+
+Sign-off::
+
+    SIGNOFF FAIL mer-base (not signed off): 17 passed; failed: gatesim, equiv,
+    structure, crossings, power, ir, parasitics, clocks; open: rtl, antenna,
+    slack, electrical
+
+The eight failed checks failed only on their pending rows, which named the
+faults of 6fab9f0 and which no longer fail: the netlist reads, every net has
+parasitics, and the clock tree passes. Routing, DRC, LVS, the outline goal
+and the drop (0.469%, 8.4 mV) pass. What is left:
+
+* setup -3.234 ns at ss in func, 180 of 28,884 endpoints. The worst path
+  runs through ``clone4571``, which the postroute repair cloned from
+  ``u_phase/u_vector/_8171_`` and the legalizer placed 270 µm away, so that
+  ``_8168_`` (an ``a21oi_1``) drives 0.125 pF; the next paths run through
+  ``clone4568`` and ``clone4569`` (-1.17 ns), copies of the inverter
+  ``u_report/u_fifo/_4341_`` placed about 100 µm from it, which lengthen
+  its input net, driven by ``_4340_``, to 0.2 pF. ``clone4571`` and
+  ``split4565`` drive nothing but antenna diodes, read from the final
+  database. Setup is met at tt (+2.344 ns) and ff
+  (+2.954 ns) and in shift.
+* 78 slew pins at ss (worst ``clone4571/A`` 3.989 ns) and 7 capacitance
+  pins (``split4565/X``, a split-load buffer, 194.3 fF against 81.49),
+  all from the same repair moves;
+* 7 nets over an antenna rule;
+* the rtl check: 481 of 13,138 registers not proved equal, where 313 RTL
+  registers and 197 netlist registers have no partner after synthesis
+  merged and renamed registers. Outputs, clocks, resets and macro inputs
+  are proved equal.
+
+Hold is met at every corner and in both modes (+0.056 ns at ff). The
+project's scripts on the same database: ``make clock-skew`` passed
+(``core_clk`` 0.362 ns at ss and 0.210 at tt against 0.37, ``sample_clk``
+0.194 and 0.098 against 0.29, ``fabric_clk`` 0.032 and 0.021), ``make
+scan-shift`` passed on all ten chains, ``make four-state`` and ``make
+utilization`` (44.5%) passed, and ``make handoff-check-mer`` passed all
+91 checks of the base's views, the abstract's obstructions over the whole
+die among them (commit 73751ee). The ECO was still running when this record
+was written, and its results are not in it.
+
+Commit d729988 repairs setup on routed wires by sizing and pin swaps only
+(``-skip_gate_cloning -skip_buffering``), in the postroute stage and in the
+ECO. It has not been run. A probe of the postroute stage with cloning
+alone left out, on the same detailed route, was still running.

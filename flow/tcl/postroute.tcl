@@ -129,12 +129,12 @@ puts "SRAM outputs buffered: $sram_buffers"
 repair_design -slew_margin 20 -cap_margin 10
 report_routed "after transition repair"
 # Setup is repaired by sizing and pin swaps only. On the run of eeed202
-# the repair's clones (clone4568, clone4569, clone4571) were legalized 250
-# to 270 um from the cells that they copy, and a split-load buffer
-# (split4565) drove 194 fF against its 81 fF limit: sign-off read -3.234 ns
-# at ss through clone4571's input net (a21oi_1 driving 0.125 pF) and
-# -1.17 ns through the other two clones, where the repair had read
-# +0.03 ns.
+# the repair's clones were legalized away from the cells that they copy
+# (clone4571 270 um, clone4568 and clone4569 about 100 um), lengthening
+# their input nets, and a split-load buffer (split4565) drove 194 fF
+# against its 81 fF limit: sign-off read -3.234 ns at ss through
+# clone4571's input net (a21oi_1 driving 0.125 pF) and -1.17 ns through
+# the other two clones, where the repair had read +0.03 ns.
 repair_timing -setup -setup_margin 0.25 -max_passes 10 -repair_tns 100 -skip_gate_cloning -skip_buffering
 report_routed "after setup repair"
 repair_timing -hold -hold_margin 0.05

@@ -27,23 +27,23 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 ## Status
 
 The design is not signed off. The figures below come from `make signoff` of
-commit 6fab9f0 in a clean clone on 8 threads. Its build folder kept, by
-their stamps, synthesis and scan replacement from earlier runs in that clone
-and the floorplan to scan stitching from the run of fa6ca12, whose inputs to
-those stages are the same, and it redid every stage from placement on
-(runs/route-45.rst). That run passed the global route and the guides stage
-with no overflow on the specification's 45% outline, within the outline
-goal, routed to zero markers in 14 iterations (54 minutes), and its whole
-sign-off gave:
+commit eeed202 in a clean clone on 8 threads (10 for the detailed router).
+Its build folder kept, by their stamps, synthesis to placement repair from
+the run of 6fab9f0 and the clock tree to the detailed route from a `make
+flow-droute` of 5c74c5b in that clone, whose inputs to those stages are the
+same; it redid the repair after routing and everything after it
+([runs/route-repair.rst](runs/route-repair.rst)). Its sign-off gave:
 
-    SIGNOFF FAIL mer-base (not signed off): 13 passed; failed: gatesim, equiv, rtl, structure, crossings, routing, power, ir, drc, lvs, parasitics, goals; open: antenna, slack, clocks, electrical
+    SIGNOFF FAIL mer-base (not signed off): 17 passed; failed: gatesim, equiv, structure, crossings, power, ir, parasitics, clocks; open: rtl, antenna, slack, electrical
 
-Routing, DRC, LVS and the outline goal passed and failed only on their stale
-pending rows, since removed. Seven checks could not read the final netlist,
-in which the clock tree stage had named 928 buffers and their nets alike,
-and those nets had no parasitics; commit 9ef1d6a names them apart. Commit 72d9c21 lets antenna repair reach
-the repeated bus nets, whose hold had stopped it. Neither fix has been
-through a sign-off run, and no repair runs on the routed database yet.
+The eight failed checks failed only on pending rows that named the faults
+of the run before (6fab9f0), which are gone: the netlist reads, every net
+has parasitics, and the clock tree passes. Routing, DRC, LVS, the outline
+goal and the drop pass, and hold is met at every corner. Setup at ss and
+the slew and capacitance misses come from gate clones and split-load
+buffers that the new repair after routing placed far from their nets;
+commit d729988 repairs by sizing and pin swaps only and has not been run.
+The ECO on this base had not finished when these figures were written.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
@@ -72,31 +72,34 @@ within the outline goal.
 | Coverage, lines and branches | 90% | 98.6% and 97.7%, no exclusions | `make function` |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,135 (planned about 37,000) | `make flow-synth` |
-| Starting utilization | 45% | 44.5% | 6fab9f0, floorplan stage |
-| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met | 6fab9f0, sign-off |
-| Global route overflow at the router's derating | none | 15 after the stage's repair, 0 on the guides stage's route | 6fab9f0 |
-| Setup WNS at ss_100C_1v60 | not negative | -0.470 ns extracted (139 of 28,880 endpoints); +0.01 ns at the global route after repair | 6fab9f0, sign-off |
-| Hold at ff_n40C_1v95, 40 ps uncertainty | not negative | -0.077 ns extracted (16 endpoints), -0.058 ns at tt | 6fab9f0, sign-off |
-| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | `core_clk` 0.240 ns at ss on a global route of the tree's wires; routed, `make clock-skew` read `sample_clk` 1.221 ns and `fabric_clk` 0.019 ns at ss, and the core tree without its nets' parasitics; sign-off: `sample_clk` port skew 0.765 ns, 4 clock pins over 150 ps at tt | 6fab9f0 |
-| Transition and capacitance | 1.5 ns and Liberty limits | 62 pins over slew and 20 over capacitance at ss; SRAM `dout` pins over capacitance at tt and ff | 6fab9f0, sign-off |
-| Power, IR drop | 3% drop | not run: the final netlist could not be read | 6fab9f0, sign-off |
-| Routing, DRC, LVS, antennas | clean | routing, DRC and LVS pass; 717 nets over an antenna rule | 6fab9f0, sign-off |
-| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not run on this floorplan; on the old 36% layout 5.78% touched and `SIGNOFF FAIL mer-eco` | [eco](runs/eco.rst) |
+| Starting utilization | 45% | 44.5% | eeed202, `make utilization` |
+| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met | eeed202, sign-off |
+| Global route overflow at the router's derating | none | 21 after the stage's repair, 0 on the guides stage's route | eeed202 |
+| Setup WNS at ss_100C_1v60 | not negative | -3.234 ns extracted in func (180 of 28,884 endpoints), through a gate clone of the repair after routing; +2.344 ns at tt, +2.954 ns at ff, met in shift; +0.04 ns at the global route after repair | eeed202, sign-off |
+| Hold, 40 ps uncertainty | not negative | +0.056 ns at ff, +0.140 ns at tt, +0.334 ns at ss, both modes | eeed202, sign-off |
+| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | 0.362, 0.194 and 0.032 ns at ss; 0.210, 0.098 and 0.021 ns at tt; sign-off's port skew and clock-pin slew pass | eeed202, `make clock-skew`, sign-off |
+| Transition and capacitance | 1.5 ns and Liberty limits | 78 pins over slew and 7 over capacitance at ss, 12 at tt, 4 at ff, all on the repair's clones and split-load buffers | eeed202, sign-off |
+| Power, IR drop | 3% drop | 194.6 mW in the workload, drop 0.469% (8.4 mV) | eeed202, sign-off |
+| Routing, DRC, LVS, antennas | clean | routing, DRC and LVS pass; 7 nets over an antenna rule | eeed202, sign-off |
+| Netlist against RTL | equal | outputs, clocks, resets and macro inputs proved equal; 481 of 13,138 registers not proved, where synthesis merged and renamed registers (rtl check) | eeed202, sign-off |
+| Scan shift, four-state | pass | both pass on the final netlist | eeed202, `make scan-shift`, `make four-state` |
+| Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | eeed202, `make handoff-check-mer` |
+| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not finished on this base; on 6fab9f0's routed base its repair touched 0.63% and its route stalled at 5,300 markers | [route-repair](runs/route-repair.rst), [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its twelve runs, coverage
-and mutants, the constraints of both modes (every reset held inactive in
-shift, as the tester does), the floorplan at 45% within the outline goal, its
-global and detailed route, DRC and LVS, the stamped flow stages, the
-hand-off targets and their checks (whose check failed on 6fab9f0's views, on
-the LEF obstructions and the SPEF names), the ECO's scripts and
-sign-off variant (run only on the old 36% layout, where they failed,
-[runs/eco.rst](runs/eco.rst)), the clock skew script and its targets, and
-the integration guide, whose layout tables still come from the old 36%
-layout. Open: every row of [signoff/pending](signoff/pending), first a
-sign-off run with the two fixes, a scripted repair of the last setup, hold,
-slew and capacitance misses on the routed database, the `sample_clk` tree,
-then the ECO on the routed base.
+and mutants, the constraints of both modes, the floorplan at 45% within the
+outline goal, its global and detailed route with DRC and LVS clean, the
+clock trees against their skew targets, hold at every corner, the drop, the
+scan chains, the stamped flow stages, and the clock skew, scan shift,
+four-state and utilization scripts, and the base database's hand-off views,
+whose 91 checks pass (the abstract's obstructions now cover the die). Open: every row of
+[signoff/pending](signoff/pending): setup at ss, slew and capacitance, seven
+antenna nets and the register matching of the rtl check on the base; a run
+of d729988; the ECO on a routed base, whose route stalled on 6fab9f0's; the
+integration guide's layout tables, which still come from the old 36%
+layout. Release 1.0 is not cut, since
+neither database is signed off.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
@@ -106,8 +109,15 @@ one database); the layer derating of 0.45, 0.35, 0.1 and 0.1 was calibrated
 on the 36% layout only; global placement goes back to a snapshot near its
 end, and no routability-driven pass changes a placement at this density
 (GPL-0156); the global placer's target density (0.50) lies below the
-smallest it can reach (0.55, GPL-0302); setup at the global route has 10 ps
-of margin and the guides stage's route reads -0.34 ns.
+smallest it can reach (0.55, GPL-0302); setup at the global route has 40 ps
+of margin; the repair after routing times a buffered net with its old wire
+and a new net with none until the finishing stage extracts them, and it
+legalizes new cells up to 2,000 µm away (179.5 µm at most on eeed202); the
+router's stall on kept wires is met by rerouting every net that a marker
+names, which converged on eeed202's base but left the ECO of 6fab9f0 at
+5,300 markers; `flow/tcl/routed_repair.tcl` keeps a superseded,
+uncalled retry procedure so that the detailed-route stage's inputs stay
+the same.
 
 This block is flat, so flat timing across a hierarchy does not apply to it:
 there is no partition whose timing views a level above would have to match.
