@@ -92,14 +92,13 @@ and mutants, the constraints of both modes, the floorplan at 45% within the
 outline goal, its global and detailed route with DRC and LVS clean, the
 clock trees against their skew targets, hold at every corner, the drop, the
 scan chains, the stamped flow stages, and the clock skew, scan shift,
-four-state and utilization scripts, and the base database's hand-off views,
-whose 91 checks pass (the abstract's obstructions now cover the die). Open: every row of
-[signoff/pending](signoff/pending): setup at ss, slew and capacitance, seven
+four-state and utilization scripts, and the base database's hand-off
+views, whose 91 checks pass (the abstract's obstructions now cover the
+die). Open: every row of [signoff/pending](signoff/pending): setup at ss, slew and capacitance, seven
 antenna nets and the register matching of the rtl check on the base; a run
-of d729988; the ECO on a routed base, whose route stalled on 6fab9f0's; the
-integration guide's layout tables, which still come from the old 36%
-layout. Release 1.0 is not cut, since
-neither database is signed off.
+of d729988; the ECO on a routed base, whose route stalled on 6fab9f0's.
+The integration guide's layout tables come from eeed202's views. Release
+1.0 is not cut, since neither database is signed off.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
