@@ -168,8 +168,21 @@ project's scripts on the same database: ``make clock-skew`` passed
 scan-shift`` passed on all ten chains, ``make four-state`` and ``make
 utilization`` (44.5%) passed, and ``make handoff-check-mer`` passed all
 91 checks of the base's views, the abstract's obstructions over the whole
-die among them (commit 73751ee). The ECO was still running when this record
-was written, and its results are not in it.
+die among them (commit 73751ee).
+
+The ECO stage of the same ``make signoff`` then repaired that database at
+60 ps of hold uncertainty and 1.0 ns of transition, on sign-off's SPEF, by
+its own timing::
+
+    base database          setup TNS -41.50 ns at ss, hold TNS 0, 2,603 slew and 7 capacitance misses
+    after transition repair        TNS -28.09, 353 slew and 1 capacitance misses
+    after setup repair             TNS -1.95, 352 and 1
+    after hold repair              TNS -1.95, hold TNS 0, 352 and 1
+    ECO: 164 cells added, 293 resized, 183 moved, 0 removed; 640 touched of 106385, 0.60% (at most 3%)
+
+1,060 nets lost their wires for the ECO's route, which was still running
+when this record was written; its route, antenna rounds and sign-off are
+not in it.
 
 Commit d729988 repairs setup on routed wires by sizing and pin swaps only
 (``-skip_gate_cloning -skip_buffering``), in the postroute stage and in the

@@ -84,7 +84,7 @@ within the outline goal.
 | Netlist against RTL | equal | outputs, clocks, resets and macro inputs proved equal; 481 of 13,138 registers not proved, where synthesis merged and renamed registers (rtl check) | eeed202, sign-off |
 | Scan shift, four-state | pass | both pass on the final netlist | eeed202, `make scan-shift`, `make four-state` |
 | Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | eeed202, `make handoff-check-mer` |
-| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not finished on this base; on 6fab9f0's routed base its repair touched 0.63% and its route stalled at 5,300 markers | [route-repair](runs/route-repair.rst), [eco](runs/eco.rst) |
+| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not finished on this base: its repair touched 0.60%, met hold at 60 ps and left setup TNS -1.95 ns and 352 slew misses by its own timing; on 6fab9f0's routed base its route stalled at 5,300 markers | [route-repair](runs/route-repair.rst), [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its twelve runs, coverage
