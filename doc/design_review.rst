@@ -166,8 +166,9 @@ passing with every report word equal to the model's.
      - The base flow keeps a hold margin at the fast corner, so the ECO stays
        within 3% of the cells.
      - ECO run record (cells added)
-     - open: the clock tree stage repairs hold with 50 ps of margin at the
-       fast corner; no ECO yet
+     - open: the ECO repair on the routed base of eeed202 met hold at
+       60 ps by its own timing, touching 640 of 106,385 cells (0.60%);
+       its route and sign-off have not ended (runs/route-repair.rst)
    * - DR-15
      - A full-scale input rotated by 45 degrees needs 14 bits before gain
        compensation.
