@@ -165,7 +165,7 @@ route_until_clean $block $route_options $route_rounds
 # leaves gaps below the highest diode name, and repair_antennas then
 # crashed in setDiodeLoc on the route of b9c0828 (146 violations found).
 # The rounds below hold the free names, as the ECO's do.
-set antenna_rounds [expr {[info exists ::env(FLOW_POSTROUTE_ANTENNA_ROUNDS)] ? $::env(FLOW_POSTROUTE_ANTENNA_ROUNDS) : 2}]
+set antenna_rounds [expr {[info exists ::env(FLOW_POSTROUTE_ANTENNA_ROUNDS)] ? $::env(FLOW_POSTROUTE_ANTENNA_ROUNDS) : 3}]
 repair_antennas_in_rounds $block $folder $antenna_rounds $route_iterations $route_rounds
 global_connect
 
