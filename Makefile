@@ -58,9 +58,9 @@ signoff-sources: build/flow/final/mer.odb
 
 # Whole sign-off
 # Builds the layout from the sources to GDS, then runs the sign-off command
-# and the project's own scripts, then builds the ECO database from the base
-# and signs off its variant. Every part runs even after a failure, and the
-# target fails if any part failed.
+# and the project's own scripts, then builds the ECO database from the base,
+# signs off its variant and builds and checks its hand-off views. Every part
+# runs even after a failure, and the target fails if any part failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) flow-all handoff-views-mer
@@ -70,7 +70,7 @@ signoff:
 	for target in scan-shift four-state utilization clock-skew handoff-check-mer; do \
 	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
 	done; \
-	for target in eco eco-signoff hold-share eco-macros eco-sdc; do \
+	for target in eco eco-signoff hold-share eco-macros eco-sdc handoff-mer_eco; do \
 	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status

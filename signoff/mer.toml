@@ -68,6 +68,35 @@ reason = "Yosys extracts the length as a state machine, which leaves the binary 
 registers = ["u_report.u_gd_vector.z"]
 reason = "Yosys widens the angle pipeline memory fourfold before mapping it, so its flops take the wide words' indices and reuse names of other stages"
 
+# The sign-off of eeed202 found the same widening in the phase tracker's
+# angle pipeline (the final netlist names flops u_phase.u_vector.z[0][27] to
+# z[1][40], where the RTL's stages hold 16 bits each) and in each lane's
+# record pipeline (stage_sub[0] takes 24 flops more than its word, and
+# stage_class[2] is an index that the RTL's [8:LAST] array lacks). The
+# registers decoded from stage_sub[5] then compared unequal (s6_axis_i and
+# the rest), with inputs that had no partner.
+[[retimed]]
+registers = ["u_phase.u_vector.z"]
+reason = "Yosys widens the phase tracker's angle pipeline memory before mapping it, as in u_report.u_gd_vector.z, so its flops take the wide words' indices"
+
+[[retimed]]
+registers = ["gen_lane[*].u_lane.stage_sub", "gen_lane[*].u_lane.stage_upd", "gen_lane[*].u_lane.stage_class"]
+reason = "Yosys maps each lane's unpacked record pipeline arrays as memories and widens them before mapping, so their flops take the wide words' indices"
+
+# Registers merged or removed by synthesis (eeed202 sign-off: no flop of
+# these names in the final netlist, or fewer bits than the RTL).
+[[retimed]]
+registers = ["gen_lane[*].u_lane.s6_axis_i", "gen_lane[*].u_lane.s6_axis_q", "gen_lane[*].u_lane.s6_bias_high_i", "gen_lane[*].u_lane.s6_bias_high_q"]
+reason = "both axes and their bias magnitudes are decoded from the same stage_sub[5] fields, and Yosys merges their equal bits into one flop each (11 and 15 bits in the RTL, 6 and 10 flops under these names in the netlist)"
+
+[[retimed]]
+registers = ["gen_lane[*].u_lane.s2_square"]
+reason = "bits 0 to 8 of the sum of squares are never read (it is read from bit 9 up), and synthesis removes their flops"
+
+[[retimed]]
+registers = ["u_grant.hist_addr", "u_grant.p1_index", "u_grant.p1_offset", "gp_info", "gp_address", "grant_written", "u_phase.phase_step_held"]
+reason = "registers that load the same value as another register (hist_addr's newest entry and p1_offset[10:1] both take cand_addr, and the grant unit's outputs repeat its pipeline registers), which Yosys merges into one flop"
+
 # Register slave handshake
 [[crossing]]
 scheme = "synchroniser"
