@@ -188,3 +188,99 @@ Commit d729988 repairs setup on routed wires by sizing and pin swaps only
 (``-skip_gate_cloning -skip_buffering``), in the postroute stage and in the
 ECO. It has not been run. A probe of the postroute stage with cloning
 alone left out, on the same detailed route, was still running.
+
+Setup repair by sizing alone, and the stalled antenna route (a1d5fb2, d4ae4ed)
+------------------------------------------------------------------------------
+
+``make signoff`` ran again in the clone of eeed202 (8 threads, 10 for the
+router), at commit a1d5fb2 and then d4ae4ed. By their stamps it kept every
+stage up to the detailed route and redid the ``postroute`` stage, whose
+setup repair now sizes and swaps pins only (d729988) and which now has
+three antenna rounds (a1d5fb2). Both runs repeated each other exactly up to
+the point where they differ, as the pinned thread counts should make them.
+
+The repair, from ``build/flow/postroute.log`` (nominal extraction)::
+
+    routed database         setup -0.23 ns, TNS -5.72, hold +0.04 ns
+    45 SRAM outputs buffered
+    setup repair            212 cells upsized, 68 pin swaps, no buffer and no clone
+                            WNS +0.035 ns (10 endpoints inside the 250 ps margin)
+    hold repair             1 buffer, hold +0.051 ns
+    252 new or resized cells legalized, the farthest 179.5 um
+    151,834 cells before the repair, 151,884 after; 772 nets lost their wires
+
+So sizing and pin swaps alone reached the same nominal slack as the run of
+eeed202 with its clones and split-load buffers (+0.035 ns), without a cell
+that the legalizer could carry away from its net. The route of the changed
+nets then went, by iteration::
+
+    4131 1290 1158 287 186 85 81 81 53 53 53 2 2 0
+
+and 52 nets were over an antenna rule by the stage's own check. The first
+antenna round put 384 diodes on the database (112 more found no room and
+were removed) and routed 116 nets again::
+
+    10912 2620 2051 849 626 583 547 485 431 329 241 168 129 129 101 59
+
+The 59 markers after the round's 15 iterations were met1 and met2 shorts
+and spacing misses in two spots, both inside the reciprocal ROM
+(``u_recip``) of a lane: lane 0's at about x 716, y 1196 µm and lane 1's
+at about x 1375, y 575 µm, all between the ROM's own nets (28 nets named).
+Rerouting those nets gave 72 markers in the next round, and the round
+after that started from 879. The run of a1d5fb2 was stopped there.
+
+The cell density around the first spot, read on the detailed-route
+database, is 0.56 within 8 µm, and 0.32 around the second, so the spots
+are not crowded by cells. Since only the round's diodes had changed the
+placement, d4ae4ed removes a new diode that lies within 2 µm of a marker,
+with a blockage over its sites for the later rounds. On the run of d4ae4ed
+the first rip-up round found no new diode within 2 µm of any marker
+(``route round 1: 0 new diodes at markers removed``): the diodes are not
+the cause. Its next round gave 680 to 254 markers in five iterations,
+the same as the run of a1d5fb2, and it was stopped there.
+
+The antenna check before the round names ``gen_lane[0].u_lane/u_recip/_0062_``,
+a net of lane 0's ROM, which therefore got a diode and lost its wires. The
+ECO's second antenna round on eeed202's base (runs/eco.rst, last section)
+stalled the same way: it gave a diode to ``gen_lane[1].u_lane/u_recip/_0214_``,
+routed 5 nets again, and stopped at 120 markers for 10 iterations, all in
+lane 1's ROM (about x 1,300 to 1,400, y 550 to 600 µm). So a net of the
+ROM's dense local wiring that is routed again alone does not fit back among
+the kept wires, and rerouting the nets that the markers name gives as many
+markers again. The first route, with every net free, had solved that
+wiring. Commit 3-window (below) replaces d4ae4ed's diode procedure: after a
+round with markers, the signal nets of every cell within 10 µm of a marker
+lose their wires as well (640 nets for the 59 markers of a1d5fb2's round,
+found in 0.8 s on the detailed-route database), so the router solves the
+neighbourhood anew. It fails on a marker report whose bboxes it cannot
+read.
+
+The pre-antenna route of both runs was clean, so a ``postroute`` stage
+without antenna rounds would route clean, with the 52 antenna nets open.
+That was not run. Padding the ROMs' cells at placement, which redoes every
+stage from placement, was not tried.
+
+Register matching of the rtl check
+----------------------------------
+
+The rtl check of eeed202's layout failed 481 of 13,138 registers. Its
+``points.txt`` lists 313 RTL registers and 197 final-netlist registers
+without a partner, in these groups: the phase tracker's angle pipeline
+``u_phase.u_vector.z`` (the netlist holds ``z[0][27]`` to ``z[1][40]``,
+where each RTL stage has 16 bits: the memory was widened before mapping,
+as the existing entry for ``u_report.u_gd_vector.z`` already says); each
+lane's record pipeline arrays ``stage_sub``, ``stage_upd`` and
+``stage_class`` (``stage_sub[0]`` holds 24 flops more than its word, and
+``stage_class[2]`` is an index that the RTL's ``[8:LAST]`` array lacks);
+the axis and bias registers decoded from ``stage_sub[5]`` (11 and 15 bits
+in the RTL, 6 and 10 flops under those names in the netlist); the unread
+low bits 0 to 8 of ``s2_square``; and grant-unit registers that load the
+same value as another register (``hist_addr``'s newest entry and
+``p1_offset[10:1]`` both take ``cand_addr``). The 11 registers that
+compared unequal (``s6_axis_i`` and the rest) are fed by the widened
+``stage_sub``. Commit 1191e97 lists these under ``[[retimed]]`` in
+``signoff/mer.toml``. The rtl check alone (``signoff run --only rtl``, 4
+threads, 716 s) on the final netlist of eeed202 then passed 7 of 8 items;
+the eighth was the stale pending row, which the commit removes. 45 of
+40,979 compare points rest on 20,000 random cycles. The whole sign-off
+has not run with these entries.

@@ -89,63 +89,61 @@ proc route_globally_for_repair {} {
 # -output_drc file. With route_first 0, the first round reads the report of
 # a route that has just ended instead of routing.
 #
-# An antenna round passes its new diodes as new_diodes. On the run of
-# a1d5fb2 the route before the first antenna round ended with no marker, and
-# the round's route then stalled at 59 and 72 markers in two spots (met1 and
-# met2 shorts between logic nets of gen_lane[0] u_recip at x 716, y 1196,
-# and near x 1375, y 575), where only the new diodes had changed the
-# placement. A new diode within diode_margin of a marker is therefore removed
-# with its net's wires, and a placement blockage over its sites keeps the
-# next antenna round's diodes off that spot; the net is left to that round.
-# The blockages are returned in ::antenna_blockages.
-set ::antenna_blockages {}
-set ::diode_margin 2.0
-proc remove_diodes_at_markers {block text new_diodes} {
-  set diode_margin $::diode_margin
+# Around each marker, the nets of every cell within route_window um of it
+# lose their wires as well. On the run of d4ae4ed the repair's route ended
+# clean, and the first antenna round's route stalled at 59 and 72 markers
+# inside both lanes' reciprocal ROMs (u_recip), after one of the ROM's nets
+# got a diode and was routed again; the ECO's second antenna round stalled
+# at 120 markers in lane 1's ROM after the same happened to u_recip/_0214_.
+# Rerouting only the nets that the markers named gave as many markers
+# again: a single net does not fit back among the kept wires of the ROM's
+# dense local wiring, which the router could solve only with the whole
+# neighbourhood free, as in the first route.
+set ::route_window 10.0
+proc window_nets {block text} {
   set dbu [$block getDbUnitsPerMicron]
-  set boxes {}
+  # Cells are found through bins of route_window um, so that thousands of
+  # markers cost one pass over the cells.
+  set bin [expr {round($::route_window * $dbu)}]
+  set hot [dict create]
+  set boxes 0
   foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
-    lappend boxes [list [expr {round(($x0 - $diode_margin) * $dbu)}] [expr {round(($y0 - $diode_margin) * $dbu)}] \
-      [expr {round(($x1 + $diode_margin) * $dbu)}] [expr {round(($y1 + $diode_margin) * $dbu)}]]
-  }
-  if {[llength $boxes] == 0 && [regexp {violation type:} $text]} {
-    error "the marker report holds markers without a bbox that this procedure reads"
-  }
-  set removed 0
-  foreach name $new_diodes {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set hit 0
-    foreach marker $boxes {
-      lassign $marker mx0 my0 mx1 my1
-      if {[$box xMax] >= $mx0 && [$box xMin] <= $mx1 && [$box yMax] >= $my0 && [$box yMin] <= $my1} {
-        set hit 1
-        break
+    incr boxes
+    for {set bx [expr {(round($x0 * $dbu) - $bin) / $bin}]} {$bx <= (round($x1 * $dbu) + $bin) / $bin} {incr bx} {
+      for {set by [expr {(round($y0 * $dbu) - $bin) / $bin}]} {$by <= (round($y1 * $dbu) + $bin) / $bin} {incr by} {
+        dict set hot $bx,$by 1
       }
     }
-    if {!$hit} {
+  }
+  if {$boxes != [regexp -all {violation type:} $text]} {
+    error "the marker report holds [regexp -all {violation type:} $text] markers and $boxes bboxes that this procedure reads"
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set found 0
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin && !$found} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        if {[dict exists $hot $bx,$by]} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
       continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      if {$net ne "NULL"} {
-        $iterm disconnect
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets $net
       }
     }
-    lappend ::antenna_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbInst_destroy $inst
-    incr removed
   }
-  return $removed
+  return [lsort -unique $nets]
 }
 
-proc route_until_clean {block route_options rounds {route_first 1} {new_diodes {}}} {
+proc route_until_clean {block route_options rounds {route_first 1}} {
   set report [lindex $route_options [expr {[lsearch -exact $route_options -output_drc] + 1}]]
   for {set round 1} {1} {incr round} {
     if {$round > 1 || $route_first} {
@@ -203,9 +201,14 @@ proc route_until_clean {block route_options rounds {route_first 1} {new_diodes {
       }
     }
     puts "route round $round: $destroyed nets named by markers lose their wires"
-    if {[llength $new_diodes] > 0} {
-      puts "route round $round: [remove_diodes_at_markers $block $text $new_diodes] new diodes at markers removed"
+    set window 0
+    foreach net [window_nets $block $text] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr window
+      }
     }
+    puts "route round $round: $window more signal nets within $::route_window um of a marker lose their wires"
   }
 }
 
@@ -335,21 +338,8 @@ proc repair_antennas_in_rounds {block folder rounds route_iterations route_round
     }
     puts "antenna round $round: $added diodes added, $rerouted nets to route again"
     global_route -end_incremental -allow_congestion
-    set new_diodes {}
-    foreach name [diode_names $block] {
-      if {[lsearch -sorted $diodes_before $name] < 0} {
-        lappend new_diodes $name
-      }
-    }
     route_until_clean $block [list -droute_end_iter $route_iterations -drc_report_iter_step 1 -verbose 1 \
-      -output_drc $folder/drc_$round.rpt] $route_rounds 1 $new_diodes
+      -output_drc $folder/drc_$round.rpt] $route_rounds
     check_antennas -report_file $folder/antennas_$round.rpt
   }
-
-  # The blockages served only the diodes' legalization
-  foreach blockage $::antenna_blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-  puts "antenna rounds: [llength $::antenna_blockages] diode sites at markers blocked and released"
-  set ::antenna_blockages {}
 }

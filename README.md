@@ -41,9 +41,18 @@ of the run before (6fab9f0), which are gone: the netlist reads, every net
 has parasitics, and the clock tree passes. Routing, DRC, LVS, the outline
 goal and the drop pass, and hold is met at every corner. Setup at ss and
 the slew and capacitance misses come from gate clones and split-load
-buffers that the new repair after routing placed far from their nets;
-commit d729988 repairs by sizing and pin swaps only and has not been run.
-The ECO on this base had not finished when these figures were written.
+buffers that the new repair after routing placed far from their nets.
+
+Since that run ([runs/route-repair.rst](runs/route-repair.rst), last two
+sections): the repair after routing now sizes and swaps pins only, and in
+`make signoff` of a1d5fb2 and d4ae4ed it reached the same nominal slack
+(+0.035 ns) with 212 upsized cells and no clone, and routed clean; but its
+first antenna round's route stalled at 59 and 72 markers inside both
+lanes' reciprocal ROMs, so neither run reached sign-off. The rtl check's
+register matching is mended by `[[retimed]]` entries (1191e97), shown by
+the rtl check alone on eeed202's final netlist, not by a whole sign-off.
+The ECO's scripts ran end to end on eeed202's routed base
+([runs/eco.rst](runs/eco.rst), last section).
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
@@ -75,13 +84,13 @@ within the outline goal.
 | Starting utilization | 45% | 44.5% | eeed202, `make utilization` |
 | Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met | eeed202, sign-off |
 | Global route overflow at the router's derating | none | 21 after the stage's repair, 0 on the guides stage's route | eeed202 |
-| Setup WNS at ss_100C_1v60 | not negative | -3.234 ns extracted in func (180 of 28,884 endpoints), through a gate clone of the repair after routing; +2.344 ns at tt, +2.954 ns at ff, met in shift; +0.04 ns at the global route after repair | eeed202, sign-off |
+| Setup WNS at ss_100C_1v60 | not negative | -3.234 ns extracted in func (180 of 28,884 endpoints), through a gate clone of the repair after routing; +2.344 ns at tt, +2.954 ns at ff, met in shift; +0.04 ns at the global route after repair; +0.035 ns at the nominal extraction after the sizing-only repair of d4ae4ed, not signed off | eeed202, sign-off; d4ae4ed, postroute log |
 | Hold, 40 ps uncertainty | not negative | +0.056 ns at ff, +0.140 ns at tt, +0.334 ns at ss, both modes | eeed202, sign-off |
 | Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | 0.362, 0.194 and 0.032 ns at ss; 0.210, 0.098 and 0.021 ns at tt; sign-off's port skew and clock-pin slew pass | eeed202, `make clock-skew`, sign-off |
 | Transition and capacitance | 1.5 ns and Liberty limits | 78 pins over slew and 7 over capacitance at ss, 12 at tt, 4 at ff, all on the repair's clones and split-load buffers | eeed202, sign-off |
 | Power, IR drop | 3% drop | 194.6 mW in the workload, drop 0.469% (8.4 mV) | eeed202, sign-off |
 | Routing, DRC, LVS, antennas | clean | routing, DRC and LVS pass; 7 nets over an antenna rule | eeed202, sign-off |
-| Netlist against RTL | equal | outputs, clocks, resets and macro inputs proved equal; 481 of 13,138 registers not proved, where synthesis merged and renamed registers (rtl check) | eeed202, sign-off |
+| Netlist against RTL | equal | outputs, clocks, resets and macro inputs proved equal; 481 of 13,138 registers not proved, where synthesis widened, merged and renamed registers (rtl check); with the `[[retimed]]` entries of 1191e97 the rtl check alone passed on the same netlist, 45 of 40,979 points resting on 20,000 random cycles | eeed202, sign-off; `signoff run --only rtl` |
 | Scan shift, four-state | pass | both pass on the final netlist | eeed202, `make scan-shift`, `make four-state` |
 | Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | eeed202, `make handoff-check-mer` |
 | ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not finished on this base: its repair touched 0.60%, met hold at 60 ps and left setup TNS -1.95 ns and 352 slew misses by its own timing; on 6fab9f0's routed base its route stalled at 5,300 markers | [route-repair](runs/route-repair.rst), [eco](runs/eco.rst) |
