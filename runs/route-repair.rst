@@ -248,7 +248,7 @@ lane 1's ROM (about x 1,300 to 1,400, y 550 to 600 µm). So a net of the
 ROM's dense local wiring that is routed again alone does not fit back among
 the kept wires, and rerouting the nets that the markers name gives as many
 markers again. The first route, with every net free, had solved that
-wiring. Commit 3-window (below) replaces d4ae4ed's diode procedure: after a
+wiring. Commit 1fb0ccb replaces d4ae4ed's diode procedure: after a
 round with markers, the signal nets of every cell within 10 µm of a marker
 lose their wires as well (640 nets for the 59 markers of a1d5fb2's round,
 found in 0.8 s on the detailed-route database), so the router solves the
