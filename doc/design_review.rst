@@ -168,7 +168,9 @@ passing with every report word equal to the model's.
      - ECO run record (cells added)
      - open: the ECO repair on the routed base of eeed202 met hold at
        60 ps by its own timing, touching 640 of 106,385 cells (0.60%);
-       its route and sign-off have not ended (runs/route-repair.rst)
+       its route ended clean, its second antenna round's route stalled in
+       lane 1's reciprocal ROM, and no ECO database is signed off
+       (runs/eco.rst, last section)
    * - DR-15
      - A full-scale input rotated by 45 degrees needs 14 bits before gain
        compensation.

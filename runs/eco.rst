@@ -292,3 +292,44 @@ Not checked and open
   tried.
 - Transition repair alone needs more than the 3% budget on this base, and
   the ECO has no bound on its cell count.
+
+ECO on the routed base of eeed202
+---------------------------------
+
+The ECO steps of ``make signoff`` at eeed202 ran on that run's final
+database with its sign-off SPEF (8 threads for the repair). The repair's
+own figures (``build/eco/repair.log``)::
+
+    base: 106,385 standard cells, fill, decap and taps left out
+    base database at 60 ps hold and 1.0 ns: 2,603 slew and 7 capacitance misses, setup TNS -41.50 ns at ss
+    transition repair: 159 buffers in 435 nets; 353 slew and 1 capacitance misses
+    setup repair (sizing and pin swaps): TNS -1.95 ns; 352 and 1
+    hold repair: hold TNS 0; 352 and 1
+    457 new or resized cells legalized, the farthest 599.6 um from where the repair put it
+    ECO: 164 cells added, 293 resized, 183 moved, 0 removed; 640 touched of 106,385, 0.60% (at most 3%)
+    1,060 nets with changed pins lost their wires; the incremental global route rerouted 697
+
+That session's route was stopped at the session's end. The route, the
+antenna rounds and the finishing step then ran from the repair's saved
+database in a scratch folder, with 4 threads for every step where ``make``
+gives the router 8, so their figures need not repeat under ``make``. The
+route (``eco/route.tcl``) went, by iteration::
+
+    8981 1934 1641 464 241 147 139 112 94 73 61 60 60 2 0
+
+so one round of 15 iterations ended clean, where the ECO route of
+6fab9f0's base had stalled at 5,300 markers. The antenna step
+(``eco/antenna.tcl``, scripts of 1191e97) found 38 nets over the rule;
+its first round added 114 diodes (59 more found no room) and routed 57
+nets again to zero markers (1,154, 135, 64, 7, 7, 0), leaving 7 nets. Its
+second round gave a diode to ``gen_lane[1].u_lane/u_recip/_0214_`` among
+5 nets and stalled at 120 markers for its 10 iterations, all in lane 1's
+reciprocal ROM; rerouting the 42 nets that the markers named did no
+better, and that step was stopped. This is the stall that commit 1fb0ccb
+meets by rerouting every net within 10 µm of a marker
+(runs/route-repair.rst). The antenna step then ran again from the route's
+database with the scripts of ab763cc: the same first round (7 nets left),
+the same 120 markers in the second, then 42 named nets and 476 more within
+10 µm lost their wires, and the next round went::
+
+    2493 2031 1618 1612 1366 1309 1002 719

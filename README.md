@@ -93,7 +93,7 @@ within the outline goal.
 | Netlist against RTL | equal | outputs, clocks, resets and macro inputs proved equal; 481 of 13,138 registers not proved, where synthesis widened, merged and renamed registers (rtl check); with the `[[retimed]]` entries of 1191e97 the rtl check alone passed on the same netlist, 45 of 40,979 points resting on 20,000 random cycles | eeed202, sign-off; `signoff run --only rtl` |
 | Scan shift, four-state | pass | both pass on the final netlist | eeed202, `make scan-shift`, `make four-state` |
 | Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | eeed202, `make handoff-check-mer` |
-| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not finished on this base: its repair touched 0.60%, met hold at 60 ps and left setup TNS -1.95 ns and 352 slew misses by its own timing; on 6fab9f0's routed base its route stalled at 5,300 markers | [route-repair](runs/route-repair.rst), [eco](runs/eco.rst) |
+| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not signed off: on eeed202's base its repair touched 0.60%, met hold at 60 ps and left setup TNS -1.95 ns and 352 slew misses by its own timing; its route ended clean in one round, its first antenna round left 7 nets, and its second round's route stalled in lane 1's reciprocal ROM (rerun with the window rip-up of 1fb0ccb not ended) | [route-repair](runs/route-repair.rst), [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its twelve runs, coverage
@@ -103,11 +103,13 @@ clock trees against their skew targets, hold at every corner, the drop, the
 scan chains, the stamped flow stages, and the clock skew, scan shift,
 four-state and utilization scripts, and the base database's hand-off
 views, whose 91 checks pass (the abstract's obstructions now cover the
-die). Open: every row of [signoff/pending](signoff/pending): setup at ss, slew and capacitance, seven
-antenna nets and the register matching of the rtl check on the base; a run
-of d729988; the ECO on a routed base, whose route stalled on 6fab9f0's.
-The integration guide's layout tables come from eeed202's views. Release
-1.0 is not cut, since neither database is signed off.
+die). Open: every row of [signoff/pending](signoff/pending): setup at ss, slew
+and capacitance and seven antenna nets on the base; a whole sign-off with
+the `[[retimed]]` entries of 1191e97; a run of the repair stage whose
+antenna rounds end clean (the window rip-up of 1fb0ccb, running when this
+was written); the ECO on a signed-off base. The integration guide's layout
+tables come from eeed202's views. Release 1.0 is not cut, since neither
+database is signed off.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
@@ -120,10 +122,11 @@ end, and no routability-driven pass changes a placement at this density
 smallest it can reach (0.55, GPL-0302); setup at the global route has 40 ps
 of margin; the repair after routing times a buffered net with its old wire
 and a new net with none until the finishing stage extracts them, and it
-legalizes new cells up to 2,000 µm away (179.5 µm at most on eeed202); the
-router's stall on kept wires is met by rerouting every net that a marker
-names, which converged on eeed202's base but left the ECO of 6fab9f0 at
-5,300 markers; `flow/tcl/routed_repair.tcl` keeps a superseded,
+legalizes new cells up to 2,000 µm away (179.5 µm at most on eeed202, and
+599.6 µm in the ECO's repair on that base); the router's stall on kept
+wires is met by rerouting every net that a marker names and, since
+1fb0ccb, every net within 10 µm of a marker, which has not yet been seen
+to end clean; `flow/tcl/routed_repair.tcl` keeps a superseded,
 uncalled retry procedure so that the detailed-route stage's inputs stay
 the same.
 
