@@ -153,13 +153,13 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 21 after repair, 0 on the guides route
      - 0 router markers, DRC and LVS pass; 7 antenna nets
      - 1.103 (sign-off)
-   * - `route-repair <route-repair.rst>`_ (a1d5fb2, d4ae4ed)
-     - ``make signoff`` from the stamped detailed route: the repair after routing by sizing and pin swaps only, three antenna rounds; stopped in the postroute stage
+   * - `route-repair <route-repair.rst>`_ (a1d5fb2, d4ae4ed, ab763cc)
+     - ``make signoff`` from the stamped detailed route: the repair after routing by sizing and pin swaps only, three antenna rounds, reroutes around markers; stopped in the postroute stage
      - +0.035 after the repair on routed wires (nominal extraction)
      - not read
      - +0.051 after repair (nominal extraction)
      - not routed globally again
-     - 0 router markers before the antenna rounds; the first antenna round's route stalled at 59 and 72 markers in both lanes' reciprocal ROMs
+     - 0 router markers before the antenna rounds; the first antenna round's route stalled at 59 to 72 markers in both lanes' reciprocal ROMs
      - not read
    * - `stamps <stamps.rst>`_
      - flow stages on content stamps, stand-in test and the real flow's first stages

@@ -255,6 +255,20 @@ found in 0.8 s on the detailed-route database), so the router solves the
 neighbourhood anew. It fails on a marker report whose bboxes it cannot
 read.
 
+``make signoff`` of ab763cc (the same clone and stamps) repeated the repair
+and the first antenna round's route to the same 59 markers. The window
+then took 28 named nets and 615 more, and the next round went::
+
+    3878 2526 2007 1759 1205 925 697 549 488 464 326 306 251 172 135 68
+
+that is 68 markers against the 72 of rerouting the named nets alone. The
+next window took 32 named nets and 771 more; that round was running when
+this was written. So the window rip-up has not been seen to end the stall
+either: the ROM's wiring, which the first route solved with every net
+free, is not solved again with 650 to 800 of its neighbourhood's nets
+free within 15 iterations. The ECO's rerun in runs/eco.rst, last section,
+shows the same.
+
 The pre-antenna route of both runs was clean, so a ``postroute`` stage
 without antenna rounds would route clean, with the 52 antenna nets open.
 That was not run. Padding the ROMs' cells at placement, which redoes every

@@ -45,10 +45,11 @@ buffers that the new repair after routing placed far from their nets.
 
 Since that run ([runs/route-repair.rst](runs/route-repair.rst), last two
 sections): the repair after routing now sizes and swaps pins only, and in
-`make signoff` of a1d5fb2 and d4ae4ed it reached the same nominal slack
-(+0.035 ns) with 212 upsized cells and no clone, and routed clean; but its
-first antenna round's route stalled at 59 and 72 markers inside both
-lanes' reciprocal ROMs, so neither run reached sign-off. The rtl check's
+`make signoff` of a1d5fb2, d4ae4ed and ab763cc it reached the same
+nominal slack (+0.035 ns) with 212 upsized cells and no clone, and routed
+clean; but its first antenna round's route stalled at 59 to 72 markers
+inside both lanes' reciprocal ROMs, whatever was rerouted around them, so
+no run reached sign-off. The rtl check's
 register matching is mended by `[[retimed]]` entries (1191e97), shown by
 the rtl check alone on eeed202's final netlist, not by a whole sign-off.
 The ECO's scripts ran end to end on eeed202's routed base
@@ -93,7 +94,7 @@ within the outline goal.
 | Netlist against RTL | equal | outputs, clocks, resets and macro inputs proved equal; 481 of 13,138 registers not proved, where synthesis widened, merged and renamed registers (rtl check); with the `[[retimed]]` entries of 1191e97 the rtl check alone passed on the same netlist, 45 of 40,979 points resting on 20,000 random cycles | eeed202, sign-off; `signoff run --only rtl` |
 | Scan shift, four-state | pass | both pass on the final netlist | eeed202, `make scan-shift`, `make four-state` |
 | Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | eeed202, `make handoff-check-mer` |
-| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not signed off: on eeed202's base its repair touched 0.60%, met hold at 60 ps and left setup TNS -1.95 ns and 352 slew misses by its own timing; its route ended clean in one round, its first antenna round left 7 nets, and its second round's route stalled in lane 1's reciprocal ROM (rerun with the window rip-up of 1fb0ccb not ended) | [route-repair](runs/route-repair.rst), [eco](runs/eco.rst) |
+| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not signed off: on eeed202's base its repair touched 0.60%, met hold at 60 ps and left setup TNS -1.95 ns and 352 slew misses by its own timing; its route ended clean in one round, its first antenna round left 7 nets, and its second round's route stalled in lane 1's reciprocal ROM (rerun with the window rip-up of 1fb0ccb: 332 markers after its first window, not ended) | [route-repair](runs/route-repair.rst), [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its twelve runs, coverage
@@ -106,8 +107,9 @@ views, whose 91 checks pass (the abstract's obstructions now cover the
 die). Open: every row of [signoff/pending](signoff/pending): setup at ss, slew
 and capacitance and seven antenna nets on the base; a whole sign-off with
 the `[[retimed]]` entries of 1191e97; a run of the repair stage whose
-antenna rounds end clean (the window rip-up of 1fb0ccb, running when this
-was written); the ECO on a signed-off base. The integration guide's layout
+antenna rounds end clean (the window rip-up of 1fb0ccb gave 68 markers
+where rerouting the named nets gave 72, on the run of ab763cc, still
+running when this was written); the ECO on a signed-off base. The integration guide's layout
 tables come from eeed202's views. Release 1.0 is not cut, since neither
 database is signed off.
 
@@ -125,8 +127,8 @@ and a new net with none until the finishing stage extracts them, and it
 legalizes new cells up to 2,000 µm away (179.5 µm at most on eeed202, and
 599.6 µm in the ECO's repair on that base); the router's stall on kept
 wires is met by rerouting every net that a marker names and, since
-1fb0ccb, every net within 10 µm of a marker, which has not yet been seen
-to end clean; `flow/tcl/routed_repair.tcl` keeps a superseded,
+1fb0ccb, every net within 10 µm of a marker; neither ended the stall in
+the reciprocal ROMs that the antenna rounds' reroutes meet; `flow/tcl/routed_repair.tcl` keeps a superseded,
 uncalled retry procedure so that the detailed-route stage's inputs stay
 the same.
 
