@@ -335,9 +335,9 @@ the same 120 markers in the second, then 42 named nets and 476 more within
     2493 2031 1618 1612 1366 1309 1002 719 613 533 332
 
 The next window took 91 named nets and 535 more, and the round after went
-2,569, 2,173, 1,896 in its first three iterations; it was running when
-this was written, and the third antenna round, the finishing step and the
-sign-off of this ECO database had not run. So the ECO's route converges
+2,569, 2,173, 1,896, 1,527, 1,338 in its first five iterations, when it
+was stopped to free the machine for CI. The third antenna round, the
+finishing step and the sign-off of this ECO database have not run. So the ECO's route converges
 where it starts from the repair's changes, and its antenna rounds stall
 where a diode sends a net of the reciprocal ROM back to the router, as in
 the base's repair stage (runs/route-repair.rst). Hold-buffer share, frozen

@@ -180,14 +180,15 @@ its own timing::
     after hold repair              TNS -1.95, hold TNS 0, 352 and 1
     ECO: 164 cells added, 293 resized, 183 moved, 0 removed; 640 touched of 106385, 0.60% (at most 3%)
 
-1,060 nets lost their wires for the ECO's route, which was still running
-when this record was written; its route, antenna rounds and sign-off are
-not in it.
+1,060 nets lost their wires for the ECO's route, which was stopped by the
+end of that session; its later route and antenna rounds, from the saved
+repair database, are in runs/eco.rst, last section.
 
 Commit d729988 repairs setup on routed wires by sizing and pin swaps only
 (``-skip_gate_cloning -skip_buffering``), in the postroute stage and in the
-ECO. It has not been run. A probe of the postroute stage with cloning
-alone left out, on the same detailed route, was still running.
+ECO; its runs follow below. A probe of the postroute stage with cloning
+alone left out, on the same detailed route, was stopped by the end of that
+session in its antenna rounds, and its figures were not read.
 
 Setup repair by sizing alone, and the stalled antenna route (a1d5fb2, d4ae4ed)
 ------------------------------------------------------------------------------
@@ -262,8 +263,8 @@ then took 28 named nets and 615 more, and the next round went::
     3878 2526 2007 1759 1205 925 697 549 488 464 326 306 251 172 135 68
 
 that is 68 markers against the 72 of rerouting the named nets alone. The
-next window took 32 named nets and 771 more; that round was running when
-this was written. So the window rip-up has not been seen to end the stall
+next window took 32 named nets and 771 more; that round was stopped
+before its first iteration ended, to free the machine for CI. So the window rip-up has not been seen to end the stall
 either: the ROM's wiring, which the first route solved with every net
 free, is not solved again with 650 to 800 of its neighbourhood's nets
 free within 15 iterations. The ECO's rerun in runs/eco.rst, last section,

@@ -94,7 +94,7 @@ within the outline goal.
 | Netlist against RTL | equal | outputs, clocks, resets and macro inputs proved equal; 481 of 13,138 registers not proved, where synthesis widened, merged and renamed registers (rtl check); with the `[[retimed]]` entries of 1191e97 the rtl check alone passed on the same netlist, 45 of 40,979 points resting on 20,000 random cycles | eeed202, sign-off; `signoff run --only rtl` |
 | Scan shift, four-state | pass | both pass on the final netlist | eeed202, `make scan-shift`, `make four-state` |
 | Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | eeed202, `make handoff-check-mer` |
-| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not signed off: on eeed202's base its repair touched 0.60%, met hold at 60 ps and left setup TNS -1.95 ns and 352 slew misses by its own timing; its route ended clean in one round, its first antenna round left 7 nets, and its second round's route stalled in lane 1's reciprocal ROM (rerun with the window rip-up of 1fb0ccb: 332 markers after its first window, not ended) | [route-repair](runs/route-repair.rst), [eco](runs/eco.rst) |
+| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not signed off: on eeed202's base its repair touched 0.60%, met hold at 60 ps and left setup TNS -1.95 ns and 352 slew misses by its own timing; its route ended clean in one round, its first antenna round left 7 nets, and its second round's route stalled in lane 1's reciprocal ROM (rerun with the window rip-up of 1fb0ccb: 332 markers after its first window, stopped) | [route-repair](runs/route-repair.rst), [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its twelve runs, coverage
@@ -108,8 +108,8 @@ die). Open: every row of [signoff/pending](signoff/pending): setup at ss, slew
 and capacitance and seven antenna nets on the base; a whole sign-off with
 the `[[retimed]]` entries of 1191e97; a run of the repair stage whose
 antenna rounds end clean (the window rip-up of 1fb0ccb gave 68 markers
-where rerouting the named nets gave 72, on the run of ab763cc, still
-running when this was written); the ECO on a signed-off base. The integration guide's layout
+where rerouting the named nets gave 72, on the run of ab763cc, stopped
+after that round); the ECO on a signed-off base. The integration guide's layout
 tables come from eeed202's views. Release 1.0 is not cut, since neither
 database is signed off.
 
