@@ -422,10 +422,12 @@ First full pass
      - serious
      - Setup closed with margin before detailed routing, at or above zero
        extracted, in both modes. The ``postroute`` stage repairs setup on
-       the extracted detailed route with 250 ps of margin and hold with
-       50 ps.
+       the extracted detailed route with 250 ps of margin, by sizing and
+       pin swaps only (d729988), and hold with 50 ps.
      - sign-off slack check
-     - open
+     - open: -3.234 ns at ss on eeed202 through a clone; the sizing-only
+       repair reached +0.035 ns at the nominal extraction on ab763cc's
+       run, which stalled in its antenna rounds (runs/route-repair.rst)
    * - P-8
      - Hold -0.03 ns at ff; removal -0.25 ns at ss in ``shift`` from
        ``sample_rst_n``, which was timed while ``core_rst_n`` was held by
