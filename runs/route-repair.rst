@@ -270,6 +270,11 @@ free, is not solved again with 650 to 800 of its neighbourhood's nets
 free within 15 iterations. The ECO's rerun in runs/eco.rst, last section,
 shows the same.
 
+Not tried: leaving a ROM net's wires in place when it gets a diode (each
+antenna round destroys the whole wire of every net with a new diode, and
+the router cannot fit it back), or keeping diodes off the ROMs' nets, so
+that those nets need no reroute; and padding the ROMs' cells at placement.
+
 The pre-antenna route of both runs was clean, so a ``postroute`` stage
 without antenna rounds would route clean, with the 52 antenna nets open.
 That was not run. Padding the ROMs' cells at placement, which redoes every
