@@ -16,10 +16,10 @@ ECO_PYTHON := openroad -python -no_splash -exit
 # the nets that they name are routed again, up to ECO_ROUTE_ROUNDS rounds.
 ECO_THREADS ?= 8
 ECO_ROUTE_THREADS ?= 8
-ECO_ROUTE_ITERATIONS ?= 15
-ECO_ROUTE_ROUNDS ?= 5
+ECO_ROUTE_ITERATIONS ?= 40
+ECO_ROUTE_ROUNDS ?= 2
 ECO_ANTENNA_ROUNDS ?= 3
-ECO_ANTENNA_ITERATIONS ?= 10
+ECO_ANTENNA_ITERATIONS ?= 40
 ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 ECO_ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_ROUTE_THREADS)
 export ECO_BUILD_DIR := $(ECO_BUILD)

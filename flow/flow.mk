@@ -163,9 +163,12 @@ $(FLOW_BUILD)/droute/droute.odb: $(FLOW_STAMPS)/droute.stamp
 # Each route runs in rounds of at most FLOW_POSTROUTE_ITERATIONS iterations,
 # and after a round that leaves markers the nets that they name are routed
 # again, up to FLOW_POSTROUTE_ROUNDS rounds. The antenna rounds left 55, 12
-# and 7 nets on the run of eeed202, still falling after its two rounds.
-FLOW_POSTROUTE_ITERATIONS ?= 15
-FLOW_POSTROUTE_ROUNDS ?= 5
+# and 7 nets on the run of eeed202, still falling after its two rounds. The
+# bound of 15 iterations cut off the first antenna round's route of ab763cc
+# while its markers still fell (129, 101, 59); it is 40 since
+# (flow/tcl/routed_route.tcl, route_until_clean).
+FLOW_POSTROUTE_ITERATIONS ?= 40
+FLOW_POSTROUTE_ROUNDS ?= 2
 FLOW_POSTROUTE_ANTENNA_ROUNDS ?= 3
 FLOW_INPUTS_postroute = flow/tcl/postroute_extract.tcl flow/tcl/postroute.tcl flow/tcl/routed_repair.tcl \
 	flow/tcl/routed_route.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \

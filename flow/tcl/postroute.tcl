@@ -154,8 +154,8 @@ puts "cells: $cells_before before the repair, [llength [$block getInsts]] after"
 # The router starts from the kept wires and the new guides. It stops by
 # itself at zero markers; the bound ends a round that stalls, after which
 # the nets that the markers name are routed again (route_until_clean).
-set route_iterations [expr {[info exists ::env(FLOW_POSTROUTE_ITERATIONS)] ? $::env(FLOW_POSTROUTE_ITERATIONS) : 15}]
-set route_rounds [expr {[info exists ::env(FLOW_POSTROUTE_ROUNDS)] ? $::env(FLOW_POSTROUTE_ROUNDS) : 5}]
+set route_iterations [expr {[info exists ::env(FLOW_POSTROUTE_ITERATIONS)] ? $::env(FLOW_POSTROUTE_ITERATIONS) : 40}]
+set route_rounds [expr {[info exists ::env(FLOW_POSTROUTE_ROUNDS)] ? $::env(FLOW_POSTROUTE_ROUNDS) : 2}]
 set route_options [list -droute_end_iter $route_iterations -drc_report_iter_step 1 -verbose 1 \
   -output_drc $folder/drc.rpt -output_maze $folder/maze.log]
 route_until_clean $block $route_options $route_rounds

@@ -89,60 +89,19 @@ proc route_globally_for_repair {} {
 # -output_drc file. With route_first 0, the first round reads the report of
 # a route that has just ended instead of routing.
 #
-# Around each marker, the nets of every cell within route_window um of it
-# lose their wires as well. On the run of d4ae4ed the repair's route ended
-# clean, and the first antenna round's route stalled at 59 and 72 markers
-# inside both lanes' reciprocal ROMs (u_recip), after one of the ROM's nets
-# got a diode and was routed again; the ECO's second antenna round stalled
-# at 120 markers in lane 1's ROM after the same happened to u_recip/_0214_.
-# Rerouting only the nets that the markers named gave as many markers
-# again: a single net does not fit back among the kept wires of the ROM's
-# dense local wiring, which the router could solve only with the whole
-# neighbourhood free, as in the first route.
-set ::route_window 10.0
-proc window_nets {block text} {
-  set dbu [$block getDbUnitsPerMicron]
-  # Cells are found through bins of route_window um, so that thousands of
-  # markers cost one pass over the cells.
-  set bin [expr {round($::route_window * $dbu)}]
-  set hot [dict create]
-  set boxes 0
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
-    incr boxes
-    for {set bx [expr {(round($x0 * $dbu) - $bin) / $bin}]} {$bx <= (round($x1 * $dbu) + $bin) / $bin} {incr bx} {
-      for {set by [expr {(round($y0 * $dbu) - $bin) / $bin}]} {$by <= (round($y1 * $dbu) + $bin) / $bin} {incr by} {
-        dict set hot $bx,$by 1
-      }
-    }
-  }
-  if {$boxes != [regexp -all {violation type:} $text]} {
-    error "the marker report holds [regexp -all {violation type:} $text] markers and $boxes bboxes that this procedure reads"
-  }
-  set nets {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set found 0
-    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin && !$found} {incr bx} {
-      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-        if {[dict exists $hot $bx,$by]} {
-          set found 1
-          break
-        }
-      }
-    }
-    if {!$found} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        lappend nets $net
-      }
-    }
-  }
-  return [lsort -unique $nets]
-}
-
+# A window rip-up (1fb0ccb), which also took the wires of every net within
+# 10 um of a marker, is removed again: on the run of ab763cc it left 68
+# markers where the named nets alone had left 72, and on the ECO of eeed202
+# it raised 120 markers to 332 and 1,338. The first of those stalls was a
+# route cut off by its iteration bound: the first antenna round's route of
+# ab763cc fell 129, 101, 59 in its last three of 15 iterations, while the
+# first route of d4ae4ed had passed from the router's optimization
+# iterations to its guides and stubborn tiles iterations at 85 markers, in
+# its sixth, and ended clean in its thirteenth (runs/route-repair.rst). The
+# ECO's stayed at 120 markers for the last six of its ten iterations, all of
+# them optimization iterations; whether later iterations end it was not
+# run. The bound of each round is therefore 40 iterations (flow/flow.mk,
+# eco/eco.mk), so that the router's own later iterations run first.
 proc route_until_clean {block route_options rounds {route_first 1}} {
   set report [lindex $route_options [expr {[lsearch -exact $route_options -output_drc] + 1}]]
   for {set round 1} {1} {incr round} {
@@ -201,14 +160,6 @@ proc route_until_clean {block route_options rounds {route_first 1}} {
       }
     }
     puts "route round $round: $destroyed nets named by markers lose their wires"
-    set window 0
-    foreach net [window_nets $block $text] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr window
-      }
-    }
-    puts "route round $round: $window more signal nets within $::route_window um of a marker lose their wires"
   }
 }
 
