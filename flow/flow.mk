@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 export FLOW_BUILD_DIR := $(FLOW_BUILD)
 
 .PHONY: flow-views flow-synth flow-floorplan flow-place flow-repair flow-route flow-constraints flow-check flow-check-fails flow-early flow-ci flow-picture flow-clean \
-	flow-cts flow-groute flow-guides flow-droute flow-postroute flow-final flow-gds flow-all
+	flow-cts flow-groute flow-guides flow-droute flow-postroute flow-postroute2 flow-final flow-gds flow-all
 
 # Stage stamps
 # Each stage's output depends on its stamp alone. The stamp lists the digest
@@ -182,9 +182,29 @@ $(FLOW_BUILD)/postroute/postroute.odb: $(FLOW_STAMPS)/postroute.stamp
 	  FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
 	  -log $(FLOW_BUILD)/postroute.log flow/tcl/postroute.tcl)
 
+# Second pass of the repair after routing
+# The first pass's antenna rounds reroute nets after its repair: on the run
+# of b2797ca they took setup at ss from +0.03 ns (nominal) to -0.980 ns at
+# sign-off and left 60 pins over the slew limit. The second pass extracts
+# the first pass's wires and runs the same repair, route and antenna rounds
+# on them (flow/tcl/postroute.tcl).
+FLOW_INPUTS_postroute2 = flow/tcl/postroute_extract.tcl flow/tcl/postroute.tcl flow/tcl/routed_repair.tcl \
+	flow/tcl/routed_route.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
+	FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \
+	FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) \
+	$(FLOW_BUILD)/postroute/postroute.odb
+$(eval $(call flow-stamp,postroute2))
+$(FLOW_BUILD)/postroute2/postroute2.odb: $(FLOW_STAMPS)/postroute2.stamp
+	$(call flow-run,FLOW_POSTROUTE_INPUT=postroute FLOW_POSTROUTE_OUTPUT=postroute2 \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/postroute2_extract.log flow/tcl/postroute_extract.tcl && \
+	  FLOW_POSTROUTE_INPUT=postroute FLOW_POSTROUTE_OUTPUT=postroute2 \
+	  FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \
+	  FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
+	  -log $(FLOW_BUILD)/postroute2.log flow/tcl/postroute.tcl)
+
 FLOW_FINAL := $(FLOW_BUILD)/final
 FLOW_INPUTS_final = flow/tcl/final.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
-	FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/postroute/postroute.odb
+	FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/postroute2/postroute2.odb
 $(eval $(call flow-stamp,final))
 $(FLOW_FINAL)/mer.odb: $(FLOW_STAMPS)/final.stamp
 	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/final.log flow/tcl/final.tcl)
@@ -196,6 +216,7 @@ flow-groute: $(FLOW_BUILD)/groute/groute.odb
 flow-guides: $(FLOW_BUILD)/guides/guides.odb
 flow-droute: $(FLOW_BUILD)/droute/droute.odb
 flow-postroute: $(FLOW_BUILD)/postroute/postroute.odb
+flow-postroute2: $(FLOW_BUILD)/postroute2/postroute2.odb
 flow-final: $(FLOW_FINAL)/mer.odb
 flow-floorplan: $(FLOW_BUILD)/taps/taps.odb
 flow-place: $(FLOW_BUILD)/place/place.odb

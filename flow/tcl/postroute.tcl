@@ -6,16 +6,29 @@
 # extracts the routed wires, repairs transitions, capacitance, setup and hold
 # on them with the clock tree held, legalizes only the new and resized cells,
 # and routes the nets that changed.
+#
+# The stage runs twice (flow/flow.mk). FLOW_POSTROUTE_INPUT and
+# FLOW_POSTROUTE_OUTPUT name the stage that it reads and the stage that it
+# writes: droute and postroute for the first pass, postroute and postroute2
+# for the second. On the run of b2797ca the first pass's repair reached
+# +0.03 ns at the nominal extraction, and its three antenna rounds (384, 75
+# and 1 diodes, 116 and 17 nets routed again) left -0.74 ns at the finishing
+# stage's extraction and -0.980 ns at sign-off at ss, through the reciprocal
+# ROM of lane 1 (u_recip/_0967_ driving 197.5 fF against 177.6), and 60
+# pins over the slew limit at ss on the repeaters into lane 1's SRAMs. The
+# second pass extracts those wires and repairs them again.
 
 source flow/tcl/setup.tcl
 source flow/tcl/routed_repair.tcl
 source flow/tcl/routed_route.tcl
 set ::clock_tree_built 1
-open_stage droute
+set input [expr {[info exists ::env(FLOW_POSTROUTE_INPUT)] ? $::env(FLOW_POSTROUTE_INPUT) : "droute"}]
+set output [expr {[info exists ::env(FLOW_POSTROUTE_OUTPUT)] ? $::env(FLOW_POSTROUTE_OUTPUT) : "postroute"}]
+open_stage $input
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal met1-met4 -clock met3-met4
-set folder $flow_build/postroute
+set folder $flow_build/$output
 file mkdir $folder
 
 # Read the routed wires' parasitics
@@ -23,8 +36,8 @@ file mkdir $folder
 # rules for sky130hd hold one nominal model, so both corners read the same
 # SPEF. Sign-off extracts each corner with its own rules, which the margins
 # below allow for.
-read_spef -corner slow $folder/droute.spef
-read_spef -corner fast $folder/droute.spef
+read_spef -corner slow $folder/$input.spef
+read_spef -corner fast $folder/$input.spef
 
 proc report_routed {label} {
   puts "timing $label"
@@ -75,6 +88,7 @@ global_route -start_incremental
 # value, on its two read-data buses.
 set sram_share 0.8
 set sram_buffers 0
+set sram_buffered 0
 proc sram_output_limit {master} {
   global flow_build sram_limits
   if {![info exists sram_limits($master)]} {
@@ -108,6 +122,10 @@ foreach inst [$block getInsts] {
     if {$load <= $sram_share * $limit} {
       continue
     }
+    # The second pass numbers its buffers on from the first pass's.
+    while {[$block findInst sram_out_buffer_$sram_buffers] ne "NULL"} {
+      incr sram_buffers
+    }
     lassign [$iterm getAvgXY] found x y
     set dbu [$block getDbUnitsPerMicron]
     insert_buffer -net [get_full_name $net] -buffer_cell sky130_fd_sc_hd__buf_4 \
@@ -115,9 +133,10 @@ foreach inst [$block getInsts] {
     puts [format "SRAM output %s carried %.1f fF (limit %.2f fF): buffer sram_out_buffer_%d beside it" \
       $pin_name [expr {$load * 1000}] [expr {$limit * 1000}] $sram_buffers]
     incr sram_buffers
+    incr sram_buffered
   }
 }
-puts "SRAM outputs buffered: $sram_buffers"
+puts "SRAM outputs buffered: $sram_buffered"
 
 # Repair transitions and capacitance, then setup, then hold
 # Sign-off extracts more at ss than this nominal extraction: on the 6fab9f0
@@ -169,4 +188,4 @@ set antenna_rounds [expr {[info exists ::env(FLOW_POSTROUTE_ANTENNA_ROUNDS)] ? $
 repair_antennas_in_rounds $block $folder $antenna_rounds $route_iterations $route_rounds
 global_connect
 
-save_stage postroute
+save_stage $output

@@ -196,6 +196,69 @@ proc hold_diode_names {block} {
   return $placeholders
 }
 
+# New diodes that a placement report names
+# A report that names no new diode is an error, since then the check failed
+# on a cell that the antenna round did not place.
+proc new_diodes_in_report {report_file diodes_before} {
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  set failed {}
+  foreach {match sources} [regexp -all -inline {"sources": \[(.*?)\}\s*\]} $text] {
+    foreach {match name} [regexp -all -inline {"name": "([^"]+)"} $sources] {
+      if {[string match ANTENNA_* $name] && [lsearch -sorted $diodes_before $name] < 0} {
+        lappend failed $name
+      }
+    }
+  }
+  if {[llength $failed] == 0} {
+    error "placement check failed, and $report_file names no new diode"
+  }
+  return [lsort -unique $failed]
+}
+
+# Move diodes onto the nearest standard cell of their nets
+# A diode protects every gate that its net joins on the layers below the
+# one checked, wherever it stands on the net, so a diode that found no room
+# at a macro's pin is moved to the standard cell of its net (not a diode)
+# nearest to it, for the legalizer to place beside that cell. Returns the
+# number moved; a diode whose net has no such cell stays where it is.
+proc move_diodes_to_net_cells {block names} {
+  set moved 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {[[$cell getMaster] isBlock] || [string match ANTENNA_* [$cell getName]]} {
+          continue
+        }
+        lassign [$cell getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $cell
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign [$best getLocation] cx cy
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  return $moved
+}
+
 # Repair antennas and route again, round by round
 # Rerouted long nets can break the antenna rules again, so each round checks
 # the wires that the last route left. Every placed cell is locked, so that
@@ -237,38 +300,57 @@ proc repair_antennas_in_rounds {block folder rounds route_iterations route_round
       break
     }
 
-    # Remove the diodes that the placement check names
+    # Move the diodes that the placement check names, or remove them
     # The repair leaves a diode on an occupied site when its legalization
-    # finds no room. Such a diode is removed, and its net is left to the next
-    # round.
+    # finds no room. On the run of b2797ca each of the three rounds left
+    # 112 diodes so, outside the rows at the SRAMs' pins, and the six nets
+    # that were left over the rule after them were all nets into lane 1's
+    # SRAM pins (met3 and met4 side-area ratios of 4,687 to 18,566). Such a
+    # diode is moved onto the standard cell of its net that lies nearest to
+    # it, and the new diodes are legalized again with every other cell
+    # locked. A diode that still finds no room is removed, and its net is
+    # left to the next round.
     set placement_report $folder/placement_$round.json
     file delete $placement_report
     if {[catch {check_placement -verbose -report_file_name $placement_report}]} {
-      set report [open $placement_report]
-      set text [read $report]
-      close $report
-      set failed {}
-      foreach {match sources} [regexp -all -inline {"sources": \[(.*?)\}\s*\]} $text] {
-        foreach {match name} [regexp -all -inline {"name": "([^"]+)"} $sources] {
-          if {[string match ANTENNA_* $name] && [lsearch -sorted $diodes_before $name] < 0} {
-            lappend failed $name
-          }
+      set failed [new_diodes_in_report $placement_report $diodes_before]
+      set moved [move_diodes_to_net_cells $block $failed]
+      puts "antenna round $round: [llength $failed] diodes without room, $moved moved beside a cell of their net"
+      set statuses [dict create]
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED FIRM} && ![string match ANTENNA_* [$inst getName]]} {
+          dict set statuses [$inst getName] [$inst getPlacementStatus]
+          $inst setPlacementStatus LOCKED
         }
       }
-      if {[llength $failed] == 0} {
-        error "placement check failed, and $placement_report names no new diode"
+      foreach inst [$block getInsts] {
+        if {[string match ANTENNA_* [$inst getName]] && [lsearch -sorted $diodes_before [$inst getName]] >= 0
+            && [$inst getPlacementStatus] eq "PLACED"} {
+          dict set statuses [$inst getName] PLACED
+          $inst setPlacementStatus LOCKED
+        }
       }
-      foreach name [lsort -unique $failed] {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
+      set legalized [expr {![catch {detailed_placement -max_displacement {100 20}} message]}]
+      if {!$legalized} {
+        puts "antenna round $round: legalization of the moved diodes stopped: $message"
+      }
+      dict for {name status} $statuses {
+        [$block findInst $name] setPlacementStatus $status
+      }
+      set placement_report $folder/placement_${round}_moved.json
+      file delete $placement_report
+      if {[catch {check_placement -verbose -report_file_name $placement_report}]} {
+        set failed [new_diodes_in_report $placement_report $diodes_before]
+        foreach name $failed {
+          set inst [$block findInst $name]
           foreach iterm [$inst getITerms] {
             $iterm disconnect
           }
           odb::dbInst_destroy $inst
         }
+        puts "antenna round $round: [llength $failed] diodes without room removed"
+        check_placement
       }
-      puts "antenna round $round: [llength [lsort -unique $failed]] diodes without room removed"
-      check_placement
     }
 
     # Route the nets with a new diode again
