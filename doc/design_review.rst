@@ -334,9 +334,11 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
        the plan and measured by a project script.
      - clock tree stage report and ``clock-skew`` (runs/clock-tree.rst);
        ``make clock-skew`` on the final database of eeed202: ``core_clk``
-       0.362 ns at ss and 0.210 ns at tt against 0.37
-       (runs/route-repair.rst)
-     - passed
+       0.362 ns at ss and 0.210 ns at tt against 0.37; on that of b2797ca
+       0.380 ns at ss and 0.209 ns at tt (runs/route-repair.rst)
+     - open: 0.380 ns at ss on b2797ca, over the plan's 0.37, after the
+       postroute stage's antenna rounds put diodes on seven of its tree
+       nets; the cause was not traced further
    * - CR-5
      - A die goal at the derivation's exact figure fails when a timing fix
        adds a row of cells.
@@ -345,7 +347,7 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
        cells, and the floorplan stage sizes the die for the netlist that it
        reads.
      - sign-off goal on ``die_area_um2``: 5,425,435 µm² in the sign-off
-       runs of 6fab9f0 and eeed202
+       runs of 6fab9f0, eeed202 and b2797ca
      - passed
 
 First full pass
@@ -399,7 +401,9 @@ First full pass
      - The capture stages are held within 300 µm of their pins, so their
        port wires stay short. Diodes are placed at the global route.
      - ``flow-check`` capture reach, sign-off antenna check
-     - open
+     - open: on b2797ca the postroute stage's antenna rounds went from 52
+       nets to 6, all at input pins of lane 1's SRAMs, where no diode
+       found room (runs/route-repair.rst)
    * - P-5
      - Detailed routing was stopped at 7 to 10 iterations while the marker
        count still fell.
@@ -413,9 +417,10 @@ First full pass
      - The core tree's insertion delay spread over about 1.07 ns at ss.
      - serious
      - See CR-4.
-     - runs/clock-tree.rst, ``make clock-skew`` of eeed202
+     - runs/clock-tree.rst, ``make clock-skew`` of eeed202 and b2797ca
        (runs/route-repair.rst)
-     - passed
+     - open: the spread is 0.380 ns at ss on b2797ca, against CR-4's
+       target of 0.37 ns
    * - P-7
      - Setup was -0.68 ns at the global route after repair and -9.30 ns
        extracted.
@@ -425,9 +430,11 @@ First full pass
        the extracted detailed route with 250 ps of margin, by sizing and
        pin swaps only (d729988), and hold with 50 ps.
      - sign-off slack check
-     - open: -3.234 ns at ss on eeed202 through a clone; the sizing-only
-       repair reached +0.035 ns at the nominal extraction on ab763cc's
-       run, which stalled in its antenna rounds (runs/route-repair.rst)
+     - open: -3.234 ns at ss on eeed202 through a clone; on b2797ca the
+       sizing-only repair reached +0.035 ns at the nominal extraction, and
+       its antenna rounds after it left -0.980 ns at ss at sign-off (86
+       endpoints, through lane 1's reciprocal ROM); 48a080e repairs a
+       second time after the antenna rounds (runs/route-repair.rst)
    * - P-8
      - Hold -0.03 ns at ff; removal -0.25 ns at ss in ``shift`` from
        ``sample_rst_n``, which was timed while ``core_rst_n`` was held by
@@ -436,7 +443,8 @@ First full pass
      - The tester holds every reset inactive during shift, as the plan now
        states, and the constraints hold all three by case analysis.
      - sign-off slack check in ``shift``: every ``shift`` item passed on
-       eeed202, hold +0.056 ns at ff (runs/route-repair.rst)
+       eeed202 and b2797ca, hold +0.049 ns at ff on b2797ca
+       (runs/route-repair.rst)
      - passed
    * - P-9
      - Slew and capacitance misses, and SRAM ``dout1`` pins driving long
@@ -448,7 +456,9 @@ First full pass
        limit (40 pins on the routed database of 6fab9f0), and repairs slew
        and capacitance on the extracted wires.
      - sign-off electrical check
-     - open
+     - open: on b2797ca 60 slew misses at ss on lane 1's SRAM read
+       addresses and the repeaters before them, and 3 capacitance misses,
+       after the antenna rounds (runs/route-repair.rst)
    * - P-10
      - Lane 1 kept about 490 registers behind unread outputs, and smaller
        cones sat behind unread bits in most units.

@@ -159,8 +159,16 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not read
      - +0.051 after repair (nominal extraction)
      - not routed globally again
-     - 0 router markers before the antenna rounds; the first antenna round's route stalled at 59 to 72 markers in both lanes' reciprocal ROMs
+     - 0 router markers before the antenna rounds; the first antenna round's route was cut off by its bound of 15 iterations at 59 markers while still falling, and the rip-ups after it gave 68 to 72
      - not read
+   * - `route-repair <route-repair.rst>`_ (b2797ca)
+     - ``make signoff`` from the stamped detailed route with route rounds of 40 iterations, to the whole sign-off run and the project's scripts
+     - -0.980 (extracted, sign-off; 86 endpoints, through lane 1's reciprocal ROM after the antenna rounds); +0.035 after the repair on routed wires, -0.74 at the finishing stage's extraction (nominal)
+     - -16 (extracted, sign-off)
+     - +0.049 at ff (extracted, sign-off)
+     - not routed globally again (the guides stage's route from the stamps)
+     - 0 router markers after each route (the first antenna round's at iteration 27), DRC and LVS pass; 6 antenna nets, all at lane 1's SRAM input pins
+     - 1.103 (sign-off)
    * - `stamps <stamps.rst>`_
      - flow stages on content stamps, stand-in test and the real flow's first stages
      - not timed

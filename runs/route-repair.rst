@@ -304,3 +304,102 @@ threads, 716 s) on the final netlist of eeed202 then passed 7 of 8 items;
 the eighth was the stale pending row, which the commit removes. 45 of
 40,979 compare points rest on 20,000 random cycles. The whole sign-off
 has not run with these entries.
+
+Route rounds of 40 iterations (b2797ca)
+---------------------------------------
+
+The first antenna round's route of ab763cc was not stalled: its markers
+fell 129, 101, 59 in its last three iterations when the bound of 15 ended
+it, while the first route of the same stage had passed from the router's
+optimization iterations to its guides and stubborn tiles iterations at 85
+markers and ended clean in its thirteenth. Commit b2797ca bounds each route
+round on a routed database at 40 iterations (``FLOW_POSTROUTE_ITERATIONS``,
+``ECO_ROUTE_ITERATIONS``, ``ECO_ANTENNA_ITERATIONS``), with one round of
+rerouting the named nets after it (``FLOW_POSTROUTE_ROUNDS``,
+``ECO_ROUTE_ROUNDS`` 2), and removes the window rip-up of 1fb0ccb.
+
+``make signoff`` of b2797ca in the clone of the earlier runs (the stamps
+kept synthesis to the detailed route; 10 router threads, 8 for sign-off)
+redid the postroute stage from 18:11 to 19:41 UTC. Its log
+(``build/flow/postroute.log``):
+
+* repair: 45 SRAM outputs buffered, 11 cells resized and 4 buffers for
+  transitions, 212 cells upsized and 68 pin swaps for setup (+0.035 ns at
+  the nominal extraction), 1 hold buffer (+0.051 ns);
+* route of the changed nets: 4,131 markers at iteration 0, none at
+  iteration 13;
+* antenna round 1: 52 nets over the rule before it; 384 diodes added, 112
+  removed for want of room, 116 nets routed again; route 10,912 markers at
+  iteration 0, 59 at iteration 15 (where ab763cc was cut off), then guides
+  tiles iterations 23, 18, 16, 10 and none at iteration 27; 8 nets left;
+* antenna round 2: 75 diodes added, 112 removed, 17 nets routed again;
+  route 2,733 to none in 8 iterations; 6 nets left;
+* antenna round 3: 1 diode added, 112 removed, no net routed again; 6 nets
+  left.
+
+Its sign-off::
+
+    SIGNOFF OPEN mer-base (not signed off): 26 passed; open: antenna, slack, electrical
+
+Routing, DRC, LVS, the rtl check (with the ``[[retimed]]`` entries of
+1191e97), gate simulation, power and drop, parasitics, clocks and the
+outline goal pass. Open, each listed in ``signoff/pending``:
+
+* antenna: 6 nets, every one into an input pin of lane 1's SRAMs
+  (``u_bank0_hi``, ``u_bank1_hi``, ``u_bank1_lo``): read-address nets on
+  met3 with side-area ratios of 11,613 to 18,566 against 400 to 6,960, and
+  one write-data net on met4 (4,687 against 3,669). The 112 diodes that each
+  round removed stood outside the rows beside those pins.
+* slack: setup -0.980 ns at ss in func (86 of 28,884 endpoints, 16 ns in
+  all), from ``gen_lane[1].u_lane/_9988_`` to ``s3_recip[4]`` through lane
+  1's reciprocal ROM, where ``u_recip/_0967_`` (a clkdlybuf4s15_2) drives
+  197.5 fF with a 1.666 ns slew; setup +2.344 ns at tt and +2.950 ns at ff,
+  met in shift; hold +0.319, +0.130 and +0.049 ns at ss, tt and ff.
+* electrical: 60 pins over the 1.5 ns slew limit at ss in each mode (worst
+  lane 1's read-address pins ``addr1[5]`` of ``u_bank0_hi`` and
+  ``u_bank1_lo``, 2.191 ns, and the repeaters ``wire2954``, ``wire2905``,
+  ``wire2783`` on the way to them), 3 pins over capacitance at ss
+  (``u_recip/_0967_/X`` 197.5 fF against 177.6, ``u_report/u_fifo/_4362_/Y``
+  61.8 against 50.4, ``wire4557/X``); none at tt or ff.
+
+The stage's own timing read +0.03 ns after its repair and the finishing
+stage's extraction read -0.74 ns (``build/flow/final.log``): the antenna
+rounds, which come after the repair, cost the difference, through the
+diodes on the reciprocal ROM's and the SRAM address nets and their new
+routes.
+
+Moving roomless diodes, a probe
+-------------------------------
+
+The diodes that each round removed were placed by the repair beside SRAM
+pins, outside the rows. A diode protects a gate at a layer through any
+part of its net that joins the gate below that layer, so commit 48a080e
+moves such a diode onto the standard cell of its net nearest to it and
+legalizes the new diodes again with every other cell locked; one that still
+finds no room is removed. A probe ran two antenna rounds with it on the
+postroute database of b2797ca (6 threads, so its routes are not the flow's):
+
+* round 1: 112 diodes without room, 112 moved, legalization stopped with
+  DPL-0036 and left 3 without room, which were removed; 110 diodes added,
+  11 nets routed again, route 505 markers to none in 4 iterations; 2 nets
+  left of 6 (``u_bank1_hi/net2949`` on met4, 4,289 against 3,843;
+  ``u_bank1_hi/net2954`` on met3, 18,752 against 4,513);
+* round 2: 23 without room, 23 moved, 1 removed; 2 nets routed again, route
+  355 to none in 4 iterations; 2 nets left (``u_bank1_hi/net2943`` on met3,
+  559 against 400, and ``net2949`` on met3, 4,783 against 400).
+
+So moving the diodes fixed most nets, and the last ones are met3 pieces at
+an SRAM pin that join the moved diodes only through met4: the rule then
+gives them no diode credit (400). Diodes or a buffer beside each SRAM input
+pin, placed before routing with room kept for them, is the fix at the cause
+and was not run.
+
+Second pass of the repair (48a080e)
+-----------------------------------
+
+Since the antenna rounds cost 0.77 ns of setup at the nominal extraction and
+left the slew misses, commit 48a080e runs the postroute stage a second time
+(``postroute2``): it extracts the first pass's wires in a session of its
+own, and repairs, routes and repairs antennas on them again, now with the
+moved diodes in both passes. ``make signoff`` of 48a080e was started in a
+second clone from the same stamps; see the runs table for its result.

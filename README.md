@@ -27,33 +27,36 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 ## Status
 
 The design is not signed off. The figures below come from `make signoff` of
-commit eeed202 in a clean clone on 8 threads (10 for the detailed router).
-Its build folder kept, by their stamps, synthesis to placement repair from
-the run of 6fab9f0 and the clock tree to the detailed route from a `make
-flow-droute` of 5c74c5b in that clone, whose inputs to those stages are the
-same; it redid the repair after routing and everything after it
-([runs/route-repair.rst](runs/route-repair.rst)). Its sign-off gave:
+commit b2797ca in a clone on 8 threads (10 for the detailed router). Its
+build folder kept, by their stamps, synthesis to the detailed route from
+earlier runs in that clone, whose inputs to those stages are the same
+([runs/stamps.rst](runs/stamps.rst)); it redid the repair after routing and
+everything after it ([runs/route-repair.rst](runs/route-repair.rst), section
+"Route rounds of 40 iterations"). Its sign-off gave:
 
-    SIGNOFF FAIL mer-base (not signed off): 17 passed; failed: gatesim, equiv, structure, crossings, power, ir, parasitics, clocks; open: rtl, antenna, slack, electrical
+    SIGNOFF OPEN mer-base (not signed off): 26 passed; open: antenna, slack, electrical
 
-The eight failed checks failed only on pending rows that named the faults
-of the run before (6fab9f0), which are gone: the netlist reads, every net
-has parasitics, and the clock tree passes. Routing, DRC, LVS, the outline
-goal and the drop pass, and hold is met at every corner. Setup at ss and
-the slew and capacitance misses come from gate clones and split-load
-buffers that the new repair after routing placed far from their nets.
+Routing, DRC, LVS, the rtl check, gate simulation, the drop, the clock
+checks and the outline goal pass, and hold is met at every corner. The
+repair after routing (sizing and pin swaps only) reached +0.035 ns at the
+nominal extraction, and every route ended with no marker, the first antenna
+round's in its 27th iteration. The three antenna rounds after the repair
+left what is open: 6 antenna nets, all at input pins of lane 1's SRAMs,
+where 112 diodes a round found no room; setup -0.980 ns at ss through lane
+1's reciprocal ROM, whose nets got diodes and new routes; 60 slew misses at
+ss on lane 1's SRAM read addresses and the repeaters before them; and the
+core clock's skew, 0.380 ns at ss against the plan's 0.37 (`make
+clock-skew`, the only project script that failed).
 
-Since that run ([runs/route-repair.rst](runs/route-repair.rst), last two
-sections): the repair after routing now sizes and swaps pins only, and in
-`make signoff` of a1d5fb2, d4ae4ed and ab763cc it reached the same
-nominal slack (+0.035 ns) with 212 upsized cells and no clone, and routed
-clean; but its first antenna round's route stalled at 59 to 72 markers
-inside both lanes' reciprocal ROMs, whatever was rerouted around them, so
-no run reached sign-off. The rtl check's
-register matching is mended by `[[retimed]]` entries (1191e97), shown by
-the rtl check alone on eeed202's final netlist, not by a whole sign-off.
-The ECO's scripts ran end to end on eeed202's routed base
-([runs/eco.rst](runs/eco.rst), last section).
+The ECO steps of that `make signoff` ran after the base's sign-off on its
+final database; their figures are in the ECO row below.
+
+Since that run, commit 48a080e moves a diode that finds no room onto the
+nearest standard cell of its net (on b2797ca's postroute database two
+rounds so left 2 antenna nets of 6, in a probe) and runs the postroute
+stage a second time (`postroute2`) on the extracted wires of the first, so
+that the antenna rounds' damage is repaired. Its `make signoff` had not
+finished when these figures were written.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
@@ -82,36 +85,36 @@ within the outline goal.
 | Coverage, lines and branches | 90% | 98.6% and 97.7%, no exclusions | `make function` |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,135 (planned about 37,000) | `make flow-synth` |
-| Starting utilization | 45% | 44.5% | eeed202, `make utilization` |
-| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met | eeed202, sign-off |
-| Global route overflow at the router's derating | none | 21 after the stage's repair, 0 on the guides stage's route | eeed202 |
-| Setup WNS at ss_100C_1v60 | not negative | -3.234 ns extracted in func (180 of 28,884 endpoints), through a gate clone of the repair after routing; +2.344 ns at tt, +2.954 ns at ff, met in shift; +0.04 ns at the global route after repair; +0.035 ns at the nominal extraction after the sizing-only repair of d4ae4ed, not signed off | eeed202, sign-off; d4ae4ed, postroute log |
-| Hold, 40 ps uncertainty | not negative | +0.056 ns at ff, +0.140 ns at tt, +0.334 ns at ss, both modes | eeed202, sign-off |
-| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | 0.362, 0.194 and 0.032 ns at ss; 0.210, 0.098 and 0.021 ns at tt; sign-off's port skew and clock-pin slew pass | eeed202, `make clock-skew`, sign-off |
-| Transition and capacitance | 1.5 ns and Liberty limits | 78 pins over slew and 7 over capacitance at ss, 12 at tt, 4 at ff, all on the repair's clones and split-load buffers | eeed202, sign-off |
-| Power, IR drop | 3% drop | 194.6 mW in the workload, drop 0.469% (8.4 mV) | eeed202, sign-off |
-| Routing, DRC, LVS, antennas | clean | routing, DRC and LVS pass; 7 nets over an antenna rule | eeed202, sign-off |
-| Netlist against RTL | equal | outputs, clocks, resets and macro inputs proved equal; 481 of 13,138 registers not proved, where synthesis widened, merged and renamed registers (rtl check); with the `[[retimed]]` entries of 1191e97 the rtl check alone passed on the same netlist, 45 of 40,979 points resting on 20,000 random cycles | eeed202, sign-off; `signoff run --only rtl` |
-| Scan shift, four-state | pass | both pass on the final netlist | eeed202, `make scan-shift`, `make four-state` |
-| Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | eeed202, `make handoff-check-mer` |
+| Starting utilization | 45% | 44.5% | b2797ca, `make utilization` |
+| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met | b2797ca, sign-off |
+| Global route overflow at the router's derating | none | 21 after the stage's repair, 0 on the guides stage's route | b2797ca (stamped stages), `build/flow/groute.log`, `guides.log` |
+| Setup WNS at ss_100C_1v60 | not negative | -0.980 ns extracted in func (86 of 28,884 endpoints, 16 ns in all), through lane 1's reciprocal ROM after the antenna rounds; +2.344 ns at tt, +2.950 ns at ff, met in shift; +0.04 ns at the global route after repair, +0.035 ns at the nominal extraction after the repair on routed wires, -0.74 ns at the finishing stage's extraction | b2797ca, sign-off and flow logs |
+| Hold, 40 ps uncertainty | not negative | +0.049 ns at ff, +0.130 ns at tt, +0.319 ns at ss, both modes | b2797ca, sign-off |
+| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | 0.380 (over), 0.195 and 0.032 ns at ss; 0.209, 0.098 and 0.021 ns at tt; sign-off's port skew and clock-pin slew pass | b2797ca, `make clock-skew`, sign-off |
+| Transition and capacitance | 1.5 ns and Liberty limits | 60 pins over slew and 3 over capacitance at ss in each mode, on lane 1's SRAM read addresses, the repeaters before them and lane 1's reciprocal ROM; none at tt or ff | b2797ca, sign-off |
+| Power, IR drop | 3% drop | 194.6 mW in the workload, drop 0.469% (8.4 mV) | b2797ca, sign-off |
+| Routing, DRC, LVS, antennas | clean | routing, DRC and LVS pass; 6 nets over an antenna rule, all at input pins of lane 1's SRAMs | b2797ca, sign-off |
+| Netlist against RTL | equal | the rtl check passes with the `[[retimed]]` entries of 1191e97 (481 registers unmatched without them on eeed202); equivalence and gate simulation pass | b2797ca, sign-off |
+| Scan shift, four-state | pass | both pass on the final netlist | b2797ca, `make scan-shift`, `make four-state` |
+| Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | b2797ca, `make handoff-check-mer` |
 | ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not signed off: on eeed202's base its repair touched 0.60%, met hold at 60 ps and left setup TNS -1.95 ns and 352 slew misses by its own timing; its route ended clean in one round, its first antenna round left 7 nets, and its second round's route stalled in lane 1's reciprocal ROM (rerun with the window rip-up of 1fb0ccb: 332 markers after its first window, stopped) | [route-repair](runs/route-repair.rst), [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its twelve runs, coverage
 and mutants, the constraints of both modes, the floorplan at 45% within the
-outline goal, its global and detailed route with DRC and LVS clean, the
-clock trees against their skew targets, hold at every corner, the drop, the
-scan chains, the stamped flow stages, and the clock skew, scan shift,
+outline goal, its global and detailed route with DRC and LVS clean and
+every route round ending with no marker, the rtl check, hold at every
+corner, the drop, the scan chains, the stamped flow stages, the scan shift,
 four-state and utilization scripts, and the base database's hand-off
-views, whose 91 checks pass (the abstract's obstructions now cover the
-die). Open: every row of [signoff/pending](signoff/pending): setup at ss, slew
-and capacitance and seven antenna nets on the base; a whole sign-off with
-the `[[retimed]]` entries of 1191e97; a run of the repair stage whose
-antenna rounds end clean (the window rip-up of 1fb0ccb gave 68 markers
-where rerouting the named nets gave 72, on the run of ab763cc, stopped
-after that round); the ECO on a signed-off base. The integration guide's layout
-tables come from eeed202's views. Release 1.0 is not cut, since neither
-database is signed off.
+views, whose 91 checks pass. Open: every row of
+[signoff/pending](signoff/pending): on the base, setup at ss, slew and
+capacitance at ss and six antenna nets, all from the antenna rounds after
+the repair on routed wires, and the core clock's skew (0.380 ns against
+0.37); the ECO, whose figures are in its rows. The fix at the cause of the
+antenna nets, diodes or buffers beside the SRAMs' input pins placed before
+routing with room kept for them, was not run. The integration guide's
+figures come from b2797ca. Release 1.0 is not cut, since neither database
+is signed off.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
@@ -125,12 +128,13 @@ smallest it can reach (0.55, GPL-0302); setup at the global route has 40 ps
 of margin; the repair after routing times a buffered net with its old wire
 and a new net with none until the finishing stage extracts them, and it
 legalizes new cells up to 2,000 µm away (179.5 µm at most on eeed202, and
-599.6 µm in the ECO's repair on that base); the router's stall on kept
-wires is met by rerouting every net that a marker names and, since
-1fb0ccb, every net within 10 µm of a marker; neither ended the stall in
-the reciprocal ROMs that the antenna rounds' reroutes meet; `flow/tcl/routed_repair.tcl` keeps a superseded,
-uncalled retry procedure so that the detailed-route stage's inputs stay
-the same.
+599.6 µm in the ECO's repair on that base); after a route round that ends
+with markers, the nets that they name lose their wires and are routed
+again, which did not end a stall when it was tried (runs/route-repair.rst);
+the antenna rounds put diodes on clock-tree nets, and the diodes are not
+kept off the nets of the reciprocal ROMs; `flow/tcl/routed_repair.tcl`
+keeps a superseded, uncalled retry procedure so that the detailed-route
+stage's inputs stay the same.
 
 This block is flat, so flat timing across a hierarchy does not apply to it:
 there is no partition whose timing views a level above would have to match.
@@ -167,7 +171,7 @@ a cache folder. `LANE_THREADS` (4), `GRANT_THREADS` (3) and `PHASE_THREADS`
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
 scan, floorplan, power grid, placement, clock tree, global and detailed
-routing, repair on the extracted detailed route, fill, extraction, the
+routing, two passes of repair on the extracted detailed route, fill, extraction, the
 hand-off views), writes the supply feed points
 of the drop analysis from the final database, runs the whole sign-off
 (`signoff run signoff/mer.toml --record`, which writes its figures to
@@ -180,10 +184,13 @@ after antenna repair) only end a route that stalls, and
 own, buffers SRAM outputs near their capacitance limit, repairs slew,
 capacitance, setup (250 ps of margin) and hold (50 ps) with the clock tree
 held, and routes the changed nets in rounds of at most
-`FLOW_POSTROUTE_ITERATIONS` (15) iterations; after a round that leaves
+`FLOW_POSTROUTE_ITERATIONS` (40) iterations; after a round that leaves
 markers, the nets that they name are routed again, up to
-`FLOW_POSTROUTE_ROUNDS` (5) rounds, and `FLOW_POSTROUTE_ANTENNA_ROUNDS` (2)
-antenna rounds follow ([runs/route-repair.rst](runs/route-repair.rst)). The
+`FLOW_POSTROUTE_ROUNDS` (2) rounds, and `FLOW_POSTROUTE_ANTENNA_ROUNDS` (3)
+antenna rounds follow, in which a diode that finds no room moves beside a
+cell of its net. The `postroute2` stage (`make flow-postroute2`) runs the
+same steps again on the extracted wires of the first pass
+([runs/route-repair.rst](runs/route-repair.rst)). The
 guides stage (`make flow-guides`) routes the repaired global route again and
 stops on any overflow in the router's layer totals (GRT-0116) and on any
 congested route guide, which the detailed router refuses. A probe with
