@@ -166,10 +166,10 @@ passing with every report word equal to the model's.
      - The base flow keeps a hold margin at the fast corner, so the ECO stays
        within 3% of the cells.
      - ECO run record (cells added)
-     - open: the ECO repair on the routed base of eeed202 met hold at
-       60 ps by its own timing, touching 640 of 106,385 cells (0.60%);
-       its route ended clean, its second antenna round's route stalled in
-       lane 1's reciprocal ROM, and no ECO database is signed off
+     - open: the ECO database of b2797ca meets hold at 60 ps at every
+       corner (+0.033 ns at ff) with 555 of 106,354 cells touched (0.52%)
+       and no hold buffer added, and routes clean; its sign-off is open on
+       setup at ss (-2.955 ns), transitions at 1.0 ns and 4 antenna nets
        (runs/eco.rst, last section)
    * - DR-15
      - A full-scale input rotated by 45 degrees needs 14 bits before gain

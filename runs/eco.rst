@@ -342,3 +342,62 @@ where it starts from the repair's changes, and its antenna rounds stall
 where a diode sends a net of the reciprocal ROM back to the router, as in
 the base's repair stage (runs/route-repair.rst). Hold-buffer share, frozen
 macros and the ECO's SDC check were not run on this database.
+
+ECO on the routed base of b2797ca
+---------------------------------
+
+``make signoff`` of b2797ca (runs/route-repair.rst, section "Route rounds
+of 40 iterations") ran the ECO steps after the base's sign-off, on its final
+database and sign-off SPEF, with 8 threads for every step, route rounds of
+at most 40 iterations and one named-net round after each. Its repair
+(``build/eco/repair.log``)::
+
+    base: 106,354 standard cells, fill, decap and taps left out
+    base database at 60 ps hold and 1.0 ns: 2,608 slew and 3 capacitance misses, setup TNS -16.87 ns at ss
+    transition repair: 384 slew and 0 capacitance misses, setup TNS -11.69 ns
+    setup repair (sizing and pin swaps): TNS -1.88 ns
+    hold repair: nothing to repair at 60 ps by its own timing
+    ECO: 161 cells added, 245 resized, 149 moved, 0 removed; 555 touched of 106,354, 0.52% (at most 3%)
+    nets with changed pins, their wires destroyed: 932
+
+The route (``eco/route.tcl``) went, by iteration::
+
+    8099 1840 1456 441 243 189 138 63 62 62 16 0
+
+and the antenna step (``eco/antenna.tcl``) found 30 nets over the rule.
+Round 1 added 96 diodes (50 more found no room), routed 47 nets again to
+no marker (1,015, 169, 156, 100, 75, 75, 22, 22, 0) and left 4 nets;
+round 2 added 8 diodes (52 without room) and routed 4 nets again (319, 23,
+10, 0); round 3 added 1 diode and routed none (163, 0). 4 nets were left,
+all at input pins of lane 1's SRAMs: three of the base's six
+(``u_bank0_hi/net2793``, ``u_bank1_hi/net2943``, ``u_bank1_hi/net2959``)
+and ``net4564`` at ``addr1[6]`` of ``u_bank0_hi`` and ``u_bank1_lo``
+(met3, 567 against 400). No route stalled.
+
+The eco variant's sign-off::
+
+    SIGNOFF FAIL mer-eco (not signed off): 22 passed; failed: routing, drc, lvs, clocks, goals; open: antenna, slack, electrical
+
+Routing, DRC, LVS, clocks and goals failed only on their pending rows,
+which named the missing routed ECO database (``nothing fails under the
+pending row``): the ECO database routes clean, DRC and LVS pass, the tree is
+as frozen, and the goals pass, with 0.52% of the cells touched. Hold at
+60 ps is met at every corner (+0.033 ns at ff, +0.114 ns at tt, +0.310 ns
+at ss). Open:
+
+* slack: setup -2.955 ns at ss in func (191 of 28,884 endpoints, 103.8 ns
+  in all), from ``u_report/packet_open`` to ``u_report/u_fifo/word[42][14]``
+  through ``u_report/u_fifo/_4626_``, which the repair upsized from
+  mux2i_1 to mux2i_2 and which drives 279.4 fF with a 5.62 ns slew into
+  ``_4629_``, 91 µm away; so that net's route is long, and where it runs
+  was not read; +2.345 ns at tt, +2.950 ns at ff, met in shift;
+* electrical: 906 pins over the ECO's 1.0 ns transition limit at ss, 193
+  at tt and 20 at ff; 43, 2 and 2 over capacitance (worst ``wire4579/X``,
+  a buffer of the repair, 760.6 fF against 495.3 at ss);
+* antenna: the 4 nets above.
+
+The project's ECO checks on this database: ``make hold-share`` passed (137
+hold buffers of the base, 0.124% of the cell area, none added by the ECO),
+``make eco-macros`` passed (the ten SRAMs as in the base) and ``make
+eco-sdc`` passed (60 ps of hold uncertainty on every clock and a 1.0 ns
+transition limit in both modes).

@@ -49,7 +49,19 @@ core clock's skew, 0.380 ns at ss against the plan's 0.37 (`make
 clock-skew`, the only project script that failed).
 
 The ECO steps of that `make signoff` ran after the base's sign-off on its
-final database; their figures are in the ECO row below.
+final database ([runs/eco.rst](runs/eco.rst), last section). Its sign-off
+gave:
+
+    SIGNOFF FAIL mer-eco (not signed off): 22 passed; failed: routing, drc, lvs, clocks, goals; open: antenna, slack, electrical
+
+The five failed checks failed only on pending rows that named the missing
+routed ECO database, which are removed: the ECO database routes clean, DRC
+and LVS pass, its tree is as frozen, and 0.52% of its cells are touched.
+Hold at 60 ps is met at every corner, and the ECO's own checks (hold-buffer
+share, frozen macros, its SDC) pass. Setup at ss (-2.955 ns, through a cell
+of the report unit's FIFO that the ECO upsized and whose rerouted output net
+carries 279 fF), 906 pins over the 1.0 ns transition limit at ss, and four
+antenna nets at lane 1's SRAM pins are open.
 
 Since that run, commit 48a080e moves a diode that finds no room onto the
 nearest standard cell of its net (on b2797ca's postroute database two
@@ -97,7 +109,7 @@ within the outline goal.
 | Netlist against RTL | equal | the rtl check passes with the `[[retimed]]` entries of 1191e97 (481 registers unmatched without them on eeed202); equivalence and gate simulation pass | b2797ca, sign-off |
 | Scan shift, four-state | pass | both pass on the final netlist | b2797ca, `make scan-shift`, `make four-state` |
 | Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | b2797ca, `make handoff-check-mer` |
-| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not signed off: on eeed202's base its repair touched 0.60%, met hold at 60 ps and left setup TNS -1.95 ns and 352 slew misses by its own timing; its route ended clean in one round, its first antenna round left 7 nets, and its second round's route stalled in lane 1's reciprocal ROM (rerun with the window rip-up of 1fb0ccb: 332 markers after its first window, stopped) | [route-repair](runs/route-repair.rst), [eco](runs/eco.rst) |
+| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | `SIGNOFF FAIL mer-eco`: 0.52% of the cells touched (161 added, 245 resized, 149 moved); hold met at 60 ps (+0.033 ns at ff, +0.310 ns at ss); hold buffers 0.124% of the cell area, none added; routing, DRC, LVS, clocks and goals pass (failed only on stale pending rows); setup -2.955 ns at ss (191 endpoints), 906 pins over 1.0 ns at ss, 4 antenna nets | b2797ca, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its twelve runs, coverage
