@@ -362,6 +362,14 @@ outline goal pass. Open, each listed in ``signoff/pending``:
   (``u_recip/_0967_/X`` 197.5 fF against 177.6, ``u_report/u_fifo/_4362_/Y``
   61.8 against 50.4, ``wire4557/X``); none at tt or ff.
 
+.. image:: route-repair-b2797ca.png
+   :alt: met2 to met4 of the final GDS of b2797ca
+
+met2 (red), met3 (green) and met4 (blue) of the final GDS of b2797ca,
+drawn by ``scripts/routed_picture.py`` (``make routed-picture`` draws the
+same from ``build/flow/final/mer.gds``): lane 0's SRAMs in the north row,
+lane 1's in the south row, the profile SRAMs at the band's west end.
+
 The stage's own timing read +0.03 ns after its repair and the finishing
 stage's extraction read -0.74 ns (``build/flow/final.log``): the antenna
 rounds, which come after the repair, cost the difference, through the

@@ -17,6 +17,8 @@ unit purple, register slave brown, capture bus cyan), with lane 0's four
 state SRAMs in the north row, lane 1's in the south row, the profile SRAMs at
 the band's west end and the capture bus's stages and repeater columns in the
 corridor along the south edge. It was drawn by `scripts/layout_picture.py`.
+The routed layout of b2797ca (met2 to met4) is in
+[runs/route-repair-b2797ca.png](runs/route-repair-b2797ca.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration guide for the chip
