@@ -400,4 +400,6 @@ The project's ECO checks on this database: ``make hold-share`` passed (137
 hold buffers of the base, 0.124% of the cell area, none added by the ECO),
 ``make eco-macros`` passed (the ten SRAMs as in the base) and ``make
 eco-sdc`` passed (60 ps of hold uncertainty on every clock and a 1.0 ns
-transition limit in both modes).
+transition limit in both modes). ``make handoff-mer_eco`` built the ECO's
+hand-off views; their 91 checks passed, and so did the two frozen pin
+checks (the pin order files and the abstracts equal the base's).

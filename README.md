@@ -111,7 +111,7 @@ within the outline goal.
 | Netlist against RTL | equal | the rtl check passes with the `[[retimed]]` entries of 1191e97 (481 registers unmatched without them on eeed202); equivalence and gate simulation pass | b2797ca, sign-off |
 | Scan shift, four-state | pass | both pass on the final netlist | b2797ca, `make scan-shift`, `make four-state` |
 | Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | b2797ca, `make handoff-check-mer` |
-| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | `SIGNOFF FAIL mer-eco`: 0.52% of the cells touched (161 added, 245 resized, 149 moved); hold met at 60 ps (+0.033 ns at ff, +0.310 ns at ss); hold buffers 0.124% of the cell area, none added; routing, DRC, LVS, clocks and goals pass (failed only on stale pending rows); setup -2.955 ns at ss (191 endpoints), 906 pins over 1.0 ns at ss, 4 antenna nets | b2797ca, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
+| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | `SIGNOFF FAIL mer-eco`: 0.52% of the cells touched (161 added, 245 resized, 149 moved); hold met at 60 ps (+0.033 ns at ff, +0.310 ns at ss); hold buffers 0.124% of the cell area, none added; hand-off views 91 of 91 checks and the frozen pin checks pass; routing, DRC, LVS, clocks and goals pass (failed only on stale pending rows); setup -2.955 ns at ss (191 endpoints), 906 pins over 1.0 ns at ss, 4 antenna nets | b2797ca, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its twelve runs, coverage
