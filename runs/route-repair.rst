@@ -410,4 +410,13 @@ left the slew misses, commit 48a080e runs the postroute stage a second time
 (``postroute2``): it extracts the first pass's wires in a session of its
 own, and repairs, routes and repairs antennas on them again, now with the
 moved diodes in both passes. ``make signoff`` of 48a080e was started in a
-second clone from the same stamps; see the runs table for its result.
+second clone from the same stamps (only the postroute stage and what
+follows it ran again). Its first pass repaired and routed as b2797ca did
+(4,131 markers to none in 13 iterations), and its first antenna round
+stopped the stage: the repair's own legalization stopped (DPL-0036) and left
+its diodes FIRM, and moving one of them failed (``ODB-0359 Attempt to
+change the origin of FIRM instance ANTENNA_8982``), an error that the probe
+above had not met. The commit after it makes such a diode PLACED before it
+moves; a probe on b2797ca's postroute database with five diodes set FIRM on
+an occupied site moved and legalized them and passed the placement check.
+No ``make signoff`` with the second pass has run.

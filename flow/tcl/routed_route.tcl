@@ -251,12 +251,40 @@ proc move_diodes_to_net_cells {block names} {
     if {$best eq ""} {
       continue
     }
+    # The repair can leave its diodes FIRM when its own legalization stops
+    # (DPL-0036), and a FIRM cell cannot be moved: on the run of 48a080e
+    # the first round stopped so (ODB-0359 on ANTENNA_8982). The diode is
+    # made PLACED before it moves.
     lassign [$best getLocation] cx cy
-    $inst setLocation $cx $cy
     $inst setPlacementStatus PLACED
+    $inst setLocation $cx $cy
     incr moved
   }
   return $moved
+}
+
+# Legalize the new diodes with every other cell locked
+# Every placed cell but the round's new diodes is locked, so that the
+# legalizer moves only those; the statuses are restored after it.
+proc legalize_new_diodes {block diodes_before round} {
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match ANTENNA_* $name] && [lsearch -sorted $diodes_before $name] < 0} {
+      continue
+    }
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      dict set statuses $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set legalized [expr {![catch {detailed_placement -max_displacement {100 20}} message]}]
+  if {!$legalized} {
+    puts "antenna round $round: legalization of the moved diodes stopped: $message"
+  }
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
 }
 
 # Repair antennas and route again, round by round
@@ -316,27 +344,7 @@ proc repair_antennas_in_rounds {block folder rounds route_iterations route_round
       set failed [new_diodes_in_report $placement_report $diodes_before]
       set moved [move_diodes_to_net_cells $block $failed]
       puts "antenna round $round: [llength $failed] diodes without room, $moved moved beside a cell of their net"
-      set statuses [dict create]
-      foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] in {PLACED FIRM} && ![string match ANTENNA_* [$inst getName]]} {
-          dict set statuses [$inst getName] [$inst getPlacementStatus]
-          $inst setPlacementStatus LOCKED
-        }
-      }
-      foreach inst [$block getInsts] {
-        if {[string match ANTENNA_* [$inst getName]] && [lsearch -sorted $diodes_before [$inst getName]] >= 0
-            && [$inst getPlacementStatus] eq "PLACED"} {
-          dict set statuses [$inst getName] PLACED
-          $inst setPlacementStatus LOCKED
-        }
-      }
-      set legalized [expr {![catch {detailed_placement -max_displacement {100 20}} message]}]
-      if {!$legalized} {
-        puts "antenna round $round: legalization of the moved diodes stopped: $message"
-      }
-      dict for {name status} $statuses {
-        [$block findInst $name] setPlacementStatus $status
-      }
+      legalize_new_diodes $block $diodes_before $round
       set placement_report $folder/placement_${round}_moved.json
       file delete $placement_report
       if {[catch {check_placement -verbose -report_file_name $placement_report}]} {

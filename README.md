@@ -69,8 +69,10 @@ Since that run, commit 48a080e moves a diode that finds no room onto the
 nearest standard cell of its net (on b2797ca's postroute database two
 rounds so left 2 antenna nets of 6, in a probe) and runs the postroute
 stage a second time (`postroute2`) on the extracted wires of the first, so
-that the antenna rounds' damage is repaired. Its `make signoff` had not
-finished when these figures were written.
+that the antenna rounds' damage is repaired. Its `make signoff` stopped in
+the first pass's first antenna round, on moving a diode that the repair had
+left FIRM (ODB-0359); the commit after it mends that, shown by a probe
+only. No run of the second pass has been made.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
