@@ -41,18 +41,74 @@ keep_clock_sinks $block
 # (13,527, 7,072, 6,884 with and without it), so it is left out here.
 global_route -start_incremental
 
+# Estimate the changed nets from placement
+# Without a parasitics source the resizer times every net that it changes
+# with the Liberty wire load (EST-0027), that is without its wire: on the
+# base of b2797ca the ECO's repair read -0.40 ns of setup and 384 slew
+# misses, and sign-off of the routed ECO read -2.955 ns and 906 misses,
+# through a cell that it had upsized onto a 91 um net. With the placement
+# estimate, the nets that the repair leaves keep sign-off's extracted wires
+# and the ones that it changes get their Steiner trees' wires
+# (runs/eco.rst, "Parasitics of the changed nets").
+est::set_parasitics_src placement
+
 # Repair transitions and capacitance
 # Transitions go first, because hold repair must see the final slews.
 repair_design
 report_eco_timing "after transition repair"
 
+# Repair again the nets that still break a limit on their extracted wires
+# repair_design judges a net's repair by its Steiner estimate, which is
+# shorter than the routed wire, so it left 191 pins over the limit on the
+# base of b2797ca. Each net that still holds such a pin is repaired alone
+# with 40% of slew and 20% of capacitance margin on that estimate; the
+# same margins on every net touched 10,973 cells there, above the 3%.
+proc limit_nets {} {
+  global eco_build
+  report_check_types -max_slew -max_capacitance -violators > $eco_build/repair/limits.rpt
+  set file [open $eco_build/repair/limits.rpt]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      error "unparsed line of the limit report: $line"
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} {
+      error "no net on the pin $pin of the limit report"
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  return $nets
+}
+array set no_keys {}
+set max_length [rsz::check_max_wire_length [rsz::parse_max_wire_length no_keys] false]
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [limit_nets]
+  puts "limit round $round: [dict size $nets] nets with a pin over a limit"
+  if {[dict size $nets] == 0} {
+    break
+  }
+  dict for {name net} $nets {
+    rsz::repair_net_cmd $net $max_length 40 20
+  }
+  report_eco_timing "after limit round $round"
+}
+
 # Repair setup
 # Buffers for transitions can lengthen paths, so setup is repaired before
 # hold, which then keeps to the setup slack that is left.
-# Setup is repaired by sizing and pin swaps only, because the base flow's
-# repair after routing placed clones and split-load buffers far from their
-# nets (flow/tcl/postroute.tcl).
-repair_timing -setup -setup_margin 0.0 -max_passes 6 -repair_tns 100 -skip_gate_cloning -skip_buffering
+# Setup is repaired by sizing, pin swaps and buffering, without clones,
+# because the base flow's repair after routing legalized clones far from the
+# cells that they copy (flow/tcl/postroute.tcl). Buffering was left out too
+# while the changed nets had no wires in the session's timing; with the
+# placement estimate it took the repair of b2797ca's base from -0.26 to
+# -0.05 ns with 5 buffers.
+repair_timing -setup -setup_margin 0.0 -max_passes 6 -repair_tns 100 -skip_gate_cloning
 report_eco_timing "after setup repair"
 
 # Repair hold

@@ -193,6 +193,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not read
      - 18 of 21 DRC items, 24,069 router markers, 62 antenna nets
      - not recorded
+   * - `eco <eco.rst>`_, section "Parasitics of the changed nets"
+     - ECO of b2797ca's routed base with the placement parasitics source and repair of the nets over a limit, a probe without GDS; the eco variant's antenna, slack, electrical and frozen checks
+     - -1.147 (extracted, sign-off)
+     - -84.9
+     - +0.031 at ff (extracted, 60 ps)
+     - not read
+     - 0 router markers after each route, 1 antenna net; DRC not run
+     - not recorded
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

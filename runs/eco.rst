@@ -403,3 +403,103 @@ eco-sdc`` passed (60 ps of hold uncertainty on every clock and a 1.0 ns
 transition limit in both modes). ``make handoff-mer_eco`` built the ECO's
 hand-off views; their 91 checks passed, and so did the two frozen pin
 checks (the pin order files and the abstracts equal the base's).
+
+Parasitics of the changed nets
+------------------------------
+
+Every repair step of the ECO on b2797ca's base printed::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The repair reads sign-off's SPEF and sets no parasitics source, so each net
+that it changes or creates is timed with the Liberty's wire load, that is
+without its wire. The nets that it leaves keep their extracted wires. That
+explains the gap between its own figures (setup -0.40 ns, 384 slew misses)
+and sign-off's (-2.955 ns, 906 misses at ss).
+
+The repair step was run alone on b2797ca's final database and sign-off
+SPEF (``eco/repair.tcl`` with changes, 4 threads, no route), then the whole
+ECO with the chosen changes (8 threads, the route settings of
+``eco/eco.mk``, no GDS) and the eco variant's antenna, slack, electrical
+and frozen checks on its database. The probe's logs are outside the
+repository; the settings are those of the commit that adds this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - After transition repair
+     - After setup repair (ss, own timing)
+     - Cells touched
+   * - no source (b2797ca's ECO)
+     - 384 slew misses, TNS -11.69 ns
+     - -0.40 ns
+     - 555
+   * - global-route source
+     - stopped: ``RSZ-0074`` (no global route, "found route to 1 pins, expected 2")
+     - not run
+     - not run
+   * - placement source
+     - 191 slew misses, TNS -5.11 ns
+     - -0.26 ns (sizing and pin swaps)
+     - not recorded
+   * - placement source, buffering in setup repair
+     - 191
+     - -0.054 ns (5 buffers)
+     - 538
+   * - placement source, 40% slew and 20% capacitance margin on every net
+     - stopped by hand: 8,183 resized and 2,790 buffers (10.3%)
+     - not run
+     - not run
+   * - placement source, buffering, margins on the nets over a limit only
+     - 191, then 7 after the first of three rounds on 51 nets
+     - -0.09 ns
+     - 598
+
+The last row is the change: the placement source, a repair of each net that
+still holds a pin over a limit with 40% slew and 20% capacitance margin on
+its Steiner estimate (``rsz::repair_net_cmd``, up to three rounds), and
+setup repair with buffering but still without clones. The whole ECO with it
+on b2797ca's base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (eco variant's checks)
+     - ECO of b2797ca
+     - With the changed repair
+   * - setup at ss, func
+     - -2.955 ns, 191 endpoints, 103.8 ns
+     - -1.147 ns, 150 endpoints, 84.9 ns
+   * - setup at tt and ff
+     - +2.345, +2.950 ns
+     - +2.342, +2.947 ns
+   * - hold at 60 ps (ss, tt, ff)
+     - +0.310, +0.114, +0.033 ns
+     - +0.307, +0.113, +0.031 ns
+   * - pins over 1.0 ns (ss, tt, ff)
+     - 906, 193, 20
+     - 440, 111, 68
+   * - pins over capacitance (ss, tt, ff)
+     - 43, 2, 2
+     - 11, 1, 1
+   * - antenna nets
+     - 4
+     - 1 (``u_bank1_hi/net2943`` at ``addr1[6]``, met3, 14,725 against 400)
+   * - cells touched without diodes (frozen figures)
+     - 555 (0.52%)
+     - 598 (0.56%)
+
+The antenna step found 43, 4, 1 and 1 nets, and every route ended with no
+marker. What is left sits where the base's misses sit. The worst slew,
+5.31 ns at ``din0[23]`` of lane 1's ``u_bank1_lo``, is on a net that runs
+about 1,480 µm along the capture corridor from ``wire2896`` (x 2,228 µm) to
+a repeater at x 745 µm past that SRAM's pin. The ECO put a buf_16 at its
+driver end, and the net's new route carries 0.870 pF at ss against the
+base route's 0.355 pF, so the new route is more than twice as long as the
+old one. Where it runs was not read. The report unit holds 131 of the 440
+pins and the worst setup path (``u_report/u_fifo/read_address[0]`` to
+``rpt_tdata[22]``). The ff corner's count rose from 20 to 68, which was not
+traced. The frozen check (clock tree, pins, pin order, outline) passed.
+``make eco-macros``, DRC, LVS and the GDS were not run on the probe's
+database.
