@@ -4,7 +4,8 @@ ECO_BUILD := build/eco
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_BASE_DB ?= $(FLOW_FINAL)/mer.odb
 ECO_PARASITICS ?= build/signoff/mer/parasitics
-ECO_COMMON := eco/setup.tcl eco/mer_eco.sdc flow/tcl/setup.tcl flow/tcl/routed_repair.tcl flow/tcl/routed_route.tcl flow/sdc/mer.sdc
+ECO_COMMON := eco/setup.tcl eco/mer_eco.sdc flow/tcl/setup.tcl flow/tcl/routed_repair.tcl flow/tcl/routed_route.tcl \
+	flow/tcl/limit_repair.tcl flow/sdc/mer.sdc
 ECO_CHECK := openroad -no_init -no_splash -exit -threads 1
 ECO_PYTHON := openroad -python -no_splash -exit
 

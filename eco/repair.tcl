@@ -3,6 +3,7 @@
 source eco/setup.tcl
 source flow/tcl/routed_repair.tcl
 source flow/tcl/routed_route.tcl
+source flow/tcl/limit_repair.tcl
 set base_db $::env(ECO_BASE_DB)
 set parasitics $::env(ECO_PARASITICS)
 open_eco_stage $base_db
@@ -58,46 +59,10 @@ repair_design
 report_eco_timing "after transition repair"
 
 # Repair again the nets that still break a limit on their extracted wires
-# repair_design judges a net's repair by its Steiner estimate, which is
-# shorter than the routed wire, so it left 191 pins over the limit on the
-# base of b2797ca. Each net that still holds such a pin is repaired alone
-# with 40% of slew and 20% of capacitance margin on that estimate; the
-# same margins on every net touched 10,973 cells there, above the 3%.
-proc limit_nets {} {
-  global eco_build
-  report_check_types -max_slew -max_capacitance -violators > $eco_build/repair/limits.rpt
-  set file [open $eco_build/repair/limits.rpt]
-  set text [read $file]
-  close $file
-  set nets {}
-  foreach line [split $text "\n"] {
-    if {![string match "*(VIOLATED)" $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-      error "unparsed line of the limit report: $line"
-    }
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    if {$net eq ""} {
-      error "no net on the pin $pin of the limit report"
-    }
-    dict set nets [get_full_name $net] $net
-  }
-  return $nets
-}
-array set no_keys {}
-set max_length [rsz::check_max_wire_length [rsz::parse_max_wire_length no_keys] false]
-for {set round 1} {$round <= 3} {incr round} {
-  set nets [limit_nets]
-  puts "limit round $round: [dict size $nets] nets with a pin over a limit"
-  if {[dict size $nets] == 0} {
-    break
-  }
-  dict for {name net} $nets {
-    rsz::repair_net_cmd $net $max_length 40 20
-  }
-  report_eco_timing "after limit round $round"
-}
+# On the base of b2797ca this took 191 pins over a limit to 7. The same
+# margins on every net touched 10,973 cells there, above the 3%.
+repair_limit_nets $eco_build/repair/limits.rpt 3 40 20
+report_eco_timing "after the nets over a limit"
 
 # Repair setup
 # Buffers for transitions can lengthen paths, so setup is repaired before

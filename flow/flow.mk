@@ -171,7 +171,7 @@ FLOW_POSTROUTE_ITERATIONS ?= 40
 FLOW_POSTROUTE_ROUNDS ?= 2
 FLOW_POSTROUTE_ANTENNA_ROUNDS ?= 3
 FLOW_INPUTS_postroute = flow/tcl/postroute_extract.tcl flow/tcl/postroute.tcl flow/tcl/routed_repair.tcl \
-	flow/tcl/routed_route.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
+	flow/tcl/routed_route.tcl flow/tcl/limit_repair.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
 	FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \
 	FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) \
 	$(FLOW_BUILD)/droute/droute.odb
@@ -189,7 +189,7 @@ $(FLOW_BUILD)/postroute/postroute.odb: $(FLOW_STAMPS)/postroute.stamp
 # the first pass's wires and runs the same repair, route and antenna rounds
 # on them (flow/tcl/postroute.tcl).
 FLOW_INPUTS_postroute2 = flow/tcl/postroute_extract.tcl flow/tcl/postroute.tcl flow/tcl/routed_repair.tcl \
-	flow/tcl/routed_route.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
+	flow/tcl/routed_route.tcl flow/tcl/limit_repair.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
 	FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \
 	FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) \
 	$(FLOW_BUILD)/postroute/postroute.odb

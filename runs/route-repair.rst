@@ -420,3 +420,53 @@ above had not met. The commit after it makes such a diode PLACED before it
 moves; a probe on b2797ca's postroute database with five diodes set FIRM on
 an occupied site moved and legalized them and passed the placement check.
 No ``make signoff`` with the second pass has run.
+
+Parasitics of the changed nets
+------------------------------
+
+The repair of the postroute stage prints, at each step::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+It reads the extracted SPEF and sets no parasitics source, so every net
+that it changes or creates is timed with the Liberty's wire load, that is
+without its wire, and its transition repair does not see a net that breaks
+a limit only on its extracted wire. That is one cause of the gap between
+the repair's +0.03 ns and the finishing stage's -0.74 ns on b2797ca, next
+to the antenna rounds (the ECO showed the same gap, runs/eco.rst).
+
+The repair steps of the stage (up to hold repair, no legalization or route)
+were run on b2797ca's routed database and its SPEF, 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - After transition repair (ss, nominal)
+     - After setup repair
+     - After hold repair
+   * - no source (b2797ca's run)
+     - -0.23 ns, TNS -5.70, 3 slew and 11 capacitance misses
+     - +0.03 ns (sizing and pin swaps)
+     - +0.03 ns, hold +0.05
+   * - global-route source, after the stage's whole global route
+     - stopped: ``RSZ-0074`` on ``gen_lane[1].u_lane/_3541_`` ("found route to 1 pins, expected 2")
+     - not run
+     - not run
+   * - placement source
+     - -0.23 ns, TNS -2.97, 3 slew and 11 capacitance misses
+     - -0.16 ns, TNS -0.55 (164 resized)
+     - -0.16 ns, hold +0.05
+   * - placement source, nets over a limit, buffering in setup repair
+     - -0.23 ns, TNS -2.97, then 0 slew misses after one net's repair
+     - +0.01 ns (123 resized, 40 buffers)
+     - +0.01 ns, hold +0.05
+
+The 11 capacitance misses are SRAM read-data pins whose nets the stage has
+just buffered, which keep their old wire in the session's timing. Setting
+the source before that buffering stopped ``insert_buffer`` in the
+legalizer (a floating point exception in ``dpl::Opendp::pointOffMacro``),
+so the source is set after it. The last row is the stage's script since
+the commit that adds this section, and its figures come from that script
+cut after hold repair. Whether the route and sign-off agree with +0.01 ns
+was not run.

@@ -21,6 +21,7 @@
 source flow/tcl/setup.tcl
 source flow/tcl/routed_repair.tcl
 source flow/tcl/routed_route.tcl
+source flow/tcl/limit_repair.tcl
 set ::clock_tree_built 1
 set input [expr {[info exists ::env(FLOW_POSTROUTE_INPUT)] ? $::env(FLOW_POSTROUTE_INPUT) : "droute"}]
 set output [expr {[info exists ::env(FLOW_POSTROUTE_OUTPUT)] ? $::env(FLOW_POSTROUTE_OUTPUT) : "postroute"}]
@@ -54,13 +55,11 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end > $folder/hold_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $folder/electrical_before.rpt
 
-# The parasitics stay those of the routed wires: a net that the repair
-# buffers keeps its old wire in the session's timing, and a new net has none
-# until it is routed, so the reports after each repair below overstate the
-# misses on buffered nets and understate them on new ones. On the routed
-# database of 6fab9f0 the report after repair still listed the 40 buffered
-# SRAM outputs. The finishing stage extracts the new route, and sign-off
-# judges it.
+# Nets that the repair leaves keep their extracted wires in the session's
+# timing. The SRAM outputs buffered below keep their old wire until they are
+# routed, so the reports still list them (the 40 buffered SRAM outputs of
+# 6fab9f0's routed database). The finishing stage extracts the new route,
+# and sign-off judges it.
 
 # Record the routed database
 set masters [cell_masters $block]
@@ -138,6 +137,18 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM outputs buffered: $sram_buffered"
 
+# Estimate the changed nets from placement
+# Without a parasitics source the resizer times each net that it changes
+# with the Liberty wire load, that is without its wire (EST-0027). On the
+# routed database of b2797ca the repair then read +0.03 ns of setup, and the
+# same repair with the placement estimate read -0.16 ns
+# (runs/route-repair.rst, "Parasitics of the changed nets"). The source is
+# set after the SRAM output buffers, because insert_buffer with a source set
+# stopped in the legalizer (floating point exception in pointOffMacro). The
+# global-route source failed on a net whose two pins share a routing cell
+# (RSZ-0074).
+est::set_parasitics_src placement
+
 # Repair transitions and capacitance, then setup, then hold
 # Sign-off extracts more at ss than this nominal extraction: on the 6fab9f0
 # layout the finishing stage read -0.27 ns of setup where sign-off read
@@ -147,14 +158,18 @@ puts "SRAM outputs buffered: $sram_buffered"
 # and capacitance 10% below the pins' limits, for the same reason.
 repair_design -slew_margin 20 -cap_margin 10
 report_routed "after transition repair"
-# Setup is repaired by sizing and pin swaps only. On the run of eeed202
-# the repair's clones were legalized away from the cells that they copy
-# (clone4571 270 um, clone4568 and clone4569 about 100 um), lengthening
-# their input nets, and a split-load buffer (split4565) drove 194 fF
-# against its 81 fF limit: sign-off read -3.234 ns at ss through
-# clone4571's input net (a21oi_1 driving 0.125 pF) and -1.17 ns through
-# the other two clones, where the repair had read +0.03 ns.
-repair_timing -setup -setup_margin 0.25 -max_passes 10 -repair_tns 100 -skip_gate_cloning -skip_buffering
+repair_limit_nets $folder/limits.rpt 3 40 20
+report_routed "after the nets over a limit"
+# Setup is repaired without clones. On the run of eeed202 the repair's
+# clones were legalized away from the cells that they copy (clone4571
+# 270 um, clone4568 and clone4569 about 100 um), lengthening their input
+# nets, and a split-load buffer (split4565) drove 194 fF against its 81 fF
+# limit: sign-off read -3.234 ns at ss through clone4571's input net
+# (a21oi_1 driving 0.125 pF) and -1.17 ns through the other two clones, where
+# the repair had read +0.03 ns on nets that it timed without wires. With
+# the placement estimate, buffering took the repair of b2797ca's routed
+# database from -0.16 to +0.01 ns with 40 buffers.
+repair_timing -setup -setup_margin 0.25 -max_passes 10 -repair_tns 100 -skip_gate_cloning
 report_routed "after setup repair"
 repair_timing -hold -hold_margin 0.05
 report_routed "after hold repair"
