@@ -335,10 +335,11 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
      - clock tree stage report and ``clock-skew`` (runs/clock-tree.rst);
        ``make clock-skew`` on the final database of eeed202: ``core_clk``
        0.362 ns at ss and 0.210 ns at tt against 0.37; on that of b2797ca
-       0.380 ns at ss and 0.209 ns at tt (runs/route-repair.rst)
-     - open: 0.380 ns at ss on b2797ca, over the plan's 0.37, after the
-       postroute stage's antenna rounds put diodes on seven of its tree
-       nets; the cause was not traced further
+       0.380 ns at ss and 0.209 ns at tt; on that of 30ffc0c 0.376 ns at ss
+       and 0.218 ns at tt (runs/route-repair.rst)
+     - open: 0.376 ns at ss on 30ffc0c, over the plan's 0.37 (latest pin
+       ``clk0`` of lane 0's ``u_bank1_lo``); the cause was not traced
+       further
    * - CR-5
      - A die goal at the derivation's exact figure fails when a timing fix
        adds a row of cells.
@@ -347,7 +348,7 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
        cells, and the floorplan stage sizes the die for the netlist that it
        reads.
      - sign-off goal on ``die_area_um2``: 5,425,435 µm² in the sign-off
-       runs of 6fab9f0, eeed202 and b2797ca
+       runs of 6fab9f0, eeed202, b2797ca and 30ffc0c
      - passed
 
 First full pass
@@ -401,9 +402,10 @@ First full pass
      - The capture stages are held within 300 µm of their pins, so their
        port wires stay short. Diodes are placed at the global route.
      - ``flow-check`` capture reach, sign-off antenna check
-     - open: on b2797ca the postroute stage's antenna rounds went from 52
-       nets to 6, all at input pins of lane 1's SRAMs, where no diode
-       found room (runs/route-repair.rst)
+     - passed: on 30ffc0c the two postroute passes, which move a diode
+       without room beside a cell of its net, leave no antenna net
+       (runs/route-repair.rst, "Both passes in one run"); on b2797ca 6 nets
+       were left at lane 1's SRAM input pins
    * - P-5
      - Detailed routing was stopped at 7 to 10 iterations while the marker
        count still fell.
@@ -417,9 +419,9 @@ First full pass
      - The core tree's insertion delay spread over about 1.07 ns at ss.
      - serious
      - See CR-4.
-     - runs/clock-tree.rst, ``make clock-skew`` of eeed202 and b2797ca
-       (runs/route-repair.rst)
-     - open: the spread is 0.380 ns at ss on b2797ca, against CR-4's
+     - runs/clock-tree.rst, ``make clock-skew`` of eeed202, b2797ca and
+       30ffc0c (runs/route-repair.rst)
+     - open: the spread is 0.376 ns at ss on 30ffc0c, against CR-4's
        target of 0.37 ns
    * - P-7
      - Setup was -0.68 ns at the global route after repair and -9.30 ns
@@ -430,11 +432,13 @@ First full pass
        the extracted detailed route with 250 ps of margin, by sizing and
        pin swaps only (d729988), and hold with 50 ps.
      - sign-off slack check
-     - open: -3.234 ns at ss on eeed202 through a clone; on b2797ca the
-       sizing-only repair reached +0.035 ns at the nominal extraction, and
-       its antenna rounds after it left -0.980 ns at ss at sign-off (86
-       endpoints, through lane 1's reciprocal ROM); 48a080e repairs a
-       second time after the antenna rounds (runs/route-repair.rst)
+     - open: -3.234 ns at ss on eeed202 through a clone; -0.980 ns on
+       b2797ca after the antenna rounds; -0.162 ns on 30ffc0c (34
+       endpoints) with the second repair pass, through a report-unit flop
+       that drives 132 fF itself. The repair timed its changed nets without
+       wires; 3c05ad8 times them on placement estimates and buffers in
+       setup repair, +0.01 ns by its own timing on b2797ca's routed
+       database, not yet routed (runs/route-repair.rst)
    * - P-8
      - Hold -0.03 ns at ff; removal -0.25 ns at ss in ``shift`` from
        ``sample_rst_n``, which was timed while ``core_rst_n`` was held by
@@ -443,7 +447,7 @@ First full pass
      - The tester holds every reset inactive during shift, as the plan now
        states, and the constraints hold all three by case analysis.
      - sign-off slack check in ``shift``: every ``shift`` item passed on
-       eeed202 and b2797ca, hold +0.049 ns at ff on b2797ca
+       eeed202, b2797ca and 30ffc0c, hold +0.055 ns at ff on 30ffc0c
        (runs/route-repair.rst)
      - passed
    * - P-9
@@ -456,9 +460,10 @@ First full pass
        limit (40 pins on the routed database of 6fab9f0), and repairs slew
        and capacitance on the extracted wires.
      - sign-off electrical check
-     - open: on b2797ca 60 slew misses at ss on lane 1's SRAM read
-       addresses and the repeaters before them, and 3 capacitance misses,
-       after the antenna rounds (runs/route-repair.rst)
+     - open: on 30ffc0c 83 slew misses at ss, all in lane 1 (62 antenna
+       diode pins, 5 SRAM input pins up to 2.084 ns, the repeaters before
+       them and one net of ``u_power``), and no capacitance miss
+       (runs/route-repair.rst)
    * - P-10
      - Lane 1 kept about 490 registers behind unread outputs, and smaller
        cones sat behind unread bits in most units.

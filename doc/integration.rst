@@ -12,10 +12,10 @@ only the supply straps, which are the block's supply pins.
 The ports and registers are defined in ``doc/interface.rst`` and the
 behaviour in ``doc/plan.rst``. The block is not signed off yet. The views
 described here come from the final database of ``make signoff`` at commit
-b2797ca (``runs/route-repair.rst``), on the specification's 45% outline,
-which is routed with DRC and LVS clean and meets hold at every corner, but
-misses setup at ss (-0.980 ns) and has slew and capacitance misses at ss
-and six antenna misses (``signoff/pending``).
+30ffc0c (``runs/route-repair.rst``), on the specification's 45% outline,
+which is routed with DRC, LVS and the antenna rule clean and meets hold at
+every corner, but misses setup at ss (-0.162 ns) and has slew misses at ss
+in lane 1 (``signoff/pending``).
 
 Hand-off views
 --------------
@@ -81,11 +81,11 @@ counts), each mode's SDC and each corner's SPEF on the netlist in OpenSTA
 (no warning, every driver with a load annotated), the three models (pins,
 corner voltages, clock arcs faster at ff than at tt and at tt than at ss) and
 the GDS in KLayout. ``make handoff-check-fails`` shows every check failing on
-a copy of the views with a fault in each. On b2797ca all 91 checks passed.
+a copy of the views with a fault in each. On 30ffc0c all 91 checks passed.
 On the earlier run 2 (``runs/route-changed.rst``), the hand-off netlist,
 SDC and SPEF gave a setup slack of -9.27 ns at ss and a hold slack of
 -0.025 ns at ff in ``func``, against the -9.30 and -0.03 ns of that run's
-sign-off; that comparison has not been repeated on b2797ca.
+sign-off; that comparison has not been repeated on 30ffc0c.
 
 Outline and pins
 ----------------
@@ -131,9 +131,9 @@ Each clock has one tree from its pin inside the block. The port delays of the
 constraints count from the mean arrival of the clock at the block's
 registers, so the budgets below hold only when your tree delivers the
 neighbours' clock at that insertion delay. Balance your tree to the clock
-insertion table of the previous section. On b2797ca the core tree's
-arrivals spread by 0.380 ns at ss, over the plan's 0.37 ns, and 0.209 ns at
-tt (``make clock-skew``; 0.362 and 0.210 ns on eeed202), and the sign-off's
+insertion table of the previous section. On 30ffc0c the core tree's
+arrivals spread by 0.376 ns at ss, over the plan's 0.37 ns, and 0.218 ns at
+tt (``make clock-skew``; 0.380 and 0.209 ns on b2797ca), and the sign-off's
 port skew checks (at most 0.5 ns) passed on every clock.
 
 Resets
@@ -183,7 +183,7 @@ In ``shift``, ``test_mode`` bypasses the synchronizers, so each reset pin
 reaches its registers directly. The tester must hold all three resets high
 for the whole of shift, because a reset would clear the chains, and the
 ``shift`` constraints hold them at 1 by case analysis. The sign-off of
-b2797ca passed every ``shift`` timing item.
+30ffc0c passed every ``shift`` timing item.
 
 Port budgets
 ------------
@@ -266,9 +266,8 @@ neighbours must meet the following:
   then stays 0 until the fourth edge after the release, and words at the
   first two edges after the release are dropped.
 
-Six nets break an antenna rule on b2797ca, all at input pins of lane 1's
-SRAMs (five read-address nets and one write-data net;
-``signoff/pending``).
+No net breaks an antenna rule on 30ffc0c (six did on b2797ca, all at
+input pins of lane 1's SRAMs).
 
 Supply connection
 -----------------
@@ -292,7 +291,7 @@ grid, so route no chip signal over the block.
 IR drop
 -------
 
-The sign-off run of b2797ca found a worst static drop of 8.44 mV, 0.469% of
+The sign-off run of 30ffc0c found a worst static drop of 8.44 mV, 0.469% of
 1.80 V, with every met5 strap fed at both ends and a block power of
 194.6 mW in the workload. The limit is 3% on each rail, counted from the
 strap ends to the cell and macro pins, so the block takes about 16% of it.
@@ -388,8 +387,8 @@ ff) but misses setup at ss (-2.955 ns) and the 1.0 ns transition limit on
      - ``build/handoff/mer_eco/mer_eco*``
 
 The flow repairs hold at both corners with 50 ps to spare, so that the
-ECO's 60 ps starts close to met. After routing, b2797ca has a hold slack
-of +0.049 ns at ff with the base's 40 ps. You can place the block with the base
+ECO's 60 ps starts close to met. After routing, 30ffc0c has a hold slack
+of +0.055 ns at ff with the base's 40 ps. You can place the block with the base
 abstract, but you must take the timing models, netlists and parasitics from
 the ECO views once they exist.
 
@@ -402,7 +401,7 @@ with a 10% derate. The following figures rest on it and are estimates:
 - setup and hold slack on paths into and out of the SRAMs at ss and ff, for
   example the read data that leaves a macro 0.38 to 0.53 ns after the
   falling clock edge,
-- the block power of 194.6 mW (b2797ca), which rests on the SRAMs' Liberty
+- the block power of 194.6 mW (30ffc0c), which rests on the SRAMs' Liberty
   and on 5 mW for each SRAM,
 - the IR drop of 0.469%, which rests on that power.
 

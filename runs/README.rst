@@ -201,6 +201,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not read
      - 0 router markers after each route, 1 antenna net; DRC not run
      - not recorded
+   * - `route-repair <route-repair.rst>`_, section "Both passes in one run"
+     - ``make signoff`` of 30ffc0c: both passes of the repair on routed wires, finishing, base sign-off
+     - -0.162 (extracted, sign-off)
+     - -1.73
+     - +0.055 at ff (extracted)
+     - not routed globally again (the guides stage's route from the stamps)
+     - 0 router markers after each route; DRC, LVS and the antenna check pass
+     - 1.104 (sign-off)
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

@@ -470,3 +470,91 @@ so the source is set after it. The last row is the stage's script since
 the commit that adds this section, and its figures come from that script
 cut after hold repair. Whether the route and sign-off agree with +0.01 ns
 was not run.
+
+Both passes in one run (make signoff of 30ffc0c)
+------------------------------------------------
+
+``make signoff`` ran in the clone of the failed run above, whose stamps
+kept synthesis to the detailed route, on 8 threads (10 for the detailed
+router). It was started at ee0b1e6. Before the ECO part began, the checkout
+moved to 30ffc0c, which changes only the ECO's repair script, the
+``eco_*`` rows of signoff/pending and runs/. No input of a base stage
+differs between the two commits, so every stage read the content of
+30ffc0c. The postroute and postroute2 stages ran again from the detailed
+route, and everything after them.
+
+The first pass repaired as b2797ca did (+0.03 ns at the nominal
+extraction, 45 SRAM outputs buffered), routed from 4,131 markers to none in
+13 iterations, and then ran its three antenna rounds with the roomless
+diodes moved beside a cell of their net::
+
+    antenna round 1: 112 diodes without room, 112 moved beside a cell of their net
+    antenna round 1: 5 diodes without room removed
+    antenna round 1: 491 diodes added, 127 nets to route again
+    antenna round 2: 78 diodes added, 16 nets to route again
+    antenna round 3: 12 diodes added, 1 nets to route again
+
+The check before each round found 52, 4 and 1 nets. Each route ended with
+no marker (the first round's from 11,596 in 16 iterations).
+
+The second pass read the first pass's extracted wires::
+
+    timing routed database
+    worst slack max -0.71
+    routed database: 60 slew and 2 capacitance violations
+
+and its repair took them to -0.03 ns and 3 slew misses by its own timing
+(1 SRAM output buffered, 2 cells added). Its route ended with no marker in
+12 iterations, and its antenna rounds found 2, 0 and 0 nets (26, 2 and 1
+diodes). The finishing stage's extraction read -0.14 ns (-0.74 ns on
+b2797ca). Sign-off:
+
+    SIGNOFF FAIL mer-base (not signed off): 26 passed; failed: antenna; open: slack, electrical
+
+The antenna check failed only on its pending row (``nothing fails under the
+pending row mer-base:antenna: remove the row``): no net breaks an antenna
+rule. Routing, DRC and LVS pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - b2797ca (one pass)
+     - 30ffc0c (two passes)
+   * - setup at ss, func
+     - -0.980 ns, 86 endpoints, 16 ns
+     - -0.162 ns, 34 endpoints, 1.73 ns
+   * - setup at tt, ff
+     - +2.344, +2.950 ns
+     - +2.345, +2.948 ns
+   * - hold at ff, tt, ss
+     - +0.049, +0.130, +0.319 ns
+     - +0.055, +0.139, +0.334 ns
+   * - pins over 1.5 ns at ss (each mode)
+     - 60
+     - 83
+   * - pins over capacitance at ss
+     - 3
+     - 0
+   * - antenna nets
+     - 6
+     - 0
+   * - core_clk skew at ss (``make clock-skew``)
+     - 0.380 ns
+     - 0.376 ns
+   * - cell area, placed cells
+     - 1.103 mm²
+     - 1.104 mm², 106,506
+
+The worst setup path runs from ``u_report/c_i[0][6]`` (sdfxtp_2, 132 fF on
+its output, 1.03 ns slew) through ``max_length2364`` and a chain of five
+full adders to ``u_report/gen_pair[0].u_real/rows[11]``. The flop drives
+the channel's wire itself: the repair keeps clock sinks from sizing, and
+it did not buffer in setup repair. All 83 slew misses are in lane 1: 62
+are pins of antenna diodes on the nets concerned, 5 are input pins of lane
+1's state SRAMs (``addr1[5]`` and ``addr1[6]`` of ``u_bank1_lo`` and
+``u_bank0_hi``, worst 2.084 ns, and ``din0[18]`` of ``u_bank0_hi``), 5 are
+the repeaters before those SRAMs (``wire2954`` 1.994 ns, ``wire2905``,
+``wire2783``, ``wire2780``, ``wire2960``), and 11 are the driver and loads
+of one net in lane 1's ``u_power`` (1.558 ns, driven by ``_1509_``). The
+tree was not touched by either pass.
