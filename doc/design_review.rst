@@ -166,11 +166,11 @@ passing with every report word equal to the model's.
      - The base flow keeps a hold margin at the fast corner, so the ECO stays
        within 3% of the cells.
      - ECO run record (cells added)
-     - open: the ECO database of b2797ca meets hold at 60 ps at every
-       corner (+0.033 ns at ff) with 555 of 106,354 cells touched (0.52%)
-       and no hold buffer added, and routes clean; its sign-off is open on
-       setup at ss (-2.955 ns), transitions at 1.0 ns and 4 antenna nets
-       (runs/eco.rst, last section)
+     - open: the ECO database of 30ffc0c meets hold at 60 ps at every
+       corner (+0.039 ns at ff) with 0.54% of the cells touched and no
+       hold buffer added, and routes clean; its sign-off is open on setup
+       at ss (-1.027 ns), transitions at 1.0 ns (604 pins at ss) and one
+       antenna net (runs/eco.rst, last section)
    * - DR-15
      - A full-scale input rotated by 45 degrees needs 14 bits before gain
        compensation.
@@ -429,8 +429,10 @@ First full pass
      - serious
      - Setup closed with margin before detailed routing, at or above zero
        extracted, in both modes. The ``postroute`` stage repairs setup on
-       the extracted detailed route with 250 ps of margin, by sizing and
-       pin swaps only (d729988), and hold with 50 ps.
+       the extracted detailed route with 250 ps of margin, without clones
+       (sizing and pin swaps only from d729988, buffering again from
+       3c05ad8, with the changed nets timed on placement estimates), and
+       hold with 50 ps.
      - sign-off slack check
      - open: -3.234 ns at ss on eeed202 through a clone; -0.980 ns on
        b2797ca after the antenna rounds; -0.162 ns on 30ffc0c (34

@@ -353,13 +353,13 @@ Base and ECO databases
 The ECO repairs the base layout in place to the tighter limits below. Its
 views are written by the same rules from ``build/eco/final/mer_eco.odb``
 with ``eco/mer_eco.sdc``, and ``make handoff-mer_eco`` also checks that the
-abstract and the pin order file equal the base's. On b2797ca the ECO
-touched 555 of 106,354 cells (0.52%: 161 added, 245 resized, 149 moved)
+abstract and the pin order file equal the base's. On 30ffc0c the ECO
+touched 579 of 106,506 cells (0.54%: 204 added, 231 resized, 144 moved)
 and added no hold buffer (the base's 137 hold buffers are 0.124% of the
-cell area); its database meets hold at 60 ps at every corner (+0.033 ns at
-ff) but misses setup at ss (-2.955 ns) and the 1.0 ns transition limit on
-906 pins at ss, so its views are not for sign-off yet (``signoff/pending``,
-``runs/eco.rst``).
+cell area); its database meets hold at 60 ps at every corner (+0.039 ns at
+ff) but misses setup at ss (-1.027 ns), the 1.0 ns transition limit on
+604 pins at ss and the antenna rule on one net, so its views are not for
+sign-off yet (``signoff/pending``, ``runs/eco.rst``).
 
 .. list-table::
    :header-rows: 1

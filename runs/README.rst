@@ -209,6 +209,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not routed globally again (the guides stage's route from the stamps)
      - 0 router markers after each route; DRC, LVS and the antenna check pass
      - 1.104 (sign-off)
+   * - `eco <eco.rst>`_, section "ECO on the routed base of 30ffc0c"
+     - ``make signoff`` of 30ffc0c: ECO with the changed repair, eco-variant sign-off, the ECO's own checks
+     - -1.027 (extracted, sign-off)
+     - -55.05
+     - +0.039 at ff (extracted, 60 ps)
+     - not read
+     - 0 router markers after each route; DRC and LVS pass; 1 antenna net
+     - 1.108 (sign-off)
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

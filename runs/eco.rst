@@ -503,3 +503,72 @@ pins and the worst setup path (``u_report/u_fifo/read_address[0]`` to
 traced. The frozen check (clock tree, pins, pin order, outline) passed.
 ``make eco-macros``, DRC, LVS and the GDS were not run on the probe's
 database.
+
+ECO on the routed base of 30ffc0c
+---------------------------------
+
+``make signoff`` of 30ffc0c (runs/route-repair.rst, section "Both passes
+in one run") ran the ECO with the changed repair of that commit on its
+final database and sign-off SPEF, 8 threads for every step. Its repair
+(``build/eco/repair.log``)::
+
+    base: 106,506 standard cells, fill, decap and taps left out
+    base database at 60 ps hold and 1.0 ns: 2,612 slew and 0 capacitance misses, setup TNS -2.54 ns at ss
+    transition repair: 192 slew misses, setup TNS -1.87 ns
+    limit round 1: 52 nets with a pin over a limit; 7 slew misses left, and 4 nets in rounds 2 and 3
+    setup repair (5 buffers, 3 resized): TNS -0.69 ns, worst u_regs/report_words[22] -0.23 ns
+    hold repair: no hold violations found
+    ECO: 204 cells added, 231 resized, 144 moved, 0 removed; 579 touched of 106,506, 0.54% (at most 3%)
+
+The route went 10,011, 1,702, 1,320, 246, 77, 39, 39 and 0 markers. The
+antenna step found 36 nets, then 1, 1 and 1 (189, 11 and 3 diodes; each
+round's route ended with no marker), and left one net in lane 0
+(``net3224`` at ``out_state[7]`` SCD, met3, 4,837 against 4,513). With the
+diodes, the ECO touched 782 cells (0.73%). The eco variant's sign-off::
+
+    SIGNOFF OPEN mer-eco (not signed off): 27 passed; open: antenna, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (eco variant's sign-off)
+     - ECO of b2797ca
+     - ECO of 30ffc0c
+   * - setup at ss, func
+     - -2.955 ns, 191 endpoints, 103.8 ns
+     - -1.027 ns, 122 endpoints, 55.05 ns
+   * - setup at tt and ff
+     - +2.345, +2.950 ns
+     - +2.345, +2.949 ns
+   * - hold at 60 ps (ss, tt, ff)
+     - +0.310, +0.114, +0.033 ns
+     - +0.326, +0.122, +0.039 ns
+   * - pins over 1.0 ns (ss, tt, ff)
+     - 906, 193, 20
+     - 604, 180, 69
+   * - pins over capacitance (ss, tt, ff)
+     - 43, 2, 2
+     - 10, 1, 1
+   * - antenna nets
+     - 4
+     - 1
+   * - cells touched (goal's figure)
+     - 0.52%
+     - 0.54%
+
+Routing, DRC, LVS, the frozen check and the goals pass. The worst setup
+path runs from ``u_report/u_fifo/read_address[0]`` to the enable of
+``rpt_tdata[22]``, as in the probe on b2797ca's base, and the worst slew,
+5.565 ns at ss, is again a write-data pin of lane 1's ``u_bank1_lo``
+(``din0[16]``), on a net in the capture corridor that the ECO buffered and
+rerouted. The ECO therefore meets its cell budget and hold at 60 ps, and
+misses setup at ss, the 1.0 ns limit on long rerouted nets and one antenna
+net.
+
+The project's ECO checks on this database: ``make hold-share`` passed (137
+hold buffers of the base, 0.124% of the cell area, none added by the ECO),
+``make eco-macros`` passed (the ten SRAMs as in the base) and ``make
+eco-sdc`` passed (60 ps of hold uncertainty on every clock and a 1.0 ns
+transition limit in both modes). ``make handoff-mer_eco`` built the ECO's
+hand-off views; their 91 checks passed, and so did the two frozen pin
+checks.

@@ -17,8 +17,8 @@ unit purple, register slave brown, capture bus cyan), with lane 0's four
 state SRAMs in the north row, lane 1's in the south row, the profile SRAMs at
 the band's west end and the capture bus's stages and repeater columns in the
 corridor along the south edge. It was drawn by `scripts/layout_picture.py`.
-The routed layout of b2797ca (met2 to met4) is in
-[runs/route-repair-b2797ca.png](runs/route-repair-b2797ca.png).
+The routed layout of 30ffc0c (met2 to met4) is in
+[runs/route-repair-30ffc0c.png](runs/route-repair-30ffc0c.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration guide for the chip
@@ -29,50 +29,51 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 ## Status
 
 The design is not signed off. The figures below come from `make signoff` of
-commit b2797ca in a clone on 8 threads (10 for the detailed router). Its
+commit 30ffc0c in a clone on 8 threads (10 for the detailed router). Its
 build folder kept, by their stamps, synthesis to the detailed route from
 earlier runs in that clone, whose inputs to those stages are the same
-([runs/stamps.rst](runs/stamps.rst)); it redid the repair after routing and
-everything after it ([runs/route-repair.rst](runs/route-repair.rst), section
-"Route rounds of 40 iterations"). Its sign-off gave:
+([runs/stamps.rst](runs/stamps.rst)); it redid both passes of the repair
+after routing and everything after them. The run was started at ee0b1e6
+and its checkout moved to 30ffc0c, which changes only the ECO's repair
+script, before the ECO began ([runs/route-repair.rst](runs/route-repair.rst),
+section "Both passes in one run"). Its sign-off gave:
 
-    SIGNOFF OPEN mer-base (not signed off): 26 passed; open: antenna, slack, electrical
+    SIGNOFF FAIL mer-base (not signed off): 26 passed; failed: antenna; open: slack, electrical
 
-Routing, DRC, LVS, the rtl check, gate simulation, the drop, the clock
-checks and the outline goal pass, and hold is met at every corner. The
-repair after routing (sizing and pin swaps only) reached +0.035 ns at the
-nominal extraction, and every route ended with no marker, the first antenna
-round's in its 27th iteration. The three antenna rounds after the repair
-left what is open: 6 antenna nets, all at input pins of lane 1's SRAMs,
-where 112 diodes a round found no room; setup -0.980 ns at ss through lane
-1's reciprocal ROM, whose nets got diodes and new routes; 60 slew misses at
-ss on lane 1's SRAM read addresses and the repeaters before them; and the
-core clock's skew, 0.380 ns at ss against the plan's 0.37 (`make
-clock-skew`, the only project script that failed).
+The antenna check failed only on its pending row, which is removed: no net
+breaks an antenna rule. Routing, DRC, LVS, the rtl check, gate simulation,
+the drop, the clock checks and the outline goal pass, and hold is met at
+every corner. The second pass of the repair took setup at ss from -0.980
+to -0.162 ns (34 endpoints, through a report-unit flop that drives its
+channel wire itself). 83 pins are over the slew limit at ss, all in lane 1
+(antenna diodes, input pins of its SRAMs, the repeaters before them and one
+net of its power unit). The core clock's skew is 0.376 ns at ss against the
+plan's 0.37 (`make clock-skew`, the only project script that failed).
 
 The ECO steps of that `make signoff` ran after the base's sign-off on its
-final database ([runs/eco.rst](runs/eco.rst), last section). Its sign-off
-gave:
+final database ([runs/eco.rst](runs/eco.rst), last section), with the
+repair of 30ffc0c, which times the nets that it changes on placement
+estimates (before, they had no wire in its timing) and repairs each net
+still over a limit on its own. Its sign-off gave:
 
-    SIGNOFF FAIL mer-eco (not signed off): 22 passed; failed: routing, drc, lvs, clocks, goals; open: antenna, slack, electrical
+    SIGNOFF OPEN mer-eco (not signed off): 27 passed; open: antenna, slack, electrical
 
-The five failed checks failed only on pending rows that named the missing
-routed ECO database, which are removed: the ECO database routes clean, DRC
-and LVS pass, its tree is as frozen, and 0.52% of its cells are touched.
-Hold at 60 ps is met at every corner, and the ECO's own checks (hold-buffer
-share, frozen macros, its SDC) pass. Setup at ss (-2.955 ns, through a cell
-of the report unit's FIFO that the ECO upsized and whose rerouted output net
-carries 279 fF), 906 pins over the 1.0 ns transition limit at ss, and four
-antenna nets at lane 1's SRAM pins are open.
+The ECO touched 0.54% of the cells (204 added, 231 resized, 144 moved) and
+added no hold buffer; hold at 60 ps is met at every corner, the database
+routes clean, DRC, LVS, the frozen check and the goals pass, and the ECO's
+own checks (hold-buffer share, frozen macros, its SDC) pass. Setup at ss
+(-1.027 ns, -2.955 on b2797ca), 604 pins over the 1.0 ns transition limit
+at ss (906 on b2797ca), the worst on a long lane 1 write-data net that it
+buffered and rerouted, and one antenna net are open.
 
-Since that run, commit 48a080e moves a diode that finds no room onto the
-nearest standard cell of its net (on b2797ca's postroute database two
-rounds so left 2 antenna nets of 6, in a probe) and runs the postroute
-stage a second time (`postroute2`) on the extracted wires of the first, so
-that the antenna rounds' damage is repaired. Its `make signoff` stopped in
-the first pass's first antenna round, on moving a diode that the repair had
-left FIRM (ODB-0359); the commit after it mends that, shown by a probe
-only. No run of the second pass has been made.
+Since that run, commit 3c05ad8 times the nets that the postroute repair
+changes on placement estimates, where they had had no wire in its timing,
+repairs each net still over a limit on its own, and buffers in setup
+repair. On b2797ca's routed database its repair read +0.01 ns of setup and
+no slew miss by its own timing, against -0.16 ns with the estimates alone
+(runs/route-repair.rst, "Parasitics of the changed nets"). It has not been
+routed or signed off. A buffer beside each SRAM input pin, placed before
+global placement, is being judged at the global route and is not in main.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
@@ -101,36 +102,34 @@ within the outline goal.
 | Coverage, lines and branches | 90% | 98.6% and 97.7%, no exclusions | `make function` |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,135 (planned about 37,000) | `make flow-synth` |
-| Starting utilization | 45% | 44.5% | b2797ca, `make utilization` |
-| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met | b2797ca, sign-off |
-| Global route overflow at the router's derating | none | 21 after the stage's repair, 0 on the guides stage's route | b2797ca (stamped stages), `build/flow/groute.log`, `guides.log` |
-| Setup WNS at ss_100C_1v60 | not negative | -0.980 ns extracted in func (86 of 28,884 endpoints, 16 ns in all), through lane 1's reciprocal ROM after the antenna rounds; +2.344 ns at tt, +2.950 ns at ff, met in shift; +0.04 ns at the global route after repair, +0.035 ns at the nominal extraction after the repair on routed wires, -0.74 ns at the finishing stage's extraction | b2797ca, sign-off and flow logs |
-| Hold, 40 ps uncertainty | not negative | +0.049 ns at ff, +0.130 ns at tt, +0.319 ns at ss, both modes | b2797ca, sign-off |
-| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | 0.380 (over), 0.195 and 0.032 ns at ss; 0.209, 0.098 and 0.021 ns at tt; sign-off's port skew and clock-pin slew pass | b2797ca, `make clock-skew`, sign-off |
-| Transition and capacitance | 1.5 ns and Liberty limits | 60 pins over slew and 3 over capacitance at ss in each mode, on lane 1's SRAM read addresses, the repeaters before them and lane 1's reciprocal ROM; none at tt or ff | b2797ca, sign-off |
-| Power, IR drop | 3% drop | 194.6 mW in the workload, drop 0.469% (8.4 mV) | b2797ca, sign-off |
-| Routing, DRC, LVS, antennas | clean | routing, DRC and LVS pass; 6 nets over an antenna rule, all at input pins of lane 1's SRAMs | b2797ca, sign-off |
-| Netlist against RTL | equal | the rtl check passes with the `[[retimed]]` entries of 1191e97 (481 registers unmatched without them on eeed202); equivalence and gate simulation pass | b2797ca, sign-off |
-| Scan shift, four-state | pass | both pass on the final netlist | b2797ca, `make scan-shift`, `make four-state` |
-| Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | b2797ca, `make handoff-check-mer` |
-| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | `SIGNOFF FAIL mer-eco`: 0.52% of the cells touched (161 added, 245 resized, 149 moved); hold met at 60 ps (+0.033 ns at ff, +0.310 ns at ss); hold buffers 0.124% of the cell area, none added; hand-off views 91 of 91 checks and the frozen pin checks pass; routing, DRC, LVS, clocks and goals pass (failed only on stale pending rows); setup -2.955 ns at ss (191 endpoints), 906 pins over 1.0 ns at ss, 4 antenna nets | b2797ca, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
+| Starting utilization | 45% | 44.5% | 30ffc0c, `make utilization` |
+| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met | 30ffc0c, sign-off |
+| Global route overflow at the router's derating | none | 21 after the stage's repair, 0 on the guides stage's route | 30ffc0c (stamped stages), `build/flow/groute.log`, `guides.log` |
+| Setup WNS at ss_100C_1v60 | not negative | -0.162 ns extracted in func (34 of 28,884 endpoints, 1.73 ns in all), from a report-unit flop that drives 132 fF; +2.345 ns at tt, +2.948 ns at ff, met in shift; +0.04 ns at the global route after repair, -0.71 ns on the first pass's extracted wires, -0.14 ns at the finishing stage's extraction | 30ffc0c, sign-off and flow logs |
+| Hold, 40 ps uncertainty | not negative | +0.055 ns at ff, +0.139 ns at tt, +0.334 ns at ss, both modes | 30ffc0c, sign-off |
+| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | 0.376 (over), 0.209 and 0.032 ns at ss; 0.218, 0.109 and 0.021 ns at tt; sign-off's port skew and clock-pin slew pass | 30ffc0c, `make clock-skew`, sign-off |
+| Transition and capacitance | 1.5 ns and Liberty limits | 83 pins over slew at ss in each mode, all in lane 1 (62 antenna diode pins, 5 SRAM input pins up to 2.084 ns, 5 repeaters before them, one net of `u_power`); no capacitance miss; none at tt or ff | 30ffc0c, sign-off |
+| Power, IR drop | 3% drop | 194.6 mW in the workload, drop 0.469% (8.4 mV) | 30ffc0c, sign-off |
+| Routing, DRC, LVS, antennas | clean | all pass, no antenna net | 30ffc0c, sign-off |
+| Netlist against RTL | equal | the rtl check passes with the `[[retimed]]` entries of 1191e97 (481 registers unmatched without them on eeed202); equivalence and gate simulation pass | 30ffc0c, sign-off |
+| Scan shift, four-state | pass | both pass on the final netlist | 30ffc0c, `make scan-shift`, `make four-state` |
+| Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | 30ffc0c, `make handoff-check-mer` |
+| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | `SIGNOFF OPEN mer-eco`: 0.54% of the cells touched (204 added, 231 resized, 144 moved); hold met at 60 ps (+0.039 ns at ff, +0.326 ns at ss); hold buffers 0.124% of the cell area, none added; routing, DRC, LVS, frozen check and goals pass; hand-off views 91 of 91 checks and the frozen pin checks pass; setup -1.027 ns at ss (122 endpoints), 604 pins over 1.0 ns at ss, 1 antenna net | 30ffc0c, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its twelve runs, coverage
 and mutants, the constraints of both modes, the floorplan at 45% within the
-outline goal, its global and detailed route with DRC and LVS clean and
-every route round ending with no marker, the rtl check, hold at every
-corner, the drop, the scan chains, the stamped flow stages, the scan shift,
-four-state and utilization scripts, and the base database's hand-off
-views, whose 91 checks pass. Open: every row of
-[signoff/pending](signoff/pending): on the base, setup at ss, slew and
-capacitance at ss and six antenna nets, all from the antenna rounds after
-the repair on routed wires, and the core clock's skew (0.380 ns against
-0.37); the ECO, whose figures are in its rows. The fix at the cause of the
-antenna nets, diodes or buffers beside the SRAMs' input pins placed before
-routing with room kept for them, was not run. The integration guide's
-figures come from b2797ca. Release 1.0 is not cut, since neither database
-is signed off.
+outline goal, its global and detailed route with DRC, LVS and the antenna
+rule clean and every route round ending with no marker, the rtl check, hold
+at every corner, the drop, the scan chains, the stamped flow stages, the
+scan shift, four-state and utilization scripts, and the base database's
+hand-off views, whose 91 checks pass. Open: every row of
+[signoff/pending](signoff/pending): on the base, setup at ss (-0.162 ns),
+83 slew misses at ss in lane 1 and the core clock's skew (0.376 ns against
+0.37); on the ECO, setup at ss, transitions at 1.0 ns and one antenna net.
+The repair of 3c05ad8 (placement estimates for changed nets in the
+postroute stage) has not been routed. The integration guide's figures come
+from 30ffc0c. Release 1.0 is not cut, since neither database is signed off.
 
 Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
@@ -141,10 +140,12 @@ on the 36% layout only; global placement goes back to a snapshot near its
 end, and no routability-driven pass changes a placement at this density
 (GPL-0156); the global placer's target density (0.50) lies below the
 smallest it can reach (0.55, GPL-0302); setup at the global route has 40 ps
-of margin; the repair after routing times a buffered net with its old wire
-and a new net with none until the finishing stage extracts them, and it
+of margin; the repair after routing in 30ffc0c times a changed net without its wire
+(3c05ad8 gives it a placement estimate, which is shorter than its route), and it
 legalizes new cells up to 2,000 µm away (179.5 µm at most on eeed202, and
-599.6 µm in the ECO's repair on that base); after a route round that ends
+599.6 µm in the ECO's repair on that base); the ECO's reroute of a buffered
+net can be more than twice as long as the base route (0.870 against
+0.355 pF on one lane 1 write-data net in the ECO probe on b2797ca); after a route round that ends
 with markers, the nets that they name lose their wires and are routed
 again, which did not end a stall when it was tried (runs/route-repair.rst);
 the antenna rounds put diodes on clock-tree nets, and the diodes are not
@@ -197,9 +198,10 @@ runs outside CI. The detailed router stops by itself at zero markers.
 after antenna repair) only end a route that stalls, and
 `FLOW_ROUTE_THREADS` (10) pins its thread count. The `postroute` stage
 (`make flow-postroute`) extracts the detailed route in a session of its
-own, buffers SRAM outputs near their capacitance limit, repairs slew,
-capacitance, setup (250 ps of margin) and hold (50 ps) with the clock tree
-held, and routes the changed nets in rounds of at most
+own, buffers SRAM outputs near their capacitance limit, times the nets
+that it changes on placement estimates, repairs slew and capacitance, then
+each net still over a limit on its own, setup (250 ps of margin, without
+clones) and hold (50 ps) with the clock tree held, and routes the changed nets in rounds of at most
 `FLOW_POSTROUTE_ITERATIONS` (40) iterations; after a round that leaves
 markers, the nets that they name are routed again, up to
 `FLOW_POSTROUTE_ROUNDS` (2) rounds, and `FLOW_POSTROUTE_ANTENNA_ROUNDS` (3)
