@@ -414,8 +414,8 @@ Every repair step of the ECO on b2797ca's base printed::
 The repair reads sign-off's SPEF and sets no parasitics source, so each net
 that it changes or creates is timed with the Liberty's wire load, that is
 without its wire. The nets that it leaves keep their extracted wires. That
-explains the gap between its own figures (setup -0.40 ns, 384 slew misses)
-and sign-off's (-2.955 ns, 906 misses at ss).
+is one cause of the gap between its own figures (setup -0.40 ns, 384 slew
+misses) and sign-off's (-2.955 ns, 906 misses at ss).
 
 The repair step was run alone on b2797ca's final database and sign-off
 SPEF (``eco/repair.tcl`` with changes, 4 threads, no route), then the whole

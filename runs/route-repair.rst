@@ -485,7 +485,7 @@ route, and everything after them.
 
 The first pass repaired as b2797ca did (+0.03 ns at the nominal
 extraction, 45 SRAM outputs buffered), routed from 4,131 markers to none in
-13 iterations, and then ran its three antenna rounds with the roomless
+14 iterations, and then ran its three antenna rounds with the roomless
 diodes moved beside a cell of their net::
 
     antenna round 1: 112 diodes without room, 112 moved beside a cell of their net
@@ -495,7 +495,7 @@ diodes moved beside a cell of their net::
     antenna round 3: 12 diodes added, 1 nets to route again
 
 The check before each round found 52, 4 and 1 nets. Each route ended with
-no marker (the first round's from 11,596 in 16 iterations).
+no marker (the first round's from 11,596 in 17 iterations).
 
 The second pass read the first pass's extracted wires::
 
@@ -556,5 +556,6 @@ are pins of antenna diodes on the nets concerned, 5 are input pins of lane
 ``u_bank0_hi``, worst 2.084 ns, and ``din0[18]`` of ``u_bank0_hi``), 5 are
 the repeaters before those SRAMs (``wire2954`` 1.994 ns, ``wire2905``,
 ``wire2783``, ``wire2780``, ``wire2960``), and 11 are the driver and loads
-of one net in lane 1's ``u_power`` (1.558 ns, driven by ``_1509_``). The
-tree was not touched by either pass.
+of one net in lane 1's ``u_power`` (1.558 ns, driven by ``_1509_``). Both
+passes hold the clock tree in their repair; whether their antenna rounds
+put diodes on its nets, as on b2797ca, was not read.
