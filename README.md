@@ -73,7 +73,10 @@ repair. On b2797ca's routed database its repair read +0.01 ns of setup and
 no slew miss by its own timing, against -0.16 ns with the estimates alone
 (runs/route-repair.rst, "Parasitics of the changed nets"). It has not been
 routed or signed off. A buffer beside each SRAM input pin, placed before
-global placement, is being judged at the global route and is not in main.
+global placement, is on the branch `sram-inputs`, not in main: its
+global-route stage reached +0.04 ns of setup after repair (the same as
+b2797ca), and the rest of its judgement at the global route was not
+finished.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
