@@ -73,10 +73,13 @@ repair. On b2797ca's routed database its repair read +0.01 ns of setup and
 no slew miss by its own timing, against -0.16 ns with the estimates alone
 (runs/route-repair.rst, "Parasitics of the changed nets"). It has not been
 routed or signed off. A buffer beside each SRAM input pin, placed before
-global placement, is on the branch `sram-inputs`, not in main: its
-global-route stage reached +0.04 ns of setup after repair (the same as
-b2797ca), and the rest of its judgement at the global route was not
-finished.
+global placement, is on the branch `sram-inputs` (record in its
+`runs/sram-inputs.rst`), not in main. Judged at the global route against
+b2797ca: 24 nets over an antenna ratio (596), none at an SRAM pin (79);
+the longest routed net into an SRAM input 214 µm (2,429 µm); overflow 16
+after repair (21); but on a fresh global route of its database setup
+-0.48 ns (-0.44), hold -0.07 ns on a lane 0 scan path (+0.07) and 28 slew
+misses (11), not traced. It has not been routed in detail.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
