@@ -10,6 +10,7 @@ module mer_grant_profile
 
   input  logic                   beat_valid,
   input  logic [63:0]            beat_data,
+  input  logic                   frame_accept,
   output logic                   stall,
   output logic                   hold,
 
@@ -135,6 +136,14 @@ module mer_grant_profile
   logic                   clear_copy;
   logic                   cur_parity;
 
+  // frame starts accepted at the port and not yet issued
+  logic [2:0]             frame_pending;
+  logic [2:0]             frame_pending_next;
+
+  // SID and window of the run, taken from the registers in the clearing walk
+  logic [13:0]            run_sid;
+  logic [7:0]             run_window;
+
   // map write stage
   logic              write_valid;
   logic              write_copy;
@@ -144,6 +153,8 @@ module mer_grant_profile
 
   // grant FIFO
   logic [3:0][29:0] gnt_mem;
+  logic [3:0][2:0]  gnt_frames;
+  logic [2:0]       gnt_head_frames;
   logic [1:0]       gnt_wr_ptr;
   logic [1:0]       gnt_rd_ptr;
   logic [2:0]       gnt_count;
@@ -287,7 +298,19 @@ module mer_grant_profile
   assign clear_addr = walk_count;
 
   assign status_busy   = (state != RUN);
-  assign status_parity = cur_parity;
+  // The parity of the last frame start accepted at the port
+  assign status_parity = cur_parity ^ frame_pending[0];
+
+  // SID and window of the run
+  // A write to SID or WINDOW starts a restart, and the beats accepted before
+  // the ingress closes are drained with the values of their own run. The new
+  // values are taken in the clearing walk, when no beat and no grant is held.
+  always_ff @(posedge clk) begin
+    if (walking) begin
+      run_sid    <= cfg_sid;
+      run_window <= cfg_window;
+    end
+  end
 
   // head beat decode
   // The window start is a multiple of 16, so only bits 11:4 are subtracted.
@@ -295,7 +318,7 @@ module mer_grant_profile
   // no effect.
   assign head_user        = {beat_data[62:61], 1'b0, beat_data[60:48]};
   assign head_index       = head_user[11:0];
-  assign head_block       = {1'b0, head_index[11:4]} - {1'b0, cfg_window};
+  assign head_block       = {1'b0, head_index[11:4]} - {1'b0, run_window};
   assign head_window      = ~head_block[8] & ~head_block[7];
   assign head_offset      = {head_block[6:0], head_index[3:0]};
   assign head_minislot    = cfg_msize ? {1'b0, head_block[6:0]} : {head_block[6:0], head_index[3]};
@@ -507,13 +530,33 @@ module mer_grant_profile
 
   assign gnt_head       = gnt_mem[gnt_rd_ptr];
   assign gnt_head_valid = (gnt_count != 3'd0);
-  assign gnt_sid_ok     = (gnt_head[13:0] == cfg_sid);
+  assign gnt_sid_ok     = (gnt_head[13:0] == run_sid);
   assign gnt_first      = gnt_head[21:14];
   assign gnt_end        = gnt_ends[gnt_rd_ptr];
   assign gnt_probe      = gnt_head[28];
 
+  // Frame starts count for the grants from the edge at which their beat is
+  // accepted at the port. The ingress holds up to four accepted beats, and
+  // the maps swap only when a frame start beat is issued. Each entry counts
+  // the frame starts accepted since it was pushed (up to 4), and the head
+  // waits while fewer than that have been issued since: the spare map then
+  // belongs to a frame whose start was accepted after the grant. A grant
+  // pushed in the edge that accepts a frame start counts as later.
+  assign frame_pending_next = frame_pending + {2'b00, frame_accept} - {2'b00, swap};
+  assign gnt_head_frames    = gnt_frames[gnt_rd_ptr];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_pending <= '0;
+    end else begin
+      frame_pending <= frame_pending_next;
+    end
+  end
+
   // drop other SIDs, write the spare map, hold grants of the current frame
-  assign gnt_write = gnt_head_valid & gnt_sid_ok & (gnt_head[29] != cur_parity) & ~swap;
+  // and grants that frame starts still held in the ingress would misplace
+  assign gnt_write = gnt_head_valid & gnt_sid_ok & (gnt_head[29] != cur_parity) & ~swap
+                   & (gnt_head_frames >= frame_pending);
   assign gnt_pop   = gnt_head_valid & (~gnt_sid_ok | gnt_write);
 
   assign gnt_count_next = walking ? 3'd0 : gnt_count + {2'b00, gnt_push} - {2'b00, gnt_pop};
@@ -542,6 +585,17 @@ module mer_grant_profile
   always_ff @(posedge clk) begin
     if (gnt_push) begin
       gnt_mem[gnt_wr_ptr] <= gnt_data[29:0];
+    end
+  end
+
+  // frame starts accepted since each entry was pushed, held at 4
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_frames
+    always_ff @(posedge clk) begin
+      if (gnt_push && gnt_wr_ptr == 2'(entry)) begin
+        gnt_frames[entry] <= '0;
+      end else if (frame_accept && gnt_frames[entry] != 3'd4) begin
+        gnt_frames[entry] <= gnt_frames[entry] + 3'd1;
+      end
     end
   end
 

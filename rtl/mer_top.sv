@@ -58,6 +58,7 @@ module mer_top
   // ingress to grant unit
   logic        beat_valid;
   logic [63:0] beat_data;
+  logic        frame_accept;
   logic        ingress_stall;
   logic        ingress_hold;
   logic        stall_cycle;
@@ -159,12 +160,16 @@ module mer_top
     .stall_cycle (stall_cycle)
   );
 
+  // A frame start beat accepted at the port
+  assign frame_accept = sc_tvalid & sc_tready & sc_tuser[12] & sc_tuser[15];
+
   // grants, maps and profile
   mer_grant_profile #(.LANES(LANES)) u_grant (
     .clk                  (core_clk),
     .rst_n                (core_reset_n),
     .beat_valid           (beat_valid),
     .beat_data            (beat_data),
+    .frame_accept         (frame_accept),
     .stall                (ingress_stall),
     .hold                 (ingress_hold),
     .gnt_valid            (gnt_valid),

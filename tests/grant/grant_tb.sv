@@ -72,6 +72,9 @@ module grant_tb;
   logic                   status_parity;
   logic                   status_fifo_full;
   logic                   grant_written;
+  logic                   frame_accept;
+
+  assign frame_accept = sc_tvalid & sc_tready & sc_tuser[12] & sc_tuser[15];
 
   mer_ingress u_ingress (
     .clk         (clk),
@@ -93,6 +96,7 @@ module grant_tb;
     .rst_n                (rst_n),
     .beat_valid           (beat_valid),
     .beat_data            (beat_data),
+    .frame_accept         (frame_accept),
     .stall                (stall),
     .hold                 (hold),
     .gnt_valid            (gnt_valid),
@@ -665,8 +669,11 @@ module grant_tb;
     drain();
     check(records - count_before == 40 * (3 - LANES), "symbols held after the pilot angles");
 
-    // grants that reach the map while a frame start waits
-    $display("grant_tb: grants written while a frame start waits");
+    // grants accepted while a frame start beat waits in the unit
+    // A frame start counts for the grants from the edge that accepts its beat
+    // at the port, so these grants are for the frame after next, and the
+    // reference takes them after the frame start.
+    $display("grant_tb: grants accepted while a frame start waits");
     cfg_msize = 1'b0;
     for (int gap = 1; gap < 12; gap++) begin
       do_restart();
@@ -681,11 +688,12 @@ module grant_tb;
       theta_freeze = 1'b1;
       theta_count = 3'd0;
       grants_held = 1'b1;
+      send_symbol(16, 8, 1'b1, 1'b0);
       send_grant(5, 2, 1, 1'b1, 1'b1);
       send_grant(5, 5, 1, 1'b0, 1'b1);
-      send_symbol(16, 8, 1'b1, 1'b0);
       wait_cycles(30);
       check(u_grant.cand_valid && u_grant.cand_frame_start, "frame start not waiting");
+      check(status_parity == 1'b1, "STATUS parity does not follow the accepted frame start");
       release_grants();
       wait_cycles(gap + 2);
       theta_freeze = 1'b0;
@@ -697,8 +705,8 @@ module grant_tb;
       fifo_stop = 1'b1;
       send_symbol(64, 1, 1'b0, 1'b0);
       grants_held = 1'b1;
-      send_grant(5, 2, 2, 1'b1, 1'b0);
       send_symbol(16, 8, 1'b1, 1'b0);
+      send_grant(5, 2, 2, 1'b1, 1'b0);
       send_symbol(32, 8, 1'b0, 1'b0);
       wait_cycles(20);
       check(u_grant.decode_valid && u_grant.decode_frame_start, "frame start not in the decode stage");
@@ -708,14 +716,62 @@ module grant_tb;
       fifo_stop = 1'b0;
       drain();
 
+      // a frame start that takes the grant of the decode stage test, which
+      // is for the frame after next, into the spare map
+      send_symbol(64, 4, 1'b1, 1'b0);
+      drain();
+
       // frame starts back to back, the second reads the copy being cleared
-      send_grant(5, 8, 1, 1'b0, 1'b1);
+      send_grant(5, 8, 1, 1'b0, 1'b0);
       wait_cycles(10);
       send_symbol(64, 1, 1'b1, 1'b0);
       send_symbol(64, 1, 1'b1, 1'b0);
       send_symbol(64, 4, 1'b1, 1'b0);
       drain();
     end
+    $display("grant_tb: %0d records, %0d errors", records, errors);
+
+    // a write to SID and WINDOW while accepted beats wait in the unit
+    // The register file changes the value when the write executes and asks
+    // for the restart a cycle later. The four beats held by the FIFO stop
+    // belong to the run that the write ends: the reference decodes them with
+    // the old window and filters the grant at the head with the old SID.
+    $display("grant_tb: SID and window written while accepted beats wait");
+    cfg_msize = 1'b0;
+    cfg_window = 8'd2;
+    do_restart();
+    send_grant(5, 0, 16, 1'b0, 1'b0);
+    wait_cycles(10);
+    send_symbol(32, 8, 1'b1, 1'b0);
+    drain();
+    @(posedge clk);
+    #1;
+    fifo_stop = 1'b1;
+    // for the frame after next: it waits at the head until frame A starts
+    send_grant(5, 4, 4, 1'b0, 1'b0);
+    wait_cycles(4);
+    send_symbol(40, 3, 1'b1, 1'b0);
+    send_symbol(64, 1, 1'b1, 1'b0);
+    wait_cycles(20);
+    check(beat_queue.size() == 0, "the four beats not accepted");
+    @(posedge clk);
+    #1;
+    cfg_sid = 14'd6;
+    cfg_window = 8'd0;
+    @(posedge clk);
+    #1;
+    restart_req <= 1'b1;
+    @(posedge clk);
+    #1;
+    restart_req <= 1'b0;
+    wait_cycles(6);
+    fifo_stop = 1'b0;
+    drain();
+    while (!sc_tready) begin
+      @(posedge clk);
+    end
+    model_restart();
+    cfg_sid = 14'd5;
     $display("grant_tb: %0d records, %0d errors", records, errors);
 
     // host write racing the lookup of the same entry
