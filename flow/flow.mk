@@ -14,7 +14,7 @@ FLOW_RTL := $(or $(MER_RTL_FILES),$(wildcard rtl/*.sv))
 export TMPDIR := /tmp
 export FLOW_BUILD_DIR := $(FLOW_BUILD)
 
-.PHONY: flow-views flow-synth flow-floorplan flow-place flow-repair flow-route flow-constraints flow-check flow-check-fails flow-early flow-ci flow-picture flow-clean \
+.PHONY: flow-views flow-synth flow-floorplan flow-place flow-repair flow-route flow-constraints flow-constraints-fails flow-check flow-check-fails flow-early flow-ci flow-picture flow-clean \
 	flow-cts flow-groute flow-guides flow-droute flow-postroute flow-postroute2 flow-final flow-gds flow-all
 
 # Stage stamps
@@ -260,6 +260,21 @@ flow-constraints: $(FLOW_BUILD)/place/place.odb
 	MER_MODE=func MER_CHECK_DB=$< $(FLOW_CHECK) -log $(FLOW_BUILD)/constraints_func.log flow/tcl/check_constraints.tcl
 	MER_MODE=shift MER_CHECK_DB=$< $(FLOW_CHECK) -log $(FLOW_BUILD)/constraints_shift.log flow/tcl/check_constraints.tcl
 
+# Show that the constraint check fails on an output without output delay
+flow-constraints-fails: $(FLOW_BUILD)/place/place.odb
+	@mkdir -p $(FLOW_BUILD)/bad
+	grep -v 'get_ports gnt_ready\]$$' flow/sdc/mer.sdc > $(FLOW_BUILD)/bad/mer_no_gnt_ready.sdc
+	@if cmp -s flow/sdc/mer.sdc $(FLOW_BUILD)/bad/mer_no_gnt_ready.sdc; then \
+	  echo "no output delay of gnt_ready removed"; exit 1; \
+	fi
+	if MER_MODE=func MER_CHECK_DB=$< MER_SDC=$(FLOW_BUILD)/bad/mer_no_gnt_ready.sdc \
+	    $(FLOW_CHECK) -log $(FLOW_BUILD)/constraints_bad.log flow/tcl/check_constraints.tcl; then \
+	  echo "check_constraints passed an SDC without the output delay of gnt_ready"; exit 1; \
+	fi
+	@grep -q '^open port gnt_ready' $(FLOW_BUILD)/constraints_bad.log || \
+	  { echo "check_constraints failed without naming gnt_ready"; exit 1; }
+	@echo "check_constraints failed on the SDC without the output delay of gnt_ready, as it must"
+
 flow-check: $(FLOW_BUILD)/floorplan/floorplan.odb $(FLOW_BUILD)/place/place.odb
 	MER_CHECK_DB=$(FLOW_BUILD)/floorplan/floorplan.odb $(FLOW_CHECK) -log $(FLOW_BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 	MER_CHECK_DB=$(FLOW_BUILD)/place/place.odb $(FLOW_CHECK) -log $(FLOW_BUILD)/check_place.log scripts/check_floorplan.tcl
@@ -278,6 +293,7 @@ flow-early: $(FLOW_BUILD)/place/place.odb $(FLOW_BUILD)/synth/mer_synth.v
 
 flow-ci: flow-synth flow-place
 	$(MAKE) flow-constraints
+	$(MAKE) flow-constraints-fails
 	$(MAKE) flow-early
 	$(MAKE) flow-check
 	$(MAKE) flow-check-fails

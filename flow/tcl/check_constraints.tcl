@@ -35,21 +35,61 @@ set text [read [open $report]]
 puts $text
 set bounded {core_rst_n sample_rst_n}
 set open_endpoints 0
+set other_findings 0
+set listed 0
+set total 0
+set section ""
 foreach line [split $text "\n"] {
-  set name [string trim $line]
-  if {![string match "  *" $line] || [llength [strict_get_pins -quiet $name]] != 1} {
+
+  # Follow the warning that heads each list
+  if {![string match "  *" $line]} {
+    if {[regexp {There (?:are|is) (\d+) (.*)} $line -> count what]} {
+      set section $what
+      if {[string match "unconstrained endpoint*" $what]} {
+        set total $count
+      } elseif {$count > 0} {
+        puts "found $count $what"
+        incr other_findings
+      }
+    }
     continue
   }
+  set name [string trim $line]
+  if {![string match "unconstrained endpoint*" $section]} {
+    continue
+  }
+  incr listed
+
+  # Count an output port as open
+  # OpenSTA lists an unconstrained output port by its port name.
+  if {[llength [strict_get_pins -quiet $name]] != 1} {
+    if {[llength [strict_get_ports -quiet $name]] == 1} {
+      puts "open port $name"
+      incr open_endpoints
+      continue
+    }
+    puts "check_constraints: cannot read the listed endpoint '$name'"
+    exit 1
+  }
+
+  # Accept a pin reached only from a bounded reset port
   set starts [get_fanin -to [strict_get_pins $name] -startpoints_only -flat]
   set others [lmap start $starts {expr {[get_full_name $start] in $bounded ? [continue] : $start}}]
   if {[llength $others] > 0 || [llength $starts] == 0} {
+    puts "open pin $name"
     incr open_endpoints
   } else {
     puts "accepted $name, reached only from a bounded reset port"
   }
 }
-if {[regexp -nocase {no clock|combinational loop} $text] || $open_endpoints > 0} {
-  puts "check_constraints: $mode mode has $open_endpoints unconstrained endpoints, or unclocked registers or loops"
+
+# Compare the listed endpoints with the count in the warning
+if {$total != $listed} {
+  puts "check_constraints: OpenSTA counts $total unconstrained endpoints, $listed are listed"
   exit 1
 }
-puts "check_constraints: $mode mode clean"
+if {$other_findings > 0 || $open_endpoints > 0} {
+  puts "check_constraints: $mode mode has $open_endpoints unconstrained endpoints and $other_findings other findings"
+  exit 1
+}
+puts "check_constraints: $mode mode clean ($total listed endpoints accepted)"
