@@ -300,7 +300,7 @@ if {$placed > 0} {
 set sides {
   cap_in_* left core_clk left sample_clk left fabric_clk left core_rst_n left sample_rst_n left
   fabric_rst_n left test_mode left scan_en left scan_in* left scan_out* left sc_* left
-  gnt_* top ahb_* left rpt_* right cap_out_* right
+  gnt_* top ahb_* top rpt_* right cap_out_* right
 }
 set wrong_side 0
 set wrong_layer 0

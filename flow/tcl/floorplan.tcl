@@ -209,23 +209,43 @@ foreach inst [$block getInsts] {
 }
 puts "capture corridor: $capture_count cells up to y $corridor_top um"
 
+# Register slave's bus side
+# The AHB-Lite pins are on the north edge, and their wires reach the band
+# through the north row's west end gap. Global placement runs without pins,
+# so the bus side of the register slave is held in the band's north-west
+# corner, between the gap's mouth and the profile SRAMs. South of the
+# profile SRAMs its 97 wires had to pass them and overflowed there.
+set profile_top [expr {$profile_y + $profile_height}]
+set slave_box [list $core_left [expr {$profile_top + $halo}] [expr {$profile_east_x - $read_gap / 2}] [expr {$north_y - $halo}]]
+set slave_region [odb::dbRegion_create $block register_slave]
+$slave_region setRegionType INCLUSIVE
+odb::dbBox_create $slave_region {*}[lmap value $slave_box {expr {round($value * $dbu)}}]
+set slave_group [odb::dbGroup_create $slave_region register_slave_bus]
+set slave_count 0
+foreach inst [$block getInsts] {
+  if {[string match "u_ahb.*" [plain_name [$inst getName]]]} {
+    $slave_group addInst $inst
+    incr slave_count
+  }
+}
+puts [format "register slave bus side: %d cells in %.2f %.2f %.2f %.2f um" $slave_count {*}$slave_box]
+
 # Pins
 # Horizontal pins are on met3 and vertical pins on met2. The corridor band of
 # each side edge takes the 129 capture pins at one met3 pitch. The west band
-# edge takes the stream and the AHB-Lite pins below the profile SRAMs and the
-# clocks, resets and test pins above them. The AHB-Lite pins sit beside the
-# register slave, which writes the profile SRAMs from their south side: on the
-# north edge their wires crossed the profile SRAMs and overflowed there. The
-# grant pins spread over the west end of the north channel, which leads them
-# to the west end gap.
-set profile_top [expr {$profile_y + $profile_height}]
+# edge takes the stream pins below the profile SRAMs and the clocks, resets
+# and test pins above them. The north edge takes the AHB-Lite pins over the
+# north row's west end gap and the grant pins east of them, over the west
+# end of the north channel.
+set ahb_east [expr {$west_x + 20.0}]
 set pin_groups [list \
   [format "left:%.2f-%.2f" 0 $south_y] {cap_in_valid cap_in_data[*]} \
   [format "left:%.2f-%.2f" [expr {$band_bottom + $halo}] [expr {$profile_y - $halo}]] \
-    {sc_tvalid sc_tready sc_tdata[*] sc_tuser[*] sc_tlast ahb_*} \
+    {sc_tvalid sc_tready sc_tdata[*] sc_tuser[*] sc_tlast} \
   [format "left:%.2f-%.2f" [expr {$profile_top + $halo}] [expr {$north_y - $halo}]] \
     {core_clk sample_clk fabric_clk core_rst_n sample_rst_n fabric_rst_n test_mode scan_en scan_in[*] scan_out[*]} \
-  [format "top:%.2f-%.2f" [expr {$core_left + $halo}] [expr {$west_x + 150.0}]] {gnt_valid gnt_ready gnt_data[*]} \
+  [format "top:%.2f-%.2f" 0 $ahb_east] {ahb_*} \
+  [format "top:%.2f-%.2f" $ahb_east [expr {$west_x + 170.0}]] {gnt_valid gnt_ready gnt_data[*]} \
   [format "right:%.2f-%.2f" [expr {$band_bottom + $halo}] [expr {$north_y - $halo}]] {rpt_tvalid rpt_tready rpt_tdata[*] rpt_tlast} \
   [format "right:%.2f-%.2f" 0 $south_y] {cap_out_valid cap_out_data[*]}]
 
