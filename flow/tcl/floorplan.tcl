@@ -209,26 +209,7 @@ foreach inst [$block getInsts] {
 }
 puts "capture corridor: $capture_count cells up to y $corridor_top um"
 
-# Register slave's bus side
-# The AHB-Lite pins are on the north edge, and their wires reach the band
-# through the north row's west end gap. Global placement runs without pins,
-# so the bus side of the register slave is held in the band's north-west
-# corner, between the gap's mouth and the profile SRAMs. South of the
-# profile SRAMs its 97 wires had to pass them and overflowed there.
 set profile_top [expr {$profile_y + $profile_height}]
-set slave_box [list $core_left [expr {$profile_top + $halo}] [expr {$profile_east_x - $read_gap / 2}] [expr {$north_y - $halo}]]
-set slave_region [odb::dbRegion_create $block register_slave]
-$slave_region setRegionType INCLUSIVE
-odb::dbBox_create $slave_region {*}[lmap value $slave_box {expr {round($value * $dbu)}}]
-set slave_group [odb::dbGroup_create $slave_region register_slave_bus]
-set slave_count 0
-foreach inst [$block getInsts] {
-  if {[string match "u_ahb.*" [plain_name [$inst getName]]]} {
-    $slave_group addInst $inst
-    incr slave_count
-  }
-}
-puts [format "register slave bus side: %d cells in %.2f %.2f %.2f %.2f um" $slave_count {*}$slave_box]
 
 # Pins
 # Horizontal pins are on met3 and vertical pins on met2. The corridor band of

@@ -168,7 +168,6 @@ foreach row [$block getRows] {
 }
 puts "corridor held by [llength $corridor_keepouts] fixed decap cells"
 
-# Place without pins
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Spread the cells
@@ -177,7 +176,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # the average cell area, and at 11.1 um2 it chose 512 x 512 bins of 6.0 x
 # 3.7 um, on which it diverged (wirelength from 4.8 to 32 m at an overflow of
 # 0.3). The grid is held at 256 x 256, on which it converges.
-global_placement -skip_io -density 0.50 -bin_grid_count 256
+#
+# The pins placed at the floorplan pull their cells. Without them, the AHB-Lite
+# slave's bus side stayed beside the register file south of the profile
+# SRAMs, and its 97 wires from the north edge had to pass those SRAMs.
+global_placement -density 0.50 -bin_grid_count 256
 
 # Place pins again
 # The regions were stored at the floorplan, and the cells now pull each pin
