@@ -34,16 +34,15 @@ set target_utilization 0.45
 # (the port 0 side pins of two macros and their write buses, 96 wires)
 # alternates with a read gap (the port 1 side pins, 12 wires). A read gap is
 # two halos and holds no rows. The east end faces one macro's read side pins
-# across a halo. The west end takes the rest of the width, because the grant
-# pins (34 wires) reach the band there, and it must keep at least 30 um. At
-# 50 um a write gap offered the global router 60 to 70 vertical tracks, since
-# the grid's met4 straps take part of met4, and the south row's east write
-# gap overflowed with 80 nets through it. At 66 um the rows still fit the
-# width of the 45% outline.
-set write_gap 66.0
+# across a halo. The west end takes the rest of the width, at least 40 um,
+# because the north pins' wires (AHB-Lite and grants, about 80 nets after
+# their input buffers) reach the band there. A write gap's wires leave it
+# along the macro sides, and about 55 nets pass its middle, so 60 um leaves
+# it spare tracks while the rows fit the width of the 45% outline.
+set write_gap 60.0
 set read_gap [expr {2 * $halo}]
 set east_gap $halo
-set west_gap_least 30.0
+set west_gap_least 40.0
 set row_width_least [expr {4 * $state_width + 2 * $write_gap + $read_gap + $east_gap + $west_gap_least}]
 
 proc snap {value step} {
