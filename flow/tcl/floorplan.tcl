@@ -35,10 +35,10 @@ set target_utilization 0.45
 # alternates with a read gap (the port 1 side pins, 12 wires). A read gap is
 # two halos and holds no rows. The east end faces one macro's read side pins
 # across a halo. The west end takes the rest of the width, at least 40 um,
-# because the north pins' wires (AHB-Lite and grants, about 80 nets after
-# their input buffers) reach the band there. A write gap's wires leave it
-# along the macro sides, and about 55 nets pass its middle, so 60 um leaves
-# it spare tracks while the rows fit the width of the 45% outline.
+# because the AHB-Lite pins' wires reach the band there. A write gap's wires
+# leave it along the macro sides, and about 36 nets pass its middle, so at
+# 60 um the north row's west write gap also takes the 34 grant wires, and
+# the rows fit the width of the 45% outline.
 set write_gap 60.0
 set read_gap [expr {2 * $halo}]
 set east_gap $halo
@@ -189,6 +189,21 @@ foreach entry $macro_plan {
 # Rows around macros
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Leave the north row's west end gap without rows
+# The gap carries the AHB-Lite pins' wires into the band. Cells that the
+# pins pulled into the corner above it spilled into its rows when legalized,
+# and every net between the two halves then crossed the gap as well.
+set gap_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= round($west_x * $dbu) && [$box yMin] >= round($north_y * $dbu)
+      && [$box yMax] <= round(($north_y + $state_height) * $dbu)} {
+    odb::dbRow_destroy $row
+    incr gap_rows
+  }
+}
+puts "rows removed from the north row's west end gap: $gap_rows"
+
 # Capture corridor
 # The capture bus gets the corridor as an exclusive region, which keeps all
 # other logic out of it and leaves its tracks to the bus. Global placement
@@ -215,9 +230,12 @@ set profile_top [expr {$profile_y + $profile_height}]
 # each side edge takes the 129 capture pins at one met3 pitch. The west band
 # edge takes the stream pins below the profile SRAMs and the clocks, resets
 # and test pins above them. The north edge takes the AHB-Lite pins over the
-# north row's west end gap and the grant pins east of them, over the west
-# end of the north channel.
+# north row's west end gap, which leads them to the register slave, and the
+# grant pins over the row's west write gap, which passes about 36 nets and
+# leads them to the grant unit's FIFO.
 set ahb_east [expr {$west_x + 20.0}]
+set grant_west [expr {$west_x + $state_width + 5.0}]
+set grant_east [expr {$grant_west + $write_gap - 10.0}]
 set pin_groups [list \
   [format "left:%.2f-%.2f" 0 $south_y] {cap_in_valid cap_in_data[*]} \
   [format "left:%.2f-%.2f" [expr {$band_bottom + $halo}] [expr {$profile_y - $halo}]] \
@@ -225,7 +243,7 @@ set pin_groups [list \
   [format "left:%.2f-%.2f" [expr {$profile_top + $halo}] [expr {$north_y - $halo}]] \
     {core_clk sample_clk fabric_clk core_rst_n sample_rst_n fabric_rst_n test_mode scan_en scan_in[*] scan_out[*]} \
   [format "top:%.2f-%.2f" 0 $ahb_east] {ahb_*} \
-  [format "top:%.2f-%.2f" $ahb_east [expr {$west_x + 170.0}]] {gnt_valid gnt_ready gnt_data[*]} \
+  [format "top:%.2f-%.2f" $grant_west $grant_east] {gnt_valid gnt_ready gnt_data[*]} \
   [format "right:%.2f-%.2f" [expr {$band_bottom + $halo}] [expr {$north_y - $halo}]] {rpt_tvalid rpt_tready rpt_tdata[*] rpt_tlast} \
   [format "right:%.2f-%.2f" 0 $south_y] {cap_out_valid cap_out_data[*]}]
 

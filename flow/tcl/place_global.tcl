@@ -36,7 +36,7 @@ foreach left $macro_boxes {
 }
 
 # Keep logic out of the state rows' west end gaps
-# The north row's west end gap carries the north pins' 131 wires into the
+# The north row's west end gap carries the AHB-Lite pins' wires into the
 # band. With cells in it, the first two-row build overflowed there.
 set state_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
 set core_box [$block getCoreArea]
