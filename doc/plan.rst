@@ -268,6 +268,11 @@ processed beats, the stall at each symbol boundary is::
 
     stall = max(0, D - n) = max(0, 12 - n) cycles
 
+The formula holds for *n* up to 8 and from 14 up. For *n* = 9 to 13, in
+symbols without other beats, the symbol start hold of the phase loop sets the
+rate instead, and three symbols take *n* + 28 cycles (stalls of 3, 3 and 4
+cycles for *n* = 9).
+
 A two-minislot grant at 25 kHz spacing (``MSIZE`` = 1, 16 beats) runs without
 a stall, and a one-minislot grant (8 beats) stalls 4 cycles at each symbol
 boundary after the first. With ``LANES`` = 1 the records of a beat use
@@ -646,8 +651,9 @@ equalizer, and its angle then needs the vectoring CORDIC. Taking the angle of
 symbol *n* - 3 leaves two whole symbols for that. The grant unit counts
 symbols at the ingress (*n*) and the phase tracker counts finished pilot sums
 (``theta_count``, 3 bits). The start beat of symbol *n* is issued only when
-(n - ``theta_count``) mod 8 <= 2. This only holds the ingress for symbols
-shorter than about 10 cycles.
+(n - ``theta_count``) mod 8 <= 2, which is no earlier than 29 cycles after the
+last beat of symbol *n* - 3 was issued (its last record with ``LANES`` = 1).
+This holds the ingress only for symbols shorter than 14 cycles.
 
 *Pending (model loop test): the range of* ``KP`` *and* ``KI`` *for which the
 loop is stable, and the MER loss with a constant frequency offset.* The reset
