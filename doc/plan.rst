@@ -736,12 +736,17 @@ symbols 0, 4, 8 and so on are marked.
 
 A write to ``SID``, ``WINDOW`` or ``CONTROL.RESTART`` starts a restart, so a new
 modem or window never inherits the coefficients of the previous one. The
-ingress and ``gnt_ready`` are held low until the pipeline has drained. Then
-the maps and the grant FIFO are cleared, ``cur_parity`` is set to 1, the symbol
-and report counters, ``P`` and ``F`` are cleared, and the clearing walk writes
-zero to every state address (512 cycles). The same walk runs after a core
-reset. The ingress opens when the walk ends. ``CONFIG``, ``SID`` and ``WINDOW``
-keep their values over a restart.
+ingress and ``gnt_ready`` are held low until the pipeline has drained. The
+drain passes every beat that the ingress has already accepted, so while the
+report FIFO stops the ingress it waits for ``rpt_tready``, and ``STATUS[0]``
+stays 1. It ends 128 cycles after the last of those beats has left the grant
+unit. Then the maps and the grant FIFO are cleared, ``cur_parity`` is set to 1,
+the symbol and report counters, ``P`` and ``F`` are cleared, and the clearing
+walk writes zero to every state address (512 cycles). The same walk runs after
+a core reset. The ingress opens when the walk ends, and with no accepted beat
+waiting ``sc_tready`` rises 641 ``core_clk`` cycles after the edge at which the
+core makes the write. ``CONFIG``, ``SID`` and ``WINDOW`` keep their values over
+a restart.
 
 Report packets
 --------------
