@@ -635,7 +635,8 @@ over a restart.
    * - 31:24
      - ``REPORT_EVERY``
      - 0
-     - report every Nth symbol (symbols 0, N, 2N and so on). 0 turns it off.
+     - report every Nth symbol (symbols 0, N, 2N and so on, after a change
+       only from the next restart). 0 turns it off.
 
 Start-up
 ~~~~~~~~

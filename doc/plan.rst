@@ -730,9 +730,11 @@ The symbol counter counts accepted symbol start beats from 0 after a reset or
 a restart. A symbol is marked for report at its start beat when
 ``REPORT_EVERY`` is not 0 and a down-counter is 0, or when
 ``REPORT_BURST_END`` is 1 and the beat carries the burst end flag. The
-down-counter is 0 after a restart and, at each symbol start, reloads
-``REPORT_EVERY`` - 1 when 0 and otherwise decrements. With ``REPORT_EVERY`` = 4
-symbols 0, 4, 8 and so on are marked.
+down-counter is 8 bits wide and 0 after a restart. At each symbol start it
+reloads ``REPORT_EVERY`` - 1 when 0 and otherwise decrements, and it also runs
+while ``REPORT_EVERY`` is 0, reloading 255. With ``REPORT_EVERY`` = 4 symbols
+0, 4, 8 and so on are marked, and after a change of ``REPORT_EVERY`` this
+pattern starts only at the next restart.
 
 A write to ``SID``, ``WINDOW`` or ``CONTROL.RESTART`` starts a restart, so a new
 modem or window never inherits the coefficients of the previous one. The
