@@ -252,16 +252,16 @@ are counted in the port's own clock from the first one after the release.
      - After the release
    * - ``sc_tready``
      - 0
-     - 0 until the clearing walk of 512 cycles has ended. *Pending (grant
-       unit RTL): number of cycles from release to the first 1.*
+     - 0 until the clearing walk of 512 cycles has ended. It rises at edge
+       514.
    * - ``sc_tvalid``, ``sc_tdata``, ``sc_tuser``, ``sc_tlast``
      - ignored
-     - ignored while ``sc_tready`` is 0. A beat held valid is accepted once
-       ``sc_tready`` rises.
+     - ignored while ``sc_tready`` is 0. A beat held valid is accepted at
+       edge 515.
    * - ``gnt_ready``
      - 0
-     - 0 until the clearing walk has ended, then 1 while the grant FIFO has
-       room
+     - 0 until the clearing walk has ended, then 1 from edge 514 while the
+       grant FIFO has room
    * - ``gnt_valid``, ``gnt_data``
      - ignored
      - ignored while ``gnt_ready`` is 0
