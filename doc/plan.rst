@@ -61,9 +61,11 @@ registers have none.
        reset values. ``sc_tready``, ``gnt_ready`` and ``rpt_tvalid`` are low.
        A report packet in progress is dropped. Once the fabric copy has seen
        the reset, every core-side AHB access ends with ERROR.
-     - The core runs two ``core_clk`` edges after release. The clearing walk
-       then writes zero to the 512 addresses of every state SRAM, and the
-       ingress opens when it ends. The profile table keeps its contents.
+     - The core, its counters included, runs from the third ``core_clk``
+       edge after the release, so ``STALLS`` first counts the cycle that ends
+       at that edge. The clearing walk then writes zero to the 512 addresses
+       of every state SRAM, and the ingress opens when it ends. The profile
+       table keeps its contents.
      - 4 ``fabric_clk`` periods (80 ns), which covers 3 ``core_clk``
        periods (36.6 ns)
    * - ``sample_rst_n``
