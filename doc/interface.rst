@@ -357,7 +357,8 @@ set).
 and the clearing walk, when the report FIFO asks it to stop, for the state
 interlock and for the symbol start rule of the phase loop. The specification
 gives the rules and the stall count of the interlock. None of these holds
-changes a report word or a register other than ``STALLS``.
+changes a report word or a register other than ``STALLS``, apart from the
+grant exception under Grant descriptor.
 
 Grant descriptor
 ----------------
@@ -385,13 +386,23 @@ The specification gives the rules by SID and frame parity. In short, a grant
 whose parity differs from ``STATUS.cur_parity`` is for the next frame, and
 one whose parity equals it waits for the frame after next.
 
-A grant is applied to the next frame when it has left the FIFO at least two
-cycles before that frame's start beat is issued. This is certain when it is
-accepted at least 8 ``core_clk`` cycles before the frame start beat is
-accepted on ``sc_tdata`` and no grant ahead of it is waiting at the head. A
-grant that arrives later is applied to the frame after next, which has the
-same parity. The first frame after a reset or a restart uses the grants of
-parity 0, and no beat is processed before its start beat.
+A grant for the next frame is applied to that frame when it is accepted at an
+earlier ``core_clk`` edge than the frame's start beat and no grant is waiting
+at the FIFO head ahead of it. If it is accepted at the same edge as the start
+beat or later, it is applied to the following frame of the same parity.
+
+The exception is a grant accepted no later than the edge at which the start
+beat of the frame before its own frame leaves the ingress. Every grant for the
+frame after next is such a grant, and so is a grant for the next frame that is
+accepted while the current frame's start beat is still held. It is written
+into the map only in the cycle after that edge. When the frame before has
+fewer than 3 beats (1 beat with ``LANES`` = 1), the grant can then miss the
+start beat of its own frame, and with ``LANES`` = 2 and a frame before of 1
+beat it can miss its whole frame and is applied to the following frame of the
+same parity.
+
+The first frame after a reset or a restart uses the grants of parity 0, and
+no beat is processed before its start beat.
 
 Profile byte
 ------------
@@ -482,7 +493,8 @@ four words: 0xFF005018, {c27, c26, c25, c24}, {c31, c30, c29, c28} and
 
 The report FIFO stops the ingress early enough that no word is lost, however
 long ``rpt_tready`` stays low. The words are the same, in the same order, with
-any pattern of ``rpt_tready``.
+any pattern of ``rpt_tready``, apart from the grant exception under Grant
+descriptor.
 
 Capture bus
 -----------
@@ -553,8 +565,8 @@ profile access.*
      - ``STATUS``
      - RO
      - 0x3, then 0x2 after the walk
-     - [0] restart or clearing walk running, [1] ``cur_parity``, [2] grant
-       FIFO full
+     - [0] restart or clearing walk running, [1] ``cur_parity`` as set by
+       the last frame start beat accepted at ``sc_*``, [2] grant FIFO full
    * - 0x0114
      - ``FREQ``
      - RO
@@ -667,7 +679,8 @@ Where requests meet
      - Both read the stored byte. The order is free.
    * - ``rpt_tready`` low while the stream is running
      - The report FIFO fills to its threshold and ``sc_tready`` falls. No
-       word is lost and the words do not change.
+       word is lost, and the words do not change apart from the grant
+       exception under Grant descriptor.
    * - Interlock, symbol start hold and FIFO stop at the same time
      - ``sc_tready`` is low while any of them holds. The results do not
        depend on which one.

@@ -699,15 +699,25 @@ grants. One grant leaves the FIFO head per cycle:
 - A grant whose SID differs from the ``SID`` register is discarded.
 - A grant whose parity differs from ``cur_parity`` is ORed into the spare map
   (minislots from *first* to *first* + *count* - 1, those above 255 ignored,
-  probe set for them when its probe bit is 1).
-- A grant whose parity equals ``cur_parity`` waits at the head.
+  probe set for them when its probe bit is 1), once every frame start beat
+  accepted at the port before the grant, or at the same edge, has been
+  issued.
+- Any other grant waits at the head.
 
-``cur_parity`` is 1 after a reset or a restart. Each accepted symbol start beat
-with the frame start flag toggles it and swaps the maps: the spare becomes
+``cur_parity`` is 1 after a reset or a restart. A frame start beat toggles it
+and swaps the maps when the grant unit issues the beat. The spare becomes
 active, and the old active map is cleared and becomes the spare. No grant is
-written in the cycle of a swap. A grant for the frame after next therefore
-waits at the head until the next frame starts, and a long stall of the ingress
-can never mix two frames' grants in one map.
+written in the cycle of a swap, and a grant that leaves the FIFO in the cycle
+before a frame start beat is issued is missed by the lookup of that beat,
+though not by the beats after it. Up to four accepted beats wait in the ingress
+before they are issued, so each FIFO entry counts the frame start beats
+accepted at the port since it was pushed (up to 4), and a grant never reaches
+the map of a frame whose start beat was accepted before it.
+``STATUS.cur_parity`` reads ``cur_parity`` toggled once more for every frame
+start beat accepted and not yet issued, which is the parity of the last frame
+start beat accepted at the port. A grant for the frame after next waits at the
+head until the start beat of the next frame is issued, and a long stall of the
+ingress can never mix two frames' grants in one map.
 
 Both maps are built as 16 slices of 16 minislots (``u_grant.gen_slice[i]``).
 A grant leaves the FIFO in one cycle and is ORed into the map in the next.
