@@ -360,6 +360,13 @@ gives the rules and the stall count of the interlock. None of these holds
 changes a report word or a register other than ``STALLS``, apart from the
 grant exception under Grant descriptor.
 
+The ingress can hold up to four beats that it has accepted, and a beat leaves
+it at the earliest at the third edge after the one that accepted it. A hold
+can therefore show at ``sc_tready`` up to four beats after the beat that
+causes it, which for the interlock and the symbol start rule is the start beat
+of a symbol. ``SYMBOLS``, ``PHASE`` and ``FREQ`` change two edges after the
+start beat of a symbol leaves the ingress, not when it is accepted.
+
 Grant descriptor
 ----------------
 
