@@ -523,9 +523,9 @@ register is ignored and ends with OKAY. Bits not listed read as 0.
 ``ID`` and ``CORE_STATUS`` are answered on the fabric side with no wait state,
 also while the core is in reset. Every other register is reached through the
 handshake with the core and adds wait states. A write ends with OKAY only
-after it has been made. A core-side access ends with ERROR when the fabric
-copy of the core reset is asserted, including an access that is already
-waiting.
+after it has been made. A core-side access, a write to a read-only register
+included, ends with ERROR when the fabric copy of the core reset is asserted.
+This also applies to an access that is already waiting.
 
 *Pending (fabric RTL): wait states of a core-side register access and of a
 profile access.*
