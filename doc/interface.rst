@@ -711,6 +711,11 @@ Where requests meet
      - The access is lost with the bus reset. The core may have made it. The
        next request is raised only after the core has dropped its
        acknowledge.
+   * - Write to ``SID`` or ``WINDOW`` while accepted beats are still in the
+       pipeline
+     - They are processed and reported with the values from before the
+       write. The new values apply from the first beat accepted after the
+       restart.
    * - Write to ``SID``, ``WINDOW`` or ``CONTROL.RESTART`` while a restart
        runs
      - Taken into the running restart or followed by another one. Either

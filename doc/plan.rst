@@ -759,8 +759,10 @@ the symbol and report counters, ``P`` and ``F`` are cleared, and the clearing
 walk writes zero to every state address (512 cycles). The same walk runs after
 a core reset. The ingress opens when the walk ends, and with no accepted beat
 waiting ``sc_tready`` rises 641 ``core_clk`` cycles after the edge at which the
-core makes the write. ``CONFIG``, ``SID`` and ``WINDOW`` keep their values over
-a restart.
+core makes the write. The grant unit takes ``SID`` and ``WINDOW`` from the
+registers only during the walk, so the beats and grants that a restart drains
+keep the values from before the write. ``CONFIG``, ``SID`` and ``WINDOW`` keep
+their values over a restart.
 
 Report packets
 --------------
