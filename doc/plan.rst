@@ -192,15 +192,19 @@ true:
    * - Path
      - Cycles of ``core_clk``
    * - ingress to the derotator input
-     - *pending (grant unit RTL)*
+     - 5, from the edge that accepts the beat, without a hold
    * - derotation, quadrant to gain compensation
-     - *pending (phase tracker RTL)*
+     - 8
    * - lane, read address to equalizer output
-     - *pending (lane RTL)*
+     - 7
    * - lane, read address to SRAM write
      - 11
    * - lane output to ``rpt_tdata``, FIFO empty
-     - *pending (report RTL)*
+     - 5 for a header or MER word, 15 for a group delay word
+
+A word can reach ``rpt_tdata`` later than the last row gives, because the
+newest word of an open packet stays in the report FIFO until another word is
+written or the packet closes.
 
 Read-modify-write of the state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
