@@ -661,9 +661,37 @@ symbols at the ingress (*n*) and the phase tracker counts finished pilot sums
 last beat of symbol *n* - 3 was issued (its last record with ``LANES`` = 1).
 This holds the ingress only for symbols shorter than 14 cycles.
 
-*Pending (model loop test): the range of* ``KP`` *and* ``KI`` *for which the
-loop is stable, and the MER loss with a constant frequency offset.* The reset
-values are ``KP`` = 3 and ``KI`` = 6.
+The reset values are ``KP`` = 3 and ``KI`` = 6. The loop test of the
+reference model (``make model-test``) runs a grant of 32 subcarriers on a
+channel of 42 dB MER with a constant offset of 0.0025 turn a symbol, and
+counts the loop as settled when ``F`` is within 10% of the offset and the
+magnitude of the pilot angle averages below 200 units over the last 20 of 120
+symbols. The gains
+below settle. The loop is unstable for ``KP`` = 0 and for ``KI`` below 4
+(below 5 for ``KP`` of 5 or more). The other tested gains stay bounded but
+settle more slowly, and ``KP`` above 9 and ``KI`` above 12 are not tested.
+
+.. list-table:: Gains that settle within 120 symbols
+   :header-rows: 1
+
+   * - ``KP``
+     - ``KI``
+   * - 1
+     - 4 to 6
+   * - 2
+     - 4 to 7
+   * - 3
+     - 4 to 8
+   * - 4
+     - 5 to 8
+   * - 5 to 7
+     - 6 to 9
+   * - 8 and 9
+     - 7 to 9
+
+With the reset gains and the same offset on 64 subcarriers, the median MER
+after 200 symbols is 42.00 dB, against 42.25 dB without an offset, a loss of
+one code step (0.25 dB).
 
 MER and group delay
 ~~~~~~~~~~~~~~~~~~~
