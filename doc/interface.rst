@@ -399,13 +399,13 @@ at the FIFO head ahead of it. If it is accepted at the same edge as the start
 beat or later, it is applied to the following frame of the same parity.
 
 The exception is a grant accepted no later than the edge at which the start
-beat of the frame before its own frame leaves the ingress. Every grant for the
-frame after next is such a grant, and so is a grant for the next frame that is
-accepted while the current frame's start beat is still held. It is written
+beat of the frame before its own frame leaves the ingress. This includes every
+grant for the frame after next, and a grant for the next frame accepted while
+the start beat of the current frame is still held. Such a grant is written
 into the map only in the cycle after that edge. When the frame before has
-fewer than 3 beats (1 beat with ``LANES`` = 1), the grant can then miss the
-start beat of its own frame, and with ``LANES`` = 2 and a frame before of 1
-beat it can miss its whole frame and is applied to the following frame of the
+fewer than 3 beats (1 beat with ``LANES`` = 1), it can then miss the start
+beat of its own frame. With ``LANES`` = 2 and a frame before of 1 beat it can
+miss its whole frame, and it is then applied to the following frame of the
 same parity.
 
 The first frame after a reset or a restart uses the grants of parity 0, and
