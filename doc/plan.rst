@@ -666,10 +666,10 @@ reference model (``make model-test``) runs a grant of 32 subcarriers on a
 channel of 42 dB MER with a constant offset of 0.0025 turn a symbol, and
 counts the loop as settled when ``F`` is within 10% of the offset and the
 magnitude of the pilot angle averages below 200 units over the last 20 of 120
-symbols. The gains
-below settle. The loop is unstable for ``KP`` = 0 and for ``KI`` below 4
-(below 5 for ``KP`` of 5 or more). The other tested gains stay bounded but
-settle more slowly, and ``KP`` above 9 and ``KI`` above 12 are not tested.
+symbols. The gains below settle. The loop is unstable for ``KP`` = 0 and for
+``KI`` below 4 (below 5 for ``KP`` of 5 or more). The other tested gains stay
+bounded but settle more slowly, and ``KP`` above 9 and ``KI`` above 12 are not
+tested.
 
 .. list-table:: Gains that settle within 120 symbols
    :header-rows: 1
@@ -774,11 +774,11 @@ The symbol counter counts accepted symbol start beats from 0 after a reset or
 a restart. A symbol is marked for report at its start beat when
 ``REPORT_EVERY`` is not 0 and a down-counter is 0, or when
 ``REPORT_BURST_END`` is 1 and the beat carries the burst end flag. The
-down-counter is 8 bits wide and 0 after a restart. At each symbol start it
-reloads ``REPORT_EVERY`` - 1 when 0 and otherwise decrements, and it also runs
-while ``REPORT_EVERY`` is 0, reloading 255. With ``REPORT_EVERY`` = 4 symbols
-0, 4, 8 and so on are marked, and after a change of ``REPORT_EVERY`` this
-pattern starts only at the next restart.
+down-counter is 8 bits wide and 0 after a reset or a restart. At each symbol
+start it reloads ``REPORT_EVERY`` - 1 when 0 and otherwise decrements, and it
+also runs while ``REPORT_EVERY`` is 0, reloading 255. With ``REPORT_EVERY`` = 4
+symbols 0, 4, 8 and so on are marked, and after a change of ``REPORT_EVERY``
+this pattern starts only at the next restart.
 
 A write to ``SID``, ``WINDOW`` or ``CONTROL.RESTART`` starts a restart, so a new
 modem or window never inherits the coefficients of the previous one. The
