@@ -527,8 +527,26 @@ after it has been made. A core-side access, a write to a read-only register
 included, ends with ERROR when the fabric copy of the core reset is asserted.
 This also applies to an access that is already waiting.
 
-*Pending (fabric RTL): wait states of a core-side register access and of a
-profile access.*
+At the rated clocks (``core_clk`` 82 MHz, ``fabric_clk`` 50 MHz) a core-side
+access has the wait states below, whatever the phase of the two clocks. An
+access is back-to-back when its address phase is sampled in the last cycle of
+the access before it.
+
+.. list-table:: Wait states of a core-side access
+   :header-rows: 1
+
+   * - Access
+     - After an idle cycle
+     - Back-to-back
+   * - register
+     - 5 or 6
+     - 7
+   * - ``PROFILE[n]``
+     - 7 to 9
+     - 9 or 10
+
+A handshake synchronizer that resolves a change a cycle late adds one wait
+state to a register access and one or two to a profile access.
 
 .. list-table:: Register map
    :header-rows: 1
