@@ -252,16 +252,16 @@ are counted in the port's own clock from the first one after the release.
      - After the release
    * - ``sc_tready``
      - 0
-     - 0 until the clearing walk of 512 cycles has ended. *Pending (grant
-       unit RTL): number of cycles from release to the first 1.*
+     - 0 until the clearing walk of 512 cycles has ended. It rises at edge
+       514.
    * - ``sc_tvalid``, ``sc_tdata``, ``sc_tuser``, ``sc_tlast``
      - ignored
-     - ignored while ``sc_tready`` is 0. A beat held valid is accepted once
-       ``sc_tready`` rises.
+     - ignored while ``sc_tready`` is 0. A beat held valid is accepted at
+       edge 515.
    * - ``gnt_ready``
      - 0
-     - 0 until the clearing walk has ended, then 1 while the grant FIFO has
-       room
+     - 0 until the clearing walk has ended, then 1 from edge 514 while the
+       grant FIFO has room
    * - ``gnt_valid``, ``gnt_data``
      - ignored
      - ignored while ``gnt_ready`` is 0
@@ -357,7 +357,15 @@ set).
 and the clearing walk, when the report FIFO asks it to stop, for the state
 interlock and for the symbol start rule of the phase loop. The specification
 gives the rules and the stall count of the interlock. None of these holds
-changes a report word or a register other than ``STALLS``.
+changes a report word or a register other than ``STALLS``, apart from the
+grant exception under Grant descriptor.
+
+The ingress can hold up to four beats that it has accepted, and a beat leaves
+it at the earliest at the third edge after the one that accepted it. A hold
+can therefore show at ``sc_tready`` up to four beats after the beat that
+causes it, which for the interlock and the symbol start rule is the start beat
+of a symbol. ``SYMBOLS``, ``PHASE`` and ``FREQ`` change two edges after the
+start beat of a symbol leaves the ingress, not when it is accepted.
 
 Grant descriptor
 ----------------
@@ -385,13 +393,23 @@ The specification gives the rules by SID and frame parity. In short, a grant
 whose parity differs from ``STATUS.cur_parity`` is for the next frame, and
 one whose parity equals it waits for the frame after next.
 
-A grant is applied to the next frame when it has left the FIFO at least two
-cycles before that frame's start beat is issued. This is certain when it is
-accepted at least 8 ``core_clk`` cycles before the frame start beat is
-accepted on ``sc_tdata`` and no grant ahead of it is waiting at the head. A
-grant that arrives later is applied to the frame after next, which has the
-same parity. The first frame after a reset or a restart uses the grants of
-parity 0, and no beat is processed before its start beat.
+A grant for the next frame is applied to that frame when it is accepted at an
+earlier ``core_clk`` edge than the frame's start beat and no grant is waiting
+at the FIFO head ahead of it. If it is accepted at the same edge as the start
+beat or later, it is applied to the following frame of the same parity.
+
+The exception is a grant accepted no later than the edge at which the start
+beat of the frame before its own frame leaves the ingress. This includes every
+grant for the frame after next, and a grant for the next frame accepted while
+the start beat of the current frame is still held. Such a grant is written
+into the map only in the cycle after that edge. When the frame before has
+fewer than 3 beats (1 beat with ``LANES`` = 1), it can then miss the start
+beat of its own frame. With ``LANES`` = 2 and a frame before of 1 beat it can
+miss its whole frame, and it is then applied to the following frame of the
+same parity.
+
+The first frame after a reset or a restart uses the grants of parity 0, and
+no beat is processed before its start beat.
 
 Profile byte
 ------------
@@ -482,7 +500,8 @@ four words: 0xFF005018, {c27, c26, c25, c24}, {c31, c30, c29, c28} and
 
 The report FIFO stops the ingress early enough that no word is lost, however
 long ``rpt_tready`` stays low. The words are the same, in the same order, with
-any pattern of ``rpt_tready``.
+any pattern of ``rpt_tready``, apart from the grant exception under Grant
+descriptor.
 
 Capture bus
 -----------
@@ -504,12 +523,30 @@ register is ignored and ends with OKAY. Bits not listed read as 0.
 ``ID`` and ``CORE_STATUS`` are answered on the fabric side with no wait state,
 also while the core is in reset. Every other register is reached through the
 handshake with the core and adds wait states. A write ends with OKAY only
-after it has been made. A core-side access ends with ERROR when the fabric
-copy of the core reset is asserted, including an access that is already
-waiting.
+after it has been made. A core-side access, a write to a read-only register
+included, ends with ERROR when the fabric copy of the core reset is asserted.
+This also applies to an access that is already waiting.
 
-*Pending (fabric RTL): wait states of a core-side register access and of a
-profile access.*
+At the rated clocks (``core_clk`` 82 MHz, ``fabric_clk`` 50 MHz) a core-side
+access has the wait states below, whatever the phase of the two clocks. An
+access is back-to-back when its address phase is sampled in the last cycle of
+the access before it.
+
+.. list-table:: Wait states of a core-side access
+   :header-rows: 1
+
+   * - Access
+     - After an idle cycle
+     - Back-to-back
+   * - register
+     - 5 or 6
+     - 7
+   * - ``PROFILE[n]``
+     - 7 to 9
+     - 9 or 10
+
+A handshake synchronizer that resolves a change a cycle late adds one wait
+state to a register access and one or two to a profile access.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -553,8 +590,8 @@ profile access.*
      - ``STATUS``
      - RO
      - 0x3, then 0x2 after the walk
-     - [0] restart or clearing walk running, [1] ``cur_parity``, [2] grant
-       FIFO full
+     - [0] restart or clearing walk running, [1] ``cur_parity`` as set by
+       the last frame start beat accepted at ``sc_*``, [2] grant FIFO full
    * - 0x0114
      - ``FREQ``
      - RO
@@ -635,7 +672,8 @@ over a restart.
    * - 31:24
      - ``REPORT_EVERY``
      - 0
-     - report every Nth symbol (symbols 0, N, 2N and so on). 0 turns it off.
+     - report every Nth symbol (symbols 0, N, 2N and so on, after a change
+       only from the next restart). 0 turns it off.
 
 Start-up
 ~~~~~~~~
@@ -666,7 +704,8 @@ Where requests meet
      - Both read the stored byte. The order is free.
    * - ``rpt_tready`` low while the stream is running
      - The report FIFO fills to its threshold and ``sc_tready`` falls. No
-       word is lost and the words do not change.
+       word is lost, and the words do not change apart from the grant
+       exception under Grant descriptor.
    * - Interlock, symbol start hold and FIFO stop at the same time
      - ``sc_tready`` is low while any of them holds. The results do not
        depend on which one.
@@ -690,6 +729,11 @@ Where requests meet
      - The access is lost with the bus reset. The core may have made it. The
        next request is raised only after the core has dropped its
        acknowledge.
+   * - Write to ``SID`` or ``WINDOW`` while accepted beats are still in the
+       pipeline
+     - They are processed and reported with the values from before the
+       write. The new values apply from the first beat accepted after the
+       restart.
    * - Write to ``SID``, ``WINDOW`` or ``CONTROL.RESTART`` while a restart
        runs
      - Taken into the running restart or followed by another one. Either

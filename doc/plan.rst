@@ -61,9 +61,11 @@ registers have none.
        reset values. ``sc_tready``, ``gnt_ready`` and ``rpt_tvalid`` are low.
        A report packet in progress is dropped. Once the fabric copy has seen
        the reset, every core-side AHB access ends with ERROR.
-     - The core runs two ``core_clk`` edges after release. The clearing walk
-       then writes zero to the 512 addresses of every state SRAM, and the
-       ingress opens when it ends. The profile table keeps its contents.
+     - The core, its counters included, runs from the third ``core_clk``
+       edge after the release, so ``STALLS`` first counts the cycle that ends
+       at that edge. The clearing walk then writes zero to the 512 addresses
+       of every state SRAM, and the ingress opens when it ends. The profile
+       table keeps its contents.
      - 4 ``fabric_clk`` periods (80 ns), which covers 3 ``core_clk``
        periods (36.6 ns)
    * - ``sample_rst_n``
@@ -190,15 +192,19 @@ true:
    * - Path
      - Cycles of ``core_clk``
    * - ingress to the derotator input
-     - *pending (grant unit RTL)*
+     - 5, from the edge that accepts the beat, without a hold
    * - derotation, quadrant to gain compensation
-     - *pending (phase tracker RTL)*
+     - 8
    * - lane, read address to equalizer output
-     - *pending (lane RTL)*
+     - 7
    * - lane, read address to SRAM write
      - 11
    * - lane output to ``rpt_tdata``, FIFO empty
-     - *pending (report RTL)*
+     - 5 for a header or MER word, 15 for a group delay word
+
+A word can reach ``rpt_tdata`` later than the last row gives, because the
+newest word of an open packet stays in the report FIFO until another word is
+written or the packet closes.
 
 Read-modify-write of the state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,6 +273,11 @@ happens across a symbol boundary. When every symbol contains the same *n*
 processed beats, the stall at each symbol boundary is::
 
     stall = max(0, D - n) = max(0, 12 - n) cycles
+
+The formula holds for *n* up to 8 and from 14 up. For *n* = 9 to 13, in
+symbols without other beats, the symbol start hold of the phase loop sets the
+rate instead, and three symbols take *n* + 28 cycles (stalls of 3, 3 and 4
+cycles for *n* = 9).
 
 A two-minislot grant at 25 kHz spacing (``MSIZE`` = 1, 16 beats) runs without
 a stall, and a one-minislot grant (8 beats) stalls 4 cycles at each symbol
@@ -646,12 +657,41 @@ equalizer, and its angle then needs the vectoring CORDIC. Taking the angle of
 symbol *n* - 3 leaves two whole symbols for that. The grant unit counts
 symbols at the ingress (*n*) and the phase tracker counts finished pilot sums
 (``theta_count``, 3 bits). The start beat of symbol *n* is issued only when
-(n - ``theta_count``) mod 8 <= 2. This only holds the ingress for symbols
-shorter than about 10 cycles.
+(n - ``theta_count``) mod 8 <= 2, which is no earlier than 29 cycles after the
+last beat of symbol *n* - 3 was issued (its last record with ``LANES`` = 1).
+This holds the ingress only for symbols shorter than 14 cycles.
 
-*Pending (model loop test): the range of* ``KP`` *and* ``KI`` *for which the
-loop is stable, and the MER loss with a constant frequency offset.* The reset
-values are ``KP`` = 3 and ``KI`` = 6.
+The reset values are ``KP`` = 3 and ``KI`` = 6. The loop test of the
+reference model (``make model-test``) runs a grant of 32 subcarriers on a
+channel of 42 dB MER with a constant offset of 0.0025 turn a symbol, and
+counts the loop as settled when ``F`` is within 10% of the offset and the
+magnitude of the pilot angle averages below 200 units over the last 20 of 120
+symbols. The gains below settle. The loop is unstable for ``KP`` = 0 and for
+``KI`` below 4 (below 5 for ``KP`` of 5 or more). The other tested gains stay
+bounded but settle more slowly, and ``KP`` above 9 and ``KI`` above 12 are not
+tested.
+
+.. list-table:: Gains that settle within 120 symbols
+   :header-rows: 1
+
+   * - ``KP``
+     - ``KI``
+   * - 1
+     - 4 to 6
+   * - 2
+     - 4 to 7
+   * - 3
+     - 4 to 8
+   * - 4
+     - 5 to 8
+   * - 5 to 7
+     - 6 to 9
+   * - 8 and 9
+     - 7 to 9
+
+With the reset gains and the same offset on 64 subcarriers, the median MER
+after 200 symbols is 42.00 dB, against 42.25 dB without an offset, a loss of
+one code step (0.25 dB).
 
 MER and group delay
 ~~~~~~~~~~~~~~~~~~~
@@ -691,15 +731,25 @@ grants. One grant leaves the FIFO head per cycle:
 - A grant whose SID differs from the ``SID`` register is discarded.
 - A grant whose parity differs from ``cur_parity`` is ORed into the spare map
   (minislots from *first* to *first* + *count* - 1, those above 255 ignored,
-  probe set for them when its probe bit is 1).
-- A grant whose parity equals ``cur_parity`` waits at the head.
+  probe set for them when its probe bit is 1), once every frame start beat
+  accepted at the port before the grant, or at the same edge, has been
+  issued.
+- Any other grant waits at the head.
 
-``cur_parity`` is 1 after a reset or a restart. Each accepted symbol start beat
-with the frame start flag toggles it and swaps the maps: the spare becomes
+``cur_parity`` is 1 after a reset or a restart. A frame start beat toggles it
+and swaps the maps when the grant unit issues the beat. The spare becomes
 active, and the old active map is cleared and becomes the spare. No grant is
-written in the cycle of a swap. A grant for the frame after next therefore
-waits at the head until the next frame starts, and a long stall of the ingress
-can never mix two frames' grants in one map.
+written in the cycle of a swap, and a grant that leaves the FIFO in the cycle
+before a frame start beat is issued is missed by the lookup of that beat,
+though not by the beats after it. Up to four accepted beats wait in the ingress
+before they are issued, so each FIFO entry counts the frame start beats
+accepted at the port since it was pushed (up to 4), and a grant never reaches
+the map of a frame whose start beat was accepted before it.
+``STATUS.cur_parity`` reads ``cur_parity`` toggled once more for every frame
+start beat accepted and not yet issued, which is the parity of the last frame
+start beat accepted at the port. A grant for the frame after next waits at the
+head until the start beat of the next frame is issued, and a long stall of the
+ingress can never mix two frames' grants in one map.
 
 Both maps are built as 16 slices of 16 minislots (``u_grant.gen_slice[i]``).
 A grant leaves the FIFO in one cycle and is ORed into the map in the next.
@@ -724,18 +774,27 @@ The symbol counter counts accepted symbol start beats from 0 after a reset or
 a restart. A symbol is marked for report at its start beat when
 ``REPORT_EVERY`` is not 0 and a down-counter is 0, or when
 ``REPORT_BURST_END`` is 1 and the beat carries the burst end flag. The
-down-counter is 0 after a restart and, at each symbol start, reloads
-``REPORT_EVERY`` - 1 when 0 and otherwise decrements. With ``REPORT_EVERY`` = 4
-symbols 0, 4, 8 and so on are marked.
+down-counter is 8 bits wide and 0 after a reset or a restart. At each symbol
+start it reloads ``REPORT_EVERY`` - 1 when 0 and otherwise decrements, and it
+also runs while ``REPORT_EVERY`` is 0, reloading 255. With ``REPORT_EVERY`` = 4
+symbols 0, 4, 8 and so on are marked, and after a change of ``REPORT_EVERY``
+this pattern starts only at the next restart.
 
 A write to ``SID``, ``WINDOW`` or ``CONTROL.RESTART`` starts a restart, so a new
 modem or window never inherits the coefficients of the previous one. The
-ingress and ``gnt_ready`` are held low until the pipeline has drained. Then
-the maps and the grant FIFO are cleared, ``cur_parity`` is set to 1, the symbol
-and report counters, ``P`` and ``F`` are cleared, and the clearing walk writes
-zero to every state address (512 cycles). The same walk runs after a core
-reset. The ingress opens when the walk ends. ``CONFIG``, ``SID`` and ``WINDOW``
-keep their values over a restart.
+ingress and ``gnt_ready`` are held low until the pipeline has drained. The
+drain passes every beat that the ingress has already accepted, so while the
+report FIFO stops the ingress it waits for ``rpt_tready``, and ``STATUS[0]``
+stays 1. It ends 128 cycles after the last of those beats has left the grant
+unit. Then the maps and the grant FIFO are cleared, ``cur_parity`` is set to 1,
+the symbol and report counters, ``P`` and ``F`` are cleared, and the clearing
+walk writes zero to every state address (512 cycles). The same walk runs after
+a core reset. The ingress opens when the walk ends, and with no accepted beat
+waiting ``sc_tready`` rises 641 ``core_clk`` cycles after the edge at which the
+core makes the write. The grant unit takes ``SID`` and ``WINDOW`` from the
+registers only during the walk, so the beats and grants that a restart drains
+keep the values from before the write. ``CONFIG``, ``SID`` and ``WINDOW`` keep
+their values over a restart.
 
 Report packets
 --------------
