@@ -15,7 +15,13 @@ described here come from the final database of ``make signoff`` at commit
 30ffc0c (``runs/route-repair.rst``), on the specification's 45% outline,
 which is routed with DRC, LVS and the antenna rule clean and meets hold at
 every corner, but misses setup at ss (-0.162 ns) and has slew misses at ss
-in lane 1 (``signoff/pending``).
+in lane 1 (``signoff/pending``). The current design differs from those
+views in its grant unit and in its north pins: the ``ahb_*`` pins are on
+the north edge at x = 0 to 72.9 µm and the ``gnt_*`` pins at x = 741 to
+791 µm, where 30ffc0c has the ``ahb_*`` pins on the west edge and the
+``gnt_*`` pins at the north edge's west end. Its layout has not reached the
+hand-off views yet, so the tables of the next section are those of
+30ffc0c until it does.
 
 Hand-off views
 --------------

@@ -875,8 +875,9 @@ The band between the two rows holds both lanes, lane 0 in its north half and
 lane 1 in its south half, so that each lane's read data arrives at the edge
 of the band beside it. The phase tracker, the report unit, the register slave
 and the control units share the band. The two profile SRAMs sit at the band's
-west end, centred in its height, beside the grant unit and the west pins. The
-capture bus runs in the south corridor, with its first stage within 300 µm of
+west end, centred in its height, beside the grant unit and the west pins, and
+the register slave sits in the band's north-west corner, below the north row's
+west end gap. The capture bus runs in the south corridor, with its first stage within 300 µm of
 the west pins and its second within 300 µm of the east pins. An exclusive
 region keeps all other logic out of the corridor. Only the bus, its buffers
 and the south row's write wiring use it.
@@ -884,12 +885,12 @@ and the south row's write wiring use it.
 Row gaps
 ~~~~~~~~
 
-Each row holds 2,732.4 µm of macros across a core about 2,944 µm wide, so the
-five gaps of a row share about 211 µm. Each is sized for the wires that cross
-it from the band. The grid's met4 straps take part of met4 in every gap, so a
-50 µm write gap offered the global router only 60 to 70 vertical tracks, and
-the south row's east write gap overflowed with 80 nets through it
-(runs/route-45.rst).
+Each row holds 2,732.4 µm of macros across a core 2,926.06 µm wide, so the
+five gaps of a row share 193.66 µm. Each is sized for the wires that cross it
+from the band. The grid's met4 straps take part of met4 in every gap. A write
+gap's wires leave it along the macro sides, so fewer nets pass its middle
+than enter its mouth (about 40 of 96 on the placed global route,
+runs/ahb-north.rst).
 
 .. list-table::
    :header-rows: 1
@@ -898,13 +899,15 @@ the south row's east write gap overflowed with 80 nets through it
      - Width (µm)
      - Wires that cross it
    * - west end
-     - the rest, at least 30
+     - the rest (42.78), at least 40
      - the port 1 side pins of one macro (6) and, in the north row, the
-       34 ``gnt_*`` wires from the north pins
+       wires of the ``ahb_*`` pins (about 88 nets on the placed global
+       route). The north row's west end gap holds no rows.
    * - write gap (two per row)
-     - 66
+     - 60
      - the port 0 side pins (10 a macro) and write buses (38 a macro) of two
-       macros, 96 wires, over about 143 met2 and 71 met4 tracks
+       macros, 96 wires, over about 130 met2 and 65 met4 tracks, and in the
+       north row's west write gap the 34 ``gnt_*`` wires from the north pins
    * - read gap
      - 20 (two halos, no rows)
      - the port 1 side pins of two macros (12)
@@ -932,15 +935,16 @@ it reads:
    the north channel (59.84 µm).
 #. The die is widened to 1.6:1 and the core grows a row (2.72 µm) at a time
    until the cells fill no more than 45% of the free core and the rows, with
-   their least gaps (2,924.4 µm), fit the core width.
+   their least gaps (2,922.4 µm), fit the core width.
 
 The corridor carries the capture bus from end to end (129 wires) and, at
 each write gap of the south row, that row's write wiring (76 wires), which
 meet at the gaps' mouths. Its 89.76 µm hold the 129 east pins at one met3
 pitch. Each bus bit runs straight in its own row through four repeaters, and
 the scan chain crosses the corridor once, so the bus takes 128 horizontal
-tracks of about 234 (runs/route-45.rst). The north channel carries only the
-north row's write wiring and, at its west end, the 34 grant wires.
+tracks of about 234 (runs/route-45.rst). The north channel carries the north
+row's write wiring and, at its west end, the AHB-Lite and grant wires from the
+north pins to the gaps below them.
 
 The netlist with the grant unit's map slices (976,354 µm² of cells at the
 floorplan) gives a die of 2,946.30 x 1,841.44 µm (5.425 mm², 1.6:1) and a
@@ -969,15 +973,19 @@ edges).
      - ``cap_in_*``
      - at the south end, beside the corridor
    * - west
-     - ``sc_*``, ``ahb_*``
-     - in the band, below the profile SRAMs, beside the register slave
+     - ``sc_*``
+     - in the band, below the profile SRAMs
    * - west
      - clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in the band, above the profile SRAMs
    * - north
+     - ``ahb_*``
+     - x = 0 to 72.9 µm, over the north row's west end gap, which leads them
+       to the register slave
+   * - north
      - ``gnt_*``
-     - over the west end of the north channel, which leads them to the north
-       row's west end gap
+     - x = 741 to 791 µm, over the north row's west write gap, which leads
+       them to the grant unit's FIFO
    * - east
      - ``rpt_*``
      - along the band
@@ -986,10 +994,11 @@ edges).
      - within the corridor
 
 No pin is placed on the south edge, where the corridor blockage would keep its
-buffers away. The register slave writes the profile SRAMs from their south
-side, so the placer puts it in the band below them. With the AHB-Lite pins on
-the north edge, their 97 wires crossed the profile SRAMs to reach it, and the
-placed global route overflowed on them (runs/floorplan-rows.rst).
+buffers away. The first global placement pass sees the pins, so the AHB-Lite
+pins pull the register slave into the band's north-west corner and the corner
+of the north channel above the west end gap. Placed south of the profile
+SRAMs, it drew the 97 AHB-Lite wires across them (runs/route-45.rst,
+runs/ahb-north.rst).
 
 Clock tree
 ----------

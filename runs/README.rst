@@ -217,6 +217,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not read
      - 0 router markers after each route; DRC and LVS pass; 1 antenna net
      - 1.108 (sign-off)
+   * - `ahb-north <ahb-north.rst>`_
+     - placement with the AHB-Lite pins on the north edge (probes of ea68956, c00e169 and a83b2b5), global route of each placed database
+     - not timed
+     - not timed
+     - not timed
+     - 52, 190, then 1 on the placed database of a83b2b5
+     - not routed
+     - not read
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.
