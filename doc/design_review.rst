@@ -250,9 +250,16 @@ passing with every report word equal to the model's.
        ahead, and both land in the same spare map.
      - serious
      - Frame start flag in ``sc_tuser[15]``, frame parity in each grant.
-       Grants for the frame after next wait at the FIFO head.
-     - ``grants`` (grants for the frame after next), ``backpressure``
-     - passed
+       Grants for the frame after next wait at the FIFO head. A frame start
+       counts for the grants from the edge that accepts its beat at the
+       port, also while the beat waits in the ingress.
+     - ``grants`` (grants for the frame after next), ``backpressure``,
+       ``grant-test`` (grants accepted while a frame start waits, ``STATUS``
+       parity)
+     - passed; the ``grant-test`` section fails on the grant unit before
+       029140d, which counted a frame start when its beat left the ingress. A grant that waits for the start beat of the frame
+       before its own can still miss the start of its frame when that frame
+       before has fewer than 3 beats (interface, "Grant descriptor")
    * - L-4
      - Clearing the phase at a burst start leaves the retained coefficients
        trained at another phase, so every burst starts with wrong decisions.
@@ -266,9 +273,13 @@ passing with every report word equal to the model's.
        reported with the previous modem's coefficients.
      - serious
      - A write to ``SID`` or ``WINDOW`` starts a restart: drain, clearing
-       walk, untrained state.
-     - ``restart``
-     - passed
+       walk, untrained state. The beats and grants already accepted are
+       drained with the values from before the write, which the grant unit
+       takes only during the clearing walk.
+     - ``restart``, ``grant-test`` (``SID`` and ``WINDOW`` written while
+       four beats wait)
+     - passed; the ``grant-test`` section fails on the grant unit before
+       029140d, which decoded the held beats with the new window
 
 Corrections after the first full pass
 -------------------------------------

@@ -72,7 +72,7 @@ end gap, and the 34 grant wires go down the west write gap (42 nets then),
 which leads them to the grant unit's FIFO near x 650 µm. No row is left in
 the west end gap, so no cell is legalized into it.
 
-The picture ``ahb-north-placed.png`` shows the placed database of a83b2b5,
+The README's picture (``doc/placed.png``) shows the placed database of a83b2b5,
 coloured by unit as in the README, with the register slave (brown) in the
 band's north-west corner and in the corner of the north channel above the
 west end gap.
@@ -80,3 +80,34 @@ west end gap.
 Not judged here: the timing of the changed placement, the global route after
 the clock tree and repair, and the detailed route. Those come from the
 ``make signoff`` run of the same commit.
+
+The make signoff of a83b2b5, up to the first repair pass
+---------------------------------------------------------
+
+``make signoff`` of a83b2b5 ran in a clean clone on 8 threads (10 for the
+detailed router). Its placed database is the one above. The global-route
+stage overflowed 9 times before and after its repair, and its repair's last
+row read -0.474 ns of setup at ss. The guides stage's route::
+
+    Total          1633952        762986           46.70%             0 /  0 /  0
+    worst slack max -0.49
+
+The detailed route reached 0 markers at the end of its first route (59:53
+on 10 threads) and of its antenna round's route (41:47), and left 57 nets
+over an antenna ratio to the repair passes. The first repair pass read its
+extracted route as::
+
+    timing routed database
+    worst slack max -0.72
+    tns max -7.55
+    worst slack min 0.01
+    routed database: 26 slew and 19 capacitance violations
+
+and after its setup repair, by its own timing on placement estimates for
+the nets that it changed::
+
+    worst slack max -0.17
+    tns max -0.59
+    after setup repair: 0 slew and 18 capacitance violations
+
+The rest of the run had not been read when this record was written.

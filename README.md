@@ -8,16 +8,17 @@ subcarrier and group delay per minislot on an AXI4-Stream port. Two 1024x8
 SRAMs hold the profile, an AHB-Lite slave on its own clock gives the host the
 registers, and a 128-bit capture bus crosses the outline on a third clock.
 
-![Layout on the 45% two-row floorplan before detailed routing](doc/placed.png)
+![Layout of the 45% two-row floorplan after placement](doc/placed.png)
 
-The picture shows the cells of the guides-stage database of `make signoff`
-at commit 6fab9f0 ([runs/route-45.rst](runs/route-45.rst)), coloured by unit
+The picture shows the cells of the placed database of `make signoff` at
+commit a83b2b5 ([runs/ahb-north.rst](runs/ahb-north.rst)), coloured by unit
 (lane 0 red, lane 1 blue, phase tracker green, report unit orange, grant
 unit purple, register slave brown, capture bus cyan), with lane 0's four
 state SRAMs in the north row, lane 1's in the south row, the profile SRAMs at
-the band's west end and the capture bus's stages and repeater columns in the
-corridor along the south edge. It was drawn by `scripts/layout_picture.py`.
-The routed layout of 30ffc0c (met2 to met4) is in
+the band's west end, the register slave under the north row's west end gap
+and the capture bus's stages and repeater columns in the corridor along the
+south edge. It was drawn by `scripts/layout_picture.py` (`make
+flow-picture`). The routed layout of 30ffc0c (met2 to met4) is in
 [runs/route-repair-30ffc0c.png](runs/route-repair-30ffc0c.png).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
@@ -28,15 +29,52 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. The figures below come from `make signoff` of
-commit 30ffc0c in a clone on 8 threads (10 for the detailed router). Its
-build folder kept, by their stamps, synthesis to the detailed route from
-earlier runs in that clone, whose inputs to those stages are the same
-([runs/stamps.rst](runs/stamps.rst)); it redid both passes of the repair
-after routing and everything after them. The run was started at ee0b1e6
-and its checkout moved to 30ffc0c, which changes only the ECO's repair
-script, before the ECO began ([runs/route-repair.rst](runs/route-repair.rst),
-section "Both passes in one run"). Its sign-off gave:
+The design is not signed off. Its last whole sign-off ran at commit 30ffc0c,
+and three changes have landed since, all of which the next layout carries:
+
+- The grant unit counts a frame start for the grants from the edge that
+  accepts its beat at `sc_*`, so a grant accepted while a frame start beat
+  waits in the ingress goes to the frame after next, and a restart drains the
+  beats and grants already accepted with the `SID` and `WINDOW` of their own
+  run (029140d). Both defects fail the grant unit bench (`make grant-test`)
+  on the earlier RTL. No run of the top-level testbench covers them yet.
+- The AHB-Lite pins are on the north edge, as the requirements place them,
+  over the north row's west end gap, with the grant pins over its west write
+  gap and the register slave below them (a83b2b5,
+  [runs/ahb-north.rst](runs/ahb-north.rst)). The placed global route
+  overflows once.
+- The constraint check counts an unconstrained output port, and CI shows it
+  failing on an SDC without the output delays of `gnt_ready` (171ec2a).
+
+`make signoff` of commit a83b2b5 started in a clean clone on 8 threads (10
+for the detailed router) and had reached the first repair pass after
+routing when this commit landed. Its figures so far:
+
+| Stage | Result |
+|---|---|
+| Synthesis | 91,572 cells |
+| Floorplan | die 2,946.30 x 1,841.44 µm (the same as 30ffc0c), starting utilization 44.6%, west end gap 42.78 µm, write gaps 60 µm |
+| Placement and its repair | setup -0.27 ns on placement estimates |
+| Clock tree | setup -0.14 ns, hold +0.05 ns; `core_clk` skew 0.266 ns at ss on the tree's routed wires (plan 0.37) |
+| Global route | overflow 9 before and after the stage's repair; setup -2.80 ns before repair, -0.474 ns in its last row |
+| Guides | overflow 0; setup -0.49 ns on its route |
+| Detailed route | 0 markers at the end of the first route (59:53 on 10 threads) and of the antenna round's route (41:47); 57 nets over an antenna ratio left for the repair passes |
+| First repair pass, on the extracted route | setup -0.72 ns, 26 slew and 19 capacitance misses before it; -0.17 ns, no slew and 18 capacitance misses by its own timing after it, before its changed nets are routed |
+
+Setup is at ss in `func`, hold at ff, both as the stage logs print them
+(`build/flow/*.log`).
+
+The rest of the run (the repair passes after routing, finishing, sign-off,
+the project's scripts, the ECO and its sign-off) goes on from its stamps.
+The figures below, and the rows of [signoff/pending](signoff/pending), come
+from `make signoff` of commit 30ffc0c, which had the earlier grant unit and
+the AHB-Lite pins on the west edge. It ran in a clone on 8 threads (10 for
+the detailed router), whose build folder kept synthesis to the detailed
+route from earlier runs in that clone ([runs/stamps.rst](runs/stamps.rst)),
+and its checkout moved from ee0b1e6 to 30ffc0c, which changes only the
+ECO's repair script, before the ECO began
+([runs/route-repair.rst](runs/route-repair.rst), section "Both passes in one
+run"). Its sign-off gave:
 
     SIGNOFF FAIL mer-base (not signed off): 26 passed; failed: antenna; open: slack, electrical
 
@@ -66,39 +104,40 @@ own checks (hold-buffer share, frozen macros, its SDC) pass. Setup at ss
 at ss (906 on b2797ca), the worst on a long lane 1 write-data net that it
 buffered and rerouted, and one antenna net are open.
 
-Since that run, commit 3c05ad8 times the nets that the postroute repair
+Since 30ffc0c, commit 3c05ad8 times the nets that the postroute repair
 changes on placement estimates, where they had had no wire in its timing,
 repairs each net still over a limit on its own, and buffers in setup
 repair. On b2797ca's routed database its repair read +0.01 ns of setup and
 no slew miss by its own timing, against -0.16 ns with the estimates alone
-(runs/route-repair.rst, "Parasitics of the changed nets"). It has not been
-routed or signed off. A buffer beside each SRAM input pin, placed before
-global placement, is on the branch `sram-inputs` (record in its
-`runs/sram-inputs.rst`), not in main. Judged at the global route against
-b2797ca: 24 nets over an antenna ratio (596), none at an SRAM pin (79);
-the longest routed net into an SRAM input 214 µm (2,429 µm); overflow 16
-after repair (21); but on a fresh global route of its database setup
--0.48 ns (-0.44), hold -0.07 ns on a lane 0 scan path (+0.07) and 28 slew
-misses (11), not traced. It has not been routed in detail.
+(runs/route-repair.rst, "Parasitics of the changed nets"). The run of
+a83b2b5 is the first to route with it. A buffer beside each SRAM input pin,
+placed before global placement, is on the branch `sram-inputs` (record in
+its `runs/sram-inputs.rst`), not in main. Judged at the global route against
+b2797ca: 24 nets over an antenna ratio (596), none at an SRAM pin (79); the
+longest routed net into an SRAM input 214 µm (2,429 µm); overflow 16 after
+repair (21); but on a fresh global route of its database setup -0.48 ns
+(-0.44), hold -0.07 ns on a lane 0 scan path (+0.07) and 28 slew misses
+(11), not traced. It has not been routed in detail.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
-commit. Three such changes have landed: the timing change of the lanes,
+commit. Four such changes have landed: the timing change of the lanes,
 report unit and derotation CORDIC
 ([runs/timing-change.rst](runs/timing-change.rst)), the removal of logic
-behind unread outputs ([runs/unread-logic.rst](runs/unread-logic.rst)) and
-the grant unit's map slices ([runs/grant-decode.rst](runs/grant-decode.rst)).
+behind unread outputs ([runs/unread-logic.rst](runs/unread-logic.rst)), the
+grant unit's map slices ([runs/grant-decode.rst](runs/grant-decode.rst)) and
+the grant unit's frame counting and restart values (029140d, from two
+failing tests).
 
 The floorplan has two macro rows and a central band
-([runs/floorplan-rows.rst](runs/floorplan-rows.rst)). Four changes took its
-global route from thousands of overflows to none
-([runs/route-45.rst](runs/route-45.rst)): the AHB-Lite pins moved to the
-west edge beside the register slave, the capture bus got four repeaters a
-bit in its own rows, the scan stitching stopped pairing flops that stand far
-apart (which had sent the chain back across the corridor for every bus
-bit), and the write gaps grew from 50 to 66 µm. With the bus crossing the
-corridor once, the corridor went back to 89.76 µm, which brings the die
-within the outline goal.
+([runs/floorplan-rows.rst](runs/floorplan-rows.rst)). The capture bus has
+four repeaters a bit in its own rows and crosses the 89.76 µm corridor once,
+the scan stitching does not pair flops that stand far apart
+([runs/route-45.rst](runs/route-45.rst)), and the write gaps are 60 µm. The
+north row's west end gap, 42.78 µm wide and without rows, carries the
+AHB-Lite pins' wires to the register slave, and the grant pins' wires go
+down the row's west write gap ([runs/ahb-north.rst](runs/ahb-north.rst)).
+The die is within the outline goal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -107,10 +146,10 @@ within the outline goal.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make function` |
 | Coverage, lines and branches | 90% | 98.6% and 97.7%, no exclusions | `make function` |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
-| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,135 (planned about 37,000) | `make flow-synth` |
-| Starting utilization | 45% | 44.5% | 30ffc0c, `make utilization` |
-| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met | 30ffc0c, sign-off |
-| Global route overflow at the router's derating | none | 21 after the stage's repair, 0 on the guides stage's route | 30ffc0c (stamped stages), `build/flow/groute.log`, `guides.log` |
+| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,572 (planned about 37,000) | a83b2b5, `make flow-synth` |
+| Starting utilization | 45% | 44.6% | a83b2b5, floorplan stage log |
+| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met (the same die on a83b2b5's floorplan) | 30ffc0c, sign-off |
+| Global route overflow at the router's derating | none | 9 after the stage's repair, 0 on the guides stage's route (21 and 0 on 30ffc0c) | a83b2b5, `build/flow/groute.log`, `guides.log` |
 | Setup WNS at ss_100C_1v60 | not negative | -0.162 ns extracted in func (34 of 28,884 endpoints, 1.73 ns in all), from a report-unit flop that drives 132 fF; +2.345 ns at tt, +2.948 ns at ff, met in shift; +0.04 ns at the global route after repair, -0.71 ns on the first pass's extracted wires, -0.14 ns at the finishing stage's extraction | 30ffc0c, sign-off and flow logs |
 | Hold, 40 ps uncertainty | not negative | +0.055 ns at ff, +0.139 ns at tt, +0.334 ns at ss, both modes | 30ffc0c, sign-off |
 | Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | 0.376 (over), 0.209 and 0.032 ns at ss; 0.218, 0.109 and 0.021 ns at tt; sign-off's port skew and clock-pin slew pass | 30ffc0c, `make clock-skew`, sign-off |
@@ -123,21 +162,29 @@ within the outline goal.
 | ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | `SIGNOFF OPEN mer-eco`: 0.54% of the cells touched (204 added, 231 resized, 144 moved); hold met at 60 ps (+0.039 ns at ff, +0.326 ns at ss); hold buffers 0.124% of the cell area, none added; routing, DRC, LVS, frozen check and goals pass; hand-off views 91 of 91 checks and the frozen pin checks pass; setup -1.027 ns at ss (122 endpoints), 604 pins over 1.0 ns at ss, 1 antenna net | 30ffc0c, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
-full size with no unread logic, the testbench with its twelve runs, coverage
-and mutants, the constraints of both modes, the floorplan at 45% within the
-outline goal, its global and detailed route with DRC, LVS and the antenna
-rule clean and every route round ending with no marker, the rtl check, hold
-at every corner, the drop, the scan chains, the stamped flow stages, the
-scan shift, four-state and utilization scripts, and the base database's
-hand-off views, whose 91 checks pass. Open: every row of
-[signoff/pending](signoff/pending): on the base, setup at ss (-0.162 ns),
-83 slew misses at ss in lane 1 and the core clock's skew (0.376 ns against
-0.37); on the ECO, setup at ss, transitions at 1.0 ns and one antenna net.
-The repair of 3c05ad8 (placement estimates for changed nets in the
-postroute stage) has not been routed. The integration guide's figures come
-from 30ffc0c. Release 1.0 is not cut, since neither database is signed off.
+full size with no unread logic, the testbench with its twelve runs,
+coverage and mutants, the constraints of both modes and the constraint
+check, the floorplan at 45% within the outline goal with every pin on the
+side that the requirements give, and its placed global route; on 30ffc0c
+also the global and detailed route with DRC, LVS and the antenna rule clean
+and every route round ending with no marker, the rtl check, hold at every
+corner, the drop, the scan chains, the stamped flow stages, the scan shift,
+four-state and utilization scripts, and the base database's hand-off views,
+whose 91 checks pass. Open: the layout of the current design, whose `make
+signoff` of a83b2b5 has not reached sign-off, and every row of
+[signoff/pending](signoff/pending), which come from 30ffc0c: on the base,
+setup at ss (-0.162 ns), 83 slew misses at ss in lane 1 and the core
+clock's skew (0.376 ns against 0.37); on the ECO, setup at ss, transitions
+at 1.0 ns and one antenna net. The integration guide's generated tables
+come from 30ffc0c. Release 1.0 is not cut, since neither database is signed
+off.
 
-Known weaknesses: the surviving control mutant (`u_regs.symbols[21]` stuck
+Known weaknesses: a grant that waits at the FIFO head for the start beat of
+the frame before its own can miss the start beat of its frame, or the whole
+frame, when that frame before has fewer than 3 beats (interface, "Grant
+descriptor"); the placement of a83b2b5 reads setup -0.474 ns after the
+global-route stage's repair, where 30ffc0c read +0.04 ns, not yet traced;
+the surviving control mutant (`u_regs.symbols[21]` stuck
 at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
 unit's reset of `p1_sym_start` is caught only by its unit bench; the global
 router does not repeat exactly (130 and 112 gcells listed on two routes of
@@ -182,7 +229,7 @@ It runs, in this order:
 |---|---|
 | `make unit` | the model's self-tests and the unit benches of the lane, phase tracker, report, grant and register units |
 | `make function` | `signoff run signoff/mer.toml --only lock,design,bench,coverage,mutants` |
-| `make flow-ci` | ORFS synthesis, the own stages through placement, the constraint check (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies), `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make flow-ci` | ORFS synthesis, the own stages through placement, the constraint check (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected supplies) and its failing case, `signoff run --early` on the placed database, and the floorplan and scan check |
 
 Other targets: `make cases` regenerates the bench vectors and the table ROMs
 from the model, `make flow-place` builds the placed database, `make
@@ -243,6 +290,7 @@ The project's own scripts cover what the sign-off command does not check:
 | `make hold-share` | hold buffering under 8% of the ECO database's cell area, the ECO's own share and the total | a database with hold buffers above 8% (eco/eco.mk) |
 | `make handoff-check-mer` | every hand-off view against its database | `make handoff-check-fails`: ten planted faults |
 | `make stamps-test` (in CI) | a flow stage reruns exactly when the content of its inputs changes | `make stamps-test-fails`: three broken stamp rules |
+| `make flow-constraints` (in CI) | no unconstrained endpoint in either mode, pin or output port, other than those reached only from the bounded reset ports, and no other warning of OpenSTA's `check_setup` | `make flow-constraints-fails`: the SDC without the output delays of `gnt_ready` |
 | `make top-timing` | the flow's netlist of `mer_top` keeps 0.3 ns of slack at ss with no wires and fanout buffered to 16, with the flow's constraints | the frozen RTL (-0.727 ns) |
 
 Weaknesses of these scripts: the scan shift simulation is two-state and does
