@@ -141,10 +141,10 @@ The die is within the outline goal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | `make function` |
-| Bench runs | all pass | 12 of 12, every report word equal to the model's | `make function` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make function` |
-| Coverage, lines and branches | 90% | 98.6% and 97.7%, no exclusions | `make function` |
+| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | f43f62d, `make function` (CI rehearsal) |
+| Bench runs | all pass | 12 of 12, every report word equal to the model's | f43f62d, `make function` (CI rehearsal) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | f43f62d, `make function` (CI rehearsal) |
+| Coverage, lines and branches | 90% | 98.6% and 97.8%, no exclusions | f43f62d, `make function` (CI rehearsal) |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,572 (planned about 37,000) | a83b2b5, `make flow-synth` |
 | Starting utilization | 45% | 44.6% | a83b2b5, floorplan stage log |
