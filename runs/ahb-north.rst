@@ -81,8 +81,8 @@ Not judged here: the timing of the changed placement, the global route after
 the clock tree and repair, and the detailed route. Those come from the
 ``make signoff`` run of the same commit.
 
-The make signoff of a83b2b5, up to the first repair pass
----------------------------------------------------------
+The make signoff of a83b2b5, up to the second repair pass
+----------------------------------------------------------
 
 ``make signoff`` of a83b2b5 ran in a clean clone on 8 threads (10 for the
 detailed router). Its placed database is the one above. The global-route
@@ -110,4 +110,13 @@ the nets that it changed::
     tns max -0.59
     after setup repair: 0 slew and 18 capacitance violations
 
-The rest of the run had not been read when this record was written.
+Its changed nets were routed again to 0 markers in every round, and its
+three antenna rounds left 3 nets over an antenna ratio::
+
+    antenna round 3: 65 diodes added, 9 nets to route again
+    route round 1: 0 markers
+    [INFO ANT-0002] Found 3 net violations.
+    stage postroute saved to build/flow/postroute/postroute.odb
+
+The second repair pass, finishing, sign-off and the ECO had not run when
+this record was written.

@@ -47,7 +47,7 @@ and three changes have landed since, all of which the next layout carries:
   failing on an SDC without the output delays of `gnt_ready` (171ec2a).
 
 `make signoff` of commit a83b2b5 started in a clean clone on 8 threads (10
-for the detailed router) and had reached the first repair pass after
+for the detailed router) and had reached the second repair pass after
 routing when this commit landed. Its figures so far:
 
 | Stage | Result |
@@ -59,7 +59,7 @@ routing when this commit landed. Its figures so far:
 | Global route | overflow 9 before and after the stage's repair; setup -2.80 ns before repair, -0.474 ns in its last row |
 | Guides | overflow 0; setup -0.49 ns on its route |
 | Detailed route | 0 markers at the end of the first route (59:53 on 10 threads) and of the antenna round's route (41:47); 57 nets over an antenna ratio left for the repair passes |
-| First repair pass, on the extracted route | setup -0.72 ns, 26 slew and 19 capacitance misses before it; -0.17 ns, no slew and 18 capacitance misses by its own timing after it, before its changed nets are routed |
+| First repair pass, on the extracted route | setup -0.72 ns, 26 slew and 19 capacitance misses before it; -0.17 ns, no slew and 18 capacitance misses by its own timing after it; its changed nets routed to 0 markers in every round, 3 nets over an antenna ratio after its three antenna rounds |
 
 Setup is at ss in `func`, hold at ff, both as the stage logs print them
 (`build/flow/*.log`).
