@@ -1692,11 +1692,27 @@ module mer_tb;
   end
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    string run_list;
+    string run_names[$];
+    int    start;
+    int    errors_before;
+
+    // +test names one run or several, separated by commas
+    if (!$value$plusargs("test=%s", run_list)) begin
+      run_list = "workload";
     end
+    start = 0;
+    for (int i = 0; i <= run_list.len(); i++) begin
+      if (i == run_list.len() || run_list[i] == ",") begin
+        run_names.push_back(run_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    test_name = run_names[0];
     void'($value$plusargs("cases=%s", cases_folder));
     trace_ahb = $test$plusargs("trace_ahb");
+
+    // seed from the first run's name, so that it plays as it does alone
     seed = 0;
     foreach (test_name[i]) begin
       seed = seed * 31 + test_name[i];
@@ -1707,13 +1723,23 @@ module mer_tb;
     foreach (profile_known[i]) begin
       profile_known[i] = 0;
     end
-    $display("%t run %s, seed %0d, core period %0.3f ns", $realtime, test_name, seed, core_period);
+    $display("%t run %s, seed %0d, core period %0.3f ns", $realtime, run_list, seed, core_period);
 
     load_segments();
     power_on_reset();
     if (errors == 0) begin
       check_register_map();
-      run_test();
+      foreach (run_names[r]) begin
+        if (r > 0) begin
+          test_name = run_names[r];
+          $display("%t run %s", $realtime, test_name);
+          segments.delete();
+          load_segments();
+        end
+        errors_before = errors;
+        run_test();
+        $display("%t run %s: %0d errors", $realtime, test_name, errors - errors_before);
+      end
     end
 
     $display("%t capture bus: %0d words passed, %0d dropped in sample reset, %0d errors", $realtime,
