@@ -476,6 +476,31 @@ def run_reset(name, seed, core_reset):
     return results
 
 
+def run_frame_hold():
+    rng = np.random.default_rng(180)
+    sid = 300
+    profile = {k: v for k, v in mixed_profile(rng, 368).items() if k < 96 or k >= 360}
+    channel = Channel(rng, gain=0.6, phase_deg=20.0, delay=0.0003, mer_db=40.0)
+    traffic = Traffic(rng, channel, profile, sid=sid)
+
+    # frame 0: minislots 0 to 11, then four beats above the window
+    traffic.grant(0, 40, frame=0, at=0)
+    traffic.symbol(list(range(0, 96, 2)) + list(range(2400, 2408, 2)), frame_start=True)
+
+    # frame 1: minislot 0, whose start beat waits behind the full report FIFO
+    traffic.symbol(list(range(0, 8, 2)), frame_start=True)
+
+    # Offer the grant once that start beat is accepted: it is for frame 3.
+    traffic.grant(45, 1, frame=3, at=traffic.frame_starts[-1] + 1)
+    for _ in range(2):
+        traffic.symbol(list(range(0, 8, 2)) + list(range(360, 368, 2)), frame_start=True)
+
+    analyzer = Analyzer()
+    regs = setup_registers(config_word(ntrain=1, report_burst_end=0, report_every=1), sid, 0, profile)
+    words = run_segment(analyzer, regs, traffic.beats, traffic.grants)
+    return [write_segment("frame_hold", 0, regs, traffic, analyzer, words)]
+
+
 # ---------------------------------------------------------------- lane vectors
 
 def lane_vectors(trace):
@@ -531,7 +556,7 @@ def lane_vectors(trace):
 
 
 RUNS = ["workload", "grant2_25k", "grant1_25k", "phase", "grants", "backpressure", "profile_race",
-        "restart", "reset_core", "reset_sample", "reset_fabric", "reset_all", "lane"]
+        "restart", "reset_core", "reset_sample", "reset_fabric", "reset_all", "frame_hold", "lane"]
 
 
 def main():
@@ -554,6 +579,7 @@ def main():
     run_reset("reset_sample", 171, core_reset=False)
     run_reset("reset_fabric", 172, core_reset=False)
     run_reset("reset_all", 173, core_reset=True)
+    run_frame_hold()
     lane_vectors(trace)
 
 

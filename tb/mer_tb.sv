@@ -233,6 +233,8 @@ module mer_tb;
   int          stall_cycles = 0;
   realtime     first_accept = 0;
   realtime     last_accept = 0;
+  longint      accept_cycles[$];
+  int          grant_limit = -1;
 
   bit          report_check = 0;
   bit          report_prefix = 0;
@@ -250,6 +252,9 @@ module mer_tb;
   bit          core_reset_event = 0;
   bit          core_reset_seen = 0;
   longint      core_cycles = 0;
+
+  bit          ready_before = 0;
+  longint      ready_fall_cycle = 0;
 
   always @(negedge core_rst_n) begin
     core_reset_event = 1;
@@ -325,12 +330,19 @@ module mer_tb;
     core_cycles++;
     reset_now = !core_rst_n || core_reset_event;
 
+    // note the edge at which sc_tready falls
+    if (ready_before && sc_tready !== 1'b1) begin
+      ready_fall_cycle = core_cycles;
+    end
+    ready_before = sc_tready === 1'b1;
+
     // account for the handshakes of the edge just passed
     if (beat_handshake && !reset_now) begin
       if (beats_accepted == 0) begin
         first_accept = $realtime - DRIVE;
       end
       last_accept = $realtime - DRIVE;
+      accept_cycles.push_back(core_cycles);
       beats_accepted++;
       beat_next++;
       beat_on_bus = 0;
@@ -359,7 +371,8 @@ module mer_tb;
     core_reset_event = 0;
 
     // offer the next grant
-    if (!grant_on_bus && stream_run && !stream_stop && grant_next < stream_grants.size()) begin
+    if (!grant_on_bus && stream_run && !stream_stop && grant_next < stream_grants.size()
+        && (grant_limit < 0 || grant_next < grant_limit)) begin
       if (beats_accepted >= int'(stream_grants[grant_next][63:32])) begin
         grant_on_bus = 1;
       end
@@ -445,6 +458,7 @@ module mer_tb;
     end
     beat_next = 0;
     beats_accepted = 0;
+    accept_cycles.delete();
     grant_next = 0;
     stall_cycles = 0;
     word_index = 0;
@@ -1513,6 +1527,118 @@ module mer_tb;
     end
   endtask
 
+  // Frame start beat held behind the report FIFO
+  // rpt_tready stays low, and the report FIFO stops the ingress once the start beat of frame 1 is accepted. When
+  // sc_tready falls on a full pipeline, the last four beats accepted wait unissued in the ingress and the decode
+  // and candidate stages, and none leaves while it stays low. STATUS must then show the parity of frame 1, and a
+  // grant of the same parity, accepted while the start beat waits, is for the frame after next.
+  localparam int HOLD_CYCLES = 150;
+
+  bit hold_watch = 0;
+  int hold_rises = 0;
+
+  task automatic watch_hold();
+    hold_rises = 0;
+    while (hold_watch) begin
+      @(negedge core_clk);
+      if (hold_watch && sc_tready !== 1'b0) begin
+        hold_rises++;
+      end
+    end
+  endtask
+
+  task automatic run_frame_hold();
+    segment_data segment;
+    bit          restarted;
+    int          frame_beat;
+    int          frames;
+    int          held;
+    int          cycles;
+    longint      accepted;
+    logic [31:0] wanted;
+
+    segment = segments[0];
+    $display("%t seg0: register writes", $realtime);
+    apply_writes(segment, restarted);
+    wait_restart_done();
+    read_baselines();
+
+    // find the start beat of frame 1
+    frames = 0;
+    frame_beat = -1;
+    foreach (segment.beats[i]) begin
+      if (segment.beats[i][63] && segment.beats[i][60]) begin
+        frames++;
+        if (frames == 2) begin
+          frame_beat = i;
+        end
+      end
+    end
+
+    // hold the report words and the grants after the first
+    $display("%t seg0: traffic with rpt_tready low", $realtime);
+    ready_mode = READY_LOW;
+    grant_limit = 1;
+    start_stream(segment, 0);
+    cycles = 0;
+    while (beats_accepted <= frame_beat && cycles < 2000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    while (beats_accepted > frame_beat && beats_accepted <= frame_beat + 4 && sc_tready !== 1'b0 && cycles < 2000) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    held = beats_accepted;
+    if (held <= frame_beat || held > frame_beat + 4 || sc_tready !== 1'b0) begin
+      fail($sformatf("seg0: the ingress stopped after %0d beats, with the start beat of frame 1 (beat %0d) not among the last four",
+                     held, frame_beat));
+    end else begin
+      accepted = accept_cycles[frame_beat];
+      $display("%t seg0: start beat of frame 1 taken in cycle %0d, sc_tready low from cycle %0d after %0d beats",
+               $realtime, accepted, ready_fall_cycle, held);
+      hold_watch = 1;
+      fork
+        watch_hold();
+      join_none
+
+      // read STATUS while the beat waits
+      while (core_cycles < accepted + HOLD_CYCLES) begin
+        @(negedge core_clk);
+      end
+      // cur_parity: 1 after the restart, toggled by each frame start accepted
+      frames = 0;
+      for (int i = 0; i < held; i++) begin
+        frames += int'(segment.beats[i][63] && segment.beats[i][60]);
+      end
+      wanted = {29'd0, 1'b0, ~frames[0], 1'b0};
+      reg_expect(ADDR_STATUS, wanted, "STATUS with the start beat of frame 1 waiting");
+
+      // offer the grant for the frame after next
+      grant_limit = -1;
+      cycles = 0;
+      while (grant_next < segment.grants.size() && cycles < 200) begin
+        @(negedge core_clk);
+        cycles++;
+      end
+      hold_watch = 0;
+      if (grant_next < segment.grants.size()) begin
+        fail("seg0: the grant offered while the frame start waits was not accepted");
+      end else if (hold_rises != 0 || beats_accepted != held) begin
+        fail($sformatf("seg0: sc_tready rose in %0d cycles while rpt_tready was low, %0d beats taken after the stop",
+                       hold_rises, beats_accepted - held));
+      end else begin
+        $display("%t seg0: grant taken in cycle %0d with the start beat of frame 1 still waiting", $realtime, core_cycles);
+      end
+    end
+
+    // let the report drain and the frames after it run
+    grant_limit = -1;
+    ready_mode = READY_ALWAYS;
+    finish_stream("seg0");
+    check_meta(segment, null, "seg0");
+  endtask
+
   // runs
 
   task automatic run_plain();
@@ -1675,6 +1801,9 @@ module mer_tb;
           cut_with_core_reset($sformatf("seg%0d", k - 1), 1);
           run_segment(k % segments.size(), 1);
         end
+      end
+      "frame_hold": begin
+        run_frame_hold();
       end
       default: begin
         fail({"unknown run '", test_name, "'"});

@@ -17,6 +17,7 @@ Each run of the top testbench has its own folder, and each segment of a run has 
 | profile_race | seg0 | 800 | 6 | 200 | host profile writes during traffic (`race.txt`) |
 | restart | seg0, seg1 | 416 each | 3, 4 | 150 each | SID change between the segments, a grant for the old SID in seg1 |
 | reset_core, reset_sample, reset_fabric, reset_all | seg0, seg1 | 352 each | 3 each | 125 each | short traffic before and after the reset |
+| frame_hold | seg0 | 72 | 2 | 41 | SID 300, report every symbol; the start beat of frame 1 waits behind the full report FIFO while a grant of parity 1 is accepted, which frame 3 uses (minislot 45) |
 
 ## Files of a segment
 
@@ -49,6 +50,12 @@ The words do not depend on the cycle in which a grant or a host write lands, pro
 - Each segment opens with a lead-in symbol of at least 32 beats and no frame start. Its beats are never processed (both maps are empty after a restart), but it counts as symbol 0. The generator stops with an error if a lead-in is shorter.
 - A grant whose parity equals that of a frame start is offered at least 24 beats before that frame start beat.
 - Every symbol ends with `tlast`, and every reported minislot is complete.
+
+frame_hold keeps to none of these rules: it has no lead-in, and the bench times its traffic as the next section describes.
+
+## Timed run
+
+frame_hold holds `rpt_tready` low from the start of the traffic, and holds back the second grant. Frame 0 has 48 processed beats and 4 beats above the window, and its report words fill the FIFO until it stops the ingress with the start beat of frame 1 (beat 52) among the four beats that wait unissued. 150 cycles after that beat is accepted, STATUS must read `cur_parity` 1. The bench then offers the grant, and raises `rpt_tready` once the grant is accepted. The grant's beat number (53) places it after the start beat of frame 1 for the model, which takes the grant into the map of frame 3.
 
 ## Stalls in grant1_25k
 
