@@ -85,7 +85,7 @@
       "+test=grants,frame_hold",
       "+test=backpressure",
       "+test=profile_race",
-      "+test=restart",
+      "+test=restart,window_write",
       "+test=reset_core",
       "+test=reset_sample",
       "+test=reset_fabric",

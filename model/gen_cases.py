@@ -11,8 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel, Traffic, profile_byte, setup_registers
 from mer_model import (REG_CONTROL, REG_FREQ, REG_GRANTS, REG_PHASE, REG_PROFILE, REG_REPORT_WORDS,
-                       REG_SUBCARRIERS, REG_SYMBOLS, Analyzer, config_word, lane_row, lane_update,
-                       run_segment)
+                       REG_SID, REG_SUBCARRIERS, REG_SYMBOLS, REG_WINDOW, Analyzer, config_word, lane_row,
+                       lane_update, run_segment)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -501,6 +501,56 @@ def run_frame_hold():
     return [write_segment("frame_hold", 0, regs, traffic, analyzer, words)]
 
 
+def cut_segment(run, number, analyzer, regs, traffic, beats, cut):
+    # The write executes as the next-to-last beat is accepted, so the beats
+    # before the cut end the run: the packet ends there with tlast.
+    del traffic.beats[beats:]
+    words = run_segment(analyzer, regs, traffic.beats, traffic.grants)
+    analyzer.write_register(*cut)
+    return write_segment(run, number, regs, traffic, analyzer, words, extra={"cut.txt": ["W %04X %08X" % cut]})
+
+
+def run_window_write():
+    rng = np.random.default_rng(190)
+    sid = 21
+    config = config_word(ntrain=1, report_burst_end=0, report_every=1)
+
+    # Loadings 1 to 12 on the 16 granted minislots. Offset 94 is excluded: a
+    # beat at index 222 decoded with window start 128 reads it, and shows 252.
+    profile = {offset: profile_byte(loading=1 + offset % 12) for offset in range(128)}
+    profile[94] |= profile_byte(excluded=1)
+    channel = Channel(rng, gain=0.6, phase_deg=10.0, delay=0.0003, mer_db=40.0)
+    analyzer = Analyzer()
+    results = []
+
+    # seg0: WINDOW written while minislot 5 arrives
+    traffic = Traffic(rng, channel, profile, window=0xB0, sid=sid)
+    traffic.grant(0, 16, frame=0, at=0)
+    traffic.symbol([4000], frame_start=True)
+    traffic.symbol([208 + 2 * k for k in range(12)])
+    regs = setup_registers(config, sid, 0xB0, profile)
+    results.append(cut_segment("window_write", 0, analyzer, regs, traffic, 9, (REG_WINDOW, 0x80)))
+
+    # seg1: SID written as the start beat of frame 1 is accepted. The grant
+    # for frame 2 comes after frame 0 has started in the unit too, and waits
+    # at the head of the FIFO for that beat.
+    traffic = Traffic(rng, channel, profile, window=0x80, sid=sid)
+    traffic.grant(0, 16, frame=0, at=0)
+    traffic.symbol([208 + 2 * k for k in range(8)], frame_start=True)
+    traffic.grant(3, 1, frame=2)
+    traffic.symbol([128 + 2 * k for k in range(4)], frame_start=True)
+    results.append(cut_segment("window_write", 1, analyzer, [], traffic, 10, (REG_SID, 22)))
+
+    # seg2: the new SID in force, and a grant for the old one dropped
+    traffic = Traffic(rng, channel, profile, window=0x80, sid=22)
+    traffic.grant(0, 16, frame=0, sid=sid, at=0)
+    traffic.grant(0, 16, frame=0, at=0)
+    traffic.symbol([208 + 2 * k for k in range(8)], frame_start=True)
+    words = run_segment(analyzer, [], traffic.beats, traffic.grants)
+    results.append(write_segment("window_write", 2, [], traffic, analyzer, words))
+    return results
+
+
 # ---------------------------------------------------------------- lane vectors
 
 def lane_vectors(trace):
@@ -556,7 +606,8 @@ def lane_vectors(trace):
 
 
 RUNS = ["workload", "grant2_25k", "grant1_25k", "phase", "grants", "backpressure", "profile_race",
-        "restart", "reset_core", "reset_sample", "reset_fabric", "reset_all", "frame_hold", "lane"]
+        "restart", "reset_core", "reset_sample", "reset_fabric", "reset_all", "frame_hold", "window_write",
+        "lane"]
 
 
 def main():
@@ -580,6 +631,7 @@ def main():
     run_reset("reset_fabric", 172, core_reset=False)
     run_reset("reset_all", 173, core_reset=True)
     run_frame_hold()
+    run_window_write()
     lane_vectors(trace)
 
 

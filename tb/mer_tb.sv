@@ -234,6 +234,11 @@ module mer_tb;
   realtime     first_accept = 0;
   realtime     last_accept = 0;
   longint      accept_cycles[$];
+
+  // planned start, idle cycles before each symbol start beat, grants held back
+  longint      stream_start_cycle = 0;
+  int          symbol_pause = 0;
+  int          pause_left = 0;
   int          grant_limit = -1;
 
   bit          report_check = 0;
@@ -252,9 +257,11 @@ module mer_tb;
   bit          core_reset_event = 0;
   bit          core_reset_seen = 0;
   longint      core_cycles = 0;
+  realtime     core_edge = 0;
 
   bit          ready_before = 0;
   longint      ready_fall_cycle = 0;
+  realtime     ready_fall_time = 0;
 
   always @(negedge core_rst_n) begin
     core_reset_event = 1;
@@ -328,11 +335,13 @@ module mer_tb;
 
     #(DRIVE);
     core_cycles++;
+    core_edge = $realtime - DRIVE;
     reset_now = !core_rst_n || core_reset_event;
 
     // note the edge at which sc_tready falls
     if (ready_before && sc_tready !== 1'b1) begin
       ready_fall_cycle = core_cycles;
+      ready_fall_time = core_edge;
     end
     ready_before = sc_tready === 1'b1;
 
@@ -346,6 +355,9 @@ module mer_tb;
       beats_accepted++;
       beat_next++;
       beat_on_bus = 0;
+      if (symbol_pause > 0 && beat_next < stream_beats.size() && stream_beats[beat_next][60]) begin
+        pause_left = symbol_pause;
+      end
     end
     if (grant_handshake && !reset_now) begin
       grant_next++;
@@ -393,8 +405,11 @@ module mer_tb;
     end
 
     // offer the next beat
-    if (!beat_on_bus && stream_run && !stream_stop && start_wait == 0 && beat_next < stream_beats.size()) begin
-      if (gap_percent == 0 || $urandom_range(99) >= gap_percent) begin
+    if (!beat_on_bus && stream_run && !stream_stop && start_wait == 0 && beat_next < stream_beats.size()
+        && core_cycles >= stream_start_cycle) begin
+      if (pause_left > 0) begin
+        pause_left--;
+      end else if (gap_percent == 0 || $urandom_range(99) >= gap_percent) begin
         beat_on_bus = 1;
       end
     end
@@ -459,6 +474,7 @@ module mer_tb;
     beat_next = 0;
     beats_accepted = 0;
     accept_cycles.delete();
+    pause_left = 0;
     grant_next = 0;
     stall_cycles = 0;
     word_index = 0;
@@ -499,6 +515,7 @@ module mer_tb;
   // AHB-Lite master and response checks
 
   bit      ahb_data_phase = 0;
+  realtime ahb_address_edge = 0;
   int      ahb_address_count = 0;
   int      ahb_transfers = 0;
   int      ahb_errors_seen = 0;
@@ -593,6 +610,7 @@ module mer_tb;
     ahb_hburst = 3'd0;
     ahb_hprot = 4'b0011;
     @(posedge fabric_clk);
+    ahb_address_edge = $realtime;
     #(DRIVE);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
@@ -976,7 +994,7 @@ module mer_tb;
     name = $sformatf("seg%0d", k);
     $display("%t %s: register writes", $realtime, name);
     apply_writes(segment, restarted);
-    if (!restarted && k > 0 && !after_reset) begin
+    if (!restarted && k > 0 && !after_reset && segments[k - 1].cut_address.size() == 0) begin
       reg_write(ADDR_CONTROL, 32'h1);
       restarted = 1;
     end
@@ -1527,6 +1545,151 @@ module mer_tb;
     end
   endtask
 
+  // Restart-starting writes aimed at a beat
+  // sc_tready falls at the fourth core edge after the request of such a write rises: two synchronizer stages,
+  // the register write with its restart request, and the ready flop. The fabric edges from the address phase
+  // to the request are measured once on an open ingress. The bench then picks the address phase and the start
+  // of the stream so that the core executes the write in the cycle that accepts the next-to-last beat.
+  localparam int      CUT_PAUSE   = 29;
+  localparam realtime EDGE_MARGIN = 1.0;
+  localparam longint  NEVER       = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  int request_edges = -1;
+
+  task automatic measure_request_edges();
+    longint  falls;
+    realtime request;
+    realtime first_edge;
+    int      cycles = 0;
+
+    // Let the acknowledge of the last access fall first. A request waits for it, and the aimed write, which
+    // follows a quiet spell, never does.
+    repeat (10) begin
+      @(posedge fabric_clk);
+    end
+
+    // restart and wait for sc_tready to fall
+    falls = ready_fall_cycle;
+    reg_write(ADDR_CONTROL, 32'h1);
+    while (ready_fall_cycle == falls && cycles < 100) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+
+    // find the fabric edge in the core period before the first synchronizer edge
+    // A request that meets a core edge is taken at the next one.
+    first_edge = ready_fall_time - 4 * core_period;
+    for (int edges = 0; edges < 8 && request_edges < 0; edges++) begin
+      request = ahb_address_edge + edges * FABRIC_PERIOD;
+      if (request > first_edge - 0.5 && request < first_edge + core_period - 0.5) begin
+        request_edges = edges;
+      end
+    end
+    if (ready_fall_cycle == falls || request_edges < 0) begin
+      fail("a restart write closed the ingress at no edge that follows its request");
+    end else begin
+      $display("%t restart write: request %0d fabric edges after the address phase, sc_tready low %0.3f ns after it",
+               $realtime, request_edges, ready_fall_time - ahb_address_edge);
+    end
+    wait_restart_done();
+  endtask
+
+  // Choose an address phase whose write the core executes in a cycle at least lead cycles ahead.
+  task automatic plan_cut(int lead, output realtime launch, output longint start_cycle, output longint execute_cycle);
+    realtime address;
+    realtime request;
+    realtime next_edge;
+    longint  periods;
+
+    for (int step = 3; step < 400; step++) begin
+      address = last_fabric_edge + step * FABRIC_PERIOD;
+      request = address + request_edges * FABRIC_PERIOD;
+
+      // execute in the cycle that ends at the third core edge after the request
+      periods = longint'($floor((request - core_edge) / core_period)) + 1;
+      next_edge = core_edge + periods * core_period;
+      execute_cycle = core_cycles + periods + 2;
+      start_cycle = execute_cycle - lead - 1;
+
+      // keep the request clear of core edges and the stream start ahead
+      if (next_edge - request >= EDGE_MARGIN && request - (next_edge - core_period) >= EDGE_MARGIN
+          && start_cycle > core_cycles + 2) begin
+        launch = address - FABRIC_PERIOD - 1.0;
+        return;
+      end
+    end
+    fail("no address phase fits the stream");
+  endtask
+
+  // Play a segment that its cut write ends, executed as the next-to-last beat is accepted.
+  task automatic run_cut_segment(int k);
+    segment_data segment;
+    string       name;
+    bit          restarted;
+    realtime     launch;
+    longint      start_cycle;
+    longint      execute_cycle;
+    int          last;
+    int          lead;
+    int          cycles;
+
+    segment = segments[k];
+    name = $sformatf("seg%0d", k);
+    last = segment.beats.size() - 1;
+    $display("%t %s: register writes", $realtime, name);
+    apply_writes(segment, restarted);
+    wait_restart_done();
+    if (request_edges < 0) begin
+      measure_request_edges();
+    end
+    read_baselines();
+
+    // count the cycles from the first beat to the next-to-last
+    lead = last - 1;
+    for (int i = 1; i < last; i++) begin
+      if (segment.beats[i][60]) begin
+        lead += CUT_PAUSE;
+      end
+    end
+
+    // take the grants of beat 0, then aim
+    symbol_pause = CUT_PAUSE;
+    stream_start_cycle = NEVER;
+    start_stream(segment, 0);
+    cycles = 0;
+    while (start_wait > 0 && cycles < 400) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    plan_cut(lead, launch, start_cycle, execute_cycle);
+    stream_start_cycle = start_cycle;
+    $display("%t %s: traffic, write %h to %h aimed at the beat of index %0d in cycle %0d", $realtime, name,
+             segment.cut_data[0], segment.cut_address[0], segment.beats[last - 1][59:48], execute_cycle);
+
+    // write as planned and let the stream end
+    if (launch > $realtime) begin
+      #(launch - $realtime);
+    end
+    reg_write(segment.cut_address[0], segment.cut_data[0]);
+    shadow_write(segment.cut_address[0], segment.cut_data[0]);
+    finish_stream(name);
+
+    // The last beat must be the last that the ingress takes before the restart.
+    if (accept_cycles.size() != segment.beats.size()) begin
+      fail($sformatf("%s: %0d of %0d beats taken", name, accept_cycles.size(), segment.beats.size()));
+    end else if (accept_cycles[last] != accept_cycles[last - 1] + 1 || ready_fall_cycle != accept_cycles[last]) begin
+      fail($sformatf("%s: the write missed its beat: the last two beats taken in cycles %0d and %0d, sc_tready low from cycle %0d",
+                     name, accept_cycles[last - 1], accept_cycles[last], ready_fall_cycle));
+    end else begin
+      $display("%t %s: beats of index %0d and %0d taken in cycles %0d and %0d, sc_tready low from the second", $realtime,
+               name, segment.beats[last - 1][59:48], segment.beats[last][59:48], accept_cycles[last - 1], accept_cycles[last]);
+    end
+    wait_restart_done();
+    check_meta(segment, previous_of(k, 0), name);
+    symbol_pause = 0;
+    stream_start_cycle = 0;
+  endtask
+
   // Frame start beat held behind the report FIFO
   // rpt_tready stays low, and the report FIFO stops the ingress once the start beat of frame 1 is accepted. When
   // sc_tready falls on a full pipeline, the last four beats accepted wait unissued in the ingress and the decode
@@ -1804,6 +1967,15 @@ module mer_tb;
       end
       "frame_hold": begin
         run_frame_hold();
+      end
+      "window_write": begin
+        for (int k = 0; k < segments.size(); k++) begin
+          if (segments[k].cut_address.size() > 0) begin
+            run_cut_segment(k);
+          end else begin
+            run_segment(k, 0);
+          end
+        end
       end
       default: begin
         fail({"unknown run '", test_name, "'"});

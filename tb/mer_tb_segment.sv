@@ -13,6 +13,8 @@ package mer_tb_segment;
     logic [31:0] write_data[$];
     logic [15:0] race_address[$];
     logic [31:0] race_data[$];
+    logic [15:0] cut_address[$];
+    logic [31:0] cut_data[$];
     string       meta_key[$];
     longint      meta_value[$];
     string       problem = "";
@@ -75,7 +77,8 @@ package mer_tb_segment;
       $fclose(file);
     endfunction
 
-    // Read register writes (W address data, hex). Host writes during traffic are optional.
+    // Read register writes (W address data, hex). Host writes during traffic and the write that cuts the
+    // traffic are optional.
     function void read_writes(string name, bit optional);
       int          file;
       int          number;
@@ -103,7 +106,10 @@ package mer_tb_segment;
           note_problem($sformatf("%s line %0d: '%s' is not a register write", path, number, line));
           continue;
         end
-        if (optional) begin
+        if (name == "cut.txt") begin
+          cut_address.push_back(address[15:0]);
+          cut_data.push_back(data);
+        end else if (optional) begin
           race_address.push_back(address[15:0]);
           race_data.push_back(data);
         end else begin
@@ -148,6 +154,7 @@ package mer_tb_segment;
     function void load();
       read_writes("regs.txt", 0);
       read_writes("race.txt", 1);
+      read_writes("cut.txt", 1);
       read_hex("beats.hex", 17);
       read_hex("grants.hex", 16);
       read_hex("expect.hex", 9);

@@ -18,6 +18,9 @@ Each run of the top testbench has its own folder, and each segment of a run has 
 | restart | seg0, seg1 | 416 each | 3, 4 | 150 each | SID change between the segments, a grant for the old SID in seg1 |
 | reset_core, reset_sample, reset_fabric, reset_all | seg0, seg1 | 352 each | 3 each | 125 each | short traffic before and after the reset |
 | frame_hold | seg0 | 72 | 2 | 41 | SID 300, report every symbol; the start beat of frame 1 waits behind the full report FIFO while a grant of parity 1 is accepted, which frame 3 uses (minislot 45) |
+| window_write | seg0 | 9 | 1 | 7 | WINDOW written from 0xB0 to 0x80 as the beats at indices 220 and 222 arrive, which keep the old window |
+| window_write | seg1 | 10 | 2 | 7 | the new window in force; SID written as the start beat of frame 1 arrives, while a grant for the old SID waits at the FIFO head for that beat |
+| window_write | seg2 | 8 | 2 | 7 | the new SID in force, a grant for the old one dropped |
 
 ## Files of a segment
 
@@ -29,10 +32,11 @@ Each run of the top testbench has its own folder, and each segment of a run has 
 | `expect.hex` | 9 hex digits: `{3'b000, tlast, tdata[31:0]}`, every report word in order |
 | `meta.txt` | `key value` in decimal |
 | `race.txt` | profile_race only, same format as `regs.txt` |
+| `cut.txt` | window_write seg0 and seg1 only, one write in the format of `regs.txt`: the restart-starting write that ends the traffic |
 
 The keys of `meta.txt` are `beats`, `grants` and `words` (line counts of the files), then the register values after the segment: `freq` (FREQ as a signed number), `phase` (PHASE), `symbols` (SYMBOLS), `subcarriers` (SUBCARRIERS), `grants_written` (GRANTS) and `report_words` (REPORT_WORDS).
 
-Every `regs.txt` writes SID, so each segment starts with a restart even when the core was not reset. A segment writes the profile entries and the CONFIG value that it uses, except restart/seg1, which writes only SID and keeps the profile and CONFIG of seg0.
+Every `regs.txt` writes SID, so each segment starts with a restart even when the core was not reset, except window_write/seg1 and seg2: their `regs.txt` is empty, and they run in the restart that the `cut.txt` write of the segment before starts. A segment writes the profile entries and the CONFIG value that it uses, except restart/seg1, which writes only SID and keeps the profile and CONFIG of seg0.
 
 A restart clears SYMBOLS, FREQ and PHASE, but SUBCARRIERS, GRANTS and REPORT_WORDS are cleared only by a core reset. Their values in `meta.txt` therefore add up over the segments of a run, from the last segment that starts with a core reset, as if the segments were played back to back. The model assumes the following resets at the start of each segment:
 
@@ -51,11 +55,13 @@ The words do not depend on the cycle in which a grant or a host write lands, pro
 - A grant whose parity equals that of a frame start is offered at least 24 beats before that frame start beat.
 - Every symbol ends with `tlast`, and every reported minislot is complete.
 
-frame_hold keeps to none of these rules: it has no lead-in, and the bench times its traffic as the next section describes.
+frame_hold and window_write keep to none of these rules: they have no lead-in, and the bench times their traffic as the next section describes.
 
-## Timed run
+## Timed runs
 
 frame_hold holds `rpt_tready` low from the start of the traffic, and holds back the second grant. Frame 0 has 48 processed beats and 4 beats above the window, and its report words fill the FIFO until it stops the ingress with the start beat of frame 1 (beat 52) among the four beats that wait unissued. 150 cycles after that beat is accepted, STATUS must read `cur_parity` 1. The bench then offers the grant, and raises `rpt_tready` once the grant is accepted. The grant's beat number (53) places it after the start beat of frame 1 for the model, which takes the grant into the map of frame 3.
+
+window_write idles 29 cycles before every symbol start beat but the first, so that the symbols start 30 cycles apart. The bench picks the start of the traffic and the address phase of the `cut.txt` write so that the core executes the write in the cycle that accepts the next-to-last beat. The last beat is accepted a cycle later, and `sc_tready` falls with it. Both beats belong to the run that the write ends, so the expected words use the old WINDOW (seg0) or the old SID (seg1), and the last word carries `tlast` because the restart ends the packet. The model takes the write after the last beat.
 
 ## Stalls in grant1_25k
 
