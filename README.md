@@ -103,9 +103,9 @@ within the outline goal.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | `make function` |
-| Bench runs | all pass | 12 of 12, every report word equal to the model's | `make function` |
+| Bench runs | all pass | 14 of 14 in the sign-off's 12 entries (frame_hold follows grants, window_write follows restart), every report word equal to the model's | `make function` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make function` |
-| Coverage, lines and branches | 90% | 98.6% and 97.7%, no exclusions | `make function` |
+| Coverage, lines and branches | 90% | 98.8% and 97.9%, no exclusions | `make function` |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,135 (planned about 37,000) | `make flow-synth` |
 | Starting utilization | 45% | 44.5% | 30ffc0c, `make utilization` |
@@ -123,7 +123,7 @@ within the outline goal.
 | ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | `SIGNOFF OPEN mer-eco`: 0.54% of the cells touched (204 added, 231 resized, 144 moved); hold met at 60 ps (+0.039 ns at ff, +0.326 ns at ss); hold buffers 0.124% of the cell area, none added; routing, DRC, LVS, frozen check and goals pass; hand-off views 91 of 91 checks and the frozen pin checks pass; setup -1.027 ns at ss (122 endpoints), 604 pins over 1.0 ns at ss, 1 antenna net | 30ffc0c, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
-full size with no unread logic, the testbench with its twelve runs, coverage
+full size with no unread logic, the testbench with its fourteen runs, coverage
 and mutants, the constraints of both modes, the floorplan at 45% within the
 outline goal, its global and detailed route with DRC, LVS and the antenna
 rule clean and every route round ending with no marker, the rtl check, hold
