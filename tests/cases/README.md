@@ -55,13 +55,13 @@ The words do not depend on the cycle in which a grant or a host write lands, pro
 - A grant whose parity equals that of a frame start is offered at least 24 beats before that frame start beat.
 - Every symbol ends with `tlast`, and every reported minislot is complete.
 
-frame_hold and window_write keep to none of these rules: they have no lead-in, and the bench times their traffic as the next section describes.
+frame_hold and window_write have no lead-in, the grant of frame_hold for frame 3 comes 11 beats before that frame's start beat, and window_write seg0 and seg1 end inside a symbol. The bench times their traffic as the next section describes.
 
 ## Timed runs
 
 frame_hold holds `rpt_tready` low from the start of the traffic, and holds back the second grant. Frame 0 has 48 processed beats and 4 beats above the window, and its report words fill the FIFO until it stops the ingress with the start beat of frame 1 (beat 52) among the four beats that wait unissued. 150 cycles after that beat is accepted, STATUS must read `cur_parity` 1. The bench then offers the grant, and raises `rpt_tready` once the grant is accepted. The grant's beat number (53) places it after the start beat of frame 1 for the model, which takes the grant into the map of frame 3.
 
-window_write idles 29 cycles before every symbol start beat but the first, so that the symbols start 30 cycles apart. The bench picks the start of the traffic and the address phase of the `cut.txt` write so that the core executes the write in the cycle that accepts the next-to-last beat. The last beat is accepted a cycle later, and `sc_tready` falls with it. Both beats belong to the run that the write ends, so the expected words use the old WINDOW (seg0) or the old SID (seg1), and the last word carries `tlast` because the restart ends the packet. The model takes the write after the last beat.
+window_write idles 29 cycles before every symbol start beat but the first, which is then accepted 30 cycles after the beat before it. The bench picks the start of the traffic and the address phase of the `cut.txt` write so that the core executes the write in the cycle that accepts the next-to-last beat. The last beat is accepted a cycle later, and `sc_tready` falls with it. Both beats belong to the run that the write ends, so the expected words use the old WINDOW (seg0) or the old SID (seg1), and the last word carries `tlast` because the restart ends the packet. The model takes the write after the last beat.
 
 ## Stalls in grant1_25k
 
