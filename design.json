@@ -82,10 +82,10 @@
       "+test=grant2_25k",
       "+test=grant1_25k",
       "+test=phase",
-      "+test=grants",
+      "+test=grants,frame_hold",
       "+test=backpressure",
       "+test=profile_race",
-      "+test=restart",
+      "+test=restart,window_write",
       "+test=reset_core",
       "+test=reset_sample",
       "+test=reset_fabric",

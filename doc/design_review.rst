@@ -13,7 +13,7 @@ Bench runs are those of ``tb/mer_tb.sv`` (``+test=NAME``). Model tests are in
 ``model/test_model.py``, unit tests are the ``*-test`` targets, and the
 floorplan check runs in ``flow-ci``. Status is ``open`` until the covering run
 has passed on the current design. A ``passed`` status rests on the unit tests
-and on ``signoff run signoff/mer.toml --only design,bench``, all twelve runs
+and on ``signoff run signoff/mer.toml --only design,bench``, all fourteen runs
 passing with every report word equal to the model's.
 
 .. list-table::
@@ -254,10 +254,12 @@ passing with every report word equal to the model's.
        counts for the grants from the edge that accepts its beat at the
        port, also while the beat waits in the ingress.
      - ``grants`` (grants for the frame after next), ``backpressure``,
-       ``grant-test`` (grants accepted while a frame start waits, ``STATUS``
-       parity)
-     - passed; the ``grant-test`` section fails on the grant unit before
-       029140d, which counted a frame start when its beat left the ingress. A grant that waits for the start beat of the frame
+       ``frame_hold`` (a grant for the frame after next accepted while a
+       frame start beat waits behind a full report FIFO, ``STATUS`` parity),
+       ``grant-test`` (grants accepted while a frame start waits)
+     - passed; ``frame_hold`` and the ``grant-test`` section fail on the
+       grant unit before 029140d, which counted a frame start when its beat
+       left the ingress. A grant that waits for the start beat of the frame
        before its own can still miss the start of its frame when that frame
        before has fewer than 3 beats (interface, "Grant descriptor")
    * - L-4
@@ -276,10 +278,13 @@ passing with every report word equal to the model's.
        walk, untrained state. The beats and grants already accepted are
        drained with the values from before the write, which the grant unit
        takes only during the clearing walk.
-     - ``restart``, ``grant-test`` (``SID`` and ``WINDOW`` written while
-       four beats wait)
-     - passed; the ``grant-test`` section fails on the grant unit before
-       029140d, which decoded the held beats with the new window
+     - ``restart``, ``window_write`` (a ``WINDOW`` write executed while
+       accepted beats wait, and a ``SID`` write while a grant for the old
+       ``SID`` waits for a held frame start), ``grant-test`` (``SID`` and
+       ``WINDOW`` written while four beats wait)
+     - passed; ``window_write`` and the ``grant-test`` section fail on the
+       grant unit before 029140d, which decoded the held beats with the new
+       window and filtered the held grant with the new ``SID``
 
 Corrections after the first full pass
 -------------------------------------

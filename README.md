@@ -37,7 +37,7 @@ and three changes have landed since, all of which the next layout carries:
   waits in the ingress goes to the frame after next, and a restart drains the
   beats and grants already accepted with the `SID` and `WINDOW` of their own
   run (029140d). Both defects fail the grant unit bench (`make grant-test`)
-  on the earlier RTL. No run of the top-level testbench covers them yet.
+  and the bench runs `frame_hold` and `window_write` on the earlier RTL.
 - The AHB-Lite pins are on the north edge, as the requirements place them,
   over the north row's west end gap, with the grant pins over its west write
   gap and the register slave below them (a83b2b5,
@@ -142,9 +142,9 @@ The die is within the outline goal.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | f43f62d, `make function` (CI rehearsal) |
-| Bench runs | all pass | 12 of 12, every report word equal to the model's | f43f62d, `make function` (CI rehearsal) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | f43f62d, `make function` (CI rehearsal) |
-| Coverage, lines and branches | 90% | 98.6% and 97.8%, no exclusions | f43f62d, `make function` (CI rehearsal) |
+| Bench runs | all pass | 14 of 14 in the sign-off's 12 entries (`frame_hold` follows `grants`, `window_write` follows `restart`), every report word equal to the model's | fix-grants with the two runs, `make function` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | fix-grants with the two runs, `make function` |
+| Coverage, lines and branches | 90% | 98.8% and 97.9%, no exclusions | fix-grants with the two runs, `make function` |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,572 (planned about 37,000) | a83b2b5, `make flow-synth` |
 | Starting utilization | 45% | 44.6% | a83b2b5, floorplan stage log |
@@ -162,7 +162,7 @@ The die is within the outline goal.
 | ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | `SIGNOFF OPEN mer-eco`: 0.54% of the cells touched (204 added, 231 resized, 144 moved); hold met at 60 ps (+0.039 ns at ff, +0.326 ns at ss); hold buffers 0.124% of the cell area, none added; routing, DRC, LVS, frozen check and goals pass; hand-off views 91 of 91 checks and the frozen pin checks pass; setup -1.027 ns at ss (122 endpoints), 604 pins over 1.0 ns at ss, 1 antenna net | 30ffc0c, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
-full size with no unread logic, the testbench with its twelve runs,
+full size with no unread logic, the testbench with its fourteen runs,
 coverage and mutants, the constraints of both modes and the constraint
 check, the floorplan at 45% within the outline goal with every pin on the
 side that the requirements give, and its placed global route; on 30ffc0c
