@@ -12,7 +12,7 @@ Each run of the top testbench has its own folder, and each segment of a run has 
 | phase | seg0 | 1,088 | 9 | 450 | acquisition without a probe, offset of 0.002 turn a symbol, two bursts back to back, a frame without pilots, full-scale inputs |
 | phase | seg1 | 1,088 | 9 | 450 | restart through CONTROL, acquisition with a probe, offset of -0.003 turn a symbol, channel phase of -70 degrees |
 | grants | seg0 | 1,440 | 12 | 156 | several grants a frame, next frame's grants early, grants for the frame after next held at the head, other SIDs, a frame without grants, indices below and above the window |
-| grants | seg1 | 3,104 | 48 | 1,539 | map sweep: all 256 minislots (`MSIZE` 0), three one-symbol frames whose grants of 1 to 20 minislots leave gaps of 1 to 10, so that grant edges fall inside every 16-minislot slice of the map |
+| grants | seg1 | 3,104 | 72 | 1,155 | map sweep: all 256 minislots (`MSIZE` 0), three one-symbol frames whose grants of 1 to 20 minislots leave gaps of 1 to 10, so that grant edges fall inside every 16-minislot slice of the map |
 | backpressure | seg0 | 1,088 | 4 | 784 | report on every symbol; the words are the same under any `rpt_tready` pattern |
 | profile_race | seg0 | 800 | 6 | 200 | host profile writes during traffic (`race.txt`) |
 | restart | seg0, seg1 | 416 each | 3, 4 | 150 each | SID change between the segments, a grant for the old SID in seg1 |
