@@ -73,7 +73,15 @@ report_eco_timing "after the nets over a limit"
 # while the changed nets had no wires in the session's timing; with the
 # placement estimate it took the repair of b2797ca's base from -0.26 to
 # -0.05 ns with 5 buffers.
-repair_timing -setup -setup_margin 0.0 -max_passes 6 -repair_tns 100 -skip_gate_cloning
+#
+# Buffers are not removed. On the base of a83b2b5 the setup repair stopped
+# with GRT-0703 (no segment in the routing that connects to the pin
+# position) after it had inserted its first buffers; the same session with
+# -skip_buffer_removal ran to its end (runs/eco.rst, "ECO on the routed base
+# of a83b2b5"). Removing a buffer joins two nets, whose routes the
+# incremental global route would have to join at the buffer's place; that
+# this is where it stops is likely, and was not traced in OpenROAD's source.
+repair_timing -setup -setup_margin 0.0 -max_passes 6 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
 report_eco_timing "after setup repair"
 
 # Repair hold
