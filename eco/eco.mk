@@ -25,7 +25,7 @@ ECO_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
 ECO_ROUTE_OPENROAD = openroad -no_init -no_splash -exit -threads $(ECO_ROUTE_THREADS)
 export ECO_BUILD_DIR := $(ECO_BUILD)
 
-.PHONY: eco eco-repair eco-route eco-antenna eco-signoff eco-sdc eco-sdc-fails eco-macros eco-macros-fails \
+.PHONY: eco eco-repair eco-route eco-antenna eco-postroute eco-signoff eco-sdc eco-sdc-fails eco-macros eco-macros-fails \
 	hold-share hold-share-fails eco-clean
 
 # Base parasitics
@@ -49,7 +49,17 @@ $(ECO_BUILD)/antenna/antenna.odb: $(ECO_BUILD)/route/route.odb eco/antenna.tcl f
 	ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 	  $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/antenna.log eco/antenna.tcl
 
-$(ECO_FINAL)/mer_eco.odb: $(ECO_BUILD)/antenna/antenna.odb eco/final.tcl
+# Second pass, on the first pass's extracted route
+$(ECO_BUILD)/postroute/antenna.spef: $(ECO_BUILD)/antenna/antenna.odb eco/postroute_extract.tcl
+	$(ECO_OPENROAD) -log $(ECO_BUILD)/postroute_extract.log eco/postroute_extract.tcl
+
+$(ECO_BUILD)/postroute/postroute.odb: $(ECO_BUILD)/postroute/antenna.spef eco/postroute.tcl $(ECO_COMMON) \
+	flow/tcl/routed_route.tcl
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+	ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) \
+	  $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/postroute.log eco/postroute.tcl
+
+$(ECO_FINAL)/mer_eco.odb: $(ECO_BUILD)/postroute/postroute.odb eco/final.tcl
 	$(ECO_OPENROAD) -log $(ECO_BUILD)/final.log eco/final.tcl
 
 $(ECO_FINAL)/mer_eco.def $(ECO_FINAL)/mer_eco.v: $(ECO_FINAL)/mer_eco.odb ;
@@ -71,6 +81,7 @@ $(ECO_FINAL)/mer_eco.gds: $(ECO_FINAL)/mer_eco.def $(ECO_FINAL)/mer_eco.lyt
 eco-repair: $(ECO_BUILD)/repair/repair.odb
 eco-route: $(ECO_BUILD)/route/route.odb
 eco-antenna: $(ECO_BUILD)/antenna/antenna.odb
+eco-postroute: $(ECO_BUILD)/postroute/postroute.odb
 eco: $(ECO_FINAL)/mer_eco.odb $(ECO_FINAL)/mer_eco.gds
 
 # Sign-off of the eco variant

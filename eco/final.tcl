@@ -1,7 +1,7 @@
 # ECO finishing
 
 source eco/setup.tcl
-read_db $eco_build/antenna/antenna.odb
+read_db $eco_build/postroute/postroute.odb
 set block [ord::get_db_block]
 set final $eco_build/final
 file mkdir $final
