@@ -352,10 +352,12 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
        ``make clock-skew`` on the final database of eeed202: ``core_clk``
        0.362 ns at ss and 0.210 ns at tt against 0.37; on that of b2797ca
        0.380 ns at ss and 0.209 ns at tt; on that of 30ffc0c 0.376 ns at ss
-       and 0.218 ns at tt (runs/route-repair.rst)
-     - open: 0.376 ns at ss on 30ffc0c, over the plan's 0.37 (latest pin
-       ``clk0`` of lane 0's ``u_bank1_lo``); the cause was not traced
-       further
+       and 0.218 ns at tt (runs/route-repair.rst); on that of a83b2b5
+       0.488 ns at ss and 0.319 ns at tt (runs/signoff-a83b2b5.rst)
+     - open: 0.488 ns at ss on a83b2b5, over the plan's 0.37 (earliest
+       ``u_bank0_hi/read_data[18]`` of lane 0, latest
+       ``u_phase/info_pipe[0][208]``), where the clock-tree stage read
+       0.266 ns on its own routed wires; the difference was not traced
    * - CR-5
      - A die goal at the derivation's exact figure fails when a timing fix
        adds a row of cells.
@@ -364,7 +366,7 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
        cells, and the floorplan stage sizes the die for the netlist that it
        reads.
      - sign-off goal on ``die_area_um2``: 5,425,435 µm² in the sign-off
-       runs of 6fab9f0, eeed202, b2797ca and 30ffc0c
+       runs of 6fab9f0, eeed202, b2797ca, 30ffc0c and a83b2b5
      - passed
 
 First full pass
@@ -418,10 +420,11 @@ First full pass
      - The capture stages are held within 300 µm of their pins, so their
        port wires stay short. Diodes are placed at the global route.
      - ``flow-check`` capture reach, sign-off antenna check
-     - passed: on 30ffc0c the two postroute passes, which move a diode
-       without room beside a cell of its net, leave no antenna net
-       (runs/route-repair.rst, "Both passes in one run"); on b2797ca 6 nets
-       were left at lane 1's SRAM input pins
+     - open: on a83b2b5 one net at the capture clock gate
+       ``u_capture/u_stage2_gate`` (``SCE``, met3) breaks the rule, where
+       each antenna round of the second postroute pass found no room for 31
+       diodes in the capture corridor (runs/signoff-a83b2b5.rst); on 30ffc0c
+       no net was left, on b2797ca 6 at lane 1's SRAM input pins
    * - P-5
      - Detailed routing was stopped at 7 to 10 iterations while the marker
        count still fell.
@@ -436,8 +439,8 @@ First full pass
      - serious
      - See CR-4.
      - runs/clock-tree.rst, ``make clock-skew`` of eeed202, b2797ca and
-       30ffc0c (runs/route-repair.rst)
-     - open: the spread is 0.376 ns at ss on 30ffc0c, against CR-4's
+       30ffc0c (runs/route-repair.rst) and a83b2b5 (runs/signoff-a83b2b5.rst)
+     - open: the spread is 0.488 ns at ss on a83b2b5, against CR-4's
        target of 0.37 ns
    * - P-7
      - Setup was -0.68 ns at the global route after repair and -9.30 ns
@@ -456,7 +459,9 @@ First full pass
        that drives 132 fF itself. The repair timed its changed nets without
        wires; 3c05ad8 times them on placement estimates and buffers in
        setup repair, +0.01 ns by its own timing on b2797ca's routed
-       database, not yet routed (runs/route-repair.rst)
+       database; routed on a83b2b5, -0.635 ns (15 endpoints) through lane
+       1's reciprocal ROM and the word counter that ``rpt_tready`` feeds
+       across the band (runs/signoff-a83b2b5.rst)
    * - P-8
      - Hold -0.03 ns at ff; removal -0.25 ns at ss in ``shift`` from
        ``sample_rst_n``, which was timed while ``core_rst_n`` was held by
@@ -465,8 +470,8 @@ First full pass
      - The tester holds every reset inactive during shift, as the plan now
        states, and the constraints hold all three by case analysis.
      - sign-off slack check in ``shift``: every ``shift`` item passed on
-       eeed202, b2797ca and 30ffc0c, hold +0.055 ns at ff on 30ffc0c
-       (runs/route-repair.rst)
+       eeed202, b2797ca, 30ffc0c and a83b2b5, hold +0.069 ns at ff on
+       a83b2b5 (runs/signoff-a83b2b5.rst)
      - passed
    * - P-9
      - Slew and capacitance misses, and SRAM ``dout1`` pins driving long
@@ -478,10 +483,9 @@ First full pass
        limit (40 pins on the routed database of 6fab9f0), and repairs slew
        and capacitance on the extracted wires.
      - sign-off electrical check
-     - open: on 30ffc0c 83 slew misses at ss, all in lane 1 (62 antenna
-       diode pins, 5 SRAM input pins up to 2.084 ns, the repeaters before
-       them and one net of ``u_power``), and no capacitance miss
-       (runs/route-repair.rst)
+     - open: on a83b2b5 2 slew misses at ss, ``addr1[6]`` of lane 1's
+       ``u_bank1_lo`` and ``u_bank0_hi`` (1.673 ns), and no capacitance
+       miss (runs/signoff-a83b2b5.rst); 83 on 30ffc0c
    * - P-10
      - Lane 1 kept about 490 registers behind unread outputs, and smaller
        cones sat behind unread bits in most units.
@@ -496,11 +500,32 @@ First full pass
      - Figures that close the design come from one ``make signoff`` from a
        clean checkout.
      - the closing sign-off run
-     - open
+     - open: ``make signoff`` of a83b2b5 ran from an empty build folder
+       and went on from its stamps after one stop; its sign-off failed
+       (runs/signoff-a83b2b5.rst)
    * - P-12
      - Flow stages depended on file dates, so a new checkout over a kept
        build folder redid every stage or reused a stale one.
      - minor
      - Each stage depends on a stamp of its inputs' content.
      - ``stamps-test`` (runs/stamps.rst)
+     - passed
+   * - P-13
+     - The AHB-Lite pins stood on the west edge, against the requirements'
+       north edge, and the floorplan check had been changed to accept it.
+     - serious
+     - The pins are on the north edge over the north row's west end gap,
+       which has no rows, and the grant pins over its west write gap. The
+       floorplan check wants ``ahb_* top`` again.
+     - ``flow-check`` pin sides; the route of a83b2b5 (runs/ahb-north.rst,
+       runs/signoff-a83b2b5.rst)
+     - passed: every detailed route of a83b2b5 ended with no marker
+   * - P-14
+     - The constraint check skipped an unconstrained output port, which
+       OpenSTA lists by its port name.
+     - minor
+     - The check counts a listed port as open, fails on a name that it
+       cannot read and on any other warning of ``check_setup``.
+     - ``flow-constraints``, ``flow-constraints-fails`` (an SDC without the
+       output delays of ``gnt_ready``), both in CI
      - passed

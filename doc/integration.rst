@@ -12,16 +12,13 @@ only the supply straps, which are the block's supply pins.
 The ports and registers are defined in ``doc/interface.rst`` and the
 behaviour in ``doc/plan.rst``. The block is not signed off yet. The views
 described here come from the final database of ``make signoff`` at commit
-30ffc0c (``runs/route-repair.rst``), on the specification's 45% outline,
-which is routed with DRC, LVS and the antenna rule clean and meets hold at
-every corner, but misses setup at ss (-0.162 ns) and has slew misses at ss
-in lane 1 (``signoff/pending``). The current design differs from those
-views in its grant unit and in its north pins: the ``ahb_*`` pins are on
-the north edge at x = 0 to 72.9 µm and the ``gnt_*`` pins at x = 741 to
-791 µm, where 30ffc0c has the ``ahb_*`` pins on the west edge and the
-``gnt_*`` pins at the north edge's west end. Its layout has not reached the
-hand-off views yet, so the tables of the next section are those of
-30ffc0c until it does.
+a83b2b5 (``runs/signoff-a83b2b5.rst``), the current design, on the
+specification's 45% outline. It is routed with DRC and LVS clean and meets
+hold at every corner, but misses setup at ss (-0.635 ns), has two slew
+misses at ss in lane 1, one antenna net and twelve clock pins over the
+clock slew limit at tt (``signoff/pending``). The ``ahb_*`` pins are on
+the north edge at x = 26 to 72 µm and the ``gnt_*`` pins at x = 741 to
+791 µm.
 
 Hand-off views
 --------------
@@ -87,11 +84,11 @@ counts), each mode's SDC and each corner's SPEF on the netlist in OpenSTA
 (no warning, every driver with a load annotated), the three models (pins,
 corner voltages, clock arcs faster at ff than at tt and at tt than at ss) and
 the GDS in KLayout. ``make handoff-check-fails`` shows every check failing on
-a copy of the views with a fault in each. On 30ffc0c all 91 checks passed.
+a copy of the views with a fault in each. On a83b2b5 all 91 checks passed.
 On the earlier run 2 (``runs/route-changed.rst``), the hand-off netlist,
 SDC and SPEF gave a setup slack of -9.27 ns at ss and a hold slack of
 -0.025 ns at ff in ``func``, against the -9.30 and -0.03 ns of that run's
-sign-off; that comparison has not been repeated on 30ffc0c.
+sign-off; that comparison has not been repeated on a later run.
 
 Outline and pins
 ----------------
@@ -137,10 +134,11 @@ Each clock has one tree from its pin inside the block. The port delays of the
 constraints count from the mean arrival of the clock at the block's
 registers, so the budgets below hold only when your tree delivers the
 neighbours' clock at that insertion delay. Balance your tree to the clock
-insertion table of the previous section. On 30ffc0c the core tree's
-arrivals spread by 0.376 ns at ss, over the plan's 0.37 ns, and 0.218 ns at
-tt (``make clock-skew``; 0.380 and 0.209 ns on b2797ca), and the sign-off's
-port skew checks (at most 0.5 ns) passed on every clock.
+insertion table of the previous section. On a83b2b5 the core tree's
+arrivals spread by 0.488 ns at ss, over the plan's 0.37 ns, and 0.319 ns at
+tt, and the sample tree's by 0.406 ns at ss against 0.29 ns
+(``make clock-skew``). The sign-off's port skew checks passed on every
+clock.
 
 Resets
 ------
@@ -189,7 +187,7 @@ In ``shift``, ``test_mode`` bypasses the synchronizers, so each reset pin
 reaches its registers directly. The tester must hold all three resets high
 for the whole of shift, because a reset would clear the chains, and the
 ``shift`` constraints hold them at 1 by case analysis. The sign-off of
-30ffc0c passed every ``shift`` timing item.
+a83b2b5 passed every ``shift`` timing item.
 
 Port budgets
 ------------
@@ -272,8 +270,9 @@ neighbours must meet the following:
   then stays 0 until the fourth edge after the release, and words at the
   first two edges after the release are dropped.
 
-No net breaks an antenna rule on 30ffc0c (six did on b2797ca, all at
-input pins of lane 1's SRAMs).
+On a83b2b5 one net breaks an antenna rule, inside the block at the
+second capture stage's clock gate (``signoff/pending``). No port net is
+affected.
 
 Supply connection
 -----------------
@@ -297,11 +296,11 @@ grid, so route no chip signal over the block.
 IR drop
 -------
 
-The sign-off run of 30ffc0c found a worst static drop of 8.44 mV, 0.469% of
+The sign-off run of a83b2b5 found a worst static drop of 8.74 mV, 0.485% of
 1.80 V, with every met5 strap fed at both ends and a block power of
-194.6 mW in the workload. The limit is 3% on each rail, counted from the
+193.4 mW in the workload. The limit is 3% on each rail, counted from the
 strap ends to the cell and macro pins, so the block takes about 16% of it.
-If the 3% is your chip's budget from the supply pads, 2.53% (45.6 mV) is
+If the 3% is your chip's budget from the supply pads, 2.51% (45.3 mV) is
 left for your grid up to the strap ends. The power
 and the drop are estimates (see the last section).
 
@@ -393,8 +392,8 @@ sign-off yet (``signoff/pending``, ``runs/eco.rst``).
      - ``build/handoff/mer_eco/mer_eco*``
 
 The flow repairs hold at both corners with 50 ps to spare, so that the
-ECO's 60 ps starts close to met. After routing, 30ffc0c has a hold slack
-of +0.055 ns at ff with the base's 40 ps. You can place the block with the base
+ECO's 60 ps starts close to met. After routing, a83b2b5 has a hold slack
+of +0.069 ns at ff with the base's 40 ps. You can place the block with the base
 abstract, but you must take the timing models, netlists and parasitics from
 the ECO views once they exist.
 
@@ -407,9 +406,9 @@ with a 10% derate. The following figures rest on it and are estimates:
 - setup and hold slack on paths into and out of the SRAMs at ss and ff, for
   example the read data that leaves a macro 0.38 to 0.53 ns after the
   falling clock edge,
-- the block power of 194.6 mW (30ffc0c), which rests on the SRAMs' Liberty
+- the block power of 193.4 mW (a83b2b5), which rests on the SRAMs' Liberty
   and on 5 mW for each SRAM,
-- the IR drop of 0.469%, which rests on that power.
+- the IR drop of 0.485%, which rests on that power.
 
 No port path passes an SRAM (an OpenSTA search on the hand-off netlist of
 run 2 found no path from an input or to an output through an SRAM pin), so

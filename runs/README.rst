@@ -225,6 +225,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 52, 190, then 1 on the placed database of a83b2b5
      - not routed
      - not read
+   * - `signoff-a83b2b5 <signoff-a83b2b5.rst>`_
+     - ``make signoff`` of a83b2b5 from an empty build folder: both repair passes after routing, finishing, base sign-off, the project's scripts
+     - -0.635 (extracted, sign-off)
+     - -3.38
+     - +0.069 at ff (extracted)
+     - 9 after the global-route repair, 0 on the guides stage's route
+     - 0 router markers after each route; DRC and LVS pass; 1 antenna net at a capture clock gate
+     - 1.102 (sign-off)
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

@@ -81,42 +81,14 @@ Not judged here: the timing of the changed placement, the global route after
 the clock tree and repair, and the detailed route. Those come from the
 ``make signoff`` run of the same commit.
 
-The make signoff of a83b2b5, up to the second repair pass
-----------------------------------------------------------
+The route of a83b2b5
+--------------------
 
-``make signoff`` of a83b2b5 ran in a clean clone on 8 threads (10 for the
-detailed router). Its placed database is the one above. The global-route
-stage overflowed 9 times before and after its repair, and its repair's last
-row read -0.474 ns of setup at ss. The guides stage's route::
-
-    Total          1633952        762986           46.70%             0 /  0 /  0
-    worst slack max -0.49
-
-The detailed route reached 0 markers at the end of its first route (59:53
-on 10 threads) and of its antenna round's route (41:47), and left 57 nets
-over an antenna ratio to the repair passes. The first repair pass read its
-extracted route as::
-
-    timing routed database
-    worst slack max -0.72
-    tns max -7.55
-    worst slack min 0.01
-    routed database: 26 slew and 19 capacitance violations
-
-and after its setup repair, by its own timing on placement estimates for
-the nets that it changed::
-
-    worst slack max -0.17
-    tns max -0.59
-    after setup repair: 0 slew and 18 capacitance violations
-
-Its changed nets were routed again to 0 markers in every round, and its
-three antenna rounds left 3 nets over an antenna ratio::
-
-    antenna round 3: 65 diodes added, 9 nets to route again
-    route round 1: 0 markers
-    [INFO ANT-0002] Found 3 net violations.
-    stage postroute saved to build/flow/postroute/postroute.odb
-
-The second repair pass, finishing, sign-off and the ECO had not run when
-this record was written.
+``make signoff`` of the same commit (runs/signoff-a83b2b5.rst) routed this
+placement. Its global-route stage overflowed 9 times after repair, its
+guides stage's route had none, and every detailed route ended with no
+marker, so the AHB-Lite pins' wires reach the register slave on the north
+edge. The floorplan check passes with ``ahb_* top``. The slave's new place
+lengthens one path: the word counter ``u_regs/report_words`` is fed from
+``rpt_tready`` on the east edge, across the band, and misses setup at ss
+by 0.32 ns at sign-off.

@@ -572,3 +572,103 @@ eco-sdc`` passed (60 ps of hold uncertainty on every clock and a 1.0 ns
 transition limit in both modes). ``make handoff-mer_eco`` built the ECO's
 hand-off views; their 91 checks passed, and so did the two frozen pin
 checks.
+
+ECO on the routed base of a83b2b5
+---------------------------------
+
+The ECO read the final database of ``make signoff`` of a83b2b5
+(runs/signoff-a83b2b5.rst) and that run's sign-off SPEF, in a clone at the
+commits named below, over a copy of that run's build folder, 8 threads for
+every step.
+
+With the repair of a83b2b5 the setup repair stopped at its first inserted
+buffers, in the ``make eco`` of that clone and in a probe with ``-verbose``::
+
+    0* |  0 |  0 |  0 | 0 | 0 | +0.0% | -0.322 | -166.3 | -2.9 | 15 | u_regs/report_words\[22\]$_DFFE_PN0P_/D
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Probes of the same session on this database (4 threads, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Result
+   * - setup repair alone, without the transition repair before it, with
+       the incremental global route started before or after the placement
+       estimate
+     - ran through; -0.635 to -0.32 ns
+   * - the same, without the incremental global route
+     - OpenROAD stopped with a segmentation fault
+   * - the whole first step (transition repair, nets over a limit, setup,
+       hold), setup repair with ``-skip_buffer_removal``
+     - ran through: setup -0.23 ns, hold met
+   * - the same with ``-verbose`` and buffer removal
+     - GRT-0703 after the 21st move
+
+A whole global route before the incremental one (``route_globally_for_repair``
+of the postroute stage) did not help: on a routed database it routes no net
+(GRT-0014, ``Routed nets: 0``, as in the postroute stages' logs of a83b2b5).
+Commit d18f752 therefore repairs setup without buffer removal. Removing a
+buffer joins two nets, which is the likely cause, not traced in OpenROAD's
+source.
+
+First pass (d18f752)
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco``, then ``make eco-signoff``, ``hold-share``, ``eco-macros``,
+``eco-sdc`` and ``handoff-mer_eco`` in the clone at d18f752. The repair
+(``build/eco/repair.log``)::
+
+    base database, 60 ps hold uncertainty, 1.0 ns transition: 2201 slew and 0 capacitance violations
+    after transition repair: 238 slew and 0 capacitance violations
+    limit round 1: 41 nets with a pin over a limit, 0 more driven by a macro
+    setup repair (3 buffers, 4 resized, 3 pin swaps): -0.322 to -0.234 ns, worst u_regs/report_words[25]
+    [INFO RSZ-0033] No hold violations found.
+    ECO: 121 cells added, 232 resized, 145 moved, 0 removed; 498 touched of 106248, 0.47% (at most 3%)
+
+The route went 6,133, 1,248, 1,087, 169, 68, 44, 39, 39 and 0 markers
+(18 minutes). The three antenna rounds found 28, 4, 1 and 1 nets (177, 47
+and 11 diodes, every round's route ending with no marker); in each round
+20 to 42 diodes found no room, and the net left is the base's, at the
+capture clock gate's ``SCE``. With the diodes the ECO touched 733 cells
+(0.69%). The eco variant's sign-off::
+
+    SIGNOFF FAIL mer-eco (not signed off): 26 passed; failed: clocks; open: antenna, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (eco variant's sign-off)
+     - ECO of 30ffc0c
+     - first pass on a83b2b5
+   * - setup at ss, func
+     - -1.027 ns, 122 endpoints, 55.05 ns
+     - -1.290 ns, 62 endpoints, 20.79 ns
+   * - pins over 1.0 ns at ss (tt)
+     - 604 (180)
+     - 379 (13)
+   * - pins over capacitance at ss
+     - 10
+     - 3
+   * - antenna nets
+     - 1
+     - 1
+   * - cells touched (goal's figure)
+     - 0.54%
+     - 0.47%
+
+The worst setup path is lane 0's reciprocal ROM (``_10166_`` to
+``s3_recip[4]``), and the worst slew 2.113 ns at ss, on the output of
+``gen_lane[1].u_lane/u_square/_1507_``: the ECO resized that a221oi_1 to
+an a221oi_2 and moved it one row, and its net of two pins, 42 µm apart, had
+23 route guides against 6 in the base, so its new route is much longer than
+the old one. The clock-pin slew at tt fails as in the base (the tree is
+frozen). ``hold-share`` (243 hold buffers of the base, 0.220% of the cell
+area, none added), ``eco-macros``, ``eco-sdc`` and ``handoff-mer_eco``
+(0 failures) passed.
+
+The first pass's own timing had read -0.234 ns and no slew miss, because it
+times the nets that it changes on placement estimates, and the routes of
+those nets came out longer. Commit 53589f8 adds a second pass on the first
+pass's extracted route, as the base flow's second postroute pass does.
