@@ -64,11 +64,11 @@ proc route_retrying_access {block route_options attempts} {
 # The incremental global route of a later session starts from no usage at
 # all: on the ECO of 6fab9f0 it reported 3% of met1 in use, routed the
 # changed nets through room that the detailed route had filled, and the
-# router then stalled at 4,884 markers, 4,853 of them on those nets. The
-# whole design is therefore routed globally first, at the guides stage's
-# layer adjustments, so that the changed nets' guides count every other
-# net's demand. Wires are kept; the detailed router reads the new guides.
-# This alone did not end the stall (route_until_clean below).
+# router then stalled at 4,884 markers, 4,853 of them on those nets. This
+# whole global route was meant to give the changed nets' guides every other
+# net's demand, but on a routed database it routes no net (GRT-0014,
+# "Routed nets: 0", in both postroute passes of a83b2b5). The incremental
+# route that follows keeps its layer settings.
 proc route_globally_for_repair {} {
   set_routing_layers -signal met1-met4 -clock met3-met4
   set_global_routing_layer_adjustment met1 0.45
