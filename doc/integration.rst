@@ -3,11 +3,13 @@ HARMONICA-MER integration guide
 
 ``mer_top`` is a hard macro in sky130hd. It takes post-FFT subcarriers and
 minislot grants on ``core_clk`` (82 MHz), sends MER and group delay reports on
-``core_clk``, passes a 128-bit capture bus through on ``sample_clk``
-(102.4 MHz) and serves the host on an AHB-Lite slave on ``fabric_clk``
-(50 MHz). Every input is registered at the boundary and every output comes
-from a flop. Ten SRAMs block met1 to met4 over their area, and met5 carries
-only the supply straps, which are the block's supply pins.
+``core_clk``, passes a 128-bit capture bus through on ``sample_clk`` (102.4
+MHz) and serves the host on an AHB-Lite slave on ``fabric_clk`` (50 MHz).
+Every output comes from a flop, and every input reaches a flop in the cycle in
+which it arrives, the handshake and bus control inputs (such as ``sc_tvalid``,
+``rpt_tready`` and ``ahb_hsel``) through logic, within the port budgets below.
+Ten SRAMs block met1 to met4 over their area, and met5 carries only the supply
+straps, which are the block's supply pins.
 
 The ports and registers are defined in ``doc/interface.rst`` and the
 behaviour in ``doc/plan.rst``. The block is not signed off yet. The views
@@ -358,13 +360,14 @@ Base and ECO databases
 The ECO repairs the base layout in place to the tighter limits below. Its
 views are written by the same rules from ``build/eco/final/mer_eco.odb``
 with ``eco/mer_eco.sdc``, and ``make handoff-mer_eco`` also checks that the
-abstract and the pin order file equal the base's. On 30ffc0c the ECO
-touched 579 of 106,506 cells (0.54%: 204 added, 231 resized, 144 moved)
-and added no hold buffer (the base's 137 hold buffers are 0.124% of the
-cell area); its database meets hold at 60 ps at every corner (+0.039 ns at
-ff) but misses setup at ss (-1.027 ns), the 1.0 ns transition limit on
-604 pins at ss and the antenna rule on one net, so its views are not for
-sign-off yet (``signoff/pending``, ``runs/eco.rst``).
+abstract and the pin order file equal the base's. On a83b2b5 the ECO
+touched 1.35% of the cells as the sign-off's goal counts them (1.74% with
+its antenna diodes) and added 2 hold buffers (the base's 243 and these are
+0.221% of the cell area). Its database meets hold at 60 ps at every corner
+(+0.049 ns at ff) but misses setup at ss (-1.043 ns), the 1.0 ns transition
+limit on 282 pins at ss and 146 at tt, the capacitance limit on 4 pins, the
+antenna rule on one net and the clock-pin slew at tt, so its views are not
+for sign-off yet (``signoff/pending``, ``runs/eco.rst``).
 
 .. list-table::
    :header-rows: 1

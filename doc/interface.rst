@@ -4,9 +4,10 @@ HARMONICA-MER interface
 ``mer_top`` takes post-FFT subcarriers and minislot grants on ``core_clk``,
 sends MER and group delay reports on ``core_clk``, passes the capture bus
 through on ``sample_clk``, and serves the host on an AHB-Lite slave on
-``fabric_clk``. Every input is registered at the boundary and every output
-comes from a flop. The arithmetic behind the report words is given in the
-specification.
+``fabric_clk``. Every output comes from a flop, and every input reaches a flop
+in the cycle in which it arrives, the handshake and bus control inputs (such
+as ``sc_tvalid``, ``rpt_tready`` and ``ahb_hsel``) through logic. The
+arithmetic behind the report words is given in the specification.
 
 Ports
 -----
