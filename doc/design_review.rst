@@ -166,11 +166,12 @@ passing with every report word equal to the model's.
      - The base flow keeps a hold margin at the fast corner, so the ECO stays
        within 3% of the cells.
      - ECO run record (cells added)
-     - open: the ECO database of 30ffc0c meets hold at 60 ps at every
-       corner (+0.039 ns at ff) with 0.54% of the cells touched and no
-       hold buffer added, and routes clean; its sign-off is open on setup
-       at ss (-1.027 ns), transitions at 1.0 ns (604 pins at ss) and one
-       antenna net (runs/eco.rst, last section)
+     - open: the ECO of 53589f8 on the base of a83b2b5 meets hold at 60 ps
+       at every corner (+0.049 ns at ff) with 1.35% of the cells touched and
+       2 hold buffers added, and routes clean; its sign-off is open on setup
+       at ss (-1.043 ns), transitions at 1.0 ns (282 pins at ss, 146 at tt),
+       capacitance and one antenna net, and fails the base's clock-pin slew
+       (runs/eco.rst, "ECO on the routed base of a83b2b5")
    * - DR-15
      - A full-scale input rotated by 45 degrees needs 14 bits before gain
        compensation.

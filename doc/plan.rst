@@ -1064,7 +1064,10 @@ and the clock sinks' sizes held:
 Only new and resized cells move in legalization. Every net whose pins
 changed loses its wires and is routed again, incrementally, followed by an
 antenna round on the new wires. The ECO uses the same procedures
-(``flow/tcl/routed_repair.tcl``).
+(``flow/tcl/routed_repair.tcl``) in two passes: the first on the base's
+sign-off parasitics at the ECO's own limits, the second on the first pass's
+extracted route with transitions repaired at 0.9 ns and setup with 250 ps of
+margin. Neither removes a buffer in setup repair.
 
 Skew targets
 ~~~~~~~~~~~~

@@ -233,6 +233,22 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 9 after the global-route repair, 0 on the guides stage's route
      - 0 router markers after each route; DRC and LVS pass; 1 antenna net at a capture clock gate
      - 1.102 (sign-off)
+   * - `eco <eco.rst>`_, section "ECO on the routed base of a83b2b5", first pass
+     - ECO of d18f752 on the base of a83b2b5, eco-variant sign-off, the ECO's own checks
+     - -1.290 (extracted, sign-off)
+     - -20.79
+     - +0.048 at ff, 60 ps (extracted)
+     - not routed globally again (incremental global route of the changed nets)
+     - 0 router markers after each route; DRC and LVS pass; 1 antenna net
+     - 1.105 (sign-off)
+   * - `eco <eco.rst>`_, section "ECO on the routed base of a83b2b5", both passes
+     - ECO of 53589f8 (second pass on the first pass's extracted route), eco-variant sign-off, the ECO's own checks
+     - -1.043 (extracted, sign-off)
+     - -7.25
+     - +0.049 ns at ff, 60 ps (extracted)
+     - not routed globally again (incremental global route of the changed nets)
+     - 0 router markers after each route; DRC and LVS pass; 1 antenna net
+     - 1.109 (sign-off)
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

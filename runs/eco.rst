@@ -666,9 +666,73 @@ an a221oi_2 and moved it one row, and its net of two pins, 42 µm apart, had
 the old one. The clock-pin slew at tt fails as in the base (the tree is
 frozen). ``hold-share`` (243 hold buffers of the base, 0.220% of the cell
 area, none added), ``eco-macros``, ``eco-sdc`` and ``handoff-mer_eco``
-(0 failures) passed.
+(91 checks and the frozen pin checks, no failure) passed.
 
 The first pass's own timing had read -0.234 ns and no slew miss, because it
 times the nets that it changes on placement estimates, and the routes of
 those nets came out longer. Commit 53589f8 adds a second pass on the first
 pass's extracted route, as the base flow's second postroute pass does.
+
+Second pass (53589f8)
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` of 53589f8 in another clone, over a copy of the first pass's
+repair, route and antenna databases, ran the new steps: an OpenRCX
+extraction of the first pass's route in a session of its own, then
+``eco/postroute.tcl``. Its repair (``build/eco/postroute.log``, nominal
+extraction for both corners)::
+
+    first pass, routed: 283 slew and 3 capacitance violations     (setup -0.98 ns, TNS -10.57 ns)
+    first pass, routed, at 0.9 ns: 4320 slew and 3 capacitance violations
+    transition repair: 445 resized, 177 buffers in 628 nets; 69 slew misses left, TNS -2.64 ns
+    nets over a limit: 0 left
+    setup repair (6 buffers, 33 resized, 19 pin swaps): -0.311 to -0.203 ns, worst u_regs/report_words[22]
+    hold repair: 2 hold buffers
+
+The route went 9,839, 2,458, 2,012, 303, 93, 34, 34 and 0 markers, and
+the three antenna rounds found 30, 3, 2 and 1 nets (141, 14 and 15
+diodes), each round's route ending with no marker. The ECO then touched
+1,847 cells with the diodes (1.74%). The eco variant's sign-off::
+
+    SIGNOFF FAIL mer-eco (not signed off): 26 passed; failed: clocks; open: antenna, slack, electrical; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (eco variant's sign-off)
+     - first pass
+     - both passes
+   * - setup at ss, func
+     - -1.290 ns, 62 endpoints, 20.79 ns
+     - -1.043 ns, 29 endpoints, 7.25 ns
+   * - pins over 1.0 ns at ss
+     - 379
+     - 282
+   * - pins over 1.0 ns at tt
+     - 13
+     - 146
+   * - pins over capacitance at ss
+     - 3
+     - 4
+   * - antenna nets
+     - 1
+     - 1
+   * - hold at ff, 60 ps
+     - +0.048 ns
+     - +0.049 ns
+   * - cells touched (goal's figure)
+     - 0.47%
+     - 1.35%
+
+The second pass took setup and most slew misses at ss down, and raised the
+misses at tt. Its changed nets are again routed far longer than their
+pins' spread. The output net of ``_1359_`` in lane 1's reciprocal ROM,
+which now drives the new buffer ``wire5172`` 50 µm away, has 452 µm of
+wire on 56 route guides, where after the first pass it reached its loads
+103 µm away on 142 µm and 13 guides, and it has the worst slew at ss
+(1.93 ns, read with a probe script on both databases, not committed). The
+incremental global route gives the changed nets such detours, where the
+route of the base had none. That is the cause that a further repair pass
+would meet again, and it is not mended. ``hold-share`` (2 hold buffers
+added, 0.221% of the cell area in all), ``eco-macros``, ``eco-sdc`` and
+``handoff-mer_eco`` (91 checks and the frozen pin checks, no failure) passed.

@@ -6,9 +6,11 @@ north edge (a83b2b5, runs/ahb-north.rst) and the constraint check that
 counts output ports (171ec2a). ``make signoff`` ran in a clean clone on the
 branch at a83b2b5, with an empty build folder, 8 threads (10 for the
 detailed router), from synthesis to the base's sign-off and the project's
-scripts. Main's later commits up to d18f752 change no input of the flow:
-they add the bench runs ``frame_hold`` and ``window_write`` (3e1f074),
-documents, two probe scripts and the ECO's repair (d18f752).
+scripts. Main's later commits add the bench runs ``frame_hold`` and
+``window_write`` (3e1f074), documents, two probe scripts and the ECO's
+changes (d18f752, 53589f8). Of the base flow's inputs they change only a
+comment in ``flow/tcl/routed_route.tcl``, whose digest the postroute
+stages' stamps hold, so a kept build folder reruns those stages.
 
 The run was stopped once, when a session ended in the second repair pass
 after routing, and went on from its stamps with the same command. It was
@@ -76,8 +78,11 @@ bench of a83b2b5 (twelve entries, without ``frame_hold`` and
 
     SIGNOFF FAIL mer-base (not signed off): 25 passed; failed: antenna, clocks; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-It took 43 minutes, most of it in drc (2,559 s) and lvs (1,647 s). Its
-figures are in ``runs/signoff.csv``.
+It took 43 minutes, most of it in drc (2,559 s) and lvs (1,647 s). The
+same command from a checkout of d18f752 over this build folder, whose bench
+has the two more runs, gave the same verdict and the same figures, with
+98.8% of lines and 97.9% of branches covered; ``runs/signoff.csv`` holds
+that run's figures.
 
 .. list-table::
    :header-rows: 1

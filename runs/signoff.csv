@@ -14,17 +14,17 @@ mer-base,synth_cells,91562
 mer-base,timed_endpoints,58973
 mer-base,wire_length_um,5.42656e+06
 mer-eco,bench_subcarrier_msps,164
-mer-eco,cell_area_um2,1.1047e+06
+mer-eco,cell_area_um2,1.10936e+06
 mer-eco,core_area_um2,5.32449e+06
 mer-eco,die_area_um2,5.42543e+06
-mer-eco,eco_cells_pct,0.46768
+mer-eco,eco_cells_pct,1.35205
 mer-eco,excepted_endpoints,638
 mer-eco,exceptions,11
-mer-eco,hold_slack_ns,0.048454
+mer-eco,hold_slack_ns,0.049049
 mer-eco,max_delays_ns,10
 mer-eco,period_ns,12.195
-mer-eco,power_mw,193.508
-mer-eco,setup_slack_ns,-1.28953
+mer-eco,power_mw,193.612
+mer-eco,setup_slack_ns,-1.04249
 mer-eco,synth_cells,91562
 mer-eco,timed_endpoints,58973
-mer-eco,wire_length_um,5.43941e+06
+mer-eco,wire_length_um,5.45737e+06

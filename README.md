@@ -8,18 +8,16 @@ subcarrier and group delay per minislot on an AXI4-Stream port. Two 1024x8
 SRAMs hold the profile, an AHB-Lite slave on its own clock gives the host the
 registers, and a 128-bit capture bus crosses the outline on a third clock.
 
-![Layout of the 45% two-row floorplan after placement](doc/placed.png)
+![Routed layout of make signoff at commit a83b2b5, met2 to met4](runs/signoff-a83b2b5.png)
 
-The picture shows the cells of the placed database of `make signoff` at
-commit a83b2b5 ([runs/ahb-north.rst](runs/ahb-north.rst)), coloured by unit
-(lane 0 red, lane 1 blue, phase tracker green, report unit orange, grant
-unit purple, register slave brown, capture bus cyan), with lane 0's four
-state SRAMs in the north row, lane 1's in the south row, the profile SRAMs at
-the band's west end, the register slave under the north row's west end gap
-and the capture bus's stages and repeater columns in the corridor along the
-south edge. It was drawn by `scripts/layout_picture.py` (`make
-flow-picture`). The routed layout of 30ffc0c (met2 to met4) is in
-[runs/route-repair-30ffc0c.png](runs/route-repair-30ffc0c.png).
+The picture shows met2 (red), met3 (green) and met4 (blue) of the final GDS
+of `make signoff` at commit a83b2b5
+([runs/signoff-a83b2b5.rst](runs/signoff-a83b2b5.rst)), drawn by
+`scripts/routed_picture.py`, the script of `make routed-picture`: lane 0's four state
+SRAMs in the north row, lane 1's in the south row, the two profile SRAMs at
+the band's west end, and the capture corridor along the south edge. The
+placed database of the same run, coloured by unit, is in
+[doc/placed.png](doc/placed.png) (`make flow-picture`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration guide for the chip
@@ -29,95 +27,78 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. Its last whole sign-off ran at commit 30ffc0c,
-and three changes have landed since, all of which the next layout carries:
+The design is not signed off. Its layout figures come from `make signoff`
+of commit a83b2b5, run from an empty build folder
+([runs/signoff-a83b2b5.rst](runs/signoff-a83b2b5.rst)). That commit carries
+the grant unit's repair (029140d), the AHB-Lite pins on the north edge
+(a83b2b5) and the constraint check that counts output ports (171ec2a).
+Main's later commits add the bench runs `frame_hold` and `window_write`,
+documents, probe scripts and the ECO's changes (d18f752, 53589f8), and of
+the base flow's inputs change only a comment in
+`flow/tcl/routed_route.tcl`. The same sign-off run from a checkout of d18f752
+over that build folder, which includes the two bench runs, gave the same
+verdict and figures, with 98.8% of lines and 97.9% of branches covered:
 
-- The grant unit counts a frame start for the grants from the edge that
-  accepts its beat at `sc_*`, so a grant accepted while a frame start beat
-  waits in the ingress goes to the frame after next, and a restart drains the
-  beats and grants already accepted with the `SID` and `WINDOW` of their own
-  run (029140d). Both defects fail the grant unit bench (`make grant-test`)
-  and the bench runs `frame_hold` and `window_write` on the earlier RTL.
-- The AHB-Lite pins are on the north edge, as the requirements place them,
-  over the north row's west end gap, with the grant pins over its west write
-  gap and the register slave below them (a83b2b5,
-  [runs/ahb-north.rst](runs/ahb-north.rst)). The placed global route
-  overflows once.
-- The constraint check counts an unconstrained output port, and CI shows it
-  failing on an SDC without the output delays of `gnt_ready` (171ec2a).
+    SIGNOFF FAIL mer-base (not signed off): 25 passed; failed: antenna, clocks; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-`make signoff` of commit a83b2b5 started in a clean clone on 8 threads (10
-for the detailed router) and had reached the second repair pass after
-routing when this commit landed. Its figures so far:
+Antenna and clocks failed because [signoff/pending](signoff/pending) did
+not list them yet. Both are listed now, with every other miss:
 
-| Stage | Result |
-|---|---|
-| Synthesis | 91,572 cells |
-| Floorplan | die 2,946.30 x 1,841.44 µm (the same as 30ffc0c), starting utilization 44.6%, west end gap 42.78 µm, write gaps 60 µm |
-| Placement and its repair | setup -0.27 ns on placement estimates |
-| Clock tree | setup -0.14 ns, hold +0.05 ns; `core_clk` skew 0.266 ns at ss on the tree's routed wires (plan 0.37) |
-| Global route | overflow 9 before and after the stage's repair; setup -2.80 ns before repair, -0.474 ns in its last row |
-| Guides | overflow 0; setup -0.49 ns on its route |
-| Detailed route | 0 markers at the end of the first route (59:53 on 10 threads) and of the antenna round's route (41:47); 57 nets over an antenna ratio left for the repair passes |
-| First repair pass, on the extracted route | setup -0.72 ns, 26 slew and 19 capacitance misses before it; -0.17 ns, no slew and 18 capacitance misses by its own timing after it; its changed nets routed to 0 markers in every round, 3 nets over an antenna ratio after its three antenna rounds |
+- Setup at ss is -0.635 ns (15 endpoints), on lane 1's reciprocal ROM and on
+  the word counter `u_regs/report_words`, which `rpt_tready` feeds across
+  the band since the AHB-Lite pins pull the register slave to the band's
+  north-west corner. Setup is met at tt and ff and in `shift`, and hold at
+  every corner (+0.069 ns at ff).
+- Two SRAM address pins of lane 1 slew 1.673 ns at ss against 1.5 ns.
+- One net breaks an antenna rule, at the capture clock gate's `SCE`, where
+  the antenna rounds found no room for diodes.
+- Twelve clock pins slew over 150 ps at tt (404.86 ps), where the tree
+  builder hung two flops by the north row's SRAM inputs on a leaf 440 µm
+  south of them.
+- `make clock-skew` reads 0.488 ns on `core_clk` and 0.406 ns on
+  `sample_clk` at ss, against the plan's 0.37 and 0.29 ns.
 
-Setup is at ss in `func`, hold at ff, both as the stage logs print them
-(`build/flow/*.log`).
+Routing (no router marker), DRC, LVS, the rtl and equivalence checks, gate
+simulation, the drop, the outline goal, the scan shift, the four-state run
+and the hand-off views' 91 checks pass. The AHB-Lite pins' wires route on
+the north edge, so that requirement is met.
 
-The rest of the run (the repair passes after routing, finishing, sign-off,
-the project's scripts, the ECO and its sign-off) goes on from its stamps.
-The figures below, and the rows of [signoff/pending](signoff/pending), come
-from `make signoff` of commit 30ffc0c, which had the earlier grant unit and
-the AHB-Lite pins on the west edge. It ran in a clone on 8 threads (10 for
-the detailed router), whose build folder kept synthesis to the detailed
-route from earlier runs in that clone ([runs/stamps.rst](runs/stamps.rst)),
-and its checkout moved from ee0b1e6 to 30ffc0c, which changes only the
-ECO's repair script, before the ECO began
-([runs/route-repair.rst](runs/route-repair.rst), section "Both passes in one
-run"). Its sign-off gave:
+The ECO of the production stepping (60 ps of hold uncertainty, 1.0 ns
+transitions, `make eco`) ran on that base's final database and sign-off
+parasitics, in clones over a copy of the base's build folder
+([runs/eco.rst](runs/eco.rst), "ECO on the routed base of a83b2b5"). Its
+setup repair no longer removes buffers, since removal stopped it with
+GRT-0703 on this base (d18f752), and a second pass repairs on the first
+pass's extracted route (53589f8). With both passes:
 
-    SIGNOFF FAIL mer-base (not signed off): 26 passed; failed: antenna; open: slack, electrical
+    SIGNOFF FAIL mer-eco (not signed off): 26 passed; failed: clocks; open: antenna, slack, electrical; not applicable: rebuilt, levels, faults, record
 
-The antenna check failed only on its pending row, which is removed: no net
-breaks an antenna rule. Routing, DRC, LVS, the rtl check, gate simulation,
-the drop, the clock checks and the outline goal pass, and hold is met at
-every corner. The second pass of the repair took setup at ss from -0.980
-to -0.162 ns (34 endpoints, through a report-unit flop that drives its
-channel wire itself). 83 pins are over the slew limit at ss, all in lane 1
-(antenna diodes, input pins of its SRAMs, the repeaters before them and one
-net of its power unit). The core clock's skew is 0.376 ns at ss against the
-plan's 0.37 (`make clock-skew`, the only project script that failed).
+The ECO touched 1.35% of the cells as the goal counts them (1.74% with its
+antenna diodes, at most 3%), added 2 hold buffers and meets hold at 60 ps
+at every corner (+0.049 ns at ff). Routing, DRC, LVS, the frozen check, the
+goals, `hold-share`, `eco-macros`, `eco-sdc` and the ECO's hand-off views
+pass. Setup at ss (-1.043 ns, 29 endpoints), 282 pins over 1.0 ns at ss and
+146 at tt, 4 over capacitance and the base's antenna net are open, and the
+clock-pin slew at tt fails as in the base, whose tree the ECO keeps. The
+first pass alone had left -1.290 ns, 379 and 13 slew misses and 3
+capacitance misses. The nets that the ECO changes are routed far longer
+than their pins' spread (452 µm of wire for two pins 50 µm apart), which
+the repair, timing them on placement estimates, does not see.
 
-The ECO steps of that `make signoff` ran after the base's sign-off on its
-final database ([runs/eco.rst](runs/eco.rst), last section), with the
-repair of 30ffc0c, which times the nets that it changes on placement
-estimates (before, they had no wire in its timing) and repairs each net
-still over a limit on its own. Its sign-off gave:
+The RTL change for the word counter's path is on the branch
+`word-counter` (85ee95b), not in main: `u_regs` counts a report word from a
+flop that holds the handshake, one edge later, and `make unit` and `make
+function` pass on it (12 bench entries, 98.8% and 97.9% coverage, 30 of 30
+and 19 of 20 mutants). It has not been synthesized or laid out.
 
-    SIGNOFF OPEN mer-eco (not signed off): 27 passed; open: antenna, slack, electrical
-
-The ECO touched 0.54% of the cells (204 added, 231 resized, 144 moved) and
-added no hold buffer; hold at 60 ps is met at every corner, the database
-routes clean, DRC, LVS, the frozen check and the goals pass, and the ECO's
-own checks (hold-buffer share, frozen macros, its SDC) pass. Setup at ss
-(-1.027 ns, -2.955 on b2797ca), 604 pins over the 1.0 ns transition limit
-at ss (906 on b2797ca), the worst on a long lane 1 write-data net that it
-buffered and rerouted, and one antenna net are open.
-
-Since 30ffc0c, commit 3c05ad8 times the nets that the postroute repair
-changes on placement estimates, where they had had no wire in its timing,
-repairs each net still over a limit on its own, and buffers in setup
-repair. On b2797ca's routed database its repair read +0.01 ns of setup and
-no slew miss by its own timing, against -0.16 ns with the estimates alone
-(runs/route-repair.rst, "Parasitics of the changed nets"). The run of
-a83b2b5 is the first to route with it. A buffer beside each SRAM input pin,
-placed before global placement, is on the branch `sram-inputs` (record in
-its `runs/sram-inputs.rst`), not in main. Judged at the global route against
-b2797ca: 24 nets over an antenna ratio (596), none at an SRAM pin (79); the
-longest routed net into an SRAM input 214 µm (2,429 µm); overflow 16 after
-repair (21); but on a fresh global route of its database setup -0.48 ns
-(-0.44), hold -0.07 ns on a lane 0 scan path (+0.07) and 28 slew misses
-(11), not traced. It has not been routed in detail.
+A buffer beside each SRAM input pin, placed before global placement, is on
+the branch `sram-inputs` (record in its `runs/sram-inputs.rst`), not in
+main. Judged at the global route against b2797ca: 24 nets over an antenna
+ratio (596), none at an SRAM pin (79); the longest routed net into an SRAM
+input 214 µm (2,429 µm); overflow 16 after repair (21); but on a fresh
+global route of its database setup -0.48 ns (-0.44), hold -0.07 ns on a
+lane 0 scan path (+0.07) and 28 slew misses (11), not traced. It has not
+been routed in detail.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
@@ -141,70 +122,81 @@ The die is within the outline goal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | f43f62d, `make function` (CI rehearsal) |
-| Bench runs | all pass | 14 of 14 in the sign-off's 12 entries (`frame_hold` follows `grants`, `window_write` follows `restart`), every report word equal to the model's | fix-grants with the two runs, `make function` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | fix-grants with the two runs, `make function` |
-| Coverage, lines and branches | 90% | 98.8% and 97.9%, no exclusions | fix-grants with the two runs, `make function` |
+| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | d18f752, sign-off |
+| Bench runs | all pass | 14 of 14 in the sign-off's 12 entries (`frame_hold` follows `grants`, `window_write` follows `restart`), every report word equal to the model's | d18f752, sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | d18f752, sign-off |
+| Coverage, lines and branches | 90% | 98.8% and 97.9%, no exclusions | d18f752, sign-off |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,572 (planned about 37,000) | a83b2b5, `make flow-synth` |
-| Starting utilization | 45% | 44.6% | a83b2b5, floorplan stage log |
-| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met (the same die on a83b2b5's floorplan) | 30ffc0c, sign-off |
-| Global route overflow at the router's derating | none | 9 after the stage's repair, 0 on the guides stage's route (21 and 0 on 30ffc0c) | a83b2b5, `build/flow/groute.log`, `guides.log` |
-| Setup WNS at ss_100C_1v60 | not negative | -0.162 ns extracted in func (34 of 28,884 endpoints, 1.73 ns in all), from a report-unit flop that drives 132 fF; +2.345 ns at tt, +2.948 ns at ff, met in shift; +0.04 ns at the global route after repair, -0.71 ns on the first pass's extracted wires, -0.14 ns at the finishing stage's extraction | 30ffc0c, sign-off and flow logs |
-| Hold, 40 ps uncertainty | not negative | +0.055 ns at ff, +0.139 ns at tt, +0.334 ns at ss, both modes | 30ffc0c, sign-off |
-| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | 0.376 (over), 0.209 and 0.032 ns at ss; 0.218, 0.109 and 0.021 ns at tt; sign-off's port skew and clock-pin slew pass | 30ffc0c, `make clock-skew`, sign-off |
-| Transition and capacitance | 1.5 ns and Liberty limits | 83 pins over slew at ss in each mode, all in lane 1 (62 antenna diode pins, 5 SRAM input pins up to 2.084 ns, 5 repeaters before them, one net of `u_power`); no capacitance miss; none at tt or ff | 30ffc0c, sign-off |
-| Power, IR drop | 3% drop | 194.6 mW in the workload, drop 0.469% (8.4 mV) | 30ffc0c, sign-off |
-| Routing, DRC, LVS, antennas | clean | all pass, no antenna net | 30ffc0c, sign-off |
-| Netlist against RTL | equal | the rtl check passes with the `[[retimed]]` entries of 1191e97 (481 registers unmatched without them on eeed202); equivalence and gate simulation pass | 30ffc0c, sign-off |
-| Scan shift, four-state | pass | both pass on the final netlist | 30ffc0c, `make scan-shift`, `make four-state` |
-| Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | 30ffc0c, `make handoff-check-mer` |
-| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | `SIGNOFF OPEN mer-eco`: 0.54% of the cells touched (204 added, 231 resized, 144 moved); hold met at 60 ps (+0.039 ns at ff, +0.326 ns at ss); hold buffers 0.124% of the cell area, none added; routing, DRC, LVS, frozen check and goals pass; hand-off views 91 of 91 checks and the frozen pin checks pass; setup -1.027 ns at ss (122 endpoints), 604 pins over 1.0 ns at ss, 1 antenna net | 30ffc0c, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
+| Starting utilization | 45% | 44.6% | a83b2b5, `make utilization` |
+| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met | a83b2b5, sign-off |
+| AHB-Lite and grant pins | north edge | both on the north edge, routed | a83b2b5, floorplan check, detailed route |
+| Global route overflow at the router's derating | none | 9 after the stage's repair, 0 on the guides stage's route | a83b2b5, `build/flow/groute.log`, `guides.log` |
+| Setup WNS at ss_100C_1v60 | not negative | -0.635 ns extracted in func (15 of 28,976 endpoints, 3.38 ns in all), on lane 1's reciprocal ROM and the word counter fed from `rpt_tready`; +2.515 ns at tt, +3.037 ns at ff, met in shift; -0.474 ns at the global route after repair, -0.40 ns at the finishing stage's extraction | a83b2b5, sign-off and flow logs |
+| Hold, 40 ps uncertainty | not negative | +0.069 ns at ff, +0.152 ns at tt, +0.372 ns at ss, both modes | a83b2b5, sign-off |
+| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | 0.488 (over), 0.406 (over) and 0.034 ns at ss; 0.319, 0.216 and 0.021 ns at tt; sign-off's port skew passes | a83b2b5, `make clock-skew`, sign-off |
+| Clock-pin slew | 150 ps at tt (limits) | 12 of 13,106 pins over, worst 404.86 ps, on one leaf that reaches two flops 440 µm away | a83b2b5, sign-off |
+| Transition and capacitance | 1.5 ns and Liberty limits | 2 SRAM address pins of lane 1 at 1.673 ns at ss in each mode; no capacitance miss; none at tt or ff | a83b2b5, sign-off |
+| Power, IR drop | 3% drop | 193.4 mW in the workload, drop 0.485% (8.7 mV) | a83b2b5, sign-off |
+| Routing, DRC, LVS, antennas | clean | routing, DRC and LVS pass; 1 antenna net at a capture clock gate | a83b2b5, sign-off |
+| Netlist against RTL | equal | the rtl check passes with the `[[retimed]]` entries of 1191e97; equivalence and gate simulation pass | a83b2b5, sign-off |
+| Scan shift, four-state | pass | both pass on the final netlist | a83b2b5, `make scan-shift`, `make four-state` |
+| Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | a83b2b5, `make handoff-check-mer` |
+| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | `SIGNOFF FAIL mer-eco`: 1.35% of the cells touched; hold met at 60 ps (+0.049 ns at ff); hold buffers 0.221% of the cell area, 2 added; routing, DRC, LVS, frozen check and goals pass; hand-off views 91 of 91 checks and the frozen pin checks pass; setup -1.043 ns at ss (29 endpoints), 282 pins over 1.0 ns at ss and 146 at tt, 4 over capacitance, 1 antenna net, clock-pin slew at tt | 53589f8 on a83b2b5, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its fourteen runs,
 coverage and mutants, the constraints of both modes and the constraint
 check, the floorplan at 45% within the outline goal with every pin on the
-side that the requirements give, and its placed global route; on 30ffc0c
-also the global and detailed route with DRC, LVS and the antenna rule clean
-and every route round ending with no marker, the rtl check, hold at every
-corner, the drop, the scan chains, the stamped flow stages, the scan shift,
-four-state and utilization scripts, and the base database's hand-off views,
-whose 91 checks pass. Open: the layout of the current design, whose `make
-signoff` of a83b2b5 has not reached sign-off, and every row of
-[signoff/pending](signoff/pending), which come from 30ffc0c: on the base,
-setup at ss (-0.162 ns), 83 slew misses at ss in lane 1 and the core
-clock's skew (0.376 ns against 0.37); on the ECO, setup at ss, transitions
-at 1.0 ns and one antenna net. The integration guide's generated tables
-come from 30ffc0c. Release 1.0 is not cut, since neither database is signed
-off.
+side that the requirements give; on a83b2b5 the global and detailed route
+with no router marker, DRC and LVS, the rtl and equivalence checks, gate
+simulation, hold at every corner, the drop, the scan chains, the stamped
+flow stages, the scan shift, four-state and utilization scripts and the
+base database's hand-off views; in the ECO the cell budget, hold at 60 ps,
+the frozen clock tree, pins, pin order, outline and SRAMs, its SDC, its
+hold-buffer share and its hand-off views. Open: every row of
+[signoff/pending](signoff/pending). On the base these are setup at ss, two
+SRAM address slews, one antenna net, the clock-pin slew at tt and the clock
+skew at ss; on the ECO, setup at ss, transitions at 1.0 ns, capacitance,
+the antenna net and the clock-pin slew. Release 1.0 is not cut, since
+neither database is signed off.
 
 Known weaknesses: a grant that waits at the FIFO head for the start beat of
 the frame before its own can miss the start beat of its frame, or the whole
 frame, when that frame before has fewer than 3 beats (interface, "Grant
-descriptor"); the placement of a83b2b5 reads setup -0.474 ns after the
-global-route stage's repair, where 30ffc0c read +0.04 ns, not yet traced;
-the surviving control mutant (`u_regs.symbols[21]` stuck
-at 0) needs 2^21 symbols to show, which no bench run reaches; the grant
-unit's reset of `p1_sym_start` is caught only by its unit bench; the global
-router does not repeat exactly (130 and 112 gcells listed on two routes of
-one database); the layer derating of 0.45, 0.35, 0.1 and 0.1 was calibrated
-on the 36% layout only; global placement goes back to a snapshot near its
-end, and no routability-driven pass changes a placement at this density
-(GPL-0156); the global placer's target density (0.50) lies below the
-smallest it can reach (0.55, GPL-0302); setup at the global route has 40 ps
-of margin; the repair after routing in 30ffc0c times a changed net without its wire
-(3c05ad8 gives it a placement estimate, which is shorter than its route), and it
-legalizes new cells up to 2,000 µm away (179.5 µm at most on eeed202, and
-599.6 µm in the ECO's repair on that base); the ECO's reroute of a buffered
-net can be more than twice as long as the base route (0.870 against
-0.355 pF on one lane 1 write-data net in the ECO probe on b2797ca); after a route round that ends
-with markers, the nets that they name lose their wires and are routed
-again, which did not end a stall when it was tried (runs/route-repair.rst);
-the antenna rounds put diodes on clock-tree nets, and the diodes are not
-kept off the nets of the reciprocal ROMs; `flow/tcl/routed_repair.tcl`
-keeps a superseded, uncalled retry procedure so that the detailed-route
-stage's inputs stay the same.
+descriptor"); the word counter `u_regs/report_words` is fed from
+`rpt_tready` across the band, because the AHB-Lite pins pull the register
+slave to the band's north-west corner, and sizing and buffering on the
+routed database do not close it (-0.243 ns in a probe); the tree builder
+can put sinks on both sides of an SRAM on one leaf (the clock-pin slew
+above), and the skew at ss after routing (0.488 ns) is far above the
+clock-tree stage's own figure (0.266 ns), not traced; the repairs after
+routing time the nets that they change on placement estimates, which are
+shorter than their routes (the second postroute pass read -0.156 ns, and
+sign-off -0.635 ns), and the ECO's first pass rerouted one net of two pins
+42 µm apart on 23 route guides against the base's 6;
+`route_globally_for_repair` routes no net on a routed database
+(GRT-0014, `Routed nets: 0`), so the incremental global route of the
+postroute stages and the ECO starts without the detailed wires' demand;
+the ECO's setup repair keeps every buffer, because buffer removal stopped
+it with GRT-0703, whose cause was not traced in OpenROAD's source; the
+antenna rounds put diodes on clock-tree nets and find no room for some in
+the capture corridor (DPL-0036 in every round); the surviving control
+mutant (`u_regs.symbols[21]` stuck at 0) needs 2^21 symbols to show,
+which no bench run reaches; the grant unit's reset of `p1_sym_start` is
+caught only by its unit bench; the global router does not repeat exactly
+(130 and 112 gcells listed on two routes of one database); the layer
+derating of 0.45, 0.35, 0.1 and 0.1 was calibrated on the 36% layout only;
+global placement goes back to a snapshot near its end, and no
+routability-driven pass changes a placement at this density (GPL-0156);
+the global placer's target density (0.50) lies below the smallest it can
+reach (0.55, GPL-0302); the repair after routing legalizes new cells up to
+2,000 µm away (179.5 µm at most on eeed202, and 599.6 µm in the ECO's
+repair on that base); after a route round that ends with markers, the nets
+that they name lose their wires and are routed again, which did not end a
+stall when it was tried (runs/route-repair.rst);
+`flow/tcl/routed_repair.tcl` keeps a superseded, uncalled retry procedure
+so that the detailed-route stage's inputs stay the same.
 
 This block is flat, so flat timing across a hierarchy does not apply to it:
 there is no partition whose timing views a level above would have to match.
@@ -275,7 +267,12 @@ checkout over a kept build folder reruns only the stages whose inputs
 changed ([runs/stamps.rst](runs/stamps.rst)). `make handoff` writes the
 hand-off views of the base and the ECO database (GDS, LEF, Liberty at ss,
 tt and ff, netlists, SPEF per corner, SDC per mode, pin order), and `make
-eco` builds the ECO database from the routed base.
+eco` builds the ECO database from the routed base in two passes: a repair
+on the base's sign-off parasitics (transitions, the nets still over a
+limit, setup without buffer removal, hold) with the clock tree held, its
+route and antenna rounds, then the same on the first pass's own extracted
+route at 0.9 ns and with 0.25 ns of setup margin (`eco/postroute.tcl`), and
+fill and GDS.
 
 The project's own scripts cover what the sign-off command does not check:
 
