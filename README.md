@@ -176,8 +176,9 @@ shorter than their routes (the second postroute pass read -0.156 ns, and
 sign-off -0.635 ns), and the ECO's first pass rerouted one net of two pins
 42 µm apart on 23 route guides against the base's 6;
 `route_globally_for_repair` routes no net on a routed database
-(GRT-0014, `Routed nets: 0`), so the incremental global route of the
-postroute stages and the ECO starts without the detailed wires' demand;
+(GRT-0014, `Routed nets: 0`), so it does not give the changed nets'
+guides the other nets' demand, and how the incremental global route counts
+the detailed wires, to which the ECO's detours point, was not traced;
 the ECO's setup repair keeps every buffer, because buffer removal stopped
 it with GRT-0703, whose cause was not traced in OpenROAD's source; the
 antenna rounds put diodes on clock-tree nets and find no room for some in
