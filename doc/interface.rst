@@ -635,9 +635,10 @@ state to a register access and one or two to a profile access.
      - [7:0] profile byte of window offset *n*
 
 The counters are 32 bits wide and wrap. A core reset clears them all, and a
-restart clears ``SYMBOLS`` only. ``STATUS[0]`` reads 1 during the clearing walk
-that follows a core reset. ``CONFIG``, ``SID`` and ``WINDOW`` keep their values
-over a restart.
+restart clears ``SYMBOLS`` only. ``REPORT_WORDS`` counts a word at the edge
+after the one that transfers it with ``rpt_tvalid`` and ``rpt_tready`` both 1.
+``STATUS[0]`` reads 1 during the clearing walk that follows a core reset.
+``CONFIG``, ``SID`` and ``WINDOW`` keep their values over a restart.
 
 .. list-table:: ``CONFIG``
    :header-rows: 1

@@ -98,6 +98,7 @@ module mer_top
   // report
   logic fifo_stop;
   logic word_sent;
+  logic word_sent_held;
 
   // registers
   logic [13:0] cfg_sid;
@@ -274,6 +275,18 @@ module mer_top
     .word_sent  (word_sent)
   );
 
+  // hold the word handshake for its counter
+  // REPORT_WORDS counts a word one edge after it is sent. The handshake comes
+  // from rpt_tready, whose input delay leaves too little of the cycle to cross
+  // the die to the register file and ripple the counter's carry.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      word_sent_held <= 1'b0;
+    end else begin
+      word_sent_held <= word_sent;
+    end
+  end
+
   // count subcarriers with upd set
   if (LANES == 2) begin : gen_count_pair
     assign count_subcarriers = {1'b0, gp_sub[0].upd} + {1'b0, gp_sub[1].upd};
@@ -311,7 +324,7 @@ module mer_top
     .count_subcarriers    (count_subcarriers),
     .count_stall          (stall_cycle),
     .count_grant          (grant_written),
-    .count_word           (word_sent),
+    .count_word           (word_sent_held),
     .host_valid           (host_valid),
     .host_write           (host_write),
     .host_addr            (host_addr),
