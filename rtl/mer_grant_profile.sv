@@ -123,6 +123,7 @@ module mer_grant_profile
   logic swap;
   logic fifo_stop_q;
   logic keep_lookup;
+  logic frame_hold;
 
   // maps, in 16 slices of 16 minislots
   localparam int SLICES = 16;
@@ -153,8 +154,6 @@ module mer_grant_profile
 
   // grant FIFO
   logic [3:0][29:0] gnt_mem;
-  logic [3:0][2:0]  gnt_frames;
-  logic [2:0]       gnt_head_frames;
   logic [1:0]       gnt_wr_ptr;
   logic [1:0]       gnt_rd_ptr;
   logic [2:0]       gnt_count;
@@ -165,10 +164,18 @@ module mer_grant_profile
   logic [29:0]      gnt_head;
   logic             gnt_head_valid;
   logic             gnt_sid_ok;
+  logic             gnt_head_ready;
   logic [7:0]       gnt_first;
   logic [3:0][8:0]  gnt_ends;
   logic [8:0]       gnt_end;
   logic             gnt_probe;
+
+  // state of each FIFO entry
+  logic [3:0]       ent_valid;
+  logic [3:0][2:0]  ent_ahead;
+  logic [3:0]       ent_sid_ok;
+  logic [3:0]       ent_diff;
+  logic [3:0]       ent_ready;
 
   // head beat decode
   logic [11:0] head_index;
@@ -330,7 +337,16 @@ module mer_grant_profile
   // issue
   // Every stall condition is decided a cycle ahead, so issue and the ingress
   // stall stay a few gates deep.
-  assign first_ok = ~walking & ~fifo_stop_q & ~cand_symblock & ~(cand_granted & cand_match);
+  assign first_ok = ~walking & ~fifo_stop_q & ~cand_symblock & ~(cand_granted & cand_match) & ~frame_hold;
+
+  // A frame start beat waits while a grant written in the cycle before has
+  // not yet reached its candidate register, and while the FIFO head holds a
+  // grant accepted before the beat that is written or dropped in this cycle.
+  // Each such grant is for the frame that the beat starts or for none, so the
+  // beat is issued with every grant of its frame in the spare map. The head
+  // then holds no grant for this frame, which keeps any write out of the
+  // cycle of a swap.
+  assign frame_hold = cand_frame_start & (write_valid | gnt_head_ready);
 
   if (LANES == 2) begin : gen_issue_pair
     assign issue        = cand_valid & first_ok;
@@ -529,8 +545,9 @@ module mer_grant_profile
   end
 
   assign gnt_head       = gnt_mem[gnt_rd_ptr];
-  assign gnt_head_valid = (gnt_count != 3'd0);
-  assign gnt_sid_ok     = (gnt_head[13:0] == run_sid);
+  assign gnt_head_valid = ent_valid[gnt_rd_ptr];
+  assign gnt_sid_ok     = ent_sid_ok[gnt_rd_ptr];
+  assign gnt_head_ready = ent_ready[gnt_rd_ptr];
   assign gnt_first      = gnt_head[21:14];
   assign gnt_end        = gnt_ends[gnt_rd_ptr];
   assign gnt_probe      = gnt_head[28];
@@ -538,12 +555,12 @@ module mer_grant_profile
   // Frame starts count for the grants from the edge at which their beat is
   // accepted at the port. The ingress holds up to four accepted beats, and
   // the maps swap only when a frame start beat is issued. Each entry counts
-  // the frame starts accepted since it was pushed (up to 4), and the head
-  // waits while fewer than that have been issued since: the spare map then
-  // belongs to a frame whose start was accepted after the grant. A grant
-  // pushed in the edge that accepts a frame start counts as later.
+  // the frame starts accepted before its push and not yet issued (at most
+  // the six beats that the ingress, decode and candidate stages hold), and it
+  // waits while any is left: the spare map then belongs to a frame whose start
+  // was accepted after the grant. A grant pushed in the edge that accepts a
+  // frame start counts as later.
   assign frame_pending_next = frame_pending + {2'b00, frame_accept} - {2'b00, swap};
-  assign gnt_head_frames    = gnt_frames[gnt_rd_ptr];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -553,11 +570,50 @@ module mer_grant_profile
     end
   end
 
+  // Each entry keeps, in flops, whether it is valid, how many frame starts are
+  // ahead of it, whether its SID is the run's and whether its parity differs
+  // from cur_parity. The SID is compared at the push, since the run's SID
+  // changes only in the clearing walk, which empties the FIFO. An entry is
+  // ready when it is valid, no frame start is ahead of it, and it is to be
+  // dropped (another SID) or written (the spare map's parity).
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_entry
+    logic       push;
+    logic       pop;
+    logic       valid_next;
+    logic [2:0] ahead_next;
+    logic       sid_ok_next;
+    logic       diff_next;
+
+    assign push = gnt_push & (gnt_wr_ptr == 2'(entry));
+    assign pop  = gnt_pop & (gnt_rd_ptr == 2'(entry));
+
+    assign valid_next  = ~walking & (push | (ent_valid[entry] & ~pop));
+    assign ahead_next  = push ? frame_pending - {2'b00, swap}
+                       : ent_ahead[entry] - {2'b00, swap & (ent_ahead[entry] != 3'd0)};
+    assign sid_ok_next = push ? (gnt_data[13:0] == run_sid) : ent_sid_ok[entry];
+    assign diff_next   = push ? (gnt_data[29] ^ cur_parity ^ swap) : (ent_diff[entry] ^ swap);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ent_valid[entry] <= 1'b0;
+        ent_ready[entry] <= 1'b0;
+      end else begin
+        ent_valid[entry] <= valid_next;
+        ent_ready[entry] <= valid_next & (ahead_next == 3'd0) & (~sid_ok_next | diff_next);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      ent_ahead[entry]  <= ahead_next;
+      ent_sid_ok[entry] <= sid_ok_next;
+      ent_diff[entry]   <= diff_next;
+    end
+  end
+
   // drop other SIDs, write the spare map, hold grants of the current frame
   // and grants that frame starts still held in the ingress would misplace
-  assign gnt_write = gnt_head_valid & gnt_sid_ok & (gnt_head[29] != cur_parity) & ~swap
-                   & (gnt_head_frames >= frame_pending);
-  assign gnt_pop   = gnt_head_valid & (~gnt_sid_ok | gnt_write);
+  assign gnt_write = gnt_head_ready & gnt_sid_ok;
+  assign gnt_pop   = gnt_head_valid & (~gnt_sid_ok | gnt_head_ready);
 
   assign gnt_count_next = walking ? 3'd0 : gnt_count + {2'b00, gnt_push} - {2'b00, gnt_pop};
 
@@ -585,17 +641,6 @@ module mer_grant_profile
   always_ff @(posedge clk) begin
     if (gnt_push) begin
       gnt_mem[gnt_wr_ptr] <= gnt_data[29:0];
-    end
-  end
-
-  // frame starts accepted since each entry was pushed, held at 4
-  for (genvar entry = 0; entry < 4; entry++) begin : gen_frames
-    always_ff @(posedge clk) begin
-      if (gnt_push && gnt_wr_ptr == 2'(entry)) begin
-        gnt_frames[entry] <= '0;
-      end else if (frame_accept && gnt_frames[entry] != 3'd4) begin
-        gnt_frames[entry] <= gnt_frames[entry] + 3'd1;
-      end
     end
   end
 
