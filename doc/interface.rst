@@ -531,7 +531,7 @@ This also applies to an access that is already waiting.
 At the rated clocks (``core_clk`` 82 MHz, ``fabric_clk`` 50 MHz) a core-side
 access has the wait states below, whatever the phase of the two clocks. An
 access is back-to-back when its address phase is sampled in the last cycle of
-the access before it.
+a core-side access before it.
 
 .. list-table:: Wait states of a core-side access
    :header-rows: 1
