@@ -356,10 +356,10 @@ set).
 
 ``sc_tready`` is low while the ingress is held: in reset, during a restart
 and the clearing walk, when the report FIFO asks it to stop, for the state
-interlock and for the symbol start rule of the phase loop. The specification
-gives the rules and the stall count of the interlock. None of these holds
-changes a report word or a register other than ``STALLS``, apart from the
-grant exception under Grant descriptor.
+interlock, for the symbol start rule of the phase loop and while a frame
+start beat waits for the grants of its frame to reach the map. The
+specification gives the rules and the stall count of the interlock. None of
+these holds changes a report word or a register other than ``STALLS``.
 
 The ingress can hold up to four beats that it has accepted, and a beat leaves
 it at the earliest at the third edge after the one that accepted it. A hold
@@ -395,19 +395,15 @@ whose parity differs from ``STATUS.cur_parity`` is for the next frame, and
 one whose parity equals it waits for the frame after next.
 
 A grant for the next frame is applied to that frame when it is accepted at an
-earlier ``core_clk`` edge than the frame's start beat and no grant is waiting
-at the FIFO head ahead of it. If it is accepted at the same edge as the start
-beat or later, it is applied to the following frame of the same parity.
-
-The exception is a grant accepted no later than the edge at which the start
-beat of the frame before its own frame leaves the ingress. This includes every
-grant for the frame after next, and a grant for the next frame accepted while
-the start beat of the current frame is still held. Such a grant is written
-into the map only in the cycle after that edge. When the frame before has
-fewer than 3 beats (1 beat with ``LANES`` = 1), it can then miss the start
-beat of its own frame. With ``LANES`` = 2 and a frame before of 1 beat it can
-miss its whole frame, and it is then applied to the following frame of the
-same parity.
+earlier ``core_clk`` edge than the frame's start beat and no grant for the
+frame after next is waiting in the FIFO ahead of it. If it is accepted at the
+same edge as the start beat or later, it is applied to the following frame of
+the same parity. This holds whatever the length of the frames, however many
+grants wait and whatever the pattern of ``rpt_tready``, because the start beat
+of a frame waits in the grant unit until the grants accepted before it have
+reached the map or been discarded. The beat waits one cycle for each of these
+grants and one more after the last one written, and such waits can show in
+``STALLS``.
 
 The first frame after a reset or a restart uses the grants of parity 0, and
 no beat is processed before its start beat.
@@ -501,8 +497,7 @@ four words: 0xFF005018, {c27, c26, c25, c24}, {c31, c30, c29, c28} and
 
 The report FIFO stops the ingress early enough that no word is lost, however
 long ``rpt_tready`` stays low. The words are the same, in the same order, with
-any pattern of ``rpt_tready``, apart from the grant exception under Grant
-descriptor.
+any pattern of ``rpt_tready``.
 
 Capture bus
 -----------
@@ -706,14 +701,15 @@ Where requests meet
      - Both read the stored byte. The order is free.
    * - ``rpt_tready`` low while the stream is running
      - The report FIFO fills to its threshold and ``sc_tready`` falls. No
-       word is lost, and the words do not change apart from the grant
-       exception under Grant descriptor.
+       word is lost, and the words do not change.
    * - Interlock, symbol start hold and FIFO stop at the same time
      - ``sc_tready`` is low while any of them holds. The results do not
        depend on which one.
-   * - Grant at the FIFO head in the cycle of a frame start
-     - The swap comes first and the grant is written a cycle later, into the
-       map chosen by its parity after the swap.
+   * - Grant at the FIFO head when a frame start beat is due to issue
+     - A grant accepted before the beat that is written or discarded goes
+       first, and the beat waits for it. Any other grant waits for the swap
+       and is written a cycle later at the earliest, into the map chosen by
+       its parity after the swap.
    * - Core-side AHB access when the fabric copy of the core reset asserts
      - Before the request is raised: ERROR, the core never sees it. Request
        raised, not yet acknowledged: ERROR, and the core never executes it,

@@ -738,13 +738,16 @@ grants. One grant leaves the FIFO head per cycle:
 
 ``cur_parity`` is 1 after a reset or a restart. A frame start beat toggles it
 and swaps the maps when the grant unit issues the beat. The spare becomes
-active, and the old active map is cleared and becomes the spare. No grant is
-written in the cycle of a swap, and a grant that leaves the FIFO in the cycle
-before a frame start beat is issued is missed by the lookup of that beat,
-though not by the beats after it. Up to four accepted beats wait in the ingress
-before they are issued, so each FIFO entry counts the frame start beats
-accepted at the port since it was pushed (up to 4), and a grant never reaches
-the map of a frame whose start beat was accepted before it.
+active, and the old active map is cleared and becomes the spare. Up to four
+accepted beats wait in the ingress before they are issued, so each FIFO entry
+counts the frame start beats accepted at the port before its push and not yet
+issued, and a grant never reaches the map of a frame whose start beat was
+accepted before it. A frame start beat waits at issue while the map write
+stage holds a grant and while the FIFO head holds a grant accepted before the
+beat that is written or discarded in that cycle. The lookup of the beat
+therefore sees every grant of its frame, unless that grant waits in the FIFO
+behind a grant for the frame after next, and no grant is written in the cycle
+of a swap.
 ``STATUS.cur_parity`` reads ``cur_parity`` toggled once more for every frame
 start beat accepted and not yet issued, which is the parity of the last frame
 start beat accepted at the port. A grant for the frame after next waits at the
