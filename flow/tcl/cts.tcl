@@ -683,6 +683,123 @@ global_route -end_incremental -allow_congestion
 puts "core_clk: $split_count leaves split"
 estimate_parasitics -global_routing
 
+# Give far sinks leaves of their own
+# The leaves are cut by load, across x or y, so a few sinks beyond an SRAM
+# row can share a leaf with many on the near side, and their wire then runs
+# round the macro. On the a83b2b5 layout two flops north of lane 0's row hung
+# on a leaf 460 um south of them and slewed 405 ps at tt. The sinks of each
+# leaf are grouped by chains of gaps up to stray_reach (um). The heaviest
+# group keeps the leaf, whose buffer moves to its centre when a sink lies
+# farther than stray_reach from it, and each other group gets a leaf buffer of
+# its own on the same branch.
+set stray_reach 150
+set stray_leaves 0
+set moved_leaves 0
+global_route -start_incremental
+dict for {leaf pins} $leaf_pins {
+  set points {}
+  foreach iterm $pins {
+    lappend points [pin_location $iterm]
+  }
+
+  # group the sinks by chains of short gaps
+  set count [llength $pins]
+  set group_of [lrepeat $count -1]
+  set groups {}
+  for {set first 0} {$first < $count} {incr first} {
+    if {[lindex $group_of $first] >= 0} {
+      continue
+    }
+    set index [llength $groups]
+    lset group_of $first $index
+    set members [list $first]
+    for {set next 0} {$next < [llength $members]} {incr next} {
+      lassign [lindex $points [lindex $members $next]] x y
+      for {set other 0} {$other < $count} {incr other} {
+        if {[lindex $group_of $other] >= 0} {
+          continue
+        }
+        lassign [lindex $points $other] other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) <= $stray_reach * $dbu} {
+          lset group_of $other $index
+          lappend members $other
+        }
+      }
+    }
+    lappend groups $members
+  }
+
+  # keep the heaviest group on the leaf
+  set heaviest 0
+  set heaviest_load -1.0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set load 0.0
+    foreach member [lindex $groups $index] {
+      set load [expr {$load + [sink_load [lindex $pins $member]]}]
+    }
+    if {$load > $heaviest_load} {
+      set heaviest $index
+      set heaviest_load $load
+    }
+  }
+
+  set inst [$block findInst $leaf]
+  set feed [[$inst findITerm A] getNet]
+  set parent [dict get $tree_parent $leaf]
+  set stray_index 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set group_pins {}
+    foreach member [lindex $groups $index] {
+      lassign [lindex $points $member] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend group_pins [lindex $pins $member]
+    }
+    set size [llength $group_pins]
+    set centre_x [expr {$sum_x / $size}]
+    set centre_y [expr {$sum_y / $size}]
+
+    # move the leaf buffer to the sinks that it keeps
+    if {$index == $heaviest} {
+      lassign [$inst getLocation] buffer_x buffer_y
+      set farthest 0
+      foreach member [lindex $groups $index] {
+        lassign [lindex $points $member] x y
+        set farthest [expr {max($farthest, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+      }
+      if {$farthest > $stray_reach * $dbu} {
+        lassign [free_spot $centre_x $centre_y] x y
+        $inst setLocation $x $y
+        puts [format "core_clk: leaf %s moved to %.1f %.1f, its farthest sink was %.0f um away" \
+          $leaf [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$farthest / double($dbu)}]]
+        incr moved_leaves
+      }
+      dict set leaf_pins $leaf $group_pins
+      continue
+    }
+
+    # hang a far group on a leaf of its own
+    set stray [make_clock_buffer ${leaf}_far[incr stray_index] $centre_x $centre_y]
+    set stray_net [[$stray findITerm X] getNet]
+    [$stray findITerm A] connect $feed
+    foreach iterm $group_pins {
+      $iterm connect $stray_net
+    }
+    dict set leaf_pins [$stray getName] $group_pins
+    dict set tree_level [$stray getName] [dict get $tree_level $leaf]
+    dict lappend tree_children $parent [$stray getName]
+    dict set tree_parent [$stray getName] $parent
+    puts [format "core_clk: %d sinks of leaf %s near %.1f %.1f on leaf %s" $size $leaf \
+      [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [$stray getName]]
+    incr stray_leaves
+  }
+}
+global_route -end_incremental -allow_congestion
+puts "core_clk: $stray_leaves leaves added for far sinks, $moved_leaves leaf buffers moved"
+estimate_parasitics -global_routing
+
 # Balance the tree
 balance_tree
 
@@ -696,6 +813,10 @@ balance_tree
 # it, fed from the input net of the nearest capture gate, and pad buffers
 # ahead of the leaf until it lies within pad_step of the latest gated
 # register. The builder's buffers that are left without a load are removed.
+# A register farther than sample_reach (um) from that gate is fed from the
+# net one buffer above it instead. On the a83b2b5 layout the synchroniser's
+# two leaves, 1.1 mm from the west gate, loaded that gate's branch alone, and
+# its flops were clocked 0.40 ns after those of the east gate at ss.
 proc sample_gated_latest {} {
   global sample_registers
   set own {}
@@ -759,6 +880,7 @@ proc remove_unloaded_clock_buffers {} {
   return $removed
 }
 
+set sample_reach 200
 global_route -start_incremental
 set sample_leaves {}
 foreach register $sample_registers {
@@ -776,6 +898,9 @@ foreach register $sample_registers {
     }
   }
   set feed [[[$block findInst $nearest] findITerm CLK] getNet]
+  if {$distance > $sample_reach * $dbu} {
+    set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
+  }
   set leaf [make_clock_buffer sample_leaf_[llength $sample_leaves] $x $y $pad_buffer]
   $iterm disconnect
   $iterm connect [[$leaf findITerm X] getNet]
@@ -833,7 +958,7 @@ repair_timing -setup -setup_margin 0.0 -max_passes 6 -repair_tns 20
 # Repair hold at both corners
 # Hold is repaired with 50 ps to spare, because a later ECO raises the hold
 # uncertainty from 40 to 60 ps and 30 ps must still be left after it.
-repair_timing -hold -hold_margin 0.05
+repair_hold 0.05
 
 # Legalize
 join_capture_group
@@ -866,6 +991,16 @@ set middle [expr {[llength $leaf_loads] / 2}]
 puts [format "core_clk leaves: %d, load %.3f to %.3f pF (median %.3f), %d to %d sinks (median %d)" \
   [llength $leaf_loads] [lindex $leaf_loads 0] [lindex $leaf_loads end] [lindex $leaf_loads $middle] \
   [lindex $leaf_sinks 0] [lindex $leaf_sinks end] [lindex $leaf_sinks $middle]]
+
+# Report the capture stages' clock
+foreach {stage pattern} {"stage 1" u_capture/stage1_data* "stage 2" u_capture/cap_out_data*} {
+  set arrivals {}
+  foreach pin [get_pins $pattern/CLK] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  puts [format "sample_clk %s flops at ss: %.3f to %.3f ns" $stage [lindex $arrivals 0] [lindex $arrivals end]]
+}
 
 # Report each SRAM's clock against its registers
 proc mean_arrival {pins} {

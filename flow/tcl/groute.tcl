@@ -48,7 +48,7 @@ save_stage groute
 repair_design -slew_margin 35
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_hold 0.05
 join_capture_group
 detailed_placement -max_displacement {2000 400}
 check_placement

@@ -171,7 +171,7 @@ report_routed "after the nets over a limit"
 # database from -0.16 to +0.01 ns with 40 buffers.
 repair_timing -setup -setup_margin 0.25 -max_passes 10 -repair_tns 100 -skip_gate_cloning
 report_routed "after setup repair"
-repair_timing -hold -hold_margin 0.05
+repair_hold 0.05
 report_routed "after hold repair"
 report_check_types -max_slew -max_capacitance -violators > $folder/electrical_repaired.rpt
 

@@ -42,6 +42,19 @@ proc open_stage {stage} {
   # Keep repair off probe cells, which carry metal on every layer, and off
   # the low-power cells that need their own supplies.
   set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
+  set_dont_use [get_lib_cells $::delay_cells]
+}
+
+# Keep delay cells for hold repair
+# Design and setup repair sized the netlist's buffers into delay cells, 49
+# by the repair stage of a83b2b5 and 110 by its final database, and one
+# clkdlybuf4s15_2 added 0.79 ns to the worst path of that layout's sign-off.
+set delay_cells {*/sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}
+
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells $::delay_cells]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells $::delay_cells]
 }
 
 # Save a stage database
