@@ -149,6 +149,9 @@ module grant_tb;
   logic [3:0]  race_old = '0;
   logic [3:0]  race_new = '0;
   int          race_new_seen = 0;
+  logic        seen_beat[int];
+  int          grant_edges[$];
+  int          frame_edges[$];
 
   // reference of the record-level rules
   logic [1:0][255:0] model_granted;
@@ -285,6 +288,23 @@ module grant_tb;
                            u_grant.u_profile_odd.lookup_addr)) begin
       errors <= errors + 1;
       $display("ERROR cycle %0d: profile write and lookup of one entry in one cycle", cycle);
+    end
+  end
+
+  // note the processed beats by symbol count and index
+  always @(posedge clk) begin
+    if (rst_n && gp_info.rec && gp_info.beat) begin
+      seen_beat[int'(gp_info.sym_count) * 4096 + int'(gp_info.index)] = 1'b1;
+    end
+  end
+
+  // note the edges of grant and frame start handshakes
+  always @(posedge clk) begin
+    if (gnt_valid && gnt_ready) begin
+      grant_edges.push_back(cycle);
+    end
+    if (frame_accept) begin
+      frame_edges.push_back(cycle);
     end
   end
 
@@ -525,6 +545,85 @@ module grant_tb;
     end
   endtask
 
+  // restart before a case of the frame tests
+  task automatic start_frames();
+    do_restart();
+    seen_beat.delete();
+    grant_edges.delete();
+    frame_edges.delete();
+  endtask
+
+  // wait for a frame start beat of this index to meet sc_tready
+  // The task returns between the edges, before the edge that accepts the
+  // beat, so a grant or beat queued now is offered from the edge after it.
+  task automatic wait_frame_offer(logic [11:0] index);
+    int waited;
+    waited = 0;
+    #2;
+    while (!(frame_accept && sc_tuser[11:0] == index) && waited < 1000) begin
+      @(posedge clk);
+      #2;
+      waited = waited + 1;
+    end
+    check(waited < 1000, $sformatf("frame start beat of index %0d never offered", index));
+  endtask
+
+  // wait for STATUS parity to read a frame start
+  task automatic wait_parity(logic parity);
+    int waited;
+    waited = 0;
+    while (status_parity != parity && waited < 100) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    check(status_parity == parity, "STATUS parity of the new frame not seen");
+  endtask
+
+  // count the processed beats of a frame, each frame being one symbol
+  function automatic int frame_beats(int frame);
+    int count;
+    count = 0;
+    foreach (seen_beat[key]) begin
+      if (key / 4096 == frame) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // list the processed beats of the first frames
+  function automatic string frame_counts(int frames);
+    string text;
+    text = "";
+    for (int frame = 0; frame < frames; frame++) begin
+      text = {text, $sformatf(" %0d", frame_beats(frame))};
+    end
+    return text;
+  endfunction
+
+  // check that a frame processed this run of beats and no other
+  function automatic void check_frame(string name, int frame, int first_index, int beats);
+    int found;
+    found = 0;
+    for (int k = 0; k < beats; k++) begin
+      if (seen_beat.exists(frame * 4096 + first_index + 2 * k)) begin
+        found = found + 1;
+      end
+    end
+    if (found != beats || frame_beats(frame) != beats) begin
+      errors = errors + 1;
+      if (beats == 0) begin
+        $display("ERROR cycle %0d: %s: frame %0d processed %0d beats, expected none",
+                 cycle, name, frame, frame_beats(frame));
+      end else begin
+        $display("ERROR cycle %0d: %s: frame %0d processed %0d of %0d beats from index %0d (index %0d %s) and %0d others",
+                 cycle, name, frame, found, beats, first_index, first_index,
+                 seen_beat.exists(frame * 4096 + first_index) ? "processed" : "not processed",
+                 frame_beats(frame) - found);
+      end
+    end
+  endfunction
+
   function automatic void check(logic condition, string message);
     if (!condition) begin
       errors = errors + 1;
@@ -537,6 +636,8 @@ module grant_tb;
     int grants_seen;
     int count_before;
     int release_cycle;
+    string name;
+    logic stop_seen[int];
 
     if ($test$plusargs("no_delay")) begin
       force u_grant.host_collide = 1'b0;
@@ -825,6 +926,156 @@ module grant_tb;
     wait_cycles(10);
     send_symbol(0, 16, 1'b1, 1'b0);
     drain();
+    $display("grant_tb: %0d records, %0d errors", records, errors);
+
+    // check which frame a grant goes to behind short frames
+    // Every frame here is one symbol, so the symbol count of a record names
+    // its frame. The reference takes grants and frame starts in the order of
+    // their handshakes, so each one is queued just before its edge.
+    $display("grant_tb: grants behind short frames");
+    cfg_sid = 14'd400;
+    cfg_window = 8'd0;
+    cfg_msize = 1'b0;
+    cfg_report_every = 8'd0;
+
+    // run case A, a grant for the frame after next behind frame 1 of one or two beats
+    for (int length = 1; length <= 2; length++) begin
+      for (int gap = 20; gap <= 60; gap = gap + 40) begin
+        name = $sformatf("case A, frame 1 of %s, gap %0d", length == 1 ? string'("one beat") : string'("two beats"), gap);
+        start_frames();
+        send_grant(400, 0, 4, 1'b0, 1'b0);
+        wait_cycles(10);
+
+        // send frame 0 and, while it runs, a grant for frame 2
+        send_symbol(0, 16, 1'b1, 1'b0);
+        wait_parity(1'b0);
+        send_grant(400, 10, 1, 1'b0, 1'b0);
+        wait_cycles(gap);
+
+        // send frames 1 to 4 back to back
+        send_symbol(3000, length, 1'b1, 1'b0);
+        for (int frame = 2; frame <= 4; frame++) begin
+          send_symbol(80, 4, 1'b1, 1'b0);
+        end
+        drain();
+        $display("grant_tb: %s: beats processed by frame%s", name, frame_counts(5));
+        check_frame(name, 0, 0, 16);
+        check_frame(name, 1, 0, 0);
+        check_frame(name, 2, 80, 4);
+        check_frame(name, 3, 0, 0);
+        check_frame(name, 4, 0, 0);
+      end
+    end
+
+    // run case B, a grant for the next frame while the FIFO stop holds frame 1's start beat
+    // The run without the stop must give the same frames, since the report
+    // words may not depend on rpt_tready.
+    for (int stopped = 1; stopped >= 0; stopped--) begin
+      name = stopped ? "case B, FIFO stop" : "case B, no stop";
+      start_frames();
+      send_grant(400, 0, 40, 1'b0, 1'b0);
+      wait_cycles(10);
+
+      // send frames 0 and 1 back to back
+      for (int k = 0; k < 48; k++) begin
+        send_beat(12'(2 * k), k == 0, k == 0, 1'b0, 1'b0);
+      end
+      for (int k = 0; k < 4; k++) begin
+        send_beat(12'(2400 + 2 * k), 1'b0, 1'b0, 1'b0, k == 3);
+      end
+      send_symbol(3000, 1, 1'b1, 1'b0);
+
+      // accept the grant at the edge after frame 1's start, then raise the stop
+      wait_frame_offer(12'd3000);
+      send_grant(400, 45, 1, 1'b0, 1'b0);
+      @(posedge clk);
+      #2;
+      fifo_stop = stopped;
+
+      // offer frame 2's start beat two edges after the grant, then frames 3 and 4
+      @(posedge clk);
+      #2;
+      for (int frame = 2; frame <= 4; frame++) begin
+        for (int k = 0; k < 8; k++) begin
+          send_beat(12'(k < 4 ? 2 * k : 360 + 2 * (k - 4)), k == 0, k == 0, 1'b0, k == 7);
+        end
+      end
+
+      // release the stop 150 cycles later
+      if (stopped) begin
+        wait_cycles(150);
+        check(!sc_tready, "ingress not held by the FIFO stop");
+        check(u_grant.frame_pending != 3'd0, "frame 1's start beat issued under the FIFO stop");
+        #1;
+        fifo_stop = 1'b0;
+      end
+      drain();
+      $display("grant_tb: %s: frame 1's start beat, grant and frame 2's start beat at edges 0, %0d and %0d",
+               name, grant_edges[1] - frame_edges[1], frame_edges[2] - frame_edges[1]);
+      check(frame_edges[2] > grant_edges[1], "grant of case B not accepted before frame 2's start beat");
+      $display("grant_tb: %s: beats processed by frame%s", name, frame_counts(5));
+      check_frame(name, 0, 0, 48);
+      check_frame(name, 1, 0, 0);
+      check_frame(name, 2, 360, 4);
+      check_frame(name, 3, 0, 0);
+      check_frame(name, 4, 0, 0);
+      if (stopped) begin
+        stop_seen = seen_beat;
+      end
+    end
+
+    // compare the runs with and without the stop
+    check(stop_seen.size() == seen_beat.size(), "case B: processed beats depend on the FIFO stop");
+    foreach (stop_seen[key]) begin
+      check(seen_beat.exists(key), $sformatf("case B: frame %0d index %0d processed only under the FIFO stop",
+                                             key / 4096, key % 4096));
+    end
+
+    // run case C, three grants queued behind frame 1 of three beats
+    name = "case C";
+    start_frames();
+    send_grant(400, 0, 4, 1'b0, 1'b0);
+    wait_cycles(10);
+    send_symbol(0, 16, 1'b1, 1'b0);
+    drain();
+    send_symbol(3000, 3, 1'b1, 1'b0);
+
+    // accept grants at the three edges after frame 1's start, frame 2's at the next
+    wait_frame_offer(12'd3000);
+    send_grant(400, 12, 1, 1'b0, 1'b0);
+    send_grant(400, 13, 1, 1'b0, 1'b0);
+    send_grant(400, 20, 1, 1'b0, 1'b0);
+    wait_cycles(3);
+    #2;
+    send_symbol(160, 4, 1'b1, 1'b0);
+    wait_frame_offer(12'd160);
+
+    // queue parity 1 grants the same way behind frame 2 of four beats
+    // Frame 3 runs over minislot 21: a start beat on frame 2's granted
+    // addresses would wait in the interlock, long enough for a late write.
+    send_grant(400, 12, 1, 1'b0, 1'b1);
+    send_grant(400, 13, 1, 1'b0, 1'b1);
+    send_grant(400, 21, 1, 1'b0, 1'b1);
+    wait_cycles(3);
+    #2;
+    send_symbol(168, 4, 1'b1, 1'b0);
+    send_symbol(168, 4, 1'b1, 1'b0);
+    drain();
+    $display("grant_tb: %s: frame 1's start beat at edge 0, grants at %0d to %0d, frame 2's start beat at %0d",
+             name, grant_edges[1] - frame_edges[1], grant_edges[3] - frame_edges[1],
+             frame_edges[2] - frame_edges[1]);
+    $display("grant_tb: %s: frame 2's start beat at edge 0, grants at %0d to %0d, frame 3's start beat at %0d",
+             name, grant_edges[4] - frame_edges[2], grant_edges[6] - frame_edges[2],
+             frame_edges[3] - frame_edges[2]);
+    check(frame_edges[2] > grant_edges[3], "third grant of case C not accepted before frame 2's start beat");
+    check(frame_edges[3] > grant_edges[6], "third grant of case C not accepted before frame 3's start beat");
+    $display("grant_tb: %s: beats processed by frame%s", name, frame_counts(5));
+    check_frame(name, 0, 0, 16);
+    check_frame(name, 1, 0, 0);
+    check_frame(name, 2, 160, 4);
+    check_frame(name, 3, 168, 4);
+    check_frame(name, 4, 0, 0);
+    cfg_sid = 14'd5;
     $display("grant_tb: %0d records, %0d errors", records, errors);
 
     if (errors == 0) begin
