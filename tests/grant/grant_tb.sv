@@ -291,6 +291,17 @@ module grant_tb;
     end
   end
 
+  // check that no grant is written in the cycle of a map swap
+  // The write term does not exclude the swap cycle; only the frame start hold
+  // keeps writes out of it. A grant written then would go into the copy that
+  // the swap makes active, chosen by the parity from before the swap.
+  always @(posedge clk) begin
+    if (rst_n && u_grant.gnt_write && u_grant.swap) begin
+      errors <= errors + 1;
+      $display("ERROR cycle %0d: grant written in the cycle of a map swap", cycle);
+    end
+  end
+
   // note the processed beats by symbol count and index
   always @(posedge clk) begin
     if (rst_n && gp_info.rec && gp_info.beat) begin
