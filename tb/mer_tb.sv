@@ -241,6 +241,14 @@ module mer_tb;
   int          pause_left = 0;
   int          grant_limit = -1;
 
+  // timed segments: plan lines, cycles held on the bus, grant edges
+  int          beat_plan[$];
+  int          grant_plan[$];
+  int          beat_waits[$];
+  int          grant_waits[$];
+  longint      grant_cycles[$];
+  segment_data stream_segment;
+
   bit          report_check = 0;
   bit          report_prefix = 0;
   int          word_index = 0;
@@ -267,10 +275,37 @@ module mer_tb;
     core_reset_event = 1;
   end
 
+  // A planned beat or grant goes on the bus in the cycle before its edge, once its reference has been accepted.
+  function automatic bit released(int line);
+    longint reference;
+    int     from;
+
+    if (line < 0) begin
+      return 1;
+    end
+    from = stream_segment.plan_from[line];
+    if (stream_segment.plan_from_grant[line]) begin
+      if (from >= grant_cycles.size()) begin
+        return 0;
+      end
+      reference = grant_cycles[from];
+    end else begin
+      if (from >= accept_cycles.size()) begin
+        return 0;
+      end
+      reference = accept_cycles[from];
+    end
+    return core_cycles + 1 >= reference + stream_segment.plan_edges[line];
+  endfunction
+
+  // words of the running segment
+  logic [32:0] words_seen[$];
+
   task automatic take_word(logic [32:0] word);
     logic [32:0] wanted;
 
     words_total++;
+    words_seen.push_back(word);
     if (!report_check) begin
       fail($sformatf("report word %h (tlast %0b) arrived outside any segment", word[31:0], word[32]));
       return;
@@ -360,6 +395,7 @@ module mer_tb;
       end
     end
     if (grant_handshake && !reset_now) begin
+      grant_cycles.push_back(core_cycles);
       grant_next++;
       grant_on_bus = 0;
     end
@@ -384,7 +420,8 @@ module mer_tb;
 
     // offer the next grant
     if (!grant_on_bus && stream_run && !stream_stop && grant_next < stream_grants.size()
-        && (grant_limit < 0 || grant_next < grant_limit)) begin
+        && (grant_limit < 0 || grant_next < grant_limit)
+        && released(grant_next < grant_plan.size() ? grant_plan[grant_next] : -1)) begin
       if (beats_accepted >= int'(stream_grants[grant_next][63:32])) begin
         grant_on_bus = 1;
       end
@@ -406,7 +443,7 @@ module mer_tb;
 
     // offer the next beat
     if (!beat_on_bus && stream_run && !stream_stop && start_wait == 0 && beat_next < stream_beats.size()
-        && core_cycles >= stream_start_cycle) begin
+        && core_cycles >= stream_start_cycle && released(beat_next < beat_plan.size() ? beat_plan[beat_next] : -1)) begin
       if (pause_left > 0) begin
         pause_left--;
       end else if (gap_percent == 0 || $urandom_range(99) >= gap_percent) begin
@@ -431,7 +468,11 @@ module mer_tb;
       stall_cycles++;
       if (beat_next < beat_symbol.size()) begin
         stalls_per_symbol[beat_symbol[beat_next]]++;
+        beat_waits[beat_next]++;
       end
+    end
+    if (core_rst_n && gnt_valid && gnt_ready !== 1'b1 && grant_next < grant_waits.size()) begin
+      grant_waits[grant_next]++;
     end
 
     // report stream rules
@@ -461,6 +502,21 @@ module mer_tb;
     stream_beats = segment.beats;
     stream_grants = segment.grants;
     expect_words = segment.words;
+    stream_segment = segment;
+    beat_plan.delete();
+    grant_plan.delete();
+    beat_waits.delete();
+    grant_waits.delete();
+    foreach (segment.beats[i]) begin
+      beat_plan.push_back(segment.plan_line(0, i));
+      beat_waits.push_back(0);
+    end
+    foreach (segment.grants[i]) begin
+      grant_plan.push_back(segment.plan_line(1, i));
+      grant_waits.push_back(0);
+    end
+    grant_cycles.delete();
+    words_seen.delete();
     beat_symbol.delete();
     stalls_per_symbol.delete();
     symbol = -1;
@@ -1802,6 +1858,205 @@ module mer_tb;
     check_meta(segment, null, "seg0");
   endtask
 
+  // Timed segments
+  // edges.txt places some beats and grants at a fixed number of edges after the handshake of an earlier beat or
+  // grant. Each goes on the bus in the cycle before its edge and stays there until it is accepted, so it is late
+  // only by the cycles in which the ingress or the grant FIFO holds it. The model orders a grant against the beats
+  // by its beat number alone, so the bench also checks that each grant was accepted at an earlier edge than the
+  // first frame start beat at or after that number.
+  localparam int PLAN_LIMIT = 4000;
+
+  function automatic int frames_in(segment_data segment, int beats);
+    int count = 0;
+    for (int i = 0; i < beats && i < segment.beats.size(); i++) begin
+      count += int'(segment.beats[i][63] && segment.beats[i][60]);
+    end
+    return count;
+  endfunction
+
+  // cur_parity: 1 after the restart, toggled by each frame start accepted
+  function automatic logic [31:0] status_after(segment_data segment, int beats);
+    int frames;
+    frames = frames_in(segment, beats);
+    return {29'd0, 1'b0, ~frames[0], 1'b0};
+  endfunction
+
+  function automatic bit plan_passed(segment_data segment);
+    foreach (segment.plan_number[i]) begin
+      if (segment.plan_number[i] >= (segment.plan_grant[i] ? grant_cycles.size() : accept_cycles.size())) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Read STATUS in the pause before a planned beat, once the beat's reference has been accepted.
+  task automatic check_status(segment_data segment, int beat, string name);
+    logic [31:0] data;
+    logic [31:0] wanted;
+    int          line;
+    int          from;
+    int          cycles;
+    string       reference;
+
+    line = segment.plan_line(0, beat);
+    if (line < 0) begin
+      fail($sformatf("%s: STATUS planned before beat %0d, which has no planned edge", name, beat));
+      return;
+    end
+    from = segment.plan_from[line];
+    reference = segment.plan_from_grant[line] ? "grant" : "beat";
+    cycles = 0;
+    while ((segment.plan_from_grant[line] ? grant_cycles.size() : accept_cycles.size()) <= from && cycles < PLAN_LIMIT) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    wanted = status_after(segment, beats_accepted);
+    reg_read(ADDR_STATUS, data);
+    if (cycles >= PLAN_LIMIT || beats_accepted > beat) begin
+      fail($sformatf("%s: the STATUS read before beat %0d ended after %0d beats", name, beat, beats_accepted));
+    end else if (data !== wanted) begin
+      fail($sformatf("%s: STATUS reads %h before beat %0d, expected %h", name, data, beat, wanted));
+    end else begin
+      $display("%t %s: STATUS reads %h (cur_parity %0d) after %s %0d, before beat %0d", $realtime, name, data,
+               data[1], reference, from, beat);
+    end
+  endtask
+
+  // Hold rpt_tready low until the report FIFO has stopped the ingress for a number of cycles.
+  task automatic hold_report(segment_data segment, string name);
+    int     cycles;
+    int     held;
+    longint stopped;
+
+    cycles = 0;
+    while (!(plan_passed(segment) && sc_tready === 1'b0) && cycles < PLAN_LIMIT) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (cycles >= PLAN_LIMIT) begin
+      fail($sformatf("%s: no stop of the ingress after the planned handshakes (%0d beats taken)", name, beats_accepted));
+      ready_mode = READY_ALWAYS;
+      return;
+    end
+    stopped = ready_fall_cycle;
+    held = beats_accepted;
+    $display("%t %s: sc_tready low from cycle %0d after %0d beats, rpt_tready low", $realtime, name, stopped, held);
+    hold_watch = 1;
+    fork
+      watch_hold();
+    join_none
+
+    // read the counters while the ingress waits
+    reg_expect(ADDR_SYMBOLS, 32'(segment.hold_symbols), "SYMBOLS with the ingress stopped");
+    reg_expect(ADDR_STATUS, status_after(segment, held), "STATUS with the ingress stopped");
+    while (core_cycles < stopped + segment.hold_cycles) begin
+      @(negedge core_clk);
+    end
+    hold_watch = 0;
+    if (hold_rises != 0 || beats_accepted != held) begin
+      fail($sformatf("%s: sc_tready rose in %0d cycles while rpt_tready was low, %0d beats taken after the stop",
+                     name, hold_rises, beats_accepted - held));
+    end
+    ready_mode = READY_ALWAYS;
+    $display("%t %s: rpt_tready high from cycle %0d", $realtime, name, core_cycles);
+  endtask
+
+  // Compare the edges of the planned handshakes, and the grants' edges with the frame start beats around them.
+  task automatic check_plan(segment_data segment, string name);
+    longint at;
+    longint from;
+    int     number;
+    int     next;
+    int     waits;
+    string  what;
+    string  reference;
+
+    foreach (segment.plan_number[i]) begin
+      number = segment.plan_number[i];
+      what = segment.plan_grant[i] ? "grant" : "beat";
+      reference = segment.plan_from_grant[i] ? "grant" : "beat";
+      if (number >= (segment.plan_grant[i] ? grant_cycles.size() : accept_cycles.size())) begin
+        fail($sformatf("%s: %s %0d was never accepted", name, what, number));
+        continue;
+      end
+      at = segment.plan_grant[i] ? grant_cycles[number] : accept_cycles[number];
+      from = segment.plan_from_grant[i] ? grant_cycles[segment.plan_from[i]] : accept_cycles[segment.plan_from[i]];
+      waits = segment.plan_grant[i] ? grant_waits[number] : beat_waits[number];
+      if (at - from != segment.plan_edges[i] + waits) begin
+        fail($sformatf("%s: %s %0d taken %0d edges after %s %0d, planned %0d with %0d held", name, what, number,
+                       at - from, reference, segment.plan_from[i], segment.plan_edges[i], waits));
+      end else begin
+        $display("%t %s: %s %0d taken in cycle %0d, %0d after %s %0d%s", $realtime, name, what, number, at,
+                 at - from, reference, segment.plan_from[i], waits > 0 ? $sformatf(" (held %0d)", waits) : "");
+      end
+    end
+
+    foreach (grant_cycles[g]) begin
+      next = -1;
+      for (int i = int'(segment.grants[g][63:32]); i < accept_cycles.size() && next < 0; i++) begin
+        if (segment.beats[i][63] && segment.beats[i][60]) begin
+          next = i;
+        end
+      end
+      if (next >= 0 && grant_cycles[g] >= accept_cycles[next]) begin
+        fail($sformatf("%s: grant %0d taken in cycle %0d, not before the frame start beat %0d (cycle %0d)", name, g,
+                       grant_cycles[g], next, accept_cycles[next]));
+      end
+    end
+  endtask
+
+  // List the packet headers, seen and expected.
+  task automatic show_headers(string name);
+    string seen = "";
+    string wanted = "";
+    foreach (words_seen[i]) begin
+      if (words_seen[i][31:24] == 8'hFF) begin
+        seen = {seen, $sformatf(" %h", words_seen[i][31:0])};
+      end
+    end
+    foreach (expect_words[i]) begin
+      if (expect_words[i][31:24] == 8'hFF) begin
+        wanted = {wanted, $sformatf(" %h", expect_words[i][31:0])};
+      end
+    end
+    $display("%t %s: headers%s, expected%s", $realtime, name, seen, wanted);
+  endtask
+
+  task automatic run_timed_segment(int k);
+    segment_data segment;
+    bit          restarted;
+    string       name;
+
+    segment = segments[k];
+    name = $sformatf("seg%0d", k);
+    $display("%t %s: register writes", $realtime, name);
+    apply_writes(segment, restarted);
+    wait_restart_done();
+    read_baselines();
+
+    // play the plan
+    if (segment.hold_cycles >= 0) begin
+      $display("%t %s: traffic with %0d planned handshakes, rpt_tready low", $realtime, name, segment.plan_number.size());
+      ready_mode = READY_LOW;
+    end else begin
+      $display("%t %s: traffic with %0d planned handshakes", $realtime, name, segment.plan_number.size());
+    end
+    start_stream(segment, 0);
+    foreach (segment.status_beats[i]) begin
+      check_status(segment, segment.status_beats[i], name);
+    end
+    if (segment.hold_cycles >= 0) begin
+      hold_report(segment, name);
+    end
+    finish_stream(name);
+
+    // check the edges and the words
+    check_plan(segment, name);
+    show_headers(name);
+    check_meta(segment, previous_of(k, 0), name);
+  endtask
+
   // runs
 
   task automatic run_plain();
@@ -1967,6 +2222,11 @@ module mer_tb;
       end
       "frame_hold": begin
         run_frame_hold();
+      end
+      "short_frames": begin
+        for (int k = 0; k < segments.size(); k++) begin
+          run_timed_segment(k);
+        end
       end
       "window_write": begin
         for (int k = 0; k < segments.size(); k++) begin

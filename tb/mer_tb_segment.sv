@@ -19,6 +19,16 @@ package mer_tb_segment;
     longint      meta_value[$];
     string       problem = "";
 
+    // planned handshakes (edges.txt): each beat or grant at a number of edges after another's handshake
+    bit          plan_grant[$];
+    int          plan_number[$];
+    bit          plan_from_grant[$];
+    int          plan_from[$];
+    int          plan_edges[$];
+    int          status_beats[$];
+    int          hold_cycles = -1;
+    int          hold_symbols = 0;
+
     function new(string path);
       folder = path;
     endfunction
@@ -151,6 +161,47 @@ package mer_tb_segment;
       $fclose(file);
     endfunction
 
+    // Read the optional plan of a timed segment: "beat|grant N beat|grant M EDGES", "status N" and
+    // "hold CYCLES SYMBOLS".
+    function void read_plan();
+      int    file;
+      int    number;
+      string line;
+      string what;
+      string from;
+      int    values[3];
+      string path;
+
+      path = {folder, "/edges.txt"};
+      file = $fopen(path, "r");
+      if (file == 0) begin
+        return;
+      end
+      number = 0;
+      while ($fgets(line, file)) begin
+        number++;
+        if ($sscanf(line, "%s", what) != 1 || what.substr(0, 0) == "#") begin
+          continue;
+        end
+        if ((what == "beat" || what == "grant") && $sscanf(line, "%s %d %s %d %d", what, values[0], from, values[1],
+                                                           values[2]) == 5 && (from == "beat" || from == "grant")) begin
+          plan_grant.push_back(what == "grant");
+          plan_number.push_back(values[0]);
+          plan_from_grant.push_back(from == "grant");
+          plan_from.push_back(values[1]);
+          plan_edges.push_back(values[2]);
+        end else if (what == "status" && $sscanf(line, "%s %d", what, values[0]) == 2) begin
+          status_beats.push_back(values[0]);
+        end else if (what == "hold" && $sscanf(line, "%s %d %d", what, values[0], values[1]) == 3) begin
+          hold_cycles = values[0];
+          hold_symbols = values[1];
+        end else begin
+          note_problem($sformatf("%s line %0d: '%s' is not a planned step", path, number, line));
+        end
+      end
+      $fclose(file);
+    endfunction
+
     function void load();
       read_writes("regs.txt", 0);
       read_writes("race.txt", 1);
@@ -159,6 +210,17 @@ package mer_tb_segment;
       read_hex("grants.hex", 16);
       read_hex("expect.hex", 9);
       read_meta();
+      read_plan();
+    endfunction
+
+    // Return the plan line of a beat or a grant, or -1 if it has none.
+    function int plan_line(bit grant, int number);
+      foreach (plan_number[i]) begin
+        if (plan_grant[i] == grant && plan_number[i] == number) begin
+          return i;
+        end
+      end
+      return -1;
     endfunction
 
     // Look up one expected figure.
