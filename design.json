@@ -82,7 +82,7 @@
       "+test=grant2_25k",
       "+test=grant1_25k",
       "+test=phase",
-      "+test=grants,frame_hold",
+      "+test=grants,frame_hold,short_frames",
       "+test=backpressure",
       "+test=profile_race",
       "+test=restart,window_write",

@@ -551,6 +551,100 @@ def run_window_write():
     return results
 
 
+def plan_lines(plan):
+    return ["# written by model/gen_cases.py"] + [" ".join(str(field) for field in step) for step in plan]
+
+
+def frame_zero(traffic):
+    # frame 0: minislots 0 to 3, granted at the start
+    traffic.grant(0, 4, frame=0, at=0)
+    traffic.symbol(list(range(0, 32, 2)), frame_start=True)
+
+
+def run_short_frames():
+    rng = np.random.default_rng(200)
+    sid = 400
+    config = config_word(ntrain=1, report_burst_end=0, report_every=1)
+    minislots = list(range(12)) + [20, 22, 45]
+    profile = {offset: profile_byte(loading=1 + offset % 6)
+               for minislot in minislots for offset in range(8 * minislot, 8 * minislot + 8)}
+    channel = Channel(rng, gain=0.6, phase_deg=-15.0, delay=0.0003, mer_db=40.0)
+    analyzer = Analyzer()
+    results = []
+
+    # The later segments keep the profile and CONFIG of seg0 and only restart.
+    def write(number, traffic, plan, headers):
+        regs = [(REG_CONTROL, 1)]
+        if number == 0:
+            regs = setup_registers(config, sid, 0, profile) + regs
+        words = run_segment(analyzer, regs, traffic.beats, traffic.grants)
+
+        # Stop if the model puts a packet in another frame than the case is built for.
+        found = [word & 0xFFFFFFFF for word in words if (word >> 24) & 0xFF == 0xFF]
+        if found != headers:
+            raise ValueError("short_frames/seg%d: headers %s, the case is built for %s"
+                             % (number, " ".join("%08X" % word for word in found),
+                                " ".join("%08X" % word for word in headers)))
+        results.append(write_segment("short_frames", number, regs, traffic, analyzer, words,
+                                     extra={"edges.txt": plan_lines(plan)}))
+
+    # seg0 and seg1: a grant for frame 2 waits at the head through a frame 1 of one or two beats
+    for number, frame_1 in enumerate([[3000], [3000, 3002]]):
+        traffic = Traffic(rng, channel, profile, sid=sid)
+        frame_zero(traffic)
+        traffic.grant(10, 1, frame=2)
+        first = len(traffic.beats)
+        traffic.symbol(frame_1, frame_start=True)
+        for _ in range(3):
+            traffic.symbol(list(range(80, 88, 2)), frame_start=True)
+        plan = [("beat", first, "grant", 1, 40)]
+        plan += [("beat", first + k, "beat", first + k - 1, 1) for k in range(1, len(frame_1) + 1)]
+        plan.append(("status", first))
+        write(number, traffic, plan, [0xFF000000, 0xFF002050])
+
+    # seg2 and seg3: the grant for frame 2 comes an edge after the start beat of
+    # frame 1, which waits behind the full report FIFO in seg2 only
+    traffic = Traffic(rng, channel, profile, sid=sid)
+    traffic.grant(0, 40, frame=0, at=0)
+    traffic.symbol(list(range(0, 96, 2)) + list(range(2400, 2408, 2)), frame_start=True)
+    first = len(traffic.beats)
+    traffic.symbol([3000], frame_start=True)
+    traffic.grant(45, 1, frame=2)
+    for _ in range(3):
+        traffic.symbol(list(range(0, 8, 2)) + list(range(360, 368, 2)), frame_start=True)
+
+    # Frame 1 starts 8 edges after the last beat of frame 0. Back to back, as in
+    # frame_hold, the report FIFO stops the issue in the very cycle in which
+    # that start beat would leave the ingress; the pause leaves 7 cycles spare.
+    plan = [("beat", first, "beat", first - 1, 8), ("grant", 1, "beat", first, 1),
+            ("beat", first + 1, "beat", first, 3)]
+    write(2, traffic, plan + [("hold", 150, 1)], [0xFF000000, 0xFF002168])
+    write(3, traffic, plan, [0xFF000000, 0xFF002168])
+
+    # seg4: three grants queued behind the start beat of frame 1 (three beats)
+    # for frame 2, then three behind that of frame 2 (four beats) for frame 3
+    traffic = Traffic(rng, channel, profile, sid=sid)
+    frame_zero(traffic)
+
+    # Frame 1 starts 40 edges after the last beat of frame 0. Within about 22,
+    # the phase loop is still on symbol 0, and the symbol start hold keeps the
+    # start beat of frame 3 at issue long enough for any grant unit to write
+    # its grants.
+    plan = [("beat", 16, "beat", 15, 40)]
+    for frame, (length, grants, indices) in enumerate([(3, [12, 13, 20], [3000, 3002, 3004]),
+                                                       (4, [14, 15, 22], list(range(160, 168, 2)))], start=1):
+        first = len(traffic.beats)
+        traffic.symbol(indices, frame_start=True)
+        for k, minislot in enumerate(grants, start=1):
+            traffic.grant(minislot, 1, frame=frame + 1, at=first + k)
+            plan.append(("grant", len(traffic.grants) - 1, "beat", first, k))
+        plan += [("beat", first + k, "beat", first + k - 1, 1) for k in range(1, length)]
+        plan.append(("beat", first + length, "beat", first, 4))
+    traffic.symbol(list(range(176, 184, 2)), frame_start=True)
+    write(4, traffic, plan, [0xFF000000, 0xFF0020A0, 0xFF0030B0])
+    return results
+
+
 # ---------------------------------------------------------------- lane vectors
 
 def lane_vectors(trace):
@@ -607,7 +701,7 @@ def lane_vectors(trace):
 
 RUNS = ["workload", "grant2_25k", "grant1_25k", "phase", "grants", "backpressure", "profile_race",
         "restart", "reset_core", "reset_sample", "reset_fabric", "reset_all", "frame_hold", "window_write",
-        "lane"]
+        "short_frames", "lane"]
 
 
 def main():
@@ -632,6 +726,7 @@ def main():
     run_reset("reset_all", 173, core_reset=True)
     run_frame_hold()
     run_window_write()
+    run_short_frames()
     lane_vectors(trace)
 
 

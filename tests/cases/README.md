@@ -21,6 +21,11 @@ Each run of the top testbench has its own folder, and each segment of a run has 
 | window_write | seg0 | 9 | 1 | 7 | WINDOW written from 0xB0 to 0x80 as the beats at indices 220 and 222 arrive, which keep the old window |
 | window_write | seg1 | 10 | 2 | 7 | the new window in force; SID written as the start beat of frame 1 arrives, while a grant for the old SID waits at the FIFO head for that beat |
 | window_write | seg2 | 8 | 2 | 7 | the new SID in force, a grant for the old one dropped |
+| short_frames | seg0 | 29 | 2 | 17 | SID 400, report every symbol; a grant for minislot 10 accepted during frame 0 waits at the FIFO head through a frame 1 of one beat (index 3000), and frame 2, which starts in the next cycle, reports it (header 0xFF002050) |
+| short_frames | seg1 | 30 | 2 | 17 | as seg0 with a frame 1 of two beats |
+| short_frames | seg2 | 77 | 2 | 41 | a grant for minislot 45 accepted an edge after the one-beat frame 1, whose start beat waits behind the full report FIFO; frame 2 reports it (0xFF002168) |
+| short_frames | seg3 | 77 | 2 | 41 | the beats and grants of seg2 with `rpt_tready` high, and the same words |
+| short_frames | seg4 | 27 | 7 | 21 | three grants for frame 2 at the three edges after the start beat of a frame 1 of three beats (0xFF0020A0), and three for frame 3 behind the start beat of a frame 2 of four beats (0xFF0030B0) |
 
 ## Files of a segment
 
@@ -33,10 +38,11 @@ Each run of the top testbench has its own folder, and each segment of a run has 
 | `meta.txt` | `key value` in decimal |
 | `race.txt` | profile_race only, same format as `regs.txt` |
 | `cut.txt` | window_write seg0 and seg1 only, one write in the format of `regs.txt`: the restart-starting write that ends the traffic |
+| `edges.txt` | short_frames only, the planned handshakes that the section Timed runs describes |
 
 The keys of `meta.txt` are `beats`, `grants` and `words` (line counts of the files), then the register values after the segment: `freq` (FREQ as a signed number), `phase` (PHASE), `symbols` (SYMBOLS), `subcarriers` (SUBCARRIERS), `grants_written` (GRANTS) and `report_words` (REPORT_WORDS).
 
-Every `regs.txt` writes SID, so each segment starts with a restart even when the core was not reset, except window_write/seg1 and seg2: their `regs.txt` is empty, and they run in the restart that the `cut.txt` write of the segment before starts. A segment writes the profile entries and the CONFIG value that it uses, except restart/seg1, which writes only SID and keeps the profile and CONFIG of seg0.
+Every `regs.txt` writes SID or CONTROL.RESTART, so each segment starts with a restart even when the core was not reset, except window_write/seg1 and seg2: their `regs.txt` is empty, and they run in the restart that the `cut.txt` write of the segment before starts. A segment writes the profile entries and the CONFIG value that it uses, except restart/seg1, which writes only SID, and short_frames seg1 to seg4, which write only CONTROL.RESTART. These keep the profile and CONFIG of seg0.
 
 A restart clears SYMBOLS, FREQ and PHASE, but SUBCARRIERS, GRANTS and REPORT_WORDS are cleared only by a core reset. Their values in `meta.txt` therefore add up over the segments of a run, from the last segment that starts with a core reset, as if the segments were played back to back. The model assumes the following resets at the start of each segment:
 
@@ -55,13 +61,17 @@ The words do not depend on the cycle in which a grant or a host write lands, pro
 - A grant whose parity equals that of a frame start is offered at least 24 beats before that frame start beat.
 - Every symbol ends with `tlast`, and every reported minislot is complete.
 
-frame_hold and window_write have no lead-in, the grant of frame_hold for frame 3 comes 11 beats before that frame's start beat, and window_write seg0 and seg1 end inside a symbol. The bench times their traffic as the next section describes.
+frame_hold, window_write and short_frames have no lead-in, the grant of frame_hold for frame 3 comes 11 beats before that frame's start beat, the grants of short_frames come 0 to 3 beats before the start beat of their frame, and window_write seg0 and seg1 end inside a symbol. The bench times their traffic as the next section describes.
 
 ## Timed runs
 
 frame_hold holds `rpt_tready` low from the start of the traffic, and holds back the second grant. Frame 0 has 48 processed beats and 4 beats above the window, and its report words fill the FIFO until it stops the ingress with the start beat of frame 1 (beat 52) among the four beats that wait unissued. 150 cycles after that beat is accepted, STATUS must read `cur_parity` 1. The bench then offers the grant, and raises `rpt_tready` once the grant is accepted. The grant's beat number (53) places it after the start beat of frame 1 for the model, which takes the grant into the map of frame 3.
 
 window_write idles 29 cycles before every symbol start beat but the first, which is then accepted 30 cycles after the beat before it. The bench picks the start of the traffic and the address phase of the `cut.txt` write so that the core executes the write in the cycle that accepts the next-to-last beat. The last beat is accepted a cycle later, and `sc_tready` falls with it. Both beats belong to the run that the write ends, so the expected words use the old WINDOW (seg0) or the old SID (seg1), and the last word carries `tlast` because the restart ends the packet. The model takes the write after the last beat.
+
+short_frames plays the plan in `edges.txt`. A line `beat N beat M E` puts beat N on the bus in the cycle before the E-th edge after the handshake of beat M, and it stays there until it is accepted; `grant` in either place names a grant. The bench fails the run unless each planned beat or grant is accepted at its edge, or later by exactly the cycles in which `sc_tready` or `gnt_ready` held it, and unless every grant is accepted at an earlier edge than the first frame start beat at or after its beat number, which is where the model applies it. Beats and grants without a line follow the usual rules. `status N` reads STATUS in the pause before beat N, and it must show the parity of the last frame start accepted. `hold C S` holds `rpt_tready` low from the start of the traffic until C cycles after `sc_tready` falls behind the planned handshakes; no beat may be accepted meanwhile, and SYMBOLS must read S. The bench prints each planned handshake with its cycle, and the headers of the packets it received.
+
+In seg0 and seg1 the grant for minislot 10 follows the last beat of frame 0, STATUS then reads `cur_parity` 0, and frame 1 starts 40 edges after the grant, with the start beat of frame 2 at the edge after the last beat of frame 1. In seg2 and seg3 frame 1 starts 8 edges after frame 0, the grant comes one edge after its start beat, and the start beat of frame 2 two edges after the grant. In seg2 the report FIFO has already stopped the issue, so the start beat of frame 1 waits in the ingress (SYMBOLS reads 1) until `rpt_tready` rises, 150 cycles after `sc_tready` falls. Back to back, as in frame_hold, the FIFO stops the issue in the very cycle in which that beat would leave the ingress. In seg4 frame 1 starts 40 edges after frame 0, its three grants come at the three edges after its start beat, and the start beat of frame 2 one edge after the third. The grants for frame 3 and the start beat of frame 3 follow the start beat of frame 2 in the same way. The grant unit holds the start beat of frame 2 at issue until the last grant for it is written, which can hold the start beat of frame 3 for a cycle at the port. The pause of 40 edges in seg4 lets the phase loop finish symbol 0 first. With less than about 22, the symbol start hold keeps the start beat of frame 3 at issue long enough for its grants to be written even without that hold.
 
 ## Stalls in grant1_25k
 
