@@ -253,16 +253,25 @@ passing with every report word equal to the model's.
      - Frame start flag in ``sc_tuser[15]``, frame parity in each grant.
        Grants for the frame after next wait at the FIFO head. A frame start
        counts for the grants from the edge that accepts its beat at the
-       port, also while the beat waits in the ingress.
+       port, also while the beat waits in the ingress, and the beat waits at
+       issue until the grants accepted before it for its frame are in the
+       map.
      - ``grants`` (grants for the frame after next), ``backpressure``,
        ``frame_hold`` (a grant for the frame after next accepted while a
        frame start beat waits behind a full report FIFO, ``STATUS`` parity),
-       ``grant-test`` (grants accepted while a frame start waits)
+       ``grant-test`` (grants accepted while a frame start waits, grants
+       behind short frames), ``short_frames`` (grants written at the edges
+       before the start beat of their frame, behind frames of one to four
+       beats and behind a start beat held by the report FIFO)
      - passed; ``frame_hold`` and the ``grant-test`` section fail on the
        grant unit before 029140d, which counted a frame start when its beat
-       left the ingress. A grant that waits for the start beat of the frame
-       before its own can still miss the start of its frame when that frame
-       before has fewer than 3 beats (interface, "Grant descriptor")
+       left the ingress. The ``grant-test`` section "grants behind short
+       frames" and ``short_frames`` fail on the unit before 152c358 (a grant
+       behind a frame of one or two beats missed its frame's start beat or
+       went to the frame after, and one behind a start beat held by the
+       FIFO stop went to the frame after next), and both pass since the grant
+       unit holds a frame start beat until the grants of its frame have
+       reached the map
    * - L-4
      - Clearing the phase at a burst start leaves the retained coefficients
        trained at another phase, so every burst starts with wrong decisions.
@@ -425,7 +434,9 @@ First full pass
        ``u_capture/u_stage2_gate`` (``SCE``, met3) breaks the rule, where
        each antenna round of the second postroute pass found no room for 31
        diodes in the capture corridor (runs/signoff-a83b2b5.rst); on 30ffc0c
-       no net was left, on b2797ca 6 at lane 1's SRAM input pins
+       no net was left, on b2797ca 6 at lane 1's SRAM input pins. From
+       7b23a1c the repair stage puts a repeater every 380 µm on each
+       capture gate's scan enable, not yet routed
    * - P-5
      - Detailed routing was stopped at 7 to 10 iterations while the marker
        count still fell.
@@ -442,7 +453,8 @@ First full pass
      - runs/clock-tree.rst, ``make clock-skew`` of eeed202, b2797ca and
        30ffc0c (runs/route-repair.rst) and a83b2b5 (runs/signoff-a83b2b5.rst)
      - open: the spread is 0.488 ns at ss on a83b2b5, against CR-4's
-       target of 0.37 ns
+       target of 0.37 ns. From 7b23a1c far sinks get leaves of their own
+       (runs/clock-tree-a83b2b5.rst), not yet routed
    * - P-7
      - Setup was -0.68 ns at the global route after repair and -9.30 ns
        extracted.

@@ -249,6 +249,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not routed globally again (incremental global route of the changed nets)
      - 0 router markers after each route; DRC and LVS pass; 1 antenna net
      - 1.109 (sign-off)
+   * - `clock-tree-a83b2b5 <clock-tree-a83b2b5.rst>`_
+     - clock-tree script of 7b23a1c on the repair database of a83b2b5 (4 threads, earlier stage setup), and probes of that layout's clock-tree and final databases
+     - -0.14 (placement estimate)
+     - -0.26
+     - +0.05 (placement estimate)
+     - not read
+     - not routed
+     - not read
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

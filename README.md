@@ -85,11 +85,30 @@ capacitance misses. The nets that the ECO changes are routed far longer
 than their pins' spread (452 µm of wire for two pins 50 µm apart), which
 the repair, timing them on placement estimates, does not see.
 
-The RTL change for the word counter's path is on the branch
-`word-counter` (85ee95b), not in main: `u_regs` counts a report word from a
-flop that holds the handshake, one edge later, and `make unit` and `make
-function` pass on it (12 bench entries, 98.8% and 97.9% coverage, 30 of 30
-and 19 of 20 mutants). It has not been synthesized or laid out.
+Main has changed the RTL and the layout scripts since a83b2b5, so the
+figures above and in the targets table are not yet those of main:
+
+- The grant unit holds a frame start beat until the grants accepted before
+  it for its frame have reached the map (152c358). Before, a grant that
+  waited for the start beat of the frame before its own missed its frame's
+  start beat, or the whole frame, behind a frame of fewer than 3 beats, and
+  a grant behind a start beat held by the report FIFO went to the frame
+  after next. A section of the grant unit bench fails on the unit before
+  that commit in both builds.
+- `u_regs` counts a report word from a flop that holds the word
+  handshake, one edge later (129ba56), so that `rpt_tready` no longer runs
+  across the band into the word counter.
+- The clock-tree stage gives sinks far from their leaf buffer leaves of their
+  own and feeds the sample clock's reset synchroniser from the net above its
+  nearest capture gate, the repair stage puts a repeater on the east capture
+  gate's scan enable, and every stage keeps delay cells from repair except
+  the hold repairs (7b23a1c). Run on the repair database of a83b2b5, the
+  clock-tree stage read 0.249 ns of core_clk skew on its routed wires
+  (0.266 before), and a fresh global route of its database 0.260 ns (0.354
+  on a83b2b5's own clock-tree database).
+
+`make signoff` of these changes has not yet finished, and every figure of
+the layout in this README comes from a83b2b5.
 
 A buffer beside each SRAM input pin, placed before global placement, is on
 the branch `sram-inputs` (record in its `runs/sram-inputs.rst`), not in
@@ -145,7 +164,7 @@ The die is within the outline goal.
 | ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | `SIGNOFF FAIL mer-eco`: 1.35% of the cells touched; hold met at 60 ps (+0.049 ns at ff); hold buffers 0.221% of the cell area, 2 added; routing, DRC, LVS, frozen check and goals pass; hand-off views 91 of 91 checks and the frozen pin checks pass; setup -1.043 ns at ss (29 endpoints), 282 pins over 1.0 ns at ss and 146 at tt, 4 over capacitance, 1 antenna net, clock-pin slew at tt | 53589f8 on a83b2b5, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
-full size with no unread logic, the testbench with its fourteen runs,
+full size with no unread logic, the testbench with its fifteen runs,
 coverage and mutants, the constraints of both modes and the constraint
 check, the floorplan at 45% within the outline goal with every pin on the
 side that the requirements give; on a83b2b5 the global and detailed route
@@ -161,16 +180,17 @@ skew at ss; on the ECO, setup at ss, transitions at 1.0 ns, capacitance,
 the antenna net and the clock-pin slew. Release 1.0 is not cut, since
 neither database is signed off.
 
-Known weaknesses: a grant that waits at the FIFO head for the start beat of
-the frame before its own can miss the start beat of its frame, or the whole
-frame, when that frame before has fewer than 3 beats (interface, "Grant
-descriptor"); the word counter `u_regs/report_words` is fed from
-`rpt_tready` across the band, because the AHB-Lite pins pull the register
-slave to the band's north-west corner, and sizing and buffering on the
-routed database do not close it (-0.243 ns in a probe); the tree builder
-can put sinks on both sides of an SRAM on one leaf (the clock-pin slew
-above), and the skew at ss after routing (0.488 ns) is far above the
-clock-tree stage's own figure (0.266 ns), not traced; the repairs after
+Known weaknesses: a grant for the next frame that waits in the grant FIFO
+behind a grant for the frame after next misses its frame (interface, "Grant
+descriptor"); the skew at ss after routing on a83b2b5 (0.488 ns) was far
+above the clock-tree stage's own figure (0.266 ns): a fresh global route of
+that stage's database read 0.354 ns, and sign-off's extraction then
+delayed each clock pin by 0.29 to 0.52 ns (0.39 ns on average) against
+that global route, by an amount that follows the branch of the tree
+(0.32 ns on one branch, 0.50 ns on another) and not the count of pad or
+trimmed buffers on its path; the extracted wire capacitance of the tree's
+nets differs from the estimate by -55% to +41%, which does not explain it
+alone, and the cause was not traced further; the repairs after
 routing time the nets that they change on placement estimates, which are
 shorter than their routes (the second postroute pass read -0.156 ns, and
 sign-off -0.635 ns), and the ECO's first pass rerouted one net of two pins
