@@ -204,6 +204,26 @@ foreach row [$block getRows] {
 }
 puts "rows removed from the north row's west end gap: $gap_rows"
 
+# Leave the column beside the profile SRAMs without rows
+# The column carries the north pins' wires to the register slave and the
+# profile SRAMs' host port, and the stream's beat wires from the ingress below
+# it to the grant unit above it. On the layout of 7b23a1c its rows filled
+# with cells, and the route of the placed database overflowed by 109, mostly
+# where the column meets the band above the SRAMs, against 1 on a83b2b5. The
+# column keeps only wires, and the cells that sat in it go to the band.
+set column_rows 0
+set column_bottom [expr {round(($profile_y - $halo) * $dbu)}]
+set column_top [expr {round(($profile_y + $profile_height + $halo) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= round(($profile_west_x - $halo) * $dbu) && [$box yMin] >= $column_bottom
+      && [$box yMax] <= $column_top} {
+    odb::dbRow_destroy $row
+    incr column_rows
+  }
+}
+puts "rows removed from the column beside the profile SRAMs: $column_rows"
+
 # Capture corridor
 # The capture bus gets the corridor as an exclusive region, which keeps all
 # other logic out of it and leaves its tracks to the bus. Global placement
