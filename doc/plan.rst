@@ -921,7 +921,10 @@ runs/ahb-north.rst).
 A macro at a core edge either stands one halo off it, so that no row remains,
 or leaves a row at least 14 µm wide beyond its halo, which holds taps. The
 two profile SRAMs face their port 1 side pins across a 20 µm read gap, and the
-west one stands one halo off the west core edge.
+west one stands 90 µm off the west core edge. The column between them holds
+no rows beside the SRAMs and their halos, and it carries the wires of the
+north pins to the register slave and the SRAMs' host port and the
+ingress's beat wires to the grant unit.
 
 Outline
 ~~~~~~~

@@ -257,6 +257,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not read
      - not routed
      - not read
+   * - `guides-7b23a1c <guides-7b23a1c.rst>`_
+     - ``make signoff`` of 7b23a1c from an empty build folder, stopped at the guides stage (GRT-0116)
+     - -0.07 (global route, after repair)
+     - -0.10
+     - +0.06 (global route)
+     - 303 after the global-route repair, 165 on the guides stage's route
+     - not routed
+     - not read
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

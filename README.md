@@ -106,6 +106,8 @@ figures above and in the targets table are not yet those of main:
   clock-tree stage read 0.249 ns of core_clk skew on its routed wires
   (0.266 before), and a fresh global route of its database 0.260 ns (0.354
   on a83b2b5's own clock-tree database).
+- The floorplan leaves the column beside the profile SRAMs without rows
+  (7db3406).
 
 `make signoff` of these changes has not yet finished, and every figure of
 the layout in this README comes from a83b2b5.
@@ -137,7 +139,11 @@ the scan stitching does not pair flops that stand far apart
 north row's west end gap, 42.78 µm wide and without rows, carries the
 AHB-Lite pins' wires to the register slave, and the grant pins' wires go
 down the row's west write gap ([runs/ahb-north.rst](runs/ahb-north.rst)).
-The die is within the outline goal.
+From 7db3406 the 80 µm column west of the profile SRAMs also holds no rows
+beside them, because its cells left the global route of 7b23a1c's layout
+overflowing where the column meets the band above the SRAMs (109 on the
+placed database, 165 on the guides stage's route, which stopped that
+layout). The die is within the outline goal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
