@@ -147,10 +147,10 @@ layout). The die is within the outline goal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | d18f752, sign-off |
-| Bench runs | all pass | 14 of 14 in the sign-off's 12 entries (`frame_hold` follows `grants`, `window_write` follows `restart`), every report word equal to the model's | d18f752, sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | d18f752, sign-off |
-| Coverage, lines and branches | 90% | 98.8% and 97.9%, no exclusions | d18f752, sign-off |
+| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | bb40539, `make function` |
+| Bench runs | all pass | 15 of 15 in the sign-off's 12 entries (`frame_hold` and `short_frames` follow `grants`, `window_write` follows `restart`), every report word equal to the model's | bb40539, `make function` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | bb40539, `make function` |
+| Coverage, lines and branches | 90% | 98.8% and 97.9%, no exclusions | bb40539, `make function` |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,572 (planned about 37,000) | a83b2b5, `make flow-synth` |
 | Starting utilization | 45% | 44.6% | a83b2b5, `make utilization` |
