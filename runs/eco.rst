@@ -736,3 +736,32 @@ route of the base had none. That is the cause that a further repair pass
 would meet again, and it is not mended. ``hold-share`` (2 hold buffers
 added, 0.221% of the cell area in all), ``eco-macros``, ``eco-sdc`` and
 ``handoff-mer_eco`` (91 checks and the frozen pin checks, no failure) passed.
+
+Probe: the base's guides read before the incremental route
+----------------------------------------------------------
+
+The incremental global route of a later session starts from no usage. A
+probe on the final database of a83b2b5 wrote every net's guides from the
+database to a guide file, read it with ``read_guides`` before
+``global_route -start_incremental``, moved 40 cells of lane 1's reciprocal
+ROM by two sites and ended the incremental route. It compared the guides
+of the 47 nets of those cells, by the sum of each guide box's long side,
+with the same steps without the file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guides of the 47 nets
+     - Sum of long sides
+   * - base route (guides stage of a83b2b5)
+     - 12,172 µm
+   * - incremental route, no guides read
+     - 11,696 µm
+   * - incremental route, base guides read first
+     - 12,103 µm
+
+Their pins span 3,387 µm (half perimeters). The incremental route gave these
+nets no longer guides than the base route had, with or without the base's
+guides, so reading them is no mend for the detours above. The measure counts
+each layer of a pin's guide stack, so it is larger than any wire length, and
+it was not compared with routed wires. The probe's script was not committed.
