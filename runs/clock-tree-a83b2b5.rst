@@ -86,19 +86,98 @@ Skew after routing
 Timing every ``core_clk`` pin of a83b2b5 on a fresh global route of its
 clock-tree database and on sign-off's ss extraction of its final database
 gives the rise that routing and extraction add. It was 0.288 to 0.524 ns
-(0.393 ns on average, 0.044 ns standard deviation), and it follows the
-branch: 0.316 ns on the pins under ``core_clk_tree_0_0_3`` and 0.497 ns
-under ``core_clk_tree_2_2_0``. It does not follow the number of pad buffers
-or of trimmed branch buffers on a pin's path. The extracted wire
-capacitance of the tree's nets lies 0.45 to 1.41 times the estimate (the
-leaf nets 0.82 times on average, the upper levels 1.03 to 1.14 times), and
-the sign-off extraction uses the maximum corner's rules, whose met3 and met4
-resistances are about 1.35 times the nominal ones. Neither explains a
-0.18 ns difference between branches, and the cause was not traced further.
-The changes above do not act on it.
+(0.393 ns on average), and it follows the branch: 0.316 ns on the pins
+under ``core_clk_tree_0_0_3`` and 0.497 ns under ``core_clk_tree_2_2_0``.
+The stage databases in between, each extracted by sign-off's method
+(maximum-corner rules and its via resistances, which gave sign-off's R and
+C on the five nets compared), split the rise by step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Under ``core_clk_tree_0_0_3``
+     - Under ``core_clk_tree_2_2_0``
+     - Mean of all pins
+   * - Global route to the first detailed route
+     - +0.213 ns
+     - +0.310 ns
+     - +0.224 ns
+   * - Antenna round of the detailed-route stage
+     - +0.118 ns
+     - +0.187 ns
+     - +0.178 ns
+   * - Both repair passes after routing
+     - -0.014 ns
+     - 0.000 ns
+     - -0.010 ns
+
+In the first detailed route the nets on the path to ``core_clk_tree_2_2_0``
+extract 18 to 32% above the global route's estimate, 36 to 52% of it
+coupling, and those under ``core_clk_tree_0_0_3`` 8 to 14%. The extra load
+slows each next buffer's input, 0.02 to 0.06 ns at each of five buffers.
+The antenna round put diodes on 16 nets of the tree, and the incremental
+global route that follows the repair gave them new guides on met1 and met2
+(``net3516``, from the port buffer to the root: 12 µm of met1 guide before
+the round, 1,078 µm after). The router followed them: the 16 nets' met1 and
+met2 wire grew from 138 to 8,353 µm, ``net3516`` from 491 to 2,183 ohm, and
+the root buffer's input slew from 0.750 to 0.984 ns. No tree cell was
+resized or reconnected after the clock-tree stage, no net carries a
+non-default rule, and no net detours. With the flow's nominal extraction the
+gap between the two branches is 0.20 ns, so the maximum-corner rules, which
+add about 0.22 ns almost evenly, are not its cause.
+
+Upper tree nets routed again
+----------------------------
+
+A stage after the second repair pass (``scripts/upper_clock_route.tcl``, run
+with 3 threads and ``FLOW_BUILD_DIR`` naming a folder that holds the second
+pass's database and the views) was tried on the second pass's database of
+a83b2b5: every clock net whose loads are all clock buffers,
+inverters or diodes (314 nets) loses its wires, is routed globally again
+and then in detail. The global router ignores ``-clock met3-met4`` on these
+nets: a route of only them, with every other net keeping its wires, gave
+``net3516`` 748 µm of met1 guide (1,590 µm with ``-resistance_aware``).
+With ``set_routing_layers -signal met3-met4`` for that route, which binds
+only the unrouted nets, the guides stay on met3 and met4. The detailed
+route ended with no marker and left two new antenna nets
+(``core_clk_tree_1_1_2_net`` and ``core_clk_tree_2_2_1_net``). Extracted by
+sign-off's method and read by ``scripts/clock_skew.tcl`` at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass's database, routed again on its old guides
+     - Upper nets on met3 and met4
+   * - met1 and met2 wire of the 314 nets
+     - 11,418 µm
+     - 3,519 µm
+   * - ``core_clk`` insertion delay
+     - 5.175 to 5.666 ns
+     - 5.060 to 5.607 ns
+   * - ``core_clk`` skew
+     - 0.490 ns
+     - 0.547 ns
+   * - ``core_clk`` pins between the 1st and 99th percentile
+     - 5.319 to 5.632 ns (sign-off's extraction of the final database)
+     - 5.228 to 5.502 ns
+   * - ``sample_clk`` skew
+     - 0.404 ns
+     - 0.403 ns
+
+The upper nets on met3 and met4 shorten the tree by 0.11 ns on average and
+narrow the bulk of its arrivals, but the skew rises, because it is set by
+a few pins at each end: two lane 0 flops at 5.06 ns, 0.12 ns before the
+next, and the 16 host read flops of the profile units at 5.60 ns. The stage
+is not in the flow.
 
 Not checked
 -----------
 
 The trial was not routed. Its skew after routing, its clock-pin slew and
-its sample-clock skew are those of the next ``make signoff``.
+its sample-clock skew are those of the next ``make signoff``. The route of
+the upper nets on met3 and met4 was not timed for setup or hold, and its
+two antenna nets were not repaired. Why the first detailed route couples
+more capacitance onto the nets of branches 1 and 2 than onto those of
+branch 0 was not found.
