@@ -363,11 +363,15 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
        0.362 ns at ss and 0.210 ns at tt against 0.37; on that of b2797ca
        0.380 ns at ss and 0.209 ns at tt; on that of 30ffc0c 0.376 ns at ss
        and 0.218 ns at tt (runs/route-repair.rst); on that of a83b2b5
-       0.488 ns at ss and 0.319 ns at tt (runs/signoff-a83b2b5.rst)
-     - open: 0.488 ns at ss on a83b2b5, over the plan's 0.37 (earliest
-       ``u_bank0_hi/read_data[18]`` of lane 0, latest
-       ``u_phase/info_pipe[0][208]``), where the clock-tree stage read
-       0.266 ns on its own routed wires; the difference was not traced
+       0.488 ns at ss and 0.319 ns at tt (runs/signoff-a83b2b5.rst); on
+       that of 7db3406 0.391 ns at ss and 0.264 ns at tt
+       (runs/signoff-7db3406.rst)
+     - open: 0.391 ns at ss on 7db3406, over the plan's 0.37 (earliest
+       ``stage_bank[2]`` of lane 0, latest ``u_bank0_hi/read_data[0]`` of
+       lane 1), where the clock-tree stage read 0.247 ns on its own routed
+       wires; on a83b2b5 the first detailed route's coupling and the
+       antenna round's rerouting of 16 tree nets on met1 and met2 made the
+       difference (runs/clock-tree-a83b2b5.rst)
    * - CR-5
      - A die goal at the derivation's exact figure fails when a timing fix
        adds a row of cells.
@@ -376,7 +380,7 @@ records. Cases P-1 to P-12 come from a reading of the first full pass itself.
        cells, and the floorplan stage sizes the die for the netlist that it
        reads.
      - sign-off goal on ``die_area_um2``: 5,425,435 µm² in the sign-off
-       runs of 6fab9f0, eeed202, b2797ca, 30ffc0c and a83b2b5
+       runs of 6fab9f0, eeed202, b2797ca, 30ffc0c, a83b2b5 and 7db3406
      - passed
 
 First full pass
@@ -430,13 +434,12 @@ First full pass
      - The capture stages are held within 300 µm of their pins, so their
        port wires stay short. Diodes are placed at the global route.
      - ``flow-check`` capture reach, sign-off antenna check
-     - open: on a83b2b5 one net at the capture clock gate
-       ``u_capture/u_stage2_gate`` (``SCE``, met3) breaks the rule, where
-       each antenna round of the second postroute pass found no room for 31
-       diodes in the capture corridor (runs/signoff-a83b2b5.rst); on 30ffc0c
-       no net was left, on b2797ca 6 at lane 1's SRAM input pins. From
-       7b23a1c the repair stage puts a repeater every 380 µm on each
-       capture gate's scan enable, not yet routed
+     - open: on 7db3406 two nets break the rule, the east capture gate's
+       ``SCE`` (met3, ratio 3,782 against 2,956) between the scan-enable
+       repeater of 7b23a1c and the gate, and ``din0[27]`` of lane 1's
+       ``u_bank0_hi`` (runs/signoff-7db3406.rst); on a83b2b5 one net at the
+       same ``SCE`` (ratio 7,213 against 5,582), on 30ffc0c none, on b2797ca
+       6 at lane 1's SRAM input pins
    * - P-5
      - Detailed routing was stopped at 7 to 10 iterations while the marker
        count still fell.
@@ -451,10 +454,11 @@ First full pass
      - serious
      - See CR-4.
      - runs/clock-tree.rst, ``make clock-skew`` of eeed202, b2797ca and
-       30ffc0c (runs/route-repair.rst) and a83b2b5 (runs/signoff-a83b2b5.rst)
-     - open: the spread is 0.488 ns at ss on a83b2b5, against CR-4's
-       target of 0.37 ns. From 7b23a1c far sinks get leaves of their own
-       (runs/clock-tree-a83b2b5.rst), not yet routed
+       30ffc0c (runs/route-repair.rst), a83b2b5 (runs/signoff-a83b2b5.rst)
+       and 7db3406 (runs/signoff-7db3406.rst)
+     - open: the spread is 0.391 ns at ss on 7db3406 with the leaves for
+       far sinks of 7b23a1c (0.488 ns on a83b2b5), against CR-4's target of
+       0.37 ns
    * - P-7
      - Setup was -0.68 ns at the global route after repair and -9.30 ns
        extracted.
@@ -474,7 +478,9 @@ First full pass
        setup repair, +0.01 ns by its own timing on b2797ca's routed
        database; routed on a83b2b5, -0.635 ns (15 endpoints) through lane
        1's reciprocal ROM and the word counter that ``rpt_tready`` feeds
-       across the band (runs/signoff-a83b2b5.rst)
+       across the band (runs/signoff-a83b2b5.rst); on 7db3406, with the
+       word counter fed from a held handshake, -0.287 ns (6 endpoints)
+       through lane 1's power accumulator (runs/signoff-7db3406.rst)
    * - P-8
      - Hold -0.03 ns at ff; removal -0.25 ns at ss in ``shift`` from
        ``sample_rst_n``, which was timed while ``core_rst_n`` was held by
@@ -483,8 +489,8 @@ First full pass
      - The tester holds every reset inactive during shift, as the plan now
        states, and the constraints hold all three by case analysis.
      - sign-off slack check in ``shift``: every ``shift`` item passed on
-       eeed202, b2797ca, 30ffc0c and a83b2b5, hold +0.069 ns at ff on
-       a83b2b5 (runs/signoff-a83b2b5.rst)
+       eeed202, b2797ca, 30ffc0c, a83b2b5 and 7db3406, hold +0.059 ns at
+       ff on 7db3406 (runs/signoff-7db3406.rst)
      - passed
    * - P-9
      - Slew and capacitance misses, and SRAM ``dout1`` pins driving long
@@ -496,9 +502,9 @@ First full pass
        limit (40 pins on the routed database of 6fab9f0), and repairs slew
        and capacitance on the extracted wires.
      - sign-off electrical check
-     - open: on a83b2b5 2 slew misses at ss, ``addr1[6]`` of lane 1's
-       ``u_bank1_lo`` and ``u_bank0_hi`` (1.673 ns), and no capacitance
-       miss (runs/signoff-a83b2b5.rst); 83 on 30ffc0c
+     - open: on 7db3406 17 slew misses at ss on lane 1's SRAM address
+       pins (worst ``addr1[4]``, 1.645 ns), and no capacitance miss
+       (runs/signoff-7db3406.rst); 2 on a83b2b5, 83 on 30ffc0c
    * - P-10
      - Lane 1 kept about 490 registers behind unread outputs, and smaller
        cones sat behind unread bits in most units.
@@ -513,9 +519,9 @@ First full pass
      - Figures that close the design come from one ``make signoff`` from a
        clean checkout.
      - the closing sign-off run
-     - open: ``make signoff`` of a83b2b5 ran from an empty build folder
-       and went on from its stamps after one stop; its sign-off failed
-       (runs/signoff-a83b2b5.rst)
+     - open: ``make signoff`` of 7db3406 ran from an empty build folder
+       and went on from its stamps after one stop; its sign-off failed and
+       its ECO has not run (runs/signoff-7db3406.rst)
    * - P-12
      - Flow stages depended on file dates, so a new checkout over a kept
        build folder redid every stage or reused a stale one.
@@ -530,9 +536,11 @@ First full pass
      - The pins are on the north edge over the north row's west end gap,
        which has no rows, and the grant pins over its west write gap. The
        floorplan check wants ``ahb_* top`` again.
-     - ``flow-check`` pin sides; the route of a83b2b5 (runs/ahb-north.rst,
-       runs/signoff-a83b2b5.rst)
-     - passed: every detailed route of a83b2b5 ended with no marker
+     - ``flow-check`` pin sides; the routes of a83b2b5 and 7db3406
+       (runs/ahb-north.rst, runs/signoff-a83b2b5.rst,
+       runs/signoff-7db3406.rst)
+     - passed: every detailed route of a83b2b5 and 7db3406 ended with no
+       marker
    * - P-14
      - The constraint check skipped an unconstrained output port, which
        OpenSTA lists by its port name.

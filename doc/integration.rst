@@ -14,13 +14,13 @@ straps, which are the block's supply pins.
 The ports and registers are defined in ``doc/interface.rst`` and the
 behaviour in ``doc/plan.rst``. The block is not signed off yet. The views
 described here come from the final database of ``make signoff`` at commit
-a83b2b5 (``runs/signoff-a83b2b5.rst``), the current design, on the
-specification's 45% outline. It is routed with DRC and LVS clean and meets
-hold at every corner, but misses setup at ss (-0.635 ns), has two slew
-misses at ss in lane 1, one antenna net and twelve clock pins over the
-clock slew limit at tt (``signoff/pending``). The ``ahb_*`` pins are on
-the north edge at x = 26 to 72 µm and the ``gnt_*`` pins at x = 741 to
-791 µm.
+7db3406 (``runs/signoff-7db3406.rst``), the current design, on the
+specification's 45% outline. It is routed with LVS clean and meets hold at
+every corner, but misses setup at ss (-0.287 ns), has 17 slew misses at ss
+on lane 1's SRAM address pins, two antenna nets, six clock pins over the
+clock slew limit at tt and one DRC marker (``signoff/pending``). The
+``ahb_*`` pins are on the north edge at x = 17 to 72 µm and the ``gnt_*``
+pins at x = 762 to 791 µm.
 
 Hand-off views
 --------------
@@ -86,7 +86,7 @@ counts), each mode's SDC and each corner's SPEF on the netlist in OpenSTA
 (no warning, every driver with a load annotated), the three models (pins,
 corner voltages, clock arcs faster at ff than at tt and at tt than at ss) and
 the GDS in KLayout. ``make handoff-check-fails`` shows every check failing on
-a copy of the views with a fault in each. On a83b2b5 all 91 checks passed.
+a copy of the views with a fault in each. On 7db3406 all 91 checks passed.
 On the earlier run 2 (``runs/route-changed.rst``), the hand-off netlist,
 SDC and SPEF gave a setup slack of -9.27 ns at ss and a hold slack of
 -0.025 ns at ff in ``func``, against the -9.30 and -0.03 ns of that run's
@@ -136,9 +136,9 @@ Each clock has one tree from its pin inside the block. The port delays of the
 constraints count from the mean arrival of the clock at the block's
 registers, so the budgets below hold only when your tree delivers the
 neighbours' clock at that insertion delay. Balance your tree to the clock
-insertion table of the previous section. On a83b2b5 the core tree's
-arrivals spread by 0.488 ns at ss, over the plan's 0.37 ns, and 0.319 ns at
-tt, and the sample tree's by 0.406 ns at ss against 0.29 ns
+insertion table of the previous section. On 7db3406 the core tree's
+arrivals spread by 0.391 ns at ss, over the plan's 0.37 ns, and 0.264 ns at
+tt, and the sample tree's by 0.063 ns at ss against 0.29 ns
 (``make clock-skew``). The sign-off's port skew checks passed on every
 clock.
 
@@ -189,7 +189,7 @@ In ``shift``, ``test_mode`` bypasses the synchronizers, so each reset pin
 reaches its registers directly. The tester must hold all three resets high
 for the whole of shift, because a reset would clear the chains, and the
 ``shift`` constraints hold them at 1 by case analysis. The sign-off of
-a83b2b5 passed every ``shift`` timing item.
+7db3406 passed every ``shift`` timing item.
 
 Port budgets
 ------------
@@ -272,9 +272,9 @@ neighbours must meet the following:
   then stays 0 until the fourth edge after the release, and words at the
   first two edges after the release are dropped.
 
-On a83b2b5 one net breaks an antenna rule, inside the block at the
-second capture stage's clock gate (``signoff/pending``). No port net is
-affected.
+On 7db3406 two nets break an antenna rule inside the block, at the second
+capture stage's clock gate and at a data input of one of lane 1's SRAMs
+(``signoff/pending``). No port net is affected.
 
 Supply connection
 -----------------
@@ -298,11 +298,11 @@ grid, so route no chip signal over the block.
 IR drop
 -------
 
-The sign-off run of a83b2b5 found a worst static drop of 8.74 mV, 0.485% of
+The sign-off run of 7db3406 found a worst static drop of 8.95 mV, 0.497% of
 1.80 V, with every met5 strap fed at both ends and a block power of
-193.4 mW in the workload. The limit is 3% on each rail, counted from the
-strap ends to the cell and macro pins, so the block takes about 16% of it.
-If the 3% is your chip's budget from the supply pads, 2.51% (45.3 mV) is
+193.8 mW in the workload. The limit is 3% on each rail, counted from the
+strap ends to the cell and macro pins, so the block takes about 17% of it.
+If the 3% is your chip's budget from the supply pads, 2.50% (45.0 mV) is
 left for your grid up to the strap ends. The power
 and the drop are estimates (see the last section).
 
@@ -360,14 +360,16 @@ Base and ECO databases
 The ECO repairs the base layout in place to the tighter limits below. Its
 views are written by the same rules from ``build/eco/final/mer_eco.odb``
 with ``eco/mer_eco.sdc``, and ``make handoff-mer_eco`` also checks that the
-abstract and the pin order file equal the base's. On a83b2b5 the ECO
-touched 1.35% of the cells as the sign-off's goal counts them (1.74% with
-its antenna diodes) and added 2 hold buffers (the base's 243 and these are
-0.221% of the cell area). Its database meets hold at 60 ps at every corner
-(+0.049 ns at ff) but misses setup at ss (-1.043 ns), the 1.0 ns transition
-limit on 282 pins at ss and 146 at tt, the capacitance limit on 4 pins, the
-antenna rule on one net and the clock-pin slew at tt, so its views are not
-for sign-off yet (``signoff/pending``, ``runs/eco.rst``).
+abstract and the pin order file equal the base's. The ECO has not yet run on
+the base of 7db3406, so its views are not written for it. On the base of
+a83b2b5 the ECO touched 1.35% of the cells as the sign-off's goal counts
+them (1.74% with its antenna diodes) and added 2 hold buffers (the base's
+243 and these are 0.221% of the cell area). Its database meets hold at 60 ps
+at every corner (+0.049 ns at ff) but misses setup at ss (-1.043 ns), the
+1.0 ns transition limit on 282 pins at ss and 146 at tt, the capacitance
+limit on 4 pins, the antenna rule on one net and the clock-pin slew at tt,
+so its views are not for sign-off yet (``signoff/pending``,
+``runs/eco.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +397,8 @@ for sign-off yet (``signoff/pending``, ``runs/eco.rst``).
      - ``build/handoff/mer_eco/mer_eco*``
 
 The flow repairs hold at both corners with 50 ps to spare, so that the
-ECO's 60 ps starts close to met. After routing, a83b2b5 has a hold slack
-of +0.069 ns at ff with the base's 40 ps. You can place the block with the base
+ECO's 60 ps starts close to met. After routing, 7db3406 has a hold slack
+of +0.059 ns at ff with the base's 40 ps. You can place the block with the base
 abstract, but you must take the timing models, netlists and parasitics from
 the ECO views once they exist.
 
@@ -409,9 +411,9 @@ with a 10% derate. The following figures rest on it and are estimates:
 - setup and hold slack on paths into and out of the SRAMs at ss and ff, for
   example the read data that leaves a macro 0.38 to 0.53 ns after the
   falling clock edge,
-- the block power of 193.4 mW (a83b2b5), which rests on the SRAMs' Liberty
+- the block power of 193.8 mW (7db3406), which rests on the SRAMs' Liberty
   and on 5 mW for each SRAM,
-- the IR drop of 0.485%, which rests on that power.
+- the IR drop of 0.497%, which rests on that power.
 
 No port path passes an SRAM (an OpenSTA search on the hand-off netlist of
 run 2 found no path from an input or to an output through an SRAM pin), so

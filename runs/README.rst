@@ -265,6 +265,22 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 303 after the global-route repair, 165 on the guides stage's route
      - not routed
      - not read
+   * - `clock-tree-a83b2b5 <clock-tree-a83b2b5.rst>`_, section "Upper tree nets routed again"
+     - probe on the second repair pass's database of a83b2b5: the 314 upper clock nets routed again on met3 and met4, extracted as sign-off does
+     - not timed (``core_clk`` skew 0.547 ns against 0.490)
+     - not timed
+     - not timed
+     - not read
+     - 0 router markers; 2 new antenna nets
+     - not read
+   * - `signoff-7db3406 <signoff-7db3406.rst>`_
+     - ``make signoff`` of 7db3406 from an empty build folder: both repair passes after routing, finishing, base sign-off, the project's scripts; the ECO not run
+     - -0.287 (extracted, sign-off)
+     - -1.02
+     - +0.059 at ff (extracted)
+     - 0 after the global-route repair and on the guides stage's route
+     - 0 router markers after each route; LVS passes; 1 DRC marker (npc.2); 2 antenna nets
+     - 1.105 (sign-off)
 
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

@@ -8,15 +8,15 @@ subcarrier and group delay per minislot on an AXI4-Stream port. Two 1024x8
 SRAMs hold the profile, an AHB-Lite slave on its own clock gives the host the
 registers, and a 128-bit capture bus crosses the outline on a third clock.
 
-![Routed layout of make signoff at commit a83b2b5, met2 to met4](runs/signoff-a83b2b5.png)
+![Routed layout of make signoff at commit 7db3406, met2 to met4](runs/signoff-7db3406.png)
 
 The picture shows met2 (red), met3 (green) and met4 (blue) of the final GDS
-of `make signoff` at commit a83b2b5
-([runs/signoff-a83b2b5.rst](runs/signoff-a83b2b5.rst)), drawn by
+of `make signoff` at commit 7db3406
+([runs/signoff-7db3406.rst](runs/signoff-7db3406.rst)), drawn by
 `scripts/routed_picture.py`, the script of `make routed-picture`: lane 0's four state
 SRAMs in the north row, lane 1's in the south row, the two profile SRAMs at
 the band's west end, and the capture corridor along the south edge. The
-placed database of the same run, coloured by unit, is in
+placed database of the layout of a83b2b5, coloured by unit, is in
 [doc/placed.png](doc/placed.png) (`make flow-picture`).
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
@@ -28,89 +28,64 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 ## Status
 
 The design is not signed off. Its layout figures come from `make signoff`
-of commit a83b2b5, run from an empty build folder
-([runs/signoff-a83b2b5.rst](runs/signoff-a83b2b5.rst)). That commit carries
-the grant unit's repair (029140d), the AHB-Lite pins on the north edge
-(a83b2b5) and the constraint check that counts output ports (171ec2a).
-Main's later commits add the bench runs `frame_hold` and `window_write`,
-documents, probe scripts and the ECO's changes (d18f752, 53589f8), and of
-the base flow's inputs change only a comment in
-`flow/tcl/routed_route.tcl`. The same sign-off run from a checkout of d18f752
-over that build folder, which includes the two bench runs, gave the same
-verdict and figures, with 98.8% of lines and 97.9% of branches covered:
+of commit 7db3406, run in a clean clone from an empty build folder
+([runs/signoff-7db3406.rst](runs/signoff-7db3406.rst)); a session ended in
+its detailed route, and the same command went on from the stamps with 12
+router threads. That commit carries the grant unit's frame-start hold
+(152c358), the word counter fed from a held copy of the handshake
+(129ba56), the clock-tree, scan-enable and delay-cell changes of 7b23a1c
+and the column without rows beside the profile SRAMs (7db3406). Main's
+later commits change documents, `signoff/pending`, `runs/` and a probe
+script only. The base's sign-off gave:
 
-    SIGNOFF FAIL mer-base (not signed off): 25 passed; failed: antenna, clocks; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL mer-base (not signed off): 24 passed; failed: drc; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-Antenna and clocks failed because [signoff/pending](signoff/pending) did
-not list them yet. Both are listed now, with every other miss:
+DRC failed because [signoff/pending](signoff/pending) did not list its
+marker yet; it is listed now, with every other miss:
 
-- Setup at ss is -0.635 ns (15 endpoints), on lane 1's reciprocal ROM and on
-  the word counter `u_regs/report_words`, which `rpt_tready` feeds across
-  the band since the AHB-Lite pins pull the register slave to the band's
-  north-west corner. Setup is met at tt and ff and in `shift`, and hold at
-  every corner (+0.069 ns at ff).
-- Two SRAM address pins of lane 1 slew 1.673 ns at ss against 1.5 ns.
-- One net breaks an antenna rule, at the capture clock gate's `SCE`, where
-  the antenna rounds found no room for diodes.
-- Twelve clock pins slew over 150 ps at tt (404.86 ps), where the tree
-  builder hung two flops by the north row's SRAM inputs on a leaf 440 µm
-  south of them.
-- `make clock-skew` reads 0.488 ns on `core_clk` and 0.406 ns on
-  `sample_clk` at ss, against the plan's 0.37 and 0.29 ns.
+- Setup at ss is -0.287 ns (6 endpoints), on lane 1's power accumulator,
+  whose path has an a221oi_4 slewing 1.36 ns into a long net. It was
+  -0.635 ns on a83b2b5 and -0.162 ns on 30ffc0c. Setup is met at tt and ff
+  and in `shift`, and hold at every corner (+0.059 ns at ff).
+- 17 SRAM address pins of lane 1 slew up to 1.645 ns at ss against 1.5 ns.
+- Two nets break an antenna rule, at the east capture gate's `SCE` behind
+  its scan-enable repeater and at `din0[27]` of lane 1's `u_bank0_hi`.
+- Six clock pins slew over 150 ps at tt, the worst 155.89 ps on an AHB-Lite
+  read data flop (404.86 ps on a83b2b5).
+- One npc.2 marker, where the global-route stage's legalization set an
+  o21ai_0 against a conb_1; `flow/tcl/groute.tcl` gives conb_1 no padding.
+- `make clock-skew` reads 0.391 ns on `core_clk` at ss against the plan's
+  0.37 ns (0.488 on a83b2b5, 0.376 on 30ffc0c); `sample_clk` is within its
+  target at 0.063 ns (0.406 on a83b2b5).
 
-Routing (no router marker), DRC, LVS, the rtl and equivalence checks, gate
+Routing (no router marker), LVS, the rtl and equivalence checks, gate
 simulation, the drop, the outline goal, the scan shift, the four-state run
-and the hand-off views' 91 checks pass. The AHB-Lite pins' wires route on
-the north edge, so that requirement is met.
+and the utilization script pass.
 
 The ECO of the production stepping (60 ps of hold uncertainty, 1.0 ns
-transitions, `make eco`) ran on that base's final database and sign-off
-parasitics, in clones over a copy of the base's build folder
-([runs/eco.rst](runs/eco.rst), "ECO on the routed base of a83b2b5"). Its
-setup repair no longer removes buffers, since removal stopped it with
-GRT-0703 on this base (d18f752), and a second pass repairs on the first
-pass's extracted route (53589f8). With both passes:
+transitions, `make eco`) has not yet run on this base. Its figures below
+come from the ECO of 53589f8 on the base of a83b2b5, in clones over a copy
+of that base's build folder ([runs/eco.rst](runs/eco.rst), "ECO on the
+routed base of a83b2b5"), with both repair passes:
 
     SIGNOFF FAIL mer-eco (not signed off): 26 passed; failed: clocks; open: antenna, slack, electrical; not applicable: rebuilt, levels, faults, record
 
-The ECO touched 1.35% of the cells as the goal counts them (1.74% with its
-antenna diodes, at most 3%), added 2 hold buffers and meets hold at 60 ps
-at every corner (+0.049 ns at ff). Routing, DRC, LVS, the frozen check, the
-goals, `hold-share`, `eco-macros`, `eco-sdc` and the ECO's hand-off views
-pass. Setup at ss (-1.043 ns, 29 endpoints), 282 pins over 1.0 ns at ss and
-146 at tt, 4 over capacitance and the base's antenna net are open, and the
-clock-pin slew at tt fails as in the base, whose tree the ECO keeps. The
-first pass alone had left -1.290 ns, 379 and 13 slew misses and 3
-capacitance misses. The nets that the ECO changes are routed far longer
-than their pins' spread (452 µm of wire for two pins 50 µm apart), which
-the repair, timing them on placement estimates, does not see.
+That ECO touched 1.35% of the cells as the goal counts them (1.74% with
+its antenna diodes, at most 3%), added 2 hold buffers and met hold at
+60 ps at every corner (+0.049 ns at ff). Routing, DRC, LVS, the frozen
+check, the goals, `hold-share`, `eco-macros`, `eco-sdc` and its hand-off
+views passed. Setup at ss (-1.043 ns, 29 endpoints), 282 pins over 1.0 ns
+at ss and 146 at tt, 4 over capacitance and the base's antenna net stayed
+open, and the clock-pin slew at tt failed as in its base. The nets that it
+changes are routed far longer than their pins' spread (452 µm of wire for
+two pins 50 µm apart), which the repair, timing them on placement
+estimates, does not see.
 
-Main has changed the RTL and the layout scripts since a83b2b5, so the
-figures above and in the targets table are not yet those of main:
-
-- The grant unit holds a frame start beat until the grants accepted before
-  it for its frame have reached the map (152c358). Before, a grant that
-  waited for the start beat of the frame before its own missed its frame's
-  start beat, or the whole frame, behind a frame of fewer than 3 beats, and
-  a grant behind a start beat held by the report FIFO went to the frame
-  after next. A section of the grant unit bench fails on the unit before
-  that commit in both builds.
-- `u_regs` counts a report word from a flop that holds the word
-  handshake, one edge later (129ba56), so that `rpt_tready` no longer runs
-  across the band into the word counter.
-- The clock-tree stage gives sinks far from their leaf buffer leaves of their
-  own and feeds the sample clock's reset synchroniser from the net above its
-  nearest capture gate, the repair stage puts a repeater on the east capture
-  gate's scan enable, and every stage keeps delay cells from repair except
-  the hold repairs (7b23a1c). Run on the repair database of a83b2b5, the
-  clock-tree stage read 0.249 ns of core_clk skew on its routed wires
-  (0.266 before), and a fresh global route of its database 0.260 ns (0.354
-  on a83b2b5's own clock-tree database).
-- The floorplan leaves the column beside the profile SRAMs without rows
-  (7db3406).
-
-`make signoff` of these changes has not yet finished, and every figure of
-the layout in this README comes from a83b2b5.
+`scripts/upper_clock_route.tcl` routes the upper clock nets again on met3
+and met4 after the second repair pass. It ran on the second pass's
+database of a83b2b5 and raised the core skew there
+([runs/clock-tree-a83b2b5.rst](runs/clock-tree-a83b2b5.rst)), so it is not
+in the flow or in CI.
 
 A buffer beside each SRAM input pin, placed before global placement, is on
 the branch `sram-inputs` (record in its `runs/sram-inputs.rst`), not in
@@ -123,13 +98,16 @@ been routed in detail.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
-commit. Four such changes have landed: the timing change of the lanes,
+commit. Six such changes have landed: the timing change of the lanes,
 report unit and derotation CORDIC
 ([runs/timing-change.rst](runs/timing-change.rst)), the removal of logic
 behind unread outputs ([runs/unread-logic.rst](runs/unread-logic.rst)), the
 grant unit's map slices ([runs/grant-decode.rst](runs/grant-decode.rst)) and
 the grant unit's frame counting and restart values (029140d, from two
-failing tests).
+failing tests), the grant unit's frame-start hold (152c358, from the
+failing cases of the grant unit bench and the `short_frames` run) and the
+word counter fed from a held copy of the handshake (129ba56, from the
+setup report of a83b2b5).
 
 The floorplan has two macro rows and a central band
 ([runs/floorplan-rows.rst](runs/floorplan-rows.rst)). The capture bus has
@@ -139,11 +117,12 @@ the scan stitching does not pair flops that stand far apart
 north row's west end gap, 42.78 µm wide and without rows, carries the
 AHB-Lite pins' wires to the register slave, and the grant pins' wires go
 down the row's west write gap ([runs/ahb-north.rst](runs/ahb-north.rst)).
-From 7db3406 the 80 µm column west of the profile SRAMs also holds no rows
-beside them, because its cells left the global route of 7b23a1c's layout
-overflowing where the column meets the band above the SRAMs (109 on the
-placed database, 165 on the guides stage's route, which stopped that
-layout). The die is within the outline goal.
+The 80 µm column west of the profile SRAMs also holds no rows beside them,
+because its cells left the global route of 7b23a1c's layout overflowing
+where the column meets the band above the SRAMs (109 on the placed
+database, 165 on the guides stage's route, which stopped that layout); the
+layout of 7db3406 routed globally with no overflow. The die is within the
+outline goal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -152,54 +131,55 @@ layout). The die is within the outline goal.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | bb40539, `make function` |
 | Coverage, lines and branches | 90% | 98.8% and 97.9%, no exclusions | bb40539, `make function` |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
-| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,572 (planned about 37,000) | a83b2b5, `make flow-synth` |
-| Starting utilization | 45% | 44.6% | a83b2b5, `make utilization` |
-| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met | a83b2b5, sign-off |
-| AHB-Lite and grant pins | north edge | both on the north edge, routed | a83b2b5, floorplan check, detailed route |
-| Global route overflow at the router's derating | none | 9 after the stage's repair, 0 on the guides stage's route | a83b2b5, `build/flow/groute.log`, `guides.log` |
-| Setup WNS at ss_100C_1v60 | not negative | -0.635 ns extracted in func (15 of 28,976 endpoints, 3.38 ns in all), on lane 1's reciprocal ROM and the word counter fed from `rpt_tready`; +2.515 ns at tt, +3.037 ns at ff, met in shift; -0.474 ns at the global route after repair, -0.40 ns at the finishing stage's extraction | a83b2b5, sign-off and flow logs |
-| Hold, 40 ps uncertainty | not negative | +0.069 ns at ff, +0.152 ns at tt, +0.372 ns at ss, both modes | a83b2b5, sign-off |
-| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | 0.488 (over), 0.406 (over) and 0.034 ns at ss; 0.319, 0.216 and 0.021 ns at tt; sign-off's port skew passes | a83b2b5, `make clock-skew`, sign-off |
-| Clock-pin slew | 150 ps at tt (limits) | 12 of 13,106 pins over, worst 404.86 ps, on one leaf that reaches two flops 440 µm away | a83b2b5, sign-off |
-| Transition and capacitance | 1.5 ns and Liberty limits | 2 SRAM address pins of lane 1 at 1.673 ns at ss in each mode; no capacitance miss; none at tt or ff | a83b2b5, sign-off |
-| Power, IR drop | 3% drop | 193.4 mW in the workload, drop 0.485% (8.7 mV) | a83b2b5, sign-off |
-| Routing, DRC, LVS, antennas | clean | routing, DRC and LVS pass; 1 antenna net at a capture clock gate | a83b2b5, sign-off |
-| Netlist against RTL | equal | the rtl check passes with the `[[retimed]]` entries of 1191e97; equivalence and gate simulation pass | a83b2b5, sign-off |
-| Scan shift, four-state | pass | both pass on the final netlist | a83b2b5, `make scan-shift`, `make four-state` |
-| Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | a83b2b5, `make handoff-check-mer` |
-| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | `SIGNOFF FAIL mer-eco`: 1.35% of the cells touched; hold met at 60 ps (+0.049 ns at ff); hold buffers 0.221% of the cell area, 2 added; routing, DRC, LVS, frozen check and goals pass; hand-off views 91 of 91 checks and the frozen pin checks pass; setup -1.043 ns at ss (29 endpoints), 282 pins over 1.0 ns at ss and 146 at tt, 4 over capacitance, 1 antenna net, clock-pin slew at tt | 53589f8 on a83b2b5, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
+| Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,135 (83,709 logic cells; planned about 37,000) | 7db3406, `make flow-synth`, sign-off |
+| Starting utilization | 45% | 44.6% | 7db3406, `make utilization` |
+| Outline | die at most 5,442,000 µm² (goal) | 2,946.30 x 1,841.44 µm, 5,425,435 µm², goal met | 7db3406, sign-off |
+| AHB-Lite and grant pins | north edge | both on the north edge, routed | 7db3406, floorplan check, detailed route |
+| Global route overflow at the router's derating | none | 0 after the stage's repair and on the guides stage's route | 7db3406, `build/flow/groute.log`, `guides.log` |
+| Setup WNS at ss_100C_1v60 | not negative | -0.287 ns extracted in func (6 of 28,830 endpoints, 1.02 ns in all), on lane 1's power accumulator; +2.362 ns at tt, +2.975 ns at ff, met in shift; -0.52 ns at the global route after repair, -0.08 ns at the finishing stage's extraction | 7db3406, sign-off and flow logs |
+| Hold, 40 ps uncertainty | not negative | +0.059 ns at ff, +0.141 ns at tt, +0.419 ns at ss, both modes | 7db3406, sign-off |
+| Clock skew | 0.37 ns on `core_clk`, 0.29 on `sample_clk`, 0.50 on `fabric_clk` (plan) | 0.391 (over), 0.063 and 0.128 ns at ss; 0.264, 0.048 and 0.083 ns at tt; sign-off's port skew passes | 7db3406, `make clock-skew`, sign-off |
+| Clock-pin slew | 150 ps at tt (limits) | 6 of 13,063 pins over, worst 155.89 ps on `u_ahb/ahb_hrdata[21]` | 7db3406, sign-off |
+| Transition and capacitance | 1.5 ns and Liberty limits | 17 SRAM address pins of lane 1 up to 1.645 ns at ss in each mode; no capacitance miss; none at tt or ff | 7db3406, sign-off |
+| Power, IR drop | 3% drop | 193.8 mW in the workload, drop 0.497% (8.95 mV) | 7db3406, sign-off |
+| Routing, DRC, LVS, antennas | clean | routing and LVS pass; 1 DRC marker (npc.2 at a conb_1); 2 antenna nets | 7db3406, sign-off |
+| Netlist against RTL | equal | the rtl check passes (41 of 40,961 points on random cycles); equivalence and gate simulation pass | 7db3406, sign-off |
+| Scan shift, four-state | pass | both pass on the final netlist | 7db3406, `make scan-shift`, `make four-state` |
+| Hand-off views of the base | every view checked against its database | 91 of 91 checks pass | 7db3406, `make handoff-check-mer` |
+| ECO (60 ps hold, 1.0 ns transition) | at most 3% of cells touched, setup not negative at ss, hold met at ss and ff, hold buffers under 8% | not run on the base of 7db3406; on the base of a83b2b5: `SIGNOFF FAIL mer-eco`, 1.35% of the cells touched, hold met at 60 ps (+0.049 ns at ff), hold buffers 0.221% of the cell area, setup -1.043 ns at ss (29 endpoints), 282 pins over 1.0 ns at ss and 146 at tt, 4 over capacitance, 1 antenna net, clock-pin slew at tt | 53589f8 on a83b2b5, `make eco-signoff`, `make hold-share`; [eco](runs/eco.rst) |
 
 Closed: the specification and interface, the reference model, the RTL at
 full size with no unread logic, the testbench with its fifteen runs,
 coverage and mutants, the constraints of both modes and the constraint
 check, the floorplan at 45% within the outline goal with every pin on the
-side that the requirements give; on a83b2b5 the global and detailed route
-with no router marker, DRC and LVS, the rtl and equivalence checks, gate
-simulation, hold at every corner, the drop, the scan chains, the stamped
-flow stages, the scan shift, four-state and utilization scripts and the
-base database's hand-off views; in the ECO the cell budget, hold at 60 ps,
-the frozen clock tree, pins, pin order, outline and SRAMs, its SDC, its
-hold-buffer share and its hand-off views. Open: every row of
-[signoff/pending](signoff/pending). On the base these are setup at ss, two
-SRAM address slews, one antenna net, the clock-pin slew at tt and the clock
-skew at ss; on the ECO, setup at ss, transitions at 1.0 ns, capacitance,
-the antenna net and the clock-pin slew. Release 1.0 is not cut, since
-neither database is signed off.
+side that the requirements give; on 7db3406 the global route without
+overflow, the detailed route with no router marker, LVS, the rtl and
+equivalence checks, gate simulation, hold at every corner, the drop, the
+scan chains, the stamped flow stages, the scan shift, four-state and
+utilization scripts and the `sample_clk` and `fabric_clk` skew; in the ECO
+on a83b2b5 the cell budget, hold at 60 ps, the frozen clock tree, pins, pin
+order, outline and SRAMs, its SDC, its hold-buffer share and its hand-off
+views. Open: every row of [signoff/pending](signoff/pending). On the base
+these are setup at ss, 17 SRAM address slews, two antenna nets, the
+clock-pin slew at tt, one DRC marker and the `core_clk` skew at ss; the
+ECO has to run again on this base, and on a83b2b5 it left setup at ss,
+transitions at 1.0 ns, capacitance, the antenna net and the clock-pin slew
+open. Release 1.0 is not cut, since neither database is signed off.
 
 Known weaknesses: a grant for the next frame that waits in the grant FIFO
 behind a grant for the frame after next misses its frame (interface, "Grant
-descriptor"); the skew at ss after routing on a83b2b5 (0.488 ns) was far
-above the clock-tree stage's own figure (0.266 ns): a fresh global route of
-that stage's database read 0.354 ns, and sign-off's extraction then
-delayed each clock pin by 0.29 to 0.52 ns (0.39 ns on average) against
-that global route, by an amount that follows the branch of the tree
-(0.32 ns on one branch, 0.50 ns on another) and not the count of pad or
-trimmed buffers on its path; the extracted wire capacitance of the tree's
-nets differs from the estimate by -55% to +41%, which does not explain it
-alone, and the cause was not traced further; the repairs after
+descriptor"); the clock arrivals rise after routing unevenly by branch: on
+a83b2b5 the first detailed route's extra coupling capacitance on some
+branches and the detailed-route stage's antenna round, whose incremental
+global route gave 16 tree nets new guides on met1 and met2, together added
+0.32 to 0.50 ns by branch (runs/clock-tree-a83b2b5.rst), and routing the
+upper clock nets again on met3 and met4 after the repairs raised the skew
+there from 0.490 to 0.547 ns, since a few pins at each end set it; the
+global router ignores `-clock met3-met4` on a routed database's unrouted
+clock nets; the repairs after
 routing time the nets that they change on placement estimates, which are
-shorter than their routes (the second postroute pass read -0.156 ns, and
-sign-off -0.635 ns), and the ECO's first pass rerouted one net of two pins
+shorter than their routes (on 7db3406 the second postroute pass read
++0.25 ns by its own timing, and sign-off -0.287 ns), and the ECO's first pass rerouted one net of two pins
 42 µm apart on 23 route guides against the base's 6;
 `route_globally_for_repair` routes no net on a routed database
 (GRT-0014, `Routed nets: 0`), so it does not give the changed nets'
@@ -207,8 +187,10 @@ guides the other nets' demand, and how the incremental global route counts
 the detailed wires, to which the ECO's detours point, was not traced;
 the ECO's setup repair keeps every buffer, because buffer removal stopped
 it with GRT-0703, whose cause was not traced in OpenROAD's source; the
-antenna rounds put diodes on clock-tree nets and find no room for some in
-the capture corridor (DPL-0036 in every round); the surviving control
+antenna rounds put diodes on clock-tree nets and find no room for some
+(DPL-0036 in every round of both repair passes on 7db3406); the
+global-route stage legalizes without conb_1 padding, which left one npc.2
+marker on 7db3406; the surviving control
 mutant (`u_regs.symbols[21]` stuck at 0) needs 2^21 symbols to show,
 which no bench run reaches; the grant unit's reset of `p1_sym_start` is
 caught only by its unit bench; the global router does not repeat exactly
