@@ -12,7 +12,8 @@ command with ``FLOW_ROUTE_THREADS=12`` went on from the stamps, so the
 detailed-route stage and the two repair passes after it ran with 12
 router threads (10 is the default). Main's later commits up to the one
 that adds this record change documents, the pending list and a probe
-script only.
+script only; the next one gives conb_1 its padding in the global-route
+stage, which this layout has not run.
 
 Stages
 ------
@@ -101,7 +102,7 @@ its figures.
        legalization set ``u_phase/u_vector/_6158_`` (o21ai_0) against a
        conb_1 (``u_phase/u_vector/u[0][13]$_SDFF_PN0__1343``); the two stood
        one site apart after the clock tree, and ``flow/tcl/groute.tcl``
-       sets no padding on conb_1
+       set no padding on conb_1 (main sets it since, not yet laid out)
    * - every other check
      - pass: lock, design, size, structure, equiv, rtl (41 of 40,961
        compare points on random cycles), bench (17 of 17 items), coverage

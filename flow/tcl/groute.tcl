@@ -50,6 +50,12 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_passes 10 -repair_tns 100
 repair_hold 0.05
 join_capture_group
+
+# Keep conb_1 one site from its neighbours
+# A conb_1 that abuts some cells breaks npc.2. This legalization set one
+# against an o21ai_0 on 7db3406, the layout's only DRC marker, because the
+# padding of the earlier stages does not carry over into this session.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {2000 400}
 check_placement
 global_route -congestion_report_file $flow_build/groute/congestion_repaired.rpt -allow_congestion \

@@ -36,7 +36,8 @@ router threads. That commit carries the grant unit's frame-start hold
 (129ba56), the clock-tree, scan-enable and delay-cell changes of 7b23a1c
 and the column without rows beside the profile SRAMs (7db3406). Main's
 later commits change documents, `signoff/pending`, `runs/` and a probe
-script only. The base's sign-off gave:
+script, and give conb_1 its padding in the global-route stage's
+legalization (`flow/tcl/groute.tcl`), which this layout has not run. The base's sign-off gave:
 
     SIGNOFF FAIL mer-base (not signed off): 24 passed; failed: drc; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -53,7 +54,8 @@ marker yet; it is listed now, with every other miss:
 - Six clock pins slew over 150 ps at tt, the worst 155.89 ps on an AHB-Lite
   read data flop (404.86 ps on a83b2b5).
 - One npc.2 marker, where the global-route stage's legalization set an
-  o21ai_0 against a conb_1; `flow/tcl/groute.tcl` gives conb_1 no padding.
+  o21ai_0 against a conb_1; main now pads conb_1 in that stage, not yet laid
+  out.
 - `make clock-skew` reads 0.391 ns on `core_clk` at ss against the plan's
   0.37 ns (0.488 on a83b2b5, 0.376 on 30ffc0c); `sample_clk` is within its
   target at 0.063 ns (0.406 on a83b2b5).
@@ -189,8 +191,9 @@ the ECO's setup repair keeps every buffer, because buffer removal stopped
 it with GRT-0703, whose cause was not traced in OpenROAD's source; the
 antenna rounds put diodes on clock-tree nets and find no room for some
 (DPL-0036 in every round of both repair passes on 7db3406); the
-global-route stage legalizes without conb_1 padding, which left one npc.2
-marker on 7db3406; the surviving control
+global-route stage of 7db3406 legalized without conb_1 padding, which left
+one npc.2 marker, and the padding that main adds there has not been laid
+out; the surviving control
 mutant (`u_regs.symbols[21]` stuck at 0) needs 2^21 symbols to show,
 which no bench run reaches; the grant unit's reset of `p1_sym_start` is
 caught only by its unit bench; the global router does not repeat exactly
