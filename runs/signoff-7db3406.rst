@@ -160,9 +160,10 @@ Against the layout of a83b2b5
      - 0.063 ns
      - 0.29 ns
 
-The column without rows kept the global route free of overflow, the word
+With the column without rows the global route had no overflow, the word
 counter's path from ``rpt_tready`` no longer appears among the misses, and
-the sample synchroniser's feed brought ``sample_clk`` within its target.
+with the sample synchroniser fed from the net above its gate
+``sample_clk`` is within its target.
 Setup, the core skew, the antenna nets and the clock-pin slew did not reach
 the earlier figures, and the layout added one DRC marker. The project's
 scripts after the sign-off: ``make scan-shift`` (ten chains), ``make
@@ -174,7 +175,7 @@ Not run
 
 The ECO of the production stepping has not run to its end on this base:
 ``make signoff`` went on to it after the scripts and was stopped in its
-first repair pass. The figures of the ECO in the README and in
+first pass. The figures of the ECO in the README and in
 ``signoff/pending`` are still those of the ECO on a83b2b5. A repair of the
 worst path, the npc.2 marker or the clock-pin slew on this routed database
 was not tried.
