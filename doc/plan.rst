@@ -740,8 +740,8 @@ grants. One grant leaves the FIFO head per cycle:
 and swaps the maps when the grant unit issues the beat. The spare becomes
 active, and the old active map is cleared and becomes the spare. Up to four
 accepted beats wait in the ingress before they are issued, so each FIFO entry
-counts the frame start beats accepted at the port before its push and not yet
-issued, and a grant never reaches the map of a frame whose start beat was
+counts the frame start beats accepted at the port at or before the edge of its
+push and not yet issued, and a grant never reaches the map of a frame whose start beat was
 accepted before it. A frame start beat waits at issue while the map write
 stage holds a grant and while the FIFO head holds a grant accepted before the
 beat that is written or discarded in that cycle. The lookup of the beat

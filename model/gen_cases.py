@@ -642,6 +642,19 @@ def run_short_frames():
         plan.append(("beat", first + length, "beat", first, 4))
     traffic.symbol(list(range(176, 184, 2)), frame_start=True)
     write(4, traffic, plan, [0xFF000000, 0xFF0020A0, 0xFF0030B0])
+
+    # seg5: a grant for minislot 10 of parity 1 accepted at the same edge as
+    # the start beat of frame 1, 40 edges after frame 0. The same edge counts
+    # as later, so the grant waits for frame 3, the following frame of its
+    # parity; its beat number places it after that start beat.
+    traffic = Traffic(rng, channel, profile, sid=sid)
+    frame_zero(traffic)
+    first = len(traffic.beats)
+    traffic.grant(10, 1, frame=3, at=first + 1)
+    for _ in range(3):
+        traffic.symbol(list(range(80, 88, 2)), frame_start=True)
+    plan = [("beat", first, "beat", first - 1, 40), ("grant", 1, "beat", first - 1, 40), ("status", first)]
+    write(5, traffic, plan, [0xFF000000, 0xFF003050])
     return results
 
 

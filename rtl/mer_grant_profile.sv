@@ -555,11 +555,12 @@ module mer_grant_profile
   // Frame starts count for the grants from the edge at which their beat is
   // accepted at the port. The ingress holds up to four accepted beats, and
   // the maps swap only when a frame start beat is issued. Each entry counts
-  // the frame starts accepted before its push and not yet issued (at most
-  // the six beats that the ingress, decode and candidate stages hold), and it
-  // waits while any is left: the spare map then belongs to a frame whose start
-  // was accepted after the grant. A grant pushed in the edge that accepts a
-  // frame start counts as later.
+  // the frame starts accepted at or before the edge of its push and not yet
+  // issued (at most the six beats that the ingress, decode and candidate
+  // stages hold), and it waits while any is left: the spare map then belongs
+  // to a frame whose start was accepted after the grant. A grant pushed in
+  // the edge that accepts a frame start counts as later, so its entry counts
+  // that beat too (frame_accept at the push).
   assign frame_pending_next = frame_pending + {2'b00, frame_accept} - {2'b00, swap};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -588,7 +589,7 @@ module mer_grant_profile
     assign pop  = gnt_pop & (gnt_rd_ptr == 2'(entry));
 
     assign valid_next  = ~walking & (push | (ent_valid[entry] & ~pop));
-    assign ahead_next  = push ? frame_pending - {2'b00, swap}
+    assign ahead_next  = push ? frame_pending + {2'b00, frame_accept} - {2'b00, swap}
                        : ent_ahead[entry] - {2'b00, swap & (ent_ahead[entry] != 3'd0)};
     assign sid_ok_next = push ? (gnt_data[13:0] == run_sid) : ent_sid_ok[entry];
     assign diff_next   = push ? (gnt_data[29] ^ cur_parity ^ swap) : (ent_diff[entry] ^ swap);

@@ -422,7 +422,9 @@ module mer_tb;
     if (!grant_on_bus && stream_run && !stream_stop && grant_next < stream_grants.size()
         && (grant_limit < 0 || grant_next < grant_limit)
         && released(grant_next < grant_plan.size() ? grant_plan[grant_next] : -1)) begin
-      if (beats_accepted >= int'(stream_grants[grant_next][63:32])) begin
+      // A planned grant goes on the bus at its planned edge; check_plan compares its edge with its beat number.
+      if (beats_accepted >= int'(stream_grants[grant_next][63:32])
+          || (grant_next < grant_plan.size() && grant_plan[grant_next] >= 0)) begin
         grant_on_bus = 1;
       end
     end
@@ -1860,10 +1862,10 @@ module mer_tb;
 
   // Timed segments
   // edges.txt places some beats and grants at a fixed number of edges after the handshake of an earlier beat or
-  // grant. Each goes on the bus in the cycle before its edge and stays there until it is accepted, so it is late
-  // only by the cycles in which the ingress or the grant FIFO holds it. The model orders a grant against the beats
+  // grant. Each goes on the bus in the cycle before its edge, a grant whatever its beat number, and stays there until
+  // it is accepted, so it is late only by the cycles in which the ingress or the grant FIFO holds it. The model orders a grant against the beats
   // by its beat number alone, so the bench also checks that each grant was accepted at an earlier edge than the
-  // first frame start beat at or after that number.
+  // first frame start beat at or after that number, and at the same edge as the beat before that number or later.
   localparam int PLAN_LIMIT = 4000;
 
   function automatic int frames_in(segment_data segment, int beats);
@@ -1968,6 +1970,7 @@ module mer_tb;
     longint from;
     int     number;
     int     next;
+    int     ahead;
     int     waits;
     string  what;
     string  reference;
@@ -2002,6 +2005,13 @@ module mer_tb;
       if (next >= 0 && grant_cycles[g] >= accept_cycles[next]) begin
         fail($sformatf("%s: grant %0d taken in cycle %0d, not before the frame start beat %0d (cycle %0d)", name, g,
                        grant_cycles[g], next, accept_cycles[next]));
+      end
+      // A grant taken at the same edge as a beat counts as later than it, so the beat before its number must not
+      // be taken at a later edge than the grant.
+      ahead = int'(segment.grants[g][63:32]) - 1;
+      if (ahead >= 0 && (ahead >= accept_cycles.size() || grant_cycles[g] < accept_cycles[ahead])) begin
+        fail($sformatf("%s: grant %0d taken in cycle %0d, before beat %0d, which its beat number puts ahead of it",
+                       name, g, grant_cycles[g], ahead));
       end
     end
   endtask

@@ -26,6 +26,7 @@ Each run of the top testbench has its own folder, and each segment of a run has 
 | short_frames | seg2 | 77 | 2 | 41 | a grant for minislot 45 accepted an edge after the one-beat frame 1, whose start beat waits behind the full report FIFO; frame 2 reports it (0xFF002168) |
 | short_frames | seg3 | 77 | 2 | 41 | the beats and grants of seg2 with `rpt_tready` high, and the same words |
 | short_frames | seg4 | 27 | 7 | 21 | three grants for frame 2 at the three edges after the start beat of a frame 1 of three beats (0xFF0020A0), and three for frame 3 behind the start beat of a frame 2 of four beats (0xFF0030B0) |
+| short_frames | seg5 | 28 | 2 | 17 | a grant for minislot 10 of parity 1 accepted at the same edge as the start beat of frame 1; the same edge counts as later, so frame 3 reports it (header 0xFF003050) and frame 1 nothing |
 
 ## Files of a segment
 
@@ -69,9 +70,9 @@ frame_hold holds `rpt_tready` low from the start of the traffic, and holds back 
 
 window_write idles 29 cycles before every symbol start beat but the first, which is then accepted 30 cycles after the beat before it. The bench picks the start of the traffic and the address phase of the `cut.txt` write so that the core executes the write in the cycle that accepts the next-to-last beat. The last beat is accepted a cycle later, and `sc_tready` falls with it. Both beats belong to the run that the write ends, so the expected words use the old WINDOW (seg0) or the old SID (seg1), and the last word carries `tlast` because the restart ends the packet. The model takes the write after the last beat.
 
-short_frames plays the plan in `edges.txt`. A line `beat N beat M E` puts beat N on the bus in the cycle before the E-th edge after the handshake of beat M, and it stays there until it is accepted; `grant` in either place names a grant. The bench fails the run unless each planned beat or grant is accepted at its edge, or later by exactly the cycles in which `sc_tready` or `gnt_ready` held it, and unless every grant is accepted at an earlier edge than the first frame start beat at or after its beat number, which is where the model applies it. Beats and grants without a line follow the usual rules. `status N` reads STATUS in the pause before beat N, and it must show the parity of the last frame start accepted. `hold C S` holds `rpt_tready` low from the start of the traffic until C cycles after `sc_tready` falls behind the planned handshakes; no beat may be accepted meanwhile, and SYMBOLS must read S. The bench prints each planned handshake with its cycle, and the headers of the packets it received.
+short_frames plays the plan in `edges.txt`. A line `beat N beat M E` puts beat N on the bus in the cycle before the E-th edge after the handshake of beat M, and it stays there until it is accepted; `grant` in either place names a grant. A planned grant goes on the bus at its edge whatever its beat number. The bench fails the run unless each planned beat or grant is accepted at its edge, or later by exactly the cycles in which `sc_tready` or `gnt_ready` held it, and unless every grant is accepted at an earlier edge than the first frame start beat at or after its beat number, which is where the model applies it, and at the same edge as the beat before its beat number or later (a grant accepted at the same edge as a beat counts as later than it). Beats and grants without a line follow the usual rules. `status N` reads STATUS in the pause before beat N, and it must show the parity of the last frame start accepted. `hold C S` holds `rpt_tready` low from the start of the traffic until C cycles after `sc_tready` falls behind the planned handshakes; no beat may be accepted meanwhile, and SYMBOLS must read S. The bench prints each planned handshake with its cycle, and the headers of the packets it received.
 
-In seg0 and seg1 the grant for minislot 10 follows the last beat of frame 0, STATUS then reads `cur_parity` 0, and frame 1 starts 40 edges after the grant, with the start beat of frame 2 at the edge after the last beat of frame 1. In seg2 and seg3 frame 1 starts 8 edges after frame 0, the grant comes one edge after its start beat, and the start beat of frame 2 two edges after the grant. In seg2 the report FIFO has already stopped the issue, so the start beat of frame 1 waits in the ingress (SYMBOLS reads 1) until `rpt_tready` rises, 150 cycles after `sc_tready` falls. Back to back, as in frame_hold, the FIFO stops the issue in the very cycle in which that beat would leave the ingress. In seg4 frame 1 starts 40 edges after frame 0, its three grants come at the three edges after its start beat, and the start beat of frame 2 one edge after the third. The grants for frame 3 and the start beat of frame 3 follow the start beat of frame 2 in the same way. The grant unit holds the start beat of frame 2 at issue until the last grant for it is written, which can hold the start beat of frame 3 for a cycle at the port. The pause of 40 edges in seg4 lets the phase loop finish symbol 0 first. With less than about 22, the symbol start hold keeps the start beat of frame 3 at issue long enough for its grants to be written even without that hold.
+In seg0 and seg1 the grant for minislot 10 follows the last beat of frame 0, STATUS then reads `cur_parity` 0, and frame 1 starts 40 edges after the grant, with the start beat of frame 2 at the edge after the last beat of frame 1. In seg2 and seg3 frame 1 starts 8 edges after frame 0, the grant comes one edge after its start beat, and the start beat of frame 2 two edges after the grant. In seg2 the report FIFO has already stopped the issue, so the start beat of frame 1 waits in the ingress (SYMBOLS reads 1) until `rpt_tready` rises, 150 cycles after `sc_tready` falls. Back to back, as in frame_hold, the FIFO stops the issue in the very cycle in which that beat would leave the ingress. In seg4 frame 1 starts 40 edges after frame 0, its three grants come at the three edges after its start beat, and the start beat of frame 2 one edge after the third. The grants for frame 3 and the start beat of frame 3 follow the start beat of frame 2 in the same way. The grant unit holds the start beat of frame 2 at issue until the last grant for it is written, which can hold the start beat of frame 3 for a cycle at the port. The pause of 40 edges in seg4 lets the phase loop finish symbol 0 first. With less than about 22, the symbol start hold keeps the start beat of frame 3 at issue long enough for its grants to be written even without that hold. In seg5 the grant for minislot 10 and the start beat of frame 1 are both accepted 40 edges after the last beat of frame 0, at one edge; the grant's beat number (17) places it after that start beat, and STATUS reads `cur_parity` 0 before it.
 
 ## Stalls in grant1_25k
 
