@@ -948,6 +948,65 @@ if {$sample_pads > 40} {
   error "sample_clk: the ungated registers need more than 40 pad buffers"
 }
 
+# Split the heavy fabric leaves
+# The tree builder clusters the fabric clock's registers by distance, and
+# on the 7db3406 layout one clkbuf_16 leaf (clkbuf_3_4_0_fabric_clk) drove
+# seven AHB-Lite registers over a net of 0.115 pF at sign-off's extraction,
+# so that their clock pins slewed 155 to 156 ps at tt against 150. Each
+# fabric leaf whose net carries more than fabric_leaf_limit on the global
+# route gets a twin of its buffer at the centre of half of its sinks, split
+# across x or y as the core leaves are. The limit lies below the core's
+# leaf_net_limit, because that leaf read less on the global route than at
+# sign-off's extraction.
+set fabric_leaf_limit 0.080
+set fabric_nets {}
+foreach pin [all_registers -clock fabric_clk -clock_pins] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  dict set fabric_nets [$net getName] $net
+}
+set fabric_splits 0
+global_route -start_incremental
+foreach name [lsort [dict keys $fabric_nets]] {
+  set net [dict get $fabric_nets $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set load [net_load [$net getName]]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list {*}[pin_location $iterm] [sink_load $iterm] [list $iterm]]
+    }
+  }
+  puts [format "fabric_clk leaf %s: %.4f pF, %d sinks" [[$driver getInst] getName] $load [llength $sinks]]
+  if {$load <= $fabric_leaf_limit || [llength $sinks] < 2} {
+    continue
+  }
+  lassign [split_by_load $sinks 2] first second
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $second {
+    set sum_x [expr {$sum_x + [lindex $item 0]}]
+    set sum_y [expr {$sum_y + [lindex $item 1]}]
+  }
+  set count [llength $second]
+  set leaf [$driver getInst]
+  set twin [make_clock_buffer [$leaf getName]_split [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+    [[$leaf getMaster] getName]]
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  foreach item $second {
+    foreach iterm [lindex $item 3] {
+      $iterm disconnect
+      $iterm connect [[$twin findITerm X] getNet]
+    }
+  }
+  incr fabric_splits
+}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+puts "fabric_clk: $fabric_splits leaves split"
+
 # Repair setup
 # Repair works on the placement estimate, as in the stages before, and so
 # sees core_clk arrivals that differ from the routed ones by up to 0.5 ns.
