@@ -50,10 +50,11 @@ $(ECO_BUILD)/antenna/antenna.odb: $(ECO_BUILD)/route/route.odb eco/antenna.tcl f
 	  $(ECO_ROUTE_OPENROAD) -log $(ECO_BUILD)/antenna.log eco/antenna.tcl
 
 # Second pass, on the first pass's extracted route
-$(ECO_BUILD)/postroute/antenna.spef: $(ECO_BUILD)/antenna/antenna.odb eco/postroute_extract.tcl
-	$(ECO_OPENROAD) -log $(ECO_BUILD)/postroute_extract.log eco/postroute_extract.tcl
+$(ECO_BUILD)/postroute/antenna.%.spef: $(ECO_BUILD)/antenna/antenna.odb eco/postroute_extract.tcl flow/tcl/extract_corner.tcl
+	ECO_EXTRACT_CORNER=$* $(ECO_OPENROAD) -log $(ECO_BUILD)/postroute_extract_$*.log eco/postroute_extract.tcl
 
-$(ECO_BUILD)/postroute/postroute.odb: $(ECO_BUILD)/postroute/antenna.spef eco/postroute.tcl $(ECO_COMMON) \
+$(ECO_BUILD)/postroute/postroute.odb: $(ECO_BUILD)/postroute/antenna.slow.spef $(ECO_BUILD)/postroute/antenna.fast.spef \
+	eco/postroute.tcl $(ECO_COMMON) \
 	flow/tcl/routed_route.tcl
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 	ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ANTENNA_ITERATIONS=$(ECO_ANTENNA_ITERATIONS) \

@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 set folder $eco_build/postroute
 
 # Read the first pass's extracted wires
-read_spef -corner slow $folder/antenna.spef
-read_spef -corner fast $folder/antenna.spef
+read_spef -corner slow $folder/antenna.slow.spef
+read_spef -corner fast $folder/antenna.fast.spef
 report_eco_timing "first pass, routed"
 
 # Tighten the transition limit
@@ -20,8 +20,7 @@ report_eco_timing "first pass, routed"
 # pins over 1.0 ns at ss (a resized a221oi_2 in lane 1's u_square slewing
 # 2.113 ns on a net of two pins 42 um apart) and -1.290 ns. This pass
 # repairs on those routed wires at 0.9 ns and with 0.25 ns of setup margin,
-# because this nominal extraction reads less than sign-off's at ss (-0.40
-# against -0.635 ns on the base's finishing stage).
+# because it too times the nets that it changes on placement estimates.
 set_max_transition 0.9 [current_design]
 report_eco_timing "first pass, routed, at 0.9 ns"
 

@@ -170,14 +170,18 @@ $(FLOW_BUILD)/droute/droute.odb: $(FLOW_STAMPS)/droute.stamp
 FLOW_POSTROUTE_ITERATIONS ?= 40
 FLOW_POSTROUTE_ROUNDS ?= 2
 FLOW_POSTROUTE_ANTENNA_ROUNDS ?= 3
+FLOW_EXTRACT_RULES := flow/tcl/extract_corner.tcl $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+	$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 FLOW_INPUTS_postroute = flow/tcl/postroute_extract.tcl flow/tcl/postroute.tcl flow/tcl/routed_repair.tcl \
-	flow/tcl/routed_route.tcl flow/tcl/limit_repair.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
+	flow/tcl/routed_route.tcl flow/tcl/limit_repair.tcl $(FLOW_EXTRACT_RULES) $(FLOW_STAGE_INPUTS) \
 	FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \
 	FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) \
 	$(FLOW_BUILD)/droute/droute.odb
 $(eval $(call flow-stamp,postroute))
 $(FLOW_BUILD)/postroute/postroute.odb: $(FLOW_STAMPS)/postroute.stamp
-	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/postroute_extract.log flow/tcl/postroute_extract.tcl && \
+	$(call flow-run,FLOW_EXTRACT_CORNER=slow $(FLOW_OPENROAD) -log $(FLOW_BUILD)/postroute_extract_slow.log flow/tcl/postroute_extract.tcl && \
+	  FLOW_EXTRACT_CORNER=fast $(FLOW_OPENROAD) -log $(FLOW_BUILD)/postroute_extract_fast.log flow/tcl/postroute_extract.tcl && \
 	  FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \
 	  FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
 	  -log $(FLOW_BUILD)/postroute.log flow/tcl/postroute.tcl)
@@ -189,14 +193,16 @@ $(FLOW_BUILD)/postroute/postroute.odb: $(FLOW_STAMPS)/postroute.stamp
 # the first pass's wires and runs the same repair, route and antenna rounds
 # on them (flow/tcl/postroute.tcl).
 FLOW_INPUTS_postroute2 = flow/tcl/postroute_extract.tcl flow/tcl/postroute.tcl flow/tcl/routed_repair.tcl \
-	flow/tcl/routed_route.tcl flow/tcl/limit_repair.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
+	flow/tcl/routed_route.tcl flow/tcl/limit_repair.tcl $(FLOW_EXTRACT_RULES) $(FLOW_STAGE_INPUTS) \
 	FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \
 	FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) \
 	$(FLOW_BUILD)/postroute/postroute.odb
 $(eval $(call flow-stamp,postroute2))
 $(FLOW_BUILD)/postroute2/postroute2.odb: $(FLOW_STAMPS)/postroute2.stamp
-	$(call flow-run,FLOW_POSTROUTE_INPUT=postroute FLOW_POSTROUTE_OUTPUT=postroute2 \
-	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/postroute2_extract.log flow/tcl/postroute_extract.tcl && \
+	$(call flow-run,FLOW_POSTROUTE_INPUT=postroute FLOW_POSTROUTE_OUTPUT=postroute2 FLOW_EXTRACT_CORNER=slow \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/postroute2_extract_slow.log flow/tcl/postroute_extract.tcl && \
+	  FLOW_POSTROUTE_INPUT=postroute FLOW_POSTROUTE_OUTPUT=postroute2 FLOW_EXTRACT_CORNER=fast \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/postroute2_extract_fast.log flow/tcl/postroute_extract.tcl && \
 	  FLOW_POSTROUTE_INPUT=postroute FLOW_POSTROUTE_OUTPUT=postroute2 \
 	  FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \
 	  FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \

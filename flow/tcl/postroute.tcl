@@ -33,12 +33,11 @@ set folder $flow_build/$output
 file mkdir $folder
 
 # Read the routed wires' parasitics
-# postroute_extract.tcl extracted them in a session of its own. The ORFS
-# rules for sky130hd hold one nominal model, so both corners read the same
-# SPEF. Sign-off extracts each corner with its own rules, which the margins
-# below allow for.
-read_spef -corner slow $folder/$input.spef
-read_spef -corner fast $folder/$input.spef
+# postroute_extract.tcl extracted them in sessions of their own, each corner
+# with the kit's rules that sign-off reads at that corner (max at ss, min at
+# ff).
+read_spef -corner slow $folder/$input.slow.spef
+read_spef -corner fast $folder/$input.fast.spef
 
 proc report_routed {label} {
   puts "timing $label"
@@ -80,7 +79,7 @@ global_route -start_incremental
 # Sign-off of 6fab9f0 found 9 of them over at tt, up to 35.48 fF
 # (u_grant/u_profile_odd dout0[3]), where the pin drove the channel's wire
 # to its flop. Each SRAM output whose net carries more than sram_share of the
-# pin's limit at this nominal extraction gets a buffer beside the pin, which
+# pin's limit at the slow corner's extraction gets a buffer beside the pin, which
 # then drives that wire.
 # The limit is read from the run-time Liberty view, because this OpenSTA
 # gives a Liberty port no max_capacitance property; each SRAM view holds one
@@ -150,12 +149,13 @@ puts "SRAM outputs buffered: $sram_buffered"
 est::set_parasitics_src placement
 
 # Repair transitions and capacitance, then setup, then hold
-# Sign-off extracts more at ss than this nominal extraction: on the 6fab9f0
-# layout the finishing stage read -0.27 ns of setup where sign-off read
-# -0.470 ns, and hold -0.08 ns at ff where sign-off read -0.077 ns. Setup is
-# therefore repaired with 250 ps of margin and hold with 50 ps, the hold
-# margin of the stages before. Slew is repaired 20% below the 1.5 ns limit
-# and capacitance 10% below the pins' limits, for the same reason.
+# The repair times the nets that it changes from placement, and their
+# route and the antenna rounds come after it: on the 7db3406 layout the
+# second pass's repair read +0.25 ns of setup and the finishing stage's
+# extraction -0.08 ns at the nominal rules. Setup is therefore repaired with
+# 250 ps of margin and hold with 50 ps, the hold margin of the stages
+# before. Slew is repaired 20% below the 1.5 ns limit and capacitance 10%
+# below the pins' limits, for the same reason.
 repair_design -slew_margin 20 -cap_margin 10
 report_routed "after transition repair"
 repair_limit_nets $folder/limits.rpt 3 40 20

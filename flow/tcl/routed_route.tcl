@@ -266,7 +266,7 @@ proc move_diodes_to_net_cells {block names} {
 # Legalize the new diodes with every other cell locked
 # Every placed cell but the round's new diodes is locked, so that the
 # legalizer moves only those; the statuses are restored after it.
-proc legalize_new_diodes {block diodes_before round} {
+proc legalize_new_diodes {block diodes_before round {window {100 20}}} {
   set statuses [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -278,13 +278,54 @@ proc legalize_new_diodes {block diodes_before round} {
       $inst setPlacementStatus LOCKED
     }
   }
-  set legalized [expr {![catch {detailed_placement -max_displacement {100 20}} message]}]
+  set legalized [expr {![catch {detailed_placement -max_displacement $window} message]}]
   if {!$legalized} {
     puts "antenna round $round: legalization of the moved diodes stopped: $message"
   }
   dict for {name status} $statuses {
     [$block findInst $name] setPlacementStatus $status
   }
+}
+
+# Give the new diodes the group of the gates that they guard
+# Cells of the capture corridor belong to the group of its exclusive
+# region, and a diode that is no member cannot stay there. On the layout of
+# 7db3406 each antenna round of the second repair pass found no room for 26
+# diodes, and the net left over the rule at the end included the east
+# capture gate's SCE (u_capture/u_stage2_gate/net3509), whose gate and
+# scan-enable repeater both lie in the corridor. A new diode whose net's
+# input pins all belong to cells of one group joins that group, so that it
+# may be legalized inside that group's region.
+proc join_diode_groups {block diodes_before} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ANTENNA_* $name] || [lsearch -sorted $diodes_before $name] >= 0 || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set groups {}
+    set others 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst || [string match ANTENNA_* [$cell getName]] || ![$other isInputSignal]} {
+          continue
+        }
+        incr others
+        set group [$cell getGroup]
+        dict set groups [expr {$group eq "NULL" ? "" : [$group getName]}] 1
+      }
+    }
+    if {$others > 0 && [dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne ""} {
+      [$block findGroup [lindex [dict keys $groups] 0]] addInst $inst
+      incr joined
+    }
+  }
+  return $joined
 }
 
 # Repair antennas and route again, round by round
@@ -338,6 +379,7 @@ proc repair_antennas_in_rounds {block folder rounds route_iterations route_round
     # it, and the new diodes are legalized again with every other cell
     # locked. A diode that still finds no room is removed, and its net is
     # left to the next round.
+    puts "antenna round $round: [join_diode_groups $block $diodes_before] diodes joined the group of their gates"
     set placement_report $folder/placement_$round.json
     file delete $placement_report
     if {[catch {check_placement -verbose -report_file_name $placement_report}]} {
@@ -347,6 +389,19 @@ proc repair_antennas_in_rounds {block folder rounds route_iterations route_round
       legalize_new_diodes $block $diodes_before $round
       set placement_report $folder/placement_${round}_moved.json
       file delete $placement_report
+      if {[catch {check_placement -verbose -report_file_name $placement_report}]} {
+        # A diode guards its net wherever it joins it, so one that found no
+        # room within 100 sites is legalized again within 400 sites (184 um)
+        # and 40 rows. On the layout of 7db3406 the diodes of
+        # gen_lane[1].u_lane/u_bank0_hi/net2709 found no room at the SRAM's
+        # din0[27] nor at its driver, both in the full rows between the south
+        # SRAM row and the capture corridor, and the net was left over the rule.
+        set failed [new_diodes_in_report $placement_report $diodes_before]
+        puts "antenna round $round: [llength $failed] diodes still without room, legalized within 400 sites"
+        legalize_new_diodes $block $diodes_before $round {400 40}
+        set placement_report $folder/placement_${round}_wide.json
+        file delete $placement_report
+      }
       if {[catch {check_placement -verbose -report_file_name $placement_report}]} {
         set failed [new_diodes_in_report $placement_report $diodes_before]
         foreach name $failed {
