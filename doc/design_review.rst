@@ -262,7 +262,8 @@ passing with every report word equal to the model's.
        ``grant-test`` (grants accepted while a frame start waits, grants
        behind short frames), ``short_frames`` (grants written at the edges
        before the start beat of their frame, behind frames of one to four
-       beats and behind a start beat held by the report FIFO)
+       beats and behind a start beat held by the report FIFO, and a grant
+       accepted at the same edge as a start beat, which counts as later)
      - passed; ``frame_hold`` and the ``grant-test`` section fail on the
        grant unit before 029140d, which counted a frame start when its beat
        left the ingress. The ``grant-test`` section "grants behind short
@@ -271,7 +272,10 @@ passing with every report word equal to the model's.
        went to the frame after, and one behind a start beat held by the
        FIFO stop went to the frame after next), and both pass since the grant
        unit holds a frame start beat until the grants of its frame have
-       reached the map
+       reached the map. ``short_frames`` segment 5 fails on the unit before
+       da4fb68 (the grant accepted at the same edge as the start beat of
+       frame 1 reached frame 1 instead of frame 3) and passes since each
+       FIFO entry counts the start beat accepted at the edge of its push
    * - L-4
      - Clearing the phase at a burst start leaves the retained coefficients
        trained at another phase, so every burst starts with wrong decisions.

@@ -27,17 +27,35 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. Its layout figures come from `make signoff`
-of commit 7db3406, run in a clean clone from an empty build folder
-([runs/signoff-7db3406.rst](runs/signoff-7db3406.rst)); a session ended in
-its detailed route, and the same command went on from the stamps with 12
-router threads. That commit carries the grant unit's frame-start hold
-(152c358), the word counter fed from a held copy of the handshake
-(129ba56), the clock-tree, scan-enable and delay-cell changes of 7b23a1c
-and the column without rows beside the profile SRAMs (7db3406). Main's
-later commits change documents, `signoff/pending`, `runs/` and a probe
-script, and give conb_1 its padding in the global-route stage's
-legalization (`flow/tcl/groute.tcl`), which this layout has not run. The base's sign-off gave:
+The design is not signed off. Its signed-off layout figures still come
+from `make signoff` of commit 7db3406, run in a clean clone from an empty
+build folder ([runs/signoff-7db3406.rst](runs/signoff-7db3406.rst)); a
+session ended in its detailed route, and the same command went on from the
+stamps with 12 router threads. That commit carries the grant unit's
+frame-start hold (152c358), the word counter fed from a held copy of the
+handshake (129ba56), the clock-tree, scan-enable and delay-cell changes of
+7b23a1c and the column without rows beside the profile SRAMs (7db3406).
+
+Main has changed the RTL and the flow since: the grant FIFO entries count
+a frame start beat accepted at the edge of their push (da4fb68), conb_1 is
+padded in the global-route stage's legalization (be4ec3e), the clock-tree
+stage splits the fabric clock's heavy leaves (9128828), and the repair
+passes after routing and the ECO's second pass read parasitics extracted
+with the kit's rules for each corner, as sign-off extracts them, while the
+antenna rounds give diodes the group of their gates and a wider
+legalization (2bd9bfd). The new layout of these changes is under way and
+has not reached sign-off: `make signoff THREADS=8 FLOW_ROUTE_THREADS=12`
+ran in a clean clone of 9128828 from an empty build folder through the
+detailed route, and went on from the stamps in a clean clone of 2bd9bfd,
+whose changes touch only the stages after it, from the first repair pass
+after routing on. Its global-route stage ended at +0.14 ns of setup on the
+router's estimate, and the guides stage's route had no overflow (-0.33 ns,
+TNS -4.62 ns, on the route's estimate; -0.56 ns on 7db3406). A trial of
+2bd9bfd's repair passes on the detailed route of 7db3406, read with
+sign-off's extraction by `scripts/corner_timing.tcl`, reached +0.01 ns of
+setup at ss and no antenna net, with 50 slew misses on two SRAM address
+nets of lane 1 ([runs/postroute-corners.rst](runs/postroute-corners.rst)).
+The base's sign-off of 7db3406 gave:
 
     SIGNOFF FAIL mer-base (not signed off): 24 passed; failed: drc; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -54,8 +72,8 @@ marker yet; it is listed now, with every other miss:
 - Six clock pins slew over 150 ps at tt, the worst 155.89 ps on an AHB-Lite
   read data flop (404.86 ps on a83b2b5).
 - One npc.2 marker, where the global-route stage's legalization set an
-  o21ai_0 against a conb_1; main now pads conb_1 in that stage, not yet laid
-  out.
+  o21ai_0 against a conb_1; main pads conb_1 in that stage, laid out in the
+  new layout and not yet signed off.
 - `make clock-skew` reads 0.391 ns on `core_clk` at ss against the plan's
   0.37 ns (0.488 on a83b2b5, 0.376 on 30ffc0c); `sample_clk` is within its
   target at 0.063 ns (0.406 on a83b2b5).
@@ -100,7 +118,7 @@ been routed in detail.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
-commit. Six such changes have landed: the timing change of the lanes,
+commit. Seven such changes have landed: the timing change of the lanes,
 report unit and derotation CORDIC
 ([runs/timing-change.rst](runs/timing-change.rst)), the removal of logic
 behind unread outputs ([runs/unread-logic.rst](runs/unread-logic.rst)), the
@@ -109,7 +127,9 @@ the grant unit's frame counting and restart values (029140d, from two
 failing tests), the grant unit's frame-start hold (152c358, from the
 failing cases of the grant unit bench and the `short_frames` run) and the
 word counter fed from a held copy of the handshake (129ba56, from the
-setup report of a83b2b5).
+setup report of a83b2b5) and the grant FIFO entries' count of the frame
+start beat accepted at the edge of their push (da4fb68, from the failing
+`short_frames` segment 5).
 
 The floorplan has two macro rows and a central band
 ([runs/floorplan-rows.rst](runs/floorplan-rows.rst)). The capture bus has
@@ -128,10 +148,10 @@ outline goal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | bb40539, `make function` |
-| Bench runs | all pass | 15 of 15 in the sign-off's 12 entries (`frame_hold` and `short_frames` follow `grants`, `window_write` follows `restart`), every report word equal to the model's | bb40539, `make function` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | bb40539, `make function` |
-| Coverage, lines and branches | 90% | 98.8% and 97.9%, no exclusions | bb40539, `make function` |
+| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | 9128828, `make function` in CI |
+| Bench runs | all pass | 15 of 15 in the sign-off's 12 entries (`frame_hold` and `short_frames` follow `grants`, `window_write` follows `restart`), every report word equal to the model's | 9128828, `make function` in CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 9128828, `make function` in CI |
+| Coverage, lines and branches | 90% | 98.8% and 97.9%, no exclusions | 9128828, `make function` in CI |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,135 (83,709 logic cells; planned about 37,000) | 7db3406, `make flow-synth`, sign-off |
 | Starting utilization | 45% | 44.6% | 7db3406, `make utilization` |
@@ -180,8 +200,11 @@ there from 0.490 to 0.547 ns, since a few pins at each end set it; the
 global router ignores `-clock met3-met4` on a routed database's unrouted
 clock nets; the repairs after
 routing time the nets that they change on placement estimates, which are
-shorter than their routes (on 7db3406 the second postroute pass read
-+0.25 ns by its own timing, and sign-off -0.287 ns), and the ECO's first pass rerouted one net of two pins
+shorter than their routes (in the trial of 2bd9bfd on 7db3406 the first
+pass read +0.14 ns by its own timing and -0.38 ns on sign-off's extraction
+of its output, and the second pass's new buffers on two SRAM address nets
+of lane 1 read no slew miss by its own timing and up to 1.78 ns at ss once
+routed), and the ECO's first pass rerouted one net of two pins
 42 µm apart on 23 route guides against the base's 6;
 `route_globally_for_repair` routes no net on a routed database
 (GRT-0014, `Routed nets: 0`), so it does not give the changed nets'
@@ -189,11 +212,19 @@ guides the other nets' demand, and how the incremental global route counts
 the detailed wires, to which the ECO's detours point, was not traced;
 the ECO's setup repair keeps every buffer, because buffer removal stopped
 it with GRT-0703, whose cause was not traced in OpenROAD's source; the
-antenna rounds put diodes on clock-tree nets and find no room for some
-(DPL-0036 in every round of both repair passes on 7db3406); the
-global-route stage of 7db3406 legalized without conb_1 padding, which left
-one npc.2 marker, and the padding that main adds there has not been laid
-out; the surviving control
+antenna rounds put diodes on clock-tree nets, and up to 44 on one long
+SRAM address net, whose capacitance the repair before them does not see,
+and place a diode that found no room near its net up to 400 sites away (in
+the trial of 2bd9bfd the first pass, without that step, removed 11 diodes
+in each round); the repair stage of 7db3406 legalized a long-wire buffer
+(`gen_lane[1].u_lane/u_bank0_hi/wire2720`) 1.1 mm from the SRAM input that
+it drives, in the full rows between the south SRAM row and the capture
+corridor, and the flow has no check on such moves; the global-route stage
+of 7db3406 legalized without conb_1 padding, which left one npc.2 marker;
+the top bench runs the two-lane build only: built by hand with `LANES` = 1,
+the `short_frames` run gives every report word right, but its segments 2
+and 4 miss their planned edges, which are made for two lanes; the
+surviving control
 mutant (`u_regs.symbols[21]` stuck at 0) needs 2^21 symbols to show,
 which no bench run reaches; the grant unit's reset of `p1_sym_start` is
 caught only by its unit bench; the global router does not repeat exactly
