@@ -10,8 +10,8 @@ root=$(pwd -P)
 work=$root/build/stamps-test/${STAMPS_FLOW:+replaced-}$mutation
 copy=$work/repo
 stubs=$root/tests/stamps/bin
-stages="synth scan floorplan pdn taps global stitch place repair cts groute guides droute postroute_extract postroute \
-postroute2_extract postroute2 final gds \
+stages="synth scan floorplan pdn taps global stitch place repair cts groute guides droute postroute_extract_slow \
+postroute_extract_fast postroute postroute2_extract_slow postroute2_extract_fast postroute2 final gds \
 handoff_mer_layout handoff_mer_pins handoff_mer_spef_ss handoff_mer_spef_tt handoff_mer_spef_ff \
 handoff_mer_sdc_func handoff_mer_sdc_shift handoff_mer_lib_ss handoff_mer_lib_tt handoff_mer_lib_ff"
 failures=0
@@ -117,12 +117,13 @@ find . -path ./build -prune -o -type f -print0 | xargs -0 touch
 run_flow
 check "every file touched" ""
 
-# Change one stage's script at a time. The postroute stage runs its extraction
-# and its repair in one recipe, so a change to either script reruns both, and
-# the postroute2 stage runs both scripts again.
+# Change one stage's script at a time. The postroute stage runs its two
+# extractions and its repair in one recipe, so a change to any of their
+# scripts reruns all three, and the postroute2 stage runs them again.
 for pair in scan:scan_replace floorplan:floorplan pdn:pdn taps:taps global:place_global stitch:stitch \
     place:place_detail repair:repair cts:cts groute:groute guides:guides droute:droute \
-    postroute_extract:postroute_extract postroute_extract:postroute final:final; do
+    postroute_extract_slow:postroute_extract postroute_extract_slow:postroute postroute_extract_slow:extract_corner \
+    final:final; do
   stage=${pair%%:*}
   change "flow/tcl/${pair#*:}.tcl"
   run_flow
