@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 export FLOW_BUILD_DIR := $(FLOW_BUILD)
 
 .PHONY: flow-views flow-synth flow-floorplan flow-place flow-repair flow-route flow-constraints flow-constraints-fails flow-check flow-check-fails flow-early flow-ci flow-picture flow-clean \
-	flow-cts flow-groute flow-guides flow-droute flow-postroute flow-postroute2 flow-final flow-gds flow-all
+	flow-cts flow-groute flow-guides flow-droute flow-postroute flow-postroute2 flow-postroute3 flow-final flow-gds flow-all
 
 # Stage stamps
 # Each stage's output depends on its stamp alone. The stamp lists the digest
@@ -208,9 +208,34 @@ $(FLOW_BUILD)/postroute2/postroute2.odb: $(FLOW_STAMPS)/postroute2.stamp
 	  FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
 	  -log $(FLOW_BUILD)/postroute2.log flow/tcl/postroute.tcl)
 
+# Third pass of the repair after routing
+# The same scripts run a third time, on the second pass's wires; the
+# headers of flow/tcl/postroute.tcl and postroute_extract.tcl, which speak
+# of two passes, are short of this one, and are left so that the stamps of
+# the layout begun at 2bd9bfd hold. In the trial of 2bd9bfd's passes on the detailed route of
+# 7db3406 (runs/postroute-corners.rst), the second pass's output read
+# +0.01 ns of setup at ss and 50 slew misses on two SRAM address nets of
+# lane 1 once extracted, where its repair had read none; a third pass took
+# them to +0.06 ns and 2.
+FLOW_INPUTS_postroute3 = flow/tcl/postroute_extract.tcl flow/tcl/postroute.tcl flow/tcl/routed_repair.tcl \
+	flow/tcl/routed_route.tcl flow/tcl/limit_repair.tcl $(FLOW_EXTRACT_RULES) $(FLOW_STAGE_INPUTS) \
+	FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \
+	FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) FLOW_ROUTE_THREADS=$(FLOW_ROUTE_THREADS) \
+	$(FLOW_BUILD)/postroute2/postroute2.odb
+$(eval $(call flow-stamp,postroute3))
+$(FLOW_BUILD)/postroute3/postroute3.odb: $(FLOW_STAMPS)/postroute3.stamp
+	$(call flow-run,FLOW_POSTROUTE_INPUT=postroute2 FLOW_POSTROUTE_OUTPUT=postroute3 FLOW_EXTRACT_CORNER=slow \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/postroute3_extract_slow.log flow/tcl/postroute_extract.tcl && \
+	  FLOW_POSTROUTE_INPUT=postroute2 FLOW_POSTROUTE_OUTPUT=postroute3 FLOW_EXTRACT_CORNER=fast \
+	  $(FLOW_OPENROAD) -log $(FLOW_BUILD)/postroute3_extract_fast.log flow/tcl/postroute_extract.tcl && \
+	  FLOW_POSTROUTE_INPUT=postroute2 FLOW_POSTROUTE_OUTPUT=postroute3 \
+	  FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \
+	  FLOW_POSTROUTE_ANTENNA_ROUNDS=$(FLOW_POSTROUTE_ANTENNA_ROUNDS) openroad -no_init -no_splash -exit -threads $(FLOW_ROUTE_THREADS) \
+	  -log $(FLOW_BUILD)/postroute3.log flow/tcl/postroute.tcl)
+
 FLOW_FINAL := $(FLOW_BUILD)/final
 FLOW_INPUTS_final = flow/tcl/final.tcl $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules $(FLOW_STAGE_INPUTS) \
-	FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/postroute2/postroute2.odb
+	FLOW_THREADS=$(FLOW_THREADS) $(FLOW_BUILD)/postroute3/postroute3.odb
 $(eval $(call flow-stamp,final))
 $(FLOW_FINAL)/mer.odb: $(FLOW_STAMPS)/final.stamp
 	$(call flow-run,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/final.log flow/tcl/final.tcl)
@@ -223,6 +248,7 @@ flow-guides: $(FLOW_BUILD)/guides/guides.odb
 flow-droute: $(FLOW_BUILD)/droute/droute.odb
 flow-postroute: $(FLOW_BUILD)/postroute/postroute.odb
 flow-postroute2: $(FLOW_BUILD)/postroute2/postroute2.odb
+flow-postroute3: $(FLOW_BUILD)/postroute3/postroute3.odb
 flow-final: $(FLOW_FINAL)/mer.odb
 flow-floorplan: $(FLOW_BUILD)/taps/taps.odb
 flow-place: $(FLOW_BUILD)/place/place.odb

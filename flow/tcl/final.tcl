@@ -2,7 +2,7 @@
 
 source flow/tcl/setup.tcl
 set ::clock_tree_built 1
-open_stage postroute2
+open_stage postroute3
 set_propagated_clock [all_clocks]
 set final $flow_build/final
 file mkdir $final

@@ -11,7 +11,8 @@ work=$root/build/stamps-test/${STAMPS_FLOW:+replaced-}$mutation
 copy=$work/repo
 stubs=$root/tests/stamps/bin
 stages="synth scan floorplan pdn taps global stitch place repair cts groute guides droute postroute_extract_slow \
-postroute_extract_fast postroute postroute2_extract_slow postroute2_extract_fast postroute2 final gds \
+postroute_extract_fast postroute postroute2_extract_slow postroute2_extract_fast postroute2 \
+postroute3_extract_slow postroute3_extract_fast postroute3 final gds \
 handoff_mer_layout handoff_mer_pins handoff_mer_spef_ss handoff_mer_spef_tt handoff_mer_spef_ff \
 handoff_mer_sdc_func handoff_mer_sdc_shift handoff_mer_lib_ss handoff_mer_lib_tt handoff_mer_lib_ff"
 failures=0
@@ -119,7 +120,8 @@ check "every file touched" ""
 
 # Change one stage's script at a time. The postroute stage runs its two
 # extractions and its repair in one recipe, so a change to any of their
-# scripts reruns all three, and the postroute2 stage runs them again.
+# scripts reruns all three, and the postroute2 and postroute3 stages run
+# them again.
 for pair in scan:scan_replace floorplan:floorplan pdn:pdn taps:taps global:place_global stitch:stitch \
     place:place_detail repair:repair cts:cts groute:groute guides:guides droute:droute \
     postroute_extract_slow:postroute_extract postroute_extract_slow:postroute postroute_extract_slow:extract_corner \
