@@ -1056,20 +1056,23 @@ The global route's wire estimate misses the detailed route: on the 6fab9f0
 layout, setup at ss went from +0.01 ns after the global-route repair to
 -0.470 ns at sign-off, and 62 slew and 20 capacitance misses appeared. The
 ``postroute`` stage (``flow/tcl/postroute.tcl``) extracts the detailed route
-in a session of its own and repairs on those parasitics, with the clock tree
-and the clock sinks' sizes held:
+for each corner in a session of its own, with the kit's max rules at the
+slow corner and its min rules at the fast corner, as sign-off extracts ss
+and ff, and repairs on those parasitics, with the clock tree and the clock
+sinks' sizes held:
 
 * each SRAM read-data pin whose net carries more than 80% of its 27.56 fF
   limit gets a ``buf_4`` beside it, which then drives the channel's wire;
 * slew is repaired 20% below the 1.5 ns limit and capacitance 10% below the
   pins' limits;
-* setup with 250 ps of margin, because sign-off's extraction at ss read
-  0.2 ns more delay than the flow's nominal one on 6fab9f0, and hold with
-  50 ps, as in the stages before.
+* setup with 250 ps of margin, because the repair times the nets that it
+  changes on placement estimates and their route and antenna rounds come
+  after it, and hold with 50 ps, as in the stages before.
 
 Only new and resized cells move in legalization. Every net whose pins
-changed loses its wires and is routed again, incrementally, followed by an
-antenna round on the new wires. The ECO uses the same procedures
+changed loses its wires and is routed again, incrementally, followed by
+antenna rounds on the new wires. The ``postroute2`` and ``postroute3``
+stages run the same steps on the extracted route of the pass before. The ECO uses the same procedures
 (``flow/tcl/routed_repair.tcl``) in two passes: the first on the base's
 sign-off parasitics at the ECO's own limits, the second on the first pass's
 extracted route with transitions repaired at 0.9 ns and setup with 250 ps of

@@ -282,12 +282,12 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - 0 router markers after each route; LVS passes; 1 DRC marker (npc.2); 2 antenna nets
      - 1.105 (sign-off)
    * - `postroute-corners <postroute-corners.rst>`_
-     - both repair passes of 2bd9bfd by hand on the detailed route of 7db3406 (4 threads), read with ``scripts/corner_timing.tcl``
-     - +0.01 (extracted as sign-off extracts, not signed off)
+     - the three repair passes of 74e2f93 by hand on the detailed route of 7db3406 (4 threads), read with ``scripts/corner_timing.tcl``
+     - +0.06 after the third pass, +0.01 after the second (extracted as sign-off extracts, not signed off)
      - 0
      - +0.05 at ff (extracted)
      - not read
-     - route rounds ended at 0 router markers; 0 antenna nets by the flow's check; 50 slew misses at ss
+     - route rounds ended at 0 router markers; 0 antenna nets by the flow's check; 2 slew misses at ss (50 after the second pass)
      - not read
 
 The files named ``signoff.csv`` and the sign-off records of later runs are

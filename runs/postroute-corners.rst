@@ -48,8 +48,8 @@ The script reproduces sign-off's figures, so the nominal model was the
 gap: the passes repaired against wires that read less at ss than sign-off's
 extraction of the same wires.
 
-Trial of 2bd9bfd
-----------------
+Trial of 2bd9bfd and 74e2f93
+----------------------------
 
 Both passes of the work tree at 2bd9bfd were run by hand on the detailed
 route of 7db3406 (``build/flow/droute``), 4 threads, into a folder of their
@@ -91,8 +91,21 @@ read with ``scripts/corner_timing.tcl``.
      - 0
      - 50
      - 0 after three rounds
+   * - third pass (74e2f93), after its repair, by its own timing
+     - +0.12 ns
+     - 0
+     - 0
+     -
+   * - third pass output, extracted
+     - +0.06 ns
+     - 0
+     - 2
+     - 0 after three rounds
 
-Hold at ff read +0.04 and +0.05 ns on the two outputs.
+Hold at ff read +0.04, +0.05 and +0.05 ns on the three outputs. The third
+pass ran the same scripts by hand on the second pass's output, as the
+postroute3 stage of 74e2f93 does; its two slew misses are ``addr1[5]`` of
+lane 1's ``u_bank1_lo`` and ``u_bank0_hi`` (1.71 ns).
 
 The first pass added 107 cells and buffered 39 SRAM outputs (the slow
 corner's extraction reads more on them than the nominal one), and its
@@ -122,7 +135,5 @@ ended with no net over the rule by the flow's check.
 Not done
 --------
 
-Neither output was signed off: the figures are the script's. The new
-layout of the work tree (make signoff, runs/README.rst) uses both passes
-as committed. A third pass on the second pass's output was started to see
-whether it repairs the diode nets' slew without losing setup.
+No output was signed off: the figures are the script's. The new layout
+of main uses the passes as committed.

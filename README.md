@@ -43,18 +43,22 @@ stage splits the fabric clock's heavy leaves (9128828), and the repair
 passes after routing and the ECO's second pass read parasitics extracted
 with the kit's rules for each corner, as sign-off extracts them, while the
 antenna rounds give diodes the group of their gates and a wider
-legalization (2bd9bfd). The new layout of these changes is under way and
-has not reached sign-off: `make signoff THREADS=8 FLOW_ROUTE_THREADS=12`
-ran in a clean clone of 9128828 from an empty build folder through the
-detailed route, and went on from the stamps in a clean clone of 2bd9bfd,
-whose changes touch only the stages after it, from the first repair pass
-after routing on. Its global-route stage ended at +0.14 ns of setup on the
-router's estimate, and the guides stage's route had no overflow (-0.33 ns,
-TNS -4.62 ns, on the route's estimate; -0.56 ns on 7db3406). A trial of
-2bd9bfd's repair passes on the detailed route of 7db3406, read with
-sign-off's extraction by `scripts/corner_timing.tcl`, reached +0.01 ns of
-setup at ss and no antenna net, with 50 slew misses on two SRAM address
-nets of lane 1 ([runs/postroute-corners.rst](runs/postroute-corners.rst)).
+legalization (2bd9bfd); the repair after routing runs a third time
+(74e2f93). The new layout of these changes is under way and has not
+reached sign-off: `make signoff THREADS=8 FLOW_ROUTE_THREADS=12` ran in a
+clean clone of 9128828 from an empty build folder through the detailed
+route, and went on from the stamps in a clean clone of 2bd9bfd, whose
+changes touch only the stages after it, from the first repair pass after
+routing on; the third pass and the stages after it are to run at 74e2f93
+in the same way. Its global-route stage ended at +0.14 ns of setup on the
+router's estimate, the guides stage's route had no overflow (-0.33 ns, TNS
+-4.62 ns, on the route's estimate; -0.56 ns on 7db3406), and the first
+repair pass's output read -0.68 ns (TNS -13.65 ns), 6 slew misses and no
+antenna net by the flow's check on sign-off's extraction
+(`scripts/corner_timing.tcl`). A trial of the three passes on the detailed
+route of 7db3406, read the same way, reached +0.06 ns of setup at ss, no
+antenna net and 2 slew misses
+([runs/postroute-corners.rst](runs/postroute-corners.rst)).
 The base's sign-off of 7db3406 gave:
 
     SIGNOFF FAIL mer-base (not signed off): 24 passed; failed: drc; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
@@ -276,7 +280,7 @@ a cache folder. `LANE_THREADS` (4), `GRANT_THREADS` (3) and `PHASE_THREADS`
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis,
 scan, floorplan, power grid, placement, clock tree, global and detailed
-routing, two passes of repair on the extracted detailed route, fill, extraction, the
+routing, three passes of repair on the extracted detailed route, fill, extraction, the
 hand-off views), writes the supply feed points
 of the drop analysis from the final database, runs the whole sign-off
 (`signoff run signoff/mer.toml --record`, which writes its figures to
@@ -285,18 +289,22 @@ runs outside CI. The detailed router stops by itself at zero markers.
 `FLOW_ROUTE_ITERATIONS` (40) and `FLOW_ANTENNA_ITERATIONS` (20, its pass
 after antenna repair) only end a route that stalls, and
 `FLOW_ROUTE_THREADS` (10) pins its thread count. The `postroute` stage
-(`make flow-postroute`) extracts the detailed route in a session of its
-own, buffers SRAM outputs near their capacitance limit, times the nets
+(`make flow-postroute`) extracts the detailed route for each corner in a
+session of its own, with the kit's rules that sign-off reads at that corner
+(`flow/tcl/extract_corner.tcl`), buffers SRAM outputs near their capacitance limit, times the nets
 that it changes on placement estimates, repairs slew and capacitance, then
 each net still over a limit on its own, setup (250 ps of margin, without
 clones) and hold (50 ps) with the clock tree held, and routes the changed nets in rounds of at most
 `FLOW_POSTROUTE_ITERATIONS` (40) iterations; after a round that leaves
 markers, the nets that they name are routed again, up to
 `FLOW_POSTROUTE_ROUNDS` (2) rounds, and `FLOW_POSTROUTE_ANTENNA_ROUNDS` (3)
-antenna rounds follow, in which a diode that finds no room moves beside a
-cell of its net. The `postroute2` stage (`make flow-postroute2`) runs the
-same steps again on the extracted wires of the first pass
-([runs/route-repair.rst](runs/route-repair.rst)). The
+antenna rounds follow, in which a new diode joins the group of the gates
+that it guards, and one that finds no room moves beside a cell of its net
+and is legalized again within 400 sites before it is removed. The
+`postroute2` and `postroute3` stages (`make flow-postroute2`, `make
+flow-postroute3`) run the same steps again on the extracted wires of the
+pass before ([runs/route-repair.rst](runs/route-repair.rst),
+[runs/postroute-corners.rst](runs/postroute-corners.rst)). The
 guides stage (`make flow-guides`) routes the repaired global route again and
 stops on any overflow in the router's layer totals (GRT-0116) and on any
 congested route guide, which the detailed router refuses. A probe with
