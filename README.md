@@ -50,8 +50,8 @@ clean clone of 9128828 from an empty build folder through the detailed
 route, and went on from the stamps in a clean clone of 2bd9bfd, whose
 changes touch only the stages after it, from the first repair pass after
 routing on, and from the third pass on in a clean clone of bb70aa4, whose
-flow is that of 74e2f93; the third pass was running when this commit
-landed, and the run goes on from the stamps. Its clock-tree stage split
+flow is that of 74e2f93; it was in the finishing stage when this commit
+landed, and goes on from the stamps. Its clock-tree stage split
 three fabric leaves (0.087, 0.102 and 0.106 pF on the global route; the
 clock-pin slew is not yet read), its global-route stage ended at +0.14 ns
 of setup on the router's estimate, the guides stage's route had no overflow (-0.33 ns, TNS
@@ -59,8 +59,11 @@ of setup on the router's estimate, the guides stage's route had no overflow (-0.
 sign-off's extraction (`scripts/corner_timing.tcl`) the first repair
 pass's output read -0.68 ns (TNS -13.65 ns) and 6 slew misses, and the
 second's -0.38 ns (TNS -7.97 ns, on the report FIFO's word registers) and
-2 slew misses (lane 1's `addr1[5]`, 1.67 ns), each with no antenna net by
-the flow's check. A trial of the three passes on the detailed
+2 slew misses (lane 1's `addr1[5]`, 1.67 ns), and the third's -0.23 ns
+(TNS -6.61 ns, on the same registers, whose launch clock arrives later than
+their capture clock) and 44 slew misses (`addr1[5]` at 1.79 ns and the
+diodes on its net), each with no antenna net by the flow's check. These
+are not sign-off figures. A trial of the three passes on the detailed
 route of 7db3406, read the same way, reached +0.06 ns of setup at ss, no
 antenna net and 2 slew misses
 ([runs/postroute-corners.rst](runs/postroute-corners.rst)).
