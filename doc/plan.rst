@@ -637,6 +637,10 @@ The pilot sum of symbol *n* is taken over the subcarriers of its records with
     S_n     = sum of (-z if pilot_neg else z)
     theta_n = angle(S_n), 0 if S_n = 0
 
+Beats accepted after a reset or a restart ahead of the first start beat
+belong to no symbol, so they give the loop no angle, even when they end with
+``sc_tlast``.
+
 At the accepted start beat of symbol *n* >= 1 the loop steps once. Symbol 0
 uses ``P`` = 0, and ``P`` and ``F`` are 0 after a reset or a restart::
 

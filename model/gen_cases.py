@@ -95,9 +95,10 @@ LEAD_IN_BEATS = 32
 
 def play(analyzer, regs, traffic):
     traffic.check_grant_margin()
-    first_symbol = next(number for number, (_, _, tlast) in enumerate(traffic.beats) if tlast) + 1
-    if first_symbol < LEAD_IN_BEATS:
-        raise ValueError("lead-in symbol of %d beats" % first_symbol)
+    first_start = next(number for number, (_, tuser, _) in enumerate(traffic.beats) if (tuser >> 12) & 1)
+    first_end = next(number for number in range(first_start, len(traffic.beats)) if traffic.beats[number][2])
+    if first_end + 1 - first_start < LEAD_IN_BEATS:
+        raise ValueError("lead-in symbol of %d beats" % (first_end + 1 - first_start))
     return run_segment(analyzer, regs, traffic.beats, traffic.grants)
 
 
@@ -252,6 +253,7 @@ def run_phase():
 
     results.append(short_symbol_segment(rng, analyzer))
     results.append(saturation_segment(rng, analyzer))
+    results.append(tail_segment(rng, analyzer))
     return results, trace
 
 
@@ -313,6 +315,33 @@ def saturation_segment(rng, analyzer):
     regs = setup_registers(config_word(report_every=1), 0x0157, 0, profile)
     words = play(analyzer, regs, traffic)
     return write_segment("phase", 3, regs, traffic, analyzer, words)
+
+
+def tail_segment(rng, analyzer):
+    size = 64
+    profile = mixed_profile(rng, size)
+    channel = Channel(rng, gain=0.6, phase_deg=-40.0, delay=0.0006, mer_db=40.0, offset=0.0025)
+    traffic = Traffic(rng, channel, profile, sid=0x0158)
+    indices = list(range(0, size, 2))
+
+    # Open with the second half of a symbol whose start beat came before the
+    # restart. These beats belong to no symbol, so they are dropped and give
+    # the phase loop no angle.
+    traffic.symbol(indices)
+    del traffic.beats[:len(indices) // 2]
+
+    symbols = 16
+    traffic.grant(0, 8, frame=0, probe=1, at=0)
+    lead_in(traffic, indices)
+    for number in range(symbols):
+        frame_start = number % 4 == 0
+        traffic.symbol(indices, frame_start=frame_start, burst_start=number == 0, burst_end=number == symbols - 1)
+        if frame_start and number + 4 < symbols:
+            traffic.grant(0, 8, frame=traffic.frames, at=traffic.frame_starts[-1] + 1)
+
+    regs = setup_registers(config_word(report_every=3), 0x0158, 0, profile)
+    words = play(analyzer, regs, traffic)
+    return write_segment("phase", 4, regs, traffic, analyzer, words)
 
 
 def run_grants():

@@ -9,8 +9,12 @@ Each run of the top testbench has its own folder, and each segment of a run has 
 | workload | seg0 | 13,472 | 24 | 2,884 | 1,920 subcarriers a symbol, window start 0, all 240 minislots granted, a probe frame, loadings 1 to 12, pilots, excluded entries, report every 4th symbol and at burst end |
 | grant2_25k | seg0 | 416 | 6 | 66 | MSIZE 1, two-minislot grant, 16 beats a symbol, window start 0x400 |
 | grant1_25k | seg0 | 228 | 6 | 36 | MSIZE 1, one-minislot grant, 8 processed beats a symbol |
+| grant1_25k | seg1 | 288 | 4 | 48 | SID 0x0B0C, the granted minislot's 8 beats followed by the same indices plus 2048, outside the window but on the same state addresses, report every 2nd symbol |
 | phase | seg0 | 1,088 | 9 | 450 | acquisition without a probe, offset of 0.002 turn a symbol, two bursts back to back, a frame without pilots, full-scale inputs |
 | phase | seg1 | 1,088 | 9 | 450 | restart through CONTROL, acquisition with a probe, offset of -0.003 turn a symbol, channel phase of -70 degrees |
+| phase | seg2 | 800 | 12 | 156 | 192 symbols of one minislot (4 beats) each, led by its pilot and stepping through minislots 0 to 7, so that the symbol start hold alone paces the ingress, offset of 0.004 turn a symbol, report every 5th symbol |
+| phase | seg3 | 544 | 4 | 400 | full-scale inputs on 12 data subcarriers of the densest loadings in symbols 5 and 10 of a weak channel, so that the equalized sample saturates low, report every symbol |
+| phase | seg4 | 560 | 4 | 150 | the last 16 beats of a symbol whose start beat never came, ahead of the lead-in, which are dropped and give the phase loop no angle, then 16 symbols with a probe frame and an offset of 0.0025 turn a symbol, report every 3rd symbol |
 | grants | seg0 | 1,440 | 12 | 156 | several grants a frame, next frame's grants early, grants for the frame after next held at the head, other SIDs, a frame without grants, indices below and above the window |
 | grants | seg1 | 3,104 | 72 | 1,155 | map sweep: all 256 minislots (`MSIZE` 0), three one-symbol frames whose grants of 1 to 20 minislots leave gaps of 1 to 10, so that grant edges fall inside every 16-minislot slice of the map |
 | backpressure | seg0 | 1,088 | 4 | 784 | report on every symbol; the words are the same under any `rpt_tready` pattern |
@@ -58,7 +62,7 @@ A testbench that plays other traffic after the last core reset, such as the part
 
 The words do not depend on the cycle in which a grant or a host write lands, provided that the vectors keep these rules:
 
-- Each segment opens with a lead-in symbol of at least 32 beats and no frame start. Its beats are never processed (both maps are empty after a restart), but it counts as symbol 0. The generator stops with an error if a lead-in is shorter.
+- Each segment opens with a lead-in symbol of at least 32 beats and no frame start. Its beats are never processed (both maps are empty after a restart), but it counts as symbol 0. The generator stops with an error if a lead-in is shorter. Only phase seg4 has beats ahead of its lead-in, the tail of a symbol without its start beat.
 - A grant whose parity equals that of a frame start is offered at least 24 beats before that frame start beat.
 - Every symbol ends with `tlast`, and every reported minislot is complete.
 
