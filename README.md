@@ -50,8 +50,10 @@ clean clone of 9128828 from an empty build folder through the detailed
 route, and went on from the stamps in a clean clone of 2bd9bfd, whose
 changes touch only the stages after it, from the first repair pass after
 routing on, and from the third pass on in a clean clone of bb70aa4, whose
-flow is that of 74e2f93; it was in the finishing stage when this commit
-landed, and goes on from the stamps. Its clock-tree stage split
+flow is that of 74e2f93. It reached the GDS and was stopped in the base
+sign-off run, before its DRC, when a session ended. Its build folder did
+not survive, so its sign-off figures are not recorded here, and the layout
+has to be built again. Its clock-tree stage split
 three fabric leaves (0.087, 0.102 and 0.106 pF on the global route; the
 clock-pin slew is not yet read), its global-route stage ended at +0.14 ns
 of setup on the router's estimate, the guides stage's route had no overflow (-0.33 ns, TNS
@@ -160,10 +162,10 @@ outline goal.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | 9128828, `make function` in CI |
-| Bench runs | all pass | 15 of 15 in the sign-off's 12 entries (`frame_hold` and `short_frames` follow `grants`, `window_write` follows `restart`), every report word equal to the model's | 9128828, `make function` in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 9128828, `make function` in CI |
-| Coverage, lines and branches | 90% | 98.8% and 97.9%, no exclusions | 9128828, `make function` in CI |
+| Sustained rate (`bench_subcarrier_msps`) | at least 96 | 164 | e8bdf98, `make function` in CI |
+| Bench runs | all pass | 15 of 15 in the sign-off's 12 entries (`frame_hold` and `short_frames` follow `grants`, `window_write` follows `restart`), every report word equal to the model's | e8bdf98, `make function` in CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | e8bdf98, `make function` in CI |
+| Coverage, lines and branches | 90% | 98.8% and 97.9%, no exclusions | e8bdf98, `make function` in CI |
 | Unread logic | every cell serves the function | none after the removal (605 cells before) | `make unread-outputs` |
 | Cells at synthesis | at most 111,000 (1.5 times the 74,000 of the limits) | 91,135 (83,709 logic cells; planned about 37,000) | 7db3406, `make flow-synth`, sign-off |
 | Starting utilization | 45% | 44.6% | 7db3406, `make utilization` |
