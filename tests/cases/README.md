@@ -90,7 +90,7 @@ The host writes of `race.txt` toggle only bit 7 of each entry, which the lookup 
 
 ## Lane vectors
 
-`lane/vectors.txt` holds one line for each subcarrier that a lane updates, for the unit test of `mer_lane`. The first 4,160 lines come from the two segments of the phase run, and the other 1,500 use random states, inputs and CONFIG.WSHIFT values to reach the saturation and clamp corners. The header line names the columns:
+`lane/vectors.txt` holds one line for each subcarrier that a lane updates, for the unit test of `mer_lane`. The first 4,160 lines come from segments 0 and 1 of the phase run, and the other 1,500 use random states, inputs and CONFIG.WSHIFT values to reach the saturation and clamp corners. The header line names the columns:
 
 | Column | Hex digits | Content |
 |---|---|---|
