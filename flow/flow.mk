@@ -209,14 +209,12 @@ $(FLOW_BUILD)/postroute2/postroute2.odb: $(FLOW_STAMPS)/postroute2.stamp
 	  -log $(FLOW_BUILD)/postroute2.log flow/tcl/postroute.tcl)
 
 # Third pass of the repair after routing
-# The same scripts run a third time, on the second pass's wires; the
-# headers of flow/tcl/postroute.tcl and postroute_extract.tcl, which speak
-# of two passes, are short of this one, and are left so that the stamps of
-# the layout begun at 2bd9bfd hold. In the trial of 2bd9bfd's passes on the detailed route of
-# 7db3406 (runs/postroute-corners.rst), the second pass's output read
-# +0.01 ns of setup at ss and 50 slew misses on two SRAM address nets of
-# lane 1 once extracted, where its repair had read none; a third pass took
-# them to +0.06 ns and 2.
+# The same scripts run a third time, on the second pass's wires. In the
+# trial of 2bd9bfd's passes on the detailed route of 7db3406
+# (runs/postroute-corners.rst), the second pass's output read +0.01 ns of
+# setup at ss and 50 slew misses on two SRAM address nets of lane 1 once
+# extracted, where its repair had read none; a third pass took them to
+# +0.06 ns and 2.
 FLOW_INPUTS_postroute3 = flow/tcl/postroute_extract.tcl flow/tcl/postroute.tcl flow/tcl/routed_repair.tcl \
 	flow/tcl/routed_route.tcl flow/tcl/limit_repair.tcl $(FLOW_EXTRACT_RULES) $(FLOW_STAGE_INPUTS) \
 	FLOW_POSTROUTE_ITERATIONS=$(FLOW_POSTROUTE_ITERATIONS) FLOW_POSTROUTE_ROUNDS=$(FLOW_POSTROUTE_ROUNDS) \

@@ -7,16 +7,12 @@
 # on them with the clock tree held, legalizes only the new and resized cells,
 # and routes the nets that changed.
 #
-# The stage runs twice (flow/flow.mk). FLOW_POSTROUTE_INPUT and
+# The stage runs three times (flow/flow.mk). FLOW_POSTROUTE_INPUT and
 # FLOW_POSTROUTE_OUTPUT name the stage that it reads and the stage that it
 # writes: droute and postroute for the first pass, postroute and postroute2
-# for the second. On the run of b2797ca the first pass's repair reached
-# +0.03 ns at the nominal extraction, and its three antenna rounds (384, 75
-# and 1 diodes, 116 and 17 nets routed again) left -0.74 ns at the finishing
-# stage's extraction and -0.980 ns at sign-off at ss, through the reciprocal
-# ROM of lane 1 (u_recip/_0967_ driving 197.5 fF against 177.6), and 60
-# pins over the slew limit at ss on the repeaters into lane 1's SRAMs. The
-# second pass extracts those wires and repairs them again.
+# for the second, postroute2 and postroute3 for the third. Each pass
+# repairs the wires that the pass before routed and its antenna rounds
+# changed, which the repair before them did not see.
 
 source flow/tcl/setup.tcl
 source flow/tcl/routed_repair.tcl

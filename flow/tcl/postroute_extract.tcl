@@ -10,7 +10,8 @@
 # slewed over 1.5 ns at ss that the repair had kept under 1.2 ns.
 # FLOW_POSTROUTE_INPUT and FLOW_POSTROUTE_OUTPUT name the stage read and the
 # stage written: droute and postroute for the first pass, postroute and
-# postroute2 for the second (flow/flow.mk).
+# postroute2 for the second, postroute2 and postroute3 for the third
+# (flow/flow.mk).
 
 source flow/tcl/setup.tcl
 source flow/tcl/extract_corner.tcl
