@@ -69,6 +69,24 @@ keep_clock_sinks $block
 route_globally_for_repair
 global_route -start_incremental
 
+# Move the diodes that stand far from their nets
+# The read gaps of the SRAM rows hold no rows and the capture corridor
+# below the south row admits only its own group, so the diodes for lane 1's
+# read pins, and for other SRAM pins without a free site beside them, are
+# legalized where the band begins, far from their nets: on the guides
+# stage's database of d89da81, 275 of 4,661 diodes stood over 50 um from
+# every other pin of their net, on 31 nets, most of them into SRAM pins, 22
+# of them on gen_lane[1].u_lane/net2865 (addr1[5] of u_bank1_lo and
+# u_bank0_hi, pins at y 175 um, diodes at y 529 to 540 um). Each diode is a
+# stub of that length on its net. On the previous layout of the same flow
+# the third pass left that pin's net at 1.79 ns of slew at ss, with 44
+# diodes. Such diodes move beside the standard cell of their net nearest to
+# them, which the net's route reaches (flow/tcl/routed_route.tcl,
+# move_far_diodes), and the antenna rounds below do the same with the
+# diodes that they add. It runs inside the incremental global route, so
+# that the route gives the diodes' nets new guides.
+move_far_diodes $block 50
+
 # Buffer the SRAM outputs that carry too much
 # The SRAMs' read-data pins may carry 27.56 fF (their Liberty's
 # max_capacitance), and the resizer does not buffer a macro's output for it.

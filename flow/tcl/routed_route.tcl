@@ -232,7 +232,9 @@ proc move_diodes_to_net_cells {block names} {
     set best_distance 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL"} {
+      # The diode's supply pins join the supply nets, whose nearest cell
+      # would be any neighbour, so only its signal net is searched.
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
       foreach other [$net getITerms] {
@@ -261,6 +263,98 @@ proc move_diodes_to_net_cells {block names} {
     incr moved
   }
   return $moved
+}
+
+# New diodes far from their nets
+# Returns the new diodes (not in diodes_before) that stand farther than
+# reach (um, Manhattan, from the cell's origin) from every pin of their net
+# that is not a diode's.
+proc far_new_diodes {block diodes_before reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ANTENNA_* $name] || [lsearch -sorted $diodes_before $name] >= 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[string match ANTENNA_* [[$other getInst] getName]]} {
+          continue
+        }
+        lassign [$other getAvgXY] found ox oy
+        set distance [expr {(abs($ox - $x) + abs($oy - $y)) / double($dbu)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+    if {$nearest ne "" && $nearest > $reach} {
+      lappend far $name
+    }
+  }
+  return $far
+}
+
+# Move the diodes that stand far from their nets, at the start of a pass
+# Diodes placed by the global-route stage, the detailed-route stage's round
+# and earlier passes are taken to the standard cell of their net nearest to
+# them (move_diodes_to_net_cells) and legalized within 100 sites and 20
+# rows with every other cell locked. A diode that finds no room there goes
+# back to where it stood. Their nets' pins then differ from the record that
+# the pass took before, so those nets lose their wires and are routed again
+# with the changed nets. Returns the number of diodes moved.
+proc move_far_diodes {block reach} {
+  set far [far_new_diodes $block {} $reach]
+  set before [dict create]
+  foreach name $far {
+    set inst [$block findInst $name]
+    dict set before $name [list [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set moved [move_diodes_to_net_cells $block $far]
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  catch {detailed_placement -max_displacement {100 20}} message
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  set report [file join $::flow_build far_diodes_check.json]
+  set returned 0
+  if {[catch {check_placement -verbose -report_file_name $report}]} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    foreach {match sources} [regexp -all -inline {"sources": \[(.*?)\}\s*\]} $text] {
+      foreach {match name} [regexp -all -inline {"name": "([^"]+)"} $sources] {
+        if {[dict exists $before $name]} {
+          lassign [dict get $before $name] location status
+          set inst [$block findInst $name]
+          $inst setLocation {*}$location
+          $inst setPlacementStatus $status
+          dict unset before $name
+          incr returned
+        }
+      }
+    }
+    check_placement
+  }
+  file delete $report
+  puts "far diodes: [llength $far] over $reach um from their nets' pins, $moved moved beside a cell of their net, $returned of them back for want of room"
+  return [expr {$moved - $returned}]
 }
 
 # Legalize the new diodes with every other cell locked
@@ -380,6 +474,28 @@ proc repair_antennas_in_rounds {block folder rounds route_iterations route_round
     # locked. A diode that still finds no room is removed, and its net is
     # left to the next round.
     puts "antenna round $round: [join_diode_groups $block $diodes_before] diodes joined the group of their gates"
+
+    # Move the diodes that stand far from their nets
+    # The repair places a diode at the gate that it guards, and its own
+    # legalization takes the nearest free site. The read gaps of the SRAM
+    # rows hold no rows and the capture corridor below the south row admits
+    # only its own group, so a diode for a lane 1 read pin lands at the
+    # band's edge: on the layout of d89da81, 22 diodes of
+    # gen_lane[1].u_lane/net2865 (addr1[5] of u_bank1_lo and u_bank0_hi,
+    # pins at y 175 um) stood at y 529 to 540 um after the global-route
+    # stage, each on a stub of about 355 um, and that net slewed 1.79 ns at
+    # ss after the third pass. A new diode farther than diode_reach (um)
+    # from every other pin of its net is moved onto the standard cell of its
+    # net nearest to it, which lies on the net's route, and is legalized
+    # there with the others below.
+    set far [far_new_diodes $block $diodes_before 50]
+    if {[llength $far] > 0} {
+      set moved [move_diodes_to_net_cells $block $far]
+      puts "antenna round $round: [llength $far] diodes over 50 um from their nets' pins, $moved moved beside a cell of their net"
+      legalize_new_diodes $block $diodes_before $round
+    } else {
+      puts "antenna round $round: no diode over 50 um from its net's pins"
+    }
     set placement_report $folder/placement_$round.json
     file delete $placement_report
     if {[catch {check_placement -verbose -report_file_name $placement_report}]} {
