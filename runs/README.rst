@@ -290,5 +290,14 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - route rounds ended at 0 router markers; 0 antenna nets by the flow's check; 2 slew misses at ss (50 after the second pass)
      - not read
 
+   * - `layout-d89da81 <layout-d89da81.rst>`_
+     - ``make signoff`` begun at d89da81 from an empty build folder, the repair passes at f3198f0; under way, not signed off
+     - -0.70 after the first repair pass (extracted as sign-off extracts); +0.14 at the global route
+     - -14.66
+     - +0.05 at ff (extracted)
+     - 0 after the global-route repair and on the guides stage's route
+     - 1 router marker after the detailed-route stage's antenna round, 0 after each repair pass's routes; 0 antenna nets after the first pass's rounds by the flow's check
+     - not read
+
 The files named ``signoff.csv`` and the sign-off records of later runs are
 written by ``signoff run --record``.

@@ -27,108 +27,92 @@ Runs that decided something are recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. Its signed-off layout figures still come
-from `make signoff` of commit 7db3406, run in a clean clone from an empty
-build folder ([runs/signoff-7db3406.rst](runs/signoff-7db3406.rst)); a
-session ended in its detailed route, and the same command went on from the
-stamps with 12 router threads. That commit carries the grant unit's
-frame-start hold (152c358), the word counter fed from a held copy of the
-handshake (129ba56), the clock-tree, scan-enable and delay-cell changes of
-7b23a1c and the column without rows beside the profile SRAMs (7db3406).
+The design is not signed off. No layout of main has been signed off: the
+layout of the current main is being built (below), and the signed-off
+figures in this README and in [signoff/pending](signoff/pending) come from
+two older layouts:
 
-Main has changed the RTL and the flow since: the grant FIFO entries count
-a frame start beat accepted at the edge of their push (da4fb68), conb_1 is
-padded in the global-route stage's legalization (be4ec3e), the clock-tree
-stage splits the fabric clock's heavy leaves (9128828), and the repair
-passes after routing and the ECO's second pass read parasitics extracted
-with the kit's rules for each corner, as sign-off extracts them, while the
-antenna rounds give diodes the group of their gates and a wider
-legalization (2bd9bfd); the repair after routing runs a third time
-(74e2f93). The new layout of these changes is under way and has not
-reached sign-off: `make signoff THREADS=8 FLOW_ROUTE_THREADS=12` ran in a
-clean clone of 9128828 from an empty build folder through the detailed
-route, and went on from the stamps in a clean clone of 2bd9bfd, whose
-changes touch only the stages after it, from the first repair pass after
-routing on, and from the third pass on in a clean clone of bb70aa4, whose
-flow is that of 74e2f93. It reached the GDS and was stopped in the base
-sign-off run, before its DRC, when a session ended. Its build folder did
-not survive, so its sign-off figures are not recorded here, and the layout
-has to be built again. Its clock-tree stage split
-three fabric leaves (0.087, 0.102 and 0.106 pF on the global route; the
-clock-pin slew is not yet read), its global-route stage ended at +0.14 ns
-of setup on the router's estimate, the guides stage's route had no overflow (-0.33 ns, TNS
--4.62 ns, on the route's estimate; -0.56 ns on 7db3406), and on
-sign-off's extraction (`scripts/corner_timing.tcl`) the first repair
-pass's output read -0.68 ns (TNS -13.65 ns) and 6 slew misses, and the
-second's -0.38 ns (TNS -7.97 ns, on the report FIFO's word registers) and
-2 slew misses (lane 1's `addr1[5]`, 1.67 ns), and the third's -0.23 ns
-(TNS -6.61 ns, on the same registers, whose launch clock arrives later than
-their capture clock) and 44 slew misses (`addr1[5]` at 1.79 ns and the
-diodes on its net), each with no antenna net by the flow's check. These
-are not sign-off figures. A trial of the three passes on the detailed
-route of 7db3406, read the same way, reached +0.06 ns of setup at ss, no
-antenna net and 2 slew misses
-([runs/postroute-corners.rst](runs/postroute-corners.rst)).
+- the base: `make signoff` of commit 7db3406, in a clean clone from an
+  empty build folder ([runs/signoff-7db3406.rst](runs/signoff-7db3406.rst));
+- the ECO of the production stepping (60 ps of hold uncertainty, 1.0 ns
+  transitions, `make eco`): the ECO of 53589f8 on the routed base of
+  a83b2b5 ([runs/eco.rst](runs/eco.rst), "ECO on the routed base of
+  a83b2b5"). The ECO has not run on any later base.
+
+Main holds these changes that neither layout carries: each grant FIFO
+entry counts a frame start beat accepted at the edge of its push (RTL,
+da4fb68), conb_1 is padded in the global-route stage's legalization
+(be4ec3e), the clock-tree stage splits the fabric clock's heavy leaves
+(9128828), the repair passes after routing read parasitics extracted with
+the kit's rules for each corner, and the antenna rounds give diodes the
+group of their gates and a wider legalization (2bd9bfd), and the repair
+after routing runs three times (74e2f93).
+
+The layout of main is under way ([runs/layout-d89da81.rst](runs/layout-d89da81.rst)):
+`make signoff THREADS=8 FLOW_ROUTE_THREADS=12` in a clean clone of
+d89da81 from an empty build folder, moved on to f3198f0 before the repair
+passes after routing, whose diodes far from their nets f3198f0 moves. It
+has reached the third repair pass; its base sign-off and its ECO have not
+run. Read on its stages, not signed off: setup +0.14 ns at the global
+route with no overflow; on the detailed route, extracted as sign-off
+does, `core_clk` skew 0.448 ns at ss against the plan's 0.37 ns, on a
+tree balanced at 0.217 ns on the global route (cause in the record); the
+first repair pass's output -0.70 ns of setup at ss on the report FIFO's
+write decode, whose rerouted nets detour to 2.6 and 3.4 times their
+estimated wire.
+
 The base's sign-off of 7db3406 gave:
 
     SIGNOFF FAIL mer-base (not signed off): 24 passed; failed: drc; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 DRC failed because [signoff/pending](signoff/pending) did not list its
-marker yet; it is listed now, with every other miss:
+marker then; it is listed now, with every other miss:
 
 - Setup at ss is -0.287 ns (6 endpoints), on lane 1's power accumulator,
-  whose path has an a221oi_4 slewing 1.36 ns into a long net. It was
-  -0.635 ns on a83b2b5 and -0.162 ns on 30ffc0c. Setup is met at tt and ff
-  and in `shift`, and hold at every corner (+0.059 ns at ff).
+  whose path has an a221oi_4 slewing 1.36 ns into a long net (-0.162 ns on
+  30ffc0c). Setup is met at tt and ff and in `shift`, and hold at every
+  corner (+0.059 ns at ff).
 - 17 SRAM address pins of lane 1 slew up to 1.645 ns at ss against 1.5 ns.
 - Two nets break an antenna rule, at the east capture gate's `SCE` behind
   its scan-enable repeater and at `din0[27]` of lane 1's `u_bank0_hi`.
 - Six clock pins slew over 150 ps at tt, the worst 155.89 ps on an AHB-Lite
-  read data flop (404.86 ps on a83b2b5).
+  read data flop.
 - One npc.2 marker, where the global-route stage's legalization set an
-  o21ai_0 against a conb_1; main pads conb_1 in that stage, laid out in the
-  new layout and not yet signed off.
+  o21ai_0 against a conb_1 (main pads conb_1 in that stage).
 - `make clock-skew` reads 0.391 ns on `core_clk` at ss against the plan's
-  0.37 ns (0.488 on a83b2b5, 0.376 on 30ffc0c); `sample_clk` is within its
-  target at 0.063 ns (0.406 on a83b2b5).
+  0.37 ns (0.376 on 30ffc0c); `sample_clk` is within its target at
+  0.063 ns.
 
 Routing (no router marker), LVS, the rtl and equivalence checks, gate
 simulation, the drop, the outline goal, the scan shift, the four-state run
 and the utilization script pass.
 
-The ECO of the production stepping (60 ps of hold uncertainty, 1.0 ns
-transitions, `make eco`) has not yet run on this base. Its figures below
-come from the ECO of 53589f8 on the base of a83b2b5, in clones over a copy
-of that base's build folder ([runs/eco.rst](runs/eco.rst), "ECO on the
-routed base of a83b2b5"), with both repair passes:
+The ECO of 53589f8 on the base of a83b2b5 gave:
 
     SIGNOFF FAIL mer-eco (not signed off): 26 passed; failed: clocks; open: antenna, slack, electrical; not applicable: rebuilt, levels, faults, record
 
-That ECO touched 1.35% of the cells as the goal counts them (1.74% with
-its antenna diodes, at most 3%), added 2 hold buffers and met hold at
-60 ps at every corner (+0.049 ns at ff). Routing, DRC, LVS, the frozen
-check, the goals, `hold-share`, `eco-macros`, `eco-sdc` and its hand-off
-views passed. Setup at ss (-1.043 ns, 29 endpoints), 282 pins over 1.0 ns
-at ss and 146 at tt, 4 over capacitance and the base's antenna net stayed
-open, and the clock-pin slew at tt failed as in its base. The nets that it
-changes are routed far longer than their pins' spread (452 µm of wire for
-two pins 50 µm apart), which the repair, timing them on placement
-estimates, does not see.
+It touched 1.35% of the cells as the goal counts them (1.74% with its
+antenna diodes, at most 3%), added 2 hold buffers and met hold at 60 ps at
+every corner (+0.049 ns at ff). Routing, DRC, LVS, the frozen check, the
+goals, `hold-share`, `eco-macros`, `eco-sdc` and its hand-off views
+passed. Setup at ss (-1.043 ns, 29 endpoints; -1.027 ns on 30ffc0c), 282
+pins over 1.0 ns at ss and 146 at tt, 4 over capacitance and the base's
+antenna net stayed open, and the clock-pin slew at tt failed as in its
+base.
 
-`scripts/upper_clock_route.tcl` routes the upper clock nets again on met3
-and met4 after the second repair pass. It ran on the second pass's
-database of a83b2b5 and raised the core skew there
-([runs/clock-tree-a83b2b5.rst](runs/clock-tree-a83b2b5.rst)), so it is not
-in the flow or in CI.
+Probes kept outside the flow and CI:
 
-A buffer beside each SRAM input pin, placed before global placement, is on
-the branch `sram-inputs` (record in its `runs/sram-inputs.rst`), not in
-main. Judged at the global route against b2797ca: 24 nets over an antenna
-ratio (596), none at an SRAM pin (79); the longest routed net into an SRAM
-input 214 µm (2,429 µm); overflow 16 after repair (21); but on a fresh
-global route of its database setup -0.48 ns (-0.44), hold -0.07 ns on a
-lane 0 scan path (+0.07) and 28 slew misses (11), not traced. It has not
-been routed in detail.
+- `scripts/upper_clock_route.tcl` routes the upper clock nets again on
+  met3 and met4 after the second repair pass. It runs with the flow of
+  d09992f on the second pass's database (`postroute2`) of that flow's
+  layout; on a83b2b5's it raised the core skew from 0.490 to 0.547 ns
+  ([runs/clock-tree-a83b2b5.rst](runs/clock-tree-a83b2b5.rst)).
+- A buffer beside each SRAM input pin, placed before global placement, is
+  on the branch `sram-inputs` (record in its `runs/sram-inputs.rst`), run
+  against b2797ca at the global route and not routed in detail: 24 nets
+  over an antenna ratio (596 without it), none at an SRAM pin, but setup
+  -0.48 ns (-0.44), hold -0.07 ns on a lane 0 scan path and 28 slew
+  misses (11), not traced.
 
 RTL freeze is declared at commit 32de729: from there on an RTL change needs
 a reason from a report, a review finding or a failing test, named in its
@@ -202,58 +186,63 @@ ECO has to run again on this base, and on a83b2b5 it left setup at ss,
 transitions at 1.0 ns, capacitance, the antenna net and the clock-pin slew
 open. Release 1.0 is not cut, since neither database is signed off.
 
-Known weaknesses: a grant for the next frame that waits in the grant FIFO
-behind a grant for the frame after next misses its frame (interface, "Grant
-descriptor"); the clock arrivals rise after routing unevenly by branch: on
-a83b2b5 the first detailed route's extra coupling capacitance on some
-branches and the detailed-route stage's antenna round, whose incremental
-global route gave 16 tree nets new guides on met1 and met2, together added
-0.32 to 0.50 ns by branch (runs/clock-tree-a83b2b5.rst), and routing the
-upper clock nets again on met3 and met4 after the repairs raised the skew
-there from 0.490 to 0.547 ns, since a few pins at each end set it; the
-global router ignores `-clock met3-met4` on a routed database's unrouted
-clock nets; the repairs after
-routing time the nets that they change on placement estimates, which are
-shorter than their routes (in the trial of 2bd9bfd on 7db3406 the first
-pass read +0.14 ns by its own timing and -0.38 ns on sign-off's extraction
-of its output, and the second pass's new buffers on two SRAM address nets
-of lane 1 read no slew miss by its own timing and up to 1.78 ns at ss once
-routed), and the ECO's first pass rerouted one net of two pins
-42 µm apart on 23 route guides against the base's 6;
-`route_globally_for_repair` routes no net on a routed database
-(GRT-0014, `Routed nets: 0`), so it does not give the changed nets'
-guides the other nets' demand, and how the incremental global route counts
-the detailed wires, to which the ECO's detours point, was not traced;
-the ECO's setup repair keeps every buffer, because buffer removal stopped
-it with GRT-0703, whose cause was not traced in OpenROAD's source; the
-antenna rounds put diodes on clock-tree nets, and up to 44 on one long
-SRAM address net, whose capacitance the repair before them does not see,
-and place a diode that found no room near its net up to 400 sites away (in
-the trial of 2bd9bfd the first pass, without that step, removed 11 diodes
-in each round); the repair stage of 7db3406 legalized a long-wire buffer
-(`gen_lane[1].u_lane/u_bank0_hi/wire2720`) 1.1 mm from the SRAM input that
-it drives, in the full rows between the south SRAM row and the capture
-corridor, and the flow has no check on such moves; the global-route stage
-of 7db3406 legalized without conb_1 padding, which left one npc.2 marker;
-the top bench runs the two-lane build only: built by hand with `LANES` = 1,
-the `short_frames` run gives every report word right, but its segments 2
-and 4 miss their planned edges, which are made for two lanes; the
-surviving control
-mutant (`u_regs.symbols[21]` stuck at 0) needs 2^21 symbols to show,
-which no bench run reaches; the grant unit's reset of `p1_sym_start` is
-caught only by its unit bench; the global router does not repeat exactly
-(130 and 112 gcells listed on two routes of one database); the layer
-derating of 0.45, 0.35, 0.1 and 0.1 was calibrated on the 36% layout only;
-global placement goes back to a snapshot near its end, and no
-routability-driven pass changes a placement at this density (GPL-0156);
-the global placer's target density (0.50) lies below the smallest it can
-reach (0.55, GPL-0302); the repair after routing legalizes new cells up to
-2,000 µm away (179.5 µm at most on eeed202, and 599.6 µm in the ECO's
-repair on that base); after a route round that ends with markers, the nets
-that they name lose their wires and are routed again, which did not end a
-stall when it was tried (runs/route-repair.rst);
-`flow/tcl/routed_repair.tcl` keeps a superseded, uncalled retry procedure
-so that the detailed-route stage's inputs stay the same.
+Known weaknesses:
+
+- Function: a grant for the next frame that waits in the grant FIFO
+  behind a grant for the frame after next misses its frame (interface,
+  "Grant descriptor"). The top bench runs the two-lane build only: built
+  by hand with `LANES` = 1, the `short_frames` run gives every report word
+  right, but its segments 2 and 4 miss their planned edges, which are made
+  for two lanes. The surviving control mutant (`u_regs.symbols[21]` stuck
+  at 0) needs 2^21 symbols to show, which no bench run reaches. The grant
+  unit's reset of `p1_sym_start` is caught only by its unit bench. A stale
+  `sym_start` with `rec` low in the phase tracker's unreset info pipes
+  after a short core reset has no test of its own, and the unit bench has
+  no test of a record opening a symbol without its start beat (the top
+  bench's `phase` segment 4 has).
+- Clock tree: the clock arrivals rise after routing unevenly by branch. On
+  a83b2b5 the first detailed route's extra coupling capacitance on some
+  branches and the detailed-route stage's antenna round, whose incremental
+  global route gave 16 tree nets new guides on met1 and met2, together
+  added 0.32 to 0.50 ns by branch (runs/clock-tree-a83b2b5.rst), and
+  routing the upper clock nets again on met3 and met4 after the repairs
+  raised the skew there, since a few pins at each end set it. The global
+  router ignores `-clock met3-met4` on a routed database's unrouted clock
+  nets. The antenna rounds put diodes on clock-tree nets.
+- Repair after routing: it times the nets that it changes on placement
+  estimates, which are shorter than their routes (in the trial of 2bd9bfd
+  on 7db3406 the first pass read +0.14 ns by its own timing and -0.38 ns
+  on sign-off's extraction of its output, and the second pass's new
+  buffers on two SRAM address nets of lane 1 read no slew miss by its own
+  timing and up to 1.78 ns at ss once routed). It legalizes new cells up
+  to 2,000 µm away (179.5 µm at most on eeed202, and 599.6 µm in the ECO's
+  repair on that base). After a route round that ends with markers, the
+  nets that they name lose their wires and are routed again, which did not
+  end a stall when it was tried (runs/route-repair.rst).
+  `flow/tcl/routed_repair.tcl` keeps a superseded, uncalled retry
+  procedure so that the detailed-route stage's inputs stay the same.
+- Antenna rounds: they put up to 44 diodes on one long SRAM address net,
+  whose capacitance the repair before them does not see, and place a
+  diode that found no room near its net up to 400 sites away.
+- ECO: its first pass rerouted one net of two pins 42 µm apart on 23 route
+  guides against the base's 6, and on a83b2b5 a changed net of two pins
+  50 µm apart was routed 452 µm. `route_globally_for_repair` routes no net
+  on a routed database (GRT-0014, `Routed nets: 0`), so it does not give
+  the changed nets' guides the other nets' demand, and how the incremental
+  global route counts the detailed wires, to which the detours point, was
+  not traced. The ECO's setup repair keeps every buffer, because buffer
+  removal stopped it with GRT-0703, whose cause was not traced in
+  OpenROAD's source.
+- Placement: the repair stage of 7db3406 legalized a long-wire buffer
+  (`gen_lane[1].u_lane/u_bank0_hi/wire2720`) 1.1 mm from the SRAM input
+  that it drives, and the flow has no check on such moves. Global
+  placement goes back to a snapshot near its end, and no
+  routability-driven pass changes a placement at this density (GPL-0156);
+  the global placer's target density (0.50) lies below the smallest it can
+  reach (0.55, GPL-0302).
+- Routing: the global router does not repeat exactly (130 and 112 gcells
+  listed on two routes of one database); the layer derating of 0.45, 0.35,
+  0.1 and 0.1 was calibrated on the 36% layout only.
 
 This block is flat, so flat timing across a hierarchy does not apply to it:
 there is no partition whose timing views a level above would have to match.
