@@ -290,7 +290,9 @@ after antenna repair) only end a route that stalls, and
 `FLOW_ROUTE_THREADS` (10) pins its thread count. The `postroute` stage
 (`make flow-postroute`) extracts the detailed route for each corner in a
 session of its own, with the kit's rules that sign-off reads at that corner
-(`flow/tcl/extract_corner.tcl`), buffers SRAM outputs near their capacitance limit, times the nets
+(`flow/tcl/extract_corner.tcl`), moves each antenna diode that stands over 50 µm from
+every other pin of its net beside the standard cell of its net nearest to
+it, buffers SRAM outputs near their capacitance limit, times the nets
 that it changes on placement estimates, repairs slew and capacitance, then
 each net still over a limit on its own, setup (250 ps of margin, without
 clones) and hold (50 ps) with the clock tree held, and routes the changed nets in rounds of at most
@@ -298,8 +300,9 @@ clones) and hold (50 ps) with the clock tree held, and routes the changed nets i
 markers, the nets that they name are routed again, up to
 `FLOW_POSTROUTE_ROUNDS` (2) rounds, and `FLOW_POSTROUTE_ANTENNA_ROUNDS` (3)
 antenna rounds follow, in which a new diode joins the group of the gates
-that it guards, and one that finds no room moves beside a cell of its net
-and is legalized again within 400 sites before it is removed. The
+that it guards, one that lands over 50 µm from its net's other pins moves
+beside a cell of its net, and one that finds no room moves beside a cell
+of its net and is legalized again within 400 sites before it is removed. The
 `postroute2` and `postroute3` stages (`make flow-postroute2`, `make
 flow-postroute3`) run the same steps again on the extracted wires of the
 pass before ([runs/route-repair.rst](runs/route-repair.rst),
