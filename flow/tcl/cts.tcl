@@ -800,8 +800,39 @@ global_route -end_incremental -allow_congestion
 puts "core_clk: $stray_leaves leaves added for far sinks, $moved_leaves leaf buffers moved"
 estimate_parasitics -global_routing
 
-# Balance the tree
+# Balance the tree on calibrated wire capacitance
+# The platform's layer values underestimate the routed clock wires. On the
+# detailed route of the layout begun at d89da81, the extracted capacitance of
+# the core_clk nets at ss was 1.28 times the estimate at the median, and the
+# tree that this stage had balanced to 0.217 ns read 0.448 ns there: its
+# longest branch nets gain the most. With every layer's capacitance scaled
+# by 1.28, this stage's own global route of ebde230 read 0.357 ns and put the
+# latest and the earliest sinks under the same branches as the extraction
+# (core_clk_tree_0_1_2_0 and core_clk_tree_1_0). The tree is balanced with
+# that scale, and the platform's values come back before the sample clock is
+# balanced and timing is repaired.
+set clock_cap_scale 1.28
+proc scale_layer_capacitance {scale} {
+  # The platform's values (setRC.tcl): capacitance and resistance per um.
+  # set_layer_rc sets a value that it is not given to zero.
+  foreach {layer cap res} {li1 1.499e-04 7.176e-02 met1 1.72375e-04 8.929e-04
+                           met2 1.36233e-04 8.929e-04 met3 2.14962e-04 1.567e-04
+                           met4 1.48128e-04 1.567e-04 met5 1.54087e-04 1.781e-05} {
+    set_layer_rc -layer $layer -capacitance [expr {$cap * $scale}] -resistance $res
+  }
+}
+scale_layer_capacitance $clock_cap_scale
+estimate_parasitics -global_routing
 balance_tree
+source $platform_dir/setRC.tcl
+estimate_parasitics -global_routing
+set arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+puts [format "core_clk on routed wires at ss, platform values: %.3f to %.3f ns, skew %.3f" \
+  [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 
 # Balance the sample clock's ungated registers
 # The builder hung the registers of sample_clk that no gate drives (the
