@@ -291,12 +291,20 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not read
 
    * - `layout-d89da81 <layout-d89da81.rst>`_
-     - ``make signoff`` begun at d89da81 from an empty build folder, the repair passes at f3198f0; under way, not signed off
+     - ``make signoff`` begun at d89da81 from an empty build folder, the repair passes at f3198f0; ended in its third repair pass, its build folder lost, not signed off
      - -0.70 after the first repair pass (extracted as sign-off extracts); +0.14 at the global route
      - -14.66
      - +0.05 at ff (extracted)
      - 0 after the global-route repair and on the guides stage's route
      - 1 router marker after the detailed-route stage's antenna round, 0 after each repair pass's routes; 0 antenna nets after the first pass's rounds by the flow's check
+     - not read
+   * - `layout-8e42e71 <layout-8e42e71.rst>`_
+     - ``make signoff`` of 8e42e71 from the clock tree on, over ebde230's stages up to the placement repair; under way, not signed off
+     - -0.29 on the extracted detailed route; -0.20 at the guides stage
+     - -3.79
+     - -0.02 at ff (extracted detailed route)
+     - 2 after the global-route repair, 0 on the guides stage's route
+     - 2 router markers after the detailed-route stage's antenna round
      - not read
 
 The files named ``signoff.csv`` and the sign-off records of later runs are

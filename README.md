@@ -45,21 +45,25 @@ da4fb68), conb_1 is padded in the global-route stage's legalization
 (be4ec3e), the clock-tree stage splits the fabric clock's heavy leaves
 (9128828), the repair passes after routing read parasitics extracted with
 the kit's rules for each corner, and the antenna rounds give diodes the
-group of their gates and a wider legalization (2bd9bfd), and the repair
-after routing runs three times (74e2f93).
+group of their gates and a wider legalization (2bd9bfd), the repair after
+routing runs three times (74e2f93), the repair passes move antenna diodes
+that stand far from their nets beside a cell of their net (f3198f0), and
+the clock-tree stage balances `core_clk` on clock wire capacitance scaled
+by 1.28 (8e42e71).
 
-The layout of main is under way ([runs/layout-d89da81.rst](runs/layout-d89da81.rst)):
-`make signoff THREADS=8 FLOW_ROUTE_THREADS=12` in a clean clone of
-d89da81 from an empty build folder, moved on to f3198f0 before the repair
-passes after routing, whose diodes far from their nets f3198f0 moves. It
-has reached the third repair pass; its base sign-off and its ECO have not
-run. Read on its stages, not signed off: setup +0.14 ns at the global
-route with no overflow; on the detailed route, extracted as sign-off
-does, `core_clk` skew 0.448 ns at ss against the plan's 0.37 ns, on a
-tree balanced at 0.217 ns on the global route (cause in the record); the
-first repair pass's output -0.70 ns of setup at ss on the report FIFO's
-write decode, whose rerouted nets detour to 2.6 and 3.4 times their
-estimated wire.
+The layout of main is under way again ([runs/layout-8e42e71.rst](runs/layout-8e42e71.rst)):
+the build folder of the layout begun at d89da81
+([runs/layout-d89da81.rst](runs/layout-d89da81.rst)) was lost before its
+base sign-off, a clean run of ebde230 repeated its figures up to the
+detailed route and was stopped there, and `make signoff THREADS=8
+FLOW_ROUTE_THREADS=12` of 8e42e71 took ebde230's stages up to the
+placement repair and runs from the clock tree on. It has passed its first
+repair pass; its later passes, base sign-off and ECO have not run. Read on
+its stages, not signed off: setup -0.20 ns at the guides stage (-0.33 ns
+at d89da81) and -0.29 ns at ss on the extracted detailed route (-0.38 ns),
+hold -0.02 ns there; `core_clk` skew 0.421 ns at ss on the extracted
+detailed route against the plan's 0.37 ns (0.448 ns at d89da81), most of
+it made at the tree's first level (cause in the record).
 
 The base's sign-off of 7db3406 gave:
 
@@ -208,7 +212,14 @@ Known weaknesses:
   routing the upper clock nets again on met3 and met4 after the repairs
   raised the skew there, since a few pins at each end set it. The global
   router ignores `-clock met3-met4` on a routed database's unrouted clock
-  nets. The antenna rounds put diodes on clock-tree nets.
+  nets. The antenna rounds put diodes on clock-tree nets. The tree's
+  level-1 branches are unequal, so that the balance puts chains of three
+  and four pad buffers ahead of two of them, and on the layout of 8e42e71
+  those branches came out 0.11 ns further apart on the extracted route
+  than on the scaled model that balanced them; balancing on a
+  capacitance scale alone took the skew at the detailed route from
+  0.448 to 0.421 ns and the insertion delay up by about 0.4 ns
+  (runs/layout-8e42e71.rst).
 - Repair after routing: it times the nets that it changes on placement
   estimates, which are shorter than their routes (in the trial of 2bd9bfd
   on 7db3406 the first pass read +0.14 ns by its own timing and -0.38 ns
