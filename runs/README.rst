@@ -300,9 +300,9 @@ ff_n40C_1v95. Areas are standard cells without taps or fill.
      - not read
    * - `layout-8e42e71 <layout-8e42e71.rst>`_
      - ``make signoff`` of 8e42e71 from the clock tree on, over ebde230's stages up to the placement repair; under way, not signed off
-     - -0.29 on the extracted detailed route; -0.20 at the guides stage
-     - -3.79
-     - -0.02 at ff (extracted detailed route)
+     - -0.52 on the first repair pass's extracted output; -0.29 on the extracted detailed route; -0.20 at the guides stage
+     - -5.49
+     - +0.06 at ff (first pass's extracted output)
      - 2 after the global-route repair, 0 on the guides stage's route
      - 2 router markers after the detailed-route stage's antenna round
      - not read

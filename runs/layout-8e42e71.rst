@@ -95,7 +95,16 @@ setup at ss in ``func`` and hold at ff, on the stage's own parasitics.
      - on the extracted detailed route: setup -0.29 ns (TNS -3.79), hold
        -0.02 ns (TNS -0.11), 11 slew and 7 capacitance misses; 401 far
        diodes moved (3 back for want of room), 40 SRAM outputs buffered;
-       by its own timing after repair setup +0.23 ns, hold +0.05 ns
+       by its own timing after repair setup +0.23 ns, hold +0.05 ns, 4
+       capacitance misses; 497 nets routed again to 0 markers; 61, 5, 0
+       and 1 nets over an antenna ratio before its three antenna rounds
+       and after its last route (648, 104 and 6 diodes added)
+   * - second repair pass
+     -
+     - on the first pass's extracted route: setup -0.52 ns (TNS -5.49) on
+       ``u_report/u_fifo/word[0][11]``, hold +0.06 ns, 25 slew misses (up
+       to 2.36 ns, on ``gen_lane[1].u_lane/u_bank1_hi/wire2870``'s net and
+       its diodes) and no capacitance miss; under way
 
 Findings
 --------
@@ -158,7 +167,9 @@ balance at level 1 on the extracted route. Neither is in this layout.
 extracted detailed route are again the report FIFO's words
 (``u_report/u_fifo/word[0][11]`` at -0.29 ns, its neighbours of
 ``word[0]`` to -0.24 ns), the registers that set the first repair pass's
-output at d89da81 to -0.70 ns; the cause of that pass's detouring guides
+output at d89da81 to -0.70 ns. The first pass of 8e42e71 read +0.23 ns by
+its own timing and its output -0.52 ns extracted, on ``word[0][11]``
+again; the cause of that pass's detouring guides
 (``layout-d89da81.rst``) was not traced in this run either. Hold at ff
 misses by up to 0.02 ns on ``u_ingress/skid_data`` on the extracted
 detailed route; the first pass repairs it.
@@ -166,7 +177,7 @@ detailed route; the first pass repairs it.
 Not done
 --------
 
-When this record was written the run was in its first repair pass. The
-later passes, the finishing stage, the base sign-off and the ECO have not
+When this record was written the run was in its second repair pass. The
+second and third passes, the finishing stage, the base sign-off and the ECO have not
 run; the base and ECO figures of the README are still those of 7db3406 and
 of the ECO of 53589f8 on a83b2b5.

@@ -58,10 +58,12 @@ base sign-off, a clean run of ebde230 repeated its figures up to the
 detailed route and was stopped there, and `make signoff THREADS=8
 FLOW_ROUTE_THREADS=12` of 8e42e71 took ebde230's stages up to the
 placement repair and runs from the clock tree on. It has passed its first
-repair pass; its later passes, base sign-off and ECO have not run. Read on
-its stages, not signed off: setup -0.20 ns at the guides stage (-0.33 ns
-at d89da81) and -0.29 ns at ss on the extracted detailed route (-0.38 ns),
-hold -0.02 ns there; `core_clk` skew 0.421 ns at ss on the extracted
+repair pass and is in its second; its third pass, finishing stage, base
+sign-off and ECO have not run. Read on its stages, not signed off: setup
+-0.20 ns at the guides stage (-0.33 ns at d89da81), -0.29 ns at ss on the
+extracted detailed route (-0.38 ns) and -0.52 ns on the first pass's
+extracted output (-0.70 ns), on the report FIFO's words both times, with
+25 slew misses on one SRAM address net of lane 1 there; `core_clk` skew 0.421 ns at ss on the extracted
 detailed route against the plan's 0.37 ns (0.448 ns at d89da81), most of
 it made at the tree's first level (cause in the record).
 
