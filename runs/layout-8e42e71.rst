@@ -9,8 +9,8 @@ Why it started again
 --------------------
 
 The build folder of the layout begun at d89da81
-(`layout-d89da81.rst <layout-d89da81.rst>`_) was gone when the next session
-began: that layout's stages had to run again. A clean clone of ebde230 (main
+(`layout-d89da81.rst <layout-d89da81.rst>`_) was lost with the machine
+before its base sign-off: that layout's stages had to run again. A clean clone of ebde230 (main
 then, the same flow as f3198f0 with comments and README changes) ran
 ``make signoff THREADS=8 FLOW_ROUTE_THREADS=12`` from an empty build
 folder. Its stages gave the same figures as the layout begun at d89da81

@@ -145,6 +145,6 @@ stage, sign-off or the ECO when this record was written; the base and ECO
 figures of the README are still those of 7db3406 and of the ECO of
 53589f8 on a83b2b5.
 
-The run ended in its third repair pass, and its build folder was gone when
-the next session began; the layout was run again from the start
+The run ended in its third repair pass, and its build folder was lost with
+the machine; the layout was run again from the start
 (`layout-8e42e71.rst <layout-8e42e71.rst>`_).
